@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: area and pins against the floorplan,
+timing budgets, clock and power plans, and the design's own hazards. Each
+finding below gave a fix that is now in the specification. The last column
+names the test or run that covers it and its status at the commit named in
+the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A pass has an odd number of positions, so at a pass boundary one word
+       serves one chip and the next word is read in the following cycle. A
+       sample write that won that cycle told the read-data register both to
+       load and to hold, so a chip was lost or overwritten and lanes at the
+       group edge added a wrong term.
+     - serious
+     - Only sample writes stall the search. A landed word is always captured
+       in a two-word read buffer per port ahead of the chip select, and a
+       read issues only when a place will be free. The stall freezes the
+       address counters, chip selects, root, PN generator and windows, lane
+       input registers and accumulators.
+     - bench runs ``stalls_even`` and ``stalls_odd`` (write positions swept
+       over the pass period, bit-exact), and the assertion in
+       ``each_search`` that no stream position is skipped or repeated
+   * - R2
+     - At 16 lanes passes took 16,832 cycles a segment against 16,384,
+       because each pass repeated a tail of L/2 - 1 cycles and finger reads
+       stalled the search.
+     - serious
+     - Passes alternate antennas and start every 256 cycles, the tail of one
+       overlapping the head of the next from the other buffer. Finger reads
+       use only free port cycles.
+     - bench run ``workload``: ``FIGURE window_cycles`` and ``FIGURE lanes``
+       against the goals (24,576 and 1.05 x 262,144 / L)
+   * - R3
+     - Expiry was tested only at acceptance, so a queued attempt, or one
+       accepted with W = C - 1,000, was searched on overwritten samples and
+       gave a wrong report with no error.
+     - serious
+     - The test is made when each segment's search starts and when the
+       finger engine starts.
+     - bench run ``errors`` (a queued attempt overwritten while it waits,
+       attempts just inside and outside the ring)
+   * - R4
+     - The reset flush reached the other domain two edges late, so a core
+       reset mid-packet left ``cmd_ready`` high during the crossing, and a
+       fabric reset let the core read a stale word.
+     - serious
+     - The flush is asserted asynchronously on both sides by either reset
+       pin and released on each side by that side's synchronizer.
+       ``cmd_ready`` and ``rpt_valid`` are 0 while it is in force.
+     - bench runs ``reset_core`` and ``reset_fab`` with the bench's
+       assertions on transfers during reset, and a packet in the first
+       cycle after each reset ends
+   * - R5
+     - After a reset of one domain the two ends of the link lost framing, so
+       a payload word was executed as a header, or two packets merged.
+     - serious
+     - Bit 31 marks header words in both directions. After a flush or a
+       framing error the parser discards words up to the next header.
+     - bench runs ``reset_core`` (reset in mid-command) and ``reset_fab``
+       (reset in mid-report), and ``errors`` (stray payload, cut packet)
+   * - R6
+     - A time load moved W of accepted attempts, let an attempt read air
+       from before and after the load, or left an attempt waiting millions
+       of chips with the queue full. An odd value split words across chip
+       pairs.
+     - serious
+     - A time load is refused unless the block is idle, and odd values are
+       refused. Reset and a time load set the first valid chip. Spans before
+       it expire, and spans ending more than 2^20 chips ahead get a range
+       report.
+     - bench run ``errors`` (time load while busy, odd time load, window
+       before the first valid chip, window too far ahead)
+   * - R7
+     - With ``sym_ready`` low an attempt was abandoned mid-header and the
+       next attempt's symbols followed with no frame boundary.
+     - serious
+     - ``sym_first`` marks each frame's first symbol. An abandoned frame ends
+       without ``sym_last`` and the overrun report names the attempt.
+     - bench run ``overrun``
+   * - R8
+     - The stall bound ignored finger catch-up reads, so at 12 lanes a
+       segment reached about 25,200 cycles.
+     - minor
+     - Finger reads use only free port cycles, so only writes stall.
+     - bench run ``workload``, whose finger catch-up overlaps the next
+       attempt's search
+   * - R9
+     - Alignment stated as chip m meeting PN chip m at lane 0 holds only in
+       pass 0, and would search the same offsets in every pass.
+     - minor
+     - Alignment is stated in stream positions: position m carries buffer
+       chip W + 256 s + g L/2 + m and PN chip W + 256 s + m.
+     - bench run ``lanes`` (paths at every lane of many groups on both
+       antennas; the noise mean covers all 512 offsets)
+   * - R10
+     - A 100 um channel between the chip buffers held capture and arbiter
+       cells and 35 pin nets near full density.
+     - minor
+     - The channel is 200 um and holds only the sample input registers.
+     - ``scripts/check_floorplan.py`` in CI and the placement density of
+       the first placed run

@@ -1,0 +1,359 @@
+Revelstoke-EACH interface
+=========================
+
+This is what is seen at the ports of ``revelstoke_each``, fully enough to
+verify the block from outside. The function behind it is in the
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - north, channel
+     - core clock, 117.96 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - north, channel
+     - core reset, active low
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - west
+     - fabric clock, 100 MHz
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - fabric reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - north, channel
+     - one sample instant for both antennas
+   * - ``smp_ant0_i``, ``smp_ant0_q``, ``smp_ant1_i``, ``smp_ant1_q``
+     - in
+     - 8 each
+     - ``clk_core``
+     - north, channel
+     - two's complement samples
+   * - ``sym_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - south, centre
+     - soft symbol offered
+   * - ``sym_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - south, centre
+     - decoder takes the symbol
+   * - ``sym_data``
+     - out
+     - 8
+     - ``clk_core``
+     - south, centre
+     - soft symbol, two's complement
+   * - ``sym_first``, ``sym_header``, ``sym_last``
+     - out
+     - 1 each
+     - ``clk_core``
+     - south, centre
+     - first symbol of a frame, header symbol, last symbol of a frame
+   * - ``cmd_valid``, ``cmd_data``
+     - in
+     - 1, 32
+     - ``clk_fab``
+     - west
+     - command words
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``clk_fab``
+     - west
+     - command word taken
+   * - ``rpt_valid``, ``rpt_data``
+     - out
+     - 1, 32
+     - ``clk_fab``
+     - west
+     - report words
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk_fab``
+     - west
+     - report word taken
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - tester
+     - east
+     - test mode, shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - tester
+     - east
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - tester
+     - east
+     - chain outputs
+
+Every input is driven by ``sg13g2_buf_4``. Output loads are 10 fF, and 20 fF
+on the command link.
+
+Transfers
+---------
+
+``sym_*``, ``cmd_*`` and ``rpt_*`` are valid/ready interfaces: a word moves on
+a rising edge of its clock where valid and ready are both 1. A valid word and
+its flags hold until taken. ``smp_valid`` has no ready: an instant is taken on
+every edge where it is 1 and the core is out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - ``cmd_ready``
+     - ``rpt_valid``
+     - ``sym_valid``
+     - samples
+   * - ``rst_core_n`` low, or its synchronizer not yet released
+     - 0
+     - 0
+     - 0
+     - dropped
+   * - ``rst_fab_n`` low, or its synchronizer not yet released
+     - 0
+     - 0
+     - as usual
+     - taken
+   * - either flush side still in force
+     - 0
+     - 0
+     - as usual
+     - taken
+
+The first edge after a reset's synchronizer releases may carry a transfer:
+``cmd_ready`` is 1 from that edge while the command FIFO has room, and a
+sample presented there is taken as half-chip 0.
+
+Packets
+-------
+
+Packets on both links are a header word and ``length`` payload words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - [31]
+     - 1
+   * - [30:27]
+     - opcode
+   * - [26:22]
+     - 0 (ignored on commands)
+   * - [21:16]
+     - length, payload words that follow
+   * - [15:8]
+     - tag, returned in the reports of the packet
+   * - [7:0]
+     - 0 (ignored on commands)
+
+Payload words have bit 31 at 0 and carry 31 bits. A value wider than 24 bits
+is sent as two words: bits [23:0] first, the rest from bit 24 next, in bits
+[7:0] and up of the second word. Unused payload bits are 0 in reports and
+ignored in commands.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Length
+     - Payload
+   * - 1
+     - configuration
+     - 1 to 16
+     - one register write a word: address in [30:24], value in [23:0]
+   * - 2
+     - time load
+     - 2
+     - chip time T: w0 [23:0] = T[23:0], w1 [7:0] = T[31:24]
+   * - 3
+     - attempt
+     - 8
+     - w0 [23:0] = W[23:0]; w1 [7:0] = W[31:24]; w2 [27:20] = S,
+       [19:0] = H0; w3 [20:0] = mask[20:0]; w4 [20:0] = mask[41:21];
+       w5 [20:0] = long-code state[20:0]; w6 [20:0] = state[41:21];
+       w7 [14:0] = short I state, [29:15] = short Q state
+   * - 4
+     - status
+     - 0
+     -
+
+The command parser handles framing as follows:
+
+* a payload word where a header is expected is discarded without a report;
+* a header whose opcode is not in the table gives error code 1, and the words
+  up to the next header are discarded;
+* a header whose length differs from the table's gives error code 2, and the
+  words up to the next header are discarded;
+* a header that arrives before the last payload word of a packet ends that
+  packet with error code 2 (tagged with the cut packet's tag), and starts a
+  new packet.
+
+A packet takes effect when its last word is taken from the FIFO.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Bits
+     - Field
+     - Reset value
+   * - 0
+     - [7:0]
+     - threshold factor F, 4.4 unsigned
+     - 0x30 (3.0)
+   * - 0
+     - [11:8]
+     - noise shift k
+     - 2
+   * - 1
+     - [7:0]
+     - header Walsh index
+     - 1
+   * - 1
+     - [11:8]
+     - header spreading factor, log2 (2 to 8)
+     - 6
+   * - 1
+     - [23:12]
+     - header symbol count
+     - 4
+   * - 2
+     - [7:0], [11:8], [23:12]
+     - data Walsh index, log2 spreading factor, symbol count
+     - 2, 5, 8
+   * - 3
+     - [4:0]
+     - scale shift r
+     - 16
+
+Other bits of a word are ignored. A word with another address, or with a log2
+spreading factor outside 2 to 8, is not applied, and the packet gives one
+error report with code 3 after its other words have been applied. Writes take
+effect for attempts accepted after the packet.
+
+Reports
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Length
+     - Payload
+   * - 1
+     - detection
+     - 6 + 3P
+     - w0 [23:16] = S, [2:0] = P; w1, w2 = threshold T (36 bits);
+       w3, w4 = noise mean N (32 bits); w5 [23:0] = largest segment cycle
+       count, saturated at 2^24 - 1; then for each path, strongest first:
+       offset in [8:0], energy[23:0], energy[31:24]
+   * - 2
+     - error
+     - 1
+     - [7:0] = code
+   * - 3
+     - expired
+     - 1
+     - [7:0] = segment index s
+   * - 4
+     - range
+     - 0
+     -
+   * - 5
+     - busy
+     - 0
+     -
+   * - 6
+     - overrun
+     - 0
+     -
+   * - 7
+     - status
+     - 4
+     - w0, w1 = chip time C; w2 [15:0] = reports discarded by a flush,
+       saturating; w3 [1:0] = attempts waiting, [2] searcher busy, [3] peak
+       unit busy, [4] finger engine busy
+
+The tag of an attempt's reports is the tag of its attempt packet. Error
+codes: 1 unknown opcode, 2 wrong length or cut packet, 3 bad field, 4 time
+load while busy, 5 odd time load.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - sample write and search read on one chip-buffer port
+     - the write takes the cycle; ``stall`` rises for one cycle and the whole
+       search pipeline holds; no chip is lost or repeated
+   * - sample write or search read against a finger read
+     - the finger read waits for a free cycle; the search never stalls for it
+   * - energy read-modify-write and peak search
+     - they use different grids; an attempt waits for a grid whose peak
+       search is unfinished
+   * - configuration packet against running and queued attempts
+     - accepted attempts keep the configuration latched at acceptance
+   * - time load against any attempt in the block
+     - refused with error code 4; nothing changes
+   * - attempt packet with two attempts waiting
+     - the parser holds it until a place frees; ``cmd_ready`` falls once the
+       8-word command FIFO is full
+   * - report FIFO full (16 words)
+     - the formatter waits; the units that report wait with it
+   * - reports from several units in one cycle
+     - each report leaves whole, never interleaved; their order is free
+   * - core reset against a transfer on any port
+     - see the table under Transfers; an attempt, a frame and a packet in
+       progress are dropped
+   * - fabric reset during a report
+     - the report's remaining words are lost; reports completed while the
+       flush is in force are counted and dropped
+   * - first cycle after either reset
+     - a command word, a sample or ``sym_ready`` is taken as usual

@@ -1,0 +1,522 @@
+Revelstoke-EACH specification
+=============================
+
+Revelstoke-EACH searches the cdma2000 enhanced access channel preamble over a
+window of 512 half-chip offsets on two antennas, reports the four strongest
+paths above an adaptive threshold, and demodulates the header and data of the
+access attempt on those paths. It is one flat block in IHP SG13G2, top module
+``revelstoke_each``, timed at 117.96 MHz at the slow corner (1.08 V, 125 C).
+Three copies sit on the modem ASIC, one per sector.
+
+The ports, packets, configuration registers and reports are specified in
+the interface specification. This document gives the function, the numbers
+that verification needs, the clocking, the floorplan and the budgets. The
+reference model (``model/each_model.py``) computes every detection report and
+soft symbol bit for bit from this document.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Contents
+   * - ``clk_core``
+     - 8.477 ns (96 x 1.2288 MHz)
+     - card reference
+     - everything but the link side of the two FIFOs
+   * - ``clk_fab``
+     - 10.0 ns
+     - fabric, asynchronous to ``clk_core``
+     - link registers, command FIFO write side, report FIFO read side
+
+``rst_core_n`` and ``rst_fab_n`` are active low. Each is asserted
+asynchronously and released through a two-flop reset synchronizer in its own
+domain. Either reset pin also flushes both FIFOs. The flush is asserted
+asynchronously on both sides, clears both pointers of both FIFOs, the command
+parser and the report formatter, and is released on each side through that
+side's own reset synchronizer.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core domain
+     - Fabric domain
+   * - ``rst_core_n`` low
+     - every attempt is abandoned, the configuration returns to its
+       defaults, the chip-time counter and the first valid chip return to 0,
+       the noise mean is marked unset, samples are dropped, ``sym_valid`` is 0
+     - both FIFOs are flushed, ``cmd_ready`` and ``rpt_valid`` are 0
+   * - ``rst_fab_n`` low
+     - the core keeps running; the parser and report formatter are cleared
+       by the flush, and a report completed while the flush is in force is
+       discarded and counted
+     - link registers reset, both FIFOs flushed, ``cmd_ready`` and
+       ``rpt_valid`` are 0
+
+A frame of soft symbols cut by a core reset ends without ``sym_last``. A
+command packet cut by either reset is lost whole.
+
+Modes
+-----
+
+The block has two timing modes. In ``func`` both clocks run at their own
+periods. In ``shift`` ``scan_mode`` and ``scan_en`` are 1 and both clock ports
+carry the 25 MHz tester clock (40 ns), timed as one synchronous clock.
+``scan_mode`` bypasses the reset synchronizers and forces the test enable of
+every clock gate. Full scan has eight chains balanced to within one flop. A
+chain that passes from ``clk_fab`` flops to ``clk_core`` flops does so through
+a lockup latch. ``scan_mode`` and ``scan_en`` are 0 in functional use.
+
+Sample capture and chip time
+----------------------------
+
+``smp_valid`` marks one sample instant for both antennas. Samples are 8-bit
+two's complement I and Q at two samples per chip, so at 96 core cycles per
+chip one instant arrives every 48 cycles. The block needs at least 4 cycles
+between instants.
+
+The capture unit numbers samples with a half-chip counter h. The first
+sample after a core reset has h = 0, and the first after a time load of chip T
+has h = 2T. Sample h belongs to chip h >> 1, phase h & 1. A chip-buffer word
+holds four consecutive half-chips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits
+     - Content
+   * - [15:0]
+     - half-chip 4w (chip 2w, phase 0): Q in [15:8], I in [7:0]
+   * - [31:16]
+     - half-chip 4w + 1 (chip 2w, phase 1)
+   * - [47:32]
+     - half-chip 4w + 2 (chip 2w + 1, phase 0)
+   * - [63:48]
+     - half-chip 4w + 3 (chip 2w + 1, phase 1)
+
+The word for half-chips 4w to 4w + 3 is written at address w mod 512 of both
+chip buffers in the same cycle, after its fourth sample. Each buffer is a ring
+of 1,024 chips. The stored-chip counter C is the first chip not yet stored in
+the buffers. It starts at 0 after reset and at T after a time load, and rises
+by 2 with each word write. C is the block's chip time for every test below.
+Chip X is overwritten when C passes X + 1,024. All chip arithmetic is modulo
+2^32, and a comparison a < b means that (a - b) mod 2^32 is 2^31 or more.
+
+The first valid chip F is 0 after reset and T after a time load. Samples
+before F are never used.
+
+PN generators
+-------------
+
+Both code generators (one for the searcher, one for the finger engine) form
+the same quadrature PN from three linear feedback shift registers in Galois
+form. For a register s of n bits and a tap set G (the polynomial's terms below
+x^n, with bit 0 for the constant term), one chip step is::
+
+    feedback = s[n-1]
+    s = (s << 1) mod 2^n
+    if feedback: s = s xor G
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Polynomial
+     - Output bit at chip c
+   * - long code ``lc``
+     - 42
+     - x^42 + x^35 + x^33 + x^31 + x^27 + x^26 + x^25 + x^22 + x^21 + x^19 +
+       x^18 + x^17 + x^16 + x^10 + x^7 + x^6 + x^5 + x^3 + x^2 + x + 1
+     - parity of (lc AND mask)
+   * - short I ``si``
+     - 15
+     - x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1
+     - si[14]
+   * - short Q ``sq``
+     - 15
+     - x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1
+     - sq[14]
+
+An attempt command gives the 42-bit mask and the three register states at its
+window base, chip W. The state at chip c is the state at W stepped c - W times.
+The PN bits of chip c are pi = long bit xor si[14] and pq = long bit xor
+sq[14], and the chip values are ci = 1 - 2 pi and cq = 1 - 2 pq.
+
+Despreading a sample (I, Q) with the chip (ci, cq) multiplies it by the
+conjugate of ci + j cq::
+
+    dI = ci I + cq Q
+    dQ = ci Q - cq I
+
+Each result lies in -256 to 254 and takes 9 bits.
+
+Search
+------
+
+An attempt has window base W, segment count S (1 to 255), header start H0
+chips after W (at least 256 S), the long-code mask and the generator states at
+chip W. Segment s (0 to S - 1) covers chips W + 256 s to W + 256 s + 255.
+Hypothesis offset t (0 to 511 half-chips) of segment s on antenna a is the sum
+over c from 0 to 255 of the despread of sample h = 2(W + 256 s + c) + t of
+antenna a with the PN chip W + 256 s + c::
+
+    I(s, a, t) = sum of dI
+    Q(s, a, t) = sum of dQ
+
+Both lie within -65,536 to 65,536 and fit the lanes' 18-bit accumulators,
+which cannot overflow. The energy term is::
+
+    E(s, a, t) = (I^2 + Q^2) >> 10
+
+which is below 2^24. The grid holds for each offset the sum of E over both
+antennas and all segments, saturated at 2^32 - 1. The first term of an offset
+is written, and later terms are added. With S at most 255 the sum has at most
+510 terms, each below 2^23, so the saturation is unreachable with 8-bit
+samples. It is kept as the requirement states.
+
+Passes
+~~~~~~
+
+The searcher has L correlator lanes (L = ``LANES`` in ``each_pkg``, even, 12 to
+24). A pass takes one antenna a and L consecutive offsets t = g L + k for lane
+k, in group g (0 to ceil(512 / L) - 1). It streams chips of antenna a's
+buffer, one chip (both phases, 32 bits) per cycle. Stream position m carries
+buffer chip W + 256 s + g L / 2 + m, and the code generator replays PN chip
+W + 256 s + m from a snapshot taken at the segment's first chip. Lane k uses
+sample phase k mod 2 and the PN chip delayed by floor(k / 2) positions, taken
+by fixed wiring from a PN window register of L / 2 chips that travels with the
+samples. Lane k accumulates positions floor(k / 2) to floor(k / 2) + 255, which
+a valid window broadcast with the samples marks. This pairs exactly the samples
+and chips of the definition above. Offsets of 512 and above in the last group
+are discarded.
+
+Passes run in the order (g, antenna 0), (g, antenna 1), (g + 1, antenna 0),
+and each starts 256 cycles after the one before. A pass streams 256 + L/2 - 1
+positions, so its last L/2 - 1 positions overlap the first positions of the
+next pass, which reads the other antenna's buffer. The broadcast therefore
+carries one chip from each antenna, and each lane selects the antenna of the
+pass it is in and switches at its own pass boundary. The code generator
+reloads its snapshot every 256 cycles.
+
+Segment s may start once chip W + 256 s + 511 is stored (C > W + 256 s + 511).
+A segment's search reads each buffer word at most once per pass, two chips a
+word.
+
+Search pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Placement
+   * - 0
+     - search address to the SRAM
+     - port logic under the chip buffers
+   * - 1
+     - SRAM access, read-data register
+     - within 50 um of the DOUT pins
+   * - 2
+     - two-word read buffer and chip select, broadcast root register
+     - centre, under the sample channel
+   * - 3
+     - lane input register (sample phase, PN tap, valid)
+     - each lane
+   * - 4
+     - despread and accumulate
+     - each lane
+
+A chip-buffer read reaches a lane accumulator in at most five cycles. The PN
+generator is delayed by the same count, so stream position m and PN chip
+W + 256 s + m meet at lane 0 in every pass.
+
+Port arbitration and stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each chip-buffer port serves, in order of priority, the sample write, the
+search read and the finger read. A sample write always wins, because a sample
+cannot wait. Both buffers are written in the same cycle. The arbiter decides
+one cycle ahead from registered requests, and its ``stall`` output is a
+register. ``stall`` is 1 in each cycle in which a write takes a port that the
+searcher wanted. While it is 1, the search address counters, the chip selects,
+the broadcast root register, the PN generator and windows, the lane input
+registers and the accumulators all hold, for both antennas. Lane registers
+hold through their clock gates, and ``stall`` is replicated with one copy for
+each group of four lanes. A word that lands is always captured: each port has
+a two-word read buffer ahead of the chip select, and the searcher issues a
+read only when a place will be free when the word lands. A stall of any
+length, in any cycle, therefore loses no chip and repeats none. Finger reads
+use only cycles that neither a write nor the searcher takes, land in a
+register of their own, and never stall the search.
+
+Throughput
+~~~~~~~~~~
+
+A segment takes 512 ceil(512 / L) + L/2 - 1 cycles plus stalls: 16,391 at 16
+lanes, against 24,576 cycles of air time. Only sample writes stall the search,
+at most one cycle in 192, about 0.5%. A segment's cycle count runs from its
+first search read to its last energy write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cycles a segment, no stalls
+     - Requirement 262,144 / L
+     - Ratio
+   * - 12
+     - 21,509
+     - 21,845
+     - 0.98
+   * - 16
+     - 16,391
+     - 16,384
+     - 1.00
+   * - 20
+     - 13,321
+     - 13,107
+     - 1.02
+   * - 24
+     - 11,275
+     - 10,923
+     - 1.03
+
+Where L does not divide 512 the last group is partly empty, which no
+pass-based search avoids. The limit is 24,576 cycles and 1.05 times
+262,144 / L.
+
+Expiry
+~~~~~~
+
+The search of a segment takes at most 240 chips at 12 lanes and more, with
+stalls. A segment whose span is complete at C = W + 256 s + 512 is searched
+before chip W + 256 s is overwritten at C = W + 256 s + 1,024, with a guard of
+64 chips. When the searcher is ready to start segment s of an attempt, it
+gives the attempt an expired report instead if W + 256 s < F, or if
+C - (W + 256 s) > 720. The test is made at every segment's start, because a
+queued attempt may wait. An expired attempt ends there: it gives no detection
+report, does not update the noise mean, and frees its grid.
+
+Detection
+---------
+
+At the end of a pass each lane moves its accumulators to its dump register,
+and the dump registers shift west to the energy unit, which forms E and
+writes or adds it into the accumulating grid by read-modify-write. The two
+energy grids alternate by attempt, so the peak unit reads one while the next
+attempt accumulates in the other. An attempt does not start on a grid whose
+peak search is unfinished.
+
+After the last segment the peak unit reads the 512 energies once, in offset
+order, and computes:
+
+* the window mean M = (sum of the 512 energies) >> 9, from a 41-bit sum;
+* the noise mean N, 32 bits: M for the first detection after reset, and
+  N + ((M - N) >>> k) afterwards, with k the attempt's noise shift (0 to 15)
+  and >>> an arithmetic shift of the 33-bit signed difference;
+* the threshold T = (N x F) >> 4, 36 bits, with the attempt's factor F (8-bit,
+  4.4 unsigned);
+* the four largest energies, larger first, and the earlier offset first where
+  energies are equal.
+
+The report lists the kept offsets whose energy is greater than T, in that
+order, with T, N and the largest segment cycle count of the attempt. It lists
+zero to four paths.
+
+Finger demodulation
+-------------------
+
+The finger engine demodulates the reported paths (P of them, 1 to 4) on both
+antennas, as 2P fingers on one time-multiplexed engine. Nothing is
+demodulated when P is 0.
+
+The frame has the attempt's header symbols followed by its data symbols. Each
+part has its own Walsh index w (8 bits), spreading factor SF = 2^e (e from 2
+to 8) and symbol count, latched with the attempt. Header symbol j covers
+frame chips j SFh to j SFh + SFh - 1, and data symbol j covers frame chips
+nh SFh + j SFd to nh SFh + j SFd + SFd - 1, where nh is the header count.
+
+For frame chip c, the finger of path offset t on antenna a despreads sample
+h = 2(W + H0 + c) + t of antenna a with PN chip W + H0 + c from the finger code
+generator. Within a symbol, with u the chip's index in the symbol (0 to
+SF - 1) and Walsh chip v = 1 - 2 parity(w AND u), each finger accumulates::
+
+    pilot PI = sum of dI        PQ = sum of dQ
+    channel DI = sum of v dI    DQ = sum of v dQ
+
+Each sum fits 17 bits. The combined symbol is the real part of the conjugate
+pilot times the channel, summed over the fingers::
+
+    y = sum over fingers of (PI DI + PQ DQ)
+
+which fits 38 bits. With the attempt's scale shift r (0 to 31) the soft
+symbol is::
+
+    z = (y + 2^(r-1)) >> r      for r > 0, floor shift
+    z = y                       for r = 0
+    soft = z saturated to -128 .. 127
+
+Symbols leave in frame order on ``sym_data`` with ``sym_header`` on header
+symbols, ``sym_first`` on the first symbol of the frame and ``sym_last`` on
+the last.
+
+Timing of the engine
+~~~~~~~~~~~~~~~~~~~~
+
+The engine takes attempts in the order of their detection reports. It starts
+an attempt once the attempt's detection report is formed and the previous
+attempt has left the engine. It processes frame chip c only when
+C > W + H0 + c + 256, so every sample that the chip needs is stored. Eight
+fingers need about 8 cycles a chip against 96. Detection of the last segment
+completes about 440 chips after chip W + 256 S (span 256 chips, search 171 at
+16 lanes, peak search and report about 6), so the engine starts from the ring
+and catches up with the write pointer.
+
+The engine reads a buffer only in free port cycles, at most one word per path
+and antenna every two chips.
+
+Busy and overrun
+~~~~~~~~~~~~~~~~
+
+Let D be the value of C when the engine last finished or abandoned an
+attempt (0 after reset, T after a time load). When the engine takes an
+attempt with P above 0:
+
+* if W + H0 < D, the header started before the previous demodulation ended:
+  the attempt gets a busy report and no symbols;
+* otherwise, if C - (W + H0) > 960, its first chip is within 64 chips of being
+  overwritten: the attempt gets an overrun report and no symbols.
+
+While running, the engine abandons the attempt with an overrun report when
+C - (W + H0 + c) > 960 for the oldest frame chip c not yet processed. That
+happens only when ``sym_ready`` holds the engine back. The frame then stops
+without ``sym_last``, and the next frame's ``sym_first`` shows the cut.
+
+Command processing
+------------------
+
+The command parser takes packets from the command FIFO (packet formats are
+in the interface specification). Bit 31 is 1 in a header word and 0 in a
+payload word, in both directions. After a flush, and after a framing error,
+the parser discards words up to the next header.
+
+Each attempt latches the configuration in force when it is accepted, so a
+configuration packet never changes an accepted attempt. On acceptance an
+attempt is checked in this order:
+
+#. S of 0, or H0 below 256 S: error report, code 3;
+#. (W + H0) - C above 2^20 (the span from W to the header start ends more
+   than 2^20 chips ahead): range report;
+#. otherwise the attempt joins the queue.
+
+Up to two attempts wait behind the one in the searcher. While the queue is
+full the parser holds the next attempt packet, the command FIFO fills and
+``cmd_ready`` falls.
+
+A time load is refused with error code 5 if the value is odd, and with
+error code 4 unless the block is idle: no attempt queued, searching, in the
+peak unit or in the finger engine. An accepted time load sets h = 2T, C = T,
+F = T and D = T, and drops a partly assembled word.
+
+Reports
+-------
+
+Every accepted packet that names an attempt ends in exactly one of these
+reports for it: detection, expired, range, or error. A detection report with
+paths may be followed by a busy or overrun report for the same attempt.
+Reports of one attempt leave in that order. Between attempts, and between an
+attempt's report and an error or status report, the order is free.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_port0.u_sram``, ``u_port1.u_sram``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - chip buffer of antenna 0 and 1
+   * - ``u_grid0.u_sram``, ``u_grid1.u_sram``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - energy grids, one 32-bit energy per offset at address t
+
+The BIST inputs are tied inactive, A_DLY is tied to 1, and the bit mask is all
+ones. Read data is registered in the cycle after the access. The wrappers
+``each_sram_512x64`` and ``each_sram_512x32`` hold the macros.
+
+Floorplan
+---------
+
+The outline is 4:1, with the long edges north (downconverter) and south
+(decoder). The four SRAMs take 459,646 um2. With about 700,000 um2 of
+standard cells after scan, clock tree and repair, a starting utilization of
+52% gives 2,230,000 um2, a core of about 2,990 x 750 um. The outline is fixed
+from the measured area at RTL freeze.
+
+The SRAMs form one row against the north edge in R0, pins facing south:
+grids EG0 and EG1 at the west end, then chip buffer CB0, a 200 um sample
+channel, and CB1, about 2,700 um with gaps. The sample pins, ``clk_core`` and
+``rst_core_n`` enter through the channel, which holds only the sample input
+registers. The capture unit and the arbiters sit just south of it. The
+read-data registers and write staging sit in a band under the buffers, and the
+broadcast root sits under the channel. Below that band the lanes are strung
+west to east, lane 0 at the west, with the dump chain running west to the
+energy unit. The west column holds the link, the command unit, the peak unit,
+the energy unit and the grid ports, under EG0 and EG1 and beside the link
+pins. The finger engine and the symbol pins are at the south centre, and the
+scan ports on the east edge. Signals cross the SRAM row only through the
+channel and the gaps, because the SRAMs block Metal1 to Metal4.
+
+Power
+~~~~~
+
+Standard cells use Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal
+straps, with TopMetal2 block pins. Metal5 straps over each SRAM cross its
+Metal4 supply pins. Signals route on Metal1 to Metal5. The static IR drop is
+at most 3% on each rail.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk_core`` root is at the centre of the core, with a trunk east and
+west along the lane band, clock gates for each group of four lanes and each
+unit, and the SRAM clock pins on the same tree. Skew over every ``clk_core``
+sink, SRAM clock pins included, stays within 0.6 ns, because the stall and
+the broadcast span the long axis.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - SRAM read to read-data register
+     - 8.477 period - 0.25 uncertainty - 6.74 access with 5% derate leaves
+       about 1.5 ns for the wire and setup, so the register sits at the pins
+   * - broadcast root to the farthest lane input register
+     - one cycle over about 1,500 um
+   * - ``stall`` to every lane clock-gate enable
+     - one cycle over about 1,800 um
+   * - lane despread and accumulate
+     - a 9-bit add and subtract, then an 18-bit add, in one cycle
+   * - samples in, soft symbols out
+     - 3.8 ns and 3.4 ns outside the block
+   * - command link
+     - 5.0 ns outside the block, in and out
