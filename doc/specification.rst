@@ -156,7 +156,7 @@ conjugate of ci + j cq::
     dI = ci I + cq Q
     dQ = ci Q - cq I
 
-Each result lies in -256 to 254 and takes 9 bits.
+Each result lies in -256 to 256. Only I = Q = -128 reaches 256.
 
 Search
 ------
@@ -353,7 +353,7 @@ SF - 1) and Walsh chip v = 1 - 2 parity(w AND u), each finger accumulates::
     pilot PI = sum of dI        PQ = sum of dQ
     channel DI = sum of v dI    DQ = sum of v dQ
 
-Each sum fits 17 bits. The combined symbol is the real part of the conjugate
+Each sum lies within -65,536 to 65,536 and fits 18 bits. The combined symbol is the real part of the conjugate
 pilot times the channel, summed over the fingers::
 
     y = sum over fingers of (PI DI + PQ DQ)
@@ -520,3 +520,15 @@ Timing budget
      - 3.8 ns and 3.4 ns outside the block
    * - command link
      - 5.0 ns outside the block, in and out
+
+References
+----------
+
+The search follows the single code generator with offsets taken from delayed
+samples and the adaptive detection threshold of J.-W. Kim et al., "A
+Development of DS/CDMA MODEM Architecture and Its Implementation", sections
+IV.1 (initial acquisition) and IV.3 (automatic threshold setting). The
+finger engine's pilot-aided coherent demodulation follows section III.4 (data
+demodulation) of the same paper. The receiver partitioning follows H. M.
+Chang, S. R. Ryu and M. H. Sunwoo, "Design of a DSSS MODEM Architecture for
+Wireless LAN", section II.3 (receiver architecture).

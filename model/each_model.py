@@ -1,0 +1,862 @@
+import math
+from collections import deque
+from dataclasses import dataclass, field, replace
+
+import numpy as np
+
+WORD = 1 << 32
+HALF = 1 << 31
+ENERGY_MAX = WORD - 1
+CHIP_CYCLES = 96
+CORE_PERIOD = 8.477
+FAB_PERIOD = 10.0
+GUARD = 40
+
+LC_TAPS = sum(1 << bit for bit in (35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17, 16, 10, 7, 6, 5, 3, 2, 1, 0))
+SI_TAPS = sum(1 << bit for bit in (13, 9, 8, 7, 5, 0))
+SQ_TAPS = sum(1 << bit for bit in (12, 11, 10, 6, 5, 4, 3, 0))
+
+RPT_DETECT = 1
+RPT_ERROR = 2
+RPT_EXPIRED = 3
+RPT_RANGE = 4
+RPT_BUSY = 5
+RPT_OVERRUN = 6
+RPT_STATUS = 7
+
+CMD_CONFIG = 1
+CMD_TIME = 2
+CMD_ATTEMPT = 3
+CMD_STATUS = 4
+
+ERR_OPCODE = 1
+ERR_LENGTH = 2
+ERR_FIELD = 3
+ERR_BUSY = 4
+ERR_ODD = 5
+
+UNCOMPARED = None
+
+
+def signed32(value):
+    value %= WORD
+    return value - WORD if value >= HALF else value
+
+
+def chip_diff(a, b):
+    return signed32(a - b)
+
+
+def chip_less(a, b):
+    return (a - b) % WORD >= HALF
+
+
+# pn generators
+
+def galois_step(state, bits, taps):
+    feedback = (state >> (bits - 1)) & 1
+    state = (state << 1) & ((1 << bits) - 1)
+    if feedback:
+        state ^= taps
+    return state
+
+
+def pn_bits(lc, si, sq, mask):
+    long_bit = (lc & mask).bit_count() & 1
+    return long_bit ^ ((si >> 14) & 1), long_bit ^ ((sq >> 14) & 1)
+
+
+def pn_chips(lc, si, sq, mask, count, skip=0):
+    for _ in range(skip):
+        lc = galois_step(lc, 42, LC_TAPS)
+        si = galois_step(si, 15, SI_TAPS)
+        sq = galois_step(sq, 15, SQ_TAPS)
+    ci = np.empty(count, np.int64)
+    cq = np.empty(count, np.int64)
+    for n in range(count):
+        pi, pq = pn_bits(lc, si, sq, mask)
+        ci[n] = 1 - 2 * pi
+        cq[n] = 1 - 2 * pq
+        lc = galois_step(lc, 42, LC_TAPS)
+        si = galois_step(si, 15, SI_TAPS)
+        sq = galois_step(sq, 15, SQ_TAPS)
+    return ci, cq
+
+
+def despread(i, q, ci, cq):
+    return ci * i + cq * q, ci * q - cq * i
+
+
+# arithmetic helpers
+
+def round_shift(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def saturate(value, low=-128, high=127):
+    return max(low, min(high, value))
+
+
+def walsh(index, length):
+    return np.array([1 - 2 * ((index & u).bit_count() & 1) for u in range(length)], np.int64)
+
+
+def energy_term(i_sum, q_sum):
+    return (i_sum * i_sum + q_sum * q_sum) >> 10
+
+
+def accumulate_grid(terms):
+    grid = [0] * 512
+    for term in terms:
+        for t in range(512):
+            grid[t] = min(ENERGY_MAX, grid[t] + int(term[t]))
+    return grid
+
+
+def update_noise(noise, mean, shift):
+    if noise is None:
+        return mean
+    return noise + ((mean - noise) >> shift)
+
+
+def strongest(grid, count=4):
+    return sorted(range(len(grid)), key=lambda t: (-grid[t], t))[:count]
+
+
+def peak_search(grid, noise, factor, shift):
+    mean = sum(grid) >> 9
+    noise = update_noise(noise, mean, shift)
+    threshold = (noise * factor) >> 4
+    paths = [(t, grid[t]) for t in strongest(grid) if grid[t] > threshold]
+    return noise, threshold, paths
+
+
+# configuration and attempts
+
+@dataclass
+class Config:
+    factor: int = 0x30
+    noise_shift: int = 2
+    hdr_walsh: int = 1
+    hdr_sf_log2: int = 6
+    hdr_count: int = 4
+    data_walsh: int = 2
+    data_sf_log2: int = 5
+    data_count: int = 8
+    scale: int = 16
+
+    def frame_chips(self):
+        return (self.hdr_count << self.hdr_sf_log2) + (self.data_count << self.data_sf_log2)
+
+    def apply(self, word):
+        address = (word >> 24) & 0x7F
+        value = word & 0xFFFFFF
+        if address == 0:
+            self.factor = value & 0xFF
+            self.noise_shift = (value >> 8) & 0xF
+        elif address in (1, 2):
+            sf_log2 = (value >> 8) & 0xF
+            if not 2 <= sf_log2 <= 8:
+                return False
+            if address == 1:
+                self.hdr_walsh, self.hdr_sf_log2, self.hdr_count = value & 0xFF, sf_log2, value >> 12
+            else:
+                self.data_walsh, self.data_sf_log2, self.data_count = value & 0xFF, sf_log2, value >> 12
+        elif address == 3:
+            self.scale = value & 0x1F
+        else:
+            return False
+        return True
+
+
+@dataclass
+class Attempt:
+    tag: int
+    window: int
+    segments: int
+    header_start: int
+    mask: int
+    lc: int
+    si: int
+    sq: int
+    config: Config = field(default_factory=Config)
+    epoch: tuple = (0, 0)
+
+    def frame_start(self):
+        return (self.window + self.header_start) % WORD
+
+
+def attempt_words(tag, window, segments, header_start, mask, lc, si, sq):
+    return [
+        header_word(CMD_ATTEMPT, 8, tag),
+        window & 0xFFFFFF,
+        (window >> 24) & 0xFF,
+        (segments << 20) | header_start,
+        mask & 0x1FFFFF,
+        mask >> 21,
+        lc & 0x1FFFFF,
+        lc >> 21,
+        si | (sq << 15),
+    ]
+
+
+def header_word(opcode, length, tag):
+    return (1 << 31) | (opcode << 27) | (length << 16) | (tag << 8)
+
+
+def config_word(address, value):
+    return (address << 24) | value
+
+
+# sample access and the two datapaths
+
+class Samples:
+    def __init__(self, data):
+        self.data = np.asarray(data, np.int64)
+        self.cache = {}
+
+    def cached(self, key, compute):
+        if key not in self.cache:
+            self.cache[key] = compute()
+        return self.cache[key]
+
+    def instant(self, epoch, chip, offset):
+        first_instant, first_chip = epoch
+        return first_instant + 2 * ((chip - first_chip) % WORD) + offset
+
+    def antenna(self, index, antenna):
+        if np.min(index) < 0 or np.max(index) >= len(self.data):
+            raise ValueError("sample instant outside the case")
+        return self.data[index, 2 * antenna], self.data[index, 2 * antenna + 1]
+
+
+def segment_sums(samples, attempt, segment, antenna):
+    chip = (attempt.window + 256 * segment) % WORD
+    ci, cq = pn_chips(attempt.lc, attempt.si, attempt.sq, attempt.mask, 256, 256 * segment)
+    start = samples.instant(attempt.epoch, chip, 0)
+    index = start + 2 * np.arange(256)[None, :] + np.arange(512)[:, None]
+    i, q = samples.antenna(index, antenna)
+    d_i, d_q = despread(i, q, ci[None, :], cq[None, :])
+    return d_i.sum(axis=1), d_q.sum(axis=1)
+
+
+def attempt_grid(samples, attempt):
+    terms = []
+    for segment in range(attempt.segments):
+        for antenna in range(2):
+            i_sum, q_sum = segment_sums(samples, attempt, segment, antenna)
+            terms.append(energy_term(i_sum, q_sum))
+    return accumulate_grid(terms)
+
+
+def frame_layout(config):
+    parts = []
+    chip = 0
+    for j in range(config.hdr_count):
+        parts.append((chip, 1 << config.hdr_sf_log2, config.hdr_walsh, True))
+        chip += 1 << config.hdr_sf_log2
+    for j in range(config.data_count):
+        parts.append((chip, 1 << config.data_sf_log2, config.data_walsh, False))
+        chip += 1 << config.data_sf_log2
+    return parts, chip
+
+
+def demodulate(samples, attempt, offsets):
+    config = attempt.config
+    parts, length = frame_layout(config)
+    if length == 0:
+        return []
+    ci, cq = pn_chips(attempt.lc, attempt.si, attempt.sq, attempt.mask, length, attempt.header_start)
+    combined = np.zeros(len(parts), dtype=object)
+    for offset in offsets:
+        for antenna in range(2):
+            index = samples.instant(attempt.epoch, attempt.frame_start(), offset) + 2 * np.arange(length)
+            i, q = samples.antenna(index, antenna)
+            d_i, d_q = despread(i, q, ci, cq)
+            for n, (chip, sf, index_walsh, _) in enumerate(parts):
+                v = walsh(index_walsh, sf)
+                pilot_i = int(d_i[chip:chip + sf].sum())
+                pilot_q = int(d_q[chip:chip + sf].sum())
+                data_i = int((v * d_i[chip:chip + sf]).sum())
+                data_q = int((v * d_q[chip:chip + sf]).sum())
+                combined[n] += pilot_i * data_i + pilot_q * data_q
+    symbols = []
+    for n, (chip, sf, _, header) in enumerate(parts):
+        soft = saturate(round_shift(int(combined[n]), config.scale))
+        symbols.append((soft & 0xFF, int(n == 0), int(header), int(n == len(parts) - 1)))
+    return symbols
+
+
+# report packets
+
+def detection_words(attempt, noise, threshold, paths):
+    words = [
+        header_word(RPT_DETECT, 6 + 3 * len(paths), attempt.tag),
+        (attempt.segments << 16) | len(paths),
+        threshold & 0xFFFFFF,
+        threshold >> 24,
+        noise & 0xFFFFFF,
+        noise >> 24,
+        UNCOMPARED,
+    ]
+    for offset, energy in paths:
+        words += [offset, energy & 0xFFFFFF, energy >> 24]
+    return words
+
+
+def short_words(opcode, tag, value=None):
+    if value is None:
+        return [header_word(opcode, 0, tag)]
+    return [header_word(opcode, 1, tag), value]
+
+
+def status_words(tag, discarded, bits):
+    return [header_word(RPT_STATUS, 4, tag), UNCOMPARED, UNCOMPARED, discarded, bits]
+
+
+# block timing
+
+@dataclass(frozen=True)
+class Timing:
+    lanes: int = 16
+    stall: float = 0.01
+    peak_cycles: int = 600
+    finger_cycles_per_chip: int = 8
+    command_delay: float = 0.25
+    output_depth: int = 4
+    busy_sets_done: bool = False
+    fab_reset_pauses: bool = True
+    step: float = 0.5
+
+    def segment_chips(self):
+        cycles = 512 * math.ceil(512 / self.lanes) + self.lanes // 2 - 1
+        return cycles * (1 + self.stall) / CHIP_CYCLES
+
+    def peak_chips(self):
+        return self.peak_cycles / CHIP_CYCLES
+
+
+NOMINAL = Timing()
+
+# the block's timing is only approximated, so a case must give the same reports
+# and symbols under each of these
+VARIANTS = (
+    NOMINAL,
+    replace(NOMINAL, lanes=18, stall=0.02),
+    replace(NOMINAL, lanes=14, stall=0.0),
+    replace(NOMINAL, command_delay=2.0),
+    replace(NOMINAL, output_depth=0),
+    replace(NOMINAL, output_depth=16),
+    replace(NOMINAL, busy_sets_done=True),
+    replace(NOMINAL, fab_reset_pauses=False),
+)
+
+
+class Block:
+    def __init__(self, samples, events, timing=NOMINAL):
+        self.samples = samples if isinstance(samples, Samples) else Samples(samples)
+        self.events = sorted(events, key=lambda event: event[0])
+        self.timing = timing
+        self.reports = []
+        self.symbols = []
+        self.margins = []
+        self.epochs = []
+        self.activity = []
+        self.checks = []
+        self.frame_count = 0
+        self.flush_windows = []
+        self.core_resets = []
+        self.tau = 0.0
+        self.pause = 0.0
+        self.ready = True
+        self.reset_core(0)
+
+    # resets
+
+    def reset_core(self, instant):
+        self.epoch = (instant, 0)
+        self.epochs.append(self.epoch)
+        self.chip = 0
+        self.first = 0
+        self.done = 0
+        self.noise = None
+        self.config = Config()
+        self.discarded = 0
+        self.words = deque()
+        self.mode = "header"
+        self.packet = None
+        self.queue = []
+        self.search = None
+        self.grid_held = [0.0, 0.0]
+        self.next_grid = 0
+        self.peak = None
+        self.hold = None
+        self.finger = None
+
+    def core_reset(self, instant, cycles):
+        self.require_quiet("core reset")
+        self.core_resets.append(self.tau)
+        if self.finger is not None and self.finger["started"]:
+            self.close_frame(cut=True)
+        self.pause += cycles / CHIP_CYCLES
+        self.tau += cycles / CHIP_CYCLES
+        frame_count = self.frame_count
+        self.reset_core(instant)
+        self.frame_count = frame_count
+        self.activity.append((self.tau, self.activity_state()))
+
+    def fab_reset(self, instant, cycles):
+        start = instant / 2 + self.pause
+        self.run_until(start)
+        self.require_quiet("fabric reset", core=False)
+        length = cycles * FAB_PERIOD / (CHIP_CYCLES * CORE_PERIOD) + 0.1
+        self.flush_windows.append((start, start + length))
+        self.mode = "header"
+        self.packet = None
+        # the bench presents the next instant once the reset has ended, and the
+        # variant without the pause covers a bench that keeps sampling
+        if self.timing.fab_reset_pauses:
+            self.run_until(start + length)
+            self.pause += length
+
+    def require_quiet(self, what, core=True):
+        for ready, word, instant in self.words:
+            self.fail(f"{what} with command word {word:08x} still queued")
+        if self.packet is not None and self.packet.get("held"):
+            self.fail(f"{what} while an attempt packet is held")
+        if not core:
+            return
+        if self.peak is not None or (self.hold is not None and self.finger is None):
+            self.fail(f"{what} while a detection is passed on")
+        if self.finger is not None and self.tau - self.finger["taken"] < GUARD:
+            self.fail(f"{what} close to the start of a frame")
+        search = self.search
+        if search is not None:
+            if search["state"] == "handoff":
+                self.fail(f"{what} while a search hands off")
+            elif search["state"] == "run" and search["segment"] == search["attempt"].segments - 1:
+                finish = search["end"] + self.timing.peak_chips()
+                if finish - self.tau < GUARD:
+                    self.margin(finish - self.tau, f"{what} before a detection")
+
+    # margins
+
+    def margin(self, value, note):
+        self.margins.append((value, note))
+
+    def fail(self, note):
+        self.margins.append((-1.0, note))
+
+    # main loop
+
+    def run(self):
+        by_instant = {}
+        for event in self.events:
+            by_instant.setdefault(event[0], []).append(event[1:])
+        end = max(instant for instant, kind, *_ in self.events if kind == "end")
+        for n in range(end + 1):
+            later = []
+            for kind, *argument in by_instant.get(n, []):
+                if kind == "core_reset":
+                    self.core_reset(n, argument[0])
+                elif kind == "fab_reset":
+                    self.fab_reset(n, argument[0])
+                else:
+                    later.append((kind, argument))
+            self.tau = n / 2 + self.pause
+            self.instant = n
+            self.capture(n)
+            for kind, argument in later:
+                if kind == "cmd":
+                    self.words.append((self.tau + self.timing.command_delay, argument[0], n))
+                elif kind == "ready":
+                    if argument[0] and not self.ready and self.finger is not None:
+                        start = (self.finger["attempt"].frame_start() + self.finger["processed"]) % WORD
+                        self.margin(960 - chip_diff(self.chip, start), "symbol ready before an overrun")
+                    self.ready = bool(argument[0])
+            self.advance()
+        self.end_tau = self.tau
+        if not self.idle():
+            self.fail("block still busy at the end instant")
+        elif self.last_busy > self.end_tau - GUARD:
+            self.margin(self.end_tau - self.last_busy, "idle before the end instant")
+        self.check_activity()
+        return self
+
+    def capture(self, n):
+        first_instant, first_chip = self.epoch
+        if n < first_instant:
+            self.chip = first_chip
+            return
+        self.chip = (first_chip + 2 * ((n - first_instant + 1) // 4)) % WORD
+
+    def run_until(self, tau):
+        while self.tau + self.timing.step <= tau:
+            self.tau += self.timing.step
+            self.advance()
+        self.tau = tau
+        self.advance()
+
+    def advance(self):
+        changed = True
+        while changed:
+            changed = self.parse() | self.step_search() | self.step_peak() | self.step_finger()
+        self.log_activity()
+
+    # activity log for status bits and time loads
+
+    def activity_state(self):
+        return (
+            len(self.queue),
+            self.search is not None,
+            self.peak is not None,
+            self.finger is not None or self.hold is not None,
+        )
+
+    def idle(self):
+        return self.activity_state() == (0, False, False, False)
+
+    def log_activity(self):
+        state = self.activity_state()
+        if not self.activity or self.activity[-1][1] != state:
+            self.activity.append((self.tau, state))
+        if not self.idle():
+            self.last_busy = self.tau
+
+    last_busy = 0.0
+    instant = 0
+
+    def state_near(self, tau):
+        floor = max([reset for reset in self.core_resets if reset <= tau], default=-1.0)
+        states = set()
+        previous = None
+        for when, state in self.activity:
+            if when < floor:
+                continue
+            if when <= tau - GUARD:
+                previous = state
+            elif when <= tau + GUARD:
+                states.add(state)
+        if previous is not None:
+            states.add(previous)
+        return states
+
+    def check_activity(self):
+        for tau, kind, expected in self.checks:
+            states = self.state_near(tau)
+            if kind == "status":
+                if len(states) != 1 or expected not in states:
+                    self.fail(f"status at {tau:.1f} within {GUARD} chips of a change")
+            elif kind == "idle":
+                flags = {state == (0, False, False, False) for state in states}
+                if flags != {expected}:
+                    self.fail(f"time load at {tau:.1f} within {GUARD} chips of an idle change")
+        for tau in self.core_resets:
+            for when, words in self.reports:
+                if tau - GUARD < when <= tau:
+                    self.fail(f"report at {when:.1f} close to the core reset at {tau:.1f}")
+
+    # reports
+
+    def report(self, words, parser=False):
+        for start, stop in self.flush_windows:
+            if parser and self.tau >= stop:
+                continue
+            if start - GUARD < self.tau < stop + GUARD:
+                if start + GUARD <= self.tau <= stop - GUARD:
+                    self.discarded = min(self.discarded + 1, 0xFFFF)
+                    return
+                self.fail(f"report at {self.tau:.1f} close to the flush {start:.1f} to {stop:.1f}")
+        self.reports.append((self.tau, words))
+
+    # command parser
+
+    def parse(self):
+        changed = False
+        while True:
+            if self.packet is not None and self.packet.get("held"):
+                if not self.execute_attempt():
+                    return changed
+                changed = True
+                continue
+            if not self.words or self.words[0][0] > self.tau:
+                return changed
+            if any(start <= self.tau < stop for start, stop in self.flush_windows):
+                return changed
+            ready, word, instant = self.words.popleft()
+            self.take_word(word, instant)
+            changed = True
+
+    def take_word(self, word, instant):
+        if word >> 31:
+            if self.mode == "payload":
+                self.report(short_words(RPT_ERROR, self.packet["tag"], ERR_LENGTH), parser=True)
+                self.packet = None
+            opcode = (word >> 27) & 0xF
+            length = (word >> 16) & 0x3F
+            tag = (word >> 8) & 0xFF
+            expected = {CMD_CONFIG: range(1, 17), CMD_TIME: [2], CMD_ATTEMPT: [8], CMD_STATUS: [0]}
+            if opcode not in expected:
+                self.report(short_words(RPT_ERROR, tag, ERR_OPCODE), parser=True)
+                self.mode = "discard"
+            elif length not in expected[opcode]:
+                self.report(short_words(RPT_ERROR, tag, ERR_LENGTH), parser=True)
+                self.mode = "discard"
+            else:
+                self.packet = {"opcode": opcode, "tag": tag, "length": length, "payload": [], "instant": instant}
+                self.mode = "payload"
+                if length == 0:
+                    self.execute()
+        elif self.mode == "payload":
+            self.packet["payload"].append(word & 0x7FFFFFFF)
+            if len(self.packet["payload"]) == self.packet["length"]:
+                self.execute()
+
+    def execute(self):
+        self.mode = "header"
+        opcode = self.packet["opcode"]
+        tag = self.packet["tag"]
+        payload = self.packet["payload"]
+        if opcode == CMD_CONFIG:
+            good = True
+            for word in payload:
+                good &= self.config.apply(word)
+            if not good:
+                self.report(short_words(RPT_ERROR, tag, ERR_FIELD), parser=True)
+        elif opcode == CMD_TIME:
+            value = (payload[0] & 0xFFFFFF) | ((payload[1] & 0xFF) << 24)
+            if value & 1:
+                self.report(short_words(RPT_ERROR, tag, ERR_ODD), parser=True)
+            elif not self.idle():
+                self.checks.append((self.tau, "idle", False))
+                self.report(short_words(RPT_ERROR, tag, ERR_BUSY), parser=True)
+            else:
+                self.checks.append((self.tau, "idle", True))
+
+                # the load lands before the next instant, which becomes half-chip 2T
+                self.epoch = (self.packet["instant"] + 1, value)
+                self.epochs.append(self.epoch)
+                self.first = value
+                self.done = value
+                self.capture(self.instant)
+        elif opcode == CMD_STATUS:
+            waiting, searching, peak, finger = self.activity_state()
+            bits = waiting | (searching << 2) | (peak << 3) | (finger << 4)
+            self.checks.append((self.tau, "status", self.activity_state()))
+            self.report(status_words(tag, self.discarded, bits), parser=True)
+        elif opcode == CMD_ATTEMPT:
+            self.packet["held"] = True
+            self.execute_attempt()
+            return
+        self.packet = None
+
+    def execute_attempt(self):
+        payload = self.packet["payload"]
+        tag = self.packet["tag"]
+        segments = (payload[2] >> 20) & 0xFF
+        header_start = payload[2] & 0xFFFFF
+        if segments == 0 or header_start < 256 * segments:
+            self.report(short_words(RPT_ERROR, tag, ERR_FIELD), parser=True)
+            self.packet = None
+            return True
+        if len(self.queue) >= 2:
+            return False
+        attempt = Attempt(
+            tag=tag,
+            window=(payload[0] & 0xFFFFFF) | ((payload[1] & 0xFF) << 24),
+            segments=segments,
+            header_start=header_start,
+            mask=(payload[3] & 0x1FFFFF) | ((payload[4] & 0x1FFFFF) << 21),
+            lc=(payload[5] & 0x1FFFFF) | ((payload[6] & 0x1FFFFF) << 21),
+            si=payload[7] & 0x7FFF,
+            sq=(payload[7] >> 15) & 0x7FFF,
+            config=replace(self.config),
+            epoch=self.epoch,
+        )
+        self.packet = None
+        ahead = chip_diff(attempt.frame_start(), self.chip)
+        self.margin(abs(ahead - (1 << 20)), f"range of attempt {tag:02x}")
+        if ahead > 1 << 20:
+            self.report(short_words(RPT_RANGE, tag), parser=True)
+            return True
+        self.queue.append(attempt)
+        return True
+
+    # searcher
+
+    def step_search(self):
+        if self.search is None:
+            if not self.queue:
+                return False
+            grid = self.next_grid
+            if self.grid_held[grid] > self.tau:
+                grid ^= 1
+                if self.grid_held[grid] > self.tau:
+                    return False
+            self.next_grid = grid ^ 1
+            self.search = {"attempt": self.queue.pop(0), "segment": 0, "state": "ready", "grid": grid}
+            return True
+        search = self.search
+        attempt = search["attempt"]
+        if search["state"] == "ready":
+            base = (attempt.window + 256 * search["segment"]) % WORD
+            age = chip_diff(self.chip, base)
+            if chip_less(base, self.first):
+                self.report(short_words(RPT_EXPIRED, attempt.tag, search["segment"]))
+                self.search = None
+                return True
+            if age > 720:
+                self.margin(age - 720, f"expired attempt {attempt.tag:02x}")
+                self.report(short_words(RPT_EXPIRED, attempt.tag, search["segment"]))
+                self.search = None
+                return True
+            if age > 511:
+                self.margin(720 - age, f"segment {search['segment']} of attempt {attempt.tag:02x} in time")
+                search["state"] = "run"
+                search["end"] = self.tau + self.timing.segment_chips()
+                return True
+            return False
+        if search["state"] == "run" and self.tau >= search["end"]:
+            search["segment"] += 1
+            search["state"] = "ready" if search["segment"] < attempt.segments else "handoff"
+            return True
+        if search["state"] == "handoff" and self.peak is None:
+            self.peak = {"attempt": attempt, "end": self.tau + self.timing.peak_chips(), "grid": search["grid"]}
+            self.grid_held[search["grid"]] = self.peak["end"]
+            self.search = None
+            return True
+        return False
+
+    # peak unit
+
+    def step_peak(self):
+        peak = self.peak
+        if peak is None:
+            return False
+        if "paths" not in peak:
+            if self.tau < peak["end"]:
+                return False
+            attempt = peak["attempt"]
+            key = ("grid", attempt.window, attempt.segments, attempt.mask, attempt.lc, attempt.si, attempt.sq, attempt.epoch)
+            grid = self.samples.cached(key, lambda: attempt_grid(self.samples, attempt))
+            self.noise, threshold, paths = peak_search(grid, self.noise, attempt.config.factor, attempt.config.noise_shift)
+            self.report(detection_words(attempt, self.noise, threshold, paths))
+            if not paths:
+                self.peak = None
+                return True
+            peak["paths"] = [offset for offset, energy in paths]
+            return True
+        if self.hold is None:
+            self.hold = (peak["attempt"], peak["paths"])
+            self.peak = None
+            return True
+        return False
+
+    # finger engine
+
+    def step_finger(self):
+        if self.finger is None:
+            if self.hold is None:
+                return False
+            attempt, offsets = self.hold
+            self.hold = None
+            start = attempt.frame_start()
+            late = chip_diff(self.chip, start)
+            behind = chip_diff(start, self.done)
+            self.margin(abs(behind), f"busy test of attempt {attempt.tag:02x}")
+            if behind < 0:
+                self.report(short_words(RPT_BUSY, attempt.tag))
+                if self.timing.busy_sets_done:
+                    self.done = self.chip
+                return True
+            self.margin(abs(960 - late), f"overrun test at start of attempt {attempt.tag:02x}")
+            if late > 960:
+                self.report(short_words(RPT_OVERRUN, attempt.tag))
+                self.done = self.chip
+                return True
+            parts, length = frame_layout(attempt.config)
+            self.finger = {
+                "attempt": attempt,
+                "symbols": self.samples.cached(
+                    ("frame", attempt.window, attempt.header_start, attempt.mask, attempt.lc, attempt.si, attempt.sq,
+                     attempt.epoch, tuple(offsets), tuple(vars(attempt.config).items())),
+                    lambda: demodulate(self.samples, attempt, offsets)),
+                "parts": parts,
+                "length": length,
+                # the code generator steps H0 times, once a cycle, before the first chip
+                "begin": self.tau + attempt.header_start / CHIP_CYCLES + 0.2,
+                "processed": 0,
+                "computed": 0,
+                "sent": 0,
+                "last": self.tau,
+                "started": False,
+                "taken": self.tau,
+                "worst": -10**9,
+            }
+            return True
+        finger = self.finger
+        attempt = finger["attempt"]
+        if finger["length"] == 0:
+            self.finger = None
+            self.done = self.chip
+            return True
+        if self.tau < finger["begin"]:
+            finger["last"] = self.tau
+            return False
+        finger["started"] = True
+        start = attempt.frame_start()
+        stored = chip_diff(self.chip, start) - 256
+        rate = CHIP_CYCLES / self.timing.finger_cycles_per_chip
+        limit = finger["processed"] + (self.tau - finger["last"]) * rate
+        finger["last"] = self.tau
+        parts = finger["parts"]
+        if self.ready:
+            finger["sent"] = finger["computed"]
+        room = finger["sent"] + self.timing.output_depth + (1 if self.ready else 0)
+        room_chip = parts[room][0] if room < len(parts) else finger["length"]
+        processed = max(finger["processed"], min(finger["length"], stored, limit, room_chip))
+        finger["processed"] = int(processed) if processed < finger["length"] else finger["length"]
+        while finger["computed"] < len(parts):
+            chip, sf, _, _ = parts[finger["computed"]]
+            if finger["processed"] < chip + sf:
+                break
+            finger["computed"] += 1
+        if self.ready:
+            finger["sent"] = finger["computed"]
+        if finger["processed"] < finger["length"]:
+            lag = chip_diff(self.chip, (start + finger["processed"]) % WORD)
+            finger["worst"] = max(finger["worst"], lag)
+            if lag > 960:
+                self.report(short_words(RPT_OVERRUN, attempt.tag))
+                self.close_frame(cut=True)
+                self.done = self.chip
+                return True
+            return False
+        if finger["sent"] < len(parts):
+            return False
+        self.margin(960 - finger["worst"], f"no overrun of attempt {attempt.tag:02x}")
+        self.close_frame(cut=False)
+        self.done = self.chip
+        return True
+
+    def close_frame(self, cut):
+        for data, first, header, last in self.finger["symbols"]:
+            self.symbols.append(f"{self.frame_count} {data:02x} {first} {header} {last}")
+        if cut:
+            self.symbols.append(f"cut {self.frame_count}")
+        self.frame_count += 1
+        self.finger = None
+
+    # results
+
+    def report_lines(self):
+        lines = []
+        for tau, words in self.reports:
+            lines.append(" ".join("xxxxxxxx" if word is None else f"{word:08x}" for word in words))
+        return lines
+
+
+def run_block(samples, events, timing=NOMINAL):
+    return Block(samples, events, timing).run()
