@@ -1,0 +1,84 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir settings.tcl]
+
+set layout_dir $::env(LAYOUT_DIR)
+set kit_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set platform_dir $::env(PLATFORM_DIR)
+set sram_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+
+proc read_libraries {} {
+  global kit_dir sram_cells
+  define_corners slow fast
+  read_liberty -corner slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach cell $sram_cells {
+    read_liberty -corner slow $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit_dir/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
+  }
+}
+
+proc read_layers {} {
+  global kit_dir sram_cells
+  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach cell $sram_cells {
+    read_lef $kit_dir/sg13g2_sram/lef/$cell.lef
+  }
+}
+
+proc read_timing {} {
+  global platform_dir signal_layers clock_layers
+  read_sdc $::env(FLOW_SDC)
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc open_stage {name} {
+  global layout_dir
+  read_libraries
+  read_db $layout_dir/$name.odb
+  read_timing
+}
+
+proc save_stage {name} {
+  global layout_dir
+  write_db $layout_dir/$name.odb
+  write_def $layout_dir/$name.def
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# the database keeps the netlist's escapes in names (u_lane\[0\].u_lane)
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc sram_entries {} {
+  set entries {}
+  set rest $::sram_row
+  while {[llength $rest] > 0} {
+    if {[lindex $rest 0] eq "channel"} {
+      lappend entries channel
+      set rest [lrange $rest 1 end]
+    } else {
+      lappend entries [lrange $rest 0 2]
+      set rest [lrange $rest 3 end]
+    }
+  }
+  return $entries
+}
+
+proc find_sram {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master_name matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}

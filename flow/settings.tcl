@@ -1,0 +1,70 @@
+# floorplan
+set design revelstoke_each
+set site CoreSite
+set utilization 0.52
+set aspect_ratio 4.0
+set core_margin 20.0
+set macro_halo 15.0
+set channel_width 200.0
+
+# sram row, west to east, against the north edge
+set sram_row {
+  EG0 RM_IHPSG13_1P_512x32_c2_bm_bist {u_grid\[0\].*}
+  EG1 RM_IHPSG13_1P_512x32_c2_bm_bist {u_grid\[1\].*}
+  CB0 RM_IHPSG13_1P_512x64_c2_bm_bist {u_port0.*}
+  channel
+  CB1 RM_IHPSG13_1P_512x64_c2_bm_bist {u_port1.*}
+}
+
+# lane band under the read-data band, east of the west column
+set lane_pattern {^u_lane\[(\d+)\]\.}
+set west_column_end EG1
+set staging_band 60.0
+set lane_density 0.45
+
+# scan
+set scan_chains 8
+set scan_strip 50.0
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set lockup_latch sg13g2_dllrq_1
+set scan_tree_fanout 8
+set scan_tree_buffer sg13g2_buf_4
+set scan_tree_leaf sg13g2_buf_2
+set tie_high sg13g2_tiehi
+set clock_gate sg13g2_slgcp_1
+set sync_first_stage {*sync*.stage1*}
+
+# pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_pitch 4.8
+set centre_segment 400.0
+
+# tracks
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set rail_width 0.44
+set strap_width 3.0
+set strap_pitch 60.48
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set sram_strap_width 2.0
+set sram_strap_pitch 15.0
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# placement
+set place_density_margin 0.15
+
+# repair
+set hold_margin 0.1
