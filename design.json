@@ -9,6 +9,8 @@
     "rtl/each_sram_512x32.sv",
     "rtl/each_async_fifo.sv",
     "rtl/each_link.sv",
+    "rtl/each_cmd_parser.sv",
+    "rtl/each_cmd_report.sv",
     "rtl/each_cmd.sv",
     "rtl/each_capture.sv",
     "rtl/each_buffer_port.sv",
@@ -18,6 +20,8 @@
     "rtl/each_energy.sv",
     "rtl/each_grid_port.sv",
     "rtl/each_peak.sv",
+    "rtl/each_finger_fetch.sv",
+    "rtl/each_finger_combine.sv",
     "rtl/each_finger.sv",
     "rtl/revelstoke_each.sv"
   ],

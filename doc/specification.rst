@@ -274,9 +274,9 @@ first search read to its last energy write.
      - Requirement 262,144 / L
      - Ratio
    * - 12
-     - 21,509
+     - 22,021
      - 21,845
-     - 0.98
+     - 1.01
    * - 16
      - 16,391
      - 16,384

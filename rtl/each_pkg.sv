@@ -1,7 +1,7 @@
 package each_pkg;
 
   // correlator lanes, even, 12 to 24
-  parameter int LANES = 16;
+  parameter int LANES = 18;
   parameter int HALF_LANES = LANES / 2;
   parameter int GROUPS = (512 + LANES - 1) / LANES;
 

@@ -174,7 +174,6 @@ module revelstoke_each
   logic [1:0]       search_word_valid;
   logic [1:0][63:0] search_word;
   logic [1:0]       search_word_pop;
-  logic [1:0]       port_stall;
   logic [1:0]       finger_read_req;
   logic [1:0][8:0]  finger_read_addr;
   logic [1:0]       finger_read_grant;
@@ -193,7 +192,6 @@ module revelstoke_each
     .search_valid (search_word_valid[0]),
     .search_word  (search_word[0]),
     .search_pop   (search_word_pop[0]),
-    .stall        (port_stall[0]),
     .finger_req   (finger_read_req[0]),
     .finger_addr  (finger_read_addr[0]),
     .finger_grant (finger_read_grant[0]),
@@ -213,7 +211,6 @@ module revelstoke_each
     .search_valid (search_word_valid[1]),
     .search_word  (search_word[1]),
     .search_pop   (search_word_pop[1]),
-    .stall        (port_stall[1]),
     .finger_req   (finger_read_req[1]),
     .finger_addr  (finger_read_addr[1]),
     .finger_grant (finger_read_grant[1]),
@@ -222,6 +219,7 @@ module revelstoke_each
   );
 
   // search code generator
+  attempt_t    search_attempt;
   logic        search_code_load;
   logic        search_code_save;
   logic        search_code_restore;
@@ -233,10 +231,10 @@ module revelstoke_each
     .clk     (clk_core),
     .rst_n   (core_rst_n),
     .load    (search_code_load),
-    .lc_init (attempt.lc_state),
-    .si_init (attempt.si_state),
-    .sq_init (attempt.sq_state),
-    .mask    (attempt.lc_mask),
+    .lc_init (search_attempt.lc_state),
+    .si_init (search_attempt.si_state),
+    .sq_init (search_attempt.sq_state),
+    .mask    (search_attempt.lc_mask),
     .save    (search_code_save),
     .restore (search_code_restore),
     .step    (search_code_step),
@@ -245,29 +243,29 @@ module revelstoke_each
   );
 
   // searcher and broadcast root
-  logic [HALF_LANES-1:0] lane_stall;
-  logic [31:0]           bcast_chip0;
-  logic [31:0]           bcast_chip1;
-  logic [HALF_LANES-1:0] bcast_pn_i;
-  logic [HALF_LANES-1:0] bcast_pn_q;
-  logic [HALF_LANES-1:0] bcast_ant;
-  logic [HALF_LANES-1:0] bcast_first;
-  logic [HALF_LANES-1:0] bcast_last;
-  logic [HALF_LANES-1:0] bcast_valid;
-  logic                  dump_shift;
-  logic [LANES:0][17:0]  dump_i_chain;
-  logic [LANES:0][17:0]  dump_q_chain;
-  logic                  dump_valid;
-  logic [8:0]            dump_offset;
-  logic                  dump_first;
-  logic                  dump_grid;
-  logic                  energy_pending;
-  logic [1:0]            grid_held;
-  logic        handoff_valid;
-  logic        handoff_ready;
-  attempt_t    handoff_attempt;
-  logic        handoff_grid;
-  logic [23:0] handoff_cycles;
+  logic [(LANES+3)/4-1:0] lane_stall;
+  logic [31:0]            bcast_chip0;
+  logic [31:0]            bcast_chip1;
+  logic [HALF_LANES-1:0]  bcast_pn_i;
+  logic [HALF_LANES-1:0]  bcast_pn_q;
+  logic [HALF_LANES-1:0]  bcast_ant;
+  logic [HALF_LANES-1:0]  bcast_first;
+  logic [HALF_LANES-1:0]  bcast_last;
+  logic [HALF_LANES-1:0]  bcast_valid;
+  logic                   dump_shift;
+  logic [LANES:0][17:0]   dump_i_chain;
+  logic [LANES:0][17:0]   dump_q_chain;
+  logic                   dump_valid;
+  logic [8:0]             dump_offset;
+  logic                   dump_first;
+  logic                   dump_grid;
+  logic                   energy_pending;
+  logic [1:0]             grid_held;
+  logic                   handoff_valid;
+  logic                   handoff_ready;
+  attempt_t               handoff_attempt;
+  logic                   handoff_grid;
+  logic [23:0]            handoff_cycles;
 
   each_search u_search (
     .clk                 (clk_core),
@@ -278,16 +276,17 @@ module revelstoke_each
     .attempt_valid       (attempt_valid),
     .attempt_ready       (attempt_ready),
     .attempt             (attempt),
+    .current             (search_attempt),
     .busy                (search_busy),
     .expired_valid       (expired_valid),
     .expired_ready       (expired_ready),
     .expired             (expired),
+    .write_req           (write_req),
     .read_req            (search_read_req),
     .read_addr           (search_read_addr),
     .word_valid          (search_word_valid),
     .word                (search_word),
     .word_pop            (search_word_pop),
-    .port_stall          (port_stall),
     .code_load           (search_code_load),
     .code_save           (search_code_save),
     .code_restore        (search_code_restore),

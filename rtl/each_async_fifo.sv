@@ -1,0 +1,122 @@
+module each_async_fifo #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 32
+) (
+  input  logic             test_mode,
+
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  localparam int ADDR = $clog2(DEPTH);
+
+  // pointers
+  logic [ADDR:0] wr_bin;
+  logic [ADDR:0] wr_gray;
+  logic [ADDR:0] wr_bin_next;
+  logic [ADDR:0] wr_gray_next;
+  logic [ADDR:0] rd_gray_at_wr;
+  logic          wr_full;
+  logic          wr_take;
+
+  logic [ADDR:0] rd_bin;
+  logic [ADDR:0] rd_gray;
+  logic [ADDR:0] rd_bin_next;
+  logic [ADDR:0] rd_gray_next;
+  logic [ADDR:0] wr_gray_at_rd;
+  logic          rd_empty;
+  logic          rd_take;
+
+  // write side
+  assign wr_take = wr_valid & ~wr_full;
+  assign wr_bin_next = wr_bin + (ADDR + 1)'(wr_take);
+  assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_bin <= '0;
+      wr_gray <= '0;
+      wr_full <= 1'b0;
+    end else begin
+      wr_bin <= wr_bin_next;
+      wr_gray <= wr_gray_next;
+      wr_full <= wr_gray_next == {~rd_gray_at_wr[ADDR:ADDR-1], rd_gray_at_wr[ADDR-2:0]};
+    end
+  end
+
+  assign wr_ready = ~wr_full;
+
+  each_sync #(
+    .WIDTH (ADDR + 1)
+  ) u_rd_gray_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_at_wr)
+  );
+
+  // storage, one clock gate a word
+  logic [DEPTH-1:0][WIDTH-1:0] words;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : u_word
+    logic word_clk;
+
+    each_clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (wr_take && wr_bin[ADDR-1:0] == ADDR'(i)),
+      .test_enable (test_mode),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
+        words[i] <= '0;
+      end else begin
+        words[i] <= wr_data;
+      end
+    end
+  end
+
+  // read side
+  assign rd_take = rd_ready & ~rd_empty;
+  assign rd_bin_next = rd_bin + (ADDR + 1)'(rd_take);
+  assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_bin <= '0;
+      rd_gray <= '0;
+      rd_empty <= 1'b1;
+    end else begin
+      rd_bin <= rd_bin_next;
+      rd_gray <= rd_gray_next;
+      rd_empty <= rd_gray_next == wr_gray_at_rd;
+    end
+  end
+
+  assign rd_valid = ~rd_empty;
+  assign rd_data = words[rd_bin[ADDR-1:0]];
+
+  each_sync #(
+    .WIDTH (ADDR + 1)
+  ) u_wr_gray_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_at_rd)
+  );
+
+  // each pointer crosses with at most one bit changing a cycle
+  assert property (@(posedge wr_clk) disable iff (!wr_rst_n) $countones(wr_gray ^ $past(wr_gray)) <= 1);
+  assert property (@(posedge rd_clk) disable iff (!rd_rst_n) $countones(rd_gray ^ $past(rd_gray)) <= 1);
+
+endmodule

@@ -1,0 +1,46 @@
+module each_grid_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        energy_req,
+  input  logic        energy_write,
+  input  logic [8:0]  energy_addr,
+  input  logic [31:0] energy_wdata,
+  input  logic        peak_req,
+  input  logic [8:0]  peak_addr,
+  output logic [31:0] rdata
+);
+
+  logic        enable;
+  logic        write;
+  logic [8:0]  addr;
+  logic [31:0] macro_rdata;
+
+  // request mux
+  assign enable = energy_req | peak_req;
+  assign write = energy_req & energy_write;
+  assign addr = energy_req ? energy_addr : peak_addr;
+
+  each_sram_512x32 u_sram (
+    .clk    (clk),
+    .enable (enable),
+    .write  (write),
+    .addr   (addr),
+    .wdata  (energy_wdata),
+    .rdata  (macro_rdata)
+  );
+
+  // The macro output holds between reads and through writes, so this
+  // register loads every cycle and needs no enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= macro_rdata;
+    end
+  end
+
+  // one owner per grid
+  assert property (@(posedge clk) disable iff (!rst_n) !(energy_req && peak_req))
+    else $error("energy and peak requests on one grid");
+
+endmodule
