@@ -1,6 +1,9 @@
-module each_codegen (
+module each_codegen #(
+  parameter bit SNAPSHOT = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        load,
   input  logic [41:0] lc_init,
   input  logic [14:0] si_init,
@@ -33,7 +36,17 @@ module each_codegen (
   assign si_next = {si[13:0], 1'b0} ^ (si[14] ? SI_TAPS : '0);
   assign sq_next = {sq[13:0], 1'b0} ^ (sq[14] ? SQ_TAPS : '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic state_clk;
+  logic saved_clk;
+
+  each_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (load | restore | step),
+    .test_enable (test_mode),
+    .gclk        (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       lc <= '0;
       si <= '0;
@@ -46,24 +59,38 @@ module each_codegen (
       lc <= lc_saved;
       si <= si_saved;
       sq <= sq_saved;
-    end else if (step) begin
+    end else begin
       lc <= lc_next;
       si <= si_next;
       sq <= sq_next;
     end
   end
 
-  // snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lc_saved <= '0;
-      si_saved <= '0;
-      sq_saved <= '0;
-    end else if (save) begin
-      lc_saved <= lc;
-      si_saved <= si;
-      sq_saved <= sq;
+  // snapshot, only where passes replay
+  if (SNAPSHOT) begin : g_snapshot
+    each_clock_gate u_saved_gate (
+      .clk         (clk),
+      .enable      (save),
+      .test_enable (test_mode),
+      .gclk        (saved_clk)
+    );
+
+    always_ff @(posedge saved_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lc_saved <= '0;
+        si_saved <= '0;
+        sq_saved <= '0;
+      end else begin
+        lc_saved <= lc;
+        si_saved <= si;
+        sq_saved <= sq;
+      end
     end
+  end else begin : g_no_snapshot
+    assign saved_clk = 1'b0;
+    assign lc_saved = '0;
+    assign si_saved = '0;
+    assign sq_saved = '0;
   end
 
   // pn bits of the present state

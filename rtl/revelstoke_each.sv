@@ -228,8 +228,9 @@ module revelstoke_each
   logic        search_pn_q;
 
   each_codegen u_search_code (
-    .clk     (clk_core),
-    .rst_n   (core_rst_n),
+    .clk       (clk_core),
+    .rst_n     (core_rst_n),
+    .test_mode (scan_mode),
     .load    (search_code_load),
     .lc_init (search_attempt.lc_state),
     .si_init (search_attempt.si_state),
@@ -414,9 +415,12 @@ module revelstoke_each
   logic        finger_pn_q;
   attempt_t    finger_attempt;
 
-  each_codegen u_finger_code (
-    .clk     (clk_core),
-    .rst_n   (core_rst_n),
+  each_codegen #(
+    .SNAPSHOT (1'b0)
+  ) u_finger_code (
+    .clk       (clk_core),
+    .rst_n     (core_rst_n),
+    .test_mode (scan_mode),
     .load    (finger_code_load),
     .lc_init (finger_attempt.lc_state),
     .si_init (finger_attempt.si_state),
