@@ -11,6 +11,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/check.mk
 
 # reference model and generated cases
 model-test:
