@@ -320,13 +320,14 @@ def status_words(tag, discarded, bits):
 
 @dataclass(frozen=True)
 class Timing:
-    lanes: int = 16
+    lanes: int = 18
     stall: float = 0.01
     peak_cycles: int = 600
     finger_cycles_per_chip: int = 8
     command_delay: float = 0.25
     output_depth: int = 4
     busy_sets_done: bool = False
+    start_overrun_sets_done: bool = True
     fab_reset_pauses: bool = True
     step: float = 0.5
 
@@ -340,18 +341,25 @@ class Timing:
 
 NOMINAL = Timing()
 
+
 # the block's timing is only approximated, so a case must give the same reports
 # and symbols under each of these
-VARIANTS = (
-    NOMINAL,
-    replace(NOMINAL, lanes=18, stall=0.02),
-    replace(NOMINAL, lanes=14, stall=0.0),
-    replace(NOMINAL, command_delay=2.0),
-    replace(NOMINAL, output_depth=0),
-    replace(NOMINAL, output_depth=16),
-    replace(NOMINAL, busy_sets_done=True),
-    replace(NOMINAL, fab_reset_pauses=False),
-)
+def timing_variants(nominal=NOMINAL):
+    return (
+        nominal,
+        replace(nominal, stall=0.05, peak_cycles=1200),
+        replace(nominal, stall=0.0, peak_cycles=300),
+        replace(nominal, finger_cycles_per_chip=16),
+        replace(nominal, command_delay=2.0),
+        replace(nominal, output_depth=0),
+        replace(nominal, output_depth=16),
+        replace(nominal, busy_sets_done=True),
+        replace(nominal, start_overrun_sets_done=False),
+        replace(nominal, fab_reset_pauses=False),
+    )
+
+
+VARIANTS = timing_variants()
 
 
 class Block:
@@ -774,7 +782,8 @@ class Block:
             self.margin(abs(960 - late), f"overrun test at start of attempt {attempt.tag:02x}")
             if late > 960:
                 self.report(short_words(RPT_OVERRUN, attempt.tag))
-                self.done = self.chip
+                if self.timing.start_overrun_sets_done:
+                    self.done = self.chip
                 return True
             parts, length = frame_layout(attempt.config)
             self.finger = {
