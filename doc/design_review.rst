@@ -29,9 +29,11 @@ the README.
        read issues only when a place will be free. The stall freezes the
        address counters, chip selects, root, PN generator and windows, lane
        input registers and accumulators.
-     - bench runs ``stalls_even`` and ``stalls_odd`` (write positions swept
-       over the pass period, bit-exact), and the assertion in
-       ``each_search`` that no stream position is skipped or repeated
+     - bench runs ``stalls_even`` and ``stalls_odd``, and ``lanes`` and
+       ``config`` (jittered sample instants sweep the write position over
+       the pass period with W odd and even, bit-exact), and the assertions
+       in ``each_search`` that the stream position holds in a stall and
+       steps by exactly one otherwise
    * - R2
      - At 16 lanes passes took 16,832 cycles a segment against 16,384,
        because each pass repeated a tail of L/2 - 1 cycles and finger reads
@@ -102,8 +104,9 @@ the README.
      - minor
      - Alignment is stated in stream positions: position m carries buffer
        chip W + 256 s + g L/2 + m and PN chip W + 256 s + m.
-     - bench run ``lanes`` (paths at every lane of many groups on both
-       antennas; the noise mean covers all 512 offsets)
+     - bench run ``lanes`` (every lane 0 to 17 reported in three groups or
+       more and on both antennas, weak paths in every group; the noise mean
+       covers all 512 offsets)
    * - R10
      - A 100 um channel between the chip buffers held capture and arbiter
        cells and 35 pin nets near full density.

@@ -377,9 +377,9 @@ an attempt once the attempt's detection report is formed and the previous
 attempt has left the engine. It processes frame chip c only when
 C > W + H0 + c + 256, so every sample that the chip needs is stored. Eight
 fingers need about 8 cycles a chip against 96. Detection of the last segment
-completes about 440 chips after chip W + 256 S (span 256 chips, search 171 at
-16 lanes, peak search and report about 6), so the engine starts from the ring
-and catches up with the write pointer.
+completes about 420 chips after chip W + 256 S (span 256 chips, search 156
+at 18 lanes, peak search and report about 6), so the engine starts from the
+ring and catches up with the write pointer.
 
 The engine reads a buffer only in free port cycles, at most one word per path
 and antenna every two chips.
