@@ -101,9 +101,10 @@ over its legal range with everything else unchanged.
 18 lanes come nearest the 31,000-cell estimate, 109 cells short, and still
 meet the clock by the layout estimate. A segment then takes 14,856 cycles
 without stalls, 1.02 times 262,144 / 18, within the limit of 1.05.
-``LANES`` should therefore be set to 18. The package still holds 16, and
-every other figure in this record is for 16. Only synthesis has been run at
-18 lanes, and the testbench has not.
+``LANES`` was therefore set to 18. Every other figure in this record is for
+16 lanes. At 18 lanes, with the code generators clock-gated and the finger
+generator's unused snapshot removed, synthesis gives 30,660 logic cells and
+8,114 flops (``placement.rst``).
 
 Area
 ----
