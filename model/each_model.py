@@ -376,6 +376,7 @@ class Block:
         self.frame_count = 0
         self.flush_windows = []
         self.core_resets = []
+        self.handoffs = []
         self.tau = 0.0
         self.pause = 0.0
         self.ready = True
@@ -729,8 +730,12 @@ class Block:
         if search["state"] == "run" and self.tau >= search["end"]:
             search["segment"] += 1
             search["state"] = "ready" if search["segment"] < attempt.segments else "handoff"
+            if search["state"] == "handoff":
+                search["finished"] = self.tau
+                search["peak_waiting"] = None if self.peak is None else self.peak.get("waiting")
             return True
         if search["state"] == "handoff" and self.peak is None:
+            self.handoffs.append((attempt.tag, search["finished"], self.tau, search["peak_waiting"]))
             self.peak = {"attempt": attempt, "end": self.tau + self.timing.peak_chips(), "grid": search["grid"]}
             self.grid_held[search["grid"]] = self.peak["end"]
             self.search = None
@@ -760,6 +765,7 @@ class Block:
             self.hold = (peak["attempt"], peak["paths"])
             self.peak = None
             return True
+        peak.setdefault("waiting", self.tau)
         return False
 
     # finger engine

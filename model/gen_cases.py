@@ -190,7 +190,7 @@ class Scenario:
             data[:, 2 * antenna + 1] = np.clip(np.rint(noisy[:, antenna].imag), -128, 127)
         return data
 
-    def finish(self, watchdog_chips=2000):
+    def finish(self, watchdog_chips=2000, check=None):
         data = self.samples()
         samples = Samples(data)
         events = sorted(self.events, key=lambda event: event[0])
@@ -203,11 +203,13 @@ class Scenario:
         assert not problems, f"{self.name}: time-dependent outcome within {GUARD} chips of its boundary"
         assert block.epochs == self.epochs, f"{self.name}: epochs {block.epochs} against {self.epochs}"
         expected = (self.keyed(block.report_lines()), block.symbols)
+        assert check is None or check(block, GUARD), f"{self.name}: timing check fails"
         if self.run.check:
             for timing in self.run.variants[1:]:
                 other = Block(samples, events, timing).run()
                 bad = [(value, note) for value, note in other.margins if value < 0]
                 assert not bad, f"{self.name}: {timing}: {bad[:3]}"
+                assert check is None or check(other, 0), f"{self.name}: timing check fails with {timing}"
                 result = (self.keyed(other.report_lines()), other.symbols)
                 assert result == expected, f"{self.name}: outcome differs with {timing}"
         self.write(self.run.out, data, events, block, end, watchdog_chips)
@@ -249,6 +251,16 @@ class Scenario:
         watchdog = int((end / 2 + watchdog_chips) * 96)
         case = [BANNER, "instant_cycles = 48", f"jitter = {self.jitter}", f"watchdog_cycles = {watchdog}"]
         (folder / "case.txt").write_text("\n".join(case) + "\n")
+
+
+def detected_paths(block):
+    counts = {}
+    for line in block.report_lines():
+        words = line.split()
+        header = int(words[0], 16)
+        if (header >> 27) & 0xF == 1:
+            counts[(header >> 8) & 0xFF] = int(words[1], 16) & 0x7
+    return counts
 
 
 def summary(block, name):
@@ -355,6 +367,11 @@ def lane_coverage(lanes, plan):
     return table
 
 
+def waits_for_peak(block, margin):
+    return any(waiting is not None and finished - waiting >= margin and handed - finished > margin
+               for tag, finished, handed, waiting in block.handoffs)
+
+
 def lanes(run):
     count = run.lanes
     groups = -(-512 // count)
@@ -364,6 +381,11 @@ def lanes(run):
 
     # an odd spacing alternates the parity of the window, for the stalls
     spacing = (run.search + 3) | 1
+
+    # the finger engine holds the frame of the fourth attempt from the end
+    # until 2 GUARD chips after the search of the last one ends, so that
+    # search waits for the peak unit while the hand-off slot is full as well
+    held = len(plan) - 4
     expected = {}
     for j, chosen in enumerate(plan):
         window = spacing * j
@@ -383,11 +405,16 @@ def lanes(run):
 
         # one frame in three is demodulated, and the two after it start before
         # it ends, so they are busy
-        header_start = run.detect - spacing + 44 if j % 3 == 0 else 256
+        if j == held:
+            header_start = 3 * spacing + 512 + run.search + 2 * GUARD - frame_layout(case.config)[1] - 256
+        elif j % 3 == 0:
+            header_start = run.detect - spacing + 44
+        else:
+            header_start = 256
         instant = 4 if j == 0 else 2 * (window + 200)
         case.attempt(instant, 0x30 + j, window, 1, header_start, paths)
         expected[0x30 + j] = {offset + step for offset in strong for step in (0, 1)}
-    block = case.finish()
+    block = case.finish(check=waits_for_peak)
 
     seen = {}
     for line in block.report_lines():
@@ -455,6 +482,7 @@ def errors(run):
     case.command(18, attempt_words(0x58, 5000, 2, 511, 1, 1, 1, 1))
     case.command(20, [header_word(CMD_CONFIG, 1, 0x59), config_word(5, 0x30)])
     case.command(22, [header_word(CMD_CONFIG, 2, 0x5A), config_word(3, 14), config_word(1, 0x904)])
+    case.command(24, [header_word(CMD_CONFIG, 1, 0x5F), config_word(2, 0x3905)])
     case.attempt(40, 0x5B, 20 + (1 << 20) + 5000 - 256, 1, 256)
 
     # the chip time wraps 600 chips after the load, in the first search
@@ -524,18 +552,32 @@ def config(run):
     spacing = max(run.search + 13, 160) | 1
     case.frame_config(6, 0x72, factor=255, noise_shift=2, scale=12)
     case.attempt(8, 0x74, spacing, 1, 256)
-    case.frame_config(10, 0x75, data=(3, 3, 4))
+    case.frame_config(10, 0x75, data=(0x0D, 4, 2), scale=15)
 
-    # each frame starts after the previous one has been demodulated
+    # each frame starts after the previous one has been demodulated, and the
+    # path at offset 511 is reported once, since 512 is outside the grid
     window = 2 * spacing
     frame = run.detect + 64
-    case.attempt(2 * (window - 40), 0x73, window, 1, frame - window, case.paths([511], [12.0]))
+    case.attempt(2 * (window - 40), 0x73, window, 1, frame - window, case.paths([511, 96], [12.0, 12.0]))
     case.frame_config(2 * (window - 40), 0x77, factor=0x30, noise_shift=1, scale=31)
     window = 3 * spacing
     frame = max(frame + 350, run.detect + 2 * spacing + 58)
     case.attempt(2 * (window - 110), 0x78, window, 1, frame - window,
                  case.paths(spread_offsets(case.rng, 4), [14.0, 11.0, 9.0, 7.0]))
-    return case.finish()
+
+    # a data-only frame of one 256-chip symbol on a single clean path, whose
+    # pilot sums (512 times the gain) are about 29,300 on both antennas
+    window = 4 * spacing
+    frame += 350
+    case.frame_config(2 * (window - 40), 0x79, header=(1, 3, 0), data=(0x85, 8, 1), scale=25, factor=255)
+    strong = [(200, 60 * np.exp(0.3j), 60 * np.exp(1j * (np.pi / 2 - 0.3)))]
+    case.attempt(2 * (window - 40), 0x7A, window, 1, frame - window, strong)
+    block = case.finish()
+
+    paths = detected_paths(block)
+    assert paths[0x73] == 3 and paths[0x7A] == 2, \
+        "config: " + ", ".join(f"{count} paths for {tag:02x}" for tag, count in paths.items())
+    return block
 
 
 CASE_LIST = {
