@@ -8,6 +8,7 @@ WORD = 1 << 32
 HALF = 1 << 31
 ENERGY_MAX = WORD - 1
 CHIP_CYCLES = 96
+COMMAND_DEPTH = 8
 CORE_PERIOD = 8.477
 FAB_PERIOD = 10.0
 GUARD = 40
@@ -377,6 +378,7 @@ class Block:
         self.flush_windows = []
         self.core_resets = []
         self.handoffs = []
+        self.holds = []
         self.tau = 0.0
         self.pause = 0.0
         self.ready = True
@@ -394,6 +396,10 @@ class Block:
         self.config = Config()
         self.discarded = 0
         self.words = deque()
+
+        # words read from the command FIFO since the flush, counting the filler
+        # word that the bench enters after the reset
+        self.taken = 1
         self.mode = "header"
         self.packet = None
         self.queue = []
@@ -416,12 +422,16 @@ class Block:
         self.frame_count = frame_count
         self.activity.append((self.tau, self.activity_state()))
 
-    def fab_reset(self, instant, cycles):
+    def fab_reset(self, instant, cycles, commands=False):
         start = instant / 2 + self.pause
         self.run_until(start)
         self.require_quiet("fabric reset", core=False)
         length = cycles * FAB_PERIOD / (CHIP_CYCLES * CORE_PERIOD) + 0.1
         self.flush_windows.append((start, start + length))
+
+        # after a fabric reset, the commands of the instant reach the bench
+        # before its filler word, which is then left out
+        self.taken = 0 if commands else 1
         self.mode = "header"
         self.packet = None
         # the bench presents the next instant once the reset has ended, and the
@@ -471,7 +481,7 @@ class Block:
                 if kind == "core_reset":
                     self.core_reset(n, argument[0])
                 elif kind == "fab_reset":
-                    self.fab_reset(n, argument[0])
+                    self.fab_reset(n, argument[0], any(event[0] == "cmd" for event in by_instant[n]))
                 else:
                     later.append((kind, argument))
             self.tau = n / 2 + self.pause
@@ -587,7 +597,10 @@ class Block:
         while True:
             if self.packet is not None and self.packet.get("held"):
                 if not self.execute_attempt():
+                    self.watch_hold()
                     return changed
+                if self.holds and self.holds[-1]["end"] is None:
+                    self.holds[-1]["end"] = self.tau
                 changed = True
                 continue
             if not self.words or self.words[0][0] > self.tau:
@@ -595,6 +608,7 @@ class Block:
             if any(start <= self.tau < stop for start, stop in self.flush_windows):
                 return changed
             ready, word, instant = self.words.popleft()
+            self.taken += 1
             self.take_word(word, instant)
             changed = True
 
@@ -657,7 +671,9 @@ class Block:
             self.report(status_words(tag, self.discarded, bits), parser=True)
         elif opcode == CMD_ATTEMPT:
             self.packet["held"] = True
-            self.execute_attempt()
+            if not self.execute_attempt():
+                self.holds.append({"tag": tag, "pointer": (self.taken - 1) % (2 * COMMAND_DEPTH),
+                                   "start": self.tau, "full": None, "end": None})
             return
         self.packet = None
 
@@ -692,6 +708,19 @@ class Block:
             return True
         self.queue.append(attempt)
         return True
+
+    # the held attempt keeps its last word at the head of the command FIFO, and
+    # the read pointer stays on it, so the FIFO is full with a word waiting
+    # outside once COMMAND_DEPTH more words have arrived
+    def watch_hold(self):
+        hold = self.holds[-1]
+        arrived = sum(1 for ready, word, instant in self.words if ready <= self.tau)
+        if hold["full"] is None and arrived >= COMMAND_DEPTH:
+            hold["full"] = self.tau
+
+    def fills(self):
+        return [(hold["tag"], hold["pointer"], hold["end"] - hold["full"]) for hold in self.holds
+                if hold["full"] is not None and hold["end"] is not None and hold["end"] > hold["full"]]
 
     # searcher
 

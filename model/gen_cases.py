@@ -102,6 +102,9 @@ class Scenario:
         for word in words:
             self.events.append((instant, "cmd", word))
 
+    def commands_sent(self):
+        return sum(1 for instant, kind, argument in self.events if kind == "cmd")
+
     def configure(self, instant, tag, writes):
         words = [header_word(CMD_CONFIG, len(writes), tag)]
         for address, value in writes:
@@ -270,7 +273,9 @@ def summary(block, name):
     names = {1: "detect", 2: "error", 3: "expired", 4: "range", 5: "busy", 6: "overrun", 7: "status"}
     counts = ", ".join(f"{names[kind]} {count}" for kind, count in sorted(kinds.items()))
     symbols = sum(1 for line in block.symbols if not line.startswith("cut"))
-    print(f"{name}: {counts}; {symbols} symbols in {block.frame_count} frames")
+    fills = "".join(f"; command FIFO full at read pointer {pointer} for {length:.1f} chips"
+                    for tag, pointer, length in block.fills())
+    print(f"{name}: {counts}; {symbols} symbols in {block.frame_count} frames{fills}")
 
 
 # cases
@@ -370,6 +375,12 @@ def lane_coverage(lanes, plan):
 def waits_for_peak(block, margin):
     return any(waiting is not None and finished - waiting >= margin and handed - finished > margin
                for tag, finished, handed, waiting in block.handoffs)
+
+
+def fills_command_fifo(pointers):
+    def check(block, margin):
+        return any(pointer in pointers and length > margin for tag, pointer, length in block.fills())
+    return check
 
 
 def lanes(run):
@@ -510,16 +521,23 @@ def errors(run):
         mask, lc, si, sq = case.attempt(0, tag, chip(window), segments, header_start,
                                         case.paths(offsets, [14.0, 11.0, 8.0][:paths]), send=False)
         group += attempt_words(tag, chip(window), segments, header_start, mask, lc, si, sq)
+
+    # stray payload words ahead of the group leave the read pointer of the
+    # command FIFO at 8 while 0x63 is held, counting the filler word of the
+    # bench; from 8 to 11 bit 2 of the Gray pointer is set, and a full flag
+    # that misses it lets the configuration words in over unread ones
+    pointer = 1 + case.commands_sent() + len(group) - 1
+    padding = [0] * ((8 - pointer) % 16)
     group.append(header_word(CMD_CONFIG, 8, 0x64))
     group += [config_word(3, 9)] * 7 + [config_word(0, 0x228)]
-    case.command(instant(44), group)
+    case.command(instant(44), padding + group)
     case.time_load(instant(400), 0x65, 0x2000)
 
     # accepted with the searcher idle, just outside the ring
     late = 768 + 2 * run.slow_search + run.slow_peak
     case.attempt(instant(late), 0x5E, chip(late - 780), 1, 256)
     case.status(instant(late + 45), 0x66)
-    return case.finish()
+    return case.finish(check=fills_command_fifo(range(8, 12)))
 
 
 def overrun(run):
@@ -569,10 +587,13 @@ def config(run):
     # pilot sums (512 times the gain) are about 29,300 on both antennas
     window = 4 * spacing
     frame += 350
-    case.frame_config(2 * (window - 40), 0x79, header=(1, 3, 0), data=(0x85, 8, 1), scale=25, factor=255)
+
+    # its 14 command words arrive while 0x78 is held, so that the command FIFO
+    # is full at a read pointer whose Gray bit 2 is clear
+    case.frame_config(2 * (window - 100), 0x79, header=(1, 3, 0), data=(0x85, 8, 1), scale=25, factor=255)
     strong = [(200, 60 * np.exp(0.3j), 60 * np.exp(1j * (np.pi / 2 - 0.3)))]
-    case.attempt(2 * (window - 40), 0x7A, window, 1, frame - window, strong)
-    block = case.finish()
+    case.attempt(2 * (window - 100), 0x7A, window, 1, frame - window, strong)
+    block = case.finish(check=fills_command_fifo([12, 13, 14, 15, 0, 1, 2, 3]))
 
     paths = detected_paths(block)
     assert paths[0x73] == 3 and paths[0x7A] == 2, \

@@ -249,6 +249,23 @@ def test_framing():
     ], lines
 
 
+def fifo_fill(padding):
+    words = []
+    for tag in range(4):
+        words += model.attempt_words(0x20 + tag, 8 * tag, 1, 256, 1, 1, 1, 1)
+    events = [(2, "cmd", word) for word in words + [0] * padding] + [(1500, "end", 0)]
+    return model.Block(np.zeros((1501, 4), np.int64), events).run().fills()
+
+
+def test_command_fifo_fill():
+    # 0x23 is held behind one searching and two queued attempts, and its last
+    # word is the 37th one read, counting the filler word of the bench
+    fills = fifo_fill(8)
+    assert [(tag, pointer) for tag, pointer, length in fills] == [(0x23, 4)], fills
+    assert fills[0][2] > 600, fills
+    assert fifo_fill(7) == []
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     for name, function in tests:
