@@ -17,27 +17,35 @@ proc read_libraries {} {
   }
 }
 
+# the platform's technology LEF is read in place of the kit's, because
+# sign-off cannot read back a DEF that names the kit's via rules (viaTop1Array)
 proc read_layers {} {
-  global kit_dir sram_cells
-  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  global kit_dir platform_dir sram_cells
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
   foreach cell $sram_cells {
     read_lef $kit_dir/sg13g2_sram/lef/$cell.lef
   }
 }
 
-proc read_timing {} {
+# stages behind the clock tree set ::clock_tree_built first, so that the
+# port budgets of the constraints count from the built tree
+proc read_timing {{sdc ""}} {
   global platform_dir signal_layers clock_layers
-  read_sdc $::env(FLOW_SDC)
+  if {$sdc eq ""} { set sdc $::env(FLOW_SDC) }
+  read_sdc $sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-proc open_stage {name} {
+proc open_stage {name {sdc ""}} {
   global layout_dir
   read_libraries
   read_db $layout_dir/$name.odb
-  read_timing
+  read_timing $sdc
 }
 
 proc save_stage {name} {

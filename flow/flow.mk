@@ -10,12 +10,18 @@ PYTHON ?= python3
 LAYOUT_DIR ?= $(or $(BUILD),build)/layout
 SYNTH_NETLIST ?= build/synth/revelstoke_each.v
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 LIMITS ?= signoff/revelstoke_each.limits.toml
 PICTURE_WIDTH ?= 1000
-LAYOUT_STAGES := floorplan scan_swap pins grid place stitch repair
+ROUTED_PICTURE_WIDTH ?= 800
+LAYOUT_STAGES := floorplan scan_swap pins grid place stitch repair cts shift_hold groute droute finish
+SKEW_LIMIT ?= 0.6
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-  FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl
 
@@ -49,13 +55,50 @@ $(LAYOUT_DIR)/6_stitch.odb: $(FLOW_DIR)/stitch.tcl $(LAYOUT_DIR)/5_place.odb
 $(LAYOUT_DIR)/7_placed.odb: $(FLOW_DIR)/repair.tcl $(LAYOUT_DIR)/6_stitch.odb
 	$(call layout_stage,repair)
 
+$(LAYOUT_DIR)/8_cts.odb: $(FLOW_DIR)/cts.tcl $(FUNC_SDC) $(LAYOUT_DIR)/7_placed.odb
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/9_shift.odb: $(FLOW_DIR)/shift_hold.tcl $(SHIFT_SDC) $(LAYOUT_DIR)/8_cts.odb
+	$(call layout_stage,shift_hold)
+
+$(LAYOUT_DIR)/10_groute.odb: $(FLOW_DIR)/groute.tcl $(LAYOUT_DIR)/9_shift.odb
+	$(call layout_stage,groute)
+
+$(LAYOUT_DIR)/11_route.odb: $(FLOW_DIR)/droute.tcl $(LAYOUT_DIR)/10_groute.odb
+	$(call layout_stage,droute)
+
+$(LAYOUT_DIR)/12_final.odb: $(FLOW_DIR)/finish.tcl $(LAYOUT_DIR)/11_route.odb
+	$(call layout_stage,finish)
+
+# the routed layout as sign-off reads it
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/12_final.odb
+	cp $(LAYOUT_DIR)/12_final.def $@
+
+$(LAYOUT_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.py $(LAYOUT_DIR)/final.def
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(TOP) -rd def_file=$(LAYOUT_DIR)/final.def \
+	  -rd "lef_files=$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)" \
+	  -rd "gds_files=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/gds/$(cell).gds)" \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd out_file=$@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+	@tail -n 1 $(LAYOUT_DIR)/logs/gds.log
+
 runs/placed.png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/7_placed.odb
 	@mkdir -p $(dir $@)
-	PDK_ROOT=$(PDK_ROOT) PICTURE_DEF=$(LAYOUT_DIR)/7_placed.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/7_placed.def PICTURE=$@ \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_ROUTES=0 \
 	  $(call run_picture,$(FLOW_DIR)/picture.tcl,$(LAYOUT_DIR)/logs/picture.log)
 
+runs/routed.png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/final.def
+	@mkdir -p $(dir $@)
+	PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ \
+	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_ROUTES=1 \
+	  $(call run_picture,$(FLOW_DIR)/picture.tcl,$(LAYOUT_DIR)/logs/routed_picture.log)
+
 .PHONY: place layout-floorplan layout-place layout-stitch layout-repair layout-picture layout layout-ci \
-  layout-times check-floorplan check-placed check-floorplan-bad layout-clean
+  layout-times check-floorplan check-placed check-floorplan-bad layout-clean cts route final gds \
+  routed-picture check-skew check-skew-bad
 
 layout-floorplan: $(LAYOUT_DIR)/4_grid.odb
 layout-place: $(LAYOUT_DIR)/5_place.odb
@@ -66,6 +109,13 @@ layout: place layout-picture check-placed layout-times
 
 # the placed layout as others read it
 place: $(LAYOUT_DIR)/placed.def
+
+# the routed layout, with the placed one beside it for the early check
+cts: $(LAYOUT_DIR)/8_cts.odb
+route: $(LAYOUT_DIR)/11_route.odb
+final: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
+gds: final $(LAYOUT_DIR)/$(TOP).gds
+routed-picture: runs/routed.png
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/7_placed.odb
 	cp $(LAYOUT_DIR)/7_placed.def $@
@@ -97,3 +147,19 @@ layout-times:
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# clk_core skew over every sink, sram clock pins included, on the routed layout
+SKEW_CHECK = SKEW_CLOCK=clk_core SKEW_PARASITICS=routed SKEW_DB=$(LAYOUT_DIR)/12_final.odb
+
+check-skew: $(LAYOUT_DIR)/12_final.odb check-skew-bad
+	$(LAYOUT_ENV) $(SKEW_CHECK) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(LAYOUT_DIR)/reports/skew.txt \
+	  $(call run_layout,scripts/clock_skew.tcl,$(LAYOUT_DIR)/logs/skew.log)
+	@cat $(LAYOUT_DIR)/reports/skew.txt
+
+# the same layout against a limit of 10 ps must fail
+check-skew-bad: $(LAYOUT_DIR)/12_final.odb
+	@if $(LAYOUT_ENV) $(SKEW_CHECK) SKEW_LIMIT=0.01 SKEW_REPORT=$(LAYOUT_DIR)/reports/skew_bad.txt \
+	    $(call layout_command,scripts/clock_skew.tcl) > $(LAYOUT_DIR)/logs/skew_bad.log 2>&1; then \
+	  echo "skew check passed a limit of 0.01 ns"; exit 1; fi
+	@grep "^FAIL" $(LAYOUT_DIR)/reports/skew_bad.txt
+	@echo "skew check failed the bad case as it should"

@@ -3,6 +3,13 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 6_stitch
 file mkdir $layout_dir/reports
 
+# a buffer at every port, by hand on scan_mode, which buffer_ports passes
+# over while case analysis holds it (scan_en already ends in its own tree)
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -net scan_mode -buffer_cell $port_buffer -buffer_name scan_mode_port -net_name scan_mode_held
+estimate_parasitics -placement
+repair_design
+
 # setup, then hold into the srams, before the clock tree
 estimate_parasitics -placement
 repair_timing -setup

@@ -59,12 +59,29 @@ set ring_offset 4.5
 set sram_strap_width 2.0
 set sram_strap_pitch 15.0
 
-# routing
-set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
-
 # placement
 set place_density_margin 0.15
 
 # repair
+set port_buffer sg13g2_buf_4
 set hold_margin 0.1
+
+# clock tree
+set clock_root_cell sg13g2_buf_16
+set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout 8
+set clock_tree_skew 0.3
+set balance_cell sg13g2_buf_2
+set balance_step 0.1
+set balance_limit 24
+
+# routing
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal1 0.8 Metal2 0.55 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set droute_iterations 64
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

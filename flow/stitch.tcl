@@ -210,7 +210,7 @@ proc partition {items count} {
 proc tree_buffer {master sinks} {
   global block db tree_cells
   set index [incr tree_cells]
-  set buffer [odb::dbInst_create $block [$db findMaster $master] "scan_en_tree_$index"]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] "scan_en_buffer_$index"]
   set net [odb::dbNet_create $block "scan_en_tree_$index"]
   [$buffer findITerm X] connect $net
   set x 0

@@ -35,3 +35,12 @@ is the file named in its first column.
      - not run
      - not run
      - 623,344 (synthesis)
+   * - ``first_pass.rst`` (18 lanes)
+     - after ``8b96c66``
+     - GDS, full sign-off
+     - +0.906
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 824,298

@@ -1,0 +1,120 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 7_placed
+set block [ord::get_db_block]
+file mkdir $layout_dir/reports
+
+# clk_core root at the core centre, on the lane band
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set band_y0 [um [$core yMax]]
+set band_y1 [um [$core yMin]]
+foreach region [$block getRegions] {
+  if {![string match lane_* [$region getName]]} { continue }
+  foreach box [$region getBoundaries] {
+    set band_y0 [expr {min($band_y0, [um [$box yMin]])}]
+    set band_y1 [expr {max($band_y1, [um [$box yMax]])}]
+  }
+}
+if {$band_y0 > $band_y1} {
+  set band_y0 [um [$core yMin]]
+  set band_y1 [um [$core yMax]]
+}
+set trunk_y [expr {($band_y0 + $band_y1) / 2}]
+set root [insert_buffer -net clk_core -buffer_cell $clock_root_cell -location [list $centre_x $trunk_y] \
+  -buffer_name clk_core_root -net_name clk_core_centre]
+
+# trunk buffers east and west, each taking the loads on its side
+set sides {west {} east {}}
+foreach iterm [[[$root findITerm X] getNet] getITerms] {
+  if {![$iterm isInputSignal]} { continue }
+  set box [[$iterm getInst] getBBox]
+  set side [expr {[um [$box xMin]] + [um [$box dx]] / 2 < $centre_x ? "west" : "east"}]
+  dict lappend sides $side "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+$root setDoNotTouch 1
+foreach {side pins} $sides {
+  set x [expr {$side eq "west" ? ($core_x0 + $centre_x) / 2 : ($centre_x + $core_x1) / 2}]
+  set trunk [insert_buffer -buffer_cell $clock_root_cell -load_pins [get_pins $pins] -location [list $x $trunk_y] \
+    -buffer_name clk_core_trunk_$side -net_name clk_core_$side]
+  $trunk setDoNotTouch 1
+  puts [format "cts: trunk %s at %.1f %.1f um drives %d pins" $side $x $trunk_y [llength $pins]]
+}
+detailed_placement
+
+# trees under the trunk, and clk_fab for the link
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -sink_clustering_size $clock_fanout \
+  -max_skew $clock_tree_skew
+report_cts -out_file $layout_dir/reports/cts.rpt
+set_propagated_clock [all_clocks]
+
+# clk_fab is balanced against clk_core at the slow corner, because both
+# carry the one tester clock in shift mode and paths between them then
+# keep their hold checks. Delay buffers go ahead of its tree, at the port.
+proc mean_latency {clock corner} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::clock_gate} { continue }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  return [expr {$total / max(1, $count)}]
+}
+
+estimate_parasitics -placement
+set core_latency [mean_latency clk_core slow]
+set fab_port [$block findBTerm clk_fab]
+set port_box [$fab_port getBBox]
+set port_at [list [expr {[um [$port_box xMin]] + 10}] [um [$port_box yMin]]]
+set delays 0
+while {$delays < $balance_limit} {
+  set gap [expr {$core_latency - [mean_latency clk_fab slow]}]
+  if {$gap < $balance_step / 2} { break }
+  set delay [insert_buffer -net [[$fab_port getNet] getName] -buffer_cell $balance_cell -location $port_at \
+    -buffer_name clk_fab_delay -net_name clk_fab_delayed]
+  $delay setDoNotTouch 1
+  incr delays
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers on clk_fab, mean latency %.3f ns against %.3f ns of clk_core" \
+  $delays [mean_latency clk_fab slow] $core_latency]
+detailed_placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# setup at the slow corner, then hold at the fast one
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+detailed_placement
+check_placement -verbose
+save_stage 8_cts
+
+# reports
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/cts_setup_slow.rpt
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/cts_hold_fast.rpt
+set summary {}
+foreach {corner side} {slow max fast min slow min fast max} {
+  append summary [format "%s %s worst %.3f total %.3f\n" $corner $side \
+    [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+}
+set file [open $layout_dir/reports/cts_timing.txt w]
+puts -nonewline $file $summary
+close $file
+puts -nonewline $summary
+report_design_area

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage 11_route
+file mkdir $layout_dir/reports
+
+# fill without decap cells, whose Metal1 breaks rule M1.b
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# a written netlist cannot hold a cell and a net of one name
+set block [ord::get_db_block]
+set clashes [lmap net [$block getNets] {
+  expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}
+}]
+if {[llength $clashes] > 0} {
+  error "[llength $clashes] nets share a name with a cell, such as [lrange $clashes 0 4]"
+}
+save_stage 12_final
+
+# netlist without cells that have no function
+write_verilog -remove_cells [concat $fill_cells $antenna_cell] $layout_dir/final.v
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/final_setup_slow.rpt
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/final_hold_fast.rpt
+set file [open $layout_dir/reports/final_timing.txt w]
+foreach {corner side} {slow max fast min slow min fast max} {
+  set line [format "%s %s worst %.3f total %.3f" $corner $side \
+    [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+  puts $line
+  puts $file $line
+}
+close $file
+report_design_area
