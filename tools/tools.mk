@@ -47,3 +47,11 @@ equivalence-fault: $(SYNTH_NETLIST)
 	tail -n 3 $(SYNTH_DIR)/fault/eqcheck.out; \
 	if [ $$status -ne 1 ]; then echo "equivalence check gave $$status on a changed gate, not 1"; exit 1; fi
 	@echo "equivalence check found the changed gate"
+
+# netlist of the routed layout, for the scan-shift check
+ROUTED_DB ?= $(BUILD)/layout/12_final.odb
+ROUTED_NETLIST ?= $(BUILD)/layout/12_final.v
+
+$(ROUTED_NETLIST): tools/write_netlist.tcl $(ROUTED_DB)
+	LAYOUT_DB=$(ROUTED_DB) LAYOUT_NETLIST=$@ $(LAYOUT_TOOL) -no_init -no_splash -exit tools/write_netlist.tcl \
+	  > $(@:.v=.log) 2>&1 || { tail -n 30 $(@:.v=.log); exit 1; }
