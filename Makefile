@@ -3,9 +3,9 @@ SHELL := /bin/bash
 TOP := revelstoke_each
 BUILD := build
 CONFIG := signoff/$(TOP).toml
-THREADS ?= 8
+THREADS ?= 4
 
-.PHONY: all test ci bench model-test cases signoff early clean
+.PHONY: all test ci bench model-test cases signoff early check-final clean
 
 all: place
 
@@ -29,12 +29,19 @@ early: $(BUILD)/layout/placed.def
 
 # what CI runs on every landing
 test ci: model-test
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 	$(MAKE) place check-floorplan equivalence early
 
-# everything from a clean checkout, then the whole sign-off
-signoff: place
+# floorplan rules on the final layout
+check-final: $(BUILD)/layout/final.def
+	python3 scripts/check_floorplan.py --limits signoff/$(TOP).limits.toml \
+	  --floorplan $(BUILD)/layout/2_scan.def --placed $(BUILD)/layout/final.def --settings flow/settings.tcl
+
+# everything from a clean checkout to GDS, the whole sign-off, then the own checks
+signoff: gds
 	signoff run $(CONFIG)
+	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) check-reset check-skew check-final
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff

@@ -138,7 +138,9 @@ class Def:
         self.nets = {}
         for item in section(text, "NETS"):
             name = unescape(item.split()[1])
-            self.nets[name] = [(unescape(comp), pin) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", item)]
+            # connections only: routed wiring after the first '+' also holds ( x y ) points
+            connections = item.split(" + ", 1)[0].split("\n+", 1)[0]
+            self.nets[name] = [(unescape(comp), pin) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
 
     def core(self):
         # the floorplan leaves equal margins on opposite sides
