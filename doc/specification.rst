@@ -463,10 +463,14 @@ Floorplan
 ---------
 
 The outline is 4:1, with the long edges north (downconverter) and south
-(decoder). The four SRAMs take 459,646 um2. With about 700,000 um2 of
-standard cells after scan, clock tree and repair, a starting utilization of
-52% gives 2,230,000 um2, a core of about 2,990 x 750 um. The outline is fixed
-from the measured area at RTL freeze.
+(decoder). It was fixed from the measured area at RTL freeze. Synthesis at 18
+lanes gives 623,344 um2 of standard cells. The scan swap adds about 15 um2
+to each of the 8,114 flops (121,710 um2), and the four SRAMs take
+459,645 um2. A starting utilization of 52% then gives a core of
+2,316,700 um2. On the row and site grid the core is 3,039.84 x 763.56 um, and
+the die is 3,080.16 x 808.92 um with the core 20.16 um and 22.68 um inside it
+for the power ring. The clock tree, repair and port buffers raise the
+utilization to about 55%.
 
 The SRAMs form one row against the north edge in R0, pins facing south:
 grids EG0 and EG1 at the west end, then chip buffer CB0, a 200 um sample
