@@ -24,10 +24,13 @@ sign-off run judged.
      - merged with the kit's standard cells and SRAMs
    * - abstract
      - ``revelstoke_each.lef``
-     - pins on Metal2 to Metal4, supply pins on TopMetal2, obstructions
+     - signal pins on Metal2 (north and south edges) and Metal3 (east and
+       west edges), supply pins on TopMetal2, Metal1 to TopMetal1 blocked
+       over the whole outline
    * - timing
      - ``revelstoke_each_<corner>.lib``
-     - one per corner, each written with only that corner loaded
+     - functional mode, one per corner, each written with only that corner
+       loaded
    * - netlist
      - ``revelstoke_each.v``
      - final netlist with scan chains
@@ -38,8 +41,22 @@ sign-off run judged.
      - ``func.sdc``, ``shift.sdc``
      - the block's own constraints, by mode
    * - pin order
-     - ``flow/pin_order.txt``
+     - ``pin_order.txt``
      - the edge and order of every port
+
+The corners are those of the PDK: ``slow`` (1.08 V, 125 C), ``typ``
+(1.20 V, 25 C) and ``fast`` (1.32 V, -40 C, with the SRAMs at -55 C). The
+timing models are written from ``func.sdc`` without its
+``set_driving_cell`` line, because a driving cell on the clock ports would
+be counted into every arc. The case analysis of that mode holds
+``scan_mode`` and ``scan_en`` at 0, so these two pins have no arcs.
+
+The platform's extraction rules hold one nominal model. The typical SPEF is
+that extraction, and the slow and fast files scale its capacitance by 1.12
+and 0.88 (``*C_UNIT``), the spread that the block's sign-off uses at those
+corners. The netlist leaves out fill and antenna cells, but the SPEF files
+still name the antenna diodes. A reader warns about each diode's missing pin
+and leaves out that short branch of the net (about 0.1 fF).
 
 Supplies
 --------

@@ -90,3 +90,21 @@ proc find_sram {master_name pattern} {
   }
   return [lindex $found 0]
 }
+
+# worst paths and slack summary of a stage, prefix names the report files
+proc report_stage_timing {prefix} {
+  global layout_dir
+  report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/${prefix}setup_slow.rpt
+  report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/${prefix}hold_fast.rpt
+  set file [open $layout_dir/reports/${prefix}timing.txt w]
+  foreach {corner side} {slow max fast min slow min fast max} {
+    set line [format "%s %s worst %.3f total %.3f" $corner $side \
+      [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+    puts $line
+    puts $file $line
+  }
+  close $file
+  report_design_area
+}

@@ -24,16 +24,4 @@ write_verilog -remove_cells [concat $fill_cells $antenna_cell] $layout_dir/final
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
-report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/final_setup_slow.rpt
-report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/final_hold_fast.rpt
-set file [open $layout_dir/reports/final_timing.txt w]
-foreach {corner side} {slow max fast min slow min fast max} {
-  set line [format "%s %s worst %.3f total %.3f" $corner $side \
-    [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
-  puts $line
-  puts $file $line
-}
-close $file
-report_design_area
+report_stage_timing final_

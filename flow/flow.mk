@@ -163,3 +163,52 @@ check-skew-bad: $(LAYOUT_DIR)/12_final.odb
 	  echo "skew check passed a limit of 0.01 ns"; exit 1; fi
 	@grep "^FAIL" $(LAYOUT_DIR)/reports/skew_bad.txt
 	@echo "skew check failed the bad case as it should"
+
+# hand-off views of the routed block
+HANDOFF_DIR ?= $(or $(BUILD),build)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SDC := $(LAYOUT_DIR)/func_undriven.sdc
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT_VIEWS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+  $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/pin_order.txt
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
+
+# $(call check_views,files): fail on a missing or empty file, and remove it so that make builds it again
+check_views = @for view in $(1); do \
+  if [ ! -s $$view ]; then echo "hand-off view $$view is missing or empty"; rm -f $$view; exit 1; fi; done
+
+# a driving cell on the clock ports would count into every arc of the models
+$(HANDOFF_SDC): $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_DIR)/handoff.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
+	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(LAYOUT_DIR)/logs/handoff.log)
+	$(call check_views,$(HANDOFF_LAYOUT_VIEWS))
+
+# each corner in a session of its own, so that no other corner's delays leak into its model
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/handoff.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb \
+    $(HANDOFF_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(LAYOUT_DIR)/logs/handoff_$*.log)
+	$(call check_views,$@)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/$(TOP).gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/pin_order.txt: $(FLOW_DIR)/pin_order.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	$(call check_views,$^)
+	@echo "hand-off views in $(HANDOFF_DIR)"

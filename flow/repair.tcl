@@ -22,20 +22,7 @@ save_stage 7_placed
 
 # reports
 estimate_parasitics -placement
-report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/setup_slow.rpt
-report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -format full_clock_expanded > $layout_dir/reports/hold_fast.rpt
-set summary {}
-foreach {corner side} {slow max fast min slow min fast max} {
-  append summary [format "%s %s worst %.3f total %.3f\n" $corner $side \
-    [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
-}
-set file [open $layout_dir/reports/timing.txt w]
-puts -nonewline $file $summary
-close $file
-puts -nonewline $summary
-report_design_area
+report_stage_timing {}
 
 # supply drop with the straps fed throughout, a lower bound until the bumps are known
 set_pdnsim_net_voltage -net VDD -voltage 1.08

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set handoff_dir $::env(HANDOFF_DIR)
+file mkdir $handoff_dir
+
+# standard cells, srams and capacitance scale of each corner
+# The platform's rules hold one nominal model, so the slow and fast files
+# scale its capacitance by the spread that sign-off applies to them.
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C 1.12}
+  typ {typ_1p20V_25C typ_1p20V_25C 1}
+  fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
+}
+
+proc spef_file {corner} {
+  global handoff_dir design
+  return [file join $handoff_dir ${design}_$corner.spef]
+}
+
+if {[info exists ::env(HANDOFF_CORNER)]} {
+  # one corner only, because with several loaded the fast model takes the
+  # slow corner's clock-to-output times
+  set corner $::env(HANDOFF_CORNER)
+  if {![dict exists $corners $corner]} {
+    error "unknown corner $corner"
+  }
+  lassign [dict get $corners $corner] cell_corner sram_corner
+
+  define_corners $corner
+  read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach cell $sram_cells {
+    read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${cell}_$sram_corner.lib
+  }
+  read_db $layout_dir/12_final.odb
+
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef -corner $corner [spef_file $corner]
+
+  # the model must not count a source latency that the chip top sets itself
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
+    $handoff_dir/${design}_$corner.lib
+
+} else {
+  read_db $layout_dir/12_final.odb
+
+  # abstract
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+
+  # netlist without cells that have no function
+  write_verilog -remove_cells [concat $fill_cells $antenna_cell] $handoff_dir/$design.v
+
+  # parasitics
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef [spef_file typ]
+  set input [open [spef_file typ] r]
+  set text [read $input]
+  close $input
+  if {![regexp -indices {\*C_UNIT 1 PF} $text unit]} {
+    error "[spef_file typ] has no capacitance unit of 1 PF to scale"
+  }
+  dict for {corner parts} $corners {
+    set scale [lindex $parts 2]
+    if {$scale == 1} continue
+    set output [open [spef_file $corner] w]
+    puts -nonewline $output [string replace $text {*}$unit "*C_UNIT $scale PF"]
+    close $output
+  }
+}
