@@ -42,6 +42,7 @@ signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) check-reset check-skew check-final
+	$(MAKE) handoff
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff
