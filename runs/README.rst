@@ -44,3 +44,12 @@ is the file named in its first column.
      - 0
      - 0
      - 824,298
+   * - ``clean_signoff.rst`` (18 lanes)
+     - ``1de8109``
+     - GDS, full sign-off, own checks
+     - +0.906
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 824,298
