@@ -60,7 +60,14 @@ RTL and the synthesized netlist, and the floorplan check passed on the final
 layout. Each of these first failed on its faulty copy, as its target
 requires.
 
+The kit's extra DRC rules, which the configuration leaves out at this size,
+were then run once on the same GDS by a copy of the configuration with
+``extra_rules = true`` and ``--only drc``. They found nothing, in 68 min::
+
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 4102 s
+
 The lock check printed N/A in the clone, which had no locked limits beside
-it. The kit's extra DRC rules, the density rules and the stricter antenna
-deck were not run, and the IR figure is a lower bound until the chip's bump
-or strap feed points are known.
+it. The density rules and the stricter antenna deck were not run, and the IR
+figure is a lower bound until the chip's bump or strap feed points are
+known.
