@@ -345,6 +345,14 @@ Where requests meet
    * - attempt packet with two attempts waiting
      - the parser holds it until a place frees; ``cmd_ready`` falls once the
        8-word command FIFO is full
+   * - detection with paths while the finger engine is busy
+     - the attempt waits in the engine's hold register, and the next one in
+       the peak unit. The engine takes them in detection order and makes the
+       busy and overrun tests as it takes each.
+   * - end of a search while the peak unit holds an attempt
+     - the searched attempt waits in the hand-off slot, and its detection
+       report waits with it. The searcher may search one more attempt and
+       then waits with it. Queued attempts may expire meanwhile.
    * - report FIFO full (16 words)
      - the formatter waits; the units that report wait with it
    * - reports from several units in one cycle

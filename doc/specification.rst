@@ -306,6 +306,20 @@ C - (W + 256 s) > 720. The test is made at every segment's start, because a
 queued attempt may wait. An expired attempt ends there: it gives no detection
 report, does not update the noise mean, and frees its grid.
 
+Hand-off
+~~~~~~~~
+
+When the last segment of an attempt ends, the searcher places the attempt and
+its grid in a hand-off slot, from which the peak unit takes it once the peak
+unit is idle. The searcher is free at once and can start the next queued
+attempt on the other grid, after the peak unit has finished reading that
+grid. If that search ends while the slot is still full, the searcher keeps the
+attempt and its grid and starts nothing else until the slot empties. The
+queue then fills behind it, and a queued attempt that has waited too long
+gets an expired report when the searcher takes it. An attempt in the slot or
+held in the searcher has no detection report yet. Its report follows when
+the peak unit has read its grid.
+
 Detection
 ---------
 
@@ -384,12 +398,57 @@ ring and catches up with the write pointer.
 The engine reads a buffer only in free port cycles, at most one word per path
 and antenna every two chips.
 
+Waiting attempts
+~~~~~~~~~~~~~~~~
+
+An attempt with paths that is detected while the engine is busy waits in the
+engine's hold register, which keeps its paths, long-code mask, generator
+states and latched configuration. While the hold register is full, the peak
+unit keeps the next attempt with paths after offering its detection report,
+and takes no new attempt from the hand-off slot until the hold register
+empties. An attempt without paths never waits for the engine. The places are,
+from the engine back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+     - Detection report
+   * - finger engine
+     - the attempt being demodulated
+     - sent
+   * - hold register
+     - the next attempt with paths
+     - sent
+   * - peak unit
+     - the attempt after that, with its paths
+     - sent
+   * - hand-off slot
+     - a searched attempt and its grid
+     - not yet formed
+   * - searcher
+     - a searched attempt and its grid, while the slot is full
+     - not yet formed
+   * - queue
+     - two accepted attempts
+     - not yet formed
+
+At most two detected attempts therefore wait for the engine, and two more
+searched attempts wait for the peak unit. Behind them the queue fills, the
+parser holds the next attempt packet and ``cmd_ready`` falls. Each attempt
+moves up as soon as the place ahead of it is free, so attempts reach the
+engine in the order of their detection and none is dropped or overwritten.
+In a status report the searcher counts as busy while it or its hand-off slot
+holds an attempt, the peak unit while it holds one, and the finger engine
+while it or its hold register does.
+
 Busy and overrun
 ~~~~~~~~~~~~~~~~
 
 Let D be the value of C when the engine last finished or abandoned an
 attempt (0 after reset, T after a time load). When the engine takes an
-attempt with P above 0:
+attempt with P above 0, however long it has waited:
 
 * if W + H0 < D, the header started before the previous demodulation ended:
   the attempt gets a busy report and no symbols;

@@ -404,6 +404,7 @@ class Block:
         self.packet = None
         self.queue = []
         self.search = None
+        self.slot = None
         self.grid_held = [0.0, 0.0]
         self.next_grid = 0
         self.peak = None
@@ -452,6 +453,8 @@ class Block:
         if self.finger is not None and self.tau - self.finger["taken"] < GUARD:
             self.fail(f"{what} close to the start of a frame")
         search = self.search
+        if self.slot is not None:
+            self.fail(f"{what} while a search hands off")
         if search is not None:
             if search["state"] == "handoff":
                 self.fail(f"{what} while a search hands off")
@@ -529,7 +532,7 @@ class Block:
     def activity_state(self):
         return (
             len(self.queue),
-            self.search is not None,
+            self.search is not None or self.slot is not None,
             self.peak is not None,
             self.finger is not None or self.hold is not None,
         )
@@ -725,13 +728,23 @@ class Block:
     # searcher
 
     def step_search(self):
+        # the hand-off slot frees the searcher while its attempt waits for the
+        # peak unit
+        slot = self.slot
+        if slot is not None and self.peak is None:
+            attempt = slot["attempt"]
+            self.handoffs.append((attempt.tag, slot["finished"], slot["entered"], self.tau, slot["peak_waiting"]))
+            self.peak = {"attempt": attempt, "end": self.tau + self.timing.peak_chips(), "grid": slot["grid"]}
+            self.grid_held[slot["grid"]] = self.peak["end"]
+            self.slot = None
+            return True
         if self.search is None:
             if not self.queue:
                 return False
             grid = self.next_grid
-            if self.grid_held[grid] > self.tau:
+            if not self.grid_free(grid):
                 grid ^= 1
-                if self.grid_held[grid] > self.tau:
+                if not self.grid_free(grid):
                     return False
             self.next_grid = grid ^ 1
             self.search = {"attempt": self.queue.pop(0), "segment": 0, "state": "ready", "grid": grid}
@@ -763,13 +776,14 @@ class Block:
                 search["finished"] = self.tau
                 search["peak_waiting"] = None if self.peak is None else self.peak.get("waiting")
             return True
-        if search["state"] == "handoff" and self.peak is None:
-            self.handoffs.append((attempt.tag, search["finished"], self.tau, search["peak_waiting"]))
-            self.peak = {"attempt": attempt, "end": self.tau + self.timing.peak_chips(), "grid": search["grid"]}
-            self.grid_held[search["grid"]] = self.peak["end"]
+        if search["state"] == "handoff" and self.slot is None:
+            self.slot = dict(search, entered=self.tau)
             self.search = None
             return True
         return False
+
+    def grid_free(self, grid):
+        return self.grid_held[grid] <= self.tau and (self.slot is None or self.slot["grid"] != grid)
 
     # peak unit
 

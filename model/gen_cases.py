@@ -374,7 +374,7 @@ def lane_coverage(lanes, plan):
 
 def waits_for_peak(block, margin):
     return any(waiting is not None and finished - waiting >= margin and handed - finished > margin
-               for tag, finished, handed, waiting in block.handoffs)
+               for tag, finished, slotted, handed, waiting in block.handoffs)
 
 
 def fills_command_fifo(pointers):
@@ -540,21 +540,55 @@ def errors(run):
     return case.finish(check=fills_command_fifo(range(8, 12)))
 
 
+def waits_behind_engine(expired):
+    def check(block, margin):
+        first = {}
+        for tau, words in block.reports:
+            first.setdefault(((words[0] >> 27) & 0xF, (words[0] >> 8) & 0xFF), tau)
+        release = first[(6, 0x70)]
+        searches = {tag: (finished, slotted) for tag, finished, slotted, handed, waiting in block.handoffs}
+        finished, slotted = searches[0x76]
+        return (first[(1, 0x74)] < release - margin < first[(1, 0x75)] - margin
+                and slotted - finished > margin and finished - expired < 720 - margin
+                and 0 <= first[(3, 0x77)] - release < GUARD and waits_for_peak(block, margin))
+    return check
+
+
 def overrun(run):
-    case = Scenario(run, "overrun", seed=808)
+    # 0x70 stops after 16 frame chips, with four symbols in the output queue,
+    # and is abandoned 960 chips later, after the four searches below, or 48
+    # chips after that with a deep output queue
+    release = max(1232, 512 + 5 * run.search + 3 * GUARD)
+    case = Scenario(run, "overrun", seed=808, instants=2 * release + 1600)
     case.frame_config(2, 0x01, header=(1, 2, 8), data=(2, 2, 64), scale=11)
-    case.attempt(4, 0x70, 0, 1, 256, case.paths(spread_offsets(case.rng, 4), [15.0, 12.0, 9.0, 7.0]))
+    case.attempt(4, 0x70, 0, 1, release - 976, case.paths(spread_offsets(case.rng, 4), [15.0, 12.0, 9.0, 7.0]))
     case.frame_config(6, 0x71, header=(1, 3, 2), data=(2, 2, 4), scale=12)
     case.event(2 * 600, "ready", 0)
-    case.event(2 * 1300, "ready", 1)
+    case.event(2 * (release + 68), "ready", 1)
 
-    # 0x70 overruns near chip 1,240, or 1,290 with a deep output queue, and the
-    # frame of 0x72 starts after that and is stored just after its detection
-    frame = 1290
-    window = frame + 276 - run.detect
-    paths = case.paths(spread_offsets(case.rng, 4), [15.0, 12.0, 9.0, 7.0])
-    case.attempt(2 * 1200, 0x72, window, 1, frame - window, paths)
-    return case.finish()
+    # while 0x70 holds the engine, 0x72 waits in its hold register, 0x74 in
+    # the peak unit, 0x75 in the hand-off slot and 0x76 in the searcher. 0x77
+    # is still in time when the search of 0x76 ends, but has expired when the
+    # searcher takes it. The frame of 0x72 starts after 0x70 is abandoned,
+    # and that of 0x74 after 0x72 has been demodulated. The headers of 0x75
+    # and 0x76 start before the end of 0x74, so they are busy.
+    frame = release + 58
+    window = run.search
+    case.attempt(8, 0x72, window, 1, frame - window, case.paths(spread_offsets(case.rng, 4), [15.0, 12.0, 9.0, 7.0]))
+    case.frame_config(10, 0x73, header=(3, 2, 2), data=(5, 3, 1), scale=10)
+    frame += 32 + 256 + 48
+    window = 2 * run.search
+    case.attempt(10, 0x74, window, 1, frame - window, case.paths(spread_offsets(case.rng, 4), [15.0, 12.0, 9.0, 7.0]))
+    for k, tag in [(3, 0x75), (4, 0x76)]:
+        window = k * run.search
+        case.attempt(2 * (512 + (k - 2) * run.search + 40), tag, window, 1, frame + 4 - window,
+                     case.paths(spread_offsets(case.rng, 3), [14.0, 11.0, 8.0]))
+    expired = release - 780
+    instant = 2 * (512 + 3 * run.search + 40)
+    case.attempt(instant, 0x77, expired, 1, 256)
+    case.frame_config(instant, 0x78, header=(1, 4, 1), data=(2, 4, 1), scale=9)
+    case.status(2 * (release - 70), 0x79)
+    return case.finish(check=waits_behind_engine(expired))
 
 
 def config(run):

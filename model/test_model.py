@@ -266,6 +266,58 @@ def test_command_fifo_fill():
     assert fifo_fill(7) == []
 
 
+# attempts waiting behind a busy finger engine
+
+def test_waiting_attempts():
+    header = model.header_word
+    config = model.config_word
+    data = small_case(3, 4200)
+    events = [(2, "cmd", word) for word in [header(model.CMD_CONFIG, 3, 0x30), config(0, 0x200),
+                                            config(1, 0x1201), config(2, 0x1202)]]
+
+    # 0x31 holds the engine until its frame has been stored at chip 1,364, and
+    # the frame of 0x32 follows it; 0x33 starts after 0x32 has been
+    # demodulated, and 0x34 and 0x35 before the end of 0x33
+    attempts = [(0x31, 0, 1100, 4), (0x32, 157, 1400, 4), (0x33, 314, 1700, 4), (0x34, 471, 1710, 680),
+                (0x35, 628, 1710, 840), (0x36, 600, 856, 1000)]
+    for n, (tag, window, frame, chip) in enumerate(attempts):
+        words = model.attempt_words(tag, window, 1, frame - window, 0x2B0F00FF0F1 + n, 0x1F3C5A96E01, 0x5A5A, 0x0F0F)
+        events += [(2 * chip, "cmd", word) for word in words]
+    events += [(2 * 1000, "cmd", word) for word in [header(model.CMD_CONFIG, 1, 0x37), config(3, 9)]]
+    events += [(2 * 1320, "cmd", header(model.CMD_STATUS, 0, 0x38)), (4100, "end", 0)]
+    block = model.Block(data, events).run()
+
+    first = {}
+    for tau, words in block.reports:
+        first.setdefault(((words[0] >> 27) & 0xF, (words[0] >> 8) & 0xFF), (tau, words))
+    assert sorted(first) == [(1, 0x31), (1, 0x32), (1, 0x33), (1, 0x34), (1, 0x35), (3, 0x36), (5, 0x34), (5, 0x35),
+                             (7, 0x38)], sorted(first)
+    assert first[(7, 0x38)][1][4] == 0x1D
+
+    # 0x32 is held and 0x33 is in the peak unit when 0x31 ends, 0x34 in the
+    # hand-off slot and 0x35 in the searcher, and 0x36 expires behind them
+    searches = {tag: (finished, slotted, handed) for tag, finished, slotted, handed, waiting in block.handoffs}
+    finished, release, handed = searches[0x35]
+    assert first[(1, 0x33)][0] + 300 < release < first[(1, 0x34)][0]
+    assert searches[0x34][1] + 200 < searches[0x34][2] == release
+    assert finished + 40 < release <= first[(3, 0x36)][0] < release + 40
+    assert finished < 600 + 720 < release
+
+    # each held frame keeps its own paths and configuration
+    frames = []
+    for n in range(3):
+        tag, window, frame, chip = attempts[n]
+        words = first[(1, tag)][1]
+        offsets = [words[7 + 3 * p] for p in range(words[1] & 7)]
+        attempt = model.Attempt(tag=tag, window=window, segments=1, header_start=frame - window,
+                                mask=0x2B0F00FF0F1 + n, lc=0x1F3C5A96E01, si=0x5A5A, sq=0x0F0F,
+                                config=model.Config(factor=0, hdr_walsh=1, hdr_sf_log2=2, hdr_count=1,
+                                                    data_walsh=2, data_sf_log2=2, data_count=1))
+        frames += [f"{n} {symbol:02x} {first_flag} {header_flag} {last}"
+                   for symbol, first_flag, header_flag, last in model.demodulate(model.Samples(data), attempt, offsets)]
+    assert block.symbols == frames, block.symbols
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     for name, function in tests:
