@@ -228,7 +228,9 @@ The command parser handles framing as follows:
   packet with error code 2 (tagged with the cut packet's tag), and starts a
   new packet.
 
-A packet takes effect when its last word is taken from the FIFO.
+A packet takes effect when its last word is taken from the FIFO. An accepted
+time load is the exception: it takes effect at the next chip-buffer word
+boundary, and the parser takes no further word until then.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,9 +319,18 @@ Reports
      - w0, w1 = chip time C; w2 [15:0] = reports discarded by a flush,
        saturating; w3 [1:0] = attempts waiting, [2] searcher busy, [3] peak
        unit busy, [4] finger engine busy
+   * - 8
+     - time loaded
+     - 2
+     - w0 [23:0] = replaced chip time[23:0], w1 [7:0] = replaced chip
+       time[31:24]
 
-The tag of an attempt's reports is the tag of its attempt packet. Error
-codes: 1 unknown opcode, 2 wrong length or cut packet, 3 bad field, 4 time
+The tag of an attempt's reports is the tag of its attempt packet, and the
+tag of a time-loaded report is that of its time-load packet. The replaced
+chip time R is the chip that the first sample of the next word would have had
+without the load. Counting samples from 0 at the previous core reset, or at
+the previous time load to chip C0 (0 after a reset), sample 2 (R - C0) is the
+first sample of the loaded chip T, phase 0. Error codes: 1 unknown opcode, 2 wrong length or cut packet, 3 bad field, 4 time
 load while busy, 5 odd time load.
 
 Where requests meet
@@ -342,6 +353,15 @@ Where requests meet
      - accepted attempts keep the configuration latched at acceptance
    * - time load against any attempt in the block
      - refused with error code 4; nothing changes
+   * - accepted time load against a partly assembled word
+     - the load waits for the word's remaining samples and takes effect after
+       its write; the next sample is half-chip 2T and no sample is dropped
+   * - command packet behind an accepted time load
+     - the parser holds it until the load has taken effect; ``cmd_ready``
+       falls once the 8-word command FIFO is full
+   * - fabric reset while an accepted time load waits
+     - the load still takes effect; its time-loaded report, if completed
+       while the flush is in force, is discarded and counted
    * - attempt packet with two attempts waiting
      - the parser holds it until a place frees; ``cmd_ready`` falls once the
        8-word command FIFO is full

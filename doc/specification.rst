@@ -84,7 +84,8 @@ between instants.
 
 The capture unit numbers samples with a half-chip counter h. The first
 sample after a core reset has h = 0, and the first after a time load of chip T
-has h = 2T. Sample h belongs to chip h >> 1, phase h & 1. A chip-buffer word
+has h = 2T, where the load takes effect at a word boundary (see Command
+processing). Sample h belongs to chip h >> 1, phase h & 1. A chip-buffer word
 holds four consecutive half-chips:
 
 .. list-table::
@@ -110,7 +111,8 @@ Chip X is overwritten when C passes X + 1,024. All chip arithmetic is modulo
 2^32, and a comparison a < b means that (a - b) mod 2^32 is 2^31 or more.
 
 The first valid chip F is 0 after reset and T after a time load. Samples
-before F are never used.
+before F are never used. The ring is full once C - F has reached 1,024, and it
+stays marked full until the next reset or time load.
 
 PN generators
 -------------
@@ -301,10 +303,16 @@ The search of a segment takes at most 240 chips at 12 lanes and more, with
 stalls. A segment whose span is complete at C = W + 256 s + 512 is searched
 before chip W + 256 s is overwritten at C = W + 256 s + 1,024, with a guard of
 64 chips. When the searcher is ready to start segment s of an attempt, it
-gives the attempt an expired report instead if W + 256 s < F, or if
-C - (W + 256 s) > 720. The test is made at every segment's start, because a
-queued attempt may wait. An expired attempt ends there: it gives no detection
-report, does not update the noise mean, and frees its grid.
+gives the attempt an expired report instead if W + 256 s < F while the ring is
+not full, or if C - (W + 256 s) > 720. The test is made at every segment's
+start, because a queued attempt may wait. An expired attempt ends there: it
+gives no detection report, does not update the noise mean, and frees its grid.
+
+F is compared only until the ring is full. Being modulo 2^32, the comparison
+with F would turn over once C has run 2^31 chips (about 29 minutes) past it,
+and every attempt would then expire. Once the ring is full, C - F is at least
+1,024, so a segment that passes the guard test has W + 256 s >= C - 720 > F,
+and a segment before F still expires through the guard test.
 
 Detection
 ---------
@@ -388,11 +396,12 @@ Busy and overrun
 ~~~~~~~~~~~~~~~~
 
 Let D be the value of C when the engine last finished or abandoned an
-attempt (0 after reset, T after a time load). When the engine takes an
+attempt (0 after reset, T after a time load). D is aged once C - D has
+exceeded 960, and stays aged until D next changes. When the engine takes an
 attempt with P above 0:
 
-* if W + H0 < D, the header started before the previous demodulation ended:
-  the attempt gets a busy report and no symbols;
+* if W + H0 < D and D is not aged, the header started before the previous
+  demodulation ended: the attempt gets a busy report and no symbols;
 * otherwise, if C - (W + H0) > 960, its first chip is within 64 chips of being
   overwritten: the attempt gets an overrun report and no symbols.
 
@@ -400,6 +409,11 @@ While running, the engine abandons the attempt with an overrun report when
 C - (W + H0 + c) > 960 for the oldest frame chip c not yet processed. That
 happens only when ``sym_ready`` holds the engine back. The frame then stops
 without ``sym_last``, and the next frame's ``sym_first`` shows the cut.
+
+The busy test is dropped once D is aged for the same reason as the test
+against F. An attempt that passes the overrun test then has
+W + H0 >= C - 960 > D, and one with its header before D gets the overrun
+report instead of the busy report.
 
 Command processing
 ------------------
@@ -424,15 +438,25 @@ full the parser holds the next attempt packet, the command FIFO fills and
 
 A time load is refused with error code 5 if the value is odd, and with
 error code 4 unless the block is idle: no attempt queued, searching, in the
-peak unit or in the finger engine. An accepted time load sets h = 2T, C = T,
-F = T and D = T, and drops a partly assembled word.
+peak unit or in the finger engine.
+
+An accepted time load takes effect at the next word boundary. That is at once
+if no word is partly assembled, and otherwise after the word in assembly has
+been written. It then sets h = 2T, C = T, F = T and D = T, and clears the
+ring-full mark. No sample is dropped. The load gives a time-loaded report
+with the chip time it replaced, which is the chip that the first sample of the
+next word would have had without the load. The parser takes no further word
+until the load has taken effect, so no attempt can be accepted against the
+old time. A load waits for up to three more sample instants, so samples must
+keep arriving. A fabric reset does not cancel an accepted load.
 
 Reports
 -------
 
 Every accepted packet that names an attempt ends in exactly one of these
 reports for it: detection, expired, range, or error. A detection report with
-paths may be followed by a busy or overrun report for the same attempt.
+paths may be followed by a busy or overrun report for the same attempt. A
+time-load packet ends in exactly one time-loaded or error report.
 Reports of one attempt leave in that order. Between attempts, and between an
 attempt's report and an error or status report, the order is free.
 

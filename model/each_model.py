@@ -24,6 +24,7 @@ RPT_RANGE = 4
 RPT_BUSY = 5
 RPT_OVERRUN = 6
 RPT_STATUS = 7
+RPT_TIME = 8
 
 CMD_CONFIG = 1
 CMD_TIME = 2
@@ -317,6 +318,10 @@ def status_words(tag, discarded, bits):
     return [header_word(RPT_STATUS, 4, tag), UNCOMPARED, UNCOMPARED, discarded, bits]
 
 
+def time_words(tag, chip):
+    return [header_word(RPT_TIME, 2, tag), chip & 0xFFFFFF, chip >> 24]
+
+
 # block timing
 
 @dataclass(frozen=True)
@@ -384,6 +389,17 @@ class Block:
         self.ready = True
         self.reset_core(0)
 
+    # D, the chip time at which the finger engine last let go of an attempt,
+    # and whether C - D has exceeded 960 since it last changed
+    @property
+    def done(self):
+        return self.done_chip
+
+    @done.setter
+    def done(self, value):
+        self.done_chip = value
+        self.aged = False
+
     # resets
 
     def reset_core(self, instant):
@@ -392,6 +408,8 @@ class Block:
         self.chip = 0
         self.first = 0
         self.done = 0
+        self.full = False
+        self.loading = None
         self.noise = None
         self.config = Config()
         self.discarded = 0
@@ -445,6 +463,8 @@ class Block:
             self.fail(f"{what} with command word {word:08x} still queued")
         if self.packet is not None and self.packet.get("held"):
             self.fail(f"{what} while an attempt packet is held")
+        if self.loading is not None:
+            self.fail(f"{what} while a time load waits")
         if not core:
             return
         if self.peak is not None or (self.hold is not None and self.finger is None):
@@ -487,6 +507,8 @@ class Block:
             self.tau = n / 2 + self.pause
             self.instant = n
             self.capture(n)
+            if self.loading is not None and n >= self.loading["boundary"] - 1:
+                self.take_load()
             for kind, argument in later:
                 if kind == "cmd":
                     self.words.append((self.tau + self.timing.command_delay, argument[0], n))
@@ -508,8 +530,12 @@ class Block:
         first_instant, first_chip = self.epoch
         if n < first_instant:
             self.chip = first_chip
-            return
-        self.chip = (first_chip + 2 * ((n - first_instant + 1) // 4)) % WORD
+        else:
+            self.chip = (first_chip + 2 * ((n - first_instant + 1) // 4)) % WORD
+        if chip_diff(self.chip, self.first) >= 1024:
+            self.full = True
+        if chip_diff(self.chip, self.done) > 960:
+            self.aged = True
 
     def run_until(self, tau):
         while self.tau + self.timing.step <= tau:
@@ -603,7 +629,7 @@ class Block:
                     self.holds[-1]["end"] = self.tau
                 changed = True
                 continue
-            if not self.words or self.words[0][0] > self.tau:
+            if self.loading is not None or not self.words or self.words[0][0] > self.tau:
                 return changed
             if any(start <= self.tau < stop for start, stop in self.flush_windows):
                 return changed
@@ -658,12 +684,14 @@ class Block:
             else:
                 self.checks.append((self.tau, "idle", True))
 
-                # the load lands before the next instant, which becomes half-chip 2T
-                self.epoch = (self.packet["instant"] + 1, value)
-                self.epochs.append(self.epoch)
-                self.first = value
-                self.done = value
-                self.capture(self.instant)
+                # the load lands before the next instant and takes effect at
+                # the first word boundary from there
+                first_instant, first_chip = self.epoch
+                words = -(-max(0, self.packet["instant"] + 1 - first_instant) // 4)
+                self.loading = {"tag": tag, "value": value, "boundary": first_instant + 4 * words,
+                                "replaced": (first_chip + 2 * words) % WORD}
+                if self.instant >= self.loading["boundary"] - 1:
+                    self.take_load()
         elif opcode == CMD_STATUS:
             waiting, searching, peak, finger = self.activity_state()
             bits = waiting | (searching << 2) | (peak << 3) | (finger << 4)
@@ -676,6 +704,17 @@ class Block:
                                    "start": self.tau, "full": None, "end": None})
             return
         self.packet = None
+
+    def take_load(self):
+        load = self.loading
+        self.loading = None
+        self.epoch = (load["boundary"], load["value"])
+        self.epochs.append(self.epoch)
+        self.first = load["value"]
+        self.done = load["value"]
+        self.full = False
+        self.report(time_words(load["tag"], load["replaced"]), parser=True)
+        self.capture(self.instant)
 
     def execute_attempt(self):
         payload = self.packet["payload"]
@@ -741,7 +780,7 @@ class Block:
         if search["state"] == "ready":
             base = (attempt.window + 256 * search["segment"]) % WORD
             age = chip_diff(self.chip, base)
-            if chip_less(base, self.first):
+            if chip_less(base, self.first) and not self.full:
                 self.report(short_words(RPT_EXPIRED, attempt.tag, search["segment"]))
                 self.search = None
                 return True
@@ -810,6 +849,8 @@ class Block:
             behind = chip_diff(start, self.done)
             self.margin(abs(behind), f"busy test of attempt {attempt.tag:02x}")
             if behind < 0:
+                self.margin(abs(chip_diff(self.chip, self.done) - 960), f"age of D at attempt {attempt.tag:02x}")
+            if behind < 0 and not self.aged:
                 self.report(short_words(RPT_BUSY, attempt.tag))
                 if self.timing.busy_sets_done:
                     self.done = self.chip

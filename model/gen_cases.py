@@ -270,7 +270,7 @@ def summary(block, name):
     kinds = defaultdict(int)
     for line in block.report_lines():
         kinds[(int(line.split()[0], 16) >> 27) & 0xF] += 1
-    names = {1: "detect", 2: "error", 3: "expired", 4: "range", 5: "busy", 6: "overrun", 7: "status"}
+    names = {1: "detect", 2: "error", 3: "expired", 4: "range", 5: "busy", 6: "overrun", 7: "status", 8: "time"}
     counts = ", ".join(f"{names[kind]} {count}" for kind, count in sorted(kinds.items()))
     symbols = sum(1 for line in block.symbols if not line.startswith("cut"))
     fills = "".join(f"; command FIFO full at read pointer {pointer} for {length:.1f} chips"
@@ -496,16 +496,18 @@ def errors(run):
     case.command(24, [header_word(CMD_CONFIG, 1, 0x5F), config_word(2, 0x3905)])
     case.attempt(40, 0x5B, 20 + (1 << 20) + 5000 - 256, 1, 256)
 
-    # the chip time wraps 600 chips after the load, in the first search
+    # the chip time wraps 600 chips after the load, in the first search; the
+    # load lands after instant 60, the first of a word, and takes effect once
+    # the word is complete
     load = WORD - 600
     case.time_load(60, 0x5C, load)
-    case.new_epoch(61, load)
+    case.new_epoch(64, load)
 
     def chip(relative):
         return (load + relative) % WORD
 
     def instant(relative):
-        return 61 + 2 * relative
+        return 64 + 2 * relative
 
     case.attempt(instant(42), 0x5D, chip(-300), 1, 1000)
 
@@ -537,6 +539,15 @@ def errors(run):
     late = 768 + 2 * run.slow_search + run.slow_peak
     case.attempt(instant(late), 0x5E, chip(late - 780), 1, 256)
     case.status(instant(late + 45), 0x66)
+
+    # a load after the last instant of a word takes effect at once, and one
+    # after the first three instants of a word waits for the fourth; words
+    # start at multiples of 4 since instant 64
+    aligned = instant(late + 60) | 3
+    case.time_load(aligned, 0x67, 0x8765_4320)
+    case.new_epoch(aligned + 1, 0x8765_4320)
+    case.time_load(aligned + 7, 0x68, 0x0001_0000)
+    case.new_epoch(aligned + 9, 0x0001_0000)
     return case.finish(check=fills_command_fifo(range(8, 12)))
 
 

@@ -266,6 +266,102 @@ def test_command_fifo_fill():
     assert fifo_fill(7) == []
 
 
+# time loads
+
+def test_time_load_boundary():
+    header = model.header_word
+    load = [header(model.CMD_TIME, 2, 0x10), 0x1000, 0x00]
+    status = [header(model.CMD_STATUS, 0, 0x11)]
+    events = [(8, "cmd", word) for word in load + status]
+    events += [(23, "cmd", word) for word in [header(model.CMD_TIME, 2, 0x12), 0x345678, 0x12]]
+    events += [(30, "cmd", word) for word in [header(model.CMD_TIME, 2, 0x13), 0xFFFFFE, 0xFF]]
+    events += [(60, "end", 0)]
+    block = model.Block(np.zeros((61, 4), np.int64), events).run()
+
+    # The first load lands after instant 8, the first of a word, and takes
+    # effect at 12 once instants 9 to 11 complete the word. The status packet
+    # behind it waits. Instant 23 closes a word, so the second load takes
+    # effect at 24. Instant 30 is the third of a word, so the last load waits
+    # for instant 31.
+    assert block.epochs == [(0, 0), (12, 0x1000), (24, 0x12345678), (32, 0xFFFFFFFE)], block.epochs
+    assert block.report_lines() == [
+        "c0021000 00000006 00000000",
+        "b8041100 xxxxxxxx xxxxxxxx 00000000 00000000",
+        "c0021200 00001006 00000000",
+        "c0021300 0034567c 00000012",
+    ], block.report_lines()
+    assert block.chip == 12
+
+
+# chip time 2^31 and more after F and D
+
+class Advanced(model.Block):
+    # moves the chip-time counter by a step between two words, as a deposit in
+    # the rtl does, and leaves F and D where they are
+    def __init__(self, samples, events, instant, step):
+        self.advance_instant = instant
+        self.advance_step = step
+        super().__init__(samples, events)
+
+    def capture(self, n):
+        if n == self.advance_instant:
+            first_instant, first_chip = self.epoch
+            assert (n - first_instant) % 4 == 0
+            self.epoch = (first_instant, (first_chip + self.advance_step) % model.WORD)
+            self.advance_instant = None
+        super().capture(n)
+
+
+def far_attempt(step, header_start, load=None, fill=1200):
+    header = model.header_word
+    frame = [header(model.CMD_CONFIG, 3, 0x01), model.config_word(0, 0x200),
+             model.config_word(1, 0x2201), model.config_word(2, 0x2202)]
+    events = [(2, "cmd", word) for word in frame]
+    first_instant = 0
+    if load is not None:
+        events += [(3, "cmd", word) for word in [header(model.CMD_TIME, 2, 0x02), load & 0xFFFFFF, load >> 24]]
+        first_instant = 4
+
+    # the ring is full and C - D is above 960 when the counter moves
+    instant = first_instant + 2 * fill
+    chip = ((load or 0) + fill + step) % model.WORD
+    window = (chip + 32) % model.WORD
+    words = model.attempt_words(0x81, window, 1, header_start, 0x155, 0x2AAAAAAAAAA, 0x7001, 0x00FE)
+    events += [(instant + 2, "cmd", word) for word in words] + [(instant + 3000, "end", 0)]
+    block = Advanced(small_case(3, instant + 3001), events, instant, step).run()
+
+    lines = block.report_lines()
+    kinds = [int(line.split()[0], 16) >> 27 & 0xF for line in lines]
+    assert kinds == ([model.RPT_TIME] if load is not None else []) + [model.RPT_DETECT], lines
+    assert int(lines[-1].split()[1], 16) & 7 == 4, lines
+    assert [line.split()[-3:] for line in block.symbols] == [["1", "1", "0"], ["0", "1", "0"], ["0", "0", "0"],
+                                                              ["0", "0", "1"]], block.symbols
+    return window, (window + header_start) % model.WORD, block
+
+
+def test_window_after_half_wrap():
+    # the window and the header lie more than 2^31 chips after F = D = 0,
+    # which a bare modulo comparison takes for chips before them
+    window, frame, block = far_attempt(1 << 31, 256)
+    assert block.first == 0 and model.chip_less(window, block.first)
+    assert model.chip_diff(frame, 0) < 0
+
+
+def test_window_across_wrap():
+    # the counter wraps to 0 within the span of the search
+    window, frame, block = far_attempt(model.WORD - 2048, 256, fill=1800)
+    assert model.chip_less(window, 0) and (window + 511) % model.WORD < window
+
+
+def test_header_after_half_wrap():
+    # after a load of T the window lies less than 2^31 after F = T, but the
+    # header lies more than 2^31 after D = T
+    load = 0x100
+    window, frame, block = far_attempt((1 << 31) - 2048, 1024, load)
+    assert not model.chip_less(window, load)
+    assert model.chip_less(frame, load)
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     for name, function in tests:

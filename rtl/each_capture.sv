@@ -9,12 +9,14 @@ module each_capture (
   input  logic [7:0]  smp_ant1_q,
   input  logic        time_load,
   input  logic [31:0] time_value,
+  output logic        time_taken,
   output logic        write_req,
   output logic [8:0]  write_addr,
   output logic [63:0] write_data0,
   output logic [63:0] write_data1,
   output logic [31:0] stored_chip,
-  output logic [31:0] first_chip
+  output logic [31:0] first_chip,
+  output logic        ring_full
 );
 
   // sample input registers
@@ -36,19 +38,15 @@ module each_capture (
 
   // half-chip position within the word
   logic [1:0] phase;
-  logic [1:0] slot;
   logic       word_done;
 
-  // a time load drops the partial word, and a sample in the same cycle
-  // starts the new one
-  assign slot = time_load ? 2'd0 : phase;
-  assign word_done = sample_valid && slot == 2'd3;
+  assign word_done = sample_valid && phase == 2'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd0;
-    end else if (time_load || sample_valid) begin
-      phase <= sample_valid ? slot + 2'd1 : 2'd0;
+    end else if (sample_valid) begin
+      phase <= phase + 2'd1;
     end
   end
 
@@ -65,7 +63,7 @@ module each_capture (
 
     each_clock_gate u_gate (
       .clk         (clk),
-      .enable      (sample_valid && slot == i),
+      .enable      (sample_valid && phase == i),
       .test_enable (test_mode),
       .gclk        (slot_clk)
     );
@@ -96,9 +94,13 @@ module each_capture (
       write_now <= 1'b0;
     end else begin
       write_req <= word_done;
-      write_now <= write_req && !time_load;
+      write_now <= write_req;
     end
   end
+
+  // a time load waits for the word in assembly and its write, so the next
+  // sample, even one in this cycle, is the first of the loaded chip
+  assign time_taken = time_load && phase == 2'd0 && !write_req && !write_now;
 
   assign write_addr = stored_chip[9:1];
 
@@ -108,14 +110,14 @@ module each_capture (
 
   each_clock_gate u_chip_gate (
     .clk         (clk),
-    .enable      (write_now || time_load),
+    .enable      (write_now || time_taken),
     .test_enable (test_mode),
     .gclk        (chip_clk)
   );
 
   each_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (time_load),
+    .enable      (time_taken),
     .test_enable (test_mode),
     .gclk        (first_clk)
   );
@@ -124,7 +126,7 @@ module each_capture (
     if (!rst_n) begin
       stored_chip <= '0;
     end else begin
-      stored_chip <= time_load ? time_value : stored_chip + 32'd2;
+      stored_chip <= time_taken ? time_value : stored_chip + 32'd2;
     end
   end
 
@@ -133,6 +135,22 @@ module each_capture (
       first_chip <= '0;
     end else begin
       first_chip <= time_value;
+    end
+  end
+
+  // ring full once C - F reaches 1,024, which C passes in steps of 2, so the
+  // low 11 bits of the difference are enough
+  logic [10:0] stored_span;
+
+  assign stored_span = stored_chip[10:0] - first_chip[10:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_full <= 1'b0;
+    end else if (time_taken) begin
+      ring_full <= 1'b0;
+    end else if (stored_span[10]) begin
+      ring_full <= 1'b1;
     end
   end
 

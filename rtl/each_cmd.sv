@@ -17,6 +17,7 @@ module each_cmd
   input  logic [31:0] stored_chip,
   output logic        time_load,
   output logic [31:0] time_value,
+  input  logic        time_taken,
 
   output logic        attempt_valid,
   input  logic        attempt_ready,
@@ -110,6 +111,7 @@ module each_cmd
     .stored_chip    (stored_chip),
     .queue_full     (queue_full),
     .idle           (idle),
+    .time_taken     (time_taken),
     .push           (push),
     .incoming       (incoming),
     .time_load      (time_load),

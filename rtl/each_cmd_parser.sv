@@ -13,6 +13,7 @@ module each_cmd_parser
   input  logic [31:0] stored_chip,
   input  logic        queue_full,
   input  logic        idle,
+  input  logic        time_taken,
 
   output logic        push,
   output attempt_t    incoming,
@@ -64,6 +65,7 @@ module each_cmd_parser
   state_t     state;
   logic [3:0] opcode;
   logic [7:0] tag;
+  logic [7:0] load_tag;
   logic [4:0] length;
   logic [3:0] index;
   logic       settings_bad;
@@ -178,7 +180,7 @@ module each_cmd_parser
 
     if (flush) begin
       take = 1'b1;
-    end else if (cmd_word_valid) begin
+    end else if (cmd_word_valid && !time_load) begin
       if (state == HEADER) begin
         if (!is_header) begin
           take = 1'b1;
@@ -224,6 +226,12 @@ module each_cmd_parser
           end
         endcase
       end
+    end
+
+    if (time_taken) begin
+      own_valid = 1'b1;
+      own_kind = RPT_TIME;
+      own_tag = load_tag;
     end
   end
 
@@ -376,12 +384,22 @@ module each_cmd_parser
     end
   end
 
-  // accepted time load, one cycle while the window register holds the value
+  // An accepted time load is held until the capture unit takes it at a word
+  // boundary, and the parser takes no word meanwhile. Its tag is kept apart
+  // because a flush clears the packet fields but not the load.
+  logic load_accept;
+
+  assign load_accept = complete && opcode == CMD_TIME && !odd && idle;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_load <= 1'b0;
-    end else begin
-      time_load <= complete && opcode == CMD_TIME && !odd && idle;
+      load_tag <= '0;
+    end else if (load_accept) begin
+      time_load <= 1'b1;
+      load_tag <= tag;
+    end else if (time_taken) begin
+      time_load <= 1'b0;
     end
   end
 

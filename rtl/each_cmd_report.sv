@@ -33,7 +33,8 @@ module each_cmd_report
   output logic [31:0] rpt_word
 );
 
-  // own report slot, with the status taken when the packet completes
+  // own report slot, with the chip time taken when it loads: the current one
+  // for a status, the one replaced for a time load
   logic        slot_valid;
   logic [3:0]  slot_kind;
   logic [7:0]  slot_tag;
@@ -179,10 +180,11 @@ module each_cmd_report
         case (slot_kind)
           RPT_ERROR: length = 5'd1;
           RPT_STATUS: length = 5'd4;
+          RPT_TIME: length = 5'd2;
           default: length = 5'd0;
         endcase
         case (index)
-          5'd1: payload = slot_kind == RPT_STATUS ? {8'd0, slot_chip[23:0]} : {24'd0, slot_code};
+          5'd1: payload = slot_kind == RPT_ERROR ? {24'd0, slot_code} : {8'd0, slot_chip[23:0]};
           5'd2: payload = {24'd0, slot_chip[31:24]};
           5'd3: payload = {16'd0, slot_discarded};
           5'd4: payload = {27'd0, slot_flags};

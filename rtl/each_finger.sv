@@ -268,6 +268,7 @@ module each_finger
 
   // chip-time tests, modulo 2^32
   logic [31:0] demod_end;
+  logic        end_aged;
   logic [31:0] before_end;
   logic [31:0] stored_ahead;
   logic [31:0] overrun_margin;
@@ -278,7 +279,7 @@ module each_finger
   assign before_end = chip - demod_end;
   assign stored_ahead = chip + 32'd256 - stored_chip;
   assign overrun_margin = chip + 32'd960 - stored_chip;
-  assign header_early = before_end[31];
+  assign header_early = before_end[31] && !end_aged;
   assign chip_stored = stored_ahead[31];
   assign overrun = overrun_margin[31];
 
@@ -568,6 +569,23 @@ module each_finger
       demod_end <= '0;
     end else begin
       demod_end <= demod_end_next;
+    end
+  end
+
+  // Once C - D exceeds 960 the busy test is dropped, because an attempt that
+  // passes the overrun test then starts after D. C - D rises from 0 in steps
+  // of 2, so the low 11 bits of the difference are enough.
+  logic [10:0] end_span;
+
+  assign end_span = stored_chip[10:0] - demod_end[10:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_aged <= 1'b0;
+    end else if (demod_end_load) begin
+      end_aged <= 1'b0;
+    end else if (end_span > 11'd960) begin
+      end_aged <= 1'b1;
     end
   end
 

@@ -13,6 +13,7 @@ package each_pkg;
   parameter logic [3:0] RPT_BUSY = 4'd5;
   parameter logic [3:0] RPT_OVERRUN = 4'd6;
   parameter logic [3:0] RPT_STATUS = 4'd7;
+  parameter logic [3:0] RPT_TIME = 4'd8;
 
   // command opcodes
   parameter logic [3:0] CMD_CONFIG = 4'd1;

@@ -6,6 +6,7 @@ module each_search
   input  logic                      test_mode,
   input  logic [31:0]               stored_chip,
   input  logic [31:0]               first_chip,
+  input  logic                      ring_full,
   input  logic                      attempt_valid,
   output logic                      attempt_ready,
   input  attempt_t                  attempt,
@@ -97,7 +98,8 @@ module each_search
   assign before_first = segment_base - first_chip;
   assign past_guard = segment_base + 32'd720 - stored_chip;
   assign span_stored = segment_base + 32'd511 - stored_chip;
-  assign late = before_first[31] || past_guard[31];
+  // once the ring is full, the guard test alone keeps the segment after F
+  assign late = (before_first[31] && !ring_full) || past_guard[31];
   assign run_go = state == WAIT && span_stored[31];
 
   // attempt sequence

@@ -89,8 +89,10 @@ module revelstoke_each
   // chip time
   logic [31:0] stored_chip;
   logic [31:0] first_chip;
+  logic        ring_full;
   logic        time_load;
   logic [31:0] time_value;
+  logic        time_taken;
 
   // attempts and results between units
   logic        attempt_valid;
@@ -126,6 +128,7 @@ module revelstoke_each
     .stored_chip        (stored_chip),
     .time_load          (time_load),
     .time_value         (time_value),
+    .time_taken         (time_taken),
     .attempt_valid      (attempt_valid),
     .attempt_ready      (attempt_ready),
     .attempt            (attempt),
@@ -160,12 +163,14 @@ module revelstoke_each
     .smp_ant1_q  (smp_ant1_q),
     .time_load   (time_load),
     .time_value  (time_value),
+    .time_taken  (time_taken),
     .write_req   (write_req),
     .write_addr  (write_addr),
     .write_data0 (write_data0),
     .write_data1 (write_data1),
     .stored_chip (stored_chip),
-    .first_chip  (first_chip)
+    .first_chip  (first_chip),
+    .ring_full   (ring_full)
   );
 
   // chip-buffer ports
@@ -274,6 +279,7 @@ module revelstoke_each
     .test_mode           (scan_mode),
     .stored_chip         (stored_chip),
     .first_chip          (first_chip),
+    .ring_full           (ring_full),
     .attempt_valid       (attempt_valid),
     .attempt_ready       (attempt_ready),
     .attempt             (attempt),
@@ -438,7 +444,7 @@ module revelstoke_each
     .rst_n              (core_rst_n),
     .test_mode          (scan_mode),
     .stored_chip        (stored_chip),
-    .time_load          (time_load),
+    .time_load          (time_taken),
     .time_value         (time_value),
     .paths_valid        (paths_valid),
     .paths_ready        (paths_ready),
