@@ -3,8 +3,10 @@ CHECK_DIR ?= $(BUILD)/check
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 RESET_BAD_RTL := $(CHECK_DIR)/reset_bad_rtl
+CHIP_TIME_BAD_RTL := $(CHECK_DIR)/chip_time_bad_rtl
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
+.PHONY: check-chip-time check-chip-time-bad
 
 # shift a pattern through all eight chains of a stitched netlist
 check-scan: $(SCAN_NETLIST) check-scan-bad
@@ -43,3 +45,22 @@ check-reset-bad:
 	  cat $(CHECK_DIR)/reset_bad.log; echo "reset check passed an rtl without the reset of rpt_valid"; exit 1; fi
 	@grep -m 2 "unknown.* rpt_valid" $(CHECK_DIR)/reset_bad.log
 	@echo "reset check failed the bad case as it should"
+
+# attempts 2^31 chips after the first valid chip and after D, and a time load
+# in the middle of a word, with the chip counter moved inside the rtl
+check-chip-time: check-chip-time-bad
+	PDK_ROOT=$(PDK_ROOT) tools/chip_time.sh $(CHECK_DIR)/chip_time $(RTL_FILES)
+
+# a copy of the rtl whose expiry test keeps F once the ring is full must fail
+check-chip-time-bad:
+	rm -rf $(CHIP_TIME_BAD_RTL)
+	mkdir -p $(CHIP_TIME_BAD_RTL)
+	cp $(RTL_FILES) $(CHIP_TIME_BAD_RTL)
+	sed -i "s/(before_first\[31\] \&\& !ring_full)/before_first[31]/" $(CHIP_TIME_BAD_RTL)/each_search.sv
+	@grep -q "assign late = before_first\[31\] ||" $(CHIP_TIME_BAD_RTL)/each_search.sv \
+	  || { echo "the ring-full term of the expiry test was not found in each_search.sv"; exit 1; }
+	@if PDK_ROOT=$(PDK_ROOT) tools/chip_time.sh $(CHECK_DIR)/chip_time_bad \
+	    $(addprefix $(CHIP_TIME_BAD_RTL)/,$(notdir $(RTL_FILES))) > $(CHECK_DIR)/chip_time_bad.log 2>&1; then \
+	  cat $(CHECK_DIR)/chip_time_bad.log; echo "chip time check passed an rtl that expires attempts 2^31 chips after F"; exit 1; fi
+	@grep -m 1 "attempt 81: report opcode 3" $(CHECK_DIR)/chip_time_bad.log
+	@echo "chip time check failed the bad case as it should"
