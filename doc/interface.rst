@@ -288,9 +288,10 @@ Reports
      - detection
      - 6 + 3P
      - w0 [23:16] = S, [2:0] = P; w1, w2 = threshold T (36 bits);
-       w3, w4 = noise mean N (32 bits); w5 [23:0] = largest segment cycle
-       count, saturated at 2^24 - 1; then for each path, strongest first:
-       offset in [8:0], energy[23:0], energy[31:24]
+       w3, w4 = noise mean N (32 bits, 25.7 unsigned), the mean energy of one
+       offset in one segment, so that T = (N x S x F) >> 11; w5 [23:0] =
+       largest segment cycle count, saturated at 2^24 - 1; then for each
+       path, strongest first: offset in [8:0], energy[23:0], energy[31:24]
    * - 2
      - error
      - 1

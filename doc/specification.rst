@@ -319,18 +319,32 @@ peak search is unfinished.
 After the last segment the peak unit reads the 512 energies once, in offset
 order, and computes:
 
-* the window mean M = (sum of the 512 energies) >> 9, from a 41-bit sum;
-* the noise mean N, 32 bits: M for the first detection after reset, and
-  N + ((M - N) >>> k) afterwards, with k the attempt's noise shift (0 to 15)
-  and >>> an arithmetic shift of the 33-bit signed difference;
-* the threshold T = (N x F) >> 4, 36 bits, with the attempt's factor F (8-bit,
-  4.4 unsigned);
+* the window mean M = floor(sum / (4 S)), where sum is the 41-bit sum of the
+  512 energies. M is the mean energy of one offset in one segment, in units
+  of 1/128 (25.7 unsigned);
+* the noise mean N, 32 bits in the same units: M for the first detection after
+  reset, and N + ((M - N) >>> k) afterwards, with k the attempt's noise shift
+  (0 to 15) and >>> an arithmetic shift of the 33-bit signed difference;
+* the threshold T = (N x S x F) >> 11, 36 bits, with the attempt's factor F
+  (8-bit, 4.4 unsigned);
 * the four largest energies, larger first, and the earlier offset first where
   energies are equal.
 
 The report lists the kept offsets whose energy is greater than T, in that
 order, with T, N and the largest segment cycle count of the attempt. It lists
 zero to four paths.
+
+Because N is a mean for one segment, attempts with different segment counts
+share it, and each attempt scales it by its own S. For example, with noise of
+1,000 in every offset and segment, M and N are 128,000 for S = 8 and for
+S = 1, and at F = 4.0 the threshold is 32,000 and 4,000.
+
+Every term E is at most 2^23, because I and Q lie within -65,536 to 65,536.
+A grid energy is therefore at most S x 2^24, and M is at most 2^31. N lies
+between earlier window means, so it has the same bound, and T is at most
+255 x 255 x 2^20, below 2^36. The peak unit forms M with a serial divider and
+N x S x F with a serial multiplier, about 60 cycles after the last energy is
+read.
 
 Finger demodulation
 -------------------

@@ -126,10 +126,15 @@ def strongest(grid, count=4):
     return sorted(range(len(grid)), key=lambda t: (-grid[t], t))[:count]
 
 
-def peak_search(grid, noise, factor, shift):
-    mean = sum(grid) >> 9
-    noise = update_noise(noise, mean, shift)
-    threshold = (noise * factor) >> 4
+# the window mean and the noise mean are energies of one offset in one
+# segment, in units of 1/128
+def window_mean(grid, segments):
+    return sum(grid) // (4 * segments)
+
+
+def peak_search(grid, noise, factor, shift, segments):
+    noise = update_noise(noise, window_mean(grid, segments), shift)
+    threshold = (noise * segments * factor) >> 11
     paths = [(t, grid[t]) for t in strongest(grid) if grid[t] > threshold]
     return noise, threshold, paths
 
@@ -783,7 +788,8 @@ class Block:
             attempt = peak["attempt"]
             key = ("grid", attempt.window, attempt.segments, attempt.mask, attempt.lc, attempt.si, attempt.sq, attempt.epoch)
             grid = self.samples.cached(key, lambda: attempt_grid(self.samples, attempt))
-            self.noise, threshold, paths = peak_search(grid, self.noise, attempt.config.factor, attempt.config.noise_shift)
+            self.noise, threshold, paths = peak_search(grid, self.noise, attempt.config.factor, attempt.config.noise_shift,
+                                                       attempt.segments)
             self.report(detection_words(attempt, self.noise, threshold, paths))
             if not paths:
                 self.peak = None

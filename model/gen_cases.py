@@ -558,7 +558,7 @@ def overrun(run):
 
 
 def config(run):
-    case = Scenario(run, "config", seed=909, jitter=1)
+    case = Scenario(run, "config", seed=909, jitter=1, instants=7200)
 
     # with every path at an even offset and no noise, offsets 2m and 2m + 1 see
     # the same samples, so their energies tie
@@ -593,10 +593,30 @@ def config(run):
     case.frame_config(2 * (window - 100), 0x79, header=(1, 3, 0), data=(0x85, 8, 1), scale=25, factor=255)
     strong = [(200, 60 * np.exp(0.3j), 60 * np.exp(1j * (np.pi / 2 - 0.3)))]
     case.attempt(2 * (window - 100), 0x7A, window, 1, frame - window, strong)
+
+    # noise mean across segment counts
+    # Clean noise follows that frame. A window of noise alone at one segment
+    # and noise shift 0 sets the noise mean, and then a window of two segments
+    # and one of one segment each hold a path a little above the threshold.
+    # Were the mean carried over without the segment count, the first of them
+    # would report noise and the second would miss its path. The path of the
+    # second window starts after the first window ends, and the last frame is
+    # busy.
+    window = frame + frame_layout(case.config)[1] + 104
+    case.frame_config(2 * (window - 100), 0x7B, header=(1, 2, 1), data=(2, 2, 1), scale=10, factor=0x80,
+                      noise_shift=0)
+    case.attempt(2 * (window - 100), 0x7C, window, 1, 256)
+    near = 440
+    window += 512 - near // 2
+    case.frame_config(2 * (window - 100), 0x7D, factor=0x38, noise_shift=1)
+    case.attempt(2 * (window - 100), 0x7E, window, 2, 512, case.paths([near], [1.1]))
+    window += 256 + run.search
+    case.frame_config(2 * (window - 100), 0x7F, factor=0x60)
+    case.attempt(2 * (window - 100), 0x80, window, 1, 256, case.paths([150], [1.2]))
     block = case.finish(check=fills_command_fifo([12, 13, 14, 15, 0, 1, 2, 3]))
 
     paths = detected_paths(block)
-    assert paths[0x73] == 3 and paths[0x7A] == 2, \
+    assert paths[0x73] == 3 and paths[0x7A] == 2 and paths[0x7C] == 0 and paths[0x7E] == 2 and paths[0x80] == 1, \
         "config: " + ", ".join(f"{count} paths for {tag:02x}" for tag, count in paths.items())
     return block
 

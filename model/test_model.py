@@ -121,24 +121,49 @@ def test_sort_ties():
     grid[200] = 1000
     grid[100] = grid[400] = 500
     assert model.strongest(grid) == [200, 3, 5, 100]
-    noise, threshold, paths = model.peak_search(grid, 100, 0x30, 2)
-    assert (noise, threshold) == (76, 228)
+    noise, threshold, paths = model.peak_search(grid, 100 * 128, 0x30, 2, 1)
+    assert (noise, threshold) == (9837, 230)
     assert paths == [(200, 1000), (3, 900), (5, 900), (100, 500)]
 
 
 def test_threshold():
     grid = [10] * 512
     grid[7] = 40
-    noise, threshold, paths = model.peak_search(grid, None, 0, 2)
-    assert (noise, threshold) == (10, 0)
+    noise, threshold, paths = model.peak_search(grid, None, 0, 2, 1)
+    assert (noise, threshold) == (1287, 0)
     assert paths == [(7, 40), (0, 10), (1, 10), (2, 10)]
-    noise, threshold, paths = model.peak_search(grid, None, 255, 2)
-    assert (noise, threshold) == (10, 159)
+    noise, threshold, paths = model.peak_search(grid, None, 255, 2, 1)
+    assert (noise, threshold) == (1287, 160)
     assert paths == []
-    noise, threshold, paths = model.peak_search(grid, 1000, 0x30, 2)
-    assert (noise, threshold) == (752, 2256)
+    noise, threshold, paths = model.peak_search(grid, 1000 * 128, 0x30, 2, 1)
+    assert (noise, threshold) == (96321, 2257)
+    noise, threshold, paths = model.peak_search(grid, None, 255, 2, 3)
+    assert (noise, threshold) == (429, 160)
     assert model.update_noise(1000, 997, 1) == 998
     assert model.update_noise(0, (1 << 32) - 1, 0) == (1 << 32) - 1
+
+    # largest energies at the most segments
+    noise, threshold, paths = model.peak_search([255 << 24] * 512, None, 255, 0, 255)
+    assert noise == 1 << 31
+    assert threshold == 255 * 255 << 20 and threshold < 1 << 36
+
+
+def test_noise_across_segment_counts():
+    # noise of 1,000 an offset and segment, factor 4.0, noise shift 4
+    def grid(segments, path=0):
+        energies = [1000 * segments] * 512
+        energies[100] += path
+        return energies
+
+    noise, threshold, paths = model.peak_search(grid(8), None, 0x40, 4, 8)
+    assert (noise, threshold, paths) == (128000, 32000, [])
+    noise, threshold, paths = model.peak_search(grid(1, 9000), noise, 0x40, 4, 1)
+    assert (noise, threshold, paths) == (128140, 4004, [(100, 10000)])
+
+    noise, threshold, paths = model.peak_search(grid(1), None, 0x40, 4, 1)
+    assert (noise, threshold, paths) == (128000, 4000, [])
+    noise, threshold, paths = model.peak_search(grid(8), noise, 0x40, 4, 8)
+    assert (noise, threshold, paths) == (128000, 32000, [])
 
 
 def test_config_register():

@@ -25,10 +25,10 @@ module each_peak
   typedef enum logic [2:0] {
     IDLE,
     SCAN,
+    DIVIDE,
     DIFFERENCE,
     NOISE,
-    PRODUCT,
-    THRESHOLD,
+    MULTIPLY,
     SELECT,
     OFFER
   } state_t;
@@ -165,13 +165,25 @@ module each_peak
     end
   end
 
-  // window sum
+  // window sum and mean
+  // The mean is the sum divided by 4 S, one quotient bit a cycle. Sum bits 40
+  // to 2 pass through the remainder, and the quotient bits enter window_sum
+  // from below, so after 39 steps window_sum[31:0] holds the mean.
   logic [40:0] window_sum;
+  logic [7:0]  remainder;
+  logic [8:0]  trial;
+  logic        quotient_bit;
+  logic [31:0] window_mean;
   logic        sum_clk;
+  logic        remainder_clk;
+
+  assign trial = {remainder, window_sum[40]};
+  assign quotient_bit = trial >= 9'(attempt.segments);
+  assign window_mean = window_sum[31:0];
 
   each_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (accept | sample_valid),
+    .enable      (accept | sample_valid | state == DIVIDE),
     .test_enable (test_mode),
     .gclk        (sum_clk)
   );
@@ -181,8 +193,29 @@ module each_peak
       window_sum <= '0;
     end else if (accept) begin
       window_sum <= '0;
+    end else if (state == DIVIDE) begin
+      window_sum <= {window_sum[39:0], quotient_bit};
     end else begin
       window_sum <= window_sum + 41'(sample);
+    end
+  end
+
+  each_clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (accept | state == DIVIDE),
+    .test_enable (test_mode),
+    .gclk        (remainder_clk)
+  );
+
+  always_ff @(posedge remainder_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+    end else if (accept) begin
+      remainder <= '0;
+    end else if (quotient_bit) begin
+      remainder <= 8'(trial - 9'(attempt.segments));
+    end else begin
+      remainder <= trial[7:0];
     end
   end
 
@@ -254,7 +287,6 @@ module each_peak
   // noise mean
   // The new mean lies between the old mean and the window mean, so the carry
   // out of the 33-bit sum is dropped.
-  logic [31:0]        window_mean;
   logic signed [32:0] difference;
   logic signed [32:0] step;
   logic [32:0]        noise_next;
@@ -262,8 +294,6 @@ module each_peak
   logic               noise_unset;
   logic               difference_clk;
   logic               noise_clk;
-
-  assign window_mean = window_sum[40:9];
 
   each_clock_gate u_difference_gate (
     .clk         (clk),
@@ -300,51 +330,44 @@ module each_peak
     end
   end
 
-  // threshold, 32 x 8 in two halves of the factor
-  logic [35:0] product_low;
-  logic [35:0] product_high;
+  // threshold, one bit of S x F a cycle
+  // The product shifts right as it grows, so after 16 steps it holds
+  // N x S x F in full and the threshold is its bits 46 to 11.
+  logic [15:0] segment_factor;
+  logic [32:0] partial;
+  logic [47:0] product;
   logic        product_clk;
-  logic        threshold_clk;
+
+  assign segment_factor = attempt.segments * attempt.factor;
+  assign partial = {1'b0, product[47:16]} + (product[0] ? {1'b0, noise} : 33'd0);
+  assign threshold = product[46:11];
 
   each_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (state == PRODUCT),
+    .enable      (state == NOISE | state == MULTIPLY),
     .test_enable (test_mode),
     .gclk        (product_clk)
   );
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_low <= '0;
-      product_high <= '0;
+      product <= '0;
+    end else if (state == NOISE) begin
+      product <= {32'd0, segment_factor};
     end else begin
-      product_low <= noise * attempt.factor[3:0];
-      product_high <= noise * attempt.factor[7:4];
-    end
-  end
-
-  each_clock_gate u_threshold_gate (
-    .clk         (clk),
-    .enable      (state == THRESHOLD),
-    .test_enable (test_mode),
-    .gclk        (threshold_clk)
-  );
-
-  always_ff @(posedge threshold_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      threshold <= '0;
-    end else begin
-      threshold <= product_high + 36'(product_low[35:4]);
+      product <= {partial, product[15:1]};
     end
   end
 
   // sequence and offers
   logic [2:0] count;
+  logic [5:0] iteration;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       noise_unset <= 1'b1;
+      iteration <= '0;
       count <= '0;
       detect_valid <= 1'b0;
       paths_valid <= 1'b0;
@@ -357,7 +380,15 @@ module each_peak
         end
         SCAN: begin
           if (sample_valid && sample_offset == 9'd511) begin
+            state <= DIVIDE;
+          end
+        end
+        DIVIDE: begin
+          if (iteration == 6'd38) begin
+            iteration <= '0;
             state <= DIFFERENCE;
+          end else begin
+            iteration <= iteration + 6'd1;
           end
         end
         DIFFERENCE: begin
@@ -365,13 +396,15 @@ module each_peak
         end
         NOISE: begin
           noise_unset <= 1'b0;
-          state <= PRODUCT;
+          state <= MULTIPLY;
         end
-        PRODUCT: begin
-          state <= THRESHOLD;
-        end
-        THRESHOLD: begin
-          state <= SELECT;
+        MULTIPLY: begin
+          if (iteration == 6'd15) begin
+            iteration <= '0;
+            state <= SELECT;
+          end else begin
+            iteration <= iteration + 6'd1;
+          end
         end
         SELECT: begin
           count <= 3'(reported[0]) + 3'(reported[1]) + 3'(reported[2]) + 3'(reported[3]);
@@ -413,6 +446,11 @@ module each_peak
   end
 
   // invariants
+  // Every grid energy is at most S x 2^24, so the window mean is at most
+  // 2^31 and the threshold fits 36 bits.
+  assert property (@(posedge clk) disable iff (!rst_n) state == DIFFERENCE |-> window_sum[38:0] <= 39'h0_8000_0000)
+    else $error("window mean above 2^31");
+
   assert property (@(posedge clk) disable iff (!rst_n) state == SELECT |-> reported == 4'b0000 || reported == 4'b0001 || reported == 4'b0011 || reported == 4'b0111 || reported == 4'b1111)
     else $error("kept energies out of order");
 
