@@ -114,3 +114,51 @@ the README.
      - The channel is 200 um and holds only the sample input registers.
      - ``scripts/check_floorplan.py`` in CI and the placement density of
        the first placed run
+   * - R11
+     - Chip times are compared modulo 2^32, so 2^31 chips (about 29
+       minutes) after a reset or time load a window just ahead of C read as
+       before the first valid chip F, and every attempt expired for the next
+       29 minutes. The busy test against D turned over in the same way, 2^31
+       chips after the engine last finished.
+     - serious
+     - F is compared only until the ring is full (C - F has reached 1,024),
+       and D only until C - D has exceeded 960. The guard and overrun tests
+       imply both comparisons from then on.
+     - ``make check-chip-time`` (the counter is moved by 2^31 inside the RTL;
+       it failed on the earlier RTL with an expired and a busy report) and
+       the model tests of windows 2^31 chips after F and D and across the
+       2^32 wrap
+   * - R12
+     - Grid energies are sums over S segments, but the noise mean was carried
+       between attempts unscaled. With noise of 1,000 a segment, F = 4.0 and
+       k = 4, an attempt of S = 1 after one of S = 8 got a threshold of
+       30,248 and missed a path of 10,000, and the reverse order reported
+       four noise offsets.
+     - serious
+     - N is kept per segment in 25.7 format from floor(sum / 4 S), and
+       T = (N x S x F) >> 11.
+     - model test of the example (it failed on the earlier model), and bench
+       run ``config``, whose last attempts alternate S with paths just above
+       the threshold
+   * - R14
+     - Attempts detected while the finger engine was busy had no stated place
+       to wait or limit. The RTL kept them in the engine's hold register, the
+       peak unit and the searcher's hand-off slot and lost none, but the model
+       had no hand-off slot and expired an attempt that the RTL searched.
+     - moderate
+     - The specification lists every waiting place, and the model has the
+       hand-off slot.
+     - bench run ``overrun`` (two attempts wait for the engine and two for
+       the peak unit while a frame is held back, one expires in the queue,
+       a status report while they wait) and the model test of the chain
+   * - R15
+     - A time load did not say which sample became chip T. It dropped a
+       partly assembled word, and the delay through the command FIFO could
+       move it across a sample, so reported offsets could be wrong by an
+       unknown amount.
+     - serious
+     - The load takes effect at the next word boundary and drops no sample.
+       The parser holds the next packet until then, and a time-loaded report
+       returns the chip time that the load replaced.
+     - bench run ``errors`` (loads with none, one and three samples of a
+       word in) and ``make check-chip-time`` (both failed on the earlier RTL)
