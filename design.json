@@ -5,9 +5,11 @@
     "rtl/each_clock_gate.sv",
     "rtl/each_sync.sv",
     "rtl/each_reset_sync.sv",
+    "rtl/each_sync_clear.sv",
     "rtl/each_sram_512x64.sv",
     "rtl/each_sram_512x32.sv",
     "rtl/each_async_fifo.sv",
+    "rtl/each_link_flush.sv",
     "rtl/each_link.sv",
     "rtl/each_cmd_parser.sv",
     "rtl/each_cmd_report.sv",

@@ -140,8 +140,8 @@ every edge where it is 1 and the core is out of reset.
      - ``sym_valid``
      - samples
    * - ``rst_core_n`` low, or its synchronizer not yet released
-     - 0
-     - 0
+     - 0, from a ``clk_fab`` edge
+     - 0, from a ``clk_fab`` edge
      - 0
      - dropped
    * - ``rst_fab_n`` low, or its synchronizer not yet released
@@ -149,15 +149,29 @@ every edge where it is 1 and the core is out of reset.
      - 0
      - as usual
      - taken
-   * - either flush side still in force
+   * - link flush not yet complete
      - 0
      - 0
      - as usual
      - taken
 
-The first edge after a reset's synchronizer releases may carry a transfer:
-``cmd_ready`` is 1 from that edge while the command FIFO has room, and a
-sample presented there is taken as half-chip 0.
+``cmd_ready``, ``rpt_valid`` and ``rpt_data`` change only at a rising edge of
+``clk_fab`` while ``rst_fab_n`` is high, and ``sym_valid``, ``sym_data``,
+``sym_first``, ``sym_header`` and ``sym_last`` only at a rising edge of
+``clk_core`` while ``rst_core_n`` is high. ``cmd_ready`` and ``rpt_valid`` fall
+at once with ``rst_fab_n``, which the card controller shares. After
+``rst_core_n`` falls they fall at one of the next three rising edges of
+``clk_fab``. A command word taken at those edges is discarded with the rest of
+its packet, and a report word handed out there belongs to a report whose
+remaining words are lost.
+
+The link reopens after a flush of both FIFOs (see the specification, Link
+flush). ``cmd_ready`` is 1 again within 10 ``clk_fab`` cycles plus 8
+``clk_core`` cycles after the later of the two reset pins rises, and never
+before the second ``clk_fab`` edge after that. The first edge at which it is
+1 takes a command word that is offered there. A sample presented at the first
+``clk_core`` edge after the core reset's synchronizer releases is taken as
+half-chip 0.
 
 Packets
 -------
@@ -351,9 +365,20 @@ Where requests meet
      - each report leaves whole, never interleaved; their order is free
    * - core reset against a transfer on any port
      - see the table under Transfers; an attempt, a frame and a packet in
-       progress are dropped
+       progress are dropped, with the command words taken before
+       ``cmd_ready`` falls
    * - fabric reset during a report
      - the report's remaining words are lost; reports completed while the
-       flush is in force are counted and dropped
+       core side is flushed are counted and dropped
+   * - reset of either domain against a packet already whole in the command
+       FIFO
+     - the packet takes effect if the core side takes its last word before
+       the flush reaches it, and is lost otherwise
+   * - reset of either domain while the link is still flushing after
+       another
+     - the running flush covers it, or another flush follows; the link
+       reopens within the bound under Transfers after the later reset ends
    * - first cycle after either reset
-     - a command word, a sample or ``sym_ready`` is taken as usual
+     - a sample or ``sym_ready`` is taken as usual in the first ``clk_core``
+       cycle; a command word is taken at the first edge at which
+       ``cmd_ready`` is 1 again

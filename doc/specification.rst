@@ -35,10 +35,11 @@ Clocks and resets
 
 ``rst_core_n`` and ``rst_fab_n`` are active low. Each is asserted
 asynchronously and released through a two-flop reset synchronizer in its own
-domain. Either reset pin also flushes both FIFOs. The flush is asserted
-asynchronously on both sides, clears both pointers of both FIFOs, the command
-parser and the report formatter, and is released on each side through that
-side's own reset synchronizer.
+domain, and resets every register of that domain except the link flops below.
+Both pins must be low together at power-up. The link reset is asserted only
+while both are low, and is the one asynchronous reset of the FIFO pointers,
+their synchronizers, the FIFO words and the flush handshake. It is released
+through a reset synchronizer in each domain.
 
 What a reset of one domain alone does:
 
@@ -52,16 +53,61 @@ What a reset of one domain alone does:
      - every attempt is abandoned, the configuration returns to its
        defaults, the chip-time counter and the first valid chip return to 0,
        the noise mean is marked unset, samples are dropped, ``sym_valid`` is 0
-     - both FIFOs are flushed, ``cmd_ready`` and ``rpt_valid`` are 0
+     - the link closes at a ``clk_fab`` edge and both FIFOs are flushed
    * - ``rst_fab_n`` low
-     - the core keeps running; the parser and report formatter are cleared
-       by the flush, and a report completed while the flush is in force is
+     - the core keeps running; the flush clears the parser and report
+       formatter, and a report completed while the core side is flushed is
        discarded and counted
-     - link registers reset, both FIFOs flushed, ``cmd_ready`` and
-       ``rpt_valid`` are 0
+     - link registers reset, ``cmd_ready`` and ``rpt_valid`` are 0 at once,
+       both FIFOs are flushed
 
 A frame of soft symbols cut by a core reset ends without ``sym_last``. A
-command packet cut by either reset is lost whole.
+command packet cut by either reset is lost whole. When the link closes and
+reopens at the ports is given in the interface specification (Transfers).
+
+Link flush
+~~~~~~~~~~
+
+A reset of one domain empties both FIFOs without any asynchronous change in
+the domain that keeps running. Either reset pin sets a request flop in
+``clk_fab`` at once, which is read only through a two-flop synchronizer. The
+fabric side is the master of a four-phase handshake with the core side:
+
+#. On the synchronized request the fabric side closes and raises the flush
+   request.
+#. The core side sees the request through its synchronizer, closes, zeroes
+   its pointers and its copies of the fabric pointers, clears the command
+   parser and the report formatter, and raises the acknowledge.
+#. The fabric side sees the acknowledge, and once its own reset has ended and
+   the request flop has stayed clear, zeroes its pointers and copies, drops
+   the request and reopens.
+#. The core side sees the request fall and, once its own reset has ended,
+   drops the acknowledge and reopens.
+
+A closed side moves no FIFO word and holds its copies of the other side's
+pointers cleared, and ``cmd_ready`` and ``rpt_valid`` fall with the fabric
+side at a ``clk_fab`` edge. Each side sets its own pointers to zero only while
+the other side is closed, so no pointer that a running side samples ever moves
+by more than one Gray step. The core side stays flushed until the request falls,
+which covers a fabric reset of any length. The request flop is cleared only
+while the flush request is raised, so a reset that arrives after the fabric
+side has reopened starts another flush. The fabric side starts that flush only
+after it has seen the acknowledge fall, because a stale acknowledge would let
+it zero its pointers while the core side is already open again. A reset of
+either domain also keeps that side closed after it ends until a flush has
+completed.
+
+Each synchronizer takes two edges of the receiving clock, or three where its
+first stage resolves late, and one more edge registers the response. The
+request flop is set as the pin falls, so the link closes within three
+``clk_fab`` edges after a core reset. The longest reopening follows a reset
+that arrives just after the fabric side reopened: the handshake first ends
+its last two phases and then runs all four once more. That is four crossings
+of four edges each and one edge to start the second flush, 9 ``clk_fab`` and 8
+``clk_core`` cycles. The bound in the interface specification (Transfers)
+adds one ``clk_fab`` cycle for the first edge after the pin rises. Both clocks
+must run while a reset pin is low and until the link has reopened, or the
+flush does not complete and the link stays closed.
 
 Modes
 -----
@@ -69,8 +115,9 @@ Modes
 The block has two timing modes. In ``func`` both clocks run at their own
 periods. In ``shift`` ``scan_mode`` and ``scan_en`` are 1 and both clock ports
 carry the 25 MHz tester clock (40 ns), timed as one synchronous clock.
-``scan_mode`` bypasses the reset synchronizers and forces the test enable of
-every clock gate. Full scan has eight chains balanced to within one flop. A
+``scan_mode`` bypasses the reset synchronizers and the link flush, so that
+the link follows the reset pins, and forces the test enable of every clock
+gate. Full scan has eight chains balanced to within one flop. A
 chain that passes from ``clk_fab`` flops to ``clk_core`` flops does so through
 a lockup latch. ``scan_mode`` and ``scan_en`` are 0 in functional use.
 

@@ -6,12 +6,16 @@ module each_async_fifo #(
 
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_open,
+  input  logic             wr_zero,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_open,
+  input  logic             rd_zero,
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data
@@ -20,6 +24,9 @@ module each_async_fifo #(
   localparam int ADDR = $clog2(DEPTH);
 
   // pointers
+  // wr_rst_n and rd_rst_n are asserted only while both domains are in reset.
+  // Otherwise a side zeroes its pointers synchronously, and only while the
+  // other side is closed and holds its copy of them cleared.
   logic [ADDR:0] wr_bin;
   logic [ADDR:0] wr_gray;
   logic [ADDR:0] wr_bin_next;
@@ -37,12 +44,17 @@ module each_async_fifo #(
   logic          rd_take;
 
   // write side
-  assign wr_take = wr_valid & ~wr_full;
+  assign wr_ready = wr_open & ~wr_full;
+  assign wr_take = wr_valid & wr_ready;
   assign wr_bin_next = wr_bin + (ADDR + 1)'(wr_take);
   assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      wr_bin <= '0;
+      wr_gray <= '0;
+      wr_full <= 1'b0;
+    end else if (wr_zero) begin
       wr_bin <= '0;
       wr_gray <= '0;
       wr_full <= 1'b0;
@@ -53,13 +65,12 @@ module each_async_fifo #(
     end
   end
 
-  assign wr_ready = ~wr_full;
-
-  each_sync #(
+  each_sync_clear #(
     .WIDTH (ADDR + 1)
   ) u_rd_gray_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
+    .clear (~wr_open),
     .d     (rd_gray),
     .q     (rd_gray_at_wr)
   );
@@ -87,12 +98,17 @@ module each_async_fifo #(
   end
 
   // read side
-  assign rd_take = rd_ready & ~rd_empty;
+  assign rd_valid = rd_open & ~rd_empty;
+  assign rd_take = rd_ready & rd_valid;
   assign rd_bin_next = rd_bin + (ADDR + 1)'(rd_take);
   assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_bin <= '0;
+      rd_gray <= '0;
+      rd_empty <= 1'b1;
+    end else if (rd_zero) begin
       rd_bin <= '0;
       rd_gray <= '0;
       rd_empty <= 1'b1;
@@ -103,20 +119,23 @@ module each_async_fifo #(
     end
   end
 
-  assign rd_valid = ~rd_empty;
   assign rd_data = words[rd_bin[ADDR-1:0]];
 
-  each_sync #(
+  each_sync_clear #(
     .WIDTH (ADDR + 1)
   ) u_wr_gray_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
+    .clear (~rd_open),
     .d     (wr_gray),
     .q     (wr_gray_at_rd)
   );
 
-  // each pointer crosses with at most one bit changing a cycle
-  assert property (@(posedge wr_clk) disable iff (!wr_rst_n) $countones(wr_gray ^ $past(wr_gray)) <= 1);
-  assert property (@(posedge rd_clk) disable iff (!rd_rst_n) $countones(rd_gray ^ $past(rd_gray)) <= 1);
+  // each pointer crosses with at most one bit changing a cycle, and moves
+  // only while its side is open
+  assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !$past(wr_zero) |-> $countones(wr_gray ^ $past(wr_gray)) <= 1);
+  assert property (@(posedge rd_clk) disable iff (!rd_rst_n) !$past(rd_zero) |-> $countones(rd_gray ^ $past(rd_gray)) <= 1);
+  assert property (@(posedge wr_clk) disable iff (!wr_rst_n || test_mode) wr_take |-> wr_open && !wr_zero);
+  assert property (@(posedge rd_clk) disable iff (!rd_rst_n || test_mode) rd_take |-> rd_open && !rd_zero);
 
 endmodule

@@ -56,11 +56,6 @@ module each_cmd_parser
     PAYLOAD
   } state_t;
 
-  // the parser and its packet fields are cleared by the flush as well as the reset
-  logic clear_n;
-
-  assign clear_n = rst_n & ~flush;
-
   state_t     state;
   logic [3:0] opcode;
   logic [7:0] tag;
@@ -176,9 +171,8 @@ module each_cmd_parser
     own_tag = tag;
     own_code = 8'd0;
 
-    if (flush) begin
-      take = 1'b1;
-    end else if (cmd_word_valid) begin
+    // the command FIFO offers no word while the core side is flushed
+    if (cmd_word_valid) begin
       if (state == HEADER) begin
         if (!is_header) begin
           take = 1'b1;
@@ -230,8 +224,15 @@ module each_cmd_parser
   assign cmd_word_ready = take;
 
   // parser state
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= HEADER;
+      opcode <= '0;
+      tag <= '0;
+      length <= '0;
+      index <= '0;
+      settings_bad <= 1'b0;
+    end else if (flush) begin
       state <= HEADER;
       opcode <= '0;
       tag <= '0;

@@ -94,17 +94,18 @@ module each_cmd_report
     OWN
   } source_t;
 
-  logic    clear_n;
   logic    active;
   source_t source;
   logic [4:0] index;
   logic    final_word;
   logic    sent;
 
-  assign clear_n = rst_n & ~flush;
-
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      source <= DETECT;
+      index <= '0;
+    end else if (flush) begin
       active <= 1'b0;
       source <= DETECT;
       index <= '0;
@@ -230,6 +231,6 @@ module each_cmd_report
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) flush |-> !rpt_word_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) flush |=> !rpt_word_valid);
 
 endmodule

@@ -26,59 +26,69 @@ module each_link (
   input  logic [31:0] rpt_word
 );
 
-  // flush, asserted by either reset pin and released in each domain
-  logic flush_pin_n;
-  logic fab_flush_n;
-  logic core_flush_n;
-  logic fab_open_n;
-  logic core_open_n;
+  // link reset, asserted only while both reset pins are low
+  logic link_pin_n;
+  logic fab_link_rst_n;
+  logic core_link_rst_n;
 
-  assign flush_pin_n = rst_core_pin_n & rst_fab_pin_n;
+  assign link_pin_n = rst_core_pin_n | rst_fab_pin_n;
 
-  each_reset_sync u_fab_flush (
+  each_reset_sync u_fab_link_reset (
     .clk       (clk_fab),
-    .rst_in_n  (flush_pin_n),
+    .rst_in_n  (link_pin_n),
     .test_mode (test_mode),
-    .rst_out_n (fab_flush_n)
+    .rst_out_n (fab_link_rst_n)
   );
 
-  each_reset_sync u_core_flush (
+  each_reset_sync u_core_link_reset (
     .clk       (clk_core),
-    .rst_in_n  (flush_pin_n),
+    .rst_in_n  (link_pin_n),
     .test_mode (test_mode),
-    .rst_out_n (core_flush_n)
+    .rst_out_n (core_link_rst_n)
   );
 
-  // the two synchronizers of a side can resolve a release one cycle apart,
-  // so each side stays closed until both its reset and its flush are released
-  assign fab_open_n = fab_rst_n & fab_flush_n;
-  assign core_open_n = core_rst_n & core_flush_n;
-  assign core_flush = ~core_flush_n;
+  // flush handshake after a reset of either domain
+  logic fab_open;
+  logic fab_zero;
+  logic core_open;
+
+  each_link_flush u_flush (
+    .clk_fab         (clk_fab),
+    .clk_core        (clk_core),
+    .rst_core_pin_n  (rst_core_pin_n),
+    .rst_fab_pin_n   (rst_fab_pin_n),
+    .fab_link_rst_n  (fab_link_rst_n),
+    .core_link_rst_n (core_link_rst_n),
+    .fab_rst_n       (fab_rst_n),
+    .core_rst_n      (core_rst_n),
+    .test_mode       (test_mode),
+    .fab_open        (fab_open),
+    .fab_zero        (fab_zero),
+    .core_open       (core_open),
+    .core_flush      (core_flush)
+  );
 
   // command words, fabric to core
-  logic cmd_room;
-
   each_async_fifo #(
     .DEPTH (8),
     .WIDTH (32)
   ) u_cmd_fifo (
     .test_mode (test_mode),
     .wr_clk    (clk_fab),
-    .wr_rst_n  (fab_open_n),
+    .wr_rst_n  (fab_link_rst_n),
+    .wr_open   (fab_open),
+    .wr_zero   (fab_zero),
     .wr_valid  (cmd_valid),
-    .wr_ready  (cmd_room),
+    .wr_ready  (cmd_ready),
     .wr_data   (cmd_data),
     .rd_clk    (clk_core),
-    .rd_rst_n  (core_open_n),
+    .rd_rst_n  (core_link_rst_n),
+    .rd_open   (core_open),
+    .rd_zero   (core_flush),
     .rd_valid  (cmd_word_valid),
     .rd_ready  (cmd_word_ready),
     .rd_data   (cmd_word)
   );
-
-  // cmd_ready is the registered full flag gated by the release, because a
-  // register of its own would rise one edge after the release, and the first
-  // edge after the release must already take a word
-  assign cmd_ready = cmd_room & fab_open_n;
 
   // report words, core to fabric
   logic        rpt_word_out_valid;
@@ -91,29 +101,38 @@ module each_link (
   ) u_rpt_fifo (
     .test_mode (test_mode),
     .wr_clk    (clk_core),
-    .wr_rst_n  (core_open_n),
+    .wr_rst_n  (core_link_rst_n),
+    .wr_open   (core_open),
+    .wr_zero   (core_flush),
     .wr_valid  (rpt_word_valid),
     .wr_ready  (rpt_word_ready),
     .wr_data   (rpt_word),
     .rd_clk    (clk_fab),
-    .rd_rst_n  (fab_open_n),
+    .rd_rst_n  (fab_link_rst_n),
+    .rd_open   (fab_open),
+    .rd_zero   (fab_zero),
     .rd_valid  (rpt_word_out_valid),
     .rd_ready  (rpt_word_out_ready),
     .rd_data   (rpt_word_out)
   );
 
   // report output register
+  // rpt_valid drops with fab_open at a clk_fab edge, or at once with the fabric reset
+  logic rpt_held;
   logic rpt_load;
   logic rpt_clk;
 
+  assign rpt_valid = rpt_held & fab_open;
   assign rpt_word_out_ready = ~rpt_valid | rpt_ready;
   assign rpt_load = rpt_word_out_valid & rpt_word_out_ready;
 
-  always_ff @(posedge clk_fab or negedge fab_open_n) begin
-    if (!fab_open_n) begin
-      rpt_valid <= 1'b0;
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      rpt_held <= 1'b0;
+    end else if (!fab_open) begin
+      rpt_held <= 1'b0;
     end else if (rpt_word_out_ready) begin
-      rpt_valid <= rpt_word_out_valid;
+      rpt_held <= rpt_word_out_valid;
     end
   end
 
@@ -124,14 +143,16 @@ module each_link (
     .gclk        (rpt_clk)
   );
 
-  always_ff @(posedge rpt_clk or negedge fab_open_n) begin
-    if (!fab_open_n) begin
+  always_ff @(posedge rpt_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
       rpt_data <= '0;
     end else begin
       rpt_data <= rpt_word_out;
     end
   end
 
-  assert property (@(posedge clk_fab) !fab_open_n |-> !cmd_ready && !rpt_valid);
+  // no transfer on a closed side
+  assert property (@(posedge clk_fab) !fab_open |-> !cmd_ready && !rpt_valid);
+  assert property (@(posedge clk_core) !core_open |-> !cmd_word_valid && !rpt_word_ready);
 
 endmodule

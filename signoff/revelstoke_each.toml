@@ -60,7 +60,13 @@ reason = "the engine state register holds one of the seven codes of its enumerat
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.u_cmd_fifo.rd_gray", "u_link.u_cmd_fifo.wr_gray", "u_link.u_rpt_fifo.rd_gray", "u_link.u_rpt_fifo.wr_gray"]
-reason = "Gray pointers of the two link FIFOs, each into a two-flop synchronizer of the other side"
+gated_by = ["u_link.u_flush.flush_request", "u_link.u_flush.fab_pending", "u_link.u_flush.core_flush", "u_link.u_flush.core_pending"]
+reason = "Gray pointers of the two link FIFOs, each into a two-flop synchronizer of the other side, which that side holds cleared while it is closed for a flush or its own reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_flush.flush_request", "u_link.u_flush.core_flush"]
+reason = "flush request and acknowledge of the four-phase link flush, each into a two-flop synchronizer of the other side"
 
 [[crossing]]
 scheme = "qualified"
@@ -72,10 +78,10 @@ reason = "FIFO words, read only at a read pointer that the synchronized write po
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous reset pin into the core reset synchronizer and the flush synchronizers of both FIFO sides"
+reason = "asynchronous reset pin into the core reset synchronizer, the link reset synchronizers of both domains, and the set of the flush request flop, which is read only through a two-flop synchronizer in clk_fab"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n"]
 modes = ["func"]
-reason = "asynchronous reset pin into the fabric reset synchronizer and the flush synchronizers of both FIFO sides"
+reason = "asynchronous reset pin into the fabric reset synchronizer, the link reset synchronizers of both domains, and the set of the flush request flop, which is read only through a two-flop synchronizer in clk_fab"

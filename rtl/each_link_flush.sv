@@ -1,0 +1,142 @@
+module each_link_flush (
+  input  logic clk_fab,
+  input  logic clk_core,
+  input  logic rst_core_pin_n,
+  input  logic rst_fab_pin_n,
+  input  logic fab_link_rst_n,
+  input  logic core_link_rst_n,
+  input  logic fab_rst_n,
+  input  logic core_rst_n,
+  input  logic test_mode,
+
+  output logic fab_open,
+  output logic fab_zero,
+  output logic core_open,
+  output logic core_flush
+);
+
+  // flush request, set at once by either reset pin
+  // The flop is read only through the synchronizer below. It is cleared only
+  // while the flush request is raised, so a reset that arrives after the
+  // fabric side has reopened starts another flush.
+  logic flush_pin_n;
+  logic request;
+  logic request_clear;
+  logic request_clk;
+  logic request_seen;
+
+  assign flush_pin_n = rst_core_pin_n & rst_fab_pin_n;
+
+  each_clock_gate u_request_gate (
+    .clk         (clk_fab),
+    .enable      (request_clear),
+    .test_enable (test_mode),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge flush_pin_n) begin
+    if (!flush_pin_n) begin
+      request <= 1'b1;
+    end else begin
+      request <= 1'b0;
+    end
+  end
+
+  each_sync u_request_sync (
+    .clk   (clk_fab),
+    .rst_n (fab_link_rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  // fabric side, master of a four-phase handshake
+  logic fab_pending;
+  logic flush_request;
+  logic releasing;
+  logic acknowledge_seen;
+  logic fab_start;
+
+  assign fab_start = !flush_request && !releasing && (request_seen || fab_pending);
+  assign fab_zero = flush_request && acknowledge_seen && fab_rst_n && !request_seen;
+  assign request_clear = flush_request && !fab_zero;
+
+  always_ff @(posedge clk_fab or negedge fab_link_rst_n) begin
+    if (!fab_link_rst_n) begin
+      flush_request <= 1'b0;
+      releasing <= 1'b0;
+    end else if (fab_start) begin
+      flush_request <= 1'b1;
+    end else if (fab_zero) begin
+      flush_request <= 1'b0;
+      releasing <= 1'b1;
+    end else if (releasing && !acknowledge_seen) begin
+      releasing <= 1'b0;
+    end
+  end
+
+  // a fabric reset keeps the side closed until a flush has ended after it
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      fab_pending <= 1'b1;
+    end else if (fab_zero) begin
+      fab_pending <= 1'b0;
+    end
+  end
+
+  each_sync u_acknowledge_sync (
+    .clk   (clk_fab),
+    .rst_n (fab_link_rst_n),
+    .d     (core_flush),
+    .q     (acknowledge_seen)
+  );
+
+  // scan mode opens the link with the reset pins
+  assign fab_open = test_mode ? fab_rst_n : fab_rst_n && !fab_pending && !request_seen && !flush_request;
+
+  // core side, which flushes while the request is raised and acknowledges
+  logic flush_request_seen;
+  logic core_pending;
+  logic core_leave;
+
+  each_sync u_flush_request_sync (
+    .clk   (clk_core),
+    .rst_n (core_link_rst_n),
+    .d     (flush_request),
+    .q     (flush_request_seen)
+  );
+
+  assign core_leave = core_flush && !flush_request_seen && core_rst_n;
+
+  always_ff @(posedge clk_core or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      core_flush <= 1'b0;
+    end else if (!core_flush && flush_request_seen) begin
+      core_flush <= 1'b1;
+    end else if (core_leave) begin
+      core_flush <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_pending <= 1'b1;
+    end else if (core_leave) begin
+      core_pending <= 1'b0;
+    end
+  end
+
+  assign core_open = test_mode ? core_rst_n : core_rst_n && !core_pending && !core_flush;
+
+  // handshake order
+  assert property (@(posedge clk_fab) disable iff (!fab_link_rst_n || test_mode)
+    fab_zero |-> acknowledge_seen && core_flush);
+  assert property (@(posedge clk_fab) disable iff (!fab_link_rst_n || test_mode)
+    fab_start |-> !acknowledge_seen);
+  assert property (@(posedge clk_fab) disable iff (!fab_link_rst_n || test_mode)
+    flush_request |-> !fab_open);
+  assert property (@(posedge clk_core) disable iff (!core_link_rst_n || test_mode)
+    $rose(core_flush) |-> flush_request && !fab_open);
+  assert property (@(posedge clk_core) disable iff (!core_link_rst_n || test_mode)
+    core_flush |-> !core_open);
+
+endmodule
