@@ -3,8 +3,16 @@ CHECK_DIR ?= $(BUILD)/check
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 RESET_BAD_RTL := $(CHECK_DIR)/reset_bad_rtl
+LINK_BAD_RTL := $(CHECK_DIR)/link_bad_rtl
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 +events=1000
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
+.PHONY: check-link check-link-bad
 
 # shift a pattern through all eight chains of a stitched netlist
 check-scan: $(SCAN_NETLIST) check-scan-bad
@@ -35,11 +43,35 @@ check-reset-bad:
 	rm -rf $(RESET_BAD_RTL)
 	mkdir -p $(RESET_BAD_RTL)
 	cp $(RTL_FILES) $(RESET_BAD_RTL)
-	sed -i "s/rpt_valid <= 1'b0;/rpt_valid <= rpt_valid;/" $(RESET_BAD_RTL)/each_link.sv
-	@grep -q "rpt_valid <= rpt_valid;" $(RESET_BAD_RTL)/each_link.sv \
+	sed -i "s/rpt_held <= 1'b0;/rpt_held <= rpt_held;/" $(RESET_BAD_RTL)/each_link.sv
+	@grep -q "rpt_held <= rpt_held;" $(RESET_BAD_RTL)/each_link.sv \
 	  || { echo "the reset of rpt_valid was not found in each_link.sv"; exit 1; }
 	@if PDK_ROOT=$(PDK_ROOT) tools/xcheck.sh $(CHECK_DIR)/reset_bad \
 	    $(addprefix $(RESET_BAD_RTL)/,$(notdir $(RTL_FILES))) > $(CHECK_DIR)/reset_bad.log 2>&1; then \
 	  cat $(CHECK_DIR)/reset_bad.log; echo "reset check passed an rtl without the reset of rpt_valid"; exit 1; fi
 	@grep -m 2 "unknown.* rpt_valid" $(CHECK_DIR)/reset_bad.log
 	@echo "reset check failed the bad case as it should"
+
+# reset pulses of either domain at any phase during command traffic: no flop of
+# a running domain moves off its own clock edges, no pointer jumps under the
+# other side, and the link closes and reopens within its bounds
+check-link: check-link-bad
+	@mkdir -p $(CHECK_DIR)
+	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_cache tests/link_flush_tb.sv $(RTL_FILES) $(SIM_MODELS) \
+	  > $(CHECK_DIR)/link.log 2>&1 || { grep -v warning $(CHECK_DIR)/link.log | tail -n 20; exit 1; }
+	@grep -A 1 "core resets," $(CHECK_DIR)/link.log
+	@grep -q "^link flush check passed" $(CHECK_DIR)/link.log || { echo "no pass line in $(CHECK_DIR)/link.log"; exit 1; }
+
+# a copy of the rtl whose command FIFO read side is reset by the fabric reset must fail
+check-link-bad:
+	rm -rf $(LINK_BAD_RTL)
+	mkdir -p $(LINK_BAD_RTL)
+	cp $(RTL_FILES) $(LINK_BAD_RTL)
+	sed -i "s/\.rd_rst_n  (core_link_rst_n),/.rd_rst_n  (core_link_rst_n \& fab_rst_n),/" $(LINK_BAD_RTL)/each_link.sv
+	@grep -q "(core_link_rst_n & fab_rst_n)" $(LINK_BAD_RTL)/each_link.sv \
+	  || { echo "the read reset of the command FIFO was not found in each_link.sv"; exit 1; }
+	@if $(LINK_SIM) --cache $(CHECK_DIR)/link_bad_cache tests/link_flush_tb.sv \
+	    $(addprefix $(LINK_BAD_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_bad.log 2>&1; then \
+	  grep -v warning $(CHECK_DIR)/link_bad.log | tail -n 5; echo "link flush check passed an rtl with the fabric reset on the core side"; exit 1; fi
+	@grep -m 2 "command FIFO read side changed off" $(CHECK_DIR)/link_bad.log
+	@echo "link flush check failed the bad case as it should"
