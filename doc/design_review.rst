@@ -58,9 +58,9 @@ the README.
        reset mid-packet left ``cmd_ready`` high during the crossing, and a
        fabric reset let the core read a stale word.
      - serious
-     - The flush is asserted asynchronously on both sides by either reset
-       pin and released on each side by that side's synchronizer.
-       ``cmd_ready`` and ``rpt_valid`` are 0 while it is in force.
+     - Either reset pin starts a flush of both sides, and ``cmd_ready`` and
+       ``rpt_valid`` are 0 while it is in force. The flush was first asserted
+       asynchronously on both sides, which R13 replaced.
      - bench runs ``reset_core`` and ``reset_fab`` with the bench's
        assertions on transfers during reset, and a packet in the first
        cycle after each reset ends
@@ -140,6 +140,24 @@ the README.
      - model test of the example (it failed on the earlier model), and bench
        run ``config``, whose last attempts alternate S with paths just above
        the threshold
+   * - R13
+     - The flush was asserted asynchronously on both sides by either reset
+       pin. A fabric reset cleared the parser and report formatter at any
+       phase of ``clk_core`` while the queue and configuration registers
+       that they feed kept running, and a core reset changed ``cmd_ready``
+       and ``rpt_valid`` off the ``clk_fab`` edges. Each domain's own reset
+       also zeroed its FIFO pointers under the other, running side.
+     - serious
+     - A request flop set by either pin reaches the fabric side through a
+       synchronizer. The fabric side closes and raises a flush request, the
+       core side flushes its FIFO ends, parser and formatter synchronously
+       and acknowledges, and the fabric side zeroes its own ends and reopens
+       after the acknowledge, in a four-phase handshake. Only both pins low
+       together clear pointers and FIFO words asynchronously.
+     - the bench's port-timing monitor (it failed ``reset_core`` on the
+       earlier RTL) and ``make check-link`` (1,000 reset pulses at random
+       phases during command traffic, which found register changes off the
+       clock edges and pointer jumps on the earlier RTL)
    * - R14
      - Attempts detected while the finger engine was busy had no stated place
        to wait or limit. The RTL kept them in the engine's hold register, the
