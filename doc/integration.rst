@@ -77,6 +77,9 @@ same card reference as the downconverter's sample clock. ``clk_fab``
 (100 MHz) enters on the west edge with the command link and is asynchronous
 to ``clk_core``. Both resets are asynchronous, active low, and may be
 asserted or released in any order. Each is synchronized inside the block.
+Both must be low together at power-up, and both clocks must run while
+either reset is low and until the command link has reopened, because the
+link's flush runs on both clocks (the specification gives the bounds).
 The port budgets in the constraints count from the mean clock arrival at the
 block's registers, so the chip-level clock tree must balance the block's
 clock pins against the neighbours' registers with the block's insertion

@@ -92,6 +92,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The tree builder moves each clock gate among its registers, which can
+# leave the gate's enable on a long wire from a small driver.
+estimate_parasitics -placement
+repair_design
+
 # setup at the slow corner, then hold at the fast one
 estimate_parasitics -placement
 repair_timing -setup
