@@ -17,7 +17,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): tools/synth.tcl tools/cell_counts.awk $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" \
+	PDK_ROOT=$(PDK_ROOT) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	awk -f tools/cell_counts.awk $(SYNTH_DIR)/cells.txt | tee $(SYNTH_DIR)/counts.txt
