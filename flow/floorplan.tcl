@@ -33,16 +33,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core size
-# the core holds the netlist's cells, their growth to scan flops and the four
-# srams (459,646 um2) at the starting utilization, in a 4:1 outline. The first
-# full netlist has 607,000 um2 of cells and 115,000 of scan growth, so 52% gives
-# 2,273,000 um2, a core of 3,016 x 756 um after snapping to sites and rows.
-set core_area [expr {($cell_area + $scan_growth + $sram_area) / $utilization}]
+# core size, fixed at RTL freeze
 set core_site [[lindex [$db getLibs] 0] findSite $site]
 set site_width [um [$core_site getWidth]]
 set row_height [um [$core_site getHeight]]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+foreach {name length pitch} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+    error "the frozen $name of $length um is off the $pitch um grid"
+  }
+}
 
 # the sram row must fit, with two halos in every gap but the channel
 set row_width $channel_width
@@ -57,12 +56,8 @@ foreach entry $sram_entries {
 }
 set row_width [expr {$row_width + 2 * $macro_halo * ([dict size $srams] - 2)}]
 if {$core_width < $row_width} {
-  puts "WARNING: the sram row needs a core of $row_width um; utilization falls below $utilization"
-  set core_width $row_width
+  error "the sram row needs a core of $row_width um"
 }
-
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
 
 # margins on the site grid, which also keeps the rows on the Metal1 tracks
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]

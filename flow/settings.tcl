@@ -3,6 +3,11 @@ set design revelstoke_each
 set site CoreSite
 set utilization 0.52
 set aspect_ratio 4.0
+
+# The outline was sized at RTL freeze from the synthesized area at 52%
+# utilization, and stays fixed since.
+set core_width 3039.84
+set core_height 763.56
 set core_margin 20.0
 set macro_halo 15.0
 set channel_width 200.0

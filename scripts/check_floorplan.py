@@ -202,6 +202,9 @@ def check_floorplan(layout, masters, settings, failures):
     print(f"floorplan: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, utilization {utilization:.3f}")
     failures.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                    f"utilization {utilization:.3f} at floorplan, not within {UTILIZATION_TOLERANCE} of {target}")
+    for key, length in (("core_width", core[2] - core[0]), ("core_height", core[3] - core[1])):
+        failures.check(abs(length - float(settings[key])) < 0.005,
+                       f"{key} {length:.2f} um, not the frozen {settings[key]} um")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     failures.check(abs(aspect / float(settings["aspect_ratio"]) - 1) <= ASPECT_TOLERANCE,
                    f"core aspect {aspect:.3f}, not {settings['aspect_ratio']}")
