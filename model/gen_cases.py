@@ -17,14 +17,18 @@ from each_model import (  # noqa: E402
     CMD_TIME,
     GUARD,
     NOMINAL,
+    RPT_EXPIRED,
     WORD,
+    Attempt,
     Block,
     Samples,
+    attempt_grid,
     attempt_words,
     config_word,
     frame_layout,
     Config,
     header_word,
+    peak_search,
     pn_chips,
     timing_variants,
     walsh,
@@ -79,6 +83,7 @@ class Scenario:
         self.epochs = [(0, 0)]
         self.config = Config()
         self.quiet = []
+        self.reseeds = []
 
     # timeline
 
@@ -180,11 +185,17 @@ class Scenario:
     def silence(self, first, last):
         self.quiet.append((first, last))
 
+    def reseed(self, first, seed):
+        self.reseeds.append((first, seed))
+
     # samples and results
 
     def samples(self):
         noisy = self.signal + self.noise * (self.rng.standard_normal(self.signal.shape)
                                             + 1j * self.rng.standard_normal(self.signal.shape))
+        for first, seed in self.reseeds:
+            draws = np.random.default_rng(seed).standard_normal((self.instants - first, 2, 2))
+            noisy[first:] = self.signal[first:] + self.noise * (draws[..., 0] + 1j * draws[..., 1])
         for first, last in self.quiet:
             noisy[first:last] = self.signal[first:last]
         data = np.empty((self.instants, 4), np.int64)
@@ -293,7 +304,7 @@ def workload(run):
 
     # a window without signal searched at the top factor gives no path, so the
     # finger engine finishes each frame before the next one starts
-    spacing = max(run.search + 23, 176)
+    spacing = max(run.search + 3, 174)
     header_start = max(256, run.detect + 56 - 2 * spacing)
     for k in range(5):
         window = spacing * k
@@ -439,20 +450,39 @@ def lanes(run):
     return block
 
 
+def expires_before_first(tag, reset):
+    # the ring was full at the reset, and the guard test alone would pass when
+    # the searcher takes the attempt, so a ring-full flag left set by the
+    # reset would let it be searched
+    def check(block, margin):
+        taken = [tau for tau, words in block.reports
+                 if (words[0] >> 27) & 0xF == RPT_EXPIRED and (words[0] >> 8) & 0xFF == tag]
+        chip = taken[0] - block.pause - reset / 2 if taken else math.inf
+        return reset / 2 > 1024 and 512 + chip < 720 - margin
+    return check
+
+
 def reset_core(run):
     case = Scenario(run, "reset_core", seed=505)
-    case.attempt(4, 0x40, 0, 1, 256, case.paths(spread_offsets(case.rng, 3), [14.0, 11.0, 8.0]))
-    case.attempt(6, 0x41, run.detect - 516, 1, 700, case.paths(spread_offsets(case.rng, 3), [14.0, 11.0, 8.0]))
-    reset = 2 * (run.detect + 59)
+
+    # the reset cuts the frame of 0x40 and the search of 0x41, after the ring
+    # has filled
+    reset = 2 * max(run.detect + 59, 1024 + 8)
+    delay = reset // 2 - run.detect - 59
+    case.attempt(4, 0x40, 0, 1, 256 + delay, case.paths(spread_offsets(case.rng, 3), [14.0, 11.0, 8.0]))
+    case.attempt(6, 0x41, reset // 2 - 575, 1, 700, case.paths(spread_offsets(case.rng, 3), [14.0, 11.0, 8.0]))
     cut = attempt_words(0x42, 1400, 1, 600, 0x123456789, 0x2345678, 0x111, 0x222)
     case.command(reset - 20, cut[:5])
     case.event(reset, "core_reset", 0x40)
     case.new_epoch(reset, 0)
     case.status(reset, 0x43)
     case.command(reset + 2, cut[5:])
+
+    # a window just before F = 0 expires, because the reset clears the ring-full flag
+    case.attempt(reset + 40, 0x46, WORD - 512, 1, 600)
     case.frame_config(reset + 90, 0x44, header=(1, 4, 4), data=(2, 3, 8), scale=14)
     case.attempt(reset + 92, 0x45, 0, 1, 256, case.paths(spread_offsets(case.rng, 4), [15.0, 12.0, 9.0, 7.0]))
-    return case.finish()
+    return case.finish(check=expires_before_first(0x46, reset))
 
 
 def reset_fab(run):
@@ -497,17 +527,17 @@ def errors(run):
     case.attempt(40, 0x5B, 20 + (1 << 20) + 5000 - 256, 1, 256)
 
     # the chip time wraps 600 chips after the load, in the first search; the
-    # load lands after instant 60, the first of a word, and takes effect once
+    # load lands after instant 44, the first of a word, and takes effect once
     # the word is complete
     load = WORD - 600
-    case.time_load(60, 0x5C, load)
-    case.new_epoch(64, load)
+    case.time_load(44, 0x5C, load)
+    case.new_epoch(48, load)
 
     def chip(relative):
         return (load + relative) % WORD
 
     def instant(relative):
-        return 64 + 2 * relative
+        return 48 + 2 * relative
 
     case.attempt(instant(42), 0x5D, chip(-300), 1, 1000)
 
@@ -542,7 +572,7 @@ def errors(run):
 
     # a load after the last instant of a word takes effect at once, and one
     # after the first three instants of a word waits for the fourth; words
-    # start at multiples of 4 since instant 64
+    # start at multiples of 4 since instant 48
     aligned = instant(late + 60) | 3
     case.time_load(aligned, 0x67, 0x8765_4320)
     case.new_epoch(aligned + 1, 0x8765_4320)
@@ -636,34 +666,54 @@ def config(run):
     # its 14 command words arrive while 0x78 is held, so that the command FIFO
     # is full at a read pointer whose Gray bit 2 is clear
     case.frame_config(2 * (window - 100), 0x79, header=(1, 3, 0), data=(0x85, 8, 1), scale=25, factor=255)
-    strong = [(200, 60 * np.exp(0.3j), 60 * np.exp(1j * (np.pi / 2 - 0.3)))]
+    offset = 16
+    strong = [(offset, 60 * np.exp(0.3j), 60 * np.exp(1j * (np.pi / 2 - 0.3)))]
     case.attempt(2 * (window - 100), 0x7A, window, 1, frame - window, strong)
 
     # noise mean across segment counts
-    # Clean noise follows that frame. A window of noise alone at one segment
-    # and noise shift 0 sets the noise mean, and then a window of two segments
-    # and one of one segment each hold a path a little above the threshold.
-    # Were the mean carried over without the segment count, the first of them
-    # would report noise and the second would miss its path. The path of the
-    # second window starts after the first window ends, and the last frame is
-    # busy.
-    window = frame + frame_layout(case.config)[1] + 104
+    # Clean noise follows that frame. Two windows start there. One of one
+    # segment, without a path of its own, sets the noise mean at noise shift 0,
+    # and one of two segments holds a path a little above the threshold, as
+    # does a later window of one segment. Were the mean carried over without
+    # the segment count, the window of two segments would report noise and the
+    # last one would miss its path. The last frame is busy.
+    window = frame + frame_layout(case.config)[1] + offset // 2 + 4
+
+    # the noise from there on has a seed of its own, so that these windows see
+    # the same noise at every lane count
+    case.reseed(2 * window, 972)
     case.frame_config(2 * (window - 100), 0x7B, header=(1, 2, 1), data=(2, 2, 1), scale=10, factor=0x80,
                       noise_shift=0)
-    case.attempt(2 * (window - 100), 0x7C, window, 1, 256)
-    near = 440
-    window += 512 - near // 2
+    codes = case.attempt(2 * (window - 100), 0x7C, window, 1, 256)
+    chain = [Attempt(0x7C, window, 1, 256, *codes, replace(case.config))]
     case.frame_config(2 * (window - 100), 0x7D, factor=0x38, noise_shift=1)
-    case.attempt(2 * (window - 100), 0x7E, window, 2, 512, case.paths([near], [1.1]))
-    window += 256 + run.search
+    codes = case.attempt(2 * (window - 100), 0x7E, window, 2, 512, case.paths([440], [1.1]))
+    chain.append(Attempt(0x7E, window, 2, 512, *codes, replace(case.config)))
+
+    # the last window starts three nominal searches after the first two, and
+    # later where the searches are slower
+    window += max(3 * math.ceil(NOMINAL.segment_chips()), max(2 * run.search, 256) + run.search)
     case.frame_config(2 * (window - 100), 0x7F, factor=0x60)
-    case.attempt(2 * (window - 100), 0x80, window, 1, 256, case.paths([150], [1.2]))
+    codes = case.attempt(2 * (window - 100), 0x80, window, 1, 256, case.paths([150], [1.2]))
+    chain.append(Attempt(0x80, window, 1, 256, *codes, replace(case.config)))
     block = case.finish(check=fills_command_fifo([12, 13, 14, 15, 0, 1, 2, 3]))
 
     paths = detected_paths(block)
     assert paths[0x73] == 3 and paths[0x7A] == 2 and paths[0x7C] == 0 and paths[0x7E] == 2 and paths[0x80] == 1, \
         "config: " + ", ".join(f"{count} paths for {tag:02x}" for tag, count in paths.items())
+    flat = noise_chain(block.samples, chain, [1, 1, 1])
+    assert flat[1] > 2 and flat[2] == 0, f"config: {flat} paths with a noise mean kept without the segment count"
     return block
+
+
+def noise_chain(samples, chain, segment_counts):
+    noise = None
+    counts = []
+    for attempt, segments in zip(chain, segment_counts):
+        grid = attempt_grid(samples, attempt)
+        noise, threshold, paths = peak_search(grid, noise, attempt.config.factor, attempt.config.noise_shift, segments)
+        counts.append(len(paths))
+    return counts
 
 
 CASE_LIST = {

@@ -1,4 +1,5 @@
 import sys
+import tempfile
 from pathlib import Path
 
 import numpy as np
@@ -6,6 +7,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import each_model as model  # noqa: E402
+import gen_cases  # noqa: E402
 
 LONG_CODE = [42, 35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17, 16, 10, 7, 6, 5, 3, 2, 1, 0]
 SHORT_I = [15, 13, 9, 8, 7, 5, 0]
@@ -437,6 +439,45 @@ def test_header_after_half_wrap():
     window, frame, block = far_attempt((1 << 31) - 2048, 1024, load)
     assert not model.chip_less(window, load)
     assert model.chip_less(frame, load)
+
+
+# ring-full flag across a core reset
+
+class KeepsFull(model.Block):
+    # a core reset that leaves the ring-full flag set, and a record of the
+    # attempts whose search starts
+    def __init__(self, samples, events):
+        self.searched = set()
+        super().__init__(samples, events)
+
+    def reset_core(self, instant):
+        full = getattr(self, "full", False)
+        super().reset_core(instant)
+        self.full = full
+
+    def step_search(self):
+        changed = super().step_search()
+        if self.search is not None and self.search["state"] == "run":
+            self.searched.add(self.search["attempt"].tag)
+        return changed
+
+
+def test_reset_clears_ring_full():
+    # the window of 0x46 ends at F = 0 after a core reset that follows more
+    # than 1,024 chips, so the guard test alone would let it be searched
+    with tempfile.TemporaryDirectory() as folder:
+        block = gen_cases.reset_core(gen_cases.Run(Path(folder), check=False))
+    reset = next(instant for instant, kind, argument in block.events if kind == "core_reset")
+    assert reset >= 2 * 1024
+    assert [words[0] >> 27 & 0xF for tau, words in block.reports if (words[0] >> 8) & 0xFF == 0x46] == [
+        model.RPT_EXPIRED]
+
+    # with the flag left set the search starts, and the run stops before the
+    # search needs the chips from before the reset, which the case does not hold
+    events = [event for event in block.events if event[0] < reset + 200 and event[1] != "end"]
+    mutant = KeepsFull(block.samples, events + [(reset + 200, "end", 0)]).run()
+    assert 0x46 in mutant.searched
+    assert all(words[0] >> 27 & 0xF != model.RPT_EXPIRED for tau, words in mutant.reports)
 
 
 def main():
