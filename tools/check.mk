@@ -10,6 +10,7 @@ SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERIL
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHIP_TIME_SIM = poppy sim --top chip_time_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
 LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 +events=1000
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
@@ -57,7 +58,11 @@ check-reset-bad:
 # attempts 2^31 chips after the first valid chip and after D, and a time load
 # in the middle of a word, with the chip counter moved inside the rtl
 check-chip-time: check-chip-time-bad
-	PDK_ROOT=$(PDK_ROOT) tools/chip_time.sh $(CHECK_DIR)/chip_time $(RTL_FILES)
+	@mkdir -p $(CHECK_DIR)
+	PDK_ROOT=$(PDK_ROOT) $(CHIP_TIME_SIM) --cache $(CHECK_DIR)/chip_time_cache tests/chip_time_tb.sv $(RTL_FILES) $(SIM_MODELS) \
+	  > $(CHECK_DIR)/chip_time.log 2>&1 || { grep -v warning $(CHECK_DIR)/chip_time.log | tail -n 20; exit 1; }
+	@grep -E "^(chip time check|[0-9.]+ ns:)" $(CHECK_DIR)/chip_time.log
+	@grep -q "^chip time check passed" $(CHECK_DIR)/chip_time.log || { echo "no pass line in $(CHECK_DIR)/chip_time.log"; exit 1; }
 
 # a copy of the rtl whose expiry test keeps F once the ring is full must fail
 check-chip-time-bad:
@@ -67,11 +72,13 @@ check-chip-time-bad:
 	sed -i "s/(before_first\[31\] \&\& !ring_full)/before_first[31]/" $(CHIP_TIME_BAD_RTL)/each_search.sv
 	@grep -q "assign late = before_first\[31\] ||" $(CHIP_TIME_BAD_RTL)/each_search.sv \
 	  || { echo "the ring-full term of the expiry test was not found in each_search.sv"; exit 1; }
-	@if PDK_ROOT=$(PDK_ROOT) tools/chip_time.sh $(CHECK_DIR)/chip_time_bad \
-	    $(addprefix $(CHIP_TIME_BAD_RTL)/,$(notdir $(RTL_FILES))) > $(CHECK_DIR)/chip_time_bad.log 2>&1; then \
+	@if PDK_ROOT=$(PDK_ROOT) $(CHIP_TIME_SIM) --cache $(CHECK_DIR)/chip_time_bad_cache tests/chip_time_tb.sv \
+	    $(addprefix $(CHIP_TIME_BAD_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/chip_time_bad.log 2>&1 \
+	    && grep -q "^chip time check passed" $(CHECK_DIR)/chip_time_bad.log; then \
 	  cat $(CHECK_DIR)/chip_time_bad.log; echo "chip time check passed an rtl that expires attempts 2^31 chips after F"; exit 1; fi
 	@grep -m 1 "attempt 81: report opcode 3" $(CHECK_DIR)/chip_time_bad.log
 	@echo "chip time check failed the bad case as it should"
+
 # reset pulses of either domain at any phase during command traffic: no flop of
 # a running domain moves off its own clock edges, no pointer jumps under the
 # other side, and the link closes and reopens within its bounds
