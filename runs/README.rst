@@ -53,3 +53,30 @@ is the file named in its first column.
      - 0
      - 0
      - 824,298
+   * - ``review_fixes.rst`` (18 lanes)
+     - ``1a49f6e``
+     - GDS, sign-off stopped after the slew failure
+     - passed, not recorded
+     - 0
+     - passed, not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - ``review_fixes.rst`` (18 lanes)
+     - ``b45969c``
+     - GDS, full sign-off, record failed (core had shrunk)
+     - +0.922
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 816,260
+   * - ``review_fixes.rst`` (18 lanes)
+     - ``227d37e``
+     - GDS, SIGNOFF PASS, own checks
+     - +0.867
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 822,469
