@@ -137,6 +137,11 @@ written. CI from another fresh clone of the same commit, with an empty
      - 34.9
      - 46.9
 
+A release run (``make gds``, then ``signoff run --release``) on a fresh
+clone of ``d290e56``, whose later commits change only documents and the make
+include of the chip-time check, also ended ``SIGNOFF PASS`` with 30 checks
+passing, and ``make check-chip-time`` passed after it.
+
 The bench's processor time rose with the new stimulus (the waiting chain in
 ``overrun``, the alternating segment counts in ``config``, the reset with a
 full ring in ``reset_core``) and is above the 40 s that the sign-off command
