@@ -375,8 +375,9 @@ Where requests meet
      - the parser holds it until the load has taken effect; ``cmd_ready``
        falls once the 8-word command FIFO is full
    * - fabric reset while an accepted time load waits
-     - the load still takes effect; its time-loaded report, if completed
-       while the flush is in force, is discarded and counted
+     - the load takes effect at its word boundary as usual. Its time-loaded
+       report is discarded and counted if the core side is still flushed
+       then, and sent otherwise.
    * - attempt packet with two attempts waiting
      - the parser holds it until a place frees; ``cmd_ready`` falls once the
        8-word command FIFO is full

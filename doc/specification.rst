@@ -568,7 +568,10 @@ with the chip time it replaced, which is the chip that the first sample of the
 next word would have had without the load. The parser takes no further word
 until the load has taken effect, so no attempt can be accepted against the
 old time. A load waits for up to three more sample instants, so samples must
-keep arriving. A fabric reset does not cancel an accepted load.
+keep arriving. A fabric reset does not cancel an accepted load, which takes
+effect at its word boundary as usual. If the core side is still flushed then,
+the time-loaded report is discarded and counted like any other report
+completed during a flush.
 
 Reports
 -------

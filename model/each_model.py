@@ -469,10 +469,10 @@ class Block:
             self.fail(f"{what} with command word {word:08x} still queued")
         if self.packet is not None and self.packet.get("held"):
             self.fail(f"{what} while an attempt packet is held")
-        if self.loading is not None:
-            self.fail(f"{what} while a time load waits")
         if not core:
             return
+        if self.loading is not None:
+            self.fail(f"{what} while a time load waits")
         if self.peak is not None or (self.hold is not None and self.finger is None):
             self.fail(f"{what} while a detection is passed on")
         if self.finger is not None and self.tau - self.finger["taken"] < GUARD:
@@ -721,8 +721,22 @@ class Block:
         self.first = load["value"]
         self.done = load["value"]
         self.full = False
-        self.report(time_words(load["tag"], load["replaced"]), parser=True)
+        self.report_load(time_words(load["tag"], load["replaced"]))
         self.capture(self.instant)
+
+    # A load outlives a fabric reset. It takes effect on a sample instant, so
+    # its report is held to a margin of 12 core cycles from the end of a flush
+    # rather than to GUARD, and is discarded and counted when the load takes
+    # effect inside the flush.
+    def report_load(self, words):
+        margin = 12 / CHIP_CYCLES
+        for start, stop in self.flush_windows:
+            if start - GUARD < self.tau < start + margin or stop - margin < self.tau < stop + margin:
+                self.fail(f"time load at {self.tau:.2f} close to the flush {start:.2f} to {stop:.2f}")
+            elif start <= self.tau <= stop:
+                self.discarded = min(self.discarded + 1, 0xFFFF)
+                return
+        self.reports.append((self.tau, words))
 
     def execute_attempt(self):
         payload = self.packet["payload"]

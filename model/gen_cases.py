@@ -12,12 +12,16 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from each_model import (  # noqa: E402
+    CHIP_CYCLES,
     CMD_CONFIG,
     CMD_STATUS,
     CMD_TIME,
+    CORE_PERIOD,
+    FAB_PERIOD,
     GUARD,
     NOMINAL,
     RPT_EXPIRED,
+    RPT_TIME,
     WORD,
     Attempt,
     Block,
@@ -485,7 +489,36 @@ def reset_core(run):
     return case.finish(check=expires_before_first(0x46, reset))
 
 
+def load_outlives_flush(tag, load, reset, cycles):
+    # Times are in core cycles from instant load. The load is read within four
+    # clk_fab and six clk_core cycles. The bench pulls rst_fab_n one core cycle
+    # after instant reset - 1, or up to two clk_fab cycles later, and holds the
+    # next instant back only while the pin is still low. The flush ends within
+    # 10 clk_fab and 8 clk_core cycles after the pin rises, and the load takes
+    # effect four cycles after the instant that completes its word. Both ends
+    # keep 12 cycles to spare.
+    def check(block, margin):
+        gap = CHIP_CYCLES // 2
+        boundary = min(instant for instant, chip in block.epochs if instant > load)
+        landed = 4 * FAB_PERIOD / CORE_PERIOD + 6
+        fall = (reset - 1 - load) * gap + 1
+        rise = fall + (2 * FAB_PERIOD + cycles * FAB_PERIOD) / CORE_PERIOD
+        flushed = rise + 10 * FAB_PERIOD / CORE_PERIOD + 8
+        effect = (boundary - 1 - load) * gap + 4
+        sent = [words for tau, words in block.reports
+                if (words[0] >> 27) & 0xF == RPT_TIME and (words[0] >> 8) & 0xFF == tag]
+        return (landed + 12 <= fall and rise < (reset - load) * gap and flushed + 12 <= effect
+                and boundary - load <= 4 and len(sent) == 1)
+    return check
+
+
 def reset_fab(run):
+    # The time load below must be read in the instant before the second reset,
+    # which the link does in about 11 core cycles. The variant with slow
+    # commands therefore reads them 0.4 chip late in this case, not 2 chips.
+    variants = run.variants
+    run = Run(run.out, run.check, run.lanes)
+    run.variants = tuple(replace(timing, command_delay=min(timing.command_delay, 0.4)) for timing in variants)
     case = Scenario(run, "reset_fab", seed=606)
     case.frame_config(2, 0x01, header=(1, 4, 2), data=(2, 2, 8), scale=13)
     case.attempt(4, 0x50, 0, 1, 256, case.paths(spread_offsets(case.rng, 4), [15.0, 12.0, 9.0, 7.0]))
@@ -504,8 +537,16 @@ def reset_fab(run):
     frame = run.detect + 14
     paths = case.paths(spread_offsets(case.rng, 4), [15.0, 12.0, 9.0, 7.0])
     case.attempt(reset, 0x53, window, 1, frame - window, paths)
-    case.status(reset + 2 * (frame + 335 - reset // 2), 0x54)
-    return case.finish()
+
+    # a load lands after the first instant of a word and a short reset falls
+    # after the second, so the load waits through the flush and takes effect
+    # once the link has reopened; the status counts only the detection of 0x50
+    load = 4 * math.ceil((reset + 2 * (frame + 335 - reset // 2)) / 4)
+    case.time_load(load, 0x55, 0x9ABC_DEF0)
+    case.event(load + 2, "fab_reset", 0x10)
+    case.new_epoch(load + 4, 0x9ABC_DEF0)
+    case.status(load + 8, 0x54)
+    return case.finish(check=load_outlives_flush(0x55, load, load + 2, 0x10))
 
 
 def errors(run):

@@ -1,5 +1,6 @@
 import sys
 import tempfile
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -370,6 +371,36 @@ def test_time_load_boundary():
         "c0021300 0034567c 00000012",
     ], block.report_lines()
     assert block.chip == 12
+
+
+def test_time_load_across_fab_reset():
+    header = model.header_word
+    events = [(8, "cmd", word) for word in [header(model.CMD_TIME, 2, 0x20), 0x2000, 0x00]]
+    events += [(60, "cmd", header(model.CMD_STATUS, 0, 0x21)), (80, "end", 0)]
+
+    # The load lands after instant 8 and a reset falls before instant 10. A
+    # short reset ends before instant 11 completes the word, so the report is
+    # sent. With samples arriving during a long reset the word completes
+    # inside the flush, and the report is discarded and counted.
+    short = events + [(10, "fab_reset", 0x10)]
+    block = model.Block(np.zeros((81, 4), np.int64), short).run()
+    assert block.epochs == [(0, 0), (12, 0x2000)], block.epochs
+    assert block.report_lines() == [
+        "c0022000 00000006 00000000",
+        "b8042100 xxxxxxxx xxxxxxxx 00000000 00000000",
+    ], block.report_lines()
+    assert all(value >= 0 for value, note in block.margins), block.margins
+
+    long = events + [(10, "fab_reset", 0x400)]
+    timing = replace(model.NOMINAL, fab_reset_pauses=False)
+    block = model.Block(np.zeros((81, 4), np.int64), long, timing).run()
+    assert block.epochs == [(0, 0), (12, 0x2000)], block.epochs
+    assert block.report_lines() == ["b8042100 xxxxxxxx xxxxxxxx 00000001 00000000"], block.report_lines()
+    assert all(value >= 0 for value, note in block.margins), block.margins
+
+    # a load that takes effect as the flush ends has no sure outcome
+    block = model.Block(np.zeros((81, 4), np.int64), events + [(10, "fab_reset", 0x20)], timing).run()
+    assert any(note.startswith("time load at") for value, note in block.margins if value < 0), block.margins
 
 
 # chip time 2^31 and more after F and D
