@@ -80,3 +80,12 @@ is the file named in its first column.
      - 0
      - 0
      - 822,469
+   * - ``review_fixes.rst`` (18 lanes)
+     - ``7fda842``
+     - GDS, SIGNOFF PASS, own checks
+     - +0.867
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 822,469

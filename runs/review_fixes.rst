@@ -142,8 +142,19 @@ clone of ``d290e56``, whose later commits change only documents and the make
 include of the chip-time check, also ended ``SIGNOFF PASS`` with 30 checks
 passing, and ``make check-chip-time`` passed after it.
 
+The reset_fab case then gained a time load that a fabric reset overtakes
+before its word boundary (the model now keeps such a load, as the RTL does).
+``make signoff`` from a fresh clone of ``7fda842`` took 25 min 57 s, ended
+``SIGNOFF PASS`` with figures identical to those of ``227d37e``, and every
+own check passed after it.
+
+The stricter antenna deck (the kit's antenna deck with diodes reached only
+through upper metal no longer counted, run from a temporary copy) found no
+marker in 21 minutes on the GDS of ``d290e56``, whose layout is the one
+above.
+
 The bench's processor time rose with the new stimulus (the waiting chain in
 ``overrun``, the alternating segment counts in ``config``, the reset with a
 full ring in ``reset_core``) and is above the 40 s that the sign-off command
-asks for. The extra DRC rules, the density rules and the stricter antenna
-deck were not run on this layout.
+asks for; on a quiet machine the same runs took 33 s. The density rules
+were not run on this layout.
