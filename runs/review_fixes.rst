@@ -153,6 +153,13 @@ through upper metal no longer counted, run from a temporary copy) found no
 marker in 21 minutes on the GDS of ``d290e56``, whose layout is the one
 above.
 
+The kit's extra DRC rules, which the configuration leaves out at this size,
+ran once on the same GDS through a copy of the configuration with
+``extra_rules = true`` and ``--only drc``, and found nothing, in 73 min::
+
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 4393 s
+
 The bench's processor time rose with the new stimulus (the waiting chain in
 ``overrun``, the alternating segment counts in ``config``, the reset with a
 full ring in ``reset_core``) and is above the 40 s that the sign-off command
