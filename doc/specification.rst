@@ -610,18 +610,46 @@ Floorplan
 ---------
 
 The outline is 4:1, with the long edges north (downconverter) and south
-(decoder). It was fixed from the measured area at RTL freeze. Synthesis at 18
-lanes gives 623,344 um2 of standard cells. The scan swap adds about 15 um2
-to each of the 8,114 flops (121,710 um2), and the four SRAMs take
-459,645 um2. A starting utilization of 52% then gives a core of
-2,316,700 um2. On the row and site grid the core is 3,039.84 x 763.56 um, and
-the die is 3,080.16 x 808.92 um with the core 20.16 um and 22.68 um inside it
-for the power ring. The clock tree, repair and port buffers raise the
-utilization to about 55%.
+(decoder). The ratio holds for the die, which chip integration abuts, and it
+was fixed from the measured area at RTL freeze. Synthesis at 18 lanes gives
+623,344 um2 of standard cells. The scan swap adds about 15 um2 to each of the
+8,114 flops (121,710 um2), and the four SRAMs take 459,645 um2. A starting
+utilization of 52% then needs a core of at least 2,316,700 um2.
+
+The power ring puts the core 20.16 um (42 sites) inside the die on the short
+edges and 22.68 um (6 rows) inside it on the long ones, so the die is
+40.32 um wider and 45.36 um taller than the core. With a core of N rows of
+3.78 um, a 4:1 die is 4 x (3.78 N + 45.36) wide, and the core width is that
+less 40.32 um, rounded to the 0.48 um site. 197 rows is the smallest count
+whose core holds the area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Core (um)
+     - Core area (um2)
+     - Die (um)
+     - Die area (um2)
+   * - 196
+     - 3,104.64 x 740.88
+     - 2,300,166, too small
+     - 3,144.96 x 786.24
+     - 2,472,693
+   * - 197
+     - 3,120.00 x 744.66
+     - 2,323,339
+     - 3,160.32 x 790.02
+     - 2,496,716
+
+The die is then 4.0003:1, within one site of 4:1, and its area is under the
+2,497,000 um2 limit. The utilization is 51.5% at the floorplan. The clock
+tree, repair and port buffers raise it to about 55%.
 
 The SRAMs form one row against the north edge in R0, pins facing south:
 grids EG0 and EG1 at the west end, then chip buffer CB0, a 200 um sample
-channel, and CB1, about 2,700 um with gaps. The sample pins, ``clk_core`` and
+channel, and CB1. The row spans the core, with gaps of 258.7 um between EG0,
+EG1 and CB0. The sample pins, ``clk_core`` and
 ``rst_core_n`` enter through the channel, which holds only the sample input
 registers. The capture unit and the arbiters sit just south of it. The
 read-data registers and write staging sit in a band under the buffers, and the

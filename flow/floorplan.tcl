@@ -62,12 +62,18 @@ if {$core_width < $row_width} {
 # margins on the site grid, which also keeps the rows on the Metal1 tracks
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+if {abs($die_width - $aspect_ratio * $die_height) > $site_width} {
+  error [format "the die of %.2f x %.2f um is not %s:1 within one site" $die_width $die_height $aspect_ratio]
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, srams %.0f um2" $cell_area $scan_growth $sram_area]
-puts [format "floorplan: core %.2f x %.2f um, utilization %.3f" $core_width $core_height \
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.3f" \
+  $die_width $die_height $core_width $core_height \
   [expr {($cell_area + $scan_growth + $sram_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \

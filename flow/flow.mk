@@ -132,13 +132,14 @@ check-placed: $(LAYOUT_DIR)/7_placed.odb
 	$(FLOORPLAN_CHECK) --placed $(LAYOUT_DIR)/7_placed.def
 
 # the same layout against settings that route signals on TopMetal1, with
-# another core width, must fail
+# the earlier 3.81:1 outline, must fail
 check-floorplan-bad: $(LAYOUT_DIR)/6_stitch.odb
 	@if $(FLOORPLAN_CHECK) --settings tests/cases/floorplan_bad/settings.tcl \
 	    > $(LAYOUT_DIR)/floorplan_bad.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/floorplan_bad.log; echo "floorplan check passed a bad layout"; exit 1; fi
 	@grep "^FAIL signal_layers" $(LAYOUT_DIR)/floorplan_bad.log
 	@grep "^FAIL core_width" $(LAYOUT_DIR)/floorplan_bad.log
+	@grep "^FAIL die_aspect of the frozen outline" $(LAYOUT_DIR)/floorplan_bad.log
 	@echo "floorplan check failed the bad case as it should"
 
 layout-ci: check-floorplan layout-times

@@ -5,9 +5,10 @@ set utilization 0.52
 set aspect_ratio 4.0
 
 # The outline was sized at RTL freeze from the synthesized area at 52%
-# utilization, and stays fixed since.
-set core_width 3039.84
-set core_height 763.56
+# utilization. 197 rows make the die 4:1 within one site once the ring
+# margins are added, so the core itself is 4.19:1.
+set core_width 3120.00
+set core_height 744.66
 set core_margin 20.0
 set macro_halo 15.0
 set channel_width 200.0

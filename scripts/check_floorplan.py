@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -10,7 +11,6 @@ import tomllib
 from collections import defaultdict
 
 UTILIZATION_TOLERANCE = 0.02
-ASPECT_TOLERANCE = 0.01
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # interface groups and their edges, from the specification's floorplan
@@ -102,6 +102,7 @@ class Def:
         for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
             x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
             self.rows.append((x / self.dbu, y / self.dbu, count_x * step_x / self.dbu, count_y))
+            self.site_width = step_x / self.dbu
 
         self.components = {}
         for item in section(text, "COMPONENTS"):
@@ -141,6 +142,10 @@ class Def:
             # connections only: routed wiring after the first '+' also holds ( x y ) points
             connections = item.split(" + ", 1)[0].split("\n+", 1)[0]
             self.nets[name] = [(unescape(comp), pin) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
+
+    def row_height(self):
+        heights = sorted({row[1] for row in self.rows})
+        return min(b - a for a, b in zip(heights, heights[1:]))
 
     def core(self):
         # the floorplan leaves equal margins on opposite sides
@@ -205,9 +210,25 @@ def check_floorplan(layout, masters, settings, failures):
     for key, length in (("core_width", core[2] - core[0]), ("core_height", core[3] - core[1])):
         failures.check(abs(length - float(settings[key])) < 0.005,
                        f"{key} {length:.2f} um, not the frozen {settings[key]} um")
-    aspect = (core[2] - core[0]) / (core[3] - core[1])
-    failures.check(abs(aspect / float(settings["aspect_ratio"]) - 1) <= ASPECT_TOLERANCE,
-                   f"core aspect {aspect:.3f}, not {settings['aspect_ratio']}")
+
+    # the outline between the downconverter and the decoder is the die, ring included
+    ratio = float(settings["aspect_ratio"])
+    site = layout.site_width
+    row = layout.row_height()
+    die_width = layout.die[2] - layout.die[0]
+    die_height = layout.die[3] - layout.die[1]
+    print(f"floorplan: die {die_width:.2f} x {die_height:.2f} um, {die_width / die_height:.4f}:1")
+    failures.check(abs(die_width - ratio * die_height) <= site + 0.005,
+                   f"die_aspect {die_width:.2f} x {die_height:.2f} um is {die_width / die_height:.4f}:1, "
+                   f"not {ratio:g}:1 within one site")
+
+    # the settings must give the same die, so that the frozen outline itself is 4:1
+    margin = float(settings["core_margin"])
+    frozen_width = float(settings["core_width"]) + 2 * math.ceil(margin / site - 1e-9) * site
+    frozen_height = float(settings["core_height"]) + 2 * math.ceil(margin / row - 1e-9) * row
+    failures.check(abs(frozen_width - ratio * frozen_height) <= site + 0.005,
+                   f"die_aspect of the frozen outline {frozen_width:.2f} x {frozen_height:.2f} um is "
+                   f"{frozen_width / frozen_height:.4f}:1, not {ratio:g}:1 within one site")
 
 
 def check_macros(layout, masters, settings, failures):
