@@ -8,6 +8,14 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_fab]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_fab}]
 
+# transition limits
+# Data nets are held to an eighth of the core period, so that every delay
+# stays inside the characterized tables and clock-gate enables and SRAM
+# inputs switch cleanly. The clock limit leaves the tree about a quarter of
+# margin at the slow corner.
+set_max_transition 1.0 [current_design]
+set_max_transition 0.3 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -8,6 +8,11 @@ create_clock -name clk_fab -period $tester_period [get_ports clk_fab]
 set_clock_uncertainty -setup 0.3 [get_clocks {clk_core clk_fab}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_fab}]
 
+# transition limits
+# the functional limits, because both modes time the same nets
+set_max_transition 1.0 [current_design]
+set_max_transition 0.3 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

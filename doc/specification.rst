@@ -700,6 +700,38 @@ Timing budget
    * - command link
      - 5.0 ns outside the block, in and out
 
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+The cell library allows transitions up to 2.51 ns at the slow corner, 30% of
+the core period, which leaves delays at the edge of the characterized
+tables. Both modes' constraints therefore set tighter limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Limit
+     - Derivation
+   * - data
+     - 1.0 ns
+     - an eighth of the 8.477 ns core period (1.06 ns), rounded down; the
+       SRAM input pins' own limit is also 1.0 ns
+   * - clock
+     - 0.3 ns
+     - the slowest clock transition of the tree at the slow corner is
+       0.22 ns, at the output of a lane clock gate, so the limit leaves
+       0.08 ns of margin
+
+The shift mode sets the same values, because it times the same nets. The
+clock tree aims at 0.12 ns at the register clock pins, because it would
+otherwise take the 0.3 ns limit as its aim. The flow repairs data nets to
+80% of the limit after placement, after the clock tree, on the global
+routes and once more on the routed layout, because detailed routing and the
+slow corner's extraction add to the estimated transitions. The scan ports
+are released from case analysis for these repairs, since their nets are
+constant in both modes but are held to the limits all the same.
+
 References
 ----------
 

@@ -108,3 +108,36 @@ proc report_stage_timing {prefix} {
   close $file
   report_design_area
 }
+
+# nets whose transition breaks a limit of the constraints or the library
+# Case analysis holds the scan ports constant in both modes, which hides the
+# transitions of their nets from the timer and from repair, while sign-off
+# holds every net to the limits. Both procs free the ports while they work
+# and hold them at the functional value again afterwards.
+proc slow_transition_nets {} {
+  set scan_ports [get_ports {scan_mode scan_en}]
+  unset_case_analysis $scan_ports
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set_case_analysis 0 $scan_ports
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc repair_transitions {stage} {
+  set before [llength [slow_transition_nets]]
+  set area [rsz::design_area]
+  set scan_ports [get_ports {scan_mode scan_en}]
+  unset_case_analysis $scan_ports
+  repair_design -slew_margin $::transition_margin
+  set_case_analysis 0 $scan_ports
+  puts [format "%s: %d nets over the transition limits before repair, %d after, %+.0f um2 of cells" \
+    $stage $before [llength [slow_transition_nets]] [expr {([rsz::design_area] - $area) * 1e12}]]
+}

@@ -45,9 +45,11 @@ foreach {side pins} $sides {
 detailed_placement
 
 # trees under the trunk, and clk_fab for the link
+# The tree aims at its own sink slew, because it would otherwise take the
+# constraints' clock limit as its aim and build a softer tree.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -sink_clustering_size $clock_fanout \
-  -max_skew $clock_tree_skew
+  -max_skew $clock_tree_skew -max_slew $clock_sink_slew
 report_cts -out_file $layout_dir/reports/cts.rpt
 set_propagated_clock [all_clocks]
 
@@ -95,7 +97,7 @@ set_propagated_clock [all_clocks]
 # The tree builder moves each clock gate among its registers, which can
 # leave the gate's enable on a long wire from a small driver.
 estimate_parasitics -placement
-repair_design
+repair_transitions cts
 
 # setup at the slow corner, then hold at the fast one
 estimate_parasitics -placement

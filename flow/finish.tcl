@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-open_stage 11_route
+open_stage 11_eco
 file mkdir $layout_dir/reports
 
 # fill without decap cells, whose Metal1 breaks rule M1.b
@@ -25,3 +25,7 @@ write_verilog -remove_cells [concat $fill_cells $antenna_cell] $layout_dir/final
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
 report_stage_timing final_
+set slow_nets [slow_transition_nets]
+puts "finish: [llength $slow_nets] nets over the transition limits"
+unset_case_analysis [get_ports {scan_mode scan_en}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/reports/final_electrical.rpt

@@ -14,7 +14,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 LIMITS ?= signoff/revelstoke_each.limits.toml
 PICTURE_WIDTH ?= 1000
 ROUTED_PICTURE_WIDTH ?= 800
-LAYOUT_STAGES := floorplan scan_swap pins grid place stitch repair cts shift_hold groute droute finish
+LAYOUT_STAGES := floorplan scan_swap pins grid place stitch repair cts shift_hold groute droute eco finish
 SKEW_LIMIT ?= 0.6
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -67,7 +67,10 @@ $(LAYOUT_DIR)/10_groute.odb: $(FLOW_DIR)/groute.tcl $(LAYOUT_DIR)/9_shift.odb
 $(LAYOUT_DIR)/11_route.odb: $(FLOW_DIR)/droute.tcl $(LAYOUT_DIR)/10_groute.odb
 	$(call layout_stage,droute)
 
-$(LAYOUT_DIR)/12_final.odb: $(FLOW_DIR)/finish.tcl $(LAYOUT_DIR)/11_route.odb
+$(LAYOUT_DIR)/11_eco.odb: $(FLOW_DIR)/eco.tcl $(LAYOUT_DIR)/11_route.odb
+	$(call layout_stage,eco)
+
+$(LAYOUT_DIR)/12_final.odb: $(FLOW_DIR)/finish.tcl $(LAYOUT_DIR)/11_eco.odb
 	$(call layout_stage,finish)
 
 # the routed layout as sign-off reads it

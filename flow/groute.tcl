@@ -20,6 +20,7 @@ foreach {corner side} {slow max fast min} {
 
 # repair on the global routes, then route the changed nets again
 global_route -start_incremental
+repair_transitions groute
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -8,7 +8,7 @@ file mkdir $layout_dir/reports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 insert_buffer -net scan_mode -buffer_cell $port_buffer -buffer_name scan_mode_port -net_name scan_mode_held
 estimate_parasitics -placement
-repair_design
+repair_transitions repair
 
 # setup, then hold into the srams, before the clock tree
 estimate_parasitics -placement

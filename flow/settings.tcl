@@ -69,7 +69,11 @@ set sram_strap_pitch 15.0
 set place_density_margin 0.15
 
 # repair
+# Transitions are repaired to 80% of the limits, because detailed routing
+# lengthens some nets after the last repair on the global routes, and the
+# slow corner's extraction carries 12% more capacitance than the estimates.
 set port_buffer sg13g2_buf_4
+set transition_margin 20
 set hold_margin 0.1
 
 # clock tree
@@ -77,6 +81,7 @@ set clock_root_cell sg13g2_buf_16
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
 set clock_tree_skew 0.3
+set clock_sink_slew 0.12
 set balance_cell sg13g2_buf_2
 set balance_step 0.1
 set balance_limit 24

@@ -30,6 +30,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the data transition limit that both modes' constraints set
+[timing]
+max_slew_ns = 1.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
