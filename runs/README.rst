@@ -89,3 +89,39 @@ is the file named in its first column.
      - 0
      - 0
      - 822,469
+   * - ``outline_4to1.rst`` (3.81:1 die)
+     - ``2fe7c04``
+     - GDS, SIGNOFF PASS, own checks
+     - +0.867
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 822,469
+   * - ``outline_4to1.rst`` (4:1 die, limits, first try)
+     - before ``25f03d4``
+     - GDS, sign-off failed electrical (35 pins over 1.0 ns)
+     - +1.028
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 814,725
+   * - ``outline_4to1.rst`` (4:1 die, without limits)
+     - before ``25f03d4``
+     - GDS, power only
+     - +0.870 (flow)
+     - 0
+     - +0.075 (flow)
+     - 0
+     - not run
+     - 1,277,260 (flow, with SRAMs)
+   * - ``outline_4to1.rst`` (4:1 die, limits)
+     - ``25f03d4``
+     - GDS, SIGNOFF PASS
+     - +0.908
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 819,350
