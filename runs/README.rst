@@ -89,3 +89,12 @@ is the file named in its first column.
      - 0
      - 0
      - 822,469
+   * - ``bench_time.rst`` (18 lanes)
+     - ``2fe7c04`` with the bench change
+     - bench and coverage on the RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
