@@ -25,7 +25,7 @@ sign-off run judged.
    * - abstract
      - ``revelstoke_each.lef``
      - signal pins on Metal2 (north and south edges) and Metal3 (east and
-       west edges), supply pins on TopMetal2, Metal1 to TopMetal1 blocked
+       west edges), supply pins on TopMetal2, Metal1 to TopMetal2 blocked
        over the whole outline
    * - timing
      - ``revelstoke_each_<corner>.lib``
@@ -43,6 +43,12 @@ sign-off run judged.
    * - pin order
      - ``pin_order.txt``
      - the edge and order of every port
+   * - supply pins
+     - ``revelstoke_each_supply_pins.txt``
+     - every supply pin shape with its layer, width and ends
+   * - scan chains
+     - ``revelstoke_each_scan.txt``
+     - each chain's ports, length, clock domains and lockup latch
 
 The corners are those of the PDK: ``slow`` (1.08 V, 125 C), ``typ``
 (1.20 V, 25 C) and ``fast`` (1.32 V, -40 C, with the SRAMs at -55 C). The
@@ -61,12 +67,127 @@ and leaves out that short branch of the net (about 0.1 fF).
 Supplies
 --------
 
-The block has one core supply (VDD, VSS). The straps end on TopMetal2 block
-pins along the long edges. The SRAMs' array supply (``VDDARRAY!``) is joined
-to VDD inside the block. The static IR drop inside the block is held to 3%
-of the supply on each rail by its own sign-off. The chip grid's drop up to
-the block pins adds to that figure, so the chip top must budget its own
-share separately.
+The block has one core supply (VDD, VSS). The SRAMs' array supply
+(``VDDARRAY!``) is joined to VDD inside the block. Every supply pin is a
+horizontal TopMetal2 shape that runs the length of the block, from 3.66 um
+inside the west edge to 3.66 um inside the east edge (10.66 um for the sides
+of the VSS ring). The pins are the TopMetal2 straps of the block's grid and the long
+sides of its ring, and the VDD and VSS straps alternate every 30.24 um. In
+the table, centres are heights above the bottom edge of the outline and ends
+are distances from its west edge. The table is from the routed layout at
+``2fe7c04``, and ``make handoff`` lists every shape in
+``revelstoke_each_supply_pins.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Shapes
+     - Width (um)
+     - Centres (um)
+     - Ends (um)
+   * - VDD
+     - 12 straps
+     - 3.00
+     - 83.16 to 748.44, pitch 60.48
+     - 3.66 and 3,076.50
+   * - VDD
+     - 2 ring sides
+     - 5.00
+     - 8.68 and 800.24
+     - 3.66 and 3,076.50
+   * - VSS
+     - 13 straps
+     - 3.00
+     - 52.92 to 778.68, pitch 60.48
+     - 3.66 and 3,076.50
+   * - VSS
+     - 2 ring sides
+     - 5.00
+     - 15.68 and 793.24
+     - 10.66 and 3,069.50
+
+In the sign-off run at ``2fe7c04`` the block takes 18.11 mW on the workload
+at the typical corner (1.20 V, 25 C), which is the corner of that power
+figure. The average supply current is therefore 18.11 mW / 1.20 V =
+15.09 mA.
+
+The static IR drop from the chip's supply to any cell may be at most 3% of
+the supply on each rail. The drops of the chip grid and of the block add, so
+the 3% is shared between them. The sign-off's own figure holds every pin
+shape at the supply along its whole length. The chip cannot do that here,
+because the abstract blocks TopMetal2 over the outline and no routing layer
+lies above it, so that figure is a lower bound. The chip joins the pin
+shapes at their ends. The block's drop was therefore also analysed with the
+power of every instance from the sign-off run and the supply fed only at
+chosen points of the pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed of the pin shapes
+     - VDD
+     - VSS
+     - Run
+   * - whole length, held at the supply
+     - 0.067% (0.81 mV)
+     - 0.057% (0.69 mV)
+     - sign-off, ``2fe7c04``
+   * - whole length, a feed point every 30.24 um
+     - 0.144% (1.73 mV)
+     - 0.182% (2.18 mV)
+     - ``make ir-feed``, ``2fe7c04``
+   * - both ends of every shape
+     - 0.287% (3.45 mV)
+     - 0.339% (4.07 mV)
+     - ``make ir-feed``, ``2fe7c04``
+   * - west end of every shape only
+     - 0.797% (9.56 mV)
+     - 0.751% (9.01 mV)
+     - ``make ir-feed``, ``2fe7c04``
+
+The analysis of ``make ir-feed`` reads about twice the sign-off's drop for
+the same feed, and the cause of that difference has not been found. The
+block's share is therefore taken from the larger figures. With both ends of
+all 14 VDD and 15 VSS pin shapes joined, the block takes 0.34% of the
+supply and leaves 2.66% (31.9 mV at 1.20 V) to the chip grid on each rail,
+measured at the ends of the pin shapes. A chip that joins the shapes at one
+end only leaves itself 2.2%, and any other feed needs the analysis again.
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill. Its GDS holds no fill shapes on
+any layer, and the PDK's density rules have not been run on it. The chip's
+fill must cover the block on every layer that the PDK fills, front-end
+layers and Metal1 to TopMetal2 alike.
+
+Fill is left to the chip because it must be balanced with the chip around
+the block, and because the density windows of the rules straddle the
+block's edges, so the block cannot be judged alone. The abstract blocks Metal1
+to TopMetal2 over the whole outline, so a fill step that works on the
+abstract puts nothing over the block. The fill over it must be made on the
+merged GDS, where the block's own shapes keep it at the PDK's spacing.
+
+Fill next to signal wires adds capacitance that neither the block's SPEF
+views nor its sign-off contain. The chip's timing of the block must
+therefore come from an extraction of the filled layout. The margins that
+the fill may use up are those of the sign-off at ``2fe7c04``: setup
++0.867 ns at the slow corner, and hold +0.112 ns in functional mode and
++0.080 ns in shift mode at the fast corner.
+
+Routing over the block
+----------------------
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole
+outline, so chip signals must be routed around the block. Inside the block,
+signals use Metal1 to Metal5 only, and TopMetal1 and TopMetal2 carry only
+the power straps and ring. The TopMetal1 straps run north to south and the
+TopMetal2 straps east to west, both 3 um wide with VDD and VSS alternating
+every 30.24 um, which leaves 27.24 um between neighbouring straps. Chip
+wires could cross there only with an abstract that blocks the straps alone,
+and with the block's timing checked again, because the coupling of its
+Metal5 wires to wires above was not part of its sign-off.
 
 Clocks and resets
 -----------------
@@ -115,7 +236,67 @@ Test
 
 ``scan_mode`` and ``scan_en`` must be tied to 0 in functional use. In shift
 mode both clock ports carry the tester clock, and ``scan_mode`` routes both
-reset pins straight to the registers. Eight chains run from ``scan_in[k]``
-to ``scan_out[k]``, balanced to within one flop. The one chain that passes
-from ``clk_fab`` registers to ``clk_core`` registers does so through a
-lockup latch. The SRAMs' BIST ports are tied inactive inside the block.
+reset pins straight to the registers. The SRAMs' BIST ports are tied
+inactive inside the block.
+
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, balanced to within
+one flop, and none of them inverts. The table is from the routed layout at
+``2fe7c04``. ``make handoff`` writes the same listing from the routed
+database into ``revelstoke_each_scan.txt``, and fails if any chain cannot be
+traced from its scan input to its scan output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Clock domains from scan in
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,011
+     - ``clk_core``
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,012
+     - ``clk_core``
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,012
+     - ``clk_fab`` (339 flops), lockup latch, ``clk_core`` (673 flops)
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1,012
+     - ``clk_core``
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1,011
+     - ``clk_core``
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1,012
+     - ``clk_core``
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,012
+     - ``clk_core``
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1,012
+     - ``clk_core``
+
+Chain 2 is the only one that passes from one clock to the other. Its
+lockup latch ``scan_lockup_1`` (``sg13g2_dllrq_1``) follows the 339th flop,
+between ``u_link.u_cmd_fifo.words[77]$_DFF_PN0_`` in ``clk_fab`` and
+``u_link.u_rpt_fifo.words[64]$_DFF_PN0_`` in ``clk_core``. The latch is
+open while ``clk_fab`` is low, so it holds the bit for half a tester period,
+and the two clock trees may differ by up to that much in shift.

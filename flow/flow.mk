@@ -214,3 +214,63 @@ $(HANDOFF_DIR)/pin_order.txt: $(FLOW_DIR)/pin_order.txt
 handoff: $(HANDOFF_VIEWS)
 	$(call check_views,$^)
 	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# integration notes: supply pins and scan chains of the routed block
+SUPPLY_PINS := $(HANDOFF_DIR)/$(TOP)_supply_pins.txt
+SCAN_LISTING := $(HANDOFF_DIR)/$(TOP)_scan.txt
+SCAN_BAD_DIR := $(LAYOUT_DIR)/scan_bad
+
+handoff: $(SUPPLY_PINS) $(SCAN_LISTING)
+
+$(SUPPLY_PINS): $(FLOW_DIR)/supply_pins.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb
+	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) SUPPLY_PINS=$@ $(call run_layout,$(FLOW_DIR)/supply_pins.tcl,$(LAYOUT_DIR)/logs/supply_pins.log)
+	$(call check_views,$@)
+
+$(SCAN_LISTING): $(FLOW_DIR)/scan_listing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb $(SCAN_BAD_DIR)/failed.txt
+	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) SCAN_LISTING=$@ $(call run_layout,$(FLOW_DIR)/scan_listing.tcl,$(LAYOUT_DIR)/logs/scan_listing.log)
+	$(call check_views,$@)
+	@tail -n 1 $(LAYOUT_DIR)/logs/scan_listing.log
+
+# the routed DEF with the first scan input taken off its net must fail
+$(SCAN_BAD_DIR)/failed.txt: $(FLOW_DIR)/scan_listing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/final.def
+	@mkdir -p $(SCAN_BAD_DIR)
+	rm -f $@ $(SCAN_BAD_DIR)/listing.txt
+	sed -E '0,/\( [^ ]+ SCD \)/s///' $(LAYOUT_DIR)/final.def > $(SCAN_BAD_DIR)/final.def
+	@if cmp -s $(LAYOUT_DIR)/final.def $(SCAN_BAD_DIR)/final.def; then \
+	  echo "no scan input found in $(LAYOUT_DIR)/final.def"; exit 1; fi
+	@if $(LAYOUT_ENV) SCAN_DEF=$(SCAN_BAD_DIR)/final.def SCAN_LISTING=$(SCAN_BAD_DIR)/listing.txt \
+	    $(call layout_command,$(FLOW_DIR)/scan_listing.tcl) > $(SCAN_BAD_DIR)/listing.log 2>&1; then \
+	  echo "scan listing passed a layout with a broken chain"; exit 1; fi
+	@if [ -e $(SCAN_BAD_DIR)/listing.txt ]; then echo "scan listing wrote a listing of a broken chain"; exit 1; fi
+	grep "^FAIL chain [0-9]*: the net after .* reaches no scan input" $(SCAN_BAD_DIR)/listing.log > $@.tmp
+	mv $@.tmp $@
+	@echo "scan listing failed the bad case as it should"
+
+check-scan-listing-bad: $(SCAN_BAD_DIR)/failed.txt
+
+# floorplan picture for the README, from the routed layout without its wiring
+runs/floorplan.png: $(FLOW_DIR)/floorplan_picture.py $(FLOW_DIR)/settings.tcl $(LAYOUT_DIR)/final.def
+	$(PYTHON) $(FLOW_DIR)/floorplan_picture.py --def $(LAYOUT_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach cell,$(SRAM_CELLS),--lef $(KIT_REF)/sg13g2_sram/lef/$(cell).lef) \
+	  --width $(PICTURE_WIDTH) --out $@
+
+floorplan-picture: runs/floorplan.png
+
+.PHONY: check-scan-listing-bad floorplan-picture
+
+# static drop with the supply pins fed along their length, at both ends, and at
+# one end, from each instance's power on the workload in the sign-off run
+SIGNOFF_RUN_DIR ?= $(or $(BUILD),build)/signoff/$(TOP)
+IR_FEED_REPORT := $(LAYOUT_DIR)/reports/ir_feed.txt
+
+$(IR_FEED_REPORT): $(FLOW_DIR)/ir_feed.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb $(SIGNOFF_RUN_DIR)/power/instances.tsv
+	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) IR_POWER=$(SIGNOFF_RUN_DIR)/power/instances.tsv IR_REPORT=$@ \
+	  $(call run_layout,$(FLOW_DIR)/ir_feed.tcl,$(LAYOUT_DIR)/logs/ir_feed.log)
+	@cat $@
+
+ir-feed: $(IR_FEED_REPORT)
+
+.PHONY: ir-feed
