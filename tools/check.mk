@@ -12,10 +12,16 @@ SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERIL
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHIP_TIME_SIM = poppy sim --top chip_time_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
 LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 +events=1000
+MUTANT_DIR := $(CHECK_DIR)/mutants
+MUTANT_PROOFS := forward gap group drain energy lane
+WATCH_BAD_RTL := $(MUTANT_DIR)/watch_bad_rtl
+WATCH_SIM = poppy sim --top revelstoke_each_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 --threads 1 --build-threads 4
+BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
 .PHONY: check-link check-link-bad
 .PHONY: check-chip-time check-chip-time-bad
+.PHONY: check-mutants check-mutants-bad check-mutant-watch check-mutant-watch-bad
 
 # shift a pattern through all eight chains of a stitched netlist
 check-scan: $(SCAN_NETLIST) check-scan-bad
@@ -102,3 +108,51 @@ check-link-bad:
 	  grep -v warning $(CHECK_DIR)/link_bad.log | tail -n 5; echo "link flush check passed an rtl with the fabric reset on the core side"; exit 1; fi
 	@grep -m 2 "command FIFO read side changed off" $(CHECK_DIR)/link_bad.log
 	@echo "link flush check failed the bad case as it should"
+
+# proofs that the five surviving mutants change no output (runs/mutants.rst)
+check-mutants: check-mutants-bad check-mutant-watch
+	@mkdir -p $(MUTANT_DIR)
+	@for proof in $(MUTANT_PROOFS); do \
+	  sby -f -d $(MUTANT_DIR)/$$proof tests/mutants/survivors.sby $$proof > $(MUTANT_DIR)/$$proof.log 2>&1 \
+	    || { grep -E "failed assertion|ERROR|DONE" $(MUTANT_DIR)/$$proof.log; echo "proof $$proof did not pass"; exit 1; }; \
+	  grep -h "DONE" $(MUTANT_DIR)/$$proof.log; \
+	done
+
+# each proof on its bad input must end with a counterexample, exit status 2
+check-mutants-bad:
+	@mkdir -p $(MUTANT_DIR)
+	@for proof in $(MUTANT_PROOFS); do \
+	  status=0; sby -f -d $(MUTANT_DIR)/$${proof}_bad tests/mutants/survivors.sby $${proof}_bad \
+	    > $(MUTANT_DIR)/$${proof}_bad.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ]; then grep -E "ERROR|DONE" $(MUTANT_DIR)/$${proof}_bad.log; \
+	    echo "proof $$proof found no counterexample on its bad input"; exit 1; fi; \
+	  grep -m 1 "failed assertion" $(MUTANT_DIR)/$${proof}_bad.log; \
+	done
+	@echo "every mutant proof failed its bad input as it should"
+
+# the bench runs with counters of the cycles that reach each surviving mutant
+check-mutant-watch: check-mutant-watch-bad
+	@test -n "$(BENCH_TESTS)" || { echo "no bench runs found in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(MUTANT_DIR)
+	@for test in $(BENCH_TESTS); do \
+	  PDK_ROOT=$(PDK_ROOT) $(WATCH_SIM) --cache $(MUTANT_DIR)/watch_cache tb/revelstoke_each_tb.sv tests/mutants/watch.sv \
+	    $(RTL_FILES) $(SIM_MODELS) +test=$$test > $(MUTANT_DIR)/watch_$$test.log 2>&1 \
+	    || { grep -v warning $(MUTANT_DIR)/watch_$$test.log | tail -n 20; exit 1; }; \
+	  grep -q "^BENCH PASS" $(MUTANT_DIR)/watch_$$test.log || { echo "no pass line in $(MUTANT_DIR)/watch_$$test.log"; exit 1; }; \
+	  echo "$$test"; grep -E "^watch (finger|search|energy)|u_lane\[1\]" $(MUTANT_DIR)/watch_$$test.log; \
+	done
+
+# a copy of the rtl whose drain starts after the first lane pair closes must fail
+check-mutant-watch-bad:
+	rm -rf $(WATCH_BAD_RTL)
+	mkdir -p $(WATCH_BAD_RTL)
+	cp $(RTL_FILES) $(WATCH_BAD_RTL)
+	sed -i "s/tail_close <= bcast_last\[HALF_LANES-1\] && bcast_valid\[HALF_LANES-1\];/tail_close <= bcast_last[0] \&\& bcast_valid[0];/" \
+	  $(WATCH_BAD_RTL)/each_search.sv
+	@grep -q "tail_close <= bcast_last\[0\]" $(WATCH_BAD_RTL)/each_search.sv \
+	  || { echo "the tail close of the drain was not found in each_search.sv"; exit 1; }
+	@if PDK_ROOT=$(PDK_ROOT) $(WATCH_SIM) --cache $(MUTANT_DIR)/watch_bad_cache tb/revelstoke_each_tb.sv tests/mutants/watch.sv \
+	    $(addprefix $(WATCH_BAD_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) +test=stalls_even > $(MUTANT_DIR)/watch_bad.log 2>&1; then \
+	  grep -v warning $(MUTANT_DIR)/watch_bad.log | tail -n 5; echo "the mutant watch passed an rtl whose drain overlaps the lane closes"; exit 1; fi
+	@grep -m 1 "dump chain shifts while a lane closes a pass" $(MUTANT_DIR)/watch_bad.log
+	@echo "the mutant watch failed the bad case as it should"
