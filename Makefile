@@ -41,7 +41,7 @@ check-final: $(BUILD)/layout/final.def
 signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) check-reset check-chip-time check-link check-skew check-final
+	$(MAKE) check-reset check-chip-time check-link check-mutants check-skew check-final
 	$(MAKE) handoff
 
 clean:

@@ -89,3 +89,13 @@ is the file named in its first column.
      - 0
      - 0
      - 822,469
+   * - ``mutants.rst`` (18 lanes)
+     - ``2fe7c04``
+     - sign-off lock, design, bench, coverage and mutants; proofs of the
+       surviving mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -1,0 +1,274 @@
+Surviving mutants
+=================
+
+The sign-off's mutant check on ``2fe7c04`` catches 27 of the 30 mutants drawn
+over all modules and 18 of the 20 drawn in control logic, against bars of 26
+and 14 (``signoff run signoff/revelstoke_each.toml --only
+lock,design,bench,mutants``, folder ``build/signoff/mutants``). Two more
+mutants of the draw, lost resets of ``u_cmd.handed_over`` and
+``u_cmd.u_report.slot_code``, were proved equivalent by the check itself and
+replaced. None of the five survivors below can change an output of the block
+in functional use. Each was first sought in the nine bench runs and then
+proved unobservable on its own module. They remain survivors of the sign-off's
+check and stay listed in the README's open items. No case, bench line, RTL
+line or sign-off setting was changed for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Reached in the nine bench runs
+     - Proofs
+   * - 8 (all)
+     - ``each_finger.sv:264``
+     - bit 5 of ``forward_left`` stuck at 1 in ``forward_left != 20'd0``,
+       which makes the test always true
+     - never, since ``forward_left`` was 256 or more at all 23 entries to
+       FORWARD
+     - ``forward``
+   * - 25 (all)
+     - ``each_energy.sv:163``
+     - ``energy_grid == write_grid`` stuck at 1 in ``forward``
+     - never, since no energy term had the offset of the term before it
+     - ``drain``, ``energy``
+   * - 31 (all)
+     - ``each_search.sv:448``
+     - ``g_issue[0].group`` is never reset
+     - once, a core reset in ``reset_core`` with the group of antenna 0 at a
+       value other than 0
+     - ``group``
+   * - 100 (control)
+     - ``each_lane.sv:117``
+     - ``!stall && active`` stuck at 1 in ``dump_load`` of lane 1
+     - 4 times, where lane 1 ended a pass in a stalled cycle (3 in ``lanes``,
+       1 in ``config``)
+     - ``drain``, ``lane``
+   * - 109 (control)
+     - ``each_finger.sv:477``
+     - ``!last_slot`` stuck at 1 in the update of ``slot`` and ``gap``
+     - 1,408 times, at the last finger of a chip (132 last chips of a symbol
+       and 1,276 other chips)
+     - ``gap``
+
+The counts of the fourth column come from ``make check-mutant-watch``, which
+runs the nine cases in the simulator with counters bound into the RTL
+(``tests/mutants/watch.sv``). They are counts of the cases as they stand, not
+proofs.
+
+Forward count of the finger engine (8)
+--------------------------------------
+
+A take loads ``forward_left`` with the header start H0, and FORWARD steps the
+code generator once a cycle until the count reaches 1. The guard
+``forward_left != 0`` on the decrement matters only if FORWARD is entered
+with a count of 0. The parser refuses an attempt whose H0 is below 256 S with
+error code 3 (``field_bad`` in ``each_cmd_parser``), S is at least 1, and the
+attempt record is copied unchanged from the queue through the searcher, the
+hand-off slot and the peak unit into the engine's hold register. Every take
+therefore loads 256 or more. With scan mode at 0 the gated clock of the count
+opens only on a take or in FORWARD, and the ``forward`` proof shows that the
+count is never 0 in FORWARD. The mutant thus decrements in exactly the cycles
+where the RTL does.
+
+The stalls and reset cases enter FORWARD with H0 = 256, the least the parser
+accepts with one segment. A trial case, not kept, sent an attempt with S = 1
+and H0 = 0 ahead of one with H0 = 256 and paths at the same offsets. The first
+got error code 3 and the second was demodulated. The case passed in the bench
+build of the mutant check both with ``+signoff_mutant=8`` and without it. The
+``errors`` case already sends S = 0 and an H0 of 511 with S = 2, and both are
+refused.
+
+Write forwarding of the energy unit (25)
+----------------------------------------
+
+The energy unit takes the previous sum in place of the grid word when a term
+has the grid and offset of the write still in flight. The mutant drops the
+grid from that compare, so it could change a sum only where two consecutive
+terms share an offset. The drain presents lanes 0 to L - 1 in order, so
+offsets rise by one within a pass. The next pass starts at the same group base
+for antenna 1, at the next base for antenna 0, or at 0 in a new segment, while
+the pass before ends at the lesser of base + 17 and 511. No two consecutive
+terms share an offset, so the forwarding path is never taken, with or without
+the mutant.
+
+The ``drain`` proof shows this on the searcher's dump outputs, together with
+dumps at least two cycles apart and the first dump after a reset marked as a
+first term. The ``energy`` proof takes those three facts as assumptions and
+shows that an added term never reaches the energy stage at the offset of the
+write register. Over the nine runs the energy unit took 43,420 terms, 22,726
+of them added to the grid. The grid changed 31 times between consecutive
+terms, always on the first term of an attempt, which is written and not added.
+The order of the drain does not depend on any input, so no case can do more.
+
+Group counter of the searcher (31)
+----------------------------------
+
+``group`` counts the passes issued for antenna 0. It is read only when a
+request completes a pass, a request needs ``active``, and ``active`` is set
+only at the start of a segment, which clears ``group`` in the same cycle. A
+value left by a reset is therefore overwritten before it is read. The
+``group`` proof keeps the mutant's counter beside the RTL's, starting from any
+value and holding it through every reset, and shows that the two agree
+whenever ``active`` is set.
+
+``reset_core`` resets the core during the search of attempt 0x41 with the
+group of antenna 0 at a value other than 0, which is the state the mutant
+needs. The next segment cleared it, and the mutant passed that run.
+
+Dump load of lane 1 (100)
+-------------------------
+
+A lane loads its dump register when its input register shows the end of a
+pass in a cycle without a stall. The mutant loads on the end of a pass alone.
+``close`` and ``active`` are loaded from the same window entry, and the
+searcher never sets ``last`` there without ``valid``, so only a stall can make
+a difference. Through a stall the lane's input register and accumulators
+hold, so the mutant loads the same total that the RTL loads in the next cycle
+without a stall. The next lane west reads the dump register only when the
+chain shifts. The drain starts only after the last lane pair has ended its
+pass, nine advances after the first pair, and shifts the chain 18 times in the
+next 36 cycles, while the first pair ends its next pass 256 positions later.
+
+The ``drain`` proof shows on the searcher that the chain never shifts while
+the input register of the first lane pair holds the end of a pass, and that
+``last`` always comes with ``valid``. The ``lane`` proof takes both as
+assumptions and shows that the mutant's dump register equals the RTL's in
+every cycle in which the chain shifts. Lane 1 ended a pass in a stalled cycle
+4 times over the nine runs, so the mutated load did happen, and the mutant
+passed all nine runs in the sign-off's check.
+
+Finger issue slot (109)
+-----------------------
+
+The engine issues one finger a cycle, with a gap after each finger on the last
+chip of a symbol. The mutant also acts on the last finger of a chip, where it
+sets ``gap`` or moves ``slot`` past ``last_finger``. In that cycle the chip is
+done and the engine leaves ISSUE for CHECK or DRAIN. ``slot`` and ``gap`` are
+read only in ISSUE, through ``issue``, ``last_slot`` and the despread
+registers, which load only on ``issue``. The engine enters FETCH or ISSUE only
+through ``go``, which clears both. The ``gap`` proof keeps the mutant's slot
+and gap beside the RTL's and shows that they agree in FETCH and ISSUE. Every
+frame of the nine runs reaches the mutated term, 1,408 times in all.
+
+Proofs
+------
+
+``make check-mutants`` runs the six proofs of ``tests/mutants/survivors.sby``
+in sby with Yosys and Yices. Each reads its module as the sign-off reads the
+RTL, with the RTL's own assertions ignored, and models the kit's clock gate as
+a latch open while the clock is low followed by an AND. Reset is asserted in
+the first cycle and free after it. ``test_mode`` is held at 0, because scan
+mode is 0 in functional use, except in ``group``, which holds for either
+value. Each proof passes by k-induction at a depth of 8
+steps (four clock cycles with the clocks modelled). Before the proofs, the
+target runs each of them on a bad input, where it must end with a
+counterexample, and then the watch on a bad copy of the RTL and on the nine
+cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Module
+     - Claim
+     - Result
+     - Bad input
+     - Result on it
+   * - ``forward``
+     - ``each_finger``
+     - ``forward_left`` is not 0 in FORWARD, given H0 of 256 or more from the
+       peak unit
+     - pass
+     - any H0
+     - counterexample at step 7
+   * - ``gap``
+     - ``each_finger``
+     - the mutant's ``slot`` and ``gap`` equal the RTL's in FETCH and ISSUE
+     - pass
+     - the issue condition stuck at 0
+     - counterexample at step 19
+   * - ``group``
+     - ``each_search``
+     - the mutant's ``group`` equals the RTL's while ``active`` is set
+     - pass
+     - no clear at the start of a segment
+     - counterexample at step 9
+   * - ``drain``
+     - ``each_search``
+     - consecutive dumps differ in offset and are two cycles apart or more,
+       the first dump after reset is a first term, ``last`` comes with
+       ``valid``, and the chain never shifts while the first lane pair holds
+       the end of a pass
+     - pass
+     - scan mode allowed
+     - counterexample at step 11
+   * - ``energy``
+     - ``each_energy``
+     - an added term never reaches the energy stage at the write register's
+       offset, given the dump order of ``drain``
+     - pass
+     - a dump may repeat the offset before it
+     - counterexample at step 11
+   * - ``lane``
+     - ``each_lane``, PHASE 1
+     - the mutant's dump register equals the RTL's whenever the chain shifts,
+       given the guarantees of ``drain``
+     - pass
+     - load in every active cycle
+     - counterexample at step 5
+
+The watch's bad input is a copy of the RTL whose drain starts after the first
+lane pair ends its pass. It stopped with ``dump chain shifts while a lane
+closes a pass`` on ``stalls_even``. In two runs from an empty
+``build/check/mutants`` the whole target took 57 s and 73 s of wall time and
+63 s and 75 s of processor time, most of it in the watch.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``build/signoff/mutants``)
+     - After (``build/signoff/final``)
+   * - mutants caught, all modules
+     - 27 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - 18 of 20
+   * - bench processor time, nine runs
+     - 32.1 s
+     - 34.2 s
+   * - line and branch coverage
+     - not run
+     - 100% of 1,525 lines, 99.8% of 596 branches
+
+The bench and its cases are unchanged, so the additions cost the bench no
+processor time. The two bench figures differ only by the load on the machine,
+which was shared with a layout run and other jobs, and in the second run also
+with the coverage check. Per run the second gave 7.1 s for ``lanes``, 6.0 s
+for ``config``, 5.5 s for ``overrun``, 4.2 s for ``reset_core``, 3.2 s for
+``workload``, 2.7 s for ``reset_fab``, 2.6 s for ``errors``, 1.6 s for
+``stalls_even`` and 1.4 s for ``stalls_odd``. The first run was made on
+``2fe7c04`` as it stands and the second with the files of this record
+added. The one branch that coverage
+misses is the ``else`` of ``forward_left != 20'd0`` at ``each_finger.sv:264``,
+which is the branch mutant 8 would need.
+
+Not covered
+-----------
+
+* Scan mode. With ``test_mode`` at 1 every clock gate is open, and all
+  proofs but ``group`` leave that case out. The bench raises ``scan_mode`` only around the
+  first reset, while every unit is idle.
+* The ``drain`` proof and the ``energy`` and ``lane`` proofs are joined by
+  hand. The assumptions of the latter two are assertions of ``drain``, with
+  the stall copy of lane 1 (``lane_stall[0]``) shown equal to ``stall``.
+* The copy of the attempt record from the parser into the finger engine's
+  hold register, on which ``forward`` rests, is read from the RTL and not
+  proved. The parser's bound is checked in the ``errors`` case.
+* The proofs are written for 18 lanes, as ``each_pkg`` sets them.

@@ -1,0 +1,111 @@
+module lane_dump_proof (
+  input         clk,
+  input         rst_n,
+  input         test_mode,
+  input         stall,
+  input  [31:0] chip0,
+  input  [31:0] chip1,
+  input         pn_i,
+  input         pn_q,
+  input         ant,
+  input         first,
+  input         last,
+  input         valid,
+  input         dump_shift,
+  input  [17:0] dump_i_in,
+  input  [17:0] dump_q_in
+);
+
+  wire [17:0] dump_i_out;
+  wire [17:0] dump_q_out;
+  wire        close;
+  wire        active;
+  wire [17:0] total_i;
+  wire [17:0] total_q;
+
+  // read with PHASE 1, as lane 1
+  each_lane dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .stall      (stall),
+    .chip0      (chip0),
+    .chip1      (chip1),
+    .pn_i       (pn_i),
+    .pn_q       (pn_q),
+    .ant        (ant),
+    .first      (first),
+    .last       (last),
+    .valid      (valid),
+    .dump_shift (dump_shift),
+    .dump_i_in  (dump_i_in),
+    .dump_q_in  (dump_q_in),
+    .dump_i_out (dump_i_out),
+    .dump_q_out (dump_q_out),
+    .close      (close),
+    .active     (active),
+    .total_i    (total_i),
+    .total_q    (total_q)
+  );
+
+  reg started = 1'b0;
+
+  always @(posedge clk) started <= 1'b1;
+
+  // The searcher guarantees that last comes with valid and that the chain
+  // never shifts while this lane pair's input register holds the end of a
+  // pass, as the drain proof shows.
+  reg last_held;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_held <= 1'b0;
+    end else if (!stall) begin
+      last_held <= last;
+    end
+  end
+
+  always @* begin
+    if (!started) assume (!rst_n);
+    assume (!test_mode);
+    if (last) assume (valid);
+    assume (!(dump_shift && last_held));
+  end
+
+  // The dump register as the mutant holds it, with '!stall && active' stuck
+  // at 1. The bad run loads it in every active cycle instead, and must fail.
+  reg  [17:0] mutant_i;
+  reg  [17:0] mutant_q;
+
+`ifdef LOAD_WHILE_ACTIVE
+  wire        mutant_load = active;
+`else
+  wire        mutant_load = close;
+`endif
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mutant_i <= 18'd0;
+      mutant_q <= 18'd0;
+    end else if (mutant_load) begin
+      mutant_i <= total_i;
+      mutant_q <= total_q;
+    end else if (dump_shift) begin
+      mutant_i <= dump_i_in;
+      mutant_q <= dump_q_in;
+    end
+  end
+
+  wire same = mutant_i == dump_i_out && mutant_q == dump_q_out;
+
+  // the next lane west reads this register only when the chain shifts
+  always @* begin
+    if (rst_n) begin
+      assert (close == last_held);
+      if (close) assert (active);
+      assert (same || (close && mutant_i == total_i && mutant_q == total_q));
+      if (dump_shift) assert (same);
+    end
+  end
+
+endmodule
