@@ -42,7 +42,7 @@ signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) check-reset check-chip-time check-link check-skew check-final
-	$(MAKE) handoff
+	$(MAKE) handoff check-handoff
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff

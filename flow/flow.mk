@@ -172,10 +172,12 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_SDC := $(LAYOUT_DIR)/func_undriven.sdc
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_CONSTRAINTS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT_VIEWS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-  $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/pin_order.txt
+  $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/clock_insertion.rst $(HANDOFF_DIR)/pin_order.txt
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
+HANDOFF_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/handoff_common.tcl
 
 # $(call check_views,files): fail on a missing or empty file, and remove it so that make builds it again
 check_views = @for view in $(1); do \
@@ -186,13 +188,13 @@ $(HANDOFF_SDC): $(FUNC_SDC)
 	@mkdir -p $(dir $@)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_DIR)/handoff.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb
+$(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb
 	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
 	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(LAYOUT_DIR)/logs/handoff.log)
 	$(call check_views,$(HANDOFF_LAYOUT_VIEWS))
 
 # each corner in a session of its own, so that no other corner's delays leak into its model
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/handoff.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb \
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb \
     $(HANDOFF_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(LAYOUT_DIR)/logs/handoff_$*.log)
 	$(call check_views,$@)
@@ -201,16 +203,72 @@ $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/$(TOP).gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+# constraints of each mode with every budget resolved at one corner
+$(HANDOFF_DIR)/func_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb \
+    $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
+	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SOURCE=$(FUNC_SDC) \
+	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(LAYOUT_DIR)/logs/handoff_func_$*.log)
+	$(call check_views,$@)
+
+$(HANDOFF_DIR)/shift_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb \
+    $(SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
+	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SOURCE=$(SHIFT_SDC) \
+	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(LAYOUT_DIR)/logs/handoff_shift_$*.log)
+	$(call check_views,$@)
+
+# clock insertion delays at every corner, for the chip's tree
+$(HANDOFF_DIR)/clock_insertion.rst: $(FLOW_DIR)/clock_insertion.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb \
+    $(FUNC_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/clock_insertion.tcl,$(LAYOUT_DIR)/logs/clock_insertion.log)
+	$(call check_views,$@)
 
 $(HANDOFF_DIR)/pin_order.txt: $(FLOW_DIR)/pin_order.txt
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-.PHONY: handoff
+.PHONY: handoff check-handoff check-handoff-bad
 
 handoff: $(HANDOFF_VIEWS)
 	$(call check_views,$^)
 	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# the hand-off constraints read back in a fresh timer, with the netlist and
+# with the timing models, beside the block's own constraints and the sign-off
+READBACK_DIR := $(LAYOUT_DIR)/readback
+SIGNOFF_TIMING ?= $(or $(BUILD),build)/signoff/$(TOP)/timing
+READBACK_CORNERS := slow typ fast
+READBACK_RESULTS := $(foreach corner,$(READBACK_CORNERS),$(foreach session,netlist_func source_func model_func \
+  netlist_shift source_shift,$(READBACK_DIR)/$(session)_$(corner).tsv))
+READBACK_COMPARE = $(PYTHON) scripts/handoff_compare.py --signoff $(SIGNOFF_TIMING)
+readback_corner = $(word 2,$(subst _, ,$(1)))
+readback_source = $(if $(filter func_%,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+
+# $(call readback,view,corner,constraints,result)
+readback = @mkdir -p $(dir $(4)); $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) READBACK_VIEW=$(1) READBACK_CORNER=$(2) \
+  READBACK_SDC=$(3) READBACK_RESULT=$(4) $(call run_timer,scripts/handoff_readback.tcl,$(basename $(4)).log)
+
+$(READBACK_DIR)/netlist_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS)
+	$(call readback,netlist,$(call readback_corner,$*),$(HANDOFF_DIR)/$*.sdc,$@)
+
+$(READBACK_DIR)/source_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
+	$(call readback,netlist,$(call readback_corner,$*),$(call readback_source,$*),$@)
+
+$(READBACK_DIR)/model_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS)
+	$(call readback,model,$(call readback_corner,$*),$(HANDOFF_DIR)/$*.sdc,$@)
+
+check-handoff: $(READBACK_RESULTS) check-handoff-bad
+	$(READBACK_COMPARE) --readback $(READBACK_DIR) --table $(READBACK_DIR)/readback.rst
+
+# the slow func constraints with the sample budget 50 ps longer must fail
+check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_func_slow.tsv
+	@mkdir -p $(READBACK_DIR)/bad
+	awk '!done && /^set_input_delay .* -max .*smp_valid/ { $$5 = sprintf("%.3f", $$5 + 0.05); done = 1 } { print }' \
+	  $(HANDOFF_DIR)/func_slow.sdc > $(READBACK_DIR)/bad/func_slow.sdc
+	@! cmp -s $(HANDOFF_DIR)/func_slow.sdc $(READBACK_DIR)/bad/func_slow.sdc \
+	  || { echo "the sample budget was not found in $(HANDOFF_DIR)/func_slow.sdc"; exit 1; }
+	cp $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_func_slow.tsv $(READBACK_DIR)/bad
+	$(call readback,netlist,slow,$(READBACK_DIR)/bad/func_slow.sdc,$(READBACK_DIR)/bad/netlist_func_slow.tsv)
+	@if $(READBACK_COMPARE) --readback $(READBACK_DIR)/bad > $(READBACK_DIR)/bad/compare.log 2>&1; then \
+	  cat $(READBACK_DIR)/bad/compare.log; echo "readback passed constraints with a changed sample budget"; exit 1; fi
+	@grep "^FAIL func slow samples in max" $(READBACK_DIR)/bad/compare.log
+	@echo "readback check failed the bad case as it should"

@@ -1,16 +1,7 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] handoff_common.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
-
-# standard cells, srams and capacitance scale of each corner
-# The platform's rules hold one nominal model, so the slow and fast files
-# scale its capacitance by the spread that sign-off applies to them.
-set corners {
-  slow {slow_1p08V_125C slow_1p08V_125C 1.12}
-  typ {typ_1p20V_25C typ_1p20V_25C 1}
-  fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
-}
 
 proc spef_file {corner} {
   global handoff_dir design
@@ -21,16 +12,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   # one corner only, because with several loaded the fast model takes the
   # slow corner's clock-to-output times
   set corner $::env(HANDOFF_CORNER)
-  if {![dict exists $corners $corner]} {
-    error "unknown corner $corner"
-  }
-  lassign [dict get $corners $corner] cell_corner sram_corner
-
-  define_corners $corner
-  read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-  foreach cell $sram_cells {
-    read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${cell}_$sram_corner.lib
-  }
+  read_corner_libraries $corner
   read_db $layout_dir/12_final.odb
 
   set ::clock_tree_built 1
@@ -61,7 +43,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   if {![regexp -indices {\*C_UNIT 1 PF} $text unit]} {
     error "[spef_file typ] has no capacitance unit of 1 PF to scale"
   }
-  dict for {corner parts} $corners {
+  dict for {corner parts} $handoff_corners {
     set scale [lindex $parts 2]
     if {$scale == 1} continue
     set output [open [spef_file $corner] w]
