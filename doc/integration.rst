@@ -80,7 +80,7 @@ of the VSS ring). The pins are the TopMetal2 straps of the block's grid and the 
 sides of its ring, and the VDD and VSS straps alternate every 30.24 um. In
 the table, centres are heights above the bottom edge of the outline and ends
 are distances from its west edge. The table is from the routed layout at
-``2fe7c04``, and ``make handoff`` lists every shape in
+``25f03d4``, and ``make handoff`` lists every shape in
 ``revelstoke_each_supply_pins.txt``.
 
 .. list-table::
@@ -95,27 +95,27 @@ are distances from its west edge. The table is from the routed layout at
      - 12 straps
      - 3.00
      - 83.16 to 748.44, pitch 60.48
-     - 3.66 and 3,076.50
+     - 3.66 and 3,156.66
    * - VDD
      - 2 ring sides
      - 5.00
-     - 8.68 and 800.24
-     - 3.66 and 3,076.50
+     - 8.68 and 781.34
+     - 3.66 and 3,156.66
    * - VSS
-     - 13 straps
+     - 12 straps
      - 3.00
-     - 52.92 to 778.68, pitch 60.48
-     - 3.66 and 3,076.50
+     - 52.92 to 718.20, pitch 60.48
+     - 3.66 and 3,156.66
    * - VSS
      - 2 ring sides
      - 5.00
-     - 15.68 and 793.24
-     - 10.66 and 3,069.50
+     - 15.68 and 774.34
+     - 10.66 and 3,149.66
 
-In the sign-off run at ``2fe7c04`` the block takes 18.11 mW on the workload
+In the sign-off run at ``25f03d4`` the block takes 18.25 mW on the workload
 at the typical corner (1.20 V, 25 C), which is the corner of that power
-figure. The average supply current is therefore 18.11 mW / 1.20 V =
-15.09 mA.
+figure. The average supply current is therefore 18.25 mW / 1.20 V =
+15.21 mA.
 
 The static IR drop from the chip's supply to any cell may be at most 3% of
 the supply on each rail. The drops of the chip grid and of the block add, so
@@ -135,29 +135,29 @@ chosen points of the pin shapes.
      - VSS
      - Run
    * - whole length, held at the supply
-     - 0.067% (0.81 mV)
-     - 0.057% (0.69 mV)
-     - sign-off, ``2fe7c04``
+     - 0.066% (0.79 mV)
+     - 0.057% (0.68 mV)
+     - sign-off, ``25f03d4``
    * - whole length, a feed point every 30.24 um
-     - 0.144% (1.73 mV)
-     - 0.182% (2.18 mV)
-     - ``make ir-feed``, ``2fe7c04``
+     - 0.218% (2.61 mV)
+     - 0.168% (2.02 mV)
+     - ``make ir-feed``, ``25f03d4``
    * - both ends of every shape
-     - 0.287% (3.45 mV)
-     - 0.339% (4.07 mV)
-     - ``make ir-feed``, ``2fe7c04``
+     - 0.380% (4.57 mV)
+     - 0.331% (3.97 mV)
+     - ``make ir-feed``, ``25f03d4``
    * - west end of every shape only
-     - 0.797% (9.56 mV)
-     - 0.751% (9.01 mV)
-     - ``make ir-feed``, ``2fe7c04``
+     - 0.871% (10.45 mV)
+     - 0.817% (9.80 mV)
+     - ``make ir-feed``, ``25f03d4``
 
-The analysis of ``make ir-feed`` reads about twice the sign-off's drop for
-the same feed, and the cause of that difference has not been found. The
+The analysis of ``make ir-feed`` reads three times the sign-off's drop for
+the same feed on VDD, and the cause of that difference has not been found. The
 block's share is therefore taken from the larger figures. With both ends of
-all 14 VDD and 15 VSS pin shapes joined, the block takes 0.34% of the
-supply and leaves 2.66% (31.9 mV at 1.20 V) to the chip grid on each rail,
+all 14 VDD and 14 VSS pin shapes joined, the block takes 0.38% of the
+supply and leaves 2.62% (31.4 mV at 1.20 V) to the chip grid on each rail,
 measured at the ends of the pin shapes. A chip that joins the shapes at one
-end only leaves itself 2.2%, and any other feed needs the analysis again.
+end only leaves itself 2.1%, and any other feed needs the analysis again.
 
 Metal fill and density
 ----------------------
@@ -177,9 +177,9 @@ merged GDS, where the block's own shapes keep it at the PDK's spacing.
 Fill next to signal wires adds capacitance that neither the block's SPEF
 views nor its sign-off contain. The chip's timing of the block must
 therefore come from an extraction of the filled layout. The margins that
-the fill may use up are those of the sign-off at ``2fe7c04``: setup
-+0.867 ns at the slow corner, and hold +0.112 ns in functional mode and
-+0.080 ns in shift mode at the fast corner.
+the fill may use up are those of the sign-off at ``25f03d4``: setup
++0.908 ns at the slow corner, and hold +0.081 ns in functional mode and
++0.081 ns in shift mode at the fast corner.
 
 Routing over the block
 ----------------------
@@ -221,7 +221,7 @@ arrival, where the 5% derates of the constraints cancel. The mean is taken
 over the flops alone (7,755 of ``clk_core`` and 339 of ``clk_fab``), as the
 port budgets count it. The SRAM clock pins are the earliest ``clk_core``
 sinks and the lockup latch the latest ``clk_fab`` sink. The figures are from
-``make handoff`` on the routed layout of ``2fe7c04``, which writes the same
+``make handoff`` on the routed layout of ``25f03d4``, which writes the same
 table into ``clock_insertion.rst``.
 
 .. list-table::
@@ -234,36 +234,36 @@ table into ``clock_insertion.rst``.
      - Mean of the flops (ns)
    * - ``clk_core``
      - slow
-     - 1.451
-     - 1.887
-     - 1.753
+     - 1.576
+     - 1.968
+     - 1.813
    * - ``clk_core``
      - typ
-     - 0.910
-     - 1.181
-     - 1.100
+     - 0.992
+     - 1.226
+     - 1.140
    * - ``clk_core``
      - fast
-     - 0.612
-     - 0.780
-     - 0.728
+     - 0.663
+     - 0.805
+     - 0.758
    * - ``clk_fab``
      - slow
-     - 1.918
-     - 1.984
-     - 1.931
+     - 1.894
+     - 1.964
+     - 1.917
    * - ``clk_fab``
      - typ
-     - 1.189
-     - 1.237
-     - 1.204
+     - 1.176
+     - 1.225
+     - 1.195
    * - ``clk_fab``
      - fast
-     - 0.795
-     - 0.823
-     - 0.802
+     - 0.784
+     - 0.815
+     - 0.796
 
-The sign-off run at ``2fe7c04`` reports a mean of 1.812 ns for ``clk_core``
+The sign-off run at ``25f03d4`` reports a mean of 1.873 ns for ``clk_core``
 at the slow corner, from its own extraction. The chip reads the hand-off SPEF, so the
 hand-off figures are the ones to balance against.
 
@@ -283,8 +283,8 @@ covers the decoder's hold time plus e.
 
 The chip must therefore clock the downconverter's and the decoder's
 registers one mean insertion delay after its clock reaches the buffer that
-drives ``clk_core``, at every corner: 1.753 ns at the slow corner, 1.100 ns
-at the typical corner and 0.728 ns at the fast one. A balancing delay made of
+drives ``clk_core``, at every corner: 1.813 ns at the slow corner, 1.140 ns
+at the typical corner and 0.758 ns at the fast one. A balancing delay made of
 the chip's own tree buffers scales with the corners much as the block's tree
 does. Whatever error e remains at a corner comes out of the neighbours'
 budgets as above, and the chip's own timing of the block shows it directly.
@@ -333,8 +333,8 @@ built tree. The hand-off files count every port delay from the clock edge at
 the clock port instead, and carry the mean insertion delay L of their
 corner. An input delay is the budget plus L and an output delay the budget
 less L, so at the slow corner the sample budget of 3.8 ns becomes an input
-delay of 5.553 ns and the soft-symbol output budget of 3.4 ns an output
-delay of 1.647 ns. The first lines of each file give the two means. Because L
+delay of 5.613 ns and the soft-symbol output budget of 3.4 ns an output
+delay of 1.587 ns. The first lines of each file give the two means. Because L
 at the fast corner is less than half of L at the slow corner, the chip top
 must read the file of the corner that it analyses:
 
@@ -359,7 +359,7 @@ Two differences against the block's sign-off matter at the top.
   reset pins and the paths from the scan inputs to ``clk_fab`` flops are
   bounded by ``set_max_delay -ignore_clock_latency``, which cannot take a
   latency out of a model's arc. Through a model these paths read up to one
-  insertion delay too well (1.57 ns at the slow corner), so the chip must
+  insertion delay too well (up to 1.61 ns at the slow corner), so the chip must
   time those bounds with the netlist.
 
 Test
@@ -372,7 +372,7 @@ inactive inside the block.
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, balanced to within
 one flop, and none of them inverts. The table is from the routed layout at
-``2fe7c04``. ``make handoff`` writes the same listing from the routed
+``25f03d4``. ``make handoff`` writes the same listing from the routed
 database into ``revelstoke_each_scan.txt``, and fails if any chain cannot be
 traced from its scan input to its scan output.
 
@@ -427,7 +427,7 @@ traced from its scan input to its scan output.
 
 Chain 2 is the only one that passes from one clock to the other. Its
 lockup latch ``scan_lockup_1`` (``sg13g2_dllrq_1``) follows the 339th flop,
-between ``u_link.u_cmd_fifo.words[77]$_DFF_PN0_`` in ``clk_fab`` and
-``u_link.u_rpt_fifo.words[64]$_DFF_PN0_`` in ``clk_core``. The latch is
+between ``u_link.u_cmd_fifo.words[101]$_DFF_PN0_`` in ``clk_fab`` and
+``u_link.u_rpt_fifo.words[12]$_DFF_PN0_`` in ``clk_core``. The latch is
 open while ``clk_fab`` is low, so it holds the bit for half a tester period,
 and the two clock trees may differ by up to that much in shift.

@@ -390,6 +390,9 @@ Not checked
 * The shift mode has no timing model, so its constraints were read with the
   netlist only.
 * No chip top has read the files. The readback's wrapper stands in for one.
-* The figures are from the baseline layout at ``2fe7c04``. The 4:1 outline
-  moves the SRAMs and the trees, and ``make handoff check-handoff`` on the
-  final layout regenerates every figure here and in the integration notes.
+* The figures are from the layout of ``2fe7c04``. On the 4:1 layout of
+  ``25f03d4``, ``make handoff check-handoff`` at ``f0f679d`` again found all
+  141 rows in agreement. The mean ``clk_core`` insertion delay there is
+  1.813 ns at the slow corner, the reference shift is again about 0.11 ns
+  at the slow corner and 0.05 ns at the fast one, and the models read the
+  bounded reset and scan paths up to 1.61 ns too well.
