@@ -141,3 +141,26 @@ proc repair_transitions {stage} {
   puts [format "%s: %d nets over the transition limits before repair, %d after, %+.0f um2 of cells" \
     $stage $before [llength [slow_transition_nets]] [expr {([rsz::design_area] - $area) * 1e12}]]
 }
+
+# clock domain: the port behind buffers, inverters and clock gates
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} { break }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return "unknown"
+}

@@ -9,29 +9,6 @@ if {[info exists ::env(SCAN_DEF)]} {
 set block [ord::get_db_block]
 set scan_masters [dict values [dict create {*}$scan_swap]]
 
-# clock port behind buffers, inverters and clock gates
-proc clock_source {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { break }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq $::clock_gate} {
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { lappend inputs $iterm }
-    }
-    if {[llength $inputs] != 1} { break }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return unknown
-}
-
 proc repeater_output {inst} {
   if {![regexp {^sg13g2_(buf|inv|dlygate)\w*$} [[$inst getMaster] getName]]} { return "" }
   foreach iterm [$inst getITerms] {

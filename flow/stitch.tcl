@@ -4,29 +4,6 @@ open_stage 5_place
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# clock domain: the port behind buffers, inverters and clock gates
-proc clock_source {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { break }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq $::clock_gate} {
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { lappend inputs $iterm }
-    }
-    if {[llength $inputs] != 1} { break }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return "unknown"
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
