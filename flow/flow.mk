@@ -336,3 +336,11 @@ check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_fu
 	  cat $(READBACK_DIR)/bad/compare.log; echo "readback passed constraints with a changed sample budget"; exit 1; fi
 	@grep "^FAIL func slow samples in max" $(READBACK_DIR)/bad/compare.log
 	@echo "readback check failed the bad case as it should"
+
+# size and checksum of every hand-off view, for the release record
+runs/handoff_manifest.rst: scripts/handoff_manifest.py $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@
+
+handoff-manifest: runs/handoff_manifest.rst
+
+.PHONY: handoff-manifest

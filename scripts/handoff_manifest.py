@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Write the manifest of the hand-off views: each file with its size and SHA-256."""
+
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
+    parser.add_argument("--out", required=True, help="manifest to write (reStructuredText)")
+    args = parser.parse_args()
+
+    names = sorted(name for name in os.listdir(args.handoff) if os.path.isfile(os.path.join(args.handoff, name)))
+    if not names:
+        print(f"no views in {args.handoff}")
+        return 1
+    empty = [name for name in names if os.path.getsize(os.path.join(args.handoff, name)) == 0]
+    if empty:
+        print(f"empty views: {' '.join(empty)}")
+        return 1
+
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                           capture_output=True, text=True).stdout.strip()
+    if not commit:
+        print("not in a git checkout")
+        return 1
+
+    lines = [
+        "Hand-off manifest",
+        "=================",
+        "",
+        f"Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from",
+        f"``{args.handoff}`` of a checkout of ``{commit}``" + (" with local changes." if dirty else "."),
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - File",
+        "     - Bytes",
+        "     - SHA-256",
+    ]
+    for name in names:
+        path = os.path.join(args.handoff, name)
+        lines += [f"   * - ``{name}``", f"     - {os.path.getsize(path):,}", f"     - ``{sha256(path)}``"]
+    with open(args.out, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    print(f"manifest of {len(names)} views in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
