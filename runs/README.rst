@@ -144,3 +144,13 @@ is the file named in its first column.
      - not run
      - not run
      - not run
+   * - ``release_1.0.rst`` (release 1.0)
+     - ``10d6c96``
+     - clean checkout: GDS, SIGNOFF PASS, own checks, hand-off, release
+       bars, CI
+     - +0.908
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 819,350
