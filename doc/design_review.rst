@@ -180,3 +180,22 @@ the README.
        returns the chip time that the load replaced.
      - bench run ``errors`` (loads with none, one and three samples of a
        word in) and ``make check-chip-time`` (both failed on the earlier RTL)
+   * - R16
+     - The core frozen at RTL freeze was 3.98:1, but the ring margins made the
+       die 3,080.16 x 808.92 um, 3.81:1, and chip integration abuts the die
+       between the downconverter and the decoder.
+     - moderate
+     - 197 rows make the die 3,160.32 x 790.02 um, 4:1 within one site, under
+       the locked die area. The floorplan stage refuses a die off 4:1.
+     - ``make check-floorplan`` (its bad case carries the old outline) and the
+       sign-off's die-area goal, ``runs/outline_4to1.rst``
+   * - R17
+     - Neither mode's constraints bounded transitions, so data nets were held
+       only to the library's 2.51 ns, 30% of the core period. A clock-gate
+       enable once reached 3.53 ns.
+     - moderate
+     - 1.0 ns on data and 0.3 ns on clock nets in both modes, repaired to 80%
+       at every stage and by an ECO on the routed layout, with the scan
+       ports released from case analysis for the repairs.
+     - the sign-off's electrical check (it failed at 1.238 ns before the scan
+       ports were released), ``runs/outline_4to1.rst``
