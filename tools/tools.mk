@@ -32,17 +32,17 @@ $(PLACED_NETLIST): tools/write_netlist.tcl $(PLACED_DB)
 equivalence: equivalence-synth equivalence-placed
 
 equivalence-synth: $(SYNTH_NETLIST)
-	RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh $< $(SYNTH_DIR)/stages $(SYNTH_DIR)/equivalence
+	PDK_ROOT=$(PDK_ROOT) RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh $< $(SYNTH_DIR)/stages $(SYNTH_DIR)/equivalence
 
 equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh $< $(SYNTH_DIR)/stages $(SYNTH_DIR)/equivalence_placed scan
+	PDK_ROOT=$(PDK_ROOT) RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh $< $(SYNTH_DIR)/stages $(SYNTH_DIR)/equivalence_placed scan
 
 # one nand turned into a nor must be found
 equivalence-fault: $(SYNTH_NETLIST)
 	@mkdir -p $(SYNTH_DIR)/fault
 	awk '!done && /^  sg13g2_nand2_1 / { sub("sg13g2_nand2_1", "sg13g2_nor2_1"); done = 1 } { print }' \
 	  $< > $(SYNTH_DIR)/fault/$(TOP).v
-	@status=0; RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh $(SYNTH_DIR)/fault/$(TOP).v $(SYNTH_DIR)/stages \
+	@status=0; PDK_ROOT=$(PDK_ROOT) RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh $(SYNTH_DIR)/fault/$(TOP).v $(SYNTH_DIR)/stages \
 	  $(SYNTH_DIR)/equivalence_fault > $(SYNTH_DIR)/fault/eqcheck.out 2>&1 || status=$$?; \
 	tail -n 3 $(SYNTH_DIR)/fault/eqcheck.out; \
 	if [ $$status -ne 1 ]; then echo "equivalence check gave $$status on a changed gate, not 1"; exit 1; fi
