@@ -5,6 +5,10 @@ BUILD := build
 CONFIG := signoff/$(TOP).toml
 THREADS ?= 4
 
+# the kit's location, for every tool and script that make starts
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
 .PHONY: all test ci bench model-test cases signoff early check-final clean
 
 all: place
