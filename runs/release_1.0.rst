@@ -22,7 +22,13 @@ Release 1.0 is commit ``10d6c96``. It was cloned into a new folder whose
      - 7 min 38 s
 
 The machine carried a load of about 20 during these runs, and CI ran beside
-the sign-off.
+the sign-off. That CI run kept ``PATH`` and ``PDK_ROOT`` from the machine's
+environment. Run again after the release with ``PATH`` alone, ``make test``
+stopped twice where a script read the kit's location from the environment
+(the equivalence script, then the placed netlist's writer). The Makefile now
+exports ``PDK_ROOT`` with the kit's default location (``480af39``), and
+``.ci/run`` with ``PATH`` alone and an empty ``HOME`` then passed in
+5 min 54 s. The release's layout and views do not depend on that change.
 
 Own checks
 ----------
@@ -96,10 +102,16 @@ Also run on this layout
 
 The stricter antenna deck (the kit's antenna deck in which a diode reached
 only through upper metal no longer counts, run from a temporary copy) found
-no marker in 12 minutes on the GDS of the same layout.
+no marker in 12 minutes on the GDS of the same layout. The kit's extra DRC
+rules ran once on that GDS through a copy of the configuration with
+``extra_rules = true`` and ``--only drc``, and found nothing, in 41 minutes::
+
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 2443 s
 
 Not run
 -------
 
 The density rules were not run, because the block carries no metal fill.
-The release bars leave out the kit's extra DRC rules at this size.
+The release bars themselves leave out the kit's extra DRC rules at this
+size, which is why they were run separately.
