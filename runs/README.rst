@@ -144,6 +144,15 @@ is the file named in its first column.
      - not run
      - not run
      - not run
+   * - ``handoff_constraints.rst`` (hand-off views)
+     - ``2fe7c04``, again at ``f0f679d``
+     - hand-off constraints and readback on the routed layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - ``release_1.0.rst`` (release 1.0)
      - ``10d6c96``
      - clean checkout: GDS, SIGNOFF PASS, own checks, hand-off, release
