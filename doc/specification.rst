@@ -661,6 +661,25 @@ pins. The finger engine and the symbol pins are at the south centre, and the
 scan ports on the east edge. Signals cross the SRAM row only through the
 channel and the gaps, because the SRAMs block Metal1 to Metal4.
 
+Floorplan scripts
+~~~~~~~~~~~~~~~~~
+
+The floorplan and the pin places are computed in Python and applied by the
+router's Tcl stages. ``flow/floorplan.py`` reads the synthesized netlist, the
+LEF views, the slow-corner Liberty and the frozen settings in
+``flow/settings.tcl``. It finds each SRAM of ``sram_row`` by its master and
+name pattern, places the row and the channel as described above, and sizes the
+lane band from the largest lane's area after the scan swap. The channel takes
+every register that the sample ports reach through combinational cells, even
+where case analysis holds that logic constant. ``flow/pins.py`` expands
+``flow/pin_order.txt``, checks that it lists every port exactly once, and
+centres the pins of each edge segment on the routing tracks. Each script
+writes a plan of Tcl ``set`` commands into the build folder, and
+``flow/floorplan.tcl`` and ``flow/pins.tcl`` apply it with the router's
+commands. The settings are kept only in ``flow/settings.tcl``. The Python
+scripts read that file without running Tcl and stop on any line that is not a
+plain ``set`` command.
+
 Power
 ~~~~~
 

@@ -63,34 +63,6 @@ proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
 
-proc sram_entries {} {
-  set entries {}
-  set rest $::sram_row
-  while {[llength $rest] > 0} {
-    if {[lindex $rest 0] eq "channel"} {
-      lappend entries channel
-      set rest [lrange $rest 1 end]
-    } else {
-      lappend entries [lrange $rest 0 2]
-      set rest [lrange $rest 3 end]
-    }
-  }
-  return $entries
-}
-
-proc find_sram {master_name pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [plain_name $inst]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "expected one $master_name matching $pattern, found [llength $found]"
-  }
-  return [lindex $found 0]
-}
-
 # worst paths and slack summary of a stage, prefix names the report files
 proc report_stage_timing {prefix} {
   global layout_dir

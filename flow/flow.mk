@@ -34,13 +34,38 @@ define layout_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/$(1).time
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(FUNC_SDC)
+# floorplan and pin plans, which the floorplan and pins stages apply
+FLOORPLAN_PLAN := $(LAYOUT_DIR)/floorplan_plan.tcl
+PINS_PLAN := $(LAYOUT_DIR)/pins_plan.tcl
+PLAN_SCRIPTS := $(FLOW_DIR)/tcl_file.py $(FLOW_DIR)/design_data.py $(FLOW_DIR)/settings.tcl
+PLAN_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)
+PLAN_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
+
+# $(call run_plan,log): keep a plan script's report, and show it
+run_plan = > $(1) 2>&1 || { cat $(1); exit 1; }; cat $(1)
+
+$(FLOORPLAN_PLAN): $(FLOW_DIR)/floorplan.py $(PLAN_SCRIPTS) $(SYNTH_NETLIST)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: floorplan plan"
+	@$(PYTHON) $(FLOW_DIR)/floorplan.py --settings $(FLOW_DIR)/settings.tcl --netlist $(SYNTH_NETLIST) \
+	  $(addprefix --lef ,$(PLAN_LEF)) $(addprefix --liberty ,$(PLAN_LIBERTY)) --out $@ \
+	  $(call run_plan,$(LAYOUT_DIR)/logs/floorplan_plan.log)
+
+$(PINS_PLAN): $(FLOW_DIR)/pins.py $(PLAN_SCRIPTS) $(FLOW_DIR)/pin_order.txt $(SYNTH_NETLIST) $(FLOORPLAN_PLAN)
+	@echo "layout: pins plan"
+	@$(PYTHON) $(FLOW_DIR)/pins.py --settings $(FLOW_DIR)/settings.tcl --pin-order $(FLOW_DIR)/pin_order.txt \
+	  --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(PLAN_LEF)) --floorplan $(FLOORPLAN_PLAN) --out $@ \
+	  $(call run_plan,$(LAYOUT_DIR)/logs/pins_plan.log)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_PLAN)
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_DIR)/2_scan.odb: $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb
 	$(call layout_stage,scan_swap)
 
-$(LAYOUT_DIR)/3_pins.odb: $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_order.txt $(LAYOUT_DIR)/2_scan.odb
+$(LAYOUT_DIR)/3_pins.odb: $(FLOW_DIR)/pins.tcl $(PINS_PLAN) $(LAYOUT_DIR)/2_scan.odb
 	$(call layout_stage,pins)
 
 $(LAYOUT_DIR)/4_grid.odb: $(FLOW_DIR)/grid.tcl $(LAYOUT_DIR)/3_pins.odb

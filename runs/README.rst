@@ -163,3 +163,13 @@ is the file named in its first column.
      - 0
      - 0
      - 819,350
+   * - ``python_floorplan.rst`` (floorplan and pin plans in Python)
+     - after ``bf03766``
+     - routed DEF through the finish stage, identical to release 1.0, with
+       the floorplan checks, equivalence and the early sign-off
+     - +0.921 (flow)
+     - 0
+     - +0.057 (flow)
+     - 0
+     - 0 (router)
+     - 1,278,995 (flow, with SRAMs)
