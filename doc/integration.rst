@@ -125,39 +125,49 @@ because the abstract blocks TopMetal2 over the outline and no routing layer
 lies above it, so that figure is a lower bound. The chip joins the pin
 shapes at their ends. The block's drop was therefore also analysed with the
 power of every instance from the sign-off run and the supply fed only at
-chosen points of the pin shapes.
+chosen points of the pin shapes, both by ``make ir-feed`` and by the
+sign-off's ir check with those points as its sources. All figures are from
+the release layout (``10d6c96``), and ``runs/ir_feed.rst`` records the runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Feed of the pin shapes
+     - Analysis
      - VDD
      - VSS
-     - Run
    * - whole length, held at the supply
+     - sign-off
      - 0.066% (0.79 mV)
      - 0.057% (0.68 mV)
-     - sign-off, ``25f03d4``
    * - whole length, a feed point every 30.24 um
-     - 0.218% (2.61 mV)
-     - 0.168% (2.02 mV)
-     - ``make ir-feed``, ``25f03d4``
+     - ``make ir-feed``
+     - 0.083% (1.00 mV)
+     - 0.067% (0.80 mV)
    * - both ends of every shape
-     - 0.380% (4.57 mV)
-     - 0.331% (3.97 mV)
-     - ``make ir-feed``, ``25f03d4``
+     - sign-off
+     - 0.194% (2.33 mV)
+     - 0.184% (2.21 mV)
+   * - both ends of every shape
+     - ``make ir-feed``
+     - 0.236% (2.83 mV)
+     - 0.226% (2.71 mV)
    * - west end of every shape only
-     - 0.871% (10.45 mV)
-     - 0.817% (9.80 mV)
-     - ``make ir-feed``, ``25f03d4``
+     - sign-off
+     - 0.592% (7.11 mV)
+     - 0.577% (6.92 mV)
+   * - west end of every shape only
+     - ``make ir-feed``
+     - 0.723% (8.68 mV)
+     - 0.699% (8.38 mV)
 
-The analysis of ``make ir-feed`` reads three times the sign-off's drop for
-the same feed on VDD, and the cause of that difference has not been found. The
-block's share is therefore taken from the larger figures. With both ends of
-all 14 VDD and 14 VSS pin shapes joined, the block takes 0.38% of the
-supply and leaves 2.62% (31.4 mV at 1.20 V) to the chip grid on each rail,
-measured at the ends of the pin shapes. A chip that joins the shapes at one
-end only leaves itself 2.1%, and any other feed needs the analysis again.
+``make ir-feed`` reads about 1.2 times the sign-off's drop for every feed,
+and the cause of that difference has not been found. The block's share is
+therefore taken from the larger figures. With both ends of all 14 VDD and 14
+VSS pin shapes joined, the block takes 0.24% of the supply and leaves 2.76%
+(33.1 mV at 1.20 V) to the chip grid on each rail, measured at the ends of
+the pin shapes. A chip that joins the shapes at one end only leaves itself
+2.27%, and any other feed needs the analysis again.
 
 Metal fill and density
 ----------------------

@@ -311,7 +311,7 @@ floorplan-picture: runs/floorplan.png
 SIGNOFF_RUN_DIR ?= $(or $(BUILD),build)/signoff/$(TOP)
 IR_FEED_REPORT := $(LAYOUT_DIR)/reports/ir_feed.txt
 
-$(IR_FEED_REPORT): $(FLOW_DIR)/ir_feed.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb $(SIGNOFF_RUN_DIR)/power/instances.tsv
+$(IR_FEED_REPORT): $(FLOW_DIR)/ir_feed.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/final.def $(SIGNOFF_RUN_DIR)/power/instances.tsv
 	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
 	$(LAYOUT_ENV) IR_POWER=$(SIGNOFF_RUN_DIR)/power/instances.tsv IR_REPORT=$@ \
 	  $(call run_layout,$(FLOW_DIR)/ir_feed.tcl,$(LAYOUT_DIR)/logs/ir_feed.log)

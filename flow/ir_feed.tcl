@@ -15,7 +15,12 @@ if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $header -> supply]} {
   error "no nom_voltage in $cell_library"
 }
 
-read_db $layout_dir/12_final.odb
+# Read the routed DEF with the technology LEF, not the stage database. Every
+# stage sources setRC.tcl, whose fitted wire values the router keeps in the
+# database's layers, and the grid analysis would take them as sheet and via
+# resistances (Metal1 ten times the LEF's, the vias a tenth).
+read_layers
+read_def $layout_dir/final.def
 set block [ord::get_db_block]
 set report_dir [file dirname $::env(IR_REPORT)]
 file mkdir $report_dir
@@ -121,9 +126,16 @@ foreach feed {shapes ends low} {
   }
 }
 
+set tech [[ord::get_db] getTech]
+set resistances {}
+foreach name {Metal1 Via1 TopVia2 TopMetal2} {
+  lappend resistances [format "%s %g" $name [[$tech findLayer $name] getResistance]]
+}
+
 set file [open $::env(IR_REPORT) w]
 puts $file [format "# static drop at %s, %.3f mW from the sign-off power run, %.3f mA at %.2f V" \
   $corner [expr {$total * 1e3}] [expr {$total / $supply * 1e3}] $supply]
+puts $file "# technology LEF resistances (ohm a square, ohm a cut): [join $resistances {, }]"
 puts $file "# shapes: every supply pin shape fed along its length; ends: fed at its two ends only; low: at its west or south end only"
 puts $file [format "%-6s  %-4s  %6s  %8s  %7s  %s" feed net points "drop mV" "drop %" "worst pin"]
 foreach result $results {

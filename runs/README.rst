@@ -173,3 +173,12 @@ is the file named in its first column.
      - 0
      - 0 (router)
      - 1,278,995 (flow, with SRAMs)
+   * - ``ir_feed.rst`` (static drop with a given feed)
+     - ``bf03766`` with the script change, release layout of ``10d6c96``
+     - static drop of the routed layout, sign-off ir check with three feeds
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
