@@ -45,7 +45,7 @@ check-final: $(BUILD)/layout/final.def
 signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) check-reset check-chip-time check-link check-mutants check-skew check-final
+	$(MAKE) check-reset check-chip-time check-clip-count check-link check-mutants check-skew check-final
 	$(MAKE) handoff check-handoff ir-feed
 
 clean:

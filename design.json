@@ -71,7 +71,8 @@
       "+test=reset_fab",
       "+test=errors",
       "+test=overrun",
-      "+test=config"
+      "+test=config",
+      "+test=clipping"
     ]
   },
   "spec": "doc/specification.rst",

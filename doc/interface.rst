@@ -332,8 +332,9 @@ Reports
      - status
      - 4
      - w0, w1 = chip time C; w2 [15:0] = reports discarded by a flush,
-       saturating; w3 [1:0] = attempts waiting, [2] searcher busy, [3] peak
-       unit busy, [4] finger engine busy
+       saturating; w2 [30:16] = soft symbols saturated since the previous
+       status report, saturating at 32,767; w3 [1:0] = attempts waiting, [2]
+       searcher busy, [3] peak unit busy, [4] finger engine busy
    * - 8
      - time loaded
      - 2
@@ -347,6 +348,17 @@ without the load. Counting samples from 0 at the previous core reset, or at
 the previous time load to chip C0 (0 after a reset), sample 2 (R - C0) is the
 first sample of the loaded chip T, phase 0. Error codes: 1 unknown opcode, 2 wrong length or cut packet, 3 bad field, 4 time
 load while busy, 5 odd time load.
+
+A soft symbol is saturated when its scaled value lies outside -128 to 127, so
+that it leaves as 0x7f or 0x80. A value of exactly 127 or -128 leaves the same
+way but is not saturated. Header and data symbols count alike. A symbol
+is counted when it enters the finger engine's output queue, whether or not the
+decoder has taken it. The parser takes a status header from the command FIFO
+only while the report formatter's own-report slot is free, because an error,
+range or time-loaded report may still hold it, and loads the status report
+into the slot in that cycle. The report takes the count of that cycle, and
+the count starts again from there. Error, range and time-loaded reports
+neither take nor clear it.
 
 Where requests meet
 -------------------
@@ -391,6 +403,21 @@ Where requests meet
        then waits with it. Queued attempts may expire meanwhile.
    * - report FIFO full (16 words)
      - the formatter waits; the units that report wait with it
+   * - status report loaded while saturated symbols enter the output queue
+     - the report loaded in cycle s carries the count of cycle s, which holds
+       the symbols that entered the queue up to cycle s - 2, and the count
+       is cleared in cycle s
+   * - saturated symbol flagged in the cycle in which a status report loads
+     - the symbol entered the queue in cycle s - 1 and is flagged in cycle
+       s. It is not in that report, and the next count starts at 1 with it.
+   * - core reset against the saturated-symbol count
+     - the count returns to 0. The next status report counts only symbols
+       that enter the queue after the reset.
+   * - fabric reset after a status report has been loaded
+     - a status report that the flush discards takes its saturated-symbol
+       count with it, because the count was cleared when the report was
+       loaded. The next status report counts only the symbols after that
+       load. The discarded report is counted in w2 [15:0] like any other.
    * - reports from several units in one cycle
      - each report leaves whole, never interleaved; their order is free
    * - core reset against a transfer on any port

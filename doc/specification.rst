@@ -11,8 +11,8 @@ Three copies sit on the modem ASIC, one per sector.
 The ports, packets, configuration registers and reports are specified in
 the interface specification. This document gives the function, the numbers
 that verification needs, the clocking, the floorplan and the budgets. The
-reference model (``model/each_model.py``) computes every detection report and
-soft symbol bit for bit from this document.
+reference model (``model/each_model.py``) computes every detection report,
+soft symbol and status report count bit for bit from this document.
 
 Clocks and resets
 -----------------
@@ -452,6 +452,12 @@ Symbols leave in frame order on ``sym_data`` with ``sym_header`` on header
 symbols, ``sym_first`` on the first symbol of the frame and ``sym_last`` on
 the last.
 
+A symbol whose z lies outside -128 to 127 is saturated. The combiner sets a
+flag register in the cycle after a saturated symbol enters its output queue,
+header and data symbols alike, and the report formatter counts these flags for
+the status report (see Reports). The card controller can then judge whether
+its choice of r suits the signal levels.
+
 Timing of the engine
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -582,6 +588,16 @@ paths may be followed by a busy or overrun report for the same attempt. A
 time-load packet ends in exactly one time-loaded or error report.
 Reports of one attempt leave in that order. Between attempts, and between an
 attempt's report and an error or status report, the order is free.
+
+The formatter keeps a 15-bit count of saturated symbols, which stops at
+32,767. A status report copies it into w2 and clears it in the cycle in which
+the report loads into the formatter's own-report slot. A flag in that same
+cycle belongs to a symbol that entered the output queue in the cycle before,
+and it starts the next count at 1. A symbol that enters the queue in cycle t
+is therefore in a status report loaded in cycle s exactly when t <= s - 2.
+Only a status report takes the count, and a core reset clears it. A status
+report that a flush then discards loses its count, and it is counted as a
+discarded report.
 
 Memories
 --------

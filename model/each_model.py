@@ -12,6 +12,8 @@ COMMAND_DEPTH = 8
 CORE_PERIOD = 8.477
 FAB_PERIOD = 10.0
 GUARD = 40
+CLIPPED_MAX = 0x7FFF
+DEEPEST_QUEUE = 16
 
 LC_TAPS = sum(1 << bit for bit in (35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17, 16, 10, 7, 6, 5, 3, 2, 1, 0))
 SI_TAPS = sum(1 << bit for bit in (13, 9, 8, 7, 5, 0))
@@ -271,10 +273,15 @@ def frame_layout(config):
 
 
 def demodulate(samples, attempt, offsets):
+    return frame_symbols(samples, attempt, offsets)[0]
+
+
+# soft symbols of a frame and, for each, whether it was saturated
+def frame_symbols(samples, attempt, offsets):
     config = attempt.config
     parts, length = frame_layout(config)
     if length == 0:
-        return []
+        return [], []
     ci, cq = pn_chips(attempt.lc, attempt.si, attempt.sq, attempt.mask, length, attempt.header_start)
     combined = np.zeros(len(parts), dtype=object)
     for offset in offsets:
@@ -290,10 +297,13 @@ def demodulate(samples, attempt, offsets):
                 data_q = int((v * d_q[chip:chip + sf]).sum())
                 combined[n] += pilot_i * data_i + pilot_q * data_q
     symbols = []
+    clipped = []
     for n, (chip, sf, _, header) in enumerate(parts):
-        soft = saturate(round_shift(int(combined[n]), config.scale))
+        shifted = round_shift(int(combined[n]), config.scale)
+        soft = saturate(shifted)
         symbols.append((soft & 0xFF, int(n == 0), int(header), int(n == len(parts) - 1)))
-    return symbols
+        clipped.append(soft != shifted)
+    return symbols, clipped
 
 
 # report packets
@@ -319,8 +329,8 @@ def short_words(opcode, tag, value=None):
     return [header_word(opcode, 1, tag), value]
 
 
-def status_words(tag, discarded, bits):
-    return [header_word(RPT_STATUS, 4, tag), UNCOMPARED, UNCOMPARED, discarded, bits]
+def status_words(tag, discarded, clipped, bits):
+    return [header_word(RPT_STATUS, 4, tag), UNCOMPARED, UNCOMPARED, (clipped << 16) | discarded, bits]
 
 
 def time_words(tag, chip):
@@ -363,7 +373,7 @@ def timing_variants(nominal=NOMINAL):
         replace(nominal, finger_cycles_per_chip=16),
         replace(nominal, command_delay=2.0),
         replace(nominal, output_depth=0),
-        replace(nominal, output_depth=16),
+        replace(nominal, output_depth=DEEPEST_QUEUE),
         replace(nominal, busy_sets_done=True),
         replace(nominal, start_overrun_sets_done=False),
         replace(nominal, fab_reset_pauses=False),
@@ -387,6 +397,7 @@ class Block:
         self.frame_count = 0
         self.flush_windows = []
         self.core_resets = []
+        self.clips = []
         self.handoffs = []
         self.holds = []
         self.tau = 0.0
@@ -418,6 +429,7 @@ class Block:
         self.noise = None
         self.config = Config()
         self.discarded = 0
+        self.clipped = 0
         self.words = deque()
 
         # words read from the command FIFO since the flush, counting the filler
@@ -606,10 +618,22 @@ class Block:
                 flags = {state == (0, False, False, False) for state in states}
                 if flags != {expected}:
                     self.fail(f"time load at {tau:.1f} within {GUARD} chips of an idle change")
+            elif kind == "clipped":
+                self.check_clipped(tau)
         for tau in self.core_resets:
             for when, words in self.reports:
                 if tau - GUARD < when <= tau:
                     self.fail(f"report at {when:.1f} close to the core reset at {tau:.1f}")
+
+    # A status report counts the saturated symbols that entered the output
+    # queue before it, so none may enter within GUARD chips of it. A core reset
+    # clears the count, which makes the symbols before it irrelevant.
+    def check_clipped(self, tau):
+        floor = max([reset for reset in self.core_resets if reset <= tau], default=-1.0)
+        for due, entered in self.clips:
+            if due >= floor and due - GUARD < tau < entered + GUARD:
+                self.fail(f"status at {tau:.1f} within {GUARD} chips of a saturated symbol due at {due:.1f}"
+                          f" and entered at {entered:.1f}")
 
     # reports
 
@@ -704,7 +728,11 @@ class Block:
             waiting, searching, peak, finger = self.activity_state()
             bits = waiting | (searching << 2) | (peak << 3) | (finger << 4)
             self.checks.append((self.tau, "status", self.activity_state()))
-            self.report(status_words(tag, self.discarded, bits), parser=True)
+            self.checks.append((self.tau, "clipped", None))
+
+            # the count is taken and cleared even where a flush then discards the report
+            clipped, self.clipped = self.clipped, 0
+            self.report(status_words(tag, self.discarded, clipped, bits), parser=True)
         elif opcode == CMD_ATTEMPT:
             self.packet["held"] = True
             if not self.execute_attempt():
@@ -896,17 +924,21 @@ class Block:
                     self.done = self.chip
                 return True
             parts, length = frame_layout(attempt.config)
+            symbols, clipped = self.samples.cached(
+                ("frame", attempt.window, attempt.header_start, attempt.mask, attempt.lc, attempt.si, attempt.sq,
+                 attempt.epoch, tuple(offsets), tuple(vars(attempt.config).items())),
+                lambda: frame_symbols(self.samples, attempt, offsets))
             self.finger = {
                 "attempt": attempt,
-                "symbols": self.samples.cached(
-                    ("frame", attempt.window, attempt.header_start, attempt.mask, attempt.lc, attempt.si, attempt.sq,
-                     attempt.epoch, tuple(offsets), tuple(vars(attempt.config).items())),
-                    lambda: demodulate(self.samples, attempt, offsets)),
+                "symbols": symbols,
+                "clipped": clipped,
                 "parts": parts,
                 "length": length,
                 # the code generator steps H0 times, once a cycle, before the first chip
                 "begin": self.tau + attempt.header_start / CHIP_CYCLES + 0.2,
                 "processed": 0,
+                "free": 0,
+                "due": [],
                 "computed": 0,
                 "sent": 0,
                 "last": self.tau,
@@ -929,8 +961,19 @@ class Block:
         stored = chip_diff(self.chip, start) - 256
         rate = CHIP_CYCLES / self.timing.finger_cycles_per_chip
         limit = finger["processed"] + (self.tau - finger["last"]) * rate
+        free = finger["free"] + (self.tau - finger["last"]) * rate
         finger["last"] = self.tau
         parts = finger["parts"]
+
+        # where the output queue holds the engine back, a symbol enters it
+        # later than it could have; due keeps the earliest time of each
+        finger["free"] = max(finger["free"], min(finger["length"], stored, free))
+        while len(finger["due"]) < len(parts):
+            chip, sf, _, _ = parts[len(finger["due"])]
+            if finger["free"] < chip + sf:
+                break
+            finger["due"].append(self.tau)
+
         if self.ready:
             finger["sent"] = finger["computed"]
         room = finger["sent"] + self.timing.output_depth + (1 if self.ready else 0)
@@ -941,6 +984,7 @@ class Block:
             chip, sf, _, _ = parts[finger["computed"]]
             if finger["processed"] < chip + sf:
                 break
+            self.enter_symbol(finger, finger["computed"])
             finger["computed"] += 1
         if self.ready:
             finger["sent"] = finger["computed"]
@@ -960,7 +1004,21 @@ class Block:
         self.done = self.chip
         return True
 
+    # Saturated symbols count as they enter the output queue. When a frame is
+    # cut, a symbol that was due but had not entered may have entered in the
+    # block if it lies within the deepest queue of the timing variants, so it
+    # stays open to the end.
+    def enter_symbol(self, finger, index):
+        if finger["clipped"][index]:
+            self.clipped = min(self.clipped + 1, CLIPPED_MAX)
+            self.clips.append((finger["due"][index], self.tau))
+
     def close_frame(self, cut):
+        if cut:
+            reach = min(len(self.finger["due"]), self.finger["sent"] + DEEPEST_QUEUE + 1)
+            for index in range(self.finger["computed"], reach):
+                if self.finger["clipped"][index]:
+                    self.clips.append((self.finger["due"][index], math.inf))
         for data, first, header, last in self.finger["symbols"]:
             self.symbols.append(f"{self.frame_count} {data:02x} {first} {header} {last}")
         if cut:

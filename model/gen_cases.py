@@ -20,6 +20,7 @@ from each_model import (  # noqa: E402
     FAB_PERIOD,
     GUARD,
     NOMINAL,
+    RPT_DETECT,
     RPT_EXPIRED,
     RPT_TIME,
     WORD,
@@ -30,6 +31,7 @@ from each_model import (  # noqa: E402
     attempt_words,
     config_word,
     frame_layout,
+    frame_symbols,
     Config,
     header_word,
     peak_search,
@@ -747,6 +749,72 @@ def config(run):
     return block
 
 
+def status_counts(block):
+    counts = {}
+    for line in block.report_lines():
+        words = line.split()
+        header = int(words[0], 16)
+        if (header >> 27) & 0xF == 7:
+            counts[(header >> 8) & 0xFF] = int(words[3], 16) >> 16
+    return counts
+
+
+def clipping(run):
+    # At scale shift 7 most of the 32 header symbols of 0x91, of spreading
+    # factor 4, saturate, and so do its two data symbols of 128. Each frame
+    # starts after its detection, so its symbols enter the output queue as
+    # their last chips are stored, and every status request is half a data
+    # symbol or more away from the next saturated one.
+    case = Scenario(run, "clipping", seed=1001)
+    case.frame_config(2, 0x90, header=(1, 2, 32), data=(2, 7, 2), scale=7)
+    window = 150
+    search_end = 512 + 2 * run.slow_search + run.slow_peak
+    first = max(run.detect - 200, search_end - 400)
+    paths = case.paths(spread_offsets(case.rng, 4), [15.0, 12.0, 9.0, 7.0])
+    case.attempt(4, 0x91, 0, 1, first, paths)
+
+    # 0x93 is searched right after 0x91 and waits in the hold register. Its
+    # frame of eight symbols of 64 comes on one path, reported at two offsets
+    # at the top factor, with noise of its own seed. At this level its scaled
+    # values include 127 and -128, which stay in range, and 128 and -129,
+    # which saturate. The frame starts at the same chip at every lane count,
+    # so that its samples are the same, and 60 chips or more after that of
+    # 0x91 ends.
+    second = 1320
+    assert second >= first + 256 + 384 + 60, f"clipping: frame of 0x93 at {second}, after 0x91 at {first}"
+    case.frame_config(6, 0x92, header=(1, 6, 4), data=(2, 6, 4), scale=19, factor=255)
+    offset = 200
+    codes = case.attempt(6, 0x93, window, 1, second - window, case.paths([offset], [41.54]))
+    config = replace(case.config)
+    case.reseed(2 * second, 1)
+
+    # before the first frame, after the header of 0x91, between its data
+    # symbols, between the frames, between the third and sixth symbols of
+    # 0x93, which saturate, and after its end
+    chips = [(512 + run.detect) // 2, first + 448, first + 576, (first + 640 + second + 320) // 2,
+             second + 544, second + 768 + 50]
+    for tag, chip in enumerate(chips, 0x94):
+        case.status(2 * chip, tag)
+    block = case.finish()
+
+    counts = status_counts(block)
+    saturated = {line.split()[1] for line in block.symbols if line.startswith("0 ") and line.split()[1] in ("7f", "80")}
+    assert counts[0x94] == 0 and counts[0x95] >= 24 and [counts[tag] for tag in range(0x96, 0x9A)] == [1, 1, 3, 2], \
+        f"clipping: saturated symbols counted {counts}"
+    assert saturated == {"7f", "80"}, f"clipping: saturated symbols of 91 {saturated}"
+
+    # the symbols of 0x93 at the edges of the range
+    for line in block.report_lines():
+        words = [int(word, 16) if word != "xxxxxxxx" else 0 for word in line.split()]
+        if words[0] == header_word(RPT_DETECT, 6 + 3 * (words[1] & 7), 0x93):
+            offsets = [words[7 + 3 * p] for p in range(words[1] & 7)]
+    attempt = Attempt(0x93, window, 1, second - window, *codes, config)
+    symbols, flags = frame_symbols(block.samples, attempt, offsets)
+    edges = {(symbol[0], flag) for symbol, flag in zip(symbols, flags)}
+    assert {(0x7F, False), (0x80, False), (0x7F, True), (0x80, True)} <= edges, f"clipping: symbols of 93 at {edges}"
+    return block
+
+
 def noise_chain(samples, chain, segment_counts):
     noise = None
     counts = []
@@ -767,6 +835,7 @@ CASE_LIST = {
     "errors": errors,
     "overrun": overrun,
     "config": config,
+    "clipping": clipping,
 }
 
 

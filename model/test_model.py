@@ -511,6 +511,85 @@ def test_reset_clears_ring_full():
     assert all(words[0] >> 27 & 0xF != model.RPT_EXPIRED for tau, words in mutant.reports)
 
 
+# saturated symbols in the status report
+
+def clip_run(statuses, extra=(), block_class=model.Block):
+    # Every path is reported at factor 0, and at scale shift 0 every symbol
+    # saturates. The frame starts at chip 560, so its symbols enter the output
+    # queue as their last chips are stored: eight header symbols of spreading
+    # factor 4 at chips 820 to 848, and two data symbols of 128 at 976 and 1,104.
+    header = model.header_word
+    config = model.config_word
+    events = [(2, "cmd", word) for word in [header(model.CMD_CONFIG, 3, 0x40), config(0, 0), config(1, 0x8201),
+                                            config(2, 0x2702), header(model.CMD_CONFIG, 1, 0x41), config(3, 0)]]
+    events += [(4, "cmd", word) for word in model.attempt_words(0x42, 0, 1, 560, 0x2B0F00FF0F1, 0x1F3C5A96E01,
+                                                                0x5A5A, 0x0F0F)]
+    events += [(2 * chip, "cmd", header(model.CMD_STATUS, 0, tag)) for tag, chip in statuses]
+    events += list(extra) + [(2500, "end", 0)]
+    return block_class(small_case(4, 2501), events).run()
+
+
+def status_fields(block):
+    return {words[0] >> 8 & 0xFF: (words[3] >> 16, words[3] & 0xFFFF) for tau, words in block.reports
+            if words[0] >> 27 & 0xF == model.RPT_STATUS}
+
+
+def test_clipped_count():
+    block = clip_run([(0x50, 740), (0x51, 912), (0x52, 1040), (0x53, 1150)])
+    assert all(value >= 0 for value, note in block.margins), block.margins
+    assert block.frame_count == 1 and sum(1 for line in block.symbols if line.split()[1] in ("7f", "80")) == 10
+    assert status_fields(block) == {0x50: (0, 0), 0x51: (8, 0), 0x52: (1, 0), 0x53: (1, 0)}, status_fields(block)
+    line = [line for line in block.report_lines() if line.startswith("b8045100")]
+    assert line == ["b8045100 xxxxxxxx xxxxxxxx 00080000 00000010"], line
+
+
+def test_clipped_count_at_the_edge():
+    # a symbol enters the queue within GUARD chips of the request, so the
+    # count has no sure outcome
+    block = clip_run([(0x50, 740), (0x51, 980)])
+    notes = [note for value, note in block.margins if value < 0]
+    assert notes and all("saturated symbol" in note for note in notes), block.margins
+    assert any("due at 975.5" in note for note in notes), notes
+
+
+def test_clipped_count_after_core_reset():
+    # the reset at chip 880 cuts the frame after its header and clears the
+    # count; the chip time starts again from 0 there
+    block = clip_run([(0x50, 740), (0x51, 900)], extra=[(1760, "core_reset", 0x40)])
+    assert all(value >= 0 for value, note in block.margins), block.margins
+    assert status_fields(block) == {0x50: (0, 0), 0x51: (0, 0)}, status_fields(block)
+    assert block.symbols[-1] == "cut 0" and len(block.clips) == 8, (block.symbols, block.clips)
+
+
+class ClippedNearEnd(model.Block):
+    # starts the count 4 below its end, as a deposit in the rtl does
+    def reset_core(self, instant):
+        super().reset_core(instant)
+        self.clipped = model.CLIPPED_MAX - 4
+
+
+def test_clipped_count_saturates():
+    block = clip_run([(0x51, 912), (0x52, 1040)], block_class=ClippedNearEnd)
+    assert all(value >= 0 for value, note in block.margins), block.margins
+    assert status_fields(block) == {0x51: (0x7FFF, 0), 0x52: (1, 0)}, status_fields(block)
+    assert model.status_words(0x51, 0xFFFF, 0x7FFF, 0)[3] == 0x7FFFFFFF
+
+
+class LateFlush(model.Block):
+    # the status report of tag 0x51 is taken and then lost in a flush, as
+    # when it waits behind a full report FIFO when a fabric reset falls
+    def report(self, words, parser=False):
+        if words[0] == model.header_word(model.RPT_STATUS, 4, 0x51):
+            self.discarded += 1
+            return
+        super().report(words, parser)
+
+
+def test_discarded_status_loses_its_count():
+    block = clip_run([(0x51, 912), (0x52, 1040)], block_class=LateFlush)
+    assert status_fields(block) == {0x52: (1, 1)}, status_fields(block)
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     for name, function in tests:

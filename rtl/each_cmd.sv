@@ -35,7 +35,9 @@ module each_cmd
   input  detect_t     detect,
   input  logic        finger_event_valid,
   output logic        finger_event_ready,
-  input  event_t      finger_event
+  input  event_t      finger_event,
+
+  input  logic        symbol_clipped
 );
 
   // attempt queue
@@ -148,6 +150,7 @@ module each_cmd
     .finger_event_valid (finger_event_valid),
     .finger_event_ready (finger_event_ready),
     .finger_event       (finger_event),
+    .symbol_clipped     (symbol_clipped),
     .rpt_word_valid     (rpt_word_valid),
     .rpt_word_ready     (rpt_word_ready),
     .rpt_word           (rpt_word)

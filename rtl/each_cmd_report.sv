@@ -28,6 +28,8 @@ module each_cmd_report
   output logic        finger_event_ready,
   input  event_t      finger_event,
 
+  input  logic        symbol_clipped,
+
   output logic        rpt_word_valid,
   input  logic        rpt_word_ready,
   output logic [31:0] rpt_word
@@ -41,11 +43,13 @@ module each_cmd_report
   logic [7:0]  slot_code;
   logic [31:0] slot_chip;
   logic [15:0] slot_discarded;
+  logic [14:0] slot_clipped;
   logic [4:0]  slot_flags;
   logic        slot_load;
   logic        slot_done;
   logic        slot_clk;
   logic [15:0] discarded;
+  logic [14:0] clipped_count;
 
   assign own_ready = ~slot_valid;
   assign slot_load = own_valid & own_ready;
@@ -64,6 +68,7 @@ module each_cmd_report
       slot_code <= '0;
       slot_chip <= '0;
       slot_discarded <= '0;
+      slot_clipped <= '0;
       slot_flags <= '0;
     end else begin
       slot_kind <= own_kind;
@@ -71,6 +76,7 @@ module each_cmd_report
       slot_code <= own_code;
       slot_chip <= stored_chip;
       slot_discarded <= discarded;
+      slot_clipped <= clipped_count;
       slot_flags <= {finger_busy, peak_busy, search_busy, waiting};
     end
   end
@@ -187,7 +193,7 @@ module each_cmd_report
         case (index)
           5'd1: payload = slot_kind == RPT_ERROR ? {24'd0, slot_code} : {8'd0, slot_chip[23:0]};
           5'd2: payload = {24'd0, slot_chip[31:24]};
-          5'd3: payload = {16'd0, slot_discarded};
+          5'd3: payload = {1'b0, slot_clipped, slot_discarded};
           5'd4: payload = {27'd0, slot_flags};
           default: payload = '0;
         endcase
@@ -230,6 +236,33 @@ module each_cmd_report
       discarded <= '1;
     end else begin
       discarded <= discarded_sum[15:0];
+    end
+  end
+
+  // saturated symbols since the last status report, saturating; a status
+  // report takes the count as its slot loads, and a symbol flagged in that
+  // cycle starts the next count
+  logic status_load;
+  logic clipped_load;
+  logic clipped_clk;
+
+  assign status_load = slot_load && own_kind == RPT_STATUS;
+  assign clipped_load = status_load | symbol_clipped;
+
+  each_clock_gate u_clipped_gate (
+    .clk         (clk),
+    .enable      (clipped_load),
+    .test_enable (test_mode),
+    .gclk        (clipped_clk)
+  );
+
+  always_ff @(posedge clipped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped_count <= '0;
+    end else if (status_load) begin
+      clipped_count <= 15'(symbol_clipped);
+    end else if (clipped_count != '1) begin
+      clipped_count <= clipped_count + 15'd1;
     end
   end
 

@@ -35,7 +35,9 @@ module each_finger
   output logic [7:0]       sym_data,
   output logic             sym_first,
   output logic             sym_header,
-  output logic             sym_last
+  output logic             sym_last,
+
+  output logic             symbol_clipped
 );
 
   typedef enum logic [2:0] {
@@ -838,7 +840,8 @@ module each_finger
     .sym_data      (sym_data),
     .sym_first     (sym_first),
     .sym_header    (sym_header),
-    .sym_last      (sym_last)
+    .sym_last      (sym_last),
+    .clipped       (symbol_clipped)
   );
 
   report_not_lost : assert property (@(posedge clk) disable iff (!rst_n)

@@ -26,7 +26,9 @@ module each_finger_combine #(
   output logic [7:0]         sym_data,
   output logic               sym_first,
   output logic               sym_header,
-  output logic               sym_last
+  output logic               sym_last,
+
+  output logic               clipped
 );
 
   // finger hold, two products a finger
@@ -278,6 +280,15 @@ module each_finger_combine #(
 
   assign push = rounded_valid;
   assign pop = sym_valid && sym_ready;
+
+  // a saturated symbol, flagged in the cycle after it enters the queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped <= 1'b0;
+    end else begin
+      clipped <= push && (shifted > 39'sd127 || shifted < -39'sd128);
+    end
+  end
 
   always_comb begin
     count = '0;

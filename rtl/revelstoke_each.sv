@@ -113,6 +113,7 @@ module revelstoke_each
   logic        finger_event_valid;
   logic        finger_event_ready;
   event_t      finger_event;
+  logic        symbol_clipped;
 
   each_cmd u_cmd (
     .clk                (clk_core),
@@ -143,7 +144,8 @@ module revelstoke_each
     .detect             (detect),
     .finger_event_valid (finger_event_valid),
     .finger_event_ready (finger_event_ready),
-    .finger_event       (finger_event)
+    .finger_event       (finger_event),
+    .symbol_clipped     (symbol_clipped)
   );
 
   // sample capture
@@ -468,7 +470,8 @@ module revelstoke_each
     .sym_data           (sym_data),
     .sym_first          (sym_first),
     .sym_header         (sym_header),
-    .sym_last           (sym_last)
+    .sym_last           (sym_last),
+    .symbol_clipped     (symbol_clipped)
   );
 
 endmodule

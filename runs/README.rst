@@ -182,3 +182,12 @@ is the file named in its first column.
      - not run
      - not run
      - not run
+   * - ``clip_count_function.rst`` (saturated-symbol count)
+     - after ``bf03766``
+     - sign-off lock, design, bench, coverage and mutants; own RTL checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -51,6 +51,11 @@ text = ["else if (discarded_sum[16])"]
 reason = "the discard count saturates at 65,535 as the interface requires; a flush drops at most four reports, so saturation takes over 16,000 resets"
 
 [[coverage.exclude]]
+module = "each_cmd_report"
+text = ["else if (clipped_count != '1)"]
+reason = "the saturated-symbol count stops at 32,767 as the interface requires; with the shortest symbols of four chips that takes 131,072 chips of saturated symbols between two status reports, and a bench run holds under 3,000 chips, so make check-clip-count moves the count to just below its end inside the RTL and checks the saturation there"
+
+[[coverage.exclude]]
 module = "each_search"
 text = ["cycle_count != '1"]
 reason = "a segment ends about 15,000 cycles after its first read, so the count never reaches the saturation at 2^24 - 1 that the interface requires"
