@@ -4,6 +4,7 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 RESET_BAD_RTL := $(CHECK_DIR)/reset_bad_rtl
 CHIP_TIME_BAD_RTL := $(CHECK_DIR)/chip_time_bad_rtl
+CLIP_COUNT_BAD_RTL := $(CHECK_DIR)/clip_count_bad_rtl
 LINK_BAD_RTL := $(CHECK_DIR)/link_bad_rtl
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -11,6 +12,7 @@ SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERIL
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHIP_TIME_SIM = poppy sim --top chip_time_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
+CLIP_COUNT_SIM = poppy sim --top clip_count_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
 LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 +events=1000
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_PROOFS := forward gap group drain energy lane
@@ -21,6 +23,7 @@ BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("="
 .PHONY: check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
 .PHONY: check-link check-link-bad
 .PHONY: check-chip-time check-chip-time-bad
+.PHONY: check-clip-count check-clip-count-bad
 .PHONY: check-mutants check-mutants-bad check-mutant-watch check-mutant-watch-bad
 
 # shift a pattern through all eight chains of a stitched netlist
@@ -84,6 +87,37 @@ check-chip-time-bad:
 	  cat $(CHECK_DIR)/chip_time_bad.log; echo "chip time check passed an rtl that expires attempts 2^31 chips after F"; exit 1; fi
 	@grep -m 1 "attempt 81: report opcode 3" $(CHECK_DIR)/chip_time_bad.log
 	@echo "chip time check failed the bad case as it should"
+
+# the saturated-symbol count moved to just below its end inside the rtl, and
+# status requests one behind the other while a frame of saturated symbols runs
+check-clip-count: check-clip-count-bad
+	@mkdir -p $(CHECK_DIR)
+	PDK_ROOT=$(PDK_ROOT) $(CLIP_COUNT_SIM) --cache $(CHECK_DIR)/clip_count_cache tests/clip_count_tb.sv $(RTL_FILES) $(SIM_MODELS) \
+	  > $(CHECK_DIR)/clip_count.log 2>&1 || { grep -v warning $(CHECK_DIR)/clip_count.log | tail -n 20; exit 1; }
+	@grep -E "^(clipped count check|[0-9]+ status reports|[0-9.]+ ns:)" $(CHECK_DIR)/clip_count.log
+	@grep -q "^clipped count check passed" $(CHECK_DIR)/clip_count.log || { echo "no pass line in $(CHECK_DIR)/clip_count.log"; exit 1; }
+
+# copies of the rtl whose count wraps at its end, and whose count drops a
+# flag in the load cycle of a status report, must fail
+check-clip-count-bad:
+	rm -rf $(CLIP_COUNT_BAD_RTL) $(CLIP_COUNT_BAD_RTL)_edge
+	mkdir -p $(CLIP_COUNT_BAD_RTL) $(CLIP_COUNT_BAD_RTL)_edge
+	cp $(RTL_FILES) $(CLIP_COUNT_BAD_RTL)
+	cp $(RTL_FILES) $(CLIP_COUNT_BAD_RTL)_edge
+	sed -i "s/end else if (clipped_count != '1) begin/end else begin/" $(CLIP_COUNT_BAD_RTL)/each_cmd_report.sv
+	sed -i "s/clipped_count <= 15'(symbol_clipped);/clipped_count <= '0;/" $(CLIP_COUNT_BAD_RTL)_edge/each_cmd_report.sv
+	@! grep -q "clipped_count != '1" $(CLIP_COUNT_BAD_RTL)/each_cmd_report.sv \
+	  || { echo "the saturation of the clipped count was not found in each_cmd_report.sv"; exit 1; }
+	@! grep -q "clipped_count <= 15'(symbol_clipped);" $(CLIP_COUNT_BAD_RTL)_edge/each_cmd_report.sv \
+	  || { echo "the restart of the clipped count was not found in each_cmd_report.sv"; exit 1; }
+	@for bad in $(CLIP_COUNT_BAD_RTL) $(CLIP_COUNT_BAD_RTL)_edge; do \
+	  if PDK_ROOT=$(PDK_ROOT) $(CLIP_COUNT_SIM) --cache $$bad.cache tests/clip_count_tb.sv \
+	      $(addprefix $$bad/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $$bad.log 2>&1 \
+	      && grep -q "^clipped count check passed" $$bad.log; then \
+	    cat $$bad.log; echo "clipped count check passed the bad rtl in $$bad"; exit 1; fi; \
+	  grep -m 1 "counts .*, expected" $$bad.log || { tail -n 20 $$bad.log; echo "no wrong count in $$bad.log"; exit 1; }; \
+	done
+	@echo "clipped count check failed both bad cases as it should"
 
 # reset pulses of either domain at any phase during command traffic: no flop of
 # a running domain moves off its own clock edges, no pointer jumps under the
