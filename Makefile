@@ -13,9 +13,13 @@ export PDK_ROOT
 
 all: place
 
+# checks and hand-off read the routed layout of the release 1.1 ECO
+ROUTED_DIR := $(BUILD)/eco
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/check.mk
+include eco/eco.mk
 
 # reference model and generated cases
 model-test:
@@ -36,15 +40,15 @@ test ci: model-test
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 	$(MAKE) place check-floorplan equivalence early
 
-# floorplan rules on the final layout
-check-final: $(BUILD)/layout/final.def
+# floorplan rules on the final layout, against the floorplan of its start
+check-final: $(ROUTED_DIR)/final.def
 	python3 scripts/check_floorplan.py --limits signoff/$(TOP).limits.toml \
-	  --floorplan $(BUILD)/layout/2_scan.def --placed $(BUILD)/layout/final.def --settings flow/settings.tcl
+	  --floorplan $(RELEASE_1_0_SOURCE)/build/layout/2_scan.def --placed $(ROUTED_DIR)/final.def --settings flow/settings.tcl
 
 # everything from a clean checkout to GDS, the whole sign-off, then the own checks
-signoff: gds
+signoff: eco-gds
 	signoff run $(CONFIG)
-	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
 	$(MAKE) check-reset check-chip-time check-clip-count check-link check-mutants check-skew check-final
 	$(MAKE) handoff check-handoff ir-feed
 

@@ -767,6 +767,57 @@ slow corner's extraction add to the estimated transitions. The scan ports
 are released from case analysis for these repairs, since their nets are
 constant in both modes but are held to the limits all the same.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the clipped-symbol count of the status report as a
+functional ECO on the routed layout of release 1.0 (``10d6c96``), so that
+every cell, pin and wire that release 1.0 placed stays where it is and the
+chip's floorplan and budgets remain valid. The sources of release 1.1 are
+those of release 1.0 with ``eco/clip_count.patch`` applied, and ``make``
+checks that the patch applied to a copy of release 1.0 gives the checkout's
+RTL, testbench, model and cases. The start layout is rebuilt by release 1.0's
+own files and flow, which ``make`` takes from the repository's history, so a
+checkout must hold that commit.
+
+The patch is worked out by ``eco/patch_netlist.py`` from a listing of the
+start layout (``eco/listing.tcl``) and the synthesized netlist of the new RTL.
+Both netlists are simulated with 65,536 random patterns, in which every
+register, macro output and input port is a free input named by its instance
+and pin. A register input whose value differs from the start's, and every
+register that the start lacks, is patched. The patch copies the new netlist's
+cells back from those inputs to the first nets whose values the start already
+has, and connects them there. A value with fewer than 128 ones or zeros in
+the patterns (a wide AND, say) can match an unrelated net by chance, so such
+nets are never reused, and constants come only from tie cells. The following
+rules keep the start's structure:
+
+* A start buffer tree whose loads are all patched inputs of one new net is
+  taken over whole, and only its root driver changes.
+* A start net at the fanout limit of 8 gets a new buffer, which takes the
+  start load nearest the new one (a scan input where there is one).
+* New registers become scan flops. Each joins the chain of its nearest
+  ``clk_core`` flop, behind that flop, with the eight chains kept within one
+  flop of each other, and takes its scan enable from the nearest leaf of the
+  scan-enable tree.
+* New registers join the clock tree at existing leaves of their clock with
+  room for a load, and a new clock gate drives its registers through one
+  clock buffer for each group of eight.
+* Start cells left without loads are removed, back to the first net that is
+  still read.
+
+``eco/apply.tcl`` applies the patch to the start database, places the new
+cells in free sites with every start cell locked, and routes only the
+touched nets again. ``eco/repair.tcl`` then repairs transitions, setup and
+functional hold, and in a second session shift hold, with every start cell
+and every net that no patch cell touches held, so that only the patch's own
+cells and nets change. Its hold margin is 0.05 ns, not the flow's 0.1 ns,
+because the start meets hold with less than 0.1 ns on paths that the patch
+does not touch. The flow's finish stage adds the fill. The routed netlist is
+proved equal to the RTL (``make equivalence-routed``), and the sign-off's
+``frozen`` check holds the placement, pins, pin order and outline to those
+of the start.
+
 References
 ----------
 

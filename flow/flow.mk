@@ -23,6 +23,12 @@ SRAM_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
+# the routed layout that the checks and the hand-off read: the flow's own, or
+# the patched one where a functional change went in as an ECO
+ROUTED_DIR ?= $(LAYOUT_DIR)
+ROUTED_ENV = LAYOUT_DIR=$(ROUTED_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl
 
 # $(call layout_stage,name): run flow/name.tcl and note its time
@@ -102,15 +108,17 @@ $(LAYOUT_DIR)/12_final.odb: $(FLOW_DIR)/finish.tcl $(LAYOUT_DIR)/11_eco.odb
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/12_final.odb
 	cp $(LAYOUT_DIR)/12_final.def $@
 
-$(LAYOUT_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.py $(LAYOUT_DIR)/final.def
-	klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(TOP) -rd def_file=$(LAYOUT_DIR)/final.def \
+# the GDS of a routed layout, from the flow or from the patch of the routed start
+%/$(TOP).gds: $(FLOW_DIR)/gds.py %/final.def
+	@mkdir -p $*/logs
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(TOP) -rd def_file=$*/final.def \
 	  -rd "lef_files=$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)" \
 	  -rd "gds_files=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	    $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/gds/$(cell).gds)" \
-	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd out_file=$@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
-	  || { tail -n 30 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
-	@tail -n 1 $(LAYOUT_DIR)/logs/gds.log
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd out_file=$@ > $*/logs/gds.log 2>&1 \
+	  || { tail -n 30 $*/logs/gds.log; exit 1; }
+	@tail -n 1 $*/logs/gds.log
 
 runs/placed.png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/7_placed.odb
 	@mkdir -p $(dir $@)
@@ -118,11 +126,11 @@ runs/placed.png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/7_placed.odb
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_ROUTES=0 \
 	  $(call run_picture,$(FLOW_DIR)/picture.tcl,$(LAYOUT_DIR)/logs/picture.log)
 
-runs/routed.png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/final.def
+runs/routed.png: $(FLOW_DIR)/picture.tcl $(ROUTED_DIR)/final.def
 	@mkdir -p $(dir $@)
-	PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ \
+	PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ROUTED_DIR)/final.def PICTURE=$@ \
 	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_ROUTES=1 \
-	  $(call run_picture,$(FLOW_DIR)/picture.tcl,$(LAYOUT_DIR)/logs/routed_picture.log)
+	  $(call run_picture,$(FLOW_DIR)/picture.tcl,$(ROUTED_DIR)/logs/routed_picture.log)
 
 .PHONY: place layout-floorplan layout-place layout-stitch layout-repair layout-picture layout layout-ci \
   layout-times check-floorplan check-placed check-floorplan-bad layout-clean cts route final gds \
@@ -180,32 +188,32 @@ layout-clean:
 	rm -rf $(LAYOUT_DIR)
 
 # clk_core skew over every sink, sram clock pins included, on the routed layout
-SKEW_CHECK = SKEW_CLOCK=clk_core SKEW_PARASITICS=routed SKEW_DB=$(LAYOUT_DIR)/12_final.odb
+SKEW_CHECK = SKEW_CLOCK=clk_core SKEW_PARASITICS=routed SKEW_DB=$(ROUTED_DIR)/12_final.odb
 
-check-skew: $(LAYOUT_DIR)/12_final.odb check-skew-bad
-	$(LAYOUT_ENV) $(SKEW_CHECK) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(LAYOUT_DIR)/reports/skew.txt \
-	  $(call run_layout,scripts/clock_skew.tcl,$(LAYOUT_DIR)/logs/skew.log)
-	@cat $(LAYOUT_DIR)/reports/skew.txt
+check-skew: $(ROUTED_DIR)/12_final.odb check-skew-bad
+	$(ROUTED_ENV) $(SKEW_CHECK) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(ROUTED_DIR)/reports/skew.txt \
+	  $(call run_layout,scripts/clock_skew.tcl,$(ROUTED_DIR)/logs/skew.log)
+	@cat $(ROUTED_DIR)/reports/skew.txt
 
 # the same layout against a limit of 10 ps must fail
-check-skew-bad: $(LAYOUT_DIR)/12_final.odb
-	@if $(LAYOUT_ENV) $(SKEW_CHECK) SKEW_LIMIT=0.01 SKEW_REPORT=$(LAYOUT_DIR)/reports/skew_bad.txt \
-	    $(call layout_command,scripts/clock_skew.tcl) > $(LAYOUT_DIR)/logs/skew_bad.log 2>&1; then \
+check-skew-bad: $(ROUTED_DIR)/12_final.odb
+	@if $(ROUTED_ENV) $(SKEW_CHECK) SKEW_LIMIT=0.01 SKEW_REPORT=$(ROUTED_DIR)/reports/skew_bad.txt \
+	    $(call layout_command,scripts/clock_skew.tcl) > $(ROUTED_DIR)/logs/skew_bad.log 2>&1; then \
 	  echo "skew check passed a limit of 0.01 ns"; exit 1; fi
-	@grep "^FAIL" $(LAYOUT_DIR)/reports/skew_bad.txt
+	@grep "^FAIL" $(ROUTED_DIR)/reports/skew_bad.txt
 	@echo "skew check failed the bad case as it should"
 
 # hand-off views of the routed block
 HANDOFF_DIR ?= $(or $(BUILD),build)/handoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_SDC := $(LAYOUT_DIR)/func_undriven.sdc
+HANDOFF_SDC := $(ROUTED_DIR)/func_undriven.sdc
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_CONSTRAINTS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT_VIEWS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
   $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/clock_insertion.rst $(HANDOFF_DIR)/pin_order.txt
-HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
+HANDOFF_ENV = $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
 HANDOFF_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/handoff_common.tcl
 
 # $(call check_views,files): fail on a missing or empty file, and remove it so that make builds it again
@@ -217,38 +225,38 @@ $(HANDOFF_SDC): $(FUNC_SDC)
 	@mkdir -p $(dir $@)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb
-	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
-	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(LAYOUT_DIR)/logs/handoff.log)
+$(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb
+	@mkdir -p $(HANDOFF_DIR) $(ROUTED_DIR)/logs
+	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(ROUTED_DIR)/logs/handoff.log)
 	$(call check_views,$(HANDOFF_LAYOUT_VIEWS))
 
 # each corner in a session of its own, so that no other corner's delays leak into its model
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb \
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
     $(HANDOFF_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(LAYOUT_DIR)/logs/handoff_$*.log)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(ROUTED_DIR)/logs/handoff_$*.log)
 	$(call check_views,$@)
 
-$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/$(TOP).gds
+$(HANDOFF_DIR)/$(TOP).gds: $(ROUTED_DIR)/$(TOP).gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # constraints of each mode with every budget resolved at one corner
-$(HANDOFF_DIR)/func_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb \
+$(HANDOFF_DIR)/func_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
     $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
 	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SOURCE=$(FUNC_SDC) \
-	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(LAYOUT_DIR)/logs/handoff_func_$*.log)
+	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff_func_$*.log)
 	$(call check_views,$@)
 
-$(HANDOFF_DIR)/shift_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb \
+$(HANDOFF_DIR)/shift_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
     $(SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
 	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SOURCE=$(SHIFT_SDC) \
-	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(LAYOUT_DIR)/logs/handoff_shift_$*.log)
+	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff_shift_$*.log)
 	$(call check_views,$@)
 
 # clock insertion delays at every corner, for the chip's tree
-$(HANDOFF_DIR)/clock_insertion.rst: $(FLOW_DIR)/clock_insertion.tcl $(HANDOFF_COMMON) $(LAYOUT_DIR)/12_final.odb \
+$(HANDOFF_DIR)/clock_insertion.rst: $(FLOW_DIR)/clock_insertion.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
     $(FUNC_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/clock_insertion.tcl,$(LAYOUT_DIR)/logs/clock_insertion.log)
+	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/clock_insertion.tcl,$(ROUTED_DIR)/logs/clock_insertion.log)
 	$(call check_views,$@)
 
 $(HANDOFF_DIR)/pin_order.txt: $(FLOW_DIR)/pin_order.txt
@@ -264,29 +272,29 @@ handoff: $(HANDOFF_VIEWS)
 # integration notes: supply pins and scan chains of the routed block
 SUPPLY_PINS := $(HANDOFF_DIR)/$(TOP)_supply_pins.txt
 SCAN_LISTING := $(HANDOFF_DIR)/$(TOP)_scan.txt
-SCAN_BAD_DIR := $(LAYOUT_DIR)/scan_bad
+SCAN_BAD_DIR := $(ROUTED_DIR)/scan_bad
 
 handoff: $(SUPPLY_PINS) $(SCAN_LISTING)
 
-$(SUPPLY_PINS): $(FLOW_DIR)/supply_pins.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb
-	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
-	$(LAYOUT_ENV) SUPPLY_PINS=$@ $(call run_layout,$(FLOW_DIR)/supply_pins.tcl,$(LAYOUT_DIR)/logs/supply_pins.log)
+$(SUPPLY_PINS): $(FLOW_DIR)/supply_pins.tcl $(FLOW_COMMON) $(ROUTED_DIR)/12_final.odb
+	@mkdir -p $(dir $@) $(ROUTED_DIR)/logs
+	$(ROUTED_ENV) SUPPLY_PINS=$@ $(call run_layout,$(FLOW_DIR)/supply_pins.tcl,$(ROUTED_DIR)/logs/supply_pins.log)
 	$(call check_views,$@)
 
-$(SCAN_LISTING): $(FLOW_DIR)/scan_listing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/12_final.odb $(SCAN_BAD_DIR)/failed.txt
-	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
-	$(LAYOUT_ENV) SCAN_LISTING=$@ $(call run_layout,$(FLOW_DIR)/scan_listing.tcl,$(LAYOUT_DIR)/logs/scan_listing.log)
+$(SCAN_LISTING): $(FLOW_DIR)/scan_listing.tcl $(FLOW_COMMON) $(ROUTED_DIR)/12_final.odb $(SCAN_BAD_DIR)/failed.txt
+	@mkdir -p $(dir $@) $(ROUTED_DIR)/logs
+	$(ROUTED_ENV) SCAN_LISTING=$@ $(call run_layout,$(FLOW_DIR)/scan_listing.tcl,$(ROUTED_DIR)/logs/scan_listing.log)
 	$(call check_views,$@)
-	@tail -n 1 $(LAYOUT_DIR)/logs/scan_listing.log
+	@tail -n 1 $(ROUTED_DIR)/logs/scan_listing.log
 
 # the routed DEF with the first scan input taken off its net must fail
-$(SCAN_BAD_DIR)/failed.txt: $(FLOW_DIR)/scan_listing.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/final.def
+$(SCAN_BAD_DIR)/failed.txt: $(FLOW_DIR)/scan_listing.tcl $(FLOW_COMMON) $(ROUTED_DIR)/final.def
 	@mkdir -p $(SCAN_BAD_DIR)
 	rm -f $@ $(SCAN_BAD_DIR)/listing.txt
-	sed -E '0,/\( [^ ]+ SCD \)/s///' $(LAYOUT_DIR)/final.def > $(SCAN_BAD_DIR)/final.def
-	@if cmp -s $(LAYOUT_DIR)/final.def $(SCAN_BAD_DIR)/final.def; then \
-	  echo "no scan input found in $(LAYOUT_DIR)/final.def"; exit 1; fi
-	@if $(LAYOUT_ENV) SCAN_DEF=$(SCAN_BAD_DIR)/final.def SCAN_LISTING=$(SCAN_BAD_DIR)/listing.txt \
+	sed -E '0,/\( [^ ]+ SCD \)/s///' $(ROUTED_DIR)/final.def > $(SCAN_BAD_DIR)/final.def
+	@if cmp -s $(ROUTED_DIR)/final.def $(SCAN_BAD_DIR)/final.def; then \
+	  echo "no scan input found in $(ROUTED_DIR)/final.def"; exit 1; fi
+	@if $(ROUTED_ENV) SCAN_DEF=$(SCAN_BAD_DIR)/final.def SCAN_LISTING=$(SCAN_BAD_DIR)/listing.txt \
 	    $(call layout_command,$(FLOW_DIR)/scan_listing.tcl) > $(SCAN_BAD_DIR)/listing.log 2>&1; then \
 	  echo "scan listing passed a layout with a broken chain"; exit 1; fi
 	@if [ -e $(SCAN_BAD_DIR)/listing.txt ]; then echo "scan listing wrote a listing of a broken chain"; exit 1; fi
@@ -297,8 +305,8 @@ $(SCAN_BAD_DIR)/failed.txt: $(FLOW_DIR)/scan_listing.tcl $(FLOW_COMMON) $(LAYOUT
 check-scan-listing-bad: $(SCAN_BAD_DIR)/failed.txt
 
 # floorplan picture for the README, from the routed layout without its wiring
-runs/floorplan.png: $(FLOW_DIR)/floorplan_picture.py $(FLOW_DIR)/settings.tcl $(LAYOUT_DIR)/final.def
-	$(PYTHON) $(FLOW_DIR)/floorplan_picture.py --def $(LAYOUT_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl \
+runs/floorplan.png: $(FLOW_DIR)/floorplan_picture.py $(FLOW_DIR)/settings.tcl $(ROUTED_DIR)/final.def
+	$(PYTHON) $(FLOW_DIR)/floorplan_picture.py --def $(ROUTED_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach cell,$(SRAM_CELLS),--lef $(KIT_REF)/sg13g2_sram/lef/$(cell).lef) \
 	  --width $(PICTURE_WIDTH) --out $@
 
@@ -309,12 +317,12 @@ floorplan-picture: runs/floorplan.png
 # static drop with the supply pins fed along their length, at both ends, and at
 # one end, from each instance's power on the workload in the sign-off run
 SIGNOFF_RUN_DIR ?= $(or $(BUILD),build)/signoff/$(TOP)
-IR_FEED_REPORT := $(LAYOUT_DIR)/reports/ir_feed.txt
+IR_FEED_REPORT := $(ROUTED_DIR)/reports/ir_feed.txt
 
-$(IR_FEED_REPORT): $(FLOW_DIR)/ir_feed.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/final.def $(SIGNOFF_RUN_DIR)/power/instances.tsv
-	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
-	$(LAYOUT_ENV) IR_POWER=$(SIGNOFF_RUN_DIR)/power/instances.tsv IR_REPORT=$@ \
-	  $(call run_layout,$(FLOW_DIR)/ir_feed.tcl,$(LAYOUT_DIR)/logs/ir_feed.log)
+$(IR_FEED_REPORT): $(FLOW_DIR)/ir_feed.tcl $(FLOW_COMMON) $(ROUTED_DIR)/final.def $(SIGNOFF_RUN_DIR)/power/instances.tsv
+	@mkdir -p $(dir $@) $(ROUTED_DIR)/logs
+	$(ROUTED_ENV) IR_POWER=$(SIGNOFF_RUN_DIR)/power/instances.tsv IR_REPORT=$@ \
+	  $(call run_layout,$(FLOW_DIR)/ir_feed.tcl,$(ROUTED_DIR)/logs/ir_feed.log)
 	@cat $@
 
 ir-feed: $(IR_FEED_REPORT)
@@ -323,7 +331,7 @@ ir-feed: $(IR_FEED_REPORT)
 
 # the hand-off constraints read back in a fresh timer, with the netlist and
 # with the timing models, beside the block's own constraints and the sign-off
-READBACK_DIR := $(LAYOUT_DIR)/readback
+READBACK_DIR := $(ROUTED_DIR)/readback
 SIGNOFF_TIMING ?= $(or $(BUILD),build)/signoff/$(TOP)/timing
 READBACK_CORNERS := slow typ fast
 READBACK_RESULTS := $(foreach corner,$(READBACK_CORNERS),$(foreach session,netlist_func source_func model_func \
@@ -333,7 +341,7 @@ readback_corner = $(word 2,$(subst _, ,$(1)))
 readback_source = $(if $(filter func_%,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 
 # $(call readback,view,corner,constraints,result)
-readback = @mkdir -p $(dir $(4)); $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) READBACK_VIEW=$(1) READBACK_CORNER=$(2) \
+readback = @mkdir -p $(dir $(4)); $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) READBACK_VIEW=$(1) READBACK_CORNER=$(2) \
   READBACK_SDC=$(3) READBACK_RESULT=$(4) $(call run_timer,scripts/handoff_readback.tcl,$(basename $(4)).log)
 
 $(READBACK_DIR)/netlist_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS)
@@ -363,8 +371,10 @@ check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_fu
 	@echo "readback check failed the bad case as it should"
 
 # size and checksum of every hand-off view, for the release record
-runs/handoff_manifest.rst: scripts/handoff_manifest.py $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@
+# each view compared with release 1.0's
+runs/handoff_manifest.rst: scripts/handoff_manifest.py runs/handoff_manifest_1.0.rst $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@ \
+	  --compare runs/handoff_manifest_1.0.rst --release "release 1.0"
 
 handoff-manifest: runs/handoff_manifest.rst
 

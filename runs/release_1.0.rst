@@ -94,7 +94,7 @@ differs only in its time stamps.
      - 18.0 s
 
 The hand-off views are listed with their sizes and checksums in
-``runs/handoff_manifest.rst``, written from this run's ``build/handoff`` by
+``runs/handoff_manifest_1.0.rst``, written from this run's ``build/handoff`` by
 ``scripts/handoff_manifest.py``.
 
 Also run on this layout

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
@@ -16,11 +17,22 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def read_manifest(path):
+    text = open(path).read()
+    rows = re.findall(r"^   \* - ``([^`]+)``\n     - ([0-9,]+)\n     - ``([0-9a-f]{64})``", text, re.M)
+    if not rows:
+        raise ValueError(f"no views found in {path}")
+    return {name: digest for name, _, digest in rows}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
     parser.add_argument("--out", required=True, help="manifest to write (reStructuredText)")
+    parser.add_argument("--compare", help="manifest of an earlier release, whose views are compared by SHA-256")
+    parser.add_argument("--release", default="the earlier release", help="name of that release in the table")
     args = parser.parse_args()
+    earlier = read_manifest(args.compare) if args.compare else None
 
     names = sorted(name for name in os.listdir(args.handoff) if os.path.isfile(os.path.join(args.handoff, name)))
     if not names:
@@ -52,9 +64,19 @@ def main():
         "     - Bytes",
         "     - SHA-256",
     ]
+    if earlier is not None:
+        lines.append(f"     - Against {args.release}")
     for name in names:
         path = os.path.join(args.handoff, name)
-        lines += [f"   * - ``{name}``", f"     - {os.path.getsize(path):,}", f"     - ``{sha256(path)}``"]
+        digest = sha256(path)
+        lines += [f"   * - ``{name}``", f"     - {os.path.getsize(path):,}", f"     - ``{digest}``"]
+        if earlier is not None:
+            lines.append("     - " + ("new" if name not in earlier else "identical" if earlier[name] == digest else "changed"))
+    if earlier is not None:
+        gone = sorted(set(earlier) - set(names))
+        if gone:
+            print(f"views of {args.release} missing here: {' '.join(gone)}")
+            return 1
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     print(f"manifest of {len(names)} views in {args.out}")
