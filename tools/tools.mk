@@ -9,7 +9,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 PLACED_DB ?= $(BUILD)/layout/7_placed.odb
 PLACED_NETLIST ?= $(BUILD)/layout/7_placed.v
 
-.PHONY: synth equivalence equivalence-synth equivalence-placed equivalence-fault
+.PHONY: synth equivalence equivalence-synth equivalence-placed equivalence-fault equivalence-routed
 
 synth: $(SYNTH_NETLIST)
 
@@ -49,8 +49,12 @@ equivalence-fault: $(SYNTH_NETLIST)
 	@echo "equivalence check found the changed gate"
 
 # netlist of the routed layout, for the scan-shift check
-ROUTED_DB ?= $(BUILD)/layout/12_final.odb
-ROUTED_NETLIST ?= $(BUILD)/layout/12_final.v
+ROUTED_DB ?= $(or $(ROUTED_DIR),$(BUILD)/layout)/12_final.odb
+ROUTED_NETLIST ?= $(or $(ROUTED_DIR),$(BUILD)/layout)/12_final.v
+
+# the routed netlist, the ECO's included, against the rtl
+equivalence-routed: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
+	PDK_ROOT=$(PDK_ROOT) RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh $< $(SYNTH_DIR)/stages $(SYNTH_DIR)/equivalence_routed scan
 
 $(ROUTED_NETLIST): tools/write_netlist.tcl $(ROUTED_DB)
 	LAYOUT_DB=$(ROUTED_DB) LAYOUT_NETLIST=$@ $(LAYOUT_TOOL) -no_init -no_splash -exit tools/write_netlist.tcl \
