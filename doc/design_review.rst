@@ -199,3 +199,24 @@ the README.
        ports released from case analysis for the repairs.
      - the sign-off's electrical check (it failed at 1.238 ns before the scan
        ports were released), ``runs/outline_4to1.rst``
+   * - R18
+     - The clipped-symbol count of release 1.1 is read and cleared by a
+       status report while the combiner may flag a saturated symbol in the
+       same cycle, so a symbol could be counted twice or lost, and the model
+       cannot know the cycle of a flag near a status request.
+     - moderate
+     - The count is taken in the cycle the status report loads its slot, and
+       a flag in that cycle starts the next count at 1. The model refuses a
+       status request within 40 chips of a saturated symbol's entry.
+     - ``make check-clip-count`` (22 flags in a load cycle over 1,083
+       reports; fails on an RTL copy that drops such a flag), bench run
+       ``clipping``, model tests
+   * - R19
+     - Release 1.1 as a new layout would move every cell, pin timing and the
+       clock insertion that the chip has balanced against release 1.0.
+     - moderate
+     - An ECO on the release 1.0 routed layout: no start cell moves, the
+       patch's cells go into free sites, and only the patch's cells and nets
+       are repaired. LEF, pin order and supply pins stay identical.
+     - the sign-off's ``frozen`` check, ``runs/eco_clip_count.rst``, the
+       hand-off manifest's comparison with release 1.0

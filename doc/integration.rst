@@ -6,6 +6,44 @@ sector. Each copy is one hard block with its own four SRAMs, placed between
 the downconverter on its north edge and the channel decoder on its south
 edge. This note lists what the chip top must provide and what it receives.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the clipped-symbol count of the status report as an ECO on
+the routed layout of release 1.0. Every cell of release 1.0 stays in place,
+and the outline, pins and supply pins are unchanged, so the chip's floorplan,
+its routing over the block and its power grid stay as they were. The chip must
+take up the views that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.0
+     - What the chip does
+   * - ``revelstoke_each.lef``, ``pin_order.txt``,
+       ``revelstoke_each_supply_pins.txt``
+     - identical
+     - nothing
+   * - ``revelstoke_each.gds``, ``revelstoke_each.v``, SPEF of each corner
+     - changed (225 cells added, 81 removed, 662 nets routed again)
+     - replace them in the GDS merge, LVS and flat timing
+   * - ``revelstoke_each_<corner>.lib``
+     - changed
+     - replace them; the arcs move by a few picoseconds
+   * - ``func_<corner>.sdc``, ``shift_<corner>.sdc``, ``clock_insertion.rst``
+     - changed: the mean ``clk_core`` insertion delay rises by 1 ps at the
+       slow and fast corners and by 2 ps at the typical one, and the port
+       delays with it
+     - replace them, and move the balancing delay of the neighbours' clock
+       by the same amount
+   * - ``revelstoke_each_scan.txt``
+     - changed: 8,125 flops on chains of 1,015 and 1,016
+     - regenerate the test patterns
+
+``runs/handoff_manifest.rst`` gives each view's checksum and its comparison
+with release 1.0.
+
 Hand-off views
 --------------
 
@@ -80,7 +118,8 @@ of the VSS ring). The pins are the TopMetal2 straps of the block's grid and the 
 sides of its ring, and the VDD and VSS straps alternate every 30.24 um. In
 the table, centres are heights above the bottom edge of the outline and ends
 are distances from its west edge. The table is from the routed layout at
-``25f03d4``, and ``make handoff`` lists every shape in
+``25f03d4``, whose supply pins release 1.1 keeps unchanged, and ``make
+handoff`` lists every shape in
 ``revelstoke_each_supply_pins.txt``.
 
 .. list-table::
@@ -112,10 +151,10 @@ are distances from its west edge. The table is from the routed layout at
      - 15.68 and 774.34
      - 10.66 and 3,149.66
 
-In the sign-off run at ``25f03d4`` the block takes 18.25 mW on the workload
-at the typical corner (1.20 V, 25 C), which is the corner of that power
-figure. The average supply current is therefore 18.25 mW / 1.20 V =
-15.21 mA.
+In the sign-off run of release 1.1 (``dc769ab``) the block takes 18.27 mW on
+the workload at the typical corner (1.20 V, 25 C), which is the corner of
+that power figure. The average supply current is therefore
+18.27 mW / 1.20 V = 15.23 mA. Release 1.0 took 18.25 mW.
 
 The static IR drop from the chip's supply to any cell may be at most 3% of
 the supply on each rail. The drops of the chip grid and of the block add, so
@@ -187,9 +226,9 @@ merged GDS, where the block's own shapes keep it at the PDK's spacing.
 Fill next to signal wires adds capacitance that neither the block's SPEF
 views nor its sign-off contain. The chip's timing of the block must
 therefore come from an extraction of the filled layout. The margins that
-the fill may use up are those of the sign-off at ``25f03d4``: setup
-+0.908 ns at the slow corner, and hold +0.081 ns in functional mode and
-+0.081 ns in shift mode at the fast corner.
+the fill may use up are those of the release 1.1 sign-off (``dc769ab``):
+setup +0.813 ns at the slow corner, and hold +0.080 ns in functional mode and
++0.080 ns in shift mode at the fast corner.
 
 Routing over the block
 ----------------------
@@ -228,11 +267,11 @@ driving cell that the constraints set on its port (``sg13g2_buf_4``) to
 every register, latch and SRAM clock pin, with the hand-off SPEF of each
 corner. Each sink's delay is taken midway between its early and late
 arrival, where the 5% derates of the constraints cancel. The mean is taken
-over the flops alone (7,755 of ``clk_core`` and 339 of ``clk_fab``), as the
+over the flops alone (7,786 of ``clk_core`` and 339 of ``clk_fab``), as the
 port budgets count it. The SRAM clock pins are the earliest ``clk_core``
 sinks and the lockup latch the latest ``clk_fab`` sink. The figures are from
-``make handoff`` on the routed layout of ``25f03d4``, which writes the same
-table into ``clock_insertion.rst``.
+``make handoff`` on the release 1.1 layout (``dc769ab``), which writes the
+same table into ``clock_insertion.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -244,19 +283,19 @@ table into ``clock_insertion.rst``.
      - Mean of the flops (ns)
    * - ``clk_core``
      - slow
-     - 1.576
+     - 1.577
      - 1.968
-     - 1.813
+     - 1.814
    * - ``clk_core``
      - typ
-     - 0.992
+     - 0.993
      - 1.226
-     - 1.140
+     - 1.142
    * - ``clk_core``
      - fast
      - 0.663
      - 0.805
-     - 0.758
+     - 0.759
    * - ``clk_fab``
      - slow
      - 1.894
@@ -266,14 +305,14 @@ table into ``clock_insertion.rst``.
      - typ
      - 1.176
      - 1.225
-     - 1.195
+     - 1.196
    * - ``clk_fab``
      - fast
      - 0.784
      - 0.815
      - 0.796
 
-The sign-off run at ``25f03d4`` reports a mean of 1.873 ns for ``clk_core``
+The sign-off run at ``25f03d4`` reported a mean of 1.873 ns for ``clk_core``
 at the slow corner, from its own extraction. The chip reads the hand-off SPEF, so the
 hand-off figures are the ones to balance against.
 
@@ -293,8 +332,8 @@ covers the decoder's hold time plus e.
 
 The chip must therefore clock the downconverter's and the decoder's
 registers one mean insertion delay after its clock reaches the buffer that
-drives ``clk_core``, at every corner: 1.813 ns at the slow corner, 1.140 ns
-at the typical corner and 0.758 ns at the fast one. A balancing delay made of
+drives ``clk_core``, at every corner: 1.814 ns at the slow corner, 1.142 ns
+at the typical corner and 0.759 ns at the fast one. A balancing delay made of
 the chip's own tree buffers scales with the corners much as the block's tree
 does. Whatever error e remains at a corner comes out of the neighbours'
 budgets as above, and the chip's own timing of the block shows it directly.
@@ -381,8 +420,8 @@ reset pins straight to the registers. The SRAMs' BIST ports are tied
 inactive inside the block.
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, balanced to within
-one flop, and none of them inverts. The table is from the routed layout at
-``25f03d4``. ``make handoff`` writes the same listing from the routed
+one flop, and none of them inverts. The table is from the release 1.1
+layout (``dc769ab``). ``make handoff`` writes the same listing from the routed
 database into ``revelstoke_each_scan.txt``, and fails if any chain cannot be
 traced from its scan input to its scan output.
 
@@ -397,42 +436,42 @@ traced from its scan input to its scan output.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,011
+     - 1,015
      - ``clk_core``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,012
+     - 1,015
      - ``clk_core``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,012
-     - ``clk_fab`` (339 flops), lockup latch, ``clk_core`` (673 flops)
+     - 1,016
+     - ``clk_fab`` (339 flops), lockup latch, ``clk_core`` (677 flops)
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,012
+     - 1,016
      - ``clk_core``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,011
+     - 1,015
      - ``clk_core``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,012
+     - 1,016
      - ``clk_core``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,012
+     - 1,016
      - ``clk_core``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,012
+     - 1,016
      - ``clk_core``
 
 Chain 2 is the only one that passes from one clock to the other. Its

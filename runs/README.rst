@@ -191,3 +191,23 @@ is the file named in its first column.
      - not run
      - not run
      - not run
+   * - ``eco_clip_count.rst`` (release 1.1 ECO, first sign-off)
+     - before ``41b475c``, without its scan-enable and clock-depth rules
+     - ECO on the release 1.0 layout, full sign-off, failed electrical
+       (scan enable 1.088 ns) and frozen (start database unreadable)
+     - +0.561
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 822,610
+   * - ``eco_clip_count.rst`` (release 1.1 ECO)
+     - ``dc769ab``
+     - ECO on the release 1.0 layout, full sign-off, all checks but record
+       (figures not yet recorded)
+     - +0.813
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 822,518
