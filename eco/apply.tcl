@@ -127,37 +127,22 @@ puts "eco: $emptied empty nets removed"
 global_connect
 
 # only the new cells move into free sites
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-  }
-}
+place_only $added
+dict for {name net} [cell_nets $added] { dict set touched $name 1 }
 
 # the touched nets are routed again
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+set nets [dict create]
 dict for {name value} $touched {
   set net [$block findNet $name]
-  if {$net eq "NULL"} { continue }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$net ne "NULL"} { dict set nets $name $net }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $layout_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $layout_dir/reports/eco_route_violations.rpt -droute_end_iter $droute_iterations -verbose 1
+puts "eco: [dict size $nets] nets routed again"
+route_again $nets $layout_dir/reports/eco_route_violations.rpt \
+  -congestion_report_file $layout_dir/reports/congestion_eco.rpt
 check_antennas -report_file $layout_dir/reports/antenna_eco.rpt
 
 set file [open $layout_dir/eco_nets.txt w]

@@ -7,7 +7,7 @@ ECO_START := $(RELEASE_1_0_SOURCE)/build/layout/12_final.odb
 ECO_DIR := $(BUILD)/eco
 ECO_PATCH := eco/clip_count.patch
 ECO_SOURCES := rtl tb model tests design.json
-ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)
+ECO_LEFS := $(PLAN_LEF)
 ECO_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_ENV = LAYOUT_DIR=$(ECO_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) ECO_START=$(ECO_START) ECO_CHANGES=$(ECO_DIR)/changes.txt
@@ -55,7 +55,7 @@ $(ECO_DIR)/start.txt: eco/listing.tcl $(FLOW_COMMON) $(ECO_START)
 	@mkdir -p $(ECO_DIR)/logs
 	$(ECO_ENV) ECO_LISTING=$@ $(call run_layout,eco/listing.tcl,$(ECO_DIR)/logs/listing.log)
 
-$(ECO_DIR)/changes.txt: eco/patch_netlist.py eco/netlist.py $(FLOW_DIR)/settings.tcl $(ECO_DIR)/start.txt \
+$(ECO_DIR)/changes.txt: eco/patch_netlist.py eco/netlist.py $(FLOW_DIR)/design_data.py $(FLOW_DIR)/settings.tcl $(ECO_DIR)/start.txt \
     $(SYNTH_NETLIST) $(ECO_DIR)/source.txt
 	$(PYTHON) eco/patch_netlist.py --start $(ECO_DIR)/start.txt --netlist $(SYNTH_NETLIST) \
 	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(ECO_LIBERTY) --settings $(FLOW_DIR)/settings.tcl \

@@ -1,5 +1,10 @@
-import hashlib
+import os
 import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+
+from design_data import Lef
 
 
 SEQUENTIAL = re.compile(r"^(sg13g2_s?dfr|sg13g2_dl(?!ygate)|sg13g2_s?lgcp|RM_IHPSG13)")
@@ -12,34 +17,14 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
-def family(master):
-    # drive strength apart, cells of one family have one function
-    return re.sub(r"_\d+$", "", master)
-
-
 def is_sequential(master):
     return bool(SEQUENTIAL.match(master))
 
 
 def read_directions(lef_paths):
-    directions = {}
-    for path in lef_paths:
-        macro = None
-        pin = None
-        for line in open(path):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-                directions.setdefault(macro, {})
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and macro and pin:
-                directions[macro][pin] = words[1].rstrip(";").upper()
-            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                macro = None
-    return directions
+    """Pin directions of every master, from the LEF reader of the floorplan scripts."""
+    lef = Lef(lef_paths)
+    return {master: dict(data["pins"]) for master, data in lef.masters.items()}
 
 
 class Netlist:
@@ -69,16 +54,6 @@ class Netlist:
                 self.driver[net] = ("port", name)
             else:
                 self.sinks.setdefault(net, []).append(("port", name))
-
-
-def bit_names(declarations):
-    widths = {}
-    for kind, msb, lsb, names in declarations:
-        for name in names.split(","):
-            name = plain(name)
-            if name:
-                widths[name] = (kind, msb, lsb)
-    return widths
 
 
 def read_verilog(path, directions):
@@ -146,54 +121,6 @@ def read_listing(path, directions):
             raise ValueError(f"{path}: unknown line {line.strip()}")
     netlist.finish()
     return netlist
-
-
-def signatures(netlist):
-    """A digest of every net's logic cone, in terms of registers, ports and constants."""
-    digest = {}
-
-    def leaf(net):
-        source = netlist.driver.get(net)
-        if source is None:
-            return "open:" + net
-        inst, pin = source
-        if inst == "port":
-            return "port:" + pin
-        master = netlist.masters[inst]
-        if master in TIES:
-            return "const:" + TIES[master]
-        if is_sequential(master):
-            return f"reg:{inst}:{pin}"
-        return None
-
-    for start in list(netlist.driver) + list(netlist.sinks):
-        if start in digest:
-            continue
-        stack = [start]
-        visiting = set()
-        while stack:
-            net = stack[-1]
-            if net in digest:
-                stack.pop()
-                continue
-            visiting.add(net)
-            name = leaf(net)
-            if name is not None:
-                digest[net] = name
-                stack.pop()
-                continue
-            inst, pin = netlist.driver[net]
-            inputs = sorted((p, n) for p, n in netlist.pins[inst].items() if netlist.driver.get(n) != (inst, p))
-            pending = [n for p, n in inputs if n not in digest]
-            if any(n in visiting and n in stack for n in pending):
-                raise ValueError(f"combinational loop through {net}")
-            if pending:
-                stack.extend(pending)
-                continue
-            text = family(netlist.masters[inst]) + "." + pin + "(" + ",".join(p + "=" + digest[n] for p, n in inputs) + ")"
-            digest[net] = "cell:" + hashlib.blake2b(text.encode(), digest_size=16).hexdigest()
-            stack.pop()
-    return digest
 
 
 def read_functions(lib_path):

@@ -26,10 +26,9 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-set masters [dict create]
+set masters [cell_masters]
 set held 0
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
   if {![dict exists $patch_cells [$inst getName]]} {
     $inst setDoNotTouch 1
     incr held
@@ -77,47 +76,22 @@ foreach {corner side} {slow max fast min} {
     [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
 }
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
+set changed [changed_cells $masters]
 puts "eco repair $mode: [llength $changed] cells added or resized"
 
-# only the patch's cells move
-set locked {}
+# only the patch's cells move, and the nets of the changed cells are routed again
+set free {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst isDoNotTouch]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  if {![$inst isDoNotTouch]} { lappend free $inst }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+place_only $free
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 foreach net $freed_nets { $net setDoNotTouch 1 }
-check_placement -verbose
 
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+set nets [cell_nets $changed]
 puts "eco repair $mode: [dict size $nets] nets routed again"
-global_route -end_incremental
-global_connect
-if {[dict size $nets] > 0} {
-  detailed_route -output_drc $layout_dir/reports/eco_repair_${mode}_violations.rpt -droute_end_iter $droute_iterations -verbose 1
-}
+route_again $nets $layout_dir/reports/eco_repair_${mode}_violations.rpt
 check_antennas -report_file $layout_dir/reports/antenna_eco_repair_${mode}.rpt
 
 set file [open $layout_dir/eco_repair_${mode}_nets.txt w]

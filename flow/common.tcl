@@ -136,3 +136,65 @@ proc clock_source {net} {
   }
   return "unknown"
 }
+
+# master of every cell, and the cells added or resized since
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc changed_cells {masters} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# detailed placement in which only the given cells move
+proc place_only {cells} {
+  set free [dict create]
+  foreach inst $cells { dict set free $inst 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+# signal nets of the given cells, by name
+proc cell_nets {cells} {
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  return $nets
+}
+
+# wires of the given nets removed and routed again, inside an incremental
+# global route that the caller has started
+proc route_again {nets report args} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental {*}$args
+  global_connect
+  if {[dict size $nets] > 0} {
+    detailed_route -output_drc $report -droute_end_iter $::droute_iterations -verbose 1
+  }
+}
