@@ -211,3 +211,13 @@ is the file named in its first column.
      - 0
      - 0
      - 822,518
+   * - ``release_1.1.rst`` (release 1.1)
+     - ``afe59bd``, clean clone, empty build
+     - release 1.0 rebuilt, ECO, GDS, full sign-off (``SIGNOFF PASS``, 31
+       checks), own checks, hand-off, release bars, CI
+     - +0.813
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 822,518
