@@ -1,6 +1,7 @@
 # release 1.1 as a functional ECO on the routed layout of release 1.0
 
 RELEASE_1_0 := 10d6c961cd2bdf63e7a73b61771ba2e5a1cbdb56
+RELEASE_1_1 := afe59bd478d1ad885baf61207d07a26fc6987512
 RELEASE_1_0_DIR := $(BUILD)/release_1.0
 RELEASE_1_0_SOURCE := $(RELEASE_1_0_DIR)/source
 ECO_START := $(RELEASE_1_0_SOURCE)/build/layout/12_final.odb
@@ -27,15 +28,22 @@ $(ECO_START): $(RELEASE_1_0_SOURCE)/Makefile
 
 release-1.0: $(ECO_START)
 
-# the patch applied to a copy of release 1.0 must give this checkout's sources
+# the patch applied to a copy of release 1.0 must give release 1.1's sources,
+# and the RTL of this checkout must be release 1.1's, which the ECO layout holds
 # $(call eco_source,patch,folder)
-eco_source = rm -rf $(2) && mkdir -p $(2) && git archive $(RELEASE_1_0) $(ECO_SOURCES) | tar -x -C $(2) \
-  && patch -s -p1 -d $(2) < $(1) && for path in $(ECO_SOURCES); do diff -r -q -x __pycache__ $(2)/$$path $$path || exit 1; done
+eco_source = rm -rf $(2) $(2)_1.1 && mkdir -p $(2) $(2)_1.1 \
+  && git archive $(RELEASE_1_0) $(ECO_SOURCES) | tar -x -C $(2) \
+  && git archive $(RELEASE_1_1) $(ECO_SOURCES) | tar -x -C $(2)_1.1 \
+  && patch -s -p1 -d $(2) < $(1) && for path in $(ECO_SOURCES); do diff -r -q -x __pycache__ $(2)/$$path $(2)_1.1/$$path || exit 1; done
 
-$(ECO_DIR)/source.txt: $(ECO_PATCH) $(RELEASE_1_0_SOURCE)/Makefile $(shell git ls-files $(ECO_SOURCES)) \
+$(ECO_DIR)/source.txt: $(ECO_PATCH) $(RELEASE_1_0_SOURCE)/Makefile $(shell git ls-files rtl) \
     $(ECO_DIR)/source_bad.txt
+	@git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null || \
+	  { echo "release 1.1 ($(RELEASE_1_1)) is not in this checkout's history"; exit 1; }
 	$(call eco_source,$(ECO_PATCH),$(ECO_DIR)/source)
-	git diff --stat $(RELEASE_1_0) -- $(ECO_SOURCES) > $@
+	@git diff --quiet $(RELEASE_1_1) -- rtl || \
+	  { git diff --stat $(RELEASE_1_1) -- rtl; echo "the RTL differs from release 1.1's, which the ECO layout holds"; exit 1; }
+	git diff --stat $(RELEASE_1_0) $(RELEASE_1_1) -- $(ECO_SOURCES) > $@
 
 # the patch with the status word's old payload must fail
 $(ECO_DIR)/source_bad.txt: $(ECO_PATCH) $(RELEASE_1_0_SOURCE)/Makefile
@@ -84,10 +92,9 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/12_final.odb
 eco: $(ECO_DIR)/final.def
 eco-gds: eco $(ECO_DIR)/$(TOP).gds
 
-# the patch from the sources of release 1.0 to this checkout's, written again
-# after a change to them
+# the patch from the sources of release 1.0 to those of release 1.1
 eco-patch:
 	{ echo "Release 1.1 sources against release 1.0 ($(RELEASE_1_0)), written by make eco-patch"; \
-	  git diff --no-color $(RELEASE_1_0) -- $(ECO_SOURCES); } > $(ECO_PATCH)
+	  git diff --no-color $(RELEASE_1_0) $(RELEASE_1_1) -- $(ECO_SOURCES); } > $(ECO_PATCH)
 
 .PHONY: eco-patch

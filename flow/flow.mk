@@ -371,10 +371,10 @@ check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_fu
 	@echo "readback check failed the bad case as it should"
 
 # size and checksum of every hand-off view, for the release record
-# each view compared with release 1.0's
-runs/handoff_manifest.rst: scripts/handoff_manifest.py runs/handoff_manifest_1.0.rst $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
+# each view compared with release 1.1's
+runs/handoff_manifest.rst: scripts/handoff_manifest.py runs/handoff_manifest_1.1.rst $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@ \
-	  --compare runs/handoff_manifest_1.0.rst --release "release 1.0"
+	  --compare runs/handoff_manifest_1.1.rst --release "release 1.1"
 
 handoff-manifest: runs/handoff_manifest.rst
 
