@@ -775,8 +775,10 @@ functional ECO on the routed layout of release 1.0 (``10d6c96``), so that
 every cell, pin and wire that release 1.0 placed stays where it is and the
 chip's floorplan and budgets remain valid. The sources of release 1.1 are
 those of release 1.0 with ``eco/clip_count.patch`` applied, and ``make``
-checks that the patch applied to a copy of release 1.0 gives the checkout's
-RTL, testbench, model and cases. The start layout is rebuilt by release 1.0's
+checks that the patch applied to a copy of release 1.0 gives release 1.1's
+RTL, testbench, model and cases (``afe59bd``), and that the checkout's RTL is
+release 1.1's. Later releases that keep this layout may change the testbench,
+model and cases without a new patch. The start layout is rebuilt by release 1.0's
 own files and flow, which ``make`` takes from the repository's history, so a
 checkout must hold that commit.
 
