@@ -169,8 +169,11 @@ The link reopens after a flush of both FIFOs (see the specification, Link
 flush). ``cmd_ready`` is 1 again within 10 ``clk_fab`` cycles plus 8
 ``clk_core`` cycles after the later of the two reset pins rises, and never
 before the second ``clk_fab`` edge after that. The first edge at which it is
-1 takes a command word that is offered there. A sample presented at the first
-``clk_core`` edge after the core reset's synchronizer releases is taken as
+1 takes a command word that is offered there. The core reset's synchronizer
+releases at the second rising edge of ``clk_core`` after ``rst_core_n`` rises,
+or at the third where its first stage resolves late. Samples presented while
+``rst_core_n`` is low and at the edges up to the release are dropped, and a
+sample presented at the first ``clk_core`` edge after the release is taken as
 half-chip 0.
 
 Packets
