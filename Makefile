@@ -49,7 +49,7 @@ check-final: $(ROUTED_DIR)/final.def
 signoff: eco-gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
-	$(MAKE) check-reset check-chip-time check-clip-count check-link check-mutants check-skew check-final
+	$(MAKE) check-reset check-chip-time check-clip-count check-discard-count check-link check-mutants check-skew check-final
 	$(MAKE) handoff check-handoff ir-feed
 
 clean:

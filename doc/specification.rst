@@ -599,6 +599,12 @@ Only a status report takes the count, and a core reset clears it. A status
 report that a flush then discards loses its count, and it is counted as a
 discarded report.
 
+The count of discarded reports has 16 bits and stops at 65,535. In every
+cycle of a flush it adds the reports that wait at the formatter's sources,
+a report whose words have only partly entered the report FIFO included.
+Words already in the report FIFO are lost without a count. A core reset
+clears the count.
+
 Memories
 --------
 

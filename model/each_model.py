@@ -14,6 +14,7 @@ FAB_PERIOD = 10.0
 GUARD = 40
 CLIPPED_MAX = 0x7FFF
 DEEPEST_QUEUE = 16
+SAMPLED_RESET = 1 << 31
 
 LC_TAPS = sum(1 << bit for bit in (35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17, 16, 10, 7, 6, 5, 3, 2, 1, 0))
 SI_TAPS = sum(1 << bit for bit in (13, 9, 8, 7, 5, 0))
@@ -458,10 +459,15 @@ class Block:
         self.frame_count = frame_count
         self.activity.append((self.tau, self.activity_state()))
 
-    def fab_reset(self, instant, cycles, commands=False):
+    # Bit 31 of a fabric reset's argument asks the bench to keep presenting
+    # instants while the reset lasts, and the bits below it give its length
+    # in clk_fab cycles.
+    def fab_reset(self, instant, argument, commands=False):
         start = instant / 2 + self.pause
         self.run_until(start)
         self.require_quiet("fabric reset", core=False)
+        sampled = bool(argument & SAMPLED_RESET)
+        cycles = argument & ~SAMPLED_RESET
         length = cycles * FAB_PERIOD / (CHIP_CYCLES * CORE_PERIOD) + 0.1
         self.flush_windows.append((start, start + length))
 
@@ -470,9 +476,10 @@ class Block:
         self.taken = 0 if commands else 1
         self.mode = "header"
         self.packet = None
-        # the bench presents the next instant once the reset has ended, and the
-        # variant without the pause covers a bench that keeps sampling
-        if self.timing.fab_reset_pauses:
+        # the bench presents the next instant once the reset has ended, unless
+        # the reset is sampled, and the variant without the pause covers a
+        # bench that keeps sampling through every reset
+        if self.timing.fab_reset_pauses and not sampled:
             self.run_until(start + length)
             self.pause += length
 

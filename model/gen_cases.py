@@ -22,7 +22,9 @@ from each_model import (  # noqa: E402
     NOMINAL,
     RPT_DETECT,
     RPT_EXPIRED,
+    RPT_STATUS,
     RPT_TIME,
+    SAMPLED_RESET,
     WORD,
     Attempt,
     Block,
@@ -514,6 +516,27 @@ def load_outlives_flush(tag, load, reset, cycles):
     return check
 
 
+def load_inside_flush(tag, load, reset, cycles):
+    # Times are in core cycles from instant load, for a reset during which the
+    # bench keeps presenting instants one gap apart. The pin falls as above.
+    # The core side is flushed at most three clk_fab and three clk_core cycles
+    # after that, and stays flushed at least until the pin rises. The load
+    # takes effect with 12 cycles to spare at both ends.
+    def check(block, margin):
+        gap = CHIP_CYCLES // 2
+        boundary = min(instant for instant, chip in block.epochs if instant > load)
+        landed = 4 * FAB_PERIOD / CORE_PERIOD + 6
+        fall = (reset - 1 - load) * gap + 1
+        flushing = fall + 5 * FAB_PERIOD / CORE_PERIOD + 3
+        rise = fall + cycles * FAB_PERIOD / CORE_PERIOD
+        effect = (boundary - 1 - load) * gap + 4
+        sent = [words for tau, words in block.reports
+                if (words[0] >> 27) & 0xF == RPT_TIME and (words[0] >> 8) & 0xFF == tag]
+        return (landed + 12 <= fall and flushing + 12 <= effect and effect + 12 <= rise
+                and boundary - load <= 4 and not sent)
+    return check
+
+
 def reset_fab(run):
     # The time load below must be read in the instant before the second reset,
     # which the link does in about 11 core cycles. The variant with slow
@@ -548,7 +571,23 @@ def reset_fab(run):
     case.event(load + 2, "fab_reset", 0x10)
     case.new_epoch(load + 4, 0x9ABC_DEF0)
     case.status(load + 8, 0x54)
-    return case.finish(check=load_outlives_flush(0x55, load, load + 2, 0x10))
+
+    # The next load waits through a reset during which the bench keeps
+    # sampling, so it takes effect inside the flush. Its report is discarded,
+    # and the status counts it with the detection of 0x50.
+    late = load + 104
+    cycles = 0x80
+    case.time_load(late, 0x56, 0x0123_4568)
+    case.event(late + 2, "fab_reset", SAMPLED_RESET | cycles)
+    case.new_epoch(late + 4, 0x0123_4568)
+    case.status(late + 16, 0x57)
+    sent = load_outlives_flush(0x55, load, load + 2, 0x10)
+    lost = load_inside_flush(0x56, late, late + 2, cycles)
+    block = case.finish(check=lambda block, margin: sent(block, margin) and lost(block, margin))
+    counts = {words[0] >> 8 & 0xFF: words[3] & 0xFFFF for tau, words in block.reports
+              if words[0] >> 27 & 0xF == RPT_STATUS}
+    assert counts == {0x54: 1, 0x57: 2}, f"reset_fab: discarded reports counted {counts}"
+    return block
 
 
 def errors(run):
@@ -615,11 +654,12 @@ def errors(run):
 
     # a load after the last instant of a word takes effect at once, and one
     # after the first three instants of a word waits for the fourth; words
-    # start at multiples of 4 since instant 48
+    # start at multiples of 4 since instant 48. The last tag has bit 6 clear,
+    # which the other time-loaded reports all have set.
     aligned = instant(late + 60) | 3
     case.time_load(aligned, 0x67, 0x8765_4320)
     case.new_epoch(aligned + 1, 0x8765_4320)
-    case.time_load(aligned + 7, 0x68, 0x0001_0000)
+    case.time_load(aligned + 7, 0x28, 0x0001_0000)
     case.new_epoch(aligned + 9, 0x0001_0000)
     return case.finish(check=fills_command_fifo(range(8, 12)))
 
@@ -795,6 +835,19 @@ def clipping(run):
              second + 544, second + 768 + 50]
     for tag, chip in enumerate(chips, 0x94):
         case.status(2 * chip, tag)
+
+    # 0x9A has 17 segments, so S[4] is set. It is accepted with the searcher
+    # idle, between two status requests, and the core reset after the last
+    # status report cuts its search in the fifth segment, long after a search
+    # of one segment would have reported. Its codes are fixed, so that the
+    # noise of the case stays as it was.
+    accepted = (chips[2] + chips[3]) // 2
+    long_window = accepted - 600
+    case.command(2 * accepted, attempt_words(0x9A, long_window, 17, 256 * 17, 0x2B0F00FF0F1, 0x1F3C5A96E01,
+                                             0x5A5A, 0x0F0F))
+    reset = 2 * (chips[-1] + 45)
+    case.event(reset, "core_reset", 0x40)
+    case.new_epoch(reset, 0)
     block = case.finish()
 
     counts = status_counts(block)

@@ -403,6 +403,28 @@ def test_time_load_across_fab_reset():
     assert any(note.startswith("time load at") for value, note in block.margins if value < 0), block.margins
 
 
+def test_time_load_across_sampled_fab_reset():
+    # A reset flagged as sampled keeps the instants coming at every timing,
+    # so the load takes effect inside the flush, as in the long reset above.
+    # The load must be read before the reset, so commands are at most 0.4
+    # chip late.
+    header = model.header_word
+    events = [(8, "cmd", word) for word in [header(model.CMD_TIME, 2, 0x20), 0x2000, 0x00]]
+    events += [(60, "cmd", header(model.CMD_STATUS, 0, 0x21)), (80, "end", 0)]
+    events += [(10, "fab_reset", model.SAMPLED_RESET | 0x80)]
+    for timing in model.VARIANTS:
+        timing = replace(timing, command_delay=min(timing.command_delay, 0.4))
+        block = model.Block(np.zeros((81, 4), np.int64), events, timing).run()
+        assert block.epochs == [(0, 0), (12, 0x2000)], block.epochs
+        assert block.pause == 0.0, block.pause
+        assert block.report_lines() == ["b8042100 xxxxxxxx xxxxxxxx 00000001 00000000"], block.report_lines()
+        assert all(value >= 0 for value, note in block.margins), block.margins
+
+    # held back by the bench, the same reset ends before the word completes
+    block = model.Block(np.zeros((81, 4), np.int64), events[:-1] + [(10, "fab_reset", 0x80)]).run()
+    assert block.pause > 1.5 and len(block.report_lines()) == 2, (block.pause, block.report_lines())
+
+
 # chip time 2^31 and more after F and D
 
 class Advanced(model.Block):

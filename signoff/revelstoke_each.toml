@@ -147,7 +147,7 @@ reason = "the grid sum saturates as the specification requires, but with 8-bit s
 [[coverage.exclude]]
 module = "each_cmd_report"
 text = ["else if (discarded_sum[16])"]
-reason = "the discard count saturates at 65,535 as the interface requires; a flush drops at most four reports, so saturation takes over 16,000 resets"
+reason = "the discard count saturates at 65,535 as the interface requires; a flush drops at most four reports, so saturation takes over 16,000 resets, and make check-discard-count moves the count to just below its end inside the RTL and checks the saturation there"
 
 [[coverage.exclude]]
 module = "each_cmd_report"
