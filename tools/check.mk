@@ -5,6 +5,7 @@ RESET_NETLIST ?= $(SYNTH_NETLIST)
 RESET_BAD_RTL := $(CHECK_DIR)/reset_bad_rtl
 CHIP_TIME_BAD_RTL := $(CHECK_DIR)/chip_time_bad_rtl
 CLIP_COUNT_BAD_RTL := $(CHECK_DIR)/clip_count_bad_rtl
+DISCARD_COUNT_BAD_RTL := $(CHECK_DIR)/discard_count_bad_rtl
 LINK_BAD_RTL := $(CHECK_DIR)/link_bad_rtl
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -13,6 +14,7 @@ SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERIL
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHIP_TIME_SIM = poppy sim --top chip_time_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
 CLIP_COUNT_SIM = poppy sim --top clip_count_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
+DISCARD_COUNT_SIM = poppy sim --top discard_count_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
 LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 +events=1000
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_PROOFS := forward gap group drain energy lane
@@ -25,6 +27,7 @@ BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("="
 .PHONY: check-link check-link-bad
 .PHONY: check-chip-time check-chip-time-bad
 .PHONY: check-clip-count check-clip-count-bad
+.PHONY: check-discard-count check-discard-count-bad
 .PHONY: check-mutants check-mutants-bad check-mutant-watch check-mutant-watch-bad
 
 # shift a pattern through all eight chains of a stitched netlist
@@ -119,6 +122,38 @@ check-clip-count-bad:
 	  grep -m 1 "counts .*, expected" $$bad.log || { tail -n 20 $$bad.log; echo "no wrong count in $$bad.log"; exit 1; }; \
 	done
 	@echo "clipped count check failed both bad cases as it should"
+
+# the discard count moved to just below its end inside the rtl, and fabric
+# resets that each drop a status report held behind a full report FIFO
+check-discard-count: check-discard-count-bad
+	@mkdir -p $(CHECK_DIR)
+	PDK_ROOT=$(PDK_ROOT) $(DISCARD_COUNT_SIM) --cache $(CHECK_DIR)/discard_count_cache tests/discard_count_tb.sv $(RTL_FILES) \
+	  $(SIM_MODELS) > $(CHECK_DIR)/discard_count.log 2>&1 || { grep -v warning $(CHECK_DIR)/discard_count.log | tail -n 20; exit 1; }
+	@grep -E "^(discard count check|[0-9]+ status reports|[0-9.]+ ns:)" $(CHECK_DIR)/discard_count.log
+	@grep -q "^discard count check passed" $(CHECK_DIR)/discard_count.log \
+	  || { echo "no pass line in $(CHECK_DIR)/discard_count.log"; exit 1; }
+
+# copies of the rtl whose count wraps at its end, and whose count saturates at
+# another value, must fail
+check-discard-count-bad:
+	rm -rf $(DISCARD_COUNT_BAD_RTL) $(DISCARD_COUNT_BAD_RTL)_value
+	mkdir -p $(DISCARD_COUNT_BAD_RTL) $(DISCARD_COUNT_BAD_RTL)_value
+	cp $(RTL_FILES) $(DISCARD_COUNT_BAD_RTL)
+	cp $(RTL_FILES) $(DISCARD_COUNT_BAD_RTL)_value
+	sed -i "s/end else if (discarded_sum\[16\]) begin/end else if (1'b0) begin/" $(DISCARD_COUNT_BAD_RTL)/each_cmd_report.sv
+	sed -i "s/discarded <= '1;/discarded <= 16'hff7f;/" $(DISCARD_COUNT_BAD_RTL)_value/each_cmd_report.sv
+	@! grep -q "discarded_sum\[16\]) begin" $(DISCARD_COUNT_BAD_RTL)/each_cmd_report.sv \
+	  || { echo "the saturation of the discard count was not found in each_cmd_report.sv"; exit 1; }
+	@! grep -q "discarded <= '1;" $(DISCARD_COUNT_BAD_RTL)_value/each_cmd_report.sv \
+	  || { echo "the end value of the discard count was not found in each_cmd_report.sv"; exit 1; }
+	@for bad in $(DISCARD_COUNT_BAD_RTL) $(DISCARD_COUNT_BAD_RTL)_value; do \
+	  if PDK_ROOT=$(PDK_ROOT) $(DISCARD_COUNT_SIM) --cache $$bad.cache tests/discard_count_tb.sv \
+	      $(addprefix $$bad/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $$bad.log 2>&1 \
+	      && grep -q "^discard count check passed" $$bad.log; then \
+	    cat $$bad.log; echo "discard count check passed the bad rtl in $$bad"; exit 1; fi; \
+	  grep -m 1 "discarded reports, expected" $$bad.log || { tail -n 20 $$bad.log; echo "no wrong count in $$bad.log"; exit 1; }; \
+	done
+	@echo "discard count check failed both bad cases as it should"
 
 # reset pulses of either domain at any phase during command traffic: no flop of
 # a running domain moves off its own clock edges, no pointer jumps under the
