@@ -152,20 +152,191 @@ through ``go``, which clears both. The ``gap`` proof keeps the mutant's slot
 and gap beside the RTL's and shows that they agree in FETCH and ISSUE. Every
 frame of the nine runs reaches the mutated term, 1,408 times in all.
 
+Draws with seeds 2 and 3
+------------------------
+
+On the release 1.1 RTL the sign-off's mutant check catches 24 of the 30
+mutants drawn over all modules with ``--seed 2`` and 22 of 30 with ``--seed
+3``. Eight of the survivors lie in the searcher, the lanes, the finger engine
+and the grid ports. None of them can change an output of the block with scan
+mode at 0, so no bench run can show them, and each is answered by a proof on
+its module. The bench and its cases are unchanged for them, and they remain
+survivors of the sign-off's check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Reached in the ten bench runs
+     - Proofs
+   * - 27 (seed 2, all)
+     - ``each_lane.sv:94``
+     - bit 17 of ``total_q`` of lane 9 inverted
+     - in every term, over 2,575 passes of lane 9, none of an odd number of
+       terms
+     - ``lane_sign``
+   * - 28 (seed 2, all)
+     - ``each_search.sv:154``
+     - ``state[1]`` stuck at 0 in ``state == LOAD`` (``code_load``)
+     - 18 cycles in EXPIRE (3 in ``reset_core``, 12 in ``errors``, 3 in
+       ``overrun``)
+     - ``search_load``
+   * - 95 (seed 2, control)
+     - ``each_search.sv:299``
+     - ``prime_count[1]`` stuck at 0 in ``prime_count - 2'd1``
+     - 45 priming steps from a count of 2, one in each segment
+     - ``search_prime``
+   * - 100 (seed 2, control)
+     - ``each_search.sv:561``
+     - ``drain_active`` stuck at 1 where it selects the drain steps
+       (``dump_valid``)
+     - 548,082 idle cycles of the drain between a reset and the first drain
+     - ``search_dump``
+   * - 22 (seed 3, all)
+     - ``each_sram_512x32.sv:14``
+     - ``A_REN`` of grid 1 also high on writes
+     - 18,844 writes of grid 1, after which the mutant's macro presents the
+       written word for 294,488 cycles in all
+     - ``grid_energy``, ``grid_peak``, ``grid_owner``
+   * - 26 (seed 3, all)
+     - ``each_finger.sv:552``
+     - ``state[0]`` stuck at 0 in ``state == FORWARD`` (``code_step``)
+     - 482,369 cycles in CHECK, all with a forward count of 0
+     - ``finger_step``
+   * - 29 (seed 3, all)
+     - ``each_search.sv:210``
+     - ``counting`` is never reset
+     - once, a core reset in ``reset_core`` while counting
+     - ``search_count``
+   * - 30 (seed 3, all)
+     - ``each_search.sv:448``
+     - ``g_issue[0].group`` is never reset
+     - once, a core reset in ``reset_core`` with the group of antenna 0 at a
+       value other than 0
+     - ``group``
+
+Mutant 30 of seed 3 is the same mutant as 31 of the draw above, and the
+``group`` proof answers it as it stands. The counts come from ``make
+check-mutant-watch``, whose counters now also follow these mutants, and none
+of its new checks (a lane pass of an odd number of terms, a forward count in
+CHECK) fired.
+
+Lane accumulator sign (27)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inverting bit 17 of the 18-bit sum adds 2^17 modulo 2^18 with every term.
+A pass opens at offset 0 and closes at offset 255 with every offset between,
+so the lane adds 256 terms and loads its dump register with the RTL's total.
+The accumulator differs only after an odd number of terms, and nothing else
+reads it. The ``lane_sign`` proof joins the searcher to lane 9 (PHASE 1, lane
+pair 4). It follows the offset parity down the pass window into the lane's
+input register and shows that a pass closes after an even number of terms,
+that the mutant's accumulator is the RTL's with bit 17 inverted after an odd
+number, and that the two dump registers are equal in every cycle. On the bad
+input, which inverts bit 16 instead, the accumulators differ after the first
+term.
+
+Code load in EXPIRE (28)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without bit 1 the compare also matches EXPIRE, so the mutant loads the code
+generator from the expiring attempt. EXPIRE always returns to IDLE, and the
+next attempt passes through LOAD, which loads the generator from its own
+record. Until then the generator is not stepped, saved or restored, and its pn
+bits enter the window only beside invalid entries, which the lanes do not add.
+The ``search_load`` proof marks a load that the RTL does not make and shows
+that no step, save, restore or stream position comes before the next load of
+both. It takes from ``drain`` that the stream runs only in RUN. The bad input
+compares with bit 2 stuck at 1, which also matches RUN.
+
+Priming count (95)
+~~~~~~~~~~~~~~~~~~
+
+The RTL primes with the count 2, 1, 0. The mutant clears bit 1 before the
+decrement and counts 2, 3, 0, so priming ends in the same advance, and the
+count is read nowhere else. The ``search_prime`` proof keeps the mutant's
+count beside the RTL's and shows that priming and feeding agree in every
+cycle. The bad input clears bit 0 instead, which counts 2, 1, 3, 1 and never
+ends priming.
+
+Dumps before the first drain (100)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant decides ``dump_valid`` as if the drain were active, so it also
+dumps while the drain is idle with ``drain_lane`` below 17. A drain leaves
+``drain_lane`` at 17, and only a reset returns it to 0, so the extra dumps
+come in every cycle from a reset to the first drain. They are first terms of
+segment 0 at offset 0 of grid 0, which the energy unit writes without a read.
+The first drain after the reset is pass 0 of segment 0 on grid 0, and its
+first dump writes offset 0 again before any term is added to it. No attempt
+is handed off before it, so the peak unit reads neither grid. The
+``search_dump`` proof keeps the mutant's ``dump_valid`` beside the RTL's and
+shows that they differ only in that state. On the bad input, which starts from
+any state without a reset, it fails at once. Note that these dumps come in
+consecutive cycles, which an assertion of ``each_energy`` would report, but
+the sign-off reads the RTL without its assertions.
+
+Grid word after a write (22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With read enable high on a write, the macro of grid 1 presents the written
+word, where the RTL's macro holds the word last read. The writes themselves
+are unchanged. The energy unit adds a grid word only two cycles after its own
+read of that grid, and the peak unit samples one only two cycles after its own
+read, when both macros present the word read. The ``grid_energy`` and
+``grid_peak`` proofs model the output of both macros side by side, with the
+stored word a free input, and show that every word the energy unit adds and
+every word the peak unit samples is the same for both. They assume that the
+energy unit and the peak unit never use one grid in the same cycle, which the
+``grid_owner`` proof shows on the searcher, the energy unit and the peak unit
+together. The searcher takes an attempt only onto a grid that is neither held
+by the peak unit nor waiting in the hand-off slot, and every term in the energy
+unit belongs to the attempt in RUN. The bad input of the first two passes the
+word through one more register, and both proofs then find a write between a
+read and its use. That of ``grid_owner`` lets the peak unit take hand-offs
+that the searcher did not make.
+
+Forward count in CHECK (26)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without bit 0 the compare also matches CHECK, so ``code_step`` follows the
+forward count there too. FORWARD ends at a count of 1 or 0, and the count,
+whose clock opens only on a take or in FORWARD, stays at 0 until the next
+take. The ``finger_step`` proof shows that the count is 0 from CHECK to DRAIN
+and that the mutant's ``code_step`` equals the RTL's in every cycle. The bad
+input takes the compare stuck at 0.
+
+Segment count through a reset (29)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without a reset a set ``counting`` survives a core reset, and the cycle count
+then runs from the reset. The count is read only at the end of a segment in
+RUN, and every segment starts with ``run_go``, which clears both. The
+slowest-segment count, and with it ``handoff_cycles``, loads only at the end of
+a segment. The ``search_count`` proof keeps the mutant's ``counting``, from any
+value and through every reset, with its count, maximum and hand-off copy. It
+shows that the first two equal the RTL's in RUN and the others in every cycle.
+The bad input also loses the clear at ``run_go``.
+
 Proofs
 ------
 
-``make check-mutants`` runs the six proofs of ``tests/mutants/survivors.sby``
+``make check-mutants`` runs the fifteen proofs of ``tests/mutants/survivors.sby``
 in sby with Yosys and Yices. Each reads its module as the sign-off reads the
 RTL, with the RTL's own assertions ignored, and models the kit's clock gate as
-a latch open while the clock is low followed by an AND. Reset is asserted in
-the first cycle and free after it. ``test_mode`` is held at 0, because scan
+a latch open while the clock is low followed by an AND. ``lane_sign`` and
+``grid_owner`` read more than one module, and ``grid_energy`` and
+``grid_peak`` replace each grid macro with a model of its output as the RTL
+and the mutant drive it. Reset is asserted in the first cycle and free after
+it. ``test_mode`` is held at 0, because scan
 mode is 0 in functional use, except in ``group``, which holds for either
 value. Each proof passes by k-induction at a depth of 8
 steps (four clock cycles with the clocks modelled). Before the proofs, the
 target runs each of them on a bad input, where it must end with a
-counterexample, and then the watch on a bad copy of the RTL and on the nine
-cases.
+counterexample, and then the watch on a bad copy of the RTL and on every
+bench run.
 
 .. list-table::
    :header-rows: 1
@@ -218,12 +389,76 @@ cases.
      - pass
      - load in every active cycle
      - counterexample at step 5
+   * - ``finger_step``
+     - ``each_finger``
+     - the forward count is 0 from CHECK to DRAIN, and the mutant's
+       ``code_step`` equals the RTL's
+     - pass
+     - the compare stuck at 0
+     - counterexample at step 7
+   * - ``search_prime``
+     - ``each_search``
+     - the mutant's ``priming`` and ``feeding`` equal the RTL's
+     - pass
+     - bit 0 of the count stuck at 0
+     - counterexample at step 13
+   * - ``search_load``
+     - ``each_search``
+     - no step, save, restore or stream position between a load that only the
+       mutant makes and the next load of both, given the stream of ``drain``
+     - pass
+     - bit 2 of the state stuck at 1
+     - counterexample at step 3
+   * - ``search_count``
+     - ``each_search``
+     - the mutant's ``counting`` and count equal the RTL's in RUN, and its
+       slowest-segment count and ``handoff_cycles`` in every cycle
+     - pass
+     - no clear at ``run_go``
+     - counterexample at step 9
+   * - ``search_dump``
+     - ``each_search``
+     - the mutant's ``dump_valid`` differs only before the first drain after
+       a reset, on a first term at offset 0 of grid 0
+     - pass
+     - any start state, with no reset
+     - counterexample at step 0
+   * - ``lane_sign``
+     - ``each_search`` and ``each_lane``, PHASE 1
+     - a pass of lane pair 4 has an even number of terms, and the mutant's
+       dump register equals the RTL's
+     - pass
+     - bit 16 inverted
+     - counterexample at step 29
+   * - ``grid_energy``
+     - ``each_energy``
+     - every grid word the energy unit adds is the same from both macros,
+       given one owner per grid
+     - pass
+     - the word taken a cycle late
+     - counterexample at step 13
+   * - ``grid_peak``
+     - ``each_peak``
+     - every grid word the peak unit samples is the same from both macros,
+       given one owner per grid
+     - pass
+     - the word taken a cycle late
+     - counterexample at step 5
+   * - ``grid_owner``
+     - ``each_search``, ``each_energy`` and ``each_peak``
+     - the energy unit and the peak unit never request one grid in the same
+       cycle, given the dumps of ``drain``
+     - pass
+     - hand-offs to the peak unit from free inputs
+     - counterexample at step 3
 
 The watch's bad input is a copy of the RTL whose drain starts after the first
 lane pair ends its pass. It stopped with ``dump chain shifts while a lane
 closes a pass`` on ``stalls_even``. In two runs from an empty
 ``build/check/mutants`` the whole target took 57 s and 73 s of wall time and
-63 s and 75 s of processor time, most of it in the watch.
+63 s and 75 s of processor time, most of it in the watch. With the fifteen
+proofs and the watch over the ten bench runs it took 85 s of wall time and
+102 s of processor time, on four cores.
 
 Figures
 -------
@@ -271,4 +506,12 @@ Not covered
 * The copy of the attempt record from the parser into the finger engine's
   hold register, on which ``forward`` rests, is read from the RTL and not
   proved. The parser's bound is checked in the ``errors`` case.
+* ``search_load`` assumes that the stream runs only in RUN, which ``drain``
+  asserts, and the two are joined by hand.
+* ``grid_owner`` takes two assertions of ``drain`` as assumptions: dumps come
+  only from an active drain, and the drain runs only in RUN. ``grid_energy``
+  and ``grid_peak`` in turn assume the claim of ``grid_owner``. These proofs
+  are joined by hand. The macro model of the grid proofs returns a free word on every read
+  and leaves the address out, since the writes, and so the stored words, are
+  the same for the RTL and the mutant.
 * The proofs are written for 18 lanes, as ``each_pkg`` sets them.
