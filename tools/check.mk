@@ -17,8 +17,8 @@ CLIP_COUNT_SIM = poppy sim --top clip_count_tb -nospecify -DFUNCTIONAL --seed 1 
 DISCARD_COUNT_SIM = poppy sim --top discard_count_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
 LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 +events=1000
 MUTANT_DIR := $(CHECK_DIR)/mutants
-MUTANT_PROOFS := forward gap group drain energy lane
-MUTANT_PROOFS += link_resets link_stage
+MUTANT_PROOFS := forward gap group drain energy lane finger_step search_prime search_load search_count search_dump \
+  lane_sign grid_energy grid_peak grid_owner link_resets link_stage
 WATCH_BAD_RTL := $(MUTANT_DIR)/watch_bad_rtl
 WATCH_SIM = poppy sim --top revelstoke_each_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 --threads 1 --build-threads 4
 BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
@@ -179,7 +179,7 @@ check-link-bad:
 	@grep -m 2 "command FIFO read side changed off" $(CHECK_DIR)/link_bad.log
 	@echo "link flush check failed the bad case as it should"
 
-# proofs that the five surviving mutants change no output (runs/mutants.rst)
+# proofs that the surviving mutants change no output (runs/mutants.rst)
 check-mutants: check-mutants-bad check-mutant-watch
 	@mkdir -p $(MUTANT_DIR)
 	@for proof in $(MUTANT_PROOFS); do \
@@ -209,7 +209,7 @@ check-mutant-watch: check-mutant-watch-bad
 	    $(RTL_FILES) $(SIM_MODELS) +test=$$test > $(MUTANT_DIR)/watch_$$test.log 2>&1 \
 	    || { grep -v warning $(MUTANT_DIR)/watch_$$test.log | tail -n 20; exit 1; }; \
 	  grep -q "^BENCH PASS" $(MUTANT_DIR)/watch_$$test.log || { echo "no pass line in $(MUTANT_DIR)/watch_$$test.log"; exit 1; }; \
-	  echo "$$test"; grep -E "^watch (finger|search|energy)|u_lane\[1\]" $(MUTANT_DIR)/watch_$$test.log; \
+	  echo "$$test"; grep -E "^watch (finger|search|energy)|u_lane\[(1|9)\]|u_grid\[1\]" $(MUTANT_DIR)/watch_$$test.log; \
 	done
 
 # a copy of the rtl whose drain starts after the first lane pair closes must fail
