@@ -158,7 +158,8 @@ Draws with seeds 2 and 3
 On the release 1.1 RTL the sign-off's mutant check catches 24 of the 30
 mutants drawn over all modules with ``--seed 2`` and 22 of 30 with ``--seed
 3``. Eight of the survivors lie in the searcher, the lanes, the finger engine
-and the grid ports. None of them can change an output of the block with scan
+and the grid ports, and six in the link's synchronizers and report register
+(below, Link flops through a reset). None of them can change an output of the block with scan
 mode at 0, so no bench run can show them, and each is answered by a proof on
 its module. The bench and its cases are unchanged for them, and they remain
 survivors of the sign-off's check.
@@ -320,10 +321,62 @@ value and through every reset, with its count, maximum and hand-off copy. It
 shows that the first two equal the RTL's in RUN and the others in every cycle.
 The bad input also loses the clear at ``run_go``.
 
+Link flops through a reset (20, 21, 102, 16, 98)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flops of the link's synchronizers are reset only while both reset pins are
+low, through the link's own reset synchronizers, which hold their outputs low
+for at least two rising edges of their clock after the pins rise. A flop
+without its reset takes its input at each of those edges, and that input is
+itself in reset or zeroed by then. This covers the write pointer's
+synchronizer into ``clk_core`` (20 of seed 2), the flush request's
+synchronizer into ``clk_core`` (21 and 102 of seed 2) and the request
+synchronizer into ``clk_fab`` (16 of seed 3). ``rpt_held`` (98 of seed 3) is
+cleared at the next ``clk_fab`` edge while the fabric side is closed, and
+``rpt_valid`` is ``rpt_held`` gated by ``fab_open``, which is 0 throughout a
+fabric reset.
+
+The ``link_resets`` proof takes ``each_link`` with both reset synchronizers of
+the top, starts with both pins low, holds scan mode at 0 and lets every input
+move freely after that. It keeps each mutant flop beside the RTL's, from any
+start value, and shows that the two agree whenever their reset has ended (for
+``rpt_held``, whenever the fabric side is open). Its bad input lets scan mode
+rise, which takes the reset pins past their synchronizers, and fails at step
+1. The first stage of the flush request's synchronizer (21) needs the clock
+ratio as well: ``flush_request`` rises only after the fabric side's link
+reset has ended, and ``clk_core``, at 117.96 MHz against 100 MHz, releases its
+link reset first. The ``link_stage`` proof models the ratio as at least one
+``clk_core`` edge between any two ``clk_fab`` edges, and shows that
+``flush_request`` is 0 while the core side's link reset lasts and that the
+mutant's stage equals the RTL's after it. Without the ratio it fails at step 7.
+
+Three more survivors of these draws are now caught by the bench. The bench
+offers samples while the core reset is in force and at the two edges after
+it, where they must be dropped, which catches the core reset's synchronizer
+taken out of functional mode (104 of seed 2, ``stalls_odd``). It checks that
+the link is closed while both pins are low in scan mode, which catches the
+fabric reset's pin held inactive in scan mode (12 of seed 3, every run). A
+long fabric reset now ends with a second pulse of about 1 ns between the third
+and fourth ``clk_fab`` edges after the release, just before the flush would
+end, after which the link must stay closed for two edges as after any reset.
+That catches the fabric reset's synchronizer taken out of functional mode (14
+of seed 2, ``reset_fab``).
+
+The release flag of the flush handshake (107 of seed 3, control) remains a
+survivor. With ``!releasing`` stuck at 1 the fabric side starts a new flush
+while the core side still acknowledges the last one. ``make check-link`` fails
+on an RTL copy with this mutant, through the design's own assertion
+``fab_start |-> !acknowledge_seen``, which the sign-off leaves out. A bounded
+comparison of the link with and without the mutant (scan mode 0, clock ratio
+modelled; not kept) found ``cmd_ready`` differing at step 18, so the mutant
+is observable and no equivalence proof exists. Both versions stay within the
+interface's bounds for closing and reopening the link, so no port rule of the
+bench separates them.
+
 Proofs
 ------
 
-``make check-mutants`` runs the fifteen proofs of ``tests/mutants/survivors.sby``
+``make check-mutants`` runs the seventeen proofs of ``tests/mutants/survivors.sby``
 in sby with Yosys and Yices. Each reads its module as the sign-off reads the
 RTL, with the RTL's own assertions ignored, and models the kit's clock gate as
 a latch open while the clock is low followed by an AND. ``lane_sign`` and
@@ -451,6 +504,21 @@ bench run.
      - pass
      - hand-offs to the peak unit from free inputs
      - counterexample at step 3
+   * - ``link_resets``
+     - ``each_link`` and two ``each_reset_sync``
+     - the mutants' synchronizer flops equal the RTL's once their reset has
+       ended, and ``rpt_held`` while the fabric side is open
+     - pass
+     - scan mode allowed
+     - counterexample at step 1
+   * - ``link_stage``
+     - ``each_link`` and two ``each_reset_sync``
+     - ``flush_request`` is 0 while the core side's link reset lasts, and the
+       mutant's first stage equals the RTL's after it, given a ``clk_core``
+       edge between any two ``clk_fab`` edges
+     - pass
+     - any clock ratio
+     - counterexample at step 7
 
 The watch's bad input is a copy of the RTL whose drain starts after the first
 lane pair ends its pass. It stopped with ``dump chain shifts while a lane
@@ -458,7 +526,8 @@ closes a pass`` on ``stalls_even``. In two runs from an empty
 ``build/check/mutants`` the whole target took 57 s and 73 s of wall time and
 63 s and 75 s of processor time, most of it in the watch. With the fifteen
 proofs and the watch over the ten bench runs it took 85 s of wall time and
-102 s of processor time, on four cores.
+102 s of processor time, on four cores, and with seventeen 95 s of wall time
+and 108 s of processor time.
 
 Figures
 -------
@@ -514,4 +583,8 @@ Not covered
   are joined by hand. The macro model of the grid proofs returns a free word on every read
   and leaves the address out, since the writes, and so the stored words, are
   the same for the RTL and the mutant.
+* ``link_stage`` holds only for clocks whose ratio keeps a ``clk_core`` edge
+  between any two ``clk_fab`` edges, as the interface's 117.96 MHz and
+  100 MHz do. ``link_resets`` assumes that both reset pins are low at
+  power-up.
 * The proofs are written for 18 lanes, as ``each_pkg`` sets them.
