@@ -605,6 +605,13 @@ a report whose words have only partly entered the report FIFO included.
 Words already in the report FIFO are lost without a count. A core reset
 clears the count.
 
+While ``rpt_ready`` is low, the report FIFO and the register that drives
+``rpt_data`` take 17 words in all. The formatter then holds the rest of its
+packet, and the report keeps its source, the own-report slot for the
+parser's reports, until its last word has entered the FIFO. While that slot
+is full, the parser holds the last word of every packet and every header
+that gives an error report.
+
 Memories
 --------
 

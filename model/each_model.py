@@ -14,6 +14,7 @@ FAB_PERIOD = 10.0
 GUARD = 40
 CLIPPED_MAX = 0x7FFF
 DEEPEST_QUEUE = 16
+REPORT_WORDS = 17
 SAMPLED_RESET = 1 << 31
 
 LC_TAPS = sum(1 << bit for bit in (35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17, 16, 10, 7, 6, 5, 3, 2, 1, 0))
@@ -401,9 +402,12 @@ class Block:
         self.clips = []
         self.handoffs = []
         self.holds = []
+        self.flushed = []
         self.tau = 0.0
         self.pause = 0.0
         self.ready = True
+        self.held = None
+        self.drained = None
         self.reset_core(0)
 
     # D, the chip time at which the finger engine last let go of an attempt,
@@ -449,6 +453,8 @@ class Block:
 
     def core_reset(self, instant, cycles):
         self.require_quiet("core reset")
+        if self.held is not None and (self.held["whole"] or self.held["slot"] is not None):
+            self.fail("core reset while reports wait behind the report FIFO")
         self.core_resets.append(self.tau)
         if self.finger is not None and self.finger["started"]:
             self.close_frame(cut=True)
@@ -470,6 +476,7 @@ class Block:
         cycles = argument & ~SAMPLED_RESET
         length = cycles * FAB_PERIOD / (CHIP_CYCLES * CORE_PERIOD) + 0.1
         self.flush_windows.append((start, start + length))
+        self.flush_held(start)
 
         # after a fabric reset, the commands of the instant reach the bench
         # before its filler word, which is then left out
@@ -544,8 +551,12 @@ class Block:
                         start = (self.finger["attempt"].frame_start() + self.finger["processed"]) % WORD
                         self.margin(960 - chip_diff(self.chip, start), "symbol ready before an overrun")
                     self.ready = bool(argument[0])
+                elif kind == "report_ready":
+                    self.hold_reports(not argument[0])
             self.advance()
         self.end_tau = self.tau
+        if self.held is not None:
+            self.fail("rpt_ready still held low at the end instant")
         if not self.idle():
             self.fail("block still busy at the end instant")
         elif self.last_busy > self.end_tau - GUARD:
@@ -653,7 +664,73 @@ class Block:
                     self.discarded = min(self.discarded + 1, 0xFFFF)
                     return
                 self.fail(f"report at {self.tau:.1f} close to the flush {start:.1f} to {stop:.1f}")
-        self.reports.append((self.tau, words))
+        self.send(words, parser)
+
+    # report FIFO held full
+
+    # While rpt_ready is held low, the report words fill the 16-word report
+    # FIFO and the output register behind it. Only the parser's own reports
+    # are followed: one that does not fit whole stays in the own-report slot
+    # with its first words written, and the parser would stall on the next.
+    # A unit's report would hold the unit back, which the model does not
+    # time, so both fail the case.
+    def send(self, words, parser):
+        held = self.held
+        if held is None:
+            self.reports.append((self.tau, words))
+            return
+        if not parser:
+            self.fail(f"report {words[0]:08x} of a unit at {self.tau:.1f} while rpt_ready is held low")
+            return
+        if held["slot"] is not None:
+            self.fail(f"report {words[0]:08x} at {self.tau:.1f} behind a report waiting in the own-report slot")
+            return
+        written = min(len(words), held["room"])
+        held["room"] -= written
+        if written == len(words):
+            held["whole"].append((self.tau, words))
+        else:
+            held["slot"] = (self.tau, words, written)
+
+    def hold_reports(self, low):
+        if low:
+            if self.held is not None:
+                self.fail(f"rpt_ready held low again at {self.tau:.1f}")
+                return
+            if self.reports:
+                self.margin(self.tau - self.reports[-1][0], f"report before rpt_ready is held at {self.tau:.1f}")
+            self.held = {"room": REPORT_WORDS, "whole": [], "slot": None}
+            return
+        held = self.held
+        if held is None:
+            self.fail(f"rpt_ready released at {self.tau:.1f} without a hold")
+            return
+        waiting = [words for tau, words in held["whole"]]
+        if held["slot"] is not None:
+            waiting.append(held["slot"][1])
+        for words in waiting:
+            self.reports.append((self.tau, words))
+        if waiting:
+            self.drained = self.tau
+        self.held = None
+
+    # At the start of a flush the words in the report FIFO are lost without a
+    # count, and a report in the own-report slot is discarded and counted,
+    # whether or not its first words were written.
+    def flush_held(self, start):
+        if self.drained is not None:
+            self.margin(start - self.drained, f"rpt_ready released before the flush at {start:.1f}")
+        held = self.held
+        if held is None:
+            return
+        waiting = held["whole"] + ([held["slot"]] if held["slot"] is not None else [])
+        for tau, words, *_ in waiting:
+            self.margin(start - tau, f"report {words[0]:08x} held before the flush at {start:.1f}")
+        self.flushed.append({"start": start, "lost": [words for tau, words in held["whole"]],
+                             "discarded": held["slot"]})
+        if held["slot"] is not None:
+            self.discarded = min(self.discarded + 1, 0xFFFF)
+        held.update(room=REPORT_WORDS, whole=[], slot=None)
 
     # command parser
 
@@ -771,7 +848,7 @@ class Block:
             elif start <= self.tau <= stop:
                 self.discarded = min(self.discarded + 1, 0xFFFF)
                 return
-        self.reports.append((self.tau, words))
+        self.send(words, parser=True)
 
     def execute_attempt(self):
         payload = self.packet["payload"]

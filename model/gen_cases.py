@@ -836,6 +836,20 @@ def clipping(run):
     for tag, chip in enumerate(chips, 0x94):
         case.status(2 * chip, tag)
 
+    # rpt_ready is held low from just before the request of 0x97 until after
+    # a fabric reset between the second and third symbols of 0x93. Seven
+    # headers of an unknown opcode put 14 words of error reports into the
+    # report FIFO and its output register, so the status report of 0x97 takes
+    # the count of the last data symbol of 0x91 and writes only three of its
+    # five words. The flush loses the error reports uncounted and discards
+    # 0x97 with its count, and 0x98 counts that report and the three symbols
+    # of 0x93 after the load, two of them before the flush.
+    case.event(2 * chips[3] - 4, "report_ready", 0)
+    case.command(2 * chips[3] - 2, [header_word(9, 0, tag) for tag in range(0x9B, 0xA2)])
+    flush = second + 416
+    case.event(2 * flush, "fab_reset", 0x10)
+    case.event(2 * flush + 4, "report_ready", 1)
+
     # 0x9A has 17 segments, so S[4] is set. It is accepted with the searcher
     # idle, between two status requests, and the core reset after the last
     # status report cuts its search in the fifth segment, long after a search
@@ -852,8 +866,17 @@ def clipping(run):
 
     counts = status_counts(block)
     saturated = {line.split()[1] for line in block.symbols if line.startswith("0 ") and line.split()[1] in ("7f", "80")}
-    assert counts[0x94] == 0 and counts[0x95] >= 24 and [counts[tag] for tag in range(0x96, 0x9A)] == [1, 1, 3, 2], \
-        f"clipping: saturated symbols counted {counts}"
+    assert counts[0x94] == 0 and counts[0x95] >= 24 and 0x97 not in counts \
+        and [counts[tag] for tag in (0x96, 0x98, 0x99)] == [1, 3, 2], f"clipping: saturated symbols counted {counts}"
+    discards = {words[0] >> 8 & 0xFF: words[3] & 0xFFFF for tau, words in block.reports
+                if words[0] >> 27 & 0xF == RPT_STATUS}
+    assert discards == {0x94: 0, 0x95: 0, 0x96: 0, 0x98: 1, 0x99: 1}, f"clipping: discarded reports counted {discards}"
+    flushed = block.flushed[0]
+    lost = [(words[0] >> 27 & 0xF, words[0] >> 8 & 0xFF) for words in flushed["lost"]]
+    tau, words, written = flushed["discarded"]
+    assert lost == [(2, tag) for tag in range(0x9B, 0xA2)] and words[0] >> 8 & 0xFF == 0x97 and written == 3, \
+        f"clipping: flush loses {lost} and discards {words[0]:08x} with {written} words written"
+    assert sum(flushed["start"] > due > tau for due, entered in block.clips) == 2, "clipping: symbols before the flush"
     assert saturated == {"7f", "80"}, f"clipping: saturated symbols of 91 {saturated}"
 
     # the symbols of 0x93 at the edges of the range

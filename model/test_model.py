@@ -597,19 +597,56 @@ def test_clipped_count_saturates():
     assert model.status_words(0x51, 0xFFFF, 0x7FFF, 0)[3] == 0x7FFFFFFF
 
 
-class LateFlush(model.Block):
-    # the status report of tag 0x51 is taken and then lost in a flush, as
-    # when it waits behind a full report FIFO when a fabric reset falls
-    def report(self, words, parser=False):
-        if words[0] == model.header_word(model.RPT_STATUS, 4, 0x51):
-            self.discarded += 1
-            return
-        super().report(words, parser)
+def held_run(statuses, fills, reset, release=None, hold=1820):
+    # rpt_ready is held low from chip 910 and released two chips after a
+    # short fabric reset; headers of an unknown opcode give error reports of
+    # two words each, one chip before the status request of tag 0x51
+    header = model.header_word
+    extra = [(hold, "report_ready", 0)]
+    extra += [(1822, "cmd", header(9, 0, 0x60 + n)) for n in range(fills)]
+    extra += [(reset, "fab_reset", 0x10), (release or reset + 4, "report_ready", 1)]
+    return clip_run(statuses, extra=sorted(extra, key=lambda event: event[0]))
 
 
 def test_discarded_status_loses_its_count():
-    block = clip_run([(0x51, 912), (0x52, 1040)], block_class=LateFlush)
-    assert status_fields(block) == {0x52: (1, 1)}, status_fields(block)
+    # The status report of 0x51 takes the eight header symbols and writes
+    # three of its words behind 14 words of error reports, which fill the
+    # report FIFO and its output register. The flush at chip 1040 loses the
+    # errors uncounted and discards 0x51 with its count. 0x53 counts it and
+    # the two data symbols after the load, one of them before the flush.
+    block = held_run([(0x50, 740), (0x51, 912), (0x53, 1150)], 7, 2080)
+    assert all(value >= model.GUARD for value, note in block.margins), block.margins
+    assert status_fields(block) == {0x50: (0, 0), 0x53: (2, 1)}, status_fields(block)
+    assert all(words[0] >> 27 & 0xF != model.RPT_ERROR for tau, words in block.reports), block.report_lines()
+    flushed = block.flushed[0]
+    tau, words, written = flushed["discarded"]
+    assert len(flushed["lost"]) == 7 and words[0] == model.header_word(model.RPT_STATUS, 4, 0x51) and written == 3
+
+    # without the flush every held report leaves once rpt_ready rises
+    block = held_run([(0x50, 740), (0x51, 912), (0x53, 1150)], 7, 2080, release=1960)
+    assert status_fields(block) == {0x50: (0, 0), 0x51: (8, 0), 0x53: (2, 0)}, status_fields(block)
+    assert sum(words[0] >> 27 & 0xF == model.RPT_ERROR for tau, words in block.reports) == 7
+
+    # with eight errors the header of 0x51 is the last word that fits; with
+    # nine, 0x51 would wait in the parser behind the error in the slot, which
+    # the model does not follow
+    block = held_run([(0x50, 740), (0x51, 912), (0x53, 1150)], 8, 2080)
+    assert block.flushed[0]["discarded"][2] == 1 and status_fields(block)[0x53] == (2, 1), status_fields(block)
+    block = held_run([(0x50, 740), (0x51, 912), (0x53, 1150)], 9, 2080)
+    assert any("own-report slot" in note for value, note in block.margins if value < 0), block.margins
+
+
+def test_held_reports_need_margins():
+    # a flush within GUARD chips of the load has no sure outcome
+    block = held_run([(0x50, 740), (0x51, 912), (0x53, 1150)], 7, 1860)
+    assert any(value < model.GUARD and "held before the flush" in note for value, note in block.margins)
+
+    # a hold across the detection report stops the model, as does one that
+    # lasts to the end
+    block = held_run([(0x50, 740), (0x51, 912), (0x53, 1150)], 7, 2080, hold=1200)
+    assert any("of a unit" in note for value, note in block.margins if value < 0), block.margins
+    block = clip_run([(0x50, 740)], extra=[(1820, "report_ready", 0)])
+    assert any("end instant" in note for value, note in block.margins if value < 0), block.margins
 
 
 def main():
