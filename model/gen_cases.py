@@ -329,13 +329,26 @@ def workload(run):
     return case.finish()
 
 
+def detected_while_held(hold):
+    def check(block, margin):
+        detected = [tau for tau, words in block.reports if (words[0] >> 27) & 0xF == RPT_DETECT]
+        return len(detected) == 1 and hold[0] + margin < detected[0] < hold[1] - 2 * margin
+    return check
+
+
 def stalls(run, name, window, seed):
     case = Scenario(run, name, seed=seed, jitter=1)
     case.frame_config(2, 0x01, header=(1, 4, 4), data=(2, 3, 8), scale=14)
     offsets = (15, 143, 321, 497) if window % 2 else (30, 94, 257, 465)
     amplitudes = case.rng.permutation([15.0, 12.0, 10.0, 8.0])
     case.attempt(4, 0x20, window, 1, 256, case.paths(offsets, amplitudes))
-    return case.finish()
+
+    # the decoder holds sym_ready low from before the frame is taken until
+    # the engine has filled the output queue and waits for room
+    hold = (window + run.detect - 100, window + run.detect + 150)
+    case.event(2 * hold[0], "ready", 0)
+    case.event(2 * hold[1], "ready", 1)
+    return case.finish(check=detected_while_held(hold))
 
 
 def stalls_even(run):
@@ -760,6 +773,9 @@ def config(run):
     # does a later window of one segment. Were the mean carried over without
     # the segment count, the window of two segments would report noise and the
     # last one would miss its path. The last frame is busy.
+    # The window sum of two segments is 2 or 3 modulo 4, so a divider
+    # remainder carried over from it into the next window would show in the
+    # last window mean.
     window = frame + frame_layout(case.config)[1] + offset // 2 + 4
 
     # the noise from there on has a seed of its own, so that these windows see
@@ -770,7 +786,7 @@ def config(run):
     codes = case.attempt(2 * (window - 100), 0x7C, window, 1, 256)
     chain = [Attempt(0x7C, window, 1, 256, *codes, replace(case.config))]
     case.frame_config(2 * (window - 100), 0x7D, factor=0x38, noise_shift=1)
-    codes = case.attempt(2 * (window - 100), 0x7E, window, 2, 512, case.paths([440], [1.1]))
+    codes = case.attempt(2 * (window - 100), 0x7E, window, 2, 512, case.paths([440], [1.09]))
     chain.append(Attempt(0x7E, window, 2, 512, *codes, replace(case.config)))
 
     # the last window starts three nominal searches after the first two, and
@@ -786,6 +802,8 @@ def config(run):
         "config: " + ", ".join(f"{count} paths for {tag:02x}" for tag, count in paths.items())
     flat = noise_chain(block.samples, chain, [1, 1, 1])
     assert flat[1] > 2 and flat[2] == 0, f"config: {flat} paths with a noise mean kept without the segment count"
+    total = sum(attempt_grid(block.samples, chain[1]))
+    assert total % 4 >= 2, f"config: window sum {total} of 0x7E is a multiple of 4 plus {total % 4}"
     return block
 
 
