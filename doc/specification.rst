@@ -313,7 +313,10 @@ Throughput
 A segment takes 512 ceil(512 / L) + L/2 - 1 cycles plus stalls: 16,391 at 16
 lanes, against 24,576 cycles of air time. Only sample writes stall the search,
 at most one cycle in 192, about 0.5%. A segment's cycle count runs from its
-first search read to its last energy write.
+first search read to its last energy write. It is 40 cycles longer than the
+stream, 14,896 cycles at 18 lanes for a segment without stalls, and every
+stalled cycle adds one. A segment that runs while no instant arrives has no
+stall.
 
 .. list-table::
    :header-rows: 1

@@ -310,7 +310,7 @@ def frame_symbols(samples, attempt, offsets):
 
 # report packets
 
-def detection_words(attempt, noise, threshold, paths):
+def detection_words(attempt, noise, threshold, paths, cycles=UNCOMPARED):
     words = [
         header_word(RPT_DETECT, 6 + 3 * len(paths), attempt.tag),
         (attempt.segments << 16) | len(paths),
@@ -318,7 +318,7 @@ def detection_words(attempt, noise, threshold, paths):
         threshold >> 24,
         noise & 0xFFFFFF,
         noise >> 24,
-        UNCOMPARED,
+        cycles,
     ]
     for offset, energy in paths:
         words += [offset, energy & 0xFFFFFF, energy >> 24]
@@ -341,6 +341,9 @@ def time_words(tag, chip):
 
 # block timing
 
+QUIET_TAIL_CYCLES = 40
+
+
 @dataclass(frozen=True)
 class Timing:
     lanes: int = 18
@@ -354,9 +357,16 @@ class Timing:
     fab_reset_pauses: bool = True
     step: float = 0.5
 
+    def stream_cycles(self):
+        return 512 * math.ceil(512 / self.lanes) + self.lanes // 2 - 1
+
+    # the count of a segment without stalls, from its first read to its last
+    # energy write
+    def quiet_cycles(self):
+        return self.stream_cycles() + QUIET_TAIL_CYCLES
+
     def segment_chips(self):
-        cycles = 512 * math.ceil(512 / self.lanes) + self.lanes // 2 - 1
-        return cycles * (1 + self.stall) / CHIP_CYCLES
+        return self.stream_cycles() * (1 + self.stall) / CHIP_CYCLES
 
     def peak_chips(self):
         return self.peak_cycles / CHIP_CYCLES
@@ -405,6 +415,7 @@ class Block:
         self.flushed = []
         self.tau = 0.0
         self.pause = 0.0
+        self.quiet = None
         self.ready = True
         self.held = None
         self.drained = None
@@ -490,6 +501,16 @@ class Block:
             self.run_until(start + length)
             self.pause += length
 
+    # A pause holds the instant back by the given number of core cycles. A
+    # segment that runs inside it takes no sample write and so never stalls.
+    def hold_samples(self, instant, cycles):
+        start = instant / 2 + self.pause
+        length = cycles / CHIP_CYCLES
+        self.quiet = (start, start + length)
+        self.run_until(start + length)
+        self.quiet = None
+        self.pause += length
+
     def require_quiet(self, what, core=True):
         for ready, word, instant in self.words:
             self.fail(f"{what} with command word {word:08x} still queued")
@@ -536,6 +557,8 @@ class Block:
                     self.core_reset(n, argument[0])
                 elif kind == "fab_reset":
                     self.fab_reset(n, argument[0], any(event[0] == "cmd" for event in by_instant[n]))
+                elif kind == "pause":
+                    self.hold_samples(n, argument[0])
                 else:
                     later.append((kind, argument))
             self.tau = n / 2 + self.pause
@@ -904,7 +927,8 @@ class Block:
         if slot is not None and self.peak is None:
             attempt = slot["attempt"]
             self.handoffs.append((attempt.tag, slot["finished"], slot["entered"], self.tau, slot["peak_waiting"]))
-            self.peak = {"attempt": attempt, "end": self.tau + self.timing.peak_chips(), "grid": slot["grid"]}
+            self.peak = {"attempt": attempt, "end": self.tau + self.timing.peak_chips(), "grid": slot["grid"],
+                         "quiet": slot.get("quiet", False)}
             self.grid_held[slot["grid"]] = self.peak["end"]
             self.slot = None
             return True
@@ -937,6 +961,12 @@ class Block:
                 self.margin(720 - age, f"segment {search['segment']} of attempt {attempt.tag:02x} in time")
                 search["state"] = "run"
                 search["end"] = self.tau + self.timing.segment_chips()
+                quiet = False
+                if self.quiet is not None and self.quiet[0] <= self.tau:
+                    left = self.quiet[1] - search["end"]
+                    self.margin(abs(left), f"segment {search['segment']} of attempt {attempt.tag:02x} in a pause")
+                    quiet = left >= 0
+                search["quiet"] = search.get("quiet", True) and quiet
                 return True
             return False
         if search["state"] == "run" and self.tau >= search["end"]:
@@ -969,7 +999,8 @@ class Block:
             grid = self.samples.cached(key, lambda: attempt_grid(self.samples, attempt))
             self.noise, threshold, paths = peak_search(grid, self.noise, attempt.config.factor, attempt.config.noise_shift,
                                                        attempt.segments)
-            self.report(detection_words(attempt, self.noise, threshold, paths))
+            cycles = self.timing.quiet_cycles() if peak["quiet"] else UNCOMPARED
+            self.report(detection_words(attempt, self.noise, threshold, paths, cycles))
             if not paths:
                 self.peak = None
                 return True

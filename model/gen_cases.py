@@ -326,6 +326,14 @@ def workload(run):
             offsets = spread_offsets(case.rng, 4)
             amplitudes = case.rng.permutation([16.0, 12.0, 9.0, 7.0])
             case.attempt(instant, 0x10 + k, window, 1, header_start, case.paths(offsets, amplitudes))
+
+    # a late attempt whose samples are all stored runs inside a pause of the
+    # samples, so its segment has no stall and its count is given in full
+    window = spacing * 5
+    instant = 2 * (window + 610)
+    case.frame_config(instant, 0x07, factor=255)
+    case.attempt(instant, 0x15, window, 1, 256)
+    case.event(instant + 1, "pause", 224 * CHIP_CYCLES)
     return case.finish()
 
 

@@ -649,6 +649,38 @@ def test_held_reports_need_margins():
     assert any("end instant" in note for value, note in block.margins if value < 0), block.margins
 
 
+def quiet_run(pause):
+    # noise only, an attempt at window 100 taken at chip 710 with all its
+    # samples stored, and a pause of the given length after that instant
+    rng = np.random.default_rng(7)
+    samples = rng.integers(-16, 16, (2000, 4))
+    events = [(2, "cmd", word) for word in [model.header_word(model.CMD_CONFIG, 1, 0x40), model.config_word(0, 255)]]
+    events += [(1420, "cmd", word) for word in model.attempt_words(0x42, 100, 1, 256, 0x2B0F00FF0F1, 0x1F3C5A96E01,
+                                                                   0x5A5A, 0x0F0F)]
+    events += [(1421, "pause", pause), (1900, "end", 0)]
+    return model.Block(samples, events).run()
+
+
+def detection_cycles(block):
+    return [words[6] for tau, words in block.reports if words[0] >> 27 & 0xF == model.RPT_DETECT]
+
+
+def test_quiet_segment_count():
+    block = quiet_run(224 * model.CHIP_CYCLES)
+    assert all(value >= model.GUARD for value, note in block.margins), block.margins
+    assert detection_cycles(block) == [512 * 29 + 8 + 40], detection_cycles(block)
+
+    # a pause that ends well before the segment leaves the count open
+    block = quiet_run(100 * model.CHIP_CYCLES)
+    assert all(value >= model.GUARD for value, note in block.margins), block.margins
+    assert detection_cycles(block) == [None], detection_cycles(block)
+
+    # a pause that ends within GUARD chips of the segment's end is no sure
+    # outcome
+    block = quiet_run(170 * model.CHIP_CYCLES)
+    assert any(value < model.GUARD and "in a pause" in note for value, note in block.margins), block.margins
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     for name, function in tests:

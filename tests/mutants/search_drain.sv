@@ -103,19 +103,22 @@ module search_drain_proof (
     end
   end
 
-  // offset of the last dump since reset, and whether the dump before this
-  // cycle was a dump too
+  // offset of the last dump since reset, and the dumps of the last three
+  // cycles
   reg       seen;
   reg [8:0] last;
   reg       dumped;
+  reg [1:0] dumped_before;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen <= 1'b0;
       last <= 9'd0;
       dumped <= 1'b0;
+      dumped_before <= 2'd0;
     end else begin
       dumped <= dump_valid;
+      dumped_before <= {dumped_before[0], dumped};
       if (dump_valid) begin
         seen <= 1'b1;
         last <= dump_offset;
@@ -181,6 +184,9 @@ module search_drain_proof (
 
       // what the energy unit relies on
       assert (!(dump_valid && dumped));
+      if (dumped) assert (drain_active && !drain_wait);
+      if (dumped_before[0]) assert (drain_active ? drain_wait : !tail_close);
+      assert (!(dump_valid && dumped_before[1]));
       if (dump_valid && seen) assert (dump_offset != last);
       if (dump_valid && !seen) assert (dump_first);
     end

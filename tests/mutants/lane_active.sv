@@ -1,0 +1,84 @@
+module lane_active_proof (
+  input         clk,
+  input         rst_pin_n,
+  input         test_mode,
+  input         stall,
+  input  [31:0] chip0,
+  input  [31:0] chip1,
+  input         pn_i,
+  input         pn_q,
+  input         ant,
+  input         first,
+  input         last,
+  input         valid,
+  input         dump_shift,
+  input  [17:0] dump_i_in,
+  input  [17:0] dump_q_in
+);
+
+  wire        rst_n;
+  wire        active;
+  wire [17:0] dump_i_out;
+  wire [17:0] dump_q_out;
+
+  // the core reset reaches the lanes through its synchronizer, and the bad
+  // run takes it straight from the pin instead, and must fail
+`ifdef PIN_RESET
+  assign rst_n = rst_pin_n;
+`else
+  each_reset_sync u_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_n)
+  );
+`endif
+
+  // read with PHASE 0, as lane 12
+  each_lane dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .stall      (stall),
+    .chip0      (chip0),
+    .chip1      (chip1),
+    .pn_i       (pn_i),
+    .pn_q       (pn_q),
+    .ant        (ant),
+    .first      (first),
+    .last       (last),
+    .valid      (valid),
+    .dump_shift (dump_shift),
+    .dump_i_in  (dump_i_in),
+    .dump_q_in  (dump_q_in),
+    .dump_i_out (dump_i_out),
+    .dump_q_out (dump_q_out),
+    .active     (active)
+  );
+
+  reg started = 1'b0;
+
+  always @(posedge clk) started <= 1'b1;
+
+  // the stall copy and the valid window come from searcher flops on the same
+  // reset, so both are 0 while it lasts
+  always @* begin
+    if (!started) assume (!rst_pin_n);
+    assume (!test_mode);
+    if (!rst_n) assume (!stall && !valid);
+  end
+
+  // active as the mutant holds it, with no reset and from any start value
+  reg mutant_active;
+
+  always @(posedge clk) begin
+    if (!stall) begin
+      mutant_active <= valid;
+    end
+  end
+
+  always @* begin
+    if (rst_n) assert (mutant_active == active);
+  end
+
+endmodule
