@@ -326,25 +326,18 @@ def workload(run):
             offsets = spread_offsets(case.rng, 4)
             amplitudes = case.rng.permutation([16.0, 12.0, 9.0, 7.0])
             case.attempt(instant, 0x10 + k, window, 1, header_start, case.paths(offsets, amplitudes))
-
-    # a late attempt whose samples are all stored runs inside a pause of the
-    # samples, so its segment has no stall and its count is given in full
-    window = spacing * 5
-    instant = 2 * (window + 610)
-    case.frame_config(instant, 0x07, factor=255)
-    case.attempt(instant, 0x15, window, 1, 256)
-    case.event(instant + 1, "pause", 224 * CHIP_CYCLES)
     return case.finish()
 
 
-def detected_while_held(hold):
+def detected_while_held(hold, tag):
     def check(block, margin):
-        detected = [tau for tau, words in block.reports if (words[0] >> 27) & 0xF == RPT_DETECT]
+        detected = [tau for tau, words in block.reports
+                    if (words[0] >> 27) & 0xF == RPT_DETECT and (words[0] >> 8) & 0xFF == tag]
         return len(detected) == 1 and hold[0] + margin < detected[0] < hold[1] - 2 * margin
     return check
 
 
-def stalls(run, name, window, seed):
+def stalls(run, name, window, seed, quiet=False):
     case = Scenario(run, name, seed=seed, jitter=1)
     case.frame_config(2, 0x01, header=(1, 4, 4), data=(2, 3, 8), scale=14)
     offsets = (15, 143, 321, 497) if window % 2 else (30, 94, 257, 465)
@@ -356,11 +349,20 @@ def stalls(run, name, window, seed):
     hold = (window + run.detect - 100, window + run.detect + 150)
     case.event(2 * hold[0], "ready", 0)
     case.event(2 * hold[1], "ready", 1)
-    return case.finish(check=detected_while_held(hold))
+
+    # a later attempt whose samples are all stored runs inside a pause of the
+    # samples, so its segment has no stall and its count is given in full
+    if quiet:
+        late = hold[1] + 100
+        instant = 2 * (late + 610)
+        case.frame_config(instant, 0x02, factor=255)
+        case.attempt(instant, 0x21, late, 1, 256)
+        case.event(instant + 1, "pause", 224 * CHIP_CYCLES)
+    return case.finish(check=detected_while_held(hold, 0x20))
 
 
 def stalls_even(run):
-    return stalls(run, "stalls_even", 10, 202)
+    return stalls(run, "stalls_even", 10, 202, quiet=True)
 
 
 def stalls_odd(run):
