@@ -220,3 +220,21 @@ the README.
        are repaired. LEF, pin order and supply pins stay identical.
      - the sign-off's ``frozen`` check, ``runs/eco_clip_count.rst``, the
        hand-off manifest's comparison with release 1.0
+   * - R20
+     - Further draws of the sign-off's mutant check (``--seed 2`` and ``3``)
+       caught only 24 and 22 of 30. No run reset a domain with its
+       synchronizers in mid-flush, offered a sample in the cycles a reset
+       synchronizer still holds, held the link shut in scan mode, or compared
+       the segment cycle count exactly. Two fabric-reset outcomes ran only in
+       the model.
+     - moderate
+     - The bench checks samples and the link around every reset end, a case
+       event holds ``rpt_ready`` low, another holds the samples back, and a
+       flagged fabric reset lets them run on. The cases reach S of 17, a
+       time-load tag with bit 6 clear, a full output queue and a divider
+       remainder. Mutants that cannot change an output with scan mode at 0
+       are proved so.
+     - the sign-off's mutant check with the default draw and ``--seed 2``,
+       ``3`` and ``4``, ``make check-mutants`` (23 proofs),
+       ``make check-discard-count``, bench runs ``clipping``, ``reset_fab``,
+       ``stalls_even``, ``config``, ``runs/mutant_draws.rst``

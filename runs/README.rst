@@ -221,3 +221,14 @@ is the file named in its first column.
      - 0
      - 0
      - 822,518
+   * - ``mutant_draws.rst`` (release 1.2 bench)
+     - ``4e56df6`` to ``71f6706``
+     - sign-off lock, design, bench, coverage, gatesim and mutants with the
+       default draw and ``--seed 2``, ``3`` and ``4``; ``make
+       check-mutants``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

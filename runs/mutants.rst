@@ -373,10 +373,111 @@ is observable and no equivalence proof exists. Both versions stay within the
 interface's bounds for closing and reopening the link, so no port rule of the
 bench separates them.
 
+Draw with seed 4
+----------------
+
+``--seed 4`` was drawn once the bench had been strengthened for draws 2 and 3,
+and caught 24 of 30 over all modules and 15 of 20 in control logic
+(``runs/mutant_draws.rst``). Three of its survivors are now caught by the
+bench, two of them in the count of all modules. Six are proved unable to
+change an output with scan mode at 0, and two remain survivors.
+
+Segment cycle count (25)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``read_fired`` left out of the count's clock enable, the first read of a
+segment does not load the count with 1, so every count is one low. The
+detection report gives the slowest segment's count in w5, which the bench
+compared with a range of 14,856 to 24,576 cycles only, because sample writes
+stall the search at instants that the model does not place to the cycle. A
+segment counts 14,896 cycles plus one for every stalled cycle. A new case
+event, ``pause``, holds the sample instants back, and ``stalls_even`` now
+sends a second attempt (0x21) whose samples are all stored and whose segment
+runs inside a pause of 224 chips, so the model gives its w5 exactly. The
+mutant fails there with ``word 6 is 00003a2f, expected 00003a30``.
+
+Divider remainder of the peak unit (30)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the remainder gate's enable inverted, the remainder is not cleared when
+an attempt is accepted and keeps changing between attempts. After a window of
+one segment it stays 0, and after one of two segments it settles to 0 when
+bit 1 of that window's grid sum is 0, which was so for both two-segment
+windows of the cases. ``config`` now gives attempt 0x7E a path amplitude of
+1.09 in place of 1.1, so that its grid sum is 3 modulo 4 (the generator
+asserts 2 or 3), and the remainder carried into 0x80 changes its mean,
+threshold and paths. The mutant fails on the detection report of 0x80.
+
+Output queue of the finger engine (92)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant updates ``stored_valid`` of queue entry 1 only when neither a push
+nor a pop happens, so it shows only with two or more symbols waiting. The
+decoder's random pauses last at most 160 cycles, and the long holds of
+``overrun`` fall in frames that are cut, where any prefix of the frame is
+accepted. ``stalls_even`` and ``stalls_odd`` now hold ``sym_ready`` low from
+100 chips before the detection to 150 chips after it, so the engine fills the
+queue and waits for room, and the generator checks that the detection falls
+inside the hold with the guard margin. Both runs fail on the first symbol.
+
+Proved survivors
+~~~~~~~~~~~~~~~~
+
+* 10, ``each_energy.sv:227``: ``write_now`` stuck at 1 in the hold of
+  ``write_pending``. A pending write is blocked by a read only when two dumps
+  come exactly three cycles apart, which the searcher never does, so
+  ``write_pending`` never lasts a second cycle. ``drain`` now also asserts
+  that no two dumps are three cycles apart, and ``energy_write`` takes both
+  spacings as assumptions and shows that the mutant's ``write_pending``
+  equals the RTL's.
+* 13, ``each_clock_gate.sv:8``: the test enable of one clock gate of the
+  finger engine's fetch cache stuck at 0. It acts only with scan mode at 1,
+  which the bench raises only around its first reset, and the entry register
+  is reset before any output is judged. ``gate_test`` shows that the gate
+  gives the RTL's gated clock with scan mode at 0.
+* 26, ``each_search.sv:563``: bit 2 of ``drain_pass + 1`` inverted. The
+  mutant's count runs through all 64 values as a fixed one-to-one function of
+  the RTL's, which keeps bit 0 and maps the last pass, 58, to 58. The count is
+  read only through bit 0 and that compare. ``search_pass`` keeps the
+  mutant's count beside the RTL's and shows both facts.
+* 103 (control), ``each_lane.sv:43``: ``active`` of lane 12 never reset. The
+  core reset reaches the lanes through its synchronizer, so it lasts at least
+  one ``clk_core`` edge, at which ``active`` takes ``valid``, which the
+  searcher holds at 0 in reset. ``lane_active`` shows on the synchronizer and
+  the lane that the mutant's flop equals the RTL's once the reset ends.
+* 107 (control), ``each_peak.sv:409``: ``count`` loaded in every state. It
+  leaves the peak unit only in OFFER, where the slots and the threshold hold,
+  so a recount gives the same value. ``peak_count`` keeps the mutant's copy
+  and shows that it equals ``count`` in OFFER and that every output is valid
+  only in OFFER.
+* 108 (control), ``each_search.sv:90``: ``handoff_grid == next_grid`` stuck
+  at 0 in ``attempt_ready``. While the hand-off slot is full its grid is never
+  the next grid, so the term was always 0. ``search_grid`` shows this.
+
+Remaining survivors
+~~~~~~~~~~~~~~~~~~~
+
+* 24, ``each_finger.sv:267``: bit 14 inverted in ``forward_left - 1``. Every
+  case sends a header start H0 below 2^14, and from there the mutant's count
+  alternates between v and v + 2^14 - 1. With an odd H0 it reaches 1 when
+  the RTL's does, and with an even H0 it steps the code H0 times and enters
+  CHECK one cycle late, which no symbol or report shows. An H0 of 2^14 or
+  more, which the specification allows, would show it, but the frame must be
+  stored before it is demodulated, so such a run needs about 16,700 chips,
+  1.3 million cycles more than any case, and an estimated 14 s more of the
+  bench's 40 s. It was not tried. The mutant can change outputs, so no proof
+  is possible.
+* 93 (control), ``each_link_flush.sv:72``: ``!acknowledge_seen`` inverted in
+  the update of ``releasing``. From reading the RTL, a reset pin that falls
+  in the few ``clk_fab`` cycles before the acknowledge falls then starts or
+  ends the next flush at once, and ``cmd_ready`` returns a few edges earlier,
+  within the interface's bounds for reopening the link, like mutant 107 of
+  draw 3. This was not simulated.
+
 Proofs
 ------
 
-``make check-mutants`` runs the seventeen proofs of ``tests/mutants/survivors.sby``
+``make check-mutants`` runs the twenty-three proofs of ``tests/mutants/survivors.sby``
 in sby with Yosys and Yices. Each reads its module as the sign-off reads the
 RTL, with the RTL's own assertions ignored, and models the kit's clock gate as
 a latch open while the clock is low followed by an AND. ``lane_sign`` and
@@ -424,7 +525,7 @@ bench run.
      - consecutive dumps differ in offset and are two cycles apart or more,
        the first dump after reset is a first term, ``last`` comes with
        ``valid``, and the chain never shifts while the first lane pair holds
-       the end of a pass
+       the end of a pass; no two dumps come three cycles apart
      - pass
      - scan mode allowed
      - counterexample at step 11
@@ -519,6 +620,47 @@ bench run.
      - pass
      - any clock ratio
      - counterexample at step 7
+   * - ``peak_count``
+     - ``each_peak``
+     - a copy of ``count`` loaded in every cycle equals ``count`` in OFFER,
+       and every output of the unit is valid only in OFFER
+     - pass
+     - the compare in every state
+     - counterexample at step 13
+   * - ``gate_test``
+     - ``each_clock_gate``
+     - the gate with its test enable at 0 gives the RTL's gated clock, with
+       scan mode at 0
+     - pass
+     - scan mode allowed
+     - counterexample at step 1
+   * - ``energy_write``
+     - ``each_energy``
+     - the mutant's ``write_pending`` equals the RTL's, given dumps two
+       cycles or more and never three cycles apart
+     - pass
+     - dumps three cycles apart allowed
+     - counterexample at step 9
+   * - ``search_pass``
+     - ``each_search``
+     - the mutant's pass count is a fixed one-to-one function of the RTL's
+       that keeps bit 0 and the last pass
+     - pass
+     - any start state, with no reset
+     - counterexample at step 0
+   * - ``search_grid``
+     - ``each_search``
+     - the hand-off slot's grid is never the next grid while the slot is
+       full, and ``attempt_ready`` equals the mutant's
+     - pass
+     - any start state, with no reset
+     - counterexample at step 0
+   * - ``lane_active``
+     - ``each_reset_sync`` and ``each_lane``, PHASE 0
+     - the mutant's ``active`` equals the RTL's once the core reset ends
+     - pass
+     - reset taken straight from the pin
+     - counterexample at step 4
 
 The watch's bad input is a copy of the RTL whose drain starts after the first
 lane pair ends its pass. It stopped with ``dump chain shifts while a lane
@@ -526,8 +668,9 @@ closes a pass`` on ``stalls_even``. In two runs from an empty
 ``build/check/mutants`` the whole target took 57 s and 73 s of wall time and
 63 s and 75 s of processor time, most of it in the watch. With the fifteen
 proofs and the watch over the ten bench runs it took 85 s of wall time and
-102 s of processor time, on four cores, and with seventeen 95 s of wall time
-and 108 s of processor time.
+102 s of processor time, on four cores, with seventeen 95 s of wall time
+and 108 s of processor time, and with twenty-three 157 s of wall time and
+170 s of processor time, beside four mutant checks on twelve cores.
 
 Figures
 -------
@@ -587,4 +730,10 @@ Not covered
   between any two ``clk_fab`` edges, as the interface's 117.96 MHz and
   100 MHz do. ``link_resets`` assumes that both reset pins are low at
   power-up.
+* The bad inputs of ``search_dump``, ``search_pass`` and ``search_grid`` start
+  from any state without a reset and fail at once. They show that the claims
+  are not empty, but a drain pass takes over 256 cycles, and no bad input
+  closer to the mutant fails within the proofs' depth.
+* ``peak_count`` needs the grid-scan invariants of ``grid_peak``, and
+  ``energy_write`` the dump spacings of ``drain``, joined by hand.
 * The proofs are written for 18 lanes, as ``each_pkg`` sets them.
