@@ -1,13 +1,5 @@
 module energy_forward_proof (
-  input          clk,
-  input          rst_n,
-  input          test_mode,
-  input          dump_valid,
-  input  [17:0]  dump_i,
-  input  [17:0]  dump_q,
-  input  [8:0]   dump_offset,
-  input          dump_first,
-  input          dump_grid,
+`include "energy_ports.svh"
   input  [63:0]  grid_rdata
 );
 
@@ -23,15 +15,7 @@ module energy_forward_proof (
   wire       energy_first;
 
   each_energy dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .dump_valid     (dump_valid),
-    .dump_i         (dump_i),
-    .dump_q         (dump_q),
-    .dump_offset    (dump_offset),
-    .dump_first     (dump_first),
-    .dump_grid      (dump_grid),
+`include "energy_inputs.svh"
     .grid_rdata     (grid_rdata),
     .input_valid    (input_valid),
     .product_valid  (product_valid),
@@ -45,9 +29,7 @@ module energy_forward_proof (
     .energy_first   (energy_first)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   // the last three dumps since reset, newest first
   reg [1:0] count;
@@ -86,7 +68,6 @@ module energy_forward_proof (
   // The searcher guarantees these, as the drain proof shows. The bad run
   // also lets a dump repeat the offset of the one before, and must fail.
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
     assume (!(dump_valid && dumped));
     if (dump_valid && count == 2'd0) assume (dump_first);

@@ -1,13 +1,5 @@
 module energy_write_proof (
-  input          clk,
-  input          rst_n,
-  input          test_mode,
-  input          dump_valid,
-  input  [17:0]  dump_i,
-  input  [17:0]  dump_q,
-  input  [8:0]   dump_offset,
-  input          dump_first,
-  input          dump_grid,
+`include "energy_ports.svh"
   input  [63:0]  grid_rdata
 );
 
@@ -19,15 +11,7 @@ module energy_write_proof (
   wire write_now;
 
   each_energy dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .dump_valid    (dump_valid),
-    .dump_i        (dump_i),
-    .dump_q        (dump_q),
-    .dump_offset   (dump_offset),
-    .dump_first    (dump_first),
-    .dump_grid     (dump_grid),
+`include "energy_inputs.svh"
     .grid_rdata    (grid_rdata),
     .input_valid   (input_valid),
     .product_valid (product_valid),
@@ -37,9 +21,7 @@ module energy_write_proof (
     .write_now     (write_now)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   // dumps of the last three cycles, newest first
   reg [2:0] dumped;
@@ -55,7 +37,6 @@ module energy_write_proof (
   // The searcher guarantees both spacings, as the drain proof shows. The bad
   // run lets two dumps come three cycles apart, and must fail.
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
     assume (!(dump_valid && dumped[0]));
 `ifndef THREE_APART

@@ -1,19 +1,5 @@
 module finger_forward_proof (
-  input          clk,
-  input          rst_n,
-  input          test_mode,
-  input  [31:0]  stored_chip,
-  input          time_load,
-  input  [31:0]  time_value,
-  input          paths_valid,
-  input  [285:0] paths,
-  input          event_ready,
-  input          pn_i,
-  input          pn_q,
-  input  [1:0]   read_grant,
-  input  [1:0]   read_valid,
-  input  [127:0] read_data,
-  input          sym_ready
+`include "finger_ports.svh"
 );
 
   localparam START = 3'd1;
@@ -26,21 +12,7 @@ module finger_forward_proof (
   wire [19:0] header_start;
 
   each_finger dut (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .test_mode         (test_mode),
-    .stored_chip       (stored_chip),
-    .time_load         (time_load),
-    .time_value        (time_value),
-    .paths_valid       (paths_valid),
-    .paths             (paths),
-    .event_ready       (event_ready),
-    .pn_i              (pn_i),
-    .pn_q              (pn_q),
-    .read_grant        (read_grant),
-    .read_valid        (read_valid),
-    .read_data         (read_data),
-    .sym_ready         (sym_ready),
+`include "finger_inputs.svh"
     .state             (state),
     .hold_valid        (hold_valid),
     .hold_header_start (hold_header_start),
@@ -52,12 +24,9 @@ module finger_forward_proof (
     .header_start (header_start)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
   end
 

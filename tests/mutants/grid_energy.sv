@@ -1,13 +1,5 @@
 module grid_energy_proof (
-  input         clk,
-  input         rst_n,
-  input         test_mode,
-  input         dump_valid,
-  input  [17:0] dump_i,
-  input  [17:0] dump_q,
-  input  [8:0]  dump_offset,
-  input         dump_first,
-  input         dump_grid,
+`include "energy_ports.svh"
   input  [1:0]  peak_req,
   input  [63:0] stored
 );
@@ -26,15 +18,7 @@ module grid_energy_proof (
   wire [1:0]       ahead_same;
 
   each_energy dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .dump_valid   (dump_valid),
-    .dump_i       (dump_i),
-    .dump_q       (dump_q),
-    .dump_offset  (dump_offset),
-    .dump_first   (dump_first),
-    .dump_grid    (dump_grid),
+`include "energy_inputs.svh"
     .grid_req     (grid_req),
     .grid_write   (grid_write),
     .grid_wdata   (grid_wdata),
@@ -47,14 +31,11 @@ module grid_energy_proof (
     .product_grid  (product_grid)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   // the peak unit reads a grid only while the energy unit leaves it alone,
   // as each_grid_port asserts
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
     assume ((peak_req & grid_req) == 2'b00);
   end

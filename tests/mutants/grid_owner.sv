@@ -142,14 +142,11 @@ module grid_owner_proof (
     .sample_offset   (sample_offset)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   // dumps come only from an active drain, and the drain runs only in RUN, as
   // the drain proof shows
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
     if (rst_n && dump_valid) assume (drain_active);
     if (rst_n && search_state != RUN) assume (!drain_active);

@@ -1,11 +1,5 @@
 module grid_peak_proof (
-  input          clk,
-  input          rst_n,
-  input          test_mode,
-  input          handoff_valid,
-  input  [246:0] handoff_attempt,
-  input          handoff_grid,
-  input  [23:0]  handoff_cycles,
+`include "peak_ports.svh"
   input          detect_ready,
   input          paths_ready,
   input  [1:0]   energy_req,
@@ -30,13 +24,7 @@ module grid_peak_proof (
   wire [8:0]  sample_offset;
 
   each_peak dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .test_mode       (test_mode),
-    .handoff_valid   (handoff_valid),
-    .handoff_attempt (handoff_attempt),
-    .handoff_grid    (handoff_grid),
-    .handoff_cycles  (handoff_cycles),
+`include "peak_inputs.svh"
     .grid_req        (grid_req),
     .grid_rdata      (grid_rdata),
     .detect_ready    (detect_ready),
@@ -50,14 +38,11 @@ module grid_peak_proof (
     .sample_offset   (sample_offset)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   // the energy unit works on a grid only while the peak unit leaves it
   // alone, as each_grid_port asserts
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
     assume ((energy_req & grid_req) == 2'b00);
   end

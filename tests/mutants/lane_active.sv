@@ -1,19 +1,7 @@
 module lane_active_proof (
   input         clk,
   input         rst_pin_n,
-  input         test_mode,
-  input         stall,
-  input  [31:0] chip0,
-  input  [31:0] chip1,
-  input         pn_i,
-  input         pn_q,
-  input         ant,
-  input         first,
-  input         last,
-  input         valid,
-  input         dump_shift,
-  input  [17:0] dump_i_in,
-  input  [17:0] dump_q_in
+`include "lane_ports.svh"
 );
 
   wire        rst_n;
@@ -36,21 +24,7 @@ module lane_active_proof (
 
   // read with PHASE 0, as lane 12
   each_lane dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stall      (stall),
-    .chip0      (chip0),
-    .chip1      (chip1),
-    .pn_i       (pn_i),
-    .pn_q       (pn_q),
-    .ant        (ant),
-    .first      (first),
-    .last       (last),
-    .valid      (valid),
-    .dump_shift (dump_shift),
-    .dump_i_in  (dump_i_in),
-    .dump_q_in  (dump_q_in),
+`include "lane_inputs.svh"
     .dump_i_out (dump_i_out),
     .dump_q_out (dump_q_out),
     .active     (active)

@@ -1,19 +1,7 @@
 module lane_dump_proof (
   input         clk,
   input         rst_n,
-  input         test_mode,
-  input         stall,
-  input  [31:0] chip0,
-  input  [31:0] chip1,
-  input         pn_i,
-  input         pn_q,
-  input         ant,
-  input         first,
-  input         last,
-  input         valid,
-  input         dump_shift,
-  input  [17:0] dump_i_in,
-  input  [17:0] dump_q_in
+`include "lane_ports.svh"
 );
 
   wire [17:0] dump_i_out;
@@ -25,21 +13,7 @@ module lane_dump_proof (
 
   // read with PHASE 1, as lane 1
   each_lane dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stall      (stall),
-    .chip0      (chip0),
-    .chip1      (chip1),
-    .pn_i       (pn_i),
-    .pn_q       (pn_q),
-    .ant        (ant),
-    .first      (first),
-    .last       (last),
-    .valid      (valid),
-    .dump_shift (dump_shift),
-    .dump_i_in  (dump_i_in),
-    .dump_q_in  (dump_q_in),
+`include "lane_inputs.svh"
     .dump_i_out (dump_i_out),
     .dump_q_out (dump_q_out),
     .close      (close),
@@ -48,9 +22,7 @@ module lane_dump_proof (
     .total_q    (total_q)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   // The searcher guarantees that last comes with valid and that the chain
   // never shifts while this lane pair's input register holds the end of a
@@ -66,7 +38,6 @@ module lane_dump_proof (
   end
 
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
     if (last) assume (valid);
     assume (!(dump_shift && last_held));

@@ -1,25 +1,11 @@
 module lane_sign_proof (
-  input          clk,
-  input          rst_n,
-  input          test_mode,
-  input  [31:0]  stored_chip,
-  input  [31:0]  first_chip,
-  input          ring_full,
-  input          attempt_valid,
-  input  [246:0] attempt,
-  input          expired_ready,
-  input          write_req,
-  input  [1:0]   word_valid,
-  input  [127:0] word,
-  input          energy_pending,
-  input  [1:0]   grid_held,
-  input          handoff_ready,
   input  [31:0]  chip0,
   input  [31:0]  chip1,
   input          pn_i,
   input          pn_q,
   input  [17:0]  dump_i_in,
-  input  [17:0]  dump_q_in
+  input  [17:0]  dump_q_in,
+`include "search_ports.svh"
 );
 
   localparam HALF_LANES = 9;
@@ -37,21 +23,7 @@ module lane_sign_proof (
   wire [13:0]           position;
 
   each_search search (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .stored_chip    (stored_chip),
-    .first_chip     (first_chip),
-    .ring_full      (ring_full),
-    .attempt_valid  (attempt_valid),
-    .attempt        (attempt),
-    .expired_ready  (expired_ready),
-    .write_req      (write_req),
-    .word_valid     (word_valid),
-    .word           (word),
-    .energy_pending (energy_pending),
-    .grid_held      (grid_held),
-    .handoff_ready  (handoff_ready),
+`include "search_inputs.svh"
     .lane_stall     (lane_stall),
     .bcast_first    (bcast_first),
     .bcast_last     (bcast_last),
@@ -98,12 +70,9 @@ module lane_sign_proof (
     .total_q    (total_q)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
   end
 

@@ -1,15 +1,5 @@
 module link_resets_proof (
-  input        clk_core,
-  input        clk_fab,
-  input        rst_core_n,
-  input        rst_fab_n,
-  input        test_mode,
-  input        cmd_valid,
-  input [31:0] cmd_data,
-  input        rpt_ready,
-  input        cmd_word_ready,
-  input        rpt_word_valid,
-  input [31:0] rpt_word
+`include "link_ports.svh"
 );
 
   // resets as the top level makes them
@@ -34,13 +24,7 @@ module link_resets_proof (
     .stage1    (fab_reset_stage)
   );
 
-  wire        cmd_ready;
-  wire        rpt_valid;
-  wire [31:0] rpt_data;
-  wire        core_flush;
-  wire        cmd_word_valid;
-  wire [31:0] cmd_word;
-  wire        rpt_word_ready;
+`include "link_outputs.svh"
 
   wire        fab_link_rst_n;
   wire        core_link_rst_n;
@@ -58,26 +42,7 @@ module link_resets_proof (
   wire [3:0]  wr_gray_at_rd;
 
   each_link dut (
-    .clk_core                          (clk_core),
-    .clk_fab                           (clk_fab),
-    .rst_core_pin_n                    (rst_core_n),
-    .rst_fab_pin_n                     (rst_fab_n),
-    .core_rst_n                        (core_rst_n),
-    .fab_rst_n                         (fab_rst_n),
-    .test_mode                         (test_mode),
-    .cmd_valid                         (cmd_valid),
-    .cmd_ready                         (cmd_ready),
-    .cmd_data                          (cmd_data),
-    .rpt_valid                         (rpt_valid),
-    .rpt_ready                         (rpt_ready),
-    .rpt_data                          (rpt_data),
-    .core_flush                        (core_flush),
-    .cmd_word_valid                    (cmd_word_valid),
-    .cmd_word_ready                    (cmd_word_ready),
-    .cmd_word                          (cmd_word),
-    .rpt_word_valid                    (rpt_word_valid),
-    .rpt_word_ready                    (rpt_word_ready),
-    .rpt_word                          (rpt_word),
+`include "link_connections.svh"
     .fab_link_rst_n                    (fab_link_rst_n),
     .core_link_rst_n                   (core_link_rst_n),
     .\u_fab_link_reset.stage1          (fab_link_stage),
@@ -94,13 +59,9 @@ module link_resets_proof (
     .\u_cmd_fifo.u_wr_gray_sync.q      (wr_gray_at_rd)
   );
 
-  // both pins are low together at power-up
-  reg started = 1'b0;
-
-  always @($global_clock) started <= 1'b1;
+`include "link_start.svh"
 
   always @* begin
-    if (!started) assume (!rst_core_n && !rst_fab_n);
 `ifndef ANY_TEST_MODE
     assume (!test_mode);
 `endif

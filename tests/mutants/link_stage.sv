@@ -1,15 +1,5 @@
 module link_stage_proof (
-  input        clk_core,
-  input        clk_fab,
-  input        rst_core_n,
-  input        rst_fab_n,
-  input        test_mode,
-  input        cmd_valid,
-  input [31:0] cmd_data,
-  input        rpt_ready,
-  input        cmd_word_ready,
-  input        rpt_word_valid,
-  input [31:0] rpt_word
+`include "link_ports.svh"
 );
 
   // resets as the top level makes them
@@ -30,13 +20,7 @@ module link_stage_proof (
     .rst_out_n (fab_rst_n)
   );
 
-  wire        cmd_ready;
-  wire        rpt_valid;
-  wire [31:0] rpt_data;
-  wire        core_flush;
-  wire        cmd_word_valid;
-  wire [31:0] cmd_word;
-  wire        rpt_word_ready;
+`include "link_outputs.svh"
 
   wire        fab_link_rst_n;
   wire        core_link_rst_n;
@@ -46,26 +30,7 @@ module link_stage_proof (
   wire        flush_request_stage;
 
   each_link dut (
-    .clk_core                          (clk_core),
-    .clk_fab                           (clk_fab),
-    .rst_core_pin_n                    (rst_core_n),
-    .rst_fab_pin_n                     (rst_fab_n),
-    .core_rst_n                        (core_rst_n),
-    .fab_rst_n                         (fab_rst_n),
-    .test_mode                         (test_mode),
-    .cmd_valid                         (cmd_valid),
-    .cmd_ready                         (cmd_ready),
-    .cmd_data                          (cmd_data),
-    .rpt_valid                         (rpt_valid),
-    .rpt_ready                         (rpt_ready),
-    .rpt_data                          (rpt_data),
-    .core_flush                        (core_flush),
-    .cmd_word_valid                    (cmd_word_valid),
-    .cmd_word_ready                    (cmd_word_ready),
-    .cmd_word                          (cmd_word),
-    .rpt_word_valid                    (rpt_word_valid),
-    .rpt_word_ready                    (rpt_word_ready),
-    .rpt_word                          (rpt_word),
+`include "link_connections.svh"
     .fab_link_rst_n                    (fab_link_rst_n),
     .core_link_rst_n                   (core_link_rst_n),
     .\u_fab_link_reset.stage1          (fab_link_stage),
@@ -74,13 +39,9 @@ module link_stage_proof (
     .\u_flush.u_flush_request_sync.stage1 (flush_request_stage)
   );
 
-  // both pins are low together at power-up
-  reg started = 1'b0;
-
-  always @($global_clock) started <= 1'b1;
+`include "link_start.svh"
 
   always @* begin
-    if (!started) assume (!rst_core_n && !rst_fab_n);
     assume (!test_mode);
   end
 

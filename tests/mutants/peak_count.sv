@@ -1,11 +1,5 @@
 module peak_count_proof (
-  input          clk,
-  input          rst_n,
-  input          test_mode,
-  input          handoff_valid,
-  input  [246:0] handoff_attempt,
-  input          handoff_grid,
-  input  [23:0]  handoff_cycles,
+`include "peak_ports.svh"
   input  [63:0]  grid_rdata,
   input          detect_ready,
   input          paths_ready
@@ -26,13 +20,7 @@ module peak_count_proof (
   wire       paths_valid;
 
   each_peak dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .test_mode       (test_mode),
-    .handoff_valid   (handoff_valid),
-    .handoff_attempt (handoff_attempt),
-    .handoff_grid    (handoff_grid),
-    .handoff_cycles  (handoff_cycles),
+`include "peak_inputs.svh"
     .grid_rdata      (grid_rdata),
     .detect_valid    (detect_valid),
     .detect_ready    (detect_ready),
@@ -48,12 +36,9 @@ module peak_count_proof (
     .sample_offset   (sample_offset)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
   end
 

@@ -1,19 +1,5 @@
 module search_dump_proof (
-  input          clk,
-  input          rst_n,
-  input          test_mode,
-  input  [31:0]  stored_chip,
-  input  [31:0]  first_chip,
-  input          ring_full,
-  input          attempt_valid,
-  input  [246:0] attempt,
-  input          expired_ready,
-  input          write_req,
-  input  [1:0]   word_valid,
-  input  [127:0] word,
-  input          energy_pending,
-  input  [1:0]   grid_held,
-  input          handoff_ready
+`include "search_ports.svh"
 );
 
   localparam DONE = 3'd6;
@@ -36,21 +22,7 @@ module search_dump_proof (
   wire [9:0] drain_offset;
 
   each_search dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .stored_chip    (stored_chip),
-    .first_chip     (first_chip),
-    .ring_full      (ring_full),
-    .attempt_valid  (attempt_valid),
-    .attempt        (attempt),
-    .expired_ready  (expired_ready),
-    .write_req      (write_req),
-    .word_valid     (word_valid),
-    .word           (word),
-    .energy_pending (energy_pending),
-    .grid_held      (grid_held),
-    .handoff_ready  (handoff_ready),
+`include "search_inputs.svh"
     .dump_valid     (dump_valid),
     .dump_offset    (dump_offset),
     .dump_first     (dump_first),
@@ -69,15 +41,12 @@ module search_dump_proof (
     .drain_offset   (drain_offset)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
-
   // the bad run may start from any state without a reset, and must fail
-  always @* begin
 `ifndef NO_START_RESET
-    if (!started) assume (!rst_n);
+`include "start_reset.svh"
 `endif
+
+  always @* begin
     assume (!test_mode);
   end
 

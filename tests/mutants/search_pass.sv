@@ -1,19 +1,5 @@
 module search_pass_proof (
-  input          clk,
-  input          rst_n,
-  input          test_mode,
-  input  [31:0]  stored_chip,
-  input  [31:0]  first_chip,
-  input          ring_full,
-  input          attempt_valid,
-  input  [246:0] attempt,
-  input          expired_ready,
-  input          write_req,
-  input  [1:0]   word_valid,
-  input  [127:0] word,
-  input          energy_pending,
-  input  [1:0]   grid_held,
-  input          handoff_ready
+`include "search_ports.svh"
 );
 
   localparam PASSES = 6'd58;
@@ -26,21 +12,7 @@ module search_pass_proof (
   wire [5:0] drain_pass;
 
   each_search dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .stored_chip    (stored_chip),
-    .first_chip     (first_chip),
-    .ring_full      (ring_full),
-    .attempt_valid  (attempt_valid),
-    .attempt        (attempt),
-    .expired_ready  (expired_ready),
-    .write_req      (write_req),
-    .word_valid     (word_valid),
-    .word           (word),
-    .energy_pending (energy_pending),
-    .grid_held      (grid_held),
-    .handoff_ready  (handoff_ready),
+`include "search_inputs.svh"
     .run_go         (run_go),
     .drain_start    (drain_start),
     .drain_active   (drain_active),
@@ -49,15 +21,12 @@ module search_pass_proof (
     .drain_pass     (drain_pass)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
-
   // the bad run starts from any state, with no reset, and must fail
-  always @* begin
 `ifndef ANY_START
-    if (!started) assume (!rst_n);
+`include "start_reset.svh"
 `endif
+
+  always @* begin
     assume (!test_mode);
   end
 

@@ -1,19 +1,5 @@
 module search_prime_proof (
-  input          clk,
-  input          rst_n,
-  input          test_mode,
-  input  [31:0]  stored_chip,
-  input  [31:0]  first_chip,
-  input          ring_full,
-  input          attempt_valid,
-  input  [246:0] attempt,
-  input          expired_ready,
-  input          write_req,
-  input  [1:0]   word_valid,
-  input  [127:0] word,
-  input          energy_pending,
-  input  [1:0]   grid_held,
-  input          handoff_ready
+`include "search_ports.svh"
 );
 
   localparam LAST_POSITION = 14'd14855;
@@ -26,21 +12,7 @@ module search_prime_proof (
   wire [13:0] position;
 
   each_search dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .stored_chip    (stored_chip),
-    .first_chip     (first_chip),
-    .ring_full      (ring_full),
-    .attempt_valid  (attempt_valid),
-    .attempt        (attempt),
-    .expired_ready  (expired_ready),
-    .write_req      (write_req),
-    .word_valid     (word_valid),
-    .word           (word),
-    .energy_pending (energy_pending),
-    .grid_held      (grid_held),
-    .handoff_ready  (handoff_ready),
+`include "search_inputs.svh"
     .run_go         (run_go),
     .stall          (stall),
     .priming        (priming),
@@ -49,12 +21,9 @@ module search_prime_proof (
     .position       (position)
   );
 
-  reg started = 1'b0;
-
-  always @(posedge clk) started <= 1'b1;
+`include "start_reset.svh"
 
   always @* begin
-    if (!started) assume (!rst_n);
     assume (!test_mode);
   end
 

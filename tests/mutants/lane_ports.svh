@@ -1,0 +1,13 @@
+  input         test_mode,
+  input         stall,
+  input  [31:0] chip0,
+  input  [31:0] chip1,
+  input         pn_i,
+  input         pn_q,
+  input         ant,
+  input         first,
+  input         last,
+  input         valid,
+  input         dump_shift,
+  input  [17:0] dump_i_in,
+  input  [17:0] dump_q_in

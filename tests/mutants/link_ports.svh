@@ -1,0 +1,11 @@
+  input        clk_core,
+  input        clk_fab,
+  input        rst_core_n,
+  input        rst_fab_n,
+  input        test_mode,
+  input        cmd_valid,
+  input [31:0] cmd_data,
+  input        rpt_ready,
+  input        cmd_word_ready,
+  input        rpt_word_valid,
+  input [31:0] rpt_word

@@ -1,0 +1,7 @@
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .handoff_valid   (handoff_valid),
+    .handoff_attempt (handoff_attempt),
+    .handoff_grid    (handoff_grid),
+    .handoff_cycles  (handoff_cycles),

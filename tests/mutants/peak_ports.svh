@@ -1,0 +1,7 @@
+  input          clk,
+  input          rst_n,
+  input          test_mode,
+  input          handoff_valid,
+  input  [246:0] handoff_attempt,
+  input          handoff_grid,
+  input  [23:0]  handoff_cycles,
