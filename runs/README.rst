@@ -232,3 +232,13 @@ is the file named in its first column.
      - not run
      - not run
      - not run
+   * - ``release_1.2.rst`` (release 1.2)
+     - ``280617b``, clean clone, empty build
+     - release 1.0 rebuilt, ECO, GDS, full sign-off (``SIGNOFF PASS``, 31
+       checks), own checks, hand-off, release bars, CI
+     - +0.813
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 822,518
