@@ -20,6 +20,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/check.mk
 include eco/eco.mk
+include tools/power.mk
 
 # reference model and generated cases
 model-test:

@@ -242,3 +242,13 @@ is the file named in its first column.
      - 0
      - 0
      - 822,518
+   * - ``power_analysis.rst`` (release 1.2 power)
+     - sign-off run of ``280617b``
+     - sign-off power split by unit, clock gate, tree level and SRAM access,
+       and the workload on the RTL with a monitor
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
