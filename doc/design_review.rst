@@ -6,7 +6,9 @@ working concrete cases through it: area and pins against the floorplan,
 timing budgets, clock and power plans, and the design's own hazards. Each
 finding below gave a fix that is now in the specification. The last column
 names the test or run that covers it and its status at the commit named in
-the README.
+the README. Rows P1 to P11 cover the release 2.0 power plan (specification,
+Release 2.0 power changes), reviewed in the same way from the requirements
+and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +240,93 @@ the README.
        ``3`` and ``4``, ``make check-mutants`` (23 proofs),
        ``make check-discard-count``, bench runs ``clipping``, ``reset_fab``,
        ``stalls_even``, ``config``, ``runs/mutant_draws.rst``
+   * - P1
+     - A ``signoff/pending`` beside ``tb/pending`` stops every sign-off run,
+       CI's included, with an error.
+     - serious
+     - ``tb/pending`` is the only list of open items, and no
+       ``signoff/pending`` is kept.
+     - CI and ``make signoff`` with ``tb/pending`` as the only list
+   * - P2
+     - An open row fails ``--release``, so a power miss would turn a
+       signed-off block into one that cannot be handed over.
+     - serious
+     - Release 2.0 is cut only after ``SIGNOFF PASS`` and a passing
+       ``--release``. Otherwise the best layout lands as not signed off and
+       release 1.2 stays the hand-off.
+     - ``make signoff`` and ``signoff run --release`` from a clean checkout
+       (``runs/release_2.0.rst``)
+   * - P3
+     - Spare scan flops on no chain fail ``make check-scan`` and the
+       floorplan check.
+     - moderate
+     - Spare flops are placed before stitching and join the eight chains.
+     - ``make check-scan`` and ``make check-floorplan`` on the layout with
+       its spares
+   * - P4
+     - A power-built tree moves the mean insertion delay that the chip
+       balances its neighbours against, while the block's own sign-off still
+       passes.
+     - serious
+     - The tree's cells and aim are chosen so that the mean insertion delay
+       stays within 0.1 ns of release 1.2's, and the ``clk_fab`` delay
+       buffers stop before its mean passes that of ``clk_core``.
+     - both releases' ``clock_insertion.rst`` compared at every corner
+       (``runs/power_recovery.rst``)
+   * - P5
+     - Power-only enables bring mutants that the locked bench cannot see,
+       and the default draw follows the RTL's text.
+     - moderate
+     - The mutant check runs on each RTL change before its layout, and each
+       survivor in new logic gets a proof or a case.
+     - the sign-off's mutant check on each RTL change, ``make
+       check-mutants`` (``grid_landing``), ``runs/mutant_draws.rst``
+   * - P6
+     - The four enables of the first plan gate 528 flops, at most 2.3 mW even
+       if never clocked, so the 2.77 mW target rested on a tree rebuild with
+       no estimate, and the plan gave no estimate or order for any change.
+     - moderate
+     - Each change has an estimate from the analysis, the changes are
+       ordered by it, and the parser and fetch enables were added.
+     - ``runs/power_analysis.rst``, ``runs/power_recovery.rst``
+   * - P7
+     - A clock gate ahead of the sample registers delays the clock of port
+       registers that the chip times against, which the mean insertion
+       delay cannot show (32 of 8,114 sinks).
+     - moderate
+     - The sign-off's clock check holds every port register's arrival near
+       the mean, and the sample registers' arrival is compared with the rest.
+     - the sign-off's ``clocks`` check (port skew at every corner)
+   * - P8
+     - The plan gave no figure for the tree's transition aim, and routing and
+       extraction raise transitions after the tree is built.
+     - moderate
+     - The tree aims at 0.25 ns at the slow corner. The routed layout is
+       judged against 0.3 ns at the slow corner and 150 ps at the typical
+       one.
+     - the sign-off's ``electrical`` and ``clocks`` checks
+   * - P9
+     - Spare scan flops on the free-running tree cost about 4.4 uW each, a
+       flop on a chain cannot have all its inputs tied, and the sample
+       channel is an exclusive region.
+     - moderate
+     - Spare flops take their clock from gates with the enable tied low,
+       only their data and reset inputs are tied, and the channel spares sit
+       at the channel's mouth outside the region.
+     - ``make check-scan``, the sign-off's ``structure`` and ``power``
+       checks, ``doc/integration.rst``
+   * - P10
+     - If ``in_stream`` in the window enable were the root register's own
+       flag, the first PN chip of every segment would be lost.
+     - minor
+     - The enable uses the searcher's stream flag that the same edge shifts
+       into ``bcast_valid[0]``.
+     - all ten bench runs, bit-exact
+   * - P11
+     - The plan left out how small changes are measured, how power-only
+       mutants are answered, the power of delay buffers, the hand-off LEF,
+       the cell ceiling and the other mutant draws.
+     - minor
+     - The plan states each of them.
+     - ``runs/power_recovery.rst``, the hand-off manifest, the sign-off's
+       ``size`` check

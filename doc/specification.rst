@@ -836,6 +836,150 @@ proved equal to the RTL (``make equivalence-routed``), and the sign-off's
 ``frozen`` check holds the placement, pins, pin order and outline to those
 of the start.
 
+Release 2.0 power changes
+-------------------------
+
+Release 2.0 lowers the workload power of release 1.2 (18.27 mW at the typical
+corner) on a new layout with the same outline, pins and pin order. Every
+report, soft symbol and cycle count stays as it is, and the testbench and its
+ten cases are held fixed, so they judge function and give the activity of
+every power figure. Flops and the clock tree take 72% of release 1.2's power
+(``runs/power_analysis.rst``). A flop costs 37.4 fJ in each cycle in which
+its clock pin toggles, whether or not it changes, so the changes below stop
+clocks where no register changes, and build a tree that costs less to run.
+No SRAM access is wasted on the workload, so the SRAMs are left as they are.
+
+Enables
+~~~~~~~
+
+Each enable below is high in every cycle in which one of its registers must
+change. Where it is low, the registers behind it keep a value that no output
+reads until they are loaded again. The estimates are release 1.2's clock-pin
+energy of the registers in the cycles that the new enable closes, with the
+gated clock buffers below the gate, from the analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Release 1.2 enable
+     - Release 2.0 enable
+     - Reason
+     - Estimate (mW)
+   * - lane input register (``u_lane[k].u_input_gate``, 21 flops a lane)
+     - ``!stall``
+     - ``!stall && (valid || active)``
+     - the sample, code and flags are read only by the accumulator and the
+       dump register, both behind ``active``, which is the registered
+       ``valid`` of the load before, so the register stops one load after
+       ``valid`` falls, with ``active`` at 0
+     - 1.23
+   * - grid read data (``u_grid[g].u_grid_port.rdata``, 32 flops a grid)
+     - none
+     - a read in the cycle before (new flag ``read_landing``)
+     - the macro output changes only on a read (A_REN is ``~write``, and the
+       kit's model holds A_DOUT through a write), so the register keeps the
+       same word
+     - 0.31
+   * - PN and pass windows (``u_search.u_window_gate``, 54 flops)
+     - ``advance``
+     - ``advance && (in_stream || bcast_valid != 0)``
+     - ``in_stream`` is the searcher's stream flag that the same edge
+       shifts into ``bcast_valid[0]``. With no stream and no valid entry the
+       windows would shift zeros into ``valid``, ``first`` and ``last`` and
+       stale codes that no lane loads
+     - 0.23
+   * - command parser state and packet fields (``u_cmd.u_parser``, 29 flops)
+     - none
+     - ``flush || open || advance || complete || cut``
+     - the parser state changes only on these events
+     - 0.14
+   * - capture sample registers (``u_capture.sample0``, ``sample1``)
+     - none
+     - ``smp_valid``
+     - the slots read them only behind ``sample_valid``, which follows
+       ``smp_valid`` by one cycle
+     - 0.14
+   * - finger fetch path state (``u_finger.g_antenna[a].u_fetch``, 13 flops
+       each)
+     - none
+     - ``start || load_req || granted_now || read_valid``
+     - the path state changes only on these events
+     - 0.11
+   * - time load and its tag (``u_cmd.u_parser.time_load``, ``load_tag``)
+     - none
+     - ``load_accept || time_taken``
+     - the load changes only on these events
+     - 0.04
+
+Every new gate is the scan clock gate of the other units, open while
+``scan_mode`` is 1, so every flop still shifts in scan mode. The sample
+registers are port registers, and the sign-off's clock check holds their
+clock arrival within its bound of the mean. The ``stall`` and lane-valid
+enables keep their one-cycle budget over the lane band.
+
+A mutant that holds one of these enables at 1 gives back release 1.2's
+logic, so no run can catch it. Such survivors, and any other survivor in the
+new logic, get a proof in ``make check-mutants`` that the registers keep
+every value that an output reads, or a new case where a run can show them.
+The mutant check runs on each RTL change before its layout, and the draws
+with ``--seed 2``, ``3`` and ``4`` run again on the final RTL.
+
+Clock tree
+~~~~~~~~~~
+
+The release 1.2 tree aimed at a 0.12 ns transition at the register pins and
+started each gated branch with ``sg13g2_buf_16``, so 155 buffers above every
+gate took 2.22 mW and 1,438 below them another 2.19 mW. Release 2.0 builds
+the tree under the trunk from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, starts each branch with ``sg13g2_buf_8``, keeps at most
+eight sinks a leaf (the cells' fanout limit), and aims at 0.2 ns at the slow
+corner, two thirds of the 0.3 ns clock limit. The sign-off's clock check
+bounds the clock pins at 150 ps at the typical corner as well. The mean
+insertion delay of ``clk_core`` and ``clk_fab`` must stay within 0.1 ns of
+release 1.2's at each corner (``clock_insertion.rst``), because the chip
+balances its neighbouring registers against it. The aim sets the insertion
+delay as well as the power, and 0.2 ns gives both. Delay buffers at the
+``clk_fab`` port balance it against ``clk_core``, and stop before its mean
+passes that of ``clk_core`` at the placement estimate, because routing
+shortens the spread ``clk_core`` tree more than the lumped delay at the port.
+The power of every buffer is in the figures. The skew limit of 0.6 ns is
+unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The new layout places spare cells for metal-only changes after the release
+(``flow/spares.tcl``, list in ``doc/integration.rst``). Each of 44 clusters
+holds an inverter, a NAND2, a NOR2, a MUX2 and a scan flop, with a tie-low
+cell on the gate inputs and a tie-high cell on the flop's data and reset
+inputs. There are 24 clusters in the lane band, 4 at the mouth of the sample
+channel (outside its exclusive region) and 16 over the finger engine. The
+spare flops are clocked through six clock gates whose enable is tied low, so
+they stop in functional use, shift in scan mode, and join the eight chains,
+which stay within one flop of each other. A metal-only change reties a
+gate's enable or moves a flop's clock to a working net.
+
+Measurement
+~~~~~~~~~~~
+
+Each change is measured by the sign-off's power check on a layout with the
+same floorplan and settings that lacks only that change, or in a group whose
+members are estimated apart. The enables are measured as one group against
+the release 1.2 RTL on the same flow, because each is smaller than the
+0.18 mW that two layouts of the same RTL can differ by. The tree is measured
+against the release 1.2 tree on the same RTL. The spare cells are counted
+in the figures and against the cell ceiling.
+
+What stays
+~~~~~~~~~~
+
+The period of 8.477 ns at the slow corner with 5% OCV and 0.25 ns
+uncertainty, 18 lanes and every unit and memory at full size, full scan in
+eight balanced chains, the resets, the outline, the pins and pin order, and
+the mutant bars of the default draw. The hand-off LEF differs from release
+1.2's only in its obstructions.
+
 References
 ----------
 
