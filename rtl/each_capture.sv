@@ -23,14 +23,29 @@ module each_capture (
   logic        sample_valid;
   logic [15:0] sample0;
   logic [15:0] sample1;
+  logic        sample_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= smp_valid;
+    end
+  end
+
+  // samples are read only behind sample_valid, so they load only with smp_valid
+  each_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (smp_valid),
+    .test_enable (test_mode),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample0 <= '0;
       sample1 <= '0;
     end else begin
-      sample_valid <= smp_valid;
       sample0 <= {smp_ant0_q, smp_ant0_i};
       sample1 <= {smp_ant1_q, smp_ant1_i};
     end

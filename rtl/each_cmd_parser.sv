@@ -232,7 +232,16 @@ module each_cmd_parser
   assign cmd_word_ready = take;
 
   // parser state
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic packet_clk;
+
+  each_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (flush || open || advance || complete || cut),
+    .test_enable (test_mode),
+    .gclk        (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= HEADER;
       opcode <= '0;
@@ -392,7 +401,16 @@ module each_cmd_parser
 
   assign load_accept = complete && opcode == CMD_TIME && !odd && idle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic load_clk;
+
+  each_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_accept || time_taken),
+    .test_enable (test_mode),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       time_load <= 1'b0;
       load_tag <= '0;

@@ -73,7 +73,17 @@ module each_finger_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // path state
+  logic state_gclk;
+
+  each_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (start || load_req || granted_now || read_valid),
+    .test_enable (test_mode),
+    .gclk        (state_gclk)
+  );
+
+  always_ff @(posedge state_gclk or negedge rst_n) begin
     if (!rst_n) begin
       todo <= 4'd0;
       granted <= 4'd0;

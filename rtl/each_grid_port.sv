@@ -1,6 +1,7 @@
 module each_grid_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        energy_req,
   input  logic        energy_write,
   input  logic [8:0]  energy_addr,
@@ -29,9 +30,28 @@ module each_grid_port (
     .rdata  (macro_rdata)
   );
 
-  // The macro output holds between reads and through writes, so this
-  // register loads every cycle and needs no enable.
+  // read-data register
+  // The macro output holds between reads and through writes, so the register
+  // loads only in the cycle after a read and holds the same word as the macro.
+  logic read_landing;
+  logic rdata_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_landing <= 1'b0;
+    end else begin
+      read_landing <= enable && !write;
+    end
+  end
+
+  each_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read_landing),
+    .test_enable (test_mode),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
     end else begin

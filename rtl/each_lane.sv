@@ -33,9 +33,11 @@ module each_lane #(
 
   assign sample = ant ? chip1[16*PHASE +: 16] : chip0[16*PHASE +: 16];
 
+  // the input register runs only while the lane's window or its last entry
+  // is in flight, so an idle lane keeps its despread and accumulate inputs still
   each_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (!stall),
+    .enable      (!stall && (valid || active)),
     .test_enable (test_mode),
     .gclk        (input_clk)
   );

@@ -396,9 +396,10 @@ module each_search
   // pn and pass windows, entry j for lane pair j
   logic window_clk;
 
+  // the windows shift while a stream runs and until its last entry has left
   each_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance && (in_stream || bcast_valid != '0)),
     .test_enable (test_mode),
     .gclk        (window_clk)
   );

@@ -384,6 +384,7 @@ module revelstoke_each
     each_grid_port u_grid_port (
       .clk          (clk_core),
       .rst_n        (core_rst_n),
+      .test_mode    (scan_mode),
       .energy_req   (energy_grid_req[g]),
       .energy_write (energy_grid_write[g]),
       .energy_addr  (energy_grid_addr[g]),
