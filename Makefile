@@ -13,13 +13,12 @@ export PDK_ROOT
 
 all: place
 
-# checks and hand-off read the routed layout of the release 1.1 ECO
-ROUTED_DIR := $(BUILD)/eco
+# checks and hand-off read the routed layout of the flow
+ROUTED_DIR := $(BUILD)/layout
 
 include tools/tools.mk
 include flow/flow.mk
 include tools/check.mk
-include eco/eco.mk
 include tools/power.mk
 
 # reference model and generated cases
@@ -44,10 +43,10 @@ test ci: model-test
 # floorplan rules on the final layout, against the floorplan of its start
 check-final: $(ROUTED_DIR)/final.def
 	python3 scripts/check_floorplan.py --limits signoff/$(TOP).limits.toml \
-	  --floorplan $(RELEASE_1_0_SOURCE)/build/layout/2_scan.def --placed $(ROUTED_DIR)/final.def --settings flow/settings.tcl
+	  --floorplan $(LAYOUT_DIR)/2_scan.def --placed $(ROUTED_DIR)/final.def --settings flow/settings.tcl
 
 # everything from a clean checkout to GDS, the whole sign-off, then the own checks
-signoff: eco-gds
+signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
 	$(MAKE) check-reset check-chip-time check-clip-count check-discard-count check-link check-mutants check-skew check-final

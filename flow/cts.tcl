@@ -46,16 +46,20 @@ detailed_placement
 
 # trees under the trunk, and clk_fab for the link
 # The tree aims at its own sink slew, because it would otherwise take the
-# constraints' clock limit as its aim and build a softer tree.
+# constraints' clock limit as its aim and build a softer tree. Its root cell
+# also starts the branch behind every clock gate, so it is kept small.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -sink_clustering_size $clock_fanout \
+clock_tree_synthesis -root_buf $clock_branch_root_cell -buf_list $clock_cells -sink_clustering_size $clock_fanout \
   -max_skew $clock_tree_skew -max_slew $clock_sink_slew
 report_cts -out_file $layout_dir/reports/cts.rpt
 set_propagated_clock [all_clocks]
 
 # clk_fab is balanced against clk_core at the slow corner, because both
 # carry the one tester clock in shift mode and paths between them then
-# keep their hold checks. Delay buffers go ahead of its tree, at the port.
+# keep their hold checks. Delay buffers go ahead of its tree, at the port,
+# while one more keeps its mean at or below that of clk_core, because the
+# estimate reads the lumped delay at the port about right and the spread
+# tree of clk_core 0.1 ns long.
 proc mean_latency {clock corner} {
   set total 0.0
   set count 0
@@ -78,7 +82,7 @@ set port_at [list [expr {[um [$port_box xMin]] + 10}] [um [$port_box yMin]]]
 set delays 0
 while {$delays < $balance_limit} {
   set gap [expr {$core_latency - [mean_latency clk_fab slow]}]
-  if {$gap < $balance_step / 2} { break }
+  if {$gap < $balance_step} { break }
   set delay [insert_buffer -net [[$fab_port getNet] getName] -buffer_cell $balance_cell -location $port_at \
     -buffer_name clk_fab_delay -net_name clk_fab_delayed]
   $delay setDoNotTouch 1

@@ -21,4 +21,6 @@ puts [format "place: cells %.0f um2 in %.0f um2 of rows, density %.2f" $cell_are
 
 global_placement -timing_driven -density $density
 
+source [file join [file dirname [info script]] spares.tcl]
+
 save_stage 5_place

@@ -68,6 +68,16 @@ set sram_strap_pitch 15.0
 # placement
 set place_density_margin 0.15
 
+# spare cells: columns and rows of clusters in the lane band and the finger
+# area, clusters at the mouth of the sample channel, flops a stopped gate
+set spare_cells {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_grid_lane {12 2}
+set spare_channel 4
+set spare_grid_finger {4 4}
+set spare_gate_fanout 8
+set tie_low sg13g2_tielo
+
 # repair
 # Transitions are repaired to 80% of the limits, because detailed routing
 # lengthens some nets after the last repair on the global routes, and the
@@ -78,10 +88,11 @@ set hold_margin 0.1
 
 # clock tree
 set clock_root_cell sg13g2_buf_16
-set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_branch_root_cell sg13g2_buf_8
+set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_fanout 8
 set clock_tree_skew 0.3
-set clock_sink_slew 0.12
+set clock_sink_slew 0.2
 set balance_cell sg13g2_buf_2
 set balance_step 0.1
 set balance_limit 24

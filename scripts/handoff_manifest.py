@@ -25,12 +25,22 @@ def read_manifest(path):
     return {name: digest for name, _, digest in rows}
 
 
+def lef_parts(path):
+    """The LEF without its obstructions, and the obstructions alone."""
+    text = open(path).read()
+    match = re.search(r"^  OBS\n.*?^  END\n", text, re.M | re.S)
+    if not match:
+        raise ValueError(f"no OBS section found in {path}")
+    return text[:match.start()] + text[match.end():], match.group(0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
     parser.add_argument("--out", required=True, help="manifest to write (reStructuredText)")
     parser.add_argument("--compare", help="manifest of an earlier release, whose views are compared by SHA-256")
     parser.add_argument("--release", default="the earlier release", help="name of that release in the table")
+    parser.add_argument("--compare-lef", help="LEF of the earlier release, compared outside and inside its obstructions")
     args = parser.parse_args()
     earlier = read_manifest(args.compare) if args.compare else None
 
@@ -77,6 +87,22 @@ def main():
         if gone:
             print(f"views of {args.release} missing here: {' '.join(gone)}")
             return 1
+    if args.compare_lef:
+        lef = [name for name in names if name.endswith(".lef")]
+        if len(lef) != 1:
+            print(f"expected one LEF in {args.handoff}, found {len(lef)}")
+            return 1
+        new_rest, new_obstructions = lef_parts(os.path.join(args.handoff, lef[0]))
+        old_rest, old_obstructions = lef_parts(args.compare_lef)
+        rest = "identical" if new_rest == old_rest else "different"
+        obstructions = "identical" if new_obstructions == old_obstructions else "different"
+        lines += [
+            "",
+            f"``{lef[0]}`` against the LEF of {args.release}: outside its OBS section",
+            f"(outline, site, pins with their shapes, layers and order) {rest}, and",
+            f"its OBS section {obstructions}.",
+        ]
+        print(f"LEF against {args.release}: {rest} outside the obstructions, obstructions {obstructions}")
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     print(f"manifest of {len(names)} views in {args.out}")

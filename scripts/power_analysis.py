@@ -219,6 +219,7 @@ UNITS = [
     "capture",
     "finger engine",
     "link, command and resets",
+    "spare cells",
     "clock tree shared above the gates",
 ]
 SHARED = UNITS[-1]
@@ -242,6 +243,7 @@ UNIT_PREFIXES = [
     ("u_core_reset.", "link, command and resets"),
     ("u_fab_reset.", "link, command and resets"),
     ("scan_lockup", "link, command and resets"),
+    ("spare_", "spare cells"),
 ]
 PORT_UNITS = [
     ("sym_", "finger engine"),
@@ -375,6 +377,9 @@ def assign_units(netlist, tree):
     for cell, master in netlist.cells.items():
         if cell in unit or cell in tree.node:
             continue
+        if cell.startswith("spare_"):
+            unit[cell] = "spare cells"
+            continue
         bits = 0
         for net in outputs[cell]:
             bits |= reach.get(net, 0)
@@ -451,13 +456,13 @@ class WatchPlan:
         self.groups = []
         bits_of = {}
         for sink, node in tree.sinks.items():
-            if cell_kind(netlist.cells[sink]) != "flop" or sink.startswith("scan_lockup"):
+            if cell_kind(netlist.cells[sink]) != "flop" or sink.startswith(("scan_lockup", "spare_")):
                 continue
             signal, bit = rtl_bit(sink)
             bits_of[sink] = (signal, bit)
             width = self.signals.get(signal, 0)
             self.signals[signal] = max(width, (bit or 0) + 1)
-        for gate in sorted(cell for cell, node in tree.node.items() if node["kind"] == "gate"):
+        for gate in sorted(cell for cell, node in tree.node.items() if node["kind"] == "gate" and not cell.startswith("spare_")):
             flops = [sink for sink in tree.below[gate][0] if sink in bits_of]
             self.add("gate", gate, tree.node[gate]["root"], gate.removesuffix(".u_cell") + ".enable", flops, bits_of)
         ungated = collections.defaultdict(list)

@@ -1,109 +1,19 @@
 include = "signoff/revelstoke_each.limits.toml"
 design = "design.json"
 
-# release 1.1: the synthesis of its RTL, and the routed layout of release 1.0
-# with the ECO that adds the clipped-symbol count
+# the synthesized netlist and the routed layout of the flow
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/revelstoke_each.v"
-def = "build/eco/final.def"
-gds = "build/eco/revelstoke_each.gds"
+def = "$layout/final.def"
+gds = "$layout/revelstoke_each.gds"
 
-[frozen]
-start = "build/release_1.0/source/build/layout/final.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-except = [
-  "_33416_",
-  "_33431_",
-  "_33454_",
-  "_33455_",
-  "_33492_",
-  "_33493_",
-  "_33494_",
-  "_33495_",
-  "_33497_",
-  "_33498_",
-  "_33499_",
-  "_33500_",
-  "_33501_",
-  "_33504_",
-  "_33505_",
-  "_33506_",
-  "_33507_",
-  "_33509_",
-  "_33510_",
-  "_33511_",
-  "_33512_",
-  "_33513_",
-  "_33514_",
-  "_33515_",
-  "_33516_",
-  "_33519_",
-  "_33520_",
-  "_33521_",
-  "_33522_",
-  "_33523_",
-  "_33524_",
-  "_33525_",
-  "_33526_",
-  "_33527_",
-  "_33528_",
-  "_33529_",
-  "_33530_",
-  "_33531_",
-  "_33534_",
-  "_33535_",
-  "_33536_",
-  "_33537_",
-  "_33538_",
-  "_33539_",
-  "_33540_",
-  "_33541_",
-  "_33543_",
-  "_33544_",
-  "_33545_",
-  "_33546_",
-  "_33547_",
-  "_33549_",
-  "_33550_",
-  "_33551_",
-  "_33552_",
-  "_33553_",
-  "_33554_",
-  "_33555_",
-  "_33557_",
-  "_33558_",
-  "_33559_",
-  "_33560_",
-  "rebuffer10",
-  "rebuffer11",
-  "rebuffer3647",
-  "rebuffer3686",
-  "rebuffer3690",
-  "rebuffer3928",
-  "rebuffer3929",
-  "rebuffer3930",
-  "rebuffer4",
-  "rebuffer5",
-  "rebuffer6",
-  "rebuffer6222",
-  "rebuffer6618",
-  "rebuffer7",
-  "rebuffer8",
-  "rebuffer9",
-  "remap8668",
-  "remap8669",
-  "remap8670",
-]
-reason = "cells of the old payload logic of report word bits 16 to 30, and the buffers that drove it, which the ECO leaves without loads and removes (build/eco/changes.txt)"
-
-# the ECO keeps every cell of release 1.0 in place and stays small
+# power on the workload, 15% below release 1.2's 18.27 mW
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 500
+figure = "power_mw"
+max = 15.5
 
 # the full rule set takes over an hour on a die of this size
 [decks]

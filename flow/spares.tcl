@@ -1,0 +1,145 @@
+# spare cells for metal-only changes
+# Each cluster holds one of every spare gate and a scan flop, with a tie cell
+# of each kind for the gate inputs and the flop's reset. The flop holds its
+# own output, because a flop with a tied data input counts as a constant in
+# timing and leaves the next flop's scan input untimed. The flops of a group
+# of clusters take their clock from a clock gate whose enable is tied low, so
+# that they stop in functional use and still shift in scan mode. Stitching
+# puts them on the chains like any other flop.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc spare_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {int($x * $::units)}] [expr {int($y * $::units)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc spare_net {name} {
+  return [odb::dbNet_create $::block $name]
+}
+
+# cluster places in the lane band, at the mouth of the sample channel and
+# over the finger engine
+set band_x0 [um [$core xMax]]
+set band_x1 [um [$core xMin]]
+set band_y0 [um [$core yMax]]
+set band_y1 [um [$core yMin]]
+set channel_x0 0
+set channel_x1 0
+set channel_y0 0
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    if {[string match lane_* [$region getName]]} {
+      set band_x0 [expr {min($band_x0, [um [$box xMin]])}]
+      set band_x1 [expr {max($band_x1, [um [$box xMax]])}]
+      set band_y0 [expr {min($band_y0, [um [$box yMin]])}]
+      set band_y1 [expr {max($band_y1, [um [$box yMax]])}]
+    } elseif {[$region getName] eq "sample_channel"} {
+      set channel_x0 [um [$box xMin]]
+      set channel_x1 [um [$box xMax]]
+      set channel_y0 [um [$box yMin]]
+    }
+  }
+}
+if {$band_x0 >= $band_x1 || $channel_x1 <= $channel_x0} {
+  error "spares: the lane band or the sample channel was not found"
+}
+
+set finger_xs {}
+set finger_ys {}
+foreach inst [$block getInsts] {
+  if {[string match u_finger.* [plain_name $inst]]} {
+    set box [$inst getBBox]
+    lappend finger_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    lappend finger_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  }
+}
+if {[llength $finger_xs] == 0} { error "spares: no finger engine cell was found" }
+set finger_xs [lsort -real $finger_xs]
+set finger_ys [lsort -real $finger_ys]
+set count [llength $finger_xs]
+set finger_x0 [lindex $finger_xs [expr {$count / 10}]]
+set finger_x1 [lindex $finger_xs [expr {$count * 9 / 10}]]
+set finger_y0 [lindex $finger_ys [expr {$count / 10}]]
+set finger_y1 [lindex $finger_ys [expr {$count * 9 / 10}]]
+
+set places {}
+lassign $spare_grid_lane columns rows
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend places [list lane [expr {$band_x0 + ($column + 0.5) * ($band_x1 - $band_x0) / $columns}] \
+      [expr {$band_y0 + ($row + 0.5) * ($band_y1 - $band_y0) / $rows}]]
+  }
+}
+for {set column 0} {$column < $spare_channel} {incr column} {
+  lappend places [list channel [expr {$channel_x0 + ($column + 0.5) * ($channel_x1 - $channel_x0) / $spare_channel}] \
+    [expr {($band_y1 + $channel_y0) / 2}]]
+}
+lassign $spare_grid_finger columns rows
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend places [list finger [expr {$finger_x0 + ($column + 0.5) * ($finger_x1 - $finger_x0) / $columns}] \
+      [expr {$finger_y0 + ($row + 0.5) * ($finger_y1 - $finger_y0) / $rows}]]
+  }
+}
+
+# clusters
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set clock [[$block findBTerm clk_core] getNet]
+set flops {}
+set index 0
+foreach place $places {
+  lassign $place area x y
+  set name spare_${area}_$index
+  set low [spare_net ${name}_low]
+  set high [spare_net ${name}_high]
+  set tie [spare_cell $tie_low ${name}_tie_low $x $y]
+  [$tie findITerm L_LO] connect $low
+  set tie [spare_cell $tie_high ${name}_tie_high $x $y]
+  [$tie findITerm L_HI] connect $high
+  foreach master $spare_cells {
+    set inst [spare_cell $master ${name}_[string map {sg13g2_ {}} $master] $x $y]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $low }
+    }
+    $inst setDoNotTouch 1
+  }
+  set flop [spare_cell $spare_flop ${name}_flop $x $y]
+  set hold [spare_net ${name}_flop_q]
+  [$flop findITerm Q] connect $hold
+  [$flop findITerm D] connect $hold
+  [$flop findITerm RESET_B] connect $high
+  [$flop findITerm SCE] connect [[$block findBTerm scan_en] getNet]
+  lappend flops [list $flop $x $y]
+  foreach net [list $low $high] { $net setDoNotTouch 1 }
+  foreach inst [list ${name}_tie_low ${name}_tie_high] { [$block findInst $inst] setDoNotTouch 1 }
+  incr index
+}
+
+# one stopped clock gate for each group of flops
+set gates 0
+for {set first 0} {$first < [llength $flops]} {incr first $spare_gate_fanout} {
+  set group [lrange $flops $first [expr {$first + $spare_gate_fanout - 1}]]
+  set x [expr {[::tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / [llength $group]}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap flop $group { lindex $flop 2 }]] / [llength $group]}]
+  set name spare_clock_$gates
+  set gate [spare_cell $clock_gate ${name}_gate $x $y]
+  set low [spare_net ${name}_low]
+  set tie [spare_cell $tie_low ${name}_tie_low $x $y]
+  [$tie findITerm L_LO] connect $low
+  [$gate findITerm GATE] connect $low
+  $tie setDoNotTouch 1
+  $low setDoNotTouch 1
+  [$gate findITerm SCE] connect $scan_mode
+  [$gate findITerm CLK] connect $clock
+  set gated [spare_net $name]
+  [$gate findITerm GCLK] connect $gated
+  foreach flop $group { [[lindex $flop 0] findITerm CLK] connect $gated }
+  incr gates
+}
+puts [format "spares: %d clusters of %s and %s, %d stopped clock gates" \
+  [llength $places] [join $spare_cells ", "] $spare_flop $gates]
