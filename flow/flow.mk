@@ -381,3 +381,11 @@ runs/handoff_manifest.rst: scripts/handoff_manifest.py runs/handoff_manifest_1.2
 handoff-manifest: runs/handoff_manifest.rst
 
 .PHONY: handoff-manifest
+
+# spare cells of the routed layout by cluster and clock gate, for the integration notes
+doc/spares.rst: scripts/spare_listing.py $(ROUTED_DIR)/final.def
+	$(PYTHON) scripts/spare_listing.py --def $(ROUTED_DIR)/final.def --out $@
+
+spare-listing: doc/spares.rst
+
+.PHONY: spare-listing

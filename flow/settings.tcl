@@ -69,13 +69,14 @@ set sram_strap_pitch 15.0
 set place_density_margin 0.15
 
 # spare cells: columns and rows of clusters in the lane band and the finger
-# area, clusters at the mouth of the sample channel, flops a stopped gate
+# area, clusters at the mouth of the sample channel, and the gates whose
+# branches clock the spare flops (open in 4% of the workload's cycles or less)
 set spare_cells {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1}
 set spare_flop sg13g2_sdfrbpq_1
 set spare_grid_lane {12 2}
 set spare_channel 4
 set spare_grid_finger {4 4}
-set spare_gate_fanout 8
+set spare_clock_gates {u_lane*.u_lane.u_dump_gate.u_cell u_capture.g_slot*.u_gate.u_cell u_finger.g_bank*.u_gate.u_cell}
 set tie_low sg13g2_tielo
 
 # repair

@@ -2,10 +2,12 @@
 # Each cluster holds one of every spare gate and a scan flop, with a tie cell
 # of each kind for the gate inputs and the flop's reset. The flop holds its
 # own output, because a flop with a tied data input counts as a constant in
-# timing and leaves the next flop's scan input untimed. The flops of a group
-# of clusters take their clock from a clock gate whose enable is tied low, so
-# that they stop in functional use and still shift in scan mode. Stitching
-# puts them on the chains like any other flop.
+# timing and leaves the next flop's scan input untimed. Each flop takes its
+# clock from the branch of the nearest gate that is rarely open, so that it
+# costs almost no clock power and still shifts in scan mode. A gate with its
+# enable tied low would be simpler, but the timer then reads its output as a
+# constant in scan mode too and leaves the chain behind the flop untimed.
+# Stitching puts the flops on the chains like any other flop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -88,8 +90,6 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # clusters
-set scan_mode [[$block findBTerm scan_mode] getNet]
-set clock [[$block findBTerm clk_core] getNet]
 set flops {}
 set index 0
 foreach place $places {
@@ -120,26 +120,33 @@ foreach place $places {
   incr index
 }
 
-# one stopped clock gate for each group of flops
-set gates 0
-for {set first 0} {$first < [llength $flops]} {incr first $spare_gate_fanout} {
-  set group [lrange $flops $first [expr {$first + $spare_gate_fanout - 1}]]
-  set x [expr {[::tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / [llength $group]}]
-  set y [expr {[::tcl::mathop::+ {*}[lmap flop $group { lindex $flop 2 }]] / [llength $group]}]
-  set name spare_clock_$gates
-  set gate [spare_cell $clock_gate ${name}_gate $x $y]
-  set low [spare_net ${name}_low]
-  set tie [spare_cell $tie_low ${name}_tie_low $x $y]
-  [$tie findITerm L_LO] connect $low
-  [$gate findITerm GATE] connect $low
-  $tie setDoNotTouch 1
-  $low setDoNotTouch 1
-  [$gate findITerm SCE] connect $scan_mode
-  [$gate findITerm CLK] connect $clock
-  set gated [spare_net $name]
-  [$gate findITerm GCLK] connect $gated
-  foreach flop $group { [[lindex $flop 0] findITerm CLK] connect $gated }
-  incr gates
+# each flop on the branch of the nearest clock gate that is rarely open
+set branches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate} { continue }
+  foreach pattern $spare_clock_gates {
+    if {[string match $pattern [plain_name $inst]]} {
+      set box [$inst getBBox]
+      lappend branches [list [[$inst findITerm GCLK] getNet] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+      break
+    }
+  }
 }
-puts [format "spares: %d clusters of %s and %s, %d stopped clock gates" \
-  [llength $places] [join $spare_cells ", "] $spare_flop $gates]
+if {[llength $branches] == 0} { error "spares: no clock gate matches $spare_clock_gates" }
+foreach flop $flops {
+  lassign $flop inst x y
+  set best ""
+  set best_distance 1e9
+  foreach branch $branches {
+    lassign $branch net branch_x branch_y
+    set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm CLK] connect $best
+}
+puts [format "spares: %d clusters of %s and %s, flops on %d gated branches" \
+  [llength $places] [join $spare_cells ", "] $spare_flop [llength $branches]]
