@@ -19,7 +19,7 @@ LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --thre
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_PROOFS := forward gap group drain energy lane finger_step search_prime search_load search_count search_dump \
   lane_sign grid_energy grid_peak grid_owner link_resets link_stage peak_count gate_test search_pass search_grid \
-  energy_write lane_active grid_landing cmd_handoff grid_write
+  energy_write lane_active grid_landing cmd_handoff grid_write report_index
 WATCH_BAD_RTL := $(MUTANT_DIR)/watch_bad_rtl
 WATCH_SIM = poppy sim --top revelstoke_each_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 --threads 1 --build-threads 4
 BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
