@@ -25,17 +25,11 @@ proc read_corner_libraries {names} {
 }
 
 # register and sram clock pins of a clock, clock gates aside
-# Spare flops sit behind clock gates whose enable is tied low, so no
-# functional clock reaches them and they are left out.
-proc spare_pin {pin} {
-  return [string match spare_* [get_full_name [get_cells -of_objects $pin]]]
-}
-
 proc clock_sinks {clock} {
   global clock_gate
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne $clock_gate && ![spare_pin $pin]} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $clock_gate} {
       lappend sinks $pin
     }
   }
@@ -58,7 +52,7 @@ proc flop_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master ni $sram_cells && $master ne $clock_gate && ![spare_pin $pin]} {
+    if {$master ni $sram_cells && $master ne $clock_gate} {
       lappend pins $pin
     }
   }

@@ -14,16 +14,11 @@ if {$::env(SKEW_PARASITICS) eq "routed"} {
   estimate_parasitics -placement
 }
 
-# register and sram clock pins, clock gates and the stopped spare flops aside
+# register and sram clock pins, clock gates aside
 set sinks {}
-set spares 0
 foreach pin [all_registers -clock $clock_name -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match spare_* [get_full_name $cell]]} {
-    incr spares
-  } elseif {[get_property $cell ref_name] ne $clock_gate} {
-    lappend sinks $pin
-  }
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master ne $clock_gate} { lappend sinks $pin }
 }
 set sram_pins [lmap pin $sinks {
   expr {[get_property [get_cells -of_objects $pin] ref_name] in $sram_cells ? $pin : [continue]}
@@ -51,8 +46,7 @@ foreach corner {slow fast} {
   set verdict [expr {$skew <= $limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} { set failed 1 }
   set lines [list \
-    [format "%s %s corner %s: %d sinks, %d of them sram clock pins, %d spare flops left out" $verdict $clock_name \
-      $corner [llength $sinks] [llength $sram_pins] $spares] \
+    [format "%s %s corner %s: %d sinks, %d of them sram clock pins" $verdict $clock_name $corner [llength $sinks] [llength $sram_pins]] \
     [format "  earliest %.3f ns at %s" $earliest $earliest_pin] \
     [format "  latest   %.3f ns at %s" $latest $latest_pin] \
     [format "  skew     %.3f ns, limit %.3f ns" $skew $limit]]
