@@ -70,6 +70,16 @@ text = ["cycle_count != '1"]
 reason = "a segment ends about 15,000 cycles after its first read, so the count never reaches the saturation at 2^24 - 1 that the interface requires"
 
 [[coverage.exclude]]
+module = "each_cmd_parser"
+text = ["else if (complete || cut)"]
+reason = "the parser state's clock gate opens only with flush, open, advance, complete or cut, so the register never takes a clock with none of them true and the arm's implicit else cannot run"
+
+[[coverage.exclude]]
+module = "each_cmd_parser"
+text = ["else if (time_taken)"]
+reason = "the time load's clock gate opens only with load_accept or time_taken, so the register never takes a clock with neither true and the arm's implicit else cannot run"
+
+[[coverage.exclude]]
 module = "each_finger"
 text = ["default: begin"]
 reason = "the engine state register holds one of the seven codes of its enumeration, so no input reaches the default arm of the sequencer"
