@@ -1,40 +1,8 @@
 module grid_write_proof (
-  input         clk,
-  input         rst_n,
-  input         test_mode,
-  input         energy_req,
-  input         energy_write,
-  input  [8:0]  energy_addr,
-  input  [31:0] energy_wdata,
-  input         peak_req,
-  input  [8:0]  peak_addr
+`include "grid_ports.svh"
 );
 
-  wire [31:0] rdata;
-  wire [31:0] macro_rdata;
-  wire        read_landing;
-
-  each_grid_port dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .energy_req   (energy_req),
-    .energy_write (energy_write),
-    .energy_addr  (energy_addr),
-    .energy_wdata (energy_wdata),
-    .peak_req     (peak_req),
-    .peak_addr    (peak_addr),
-    .rdata        (rdata),
-    .macro_rdata  (macro_rdata),
-    .read_landing (read_landing)
-  );
-
-`include "start_reset.svh"
-
-  always @* begin
-    assume (!test_mode);
-    assume (!(energy_req && peak_req));
-  end
+`include "grid_port.svh"
 
   // The port as the mutant builds it, with 'write' stuck at 0 in A_REN: the
   // macro then also reads during a write and returns the written word, and
