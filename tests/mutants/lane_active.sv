@@ -11,16 +11,7 @@ module lane_active_proof (
 
   // the core reset reaches the lanes through its synchronizer, and the bad
   // run takes it straight from the pin instead, and must fail
-`ifdef PIN_RESET
-  assign rst_n = rst_pin_n;
-`else
-  each_reset_sync u_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_pin_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_n)
-  );
-`endif
+`include "core_reset.svh"
 
   // read with PHASE 0, as lane 12
   each_lane dut (
