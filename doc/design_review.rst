@@ -330,3 +330,18 @@ and the plan alone.
      - The plan states each of them.
      - ``runs/power_recovery.rst``, the hand-off manifest, the sign-off's
        ``size`` check
+   * - R21
+     - Release 1.2 drew 18.27 mW on the workload, 72% of it in flops and the
+       clock tree, with registers clocked in cycles in which they do not
+       change (the lane input registers in 99.9% of the cycles, changing in
+       53.5%) and a tree of ``sg13g2_buf_16`` behind every gate.
+     - moderate
+     - Clock enables where no register changes, a tree of small buffers
+       within 0.1 ns of release 1.2's insertion delay, spare cells, release
+       2.0 on a new layout with the outline and pins of release 1.2
+       (specification, Release 2.0 power changes).
+     - the sign-off's power check and ``power_mw`` goal (15.09 mW against
+       15.5), ``runs/power_analysis.rst``, ``runs/power_recovery.rst``, the
+       mutant check on each RTL change and draws 2 to 4, ``make
+       check-mutants``, both releases' ``clock_insertion.rst``, the hand-off
+       manifest

@@ -6,43 +6,68 @@ sector. Each copy is one hard block with its own four SRAMs, placed between
 the downconverter on its north edge and the channel decoder on its south
 edge. This note lists what the chip top must provide and what it receives.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds the clipped-symbol count of the status report as an ECO on
-the routed layout of release 1.0. Every cell of release 1.0 stays in place,
-and the outline, pins and supply pins are unchanged, so the chip's floorplan,
-its routing over the block and its power grid stay as they were. The chip must
-take up the views that changed:
+Release 2.0 lowers the block's workload power from 18.27 mW to 15.09 mW
+with clock enables and a new clock tree, on a new layout. The outline, the
+signal pins with their layers and order, and the supply pins are those of
+release 1.2, so the chip's floorplan, its routing over the block and its
+power grid stay as they were. Every view but the pin order and the supply
+pins changes:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Against release 1.0
+     - Against release 1.2
      - What the chip does
-   * - ``revelstoke_each.lef``, ``pin_order.txt``,
-       ``revelstoke_each_supply_pins.txt``
+   * - ``pin_order.txt``, ``revelstoke_each_supply_pins.txt``
      - identical
      - nothing
+   * - ``revelstoke_each.lef``
+     - outline, site, pins with their shapes, layers and order identical,
+       obstructions identical; the pins' antenna figures, which follow the
+       wiring behind each pin, changed
+     - replace it, and run the chip's antenna check with it
    * - ``revelstoke_each.gds``, ``revelstoke_each.v``, SPEF of each corner
-     - changed (225 cells added, 81 removed, 662 nets routed again)
+     - changed (new placement and routing)
      - replace them in the GDS merge, LVS and flat timing
-   * - ``revelstoke_each_<corner>.lib``
-     - changed
-     - replace them; the arcs move by a few picoseconds
-   * - ``func_<corner>.sdc``, ``shift_<corner>.sdc``, ``clock_insertion.rst``
-     - changed: the mean ``clk_core`` insertion delay rises by 1 ps at the
-       slow and fast corners and by 2 ps at the typical one, and the port
-       delays with it
-     - replace them, and move the balancing delay of the neighbours' clock
-       by the same amount
+   * - ``revelstoke_each_<corner>.lib``, ``func_<corner>.sdc``,
+       ``shift_<corner>.sdc``, ``clock_insertion.rst``
+     - changed: the mean insertion delays stay within 0.04 ns of release
+       1.2's at every corner (Clock insertion delay)
+     - replace them, and move the balancing delay of the neighbours' clocks
+       by the difference
    * - ``revelstoke_each_scan.txt``
-     - changed: 8,125 flops on chains of 1,015 and 1,016
+     - changed: 8,171 flops, the 44 spare flops included, on chains of
+       1,021 and 1,022
      - regenerate the test patterns
 
 ``runs/handoff_manifest.rst`` gives each view's checksum and its comparison
-with release 1.0.
+with release 1.2.
+
+Spare cells
+-----------
+
+The layout holds 44 clusters of spare cells for metal-only changes, 24 in
+the lane band, 4 south of the sample channel and 16 over the finger engine.
+Each cluster has an ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1`` beside one ``sg13g2_tielo`` and
+one ``sg13g2_tiehi``. The gate inputs are on the tie-low cell. The flop's
+reset is on the tie-high cell, its data input on its own output, and its
+clock on the branch of the nearest lane dump, capture slot or finger bank
+clock gate. The flops are on the scan chains, so a change that uses one must
+keep its scan input and output.
+
+A metal-only change cuts the tie net of a spare gate's input and the
+output's free end, and connects them to the nets of the change with new
+wires and vias. A spare flop is taken off its hold loop and, where it needs
+another clock, moved to the branch of another gate. The names and places
+below are the release layout's (``make spare-listing``), written by
+``scripts/spare_listing.py``:
+
+.. include:: spares.rst
 
 Hand-off views
 --------------
@@ -118,8 +143,8 @@ of the VSS ring). The pins are the TopMetal2 straps of the block's grid and the 
 sides of its ring, and the VDD and VSS straps alternate every 30.24 um. In
 the table, centres are heights above the bottom edge of the outline and ends
 are distances from its west edge. The table is from the routed layout at
-``25f03d4``, whose supply pins release 1.1 keeps unchanged, and ``make
-handoff`` lists every shape in
+``25f03d4``, whose supply pins releases 1.1 to 2.0 keep unchanged, and
+``make handoff`` lists every shape in
 ``revelstoke_each_supply_pins.txt``.
 
 .. list-table::
@@ -151,10 +176,10 @@ handoff`` lists every shape in
      - 15.68 and 774.34
      - 10.66 and 3,149.66
 
-In the sign-off run of release 1.1 (``dc769ab``) the block takes 18.27 mW on
+In the sign-off run of the release 2.0 layout the block takes 15.09 mW on
 the workload at the typical corner (1.20 V, 25 C), which is the corner of
 that power figure. The average supply current is therefore
-18.27 mW / 1.20 V = 15.23 mA. Release 1.0 took 18.25 mW.
+15.09 mW / 1.20 V = 12.58 mA. Releases 1.1 and 1.2 took 18.27 mW.
 
 The static IR drop from the chip's supply to any cell may be at most 3% of
 the supply on each rail. The drops of the chip grid and of the block add, so
@@ -202,11 +227,15 @@ the release layout (``10d6c96``), and ``runs/ir_feed.rst`` records the runs.
 
 ``make ir-feed`` reads about 1.2 times the sign-off's drop for every feed,
 and the cause of that difference has not been found. The block's share is
-therefore taken from the larger figures. With both ends of all 14 VDD and 14
-VSS pin shapes joined, the block takes 0.24% of the supply and leaves 2.76%
-(33.1 mV at 1.20 V) to the chip grid on each rail, measured at the ends of
-the pin shapes. A chip that joins the shapes at one end only leaves itself
-2.27%, and any other feed needs the analysis again.
+therefore taken from the larger figures. On the release 2.0 layout, at its
+lower power, ``make ir-feed`` gives 0.070% (whole length), 0.203% (both
+ends) and 0.586% (west end only) on VDD, and the sign-off 0.072% along the
+whole length. The share below keeps the release 1.0 figures, which are the
+larger ones. With both ends of all 14 VDD and 14 VSS pin shapes joined, the
+block takes 0.24% of the supply and leaves 2.76% (33.1 mV at 1.20 V) to the
+chip grid on each rail, measured at the ends of the pin shapes. A chip that
+joins the shapes at one end only leaves itself 2.27%, and any other feed
+needs the analysis again.
 
 Metal fill and density
 ----------------------
@@ -226,9 +255,9 @@ merged GDS, where the block's own shapes keep it at the PDK's spacing.
 Fill next to signal wires adds capacitance that neither the block's SPEF
 views nor its sign-off contain. The chip's timing of the block must
 therefore come from an extraction of the filled layout. The margins that
-the fill may use up are those of the release 1.1 sign-off (``dc769ab``):
-setup +0.813 ns at the slow corner, and hold +0.080 ns in functional mode and
-+0.080 ns in shift mode at the fast corner.
+the fill may use up are those of the release 2.0 sign-off: setup +1.010 ns
+at the slow corner, and hold +0.081 ns in functional mode and +0.081 ns in
+shift mode at the fast corner.
 
 Routing over the block
 ----------------------
@@ -267,11 +296,11 @@ driving cell that the constraints set on its port (``sg13g2_buf_4``) to
 every register, latch and SRAM clock pin, with the hand-off SPEF of each
 corner. Each sink's delay is taken midway between its early and late
 arrival, where the 5% derates of the constraints cancel. The mean is taken
-over the flops alone (7,786 of ``clk_core`` and 339 of ``clk_fab``), as the
-port budgets count it. The SRAM clock pins are the earliest ``clk_core``
-sinks and the lockup latch the latest ``clk_fab`` sink. The figures are from
-``make handoff`` on the release 1.1 layout (``dc769ab``), which writes the
-same table into ``clock_insertion.rst``.
+over the flops alone (7,832 of ``clk_core``, the spare flops included, and
+339 of ``clk_fab``), as the port budgets count it. The SRAM clock pins are
+the earliest ``clk_core`` sinks. The figures are from ``make handoff`` on
+the release 2.0 layout, which writes the same table into
+``clock_insertion.rst``, and the last column gives release 1.2's mean.
 
 .. list-table::
    :header-rows: 1
@@ -281,40 +310,48 @@ same table into ``clock_insertion.rst``.
      - Earliest (ns)
      - Latest (ns)
      - Mean of the flops (ns)
+     - Release 1.2 mean (ns)
    * - ``clk_core``
      - slow
-     - 1.577
-     - 1.968
+     - 1.482
+     - 1.956
+     - 1.803
      - 1.814
    * - ``clk_core``
      - typ
-     - 0.993
-     - 1.226
+     - 0.904
+     - 1.205
+     - 1.118
      - 1.142
    * - ``clk_core``
      - fast
-     - 0.663
-     - 0.805
+     - 0.580
+     - 0.786
+     - 0.726
      - 0.759
    * - ``clk_fab``
      - slow
-     - 1.894
-     - 1.964
+     - 1.909
+     - 1.980
+     - 1.936
      - 1.917
    * - ``clk_fab``
      - typ
-     - 1.176
-     - 1.225
+     - 1.181
+     - 1.227
+     - 1.201
      - 1.196
    * - ``clk_fab``
      - fast
-     - 0.784
-     - 0.815
+     - 0.782
+     - 0.816
+     - 0.800
      - 0.796
 
-The sign-off run at ``25f03d4`` reported a mean of 1.873 ns for ``clk_core``
-at the slow corner, from its own extraction. The chip reads the hand-off SPEF, so the
-hand-off figures are the ones to balance against.
+The sign-off run of the release layout reported a mean of 1.845 ns for
+``clk_core`` at the slow corner, from its own extraction and reference. The
+chip reads the hand-off SPEF, so the hand-off figures are the ones to
+balance against.
 
 The downconverter launches the samples, and the decoder captures the soft
 symbols and launches ``sym_ready``, on registers that the chip's tree clocks
@@ -332,8 +369,8 @@ covers the decoder's hold time plus e.
 
 The chip must therefore clock the downconverter's and the decoder's
 registers one mean insertion delay after its clock reaches the buffer that
-drives ``clk_core``, at every corner: 1.814 ns at the slow corner, 1.142 ns
-at the typical corner and 0.759 ns at the fast one. A balancing delay made of
+drives ``clk_core``, at every corner: 1.803 ns at the slow corner, 1.118 ns
+at the typical corner and 0.726 ns at the fast one. A balancing delay made of
 the chip's own tree buffers scales with the corners much as the block's tree
 does. Whatever error e remains at a corner comes out of the neighbours'
 budgets as above, and the chip's own timing of the block shows it directly.
@@ -420,10 +457,10 @@ reset pins straight to the registers. The SRAMs' BIST ports are tied
 inactive inside the block.
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, balanced to within
-one flop, and none of them inverts. The table is from the release 1.1
-layout (``dc769ab``). ``make handoff`` writes the same listing from the routed
-database into ``revelstoke_each_scan.txt``, and fails if any chain cannot be
-traced from its scan input to its scan output.
+one flop, and none of them inverts. The 44 spare flops are on the chains.
+The table is from the release 2.0 layout. ``make handoff`` writes the same
+listing from the routed database into ``revelstoke_each_scan.txt``, and
+fails if any chain cannot be traced from its scan input to its scan output.
 
 .. list-table::
    :header-rows: 1
@@ -436,47 +473,47 @@ traced from its scan input to its scan output.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,015
+     - 1,021
      - ``clk_core``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,015
+     - 1,021
      - ``clk_core``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,016
-     - ``clk_fab`` (339 flops), lockup latch, ``clk_core`` (677 flops)
+     - 1,022
+     - ``clk_fab`` (339 flops), lockup latch, ``clk_core`` (683 flops)
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,016
+     - 1,021
      - ``clk_core``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,015
+     - 1,021
      - ``clk_core``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,016
+     - 1,022
      - ``clk_core``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,016
+     - 1,021
      - ``clk_core``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,016
+     - 1,022
      - ``clk_core``
 
 Chain 2 is the only one that passes from one clock to the other. Its
 lockup latch ``scan_lockup_1`` (``sg13g2_dllrq_1``) follows the 339th flop,
-between ``u_link.u_cmd_fifo.words[101]$_DFF_PN0_`` in ``clk_fab`` and
-``u_link.u_rpt_fifo.words[12]$_DFF_PN0_`` in ``clk_core``. The latch is
+between ``u_link.u_cmd_fifo.words[203]$_DFF_PN0_`` in ``clk_fab`` and
+``u_link.u_rpt_fifo.words[363]$_DFF_PN0_`` in ``clk_core``. The latch is
 open while ``clk_fab`` is low, so it holds the bit for half a tester period,
 and the two clock trees may differ by up to that much in shift.

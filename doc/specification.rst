@@ -977,8 +977,9 @@ What stays
 The period of 8.477 ns at the slow corner with 5% OCV and 0.25 ns
 uncertainty, 18 lanes and every unit and memory at full size, full scan in
 eight balanced chains, the resets, the outline, the pins and pin order, and
-the mutant bars of the default draw. The hand-off LEF differs from release
-1.2's only in its obstructions.
+the mutant bars of the default draw. The hand-off LEF keeps release 1.2's
+outline, pins and obstructions, and only the pins' antenna figures, which
+follow the wiring behind each pin, change with the new layout.
 
 References
 ----------

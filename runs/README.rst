@@ -252,3 +252,22 @@ is the file named in its first column.
      - not run
      - not run
      - not run
+   * - ``power_recovery.rst`` (release 1.2 tree on the release 2.0 RTL)
+     - ``cceac78`` to ``719364e``, flow variants in scratch folders
+     - routed, sign-off power check only (16.00 mW)
+     - +0.92 (flow)
+     - 0
+     - +0.068 (flow)
+     - 0
+     - not run
+     - not run
+   * - ``power_recovery.rst`` (release 2.0 layout)
+     - ``680b9e4``
+     - routed, full sign-off (``SIGNOFF PASS``, 29 checks, 15.09 mW), own
+       checks, hand-off
+     - +1.010
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 822,584

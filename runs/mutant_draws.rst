@@ -333,3 +333,71 @@ Not run
   (``runs/mutants.rst``).
 * A status load within a few core cycles of the start of a flush is not run,
   because the model cannot place it.
+
+Release 2.0
+-----------
+
+The release 2.0 RTL adds clock enables, so every draw, which follows the
+RTL's text, draws anew. Each draw was run again on the release RTL
+(``86b51bc``) with ``signoff run signoff/revelstoke_each.toml --only
+lock,design,bench,mutants --seed N`` and its own ``--out`` under
+``build/m20``. The bench and its cases are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, release 1.2
+     - All modules, release 2.0
+     - Control, release 1.2
+     - Control, release 2.0
+   * - default
+     - 28 of 30
+     - 27 of 30
+     - 18 of 20
+     - 18 of 20
+   * - ``--seed 2``
+     - 25 of 30
+     - 25 of 30
+     - 17 of 20
+     - 17 of 20
+   * - ``--seed 3``
+     - 25 of 30
+     - 24 of 30
+     - 18 of 20
+     - 18 of 20
+   * - ``--seed 4``
+     - 26 of 30
+     - 26 of 30
+     - 16 of 20
+     - 16 of 20
+
+The default draw's survivors are in ``runs/mutants.rst``. Draws 2 and 4 leave
+the same mutants as on release 1.2, some under new numbers because lines
+moved (draw 2: 5, 20, 21, 26, 27, 95, 100 and 102; draw 4: 10, 13, 24, 26,
+93, 102, 106 and 107), with the same answers as above. Draw 3 leaves 16, 22,
+25, 28, 29, 99 and 108, which are release 1.2's 16, 22, 26, 29, 30, 98 and
+107, and one new survivor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Answer
+   * - 4 (all)
+     - ``each_cmd_report.sv:174``
+     - bit 21 of the default arm of the detection report's payload case
+       inverted (the sign-off names the case's last line)
+     - survivor, proof ``report_index``: a detection has at most four paths,
+       so the index stops at word 18 and the default arm is reached only at
+       index 0, where the header goes out. A copy of the RTL with bit 21 of
+       word 18 itself inverted fails all ten bench runs, since every case
+       sends four-path detections.
+
+Survivor 22 of draw 3 (``A_REN`` stuck at 1 in a grid wrapper) now meets the
+grid read-data enable, and the proof ``grid_write`` shows that the register
+never loads the written word. Draws 2 and 3 remain one and two below the
+bar of 26 of 30, and draw 4 meets both bars. No draw, bar or RTL line was
+changed for a mutant.

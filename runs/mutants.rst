@@ -477,7 +477,7 @@ Remaining survivors
 Proofs
 ------
 
-``make check-mutants`` runs the twenty-three proofs of ``tests/mutants/survivors.sby``
+``make check-mutants`` runs the twenty-six proofs of ``tests/mutants/survivors.sby``
 in sby with Yosys and Yices. Each reads its module as the sign-off reads the
 RTL, with the RTL's own assertions ignored, and models the kit's clock gate as
 a latch open while the clock is low followed by an AND. ``lane_sign`` and
@@ -737,3 +737,73 @@ Not covered
 * ``peak_count`` needs the grid-scan invariants of ``grid_peak``, and
   ``energy_write`` the dump spacings of ``drain``, joined by hand.
 * The proofs are written for 18 lanes, as ``each_pkg`` sets them.
+
+Release 2.0
+-----------
+
+The release 2.0 RTL adds clock enables (specification, Release 2.0 power
+changes), so the default draw, which follows the RTL's text, draws anew. On
+``86b51bc`` with the parser and fetch enables, and again in the sign-off run
+of the release layout (``680b9e4``), it catches 27 of 30 and 18 of 20. Its
+survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Answer
+   * - 7 (all)
+     - ``each_cmd.sv:60``
+     - ``u_cmd.handed_over`` never reset
+     - proof ``cmd_handoff``: the queue is empty while the core reset lasts,
+       and the reset lasts at least one edge through its synchronizer, so the
+       flop takes 0 before the reset ends
+   * - 8 (all)
+     - ``each_finger.sv:266``
+     - bit 5 of ``forward_left`` stuck at 1 in ``forward_left != 20'd0``
+     - proof ``forward``, as before
+   * - 25 (all)
+     - ``each_energy.sv:163``
+     - ``energy_grid == write_grid`` stuck at 1 in ``forward``
+     - proofs ``drain`` and ``energy``, as before
+   * - 100 (control)
+     - ``each_lane.sv:119``
+     - ``!stall && active`` stuck at 1 in ``dump_load`` of lane 1
+     - proofs ``drain`` and ``lane``, as before; ``lane`` passes on the lane
+       with its new input enable
+   * - 107 (control)
+     - ``each_grid_port.sv:43``
+     - ``!write`` stuck at 1 in the new ``read_landing``, so the read data
+       also loads after a write
+     - proof ``grid_landing``: the macro output holds through a write, so the
+       register loads the word it already holds
+
+Three proofs were added, each with a bad input that must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Module
+     - Claim
+     - Bad input
+   * - ``grid_landing``
+     - ``each_grid_port`` with a model of the macro that returns any word on
+       a read and holds it through a write
+     - from the first read on, the mutant's read data equals the RTL's
+     - the register loaded a cycle late
+   * - ``grid_write``
+     - ``each_grid_port``, the mutant's macro returning the written word
+       after a write (``A_REN`` stuck at 1, draw 3)
+     - the mutant's read data equals the RTL's, because the register loads
+       only after a read
+     - the register loaded in every cycle, as before the enable
+   * - ``cmd_handoff``
+     - ``each_cmd`` behind the core reset synchronizer
+     - once the reset ends, the mutant's ``handed_over`` equals the RTL's
+     - the reset taken straight from the pin
+
+``make check-mutants`` now runs 26 proofs, and every one of them passed, and
+failed on its bad input, in the own checks of the release layout.

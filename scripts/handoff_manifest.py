@@ -26,12 +26,15 @@ def read_manifest(path):
 
 
 def lef_parts(path):
-    """The LEF without its obstructions, and the obstructions alone."""
+    """The LEF's geometry outside its obstructions, its pins' antenna figures, and its obstructions."""
     text = open(path).read()
     match = re.search(r"^  OBS\n.*?^  END\n", text, re.M | re.S)
     if not match:
         raise ValueError(f"no OBS section found in {path}")
-    return text[:match.start()] + text[match.end():], match.group(0)
+    rest = (text[:match.start()] + text[match.end():]).splitlines()
+    antenna = [line for line in rest if line.strip().startswith("ANTENNA")]
+    geometry = [line for line in rest if not line.strip().startswith("ANTENNA")]
+    return geometry, antenna, match.group(0)
 
 
 def main():
@@ -92,17 +95,19 @@ def main():
         if len(lef) != 1:
             print(f"expected one LEF in {args.handoff}, found {len(lef)}")
             return 1
-        new_rest, new_obstructions = lef_parts(os.path.join(args.handoff, lef[0]))
-        old_rest, old_obstructions = lef_parts(args.compare_lef)
-        rest = "identical" if new_rest == old_rest else "different"
-        obstructions = "identical" if new_obstructions == old_obstructions else "different"
+        new = lef_parts(os.path.join(args.handoff, lef[0]))
+        old = lef_parts(args.compare_lef)
+        geometry, antenna, obstructions = ("identical" if a == b else "different" for a, b in zip(new, old))
+        changed = sum(1 for a, b in zip(new[1], old[1]) if a != b) + abs(len(new[1]) - len(old[1]))
         lines += [
             "",
-            f"``{lef[0]}`` against the LEF of {args.release}: outside its OBS section",
-            f"(outline, site, pins with their shapes, layers and order) {rest}, and",
-            f"its OBS section {obstructions}.",
+            f"``{lef[0]}`` against the LEF of {args.release}: the outline, site, pins with",
+            f"their shapes, layers and order are {geometry}, the OBS section is",
+            f"{obstructions}, and the pins' antenna figures are {antenna} ({changed} of",
+            f"{len(new[1])} lines differ).",
         ]
-        print(f"LEF against {args.release}: {rest} outside the obstructions, obstructions {obstructions}")
+        print(f"LEF against {args.release}: geometry {geometry}, obstructions {obstructions}, "
+              f"antenna figures {antenna} ({changed} of {len(new[1])} lines differ)")
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     print(f"manifest of {len(names)} views in {args.out}")
