@@ -271,3 +271,13 @@ is the file named in its first column.
      - 0
      - 0
      - 822,584
+   * - ``release_2.0.rst`` (release 2.0)
+     - ``f9fb761``, clean clone, empty build
+     - synthesis, layout, GDS, full sign-off (``SIGNOFF PASS``, 30 checks),
+       own checks, hand-off, release bars, CI
+     - +1.010
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 822,584

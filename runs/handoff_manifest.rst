@@ -2,7 +2,7 @@ Hand-off manifest
 =================
 
 Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from
-``build/handoff`` of a checkout of ``475b3e3`` with local changes.
+``build/handoff`` of a checkout of ``f9fb761``.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from
      - identical
    * - ``revelstoke_each.gds``
      - 56,412,244
-     - ``931128393a77a759007d6395331200aa38ee59de045b15ce7b64ddaf342f0f3b``
+     - ``0ed57978ea6ecb9a8be2766c5beccfdd56e7bcefc76f4b77df06deabd30be06d``
      - changed
    * - ``revelstoke_each.lef``
      - 74,836

@@ -51,6 +51,11 @@ Changes
      - 14.98 (no spares) against 15.09
      - 220 cells and 88 tie cells, 0.5% of the cells
 
+The sign-off's mutant check ran on each RTL change before its layout
+(``--only lock,design,bench,mutants``, own ``--out``). With the first group
+of enables it caught 28 of 30 and 18 of 20, and with the second 27 of 30 and
+18 of 20; every survivor has a proof (``runs/mutants.rst``).
+
 All enables together measured 2.07 mW (17.16 against 15.09 mW), the
 estimate 2.20 mW. The lane input registers give most of it: they were
 clocked in 99.9% of the workload's cycles and change in 53.5%, and with
@@ -198,7 +203,8 @@ Tried and not kept
   were left out: each is estimated at 0.22 mW or less against its cost, and
   the goal was met without them.
 
-The spare cells themselves draw 0.013 mW on the workload. The rest of the
+The spare cells take 5,109 um2 (116.1 um2 a cluster, 0.6% of the
+822,584 um2 of standard cells) and draw 0.013 mW on the workload. The rest of the
 0.11 mW between the layouts with and without them is the spread between two
 layouts (the spare flops move the placement and the tree), which is of the
 size seen before.
