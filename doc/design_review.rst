@@ -310,11 +310,13 @@ and the plan alone.
        flop on a chain cannot have all its inputs tied, and the sample
        channel is an exclusive region.
      - moderate
-     - Spare flops take their clock from gates with the enable tied low,
-       only their data and reset inputs are tied, and the channel spares sit
-       at the channel's mouth outside the region.
-     - ``make check-scan``, the sign-off's ``structure`` and ``power``
-       checks, ``doc/integration.rst``
+     - Spare flops hold their own output, their reset is tied, and they take
+       their clock from the nearest gate that is open in 4% of the cycles or
+       less (a gate with its enable tied low read as a constant to the timer
+       in scan mode and failed the sign-off's ``constrained`` check). The
+       channel spares sit at the channel's mouth outside the region.
+     - ``make check-scan``, the sign-off's ``structure``, ``constrained`` and
+       ``power`` checks, ``doc/integration.rst``, ``runs/power_recovery.rst``
    * - P10
      - If ``in_stream`` in the window enable were the root register's own
        flag, the first PN chip of every segment would be lost.

@@ -952,13 +952,18 @@ Spare cells
 The new layout places spare cells for metal-only changes after the release
 (``flow/spares.tcl``, list in ``doc/integration.rst``). Each of 44 clusters
 holds an inverter, a NAND2, a NOR2, a MUX2 and a scan flop, with a tie-low
-cell on the gate inputs and a tie-high cell on the flop's data and reset
-inputs. There are 24 clusters in the lane band, 4 at the mouth of the sample
-channel (outside its exclusive region) and 16 over the finger engine. The
-spare flops are clocked through six clock gates whose enable is tied low, so
-they stop in functional use, shift in scan mode, and join the eight chains,
-which stay within one flop of each other. A metal-only change reties a
-gate's enable or moves a flop's clock to a working net.
+cell on the gate inputs and a tie-high cell on the flop's reset. Each spare
+flop holds its own output and takes its clock from the branch of the
+nearest lane dump, capture slot or finger bank gate, which are open in 4% of
+the workload's cycles or less, so it costs almost no clock power and still
+shifts in scan mode. A gate with its enable tied low would stop the flops
+altogether, but the timer reads its output as a constant in scan mode too
+and leaves the scan input behind each flop untimed. There are 24 clusters in
+the lane band, 4 at the mouth of the sample channel (outside its exclusive
+region) and 16 over the finger engine. The spare flops join the eight
+chains, which stay within one flop of each other. A metal-only change cuts
+a spare gate's inputs from the tie net, or a spare flop from its hold loop,
+and connects it to the nets of the change.
 
 Measurement
 ~~~~~~~~~~~
