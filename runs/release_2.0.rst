@@ -134,8 +134,11 @@ On the GDS of the release layout, run apart from ``make signoff``:
   reached only through upper metal no longer counts, run from a temporary
   copy) found no marker in 11 min 36 s;
 * the kit's extra DRC rules, through a copy of the configuration with
-  ``extra_rules = true`` and ``--only drc``, had not ended after 45 minutes
-  when this record was written.
+  ``extra_rules = true`` and ``--only drc``, found nothing in 86 minutes,
+  beside the release runs::
+
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 5141 s
 
 Not run
 -------
