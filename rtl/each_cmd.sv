@@ -37,7 +37,8 @@ module each_cmd
   output logic        finger_event_ready,
   input  event_t      finger_event,
 
-  input  logic        symbol_clipped
+  input  logic        symbol_clipped,
+  output logic        symmetric
 );
 
   // attempt queue
@@ -122,7 +123,8 @@ module each_cmd
     .own_ready      (own_ready),
     .own_kind       (own_kind),
     .own_tag        (own_tag),
-    .own_code       (own_code)
+    .own_code       (own_code),
+    .symmetric      (symmetric)
   );
 
   // reports out

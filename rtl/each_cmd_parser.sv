@@ -25,10 +25,13 @@ module each_cmd_parser
   input  logic        own_ready,
   output logic [3:0]  own_kind,
   output logic [7:0]  own_tag,
-  output logic [7:0]  own_code
+  output logic [7:0]  own_code,
+
+  output logic        symmetric
 );
 
   typedef struct packed {
+    logic        symmetric;
     logic [7:0]  factor;
     logic [3:0]  noise_shift;
     logic [7:0]  hdr_walsh;
@@ -41,6 +44,7 @@ module each_cmd_parser
   } settings_t;
 
   localparam settings_t SETTINGS_RESET = '{
+    symmetric:    1'b0,
     factor:       8'h30,
     noise_shift:  4'd2,
     hdr_walsh:    8'd1,
@@ -127,6 +131,7 @@ module each_cmd_parser
       end
       7'd3: begin
         shadow_next.scale = cmd_word[4:0];
+        shadow_next.symmetric = cmd_word[8];
       end
       default: begin
         word_bad = 1'b1;
@@ -313,6 +318,9 @@ module each_cmd_parser
       settings <= shadow_next;
     end
   end
+
+  // the soft-symbol range applies to the decoder at once, not per attempt
+  assign symmetric = settings.symmetric;
 
   // time load and attempt words
   logic fields;

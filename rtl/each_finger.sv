@@ -37,7 +37,8 @@ module each_finger
   output logic             sym_header,
   output logic             sym_last,
 
-  output logic             symbol_clipped
+  output logic             symbol_clipped,
+  input  logic             symmetric
 );
 
   typedef enum logic [2:0] {
@@ -832,6 +833,7 @@ module each_finger
     .symbol_first  (accumulate_flags[1]),
     .symbol_last   (accumulate_flags[0]),
     .scale         (scale),
+    .symmetric     (symmetric),
     .reserve       (go && chip_last),
     .room          (room),
     .idle          (combine_idle),

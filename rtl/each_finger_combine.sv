@@ -16,6 +16,7 @@ module each_finger_combine #(
   input  logic               symbol_first,
   input  logic               symbol_last,
   input  logic [4:0]         scale,
+  input  logic               symmetric,
 
   input  logic               reserve,
   output logic               room,
@@ -252,15 +253,17 @@ module each_finger_combine #(
 
   // shift and saturate
   logic signed [38:0] shifted;
+  logic signed [38:0] lowest;
   logic [7:0]         symbol;
 
   assign shifted = rounded >>> scale;
+  assign lowest = symmetric ? -39'sd127 : -39'sd128;
 
   always_comb begin
     if (shifted > 39'sd127) begin
       symbol = 8'h7f;
-    end else if (shifted < -39'sd128) begin
-      symbol = 8'h80;
+    end else if (shifted < lowest) begin
+      symbol = lowest[7:0];
     end else begin
       symbol = shifted[7:0];
     end
@@ -286,7 +289,7 @@ module each_finger_combine #(
     if (!rst_n) begin
       clipped <= 1'b0;
     end else begin
-      clipped <= push && (shifted > 39'sd127 || shifted < -39'sd128);
+      clipped <= push && (shifted > 39'sd127 || shifted < lowest);
     end
   end
 

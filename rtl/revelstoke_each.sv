@@ -114,6 +114,7 @@ module revelstoke_each
   logic        finger_event_ready;
   event_t      finger_event;
   logic        symbol_clipped;
+  logic        symmetric;
 
   each_cmd u_cmd (
     .clk                (clk_core),
@@ -145,7 +146,8 @@ module revelstoke_each
     .finger_event_valid (finger_event_valid),
     .finger_event_ready (finger_event_ready),
     .finger_event       (finger_event),
-    .symbol_clipped     (symbol_clipped)
+    .symbol_clipped     (symbol_clipped),
+    .symmetric          (symmetric)
   );
 
   // sample capture
@@ -472,7 +474,8 @@ module revelstoke_each
     .sym_first          (sym_first),
     .sym_header         (sym_header),
     .sym_last           (sym_last),
-    .symbol_clipped     (symbol_clipped)
+    .symbol_clipped     (symbol_clipped),
+    .symmetric          (symmetric)
   );
 
 endmodule
