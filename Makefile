@@ -13,13 +13,14 @@ export PDK_ROOT
 
 all: place
 
-# checks and hand-off read the routed layout of the flow
-ROUTED_DIR := $(BUILD)/layout
+# checks and hand-off read the routed layout of the release 2.1 ECO
+ROUTED_DIR := $(BUILD)/eco
 
 include tools/tools.mk
 include flow/flow.mk
 include tools/check.mk
 include tools/power.mk
+include eco/eco.mk
 
 # reference model and generated cases
 model-test:
@@ -41,12 +42,13 @@ test ci: model-test
 	$(MAKE) place check-floorplan equivalence early
 
 # floorplan rules on the final layout, against the floorplan of its start
-check-final: $(ROUTED_DIR)/final.def
+check-final: $(ROUTED_DIR)/final.def $(RELEASE_2_0_LAYOUT)/final.def
 	python3 scripts/check_floorplan.py --limits signoff/$(TOP).limits.toml \
-	  --floorplan $(LAYOUT_DIR)/2_scan.def --placed $(ROUTED_DIR)/final.def --settings flow/settings.tcl
+	  --floorplan $(RELEASE_2_0_LAYOUT)/2_scan.def --placed $(ROUTED_DIR)/final.def --settings flow/settings.tcl
 
-# everything from a clean checkout to GDS, the whole sign-off, then the own checks
-signoff: gds
+# everything from a clean checkout to GDS, release 2.0 and the ECO on it
+# included, the whole sign-off, then the own checks
+signoff: eco-gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
 	$(MAKE) check-reset check-chip-time check-clip-count check-discard-count check-link check-mutants check-skew check-final

@@ -1,9 +1,10 @@
 include = "signoff/revelstoke_each.limits.toml"
 design = "design.json"
 
-# the synthesized netlist and the routed layout of the flow
+# the synthesized netlist of the RTL, and the routed layout of the release
+# 2.1 ECO on release 2.0's layout
 [vars]
-layout = "build/layout"
+layout = "build/eco"
 
 [files]
 synth = "build/synth/revelstoke_each.v"
@@ -14,6 +15,29 @@ gds = "$layout/revelstoke_each.gds"
 [[goal]]
 figure = "power_mw"
 max = 15.5
+
+# release 2.1 is a metal-only change: release 2.0's cells and fill stay in
+# their places and its power grid on the top metals stays as it was
+[frozen]
+start = "build/release_2.0/source/build/layout/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # the full rule set takes over an hour on a die of this size
 [decks]
