@@ -19,8 +19,9 @@ LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --thre
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_PROOFS := forward gap group drain energy lane finger_step search_prime search_load search_count search_dump \
   lane_sign grid_energy grid_peak grid_owner link_resets link_stage peak_count gate_test search_pass search_grid \
-  energy_write lane_active grid_landing cmd_handoff grid_write report_index
+  energy_write lane_active grid_landing cmd_handoff grid_write report_index forward_count
 WATCH_BAD_RTL := $(MUTANT_DIR)/watch_bad_rtl
+FORWARD_COUNT_BAD_RTL := $(MUTANT_DIR)/forward_count_bad_rtl
 WATCH_SIM = poppy sim --top revelstoke_each_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 --threads 1 --build-threads 4
 BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
 
@@ -189,8 +190,14 @@ check-mutants: check-mutants-bad check-mutant-watch
 	  grep -h "DONE" $(MUTANT_DIR)/$$proof.log; \
 	done
 
+# the bad input of forward_count, which survivors.sby reads from build/check
+$(FORWARD_COUNT_BAD_RTL)/each_finger.sv: rtl/each_finger.sv
+	@mkdir -p $(FORWARD_COUNT_BAD_RTL)
+	sed "s/forward_left <= forward_left - 20'd1;/forward_left <= (forward_left - 20'd1) ^ 20'h04000;/" $< > $@
+	@grep -q "20'h04000" $@ || { rm -f $@; echo "the decrement of the forward count was not found in each_finger.sv"; exit 1; }
+
 # each proof on its bad input must end with a counterexample, exit status 2
-check-mutants-bad:
+check-mutants-bad: $(FORWARD_COUNT_BAD_RTL)/each_finger.sv
 	@mkdir -p $(MUTANT_DIR)
 	@for proof in $(MUTANT_PROOFS); do \
 	  status=0; sby -f -d $(MUTANT_DIR)/$${proof}_bad tests/mutants/survivors.sby $${proof}_bad \
