@@ -72,7 +72,8 @@
       "+test=errors",
       "+test=overrun",
       "+test=config",
-      "+test=clipping"
+      "+test=clipping",
+      "+test=symmetric"
     ]
   },
   "spec": "doc/specification.rst",

@@ -287,11 +287,17 @@ Configuration registers
      - [4:0]
      - scale shift r
      - 16
+   * - 3
+     - [8]
+     - soft-symbol range: 0 for -128 to 127, 1 for -127 to 127
+     - 0
 
 Other bits of a word are ignored. A word with another address, or with a log2
 spreading factor outside 2 to 8, is not applied, and the packet gives one
 error report with code 3 after its other words have been applied. Writes take
-effect for attempts accepted after the packet.
+effect for attempts accepted after the packet. The soft-symbol range is the
+exception: no attempt latches it, and it applies to each symbol as the symbol
+enters the finger engine's output queue (see Where requests meet).
 
 Reports
 ~~~~~~~
@@ -352,16 +358,18 @@ the previous time load to chip C0 (0 after a reset), sample 2 (R - C0) is the
 first sample of the loaded chip T, phase 0. Error codes: 1 unknown opcode, 2 wrong length or cut packet, 3 bad field, 4 time
 load while busy, 5 odd time load.
 
-A soft symbol is saturated when its scaled value lies outside -128 to 127, so
-that it leaves as 0x7f or 0x80. A value of exactly 127 or -128 leaves the same
-way but is not saturated. Header and data symbols count alike. A symbol
-is counted when it enters the finger engine's output queue, whether or not the
-decoder has taken it. The parser takes a status header from the command FIFO
-only while the report formatter's own-report slot is free, because an error,
-range or time-loaded report may still hold it, and loads the status report
-into the slot in that cycle. The report takes the count of that cycle, and
-the count starts again from there. Error, range and time-loaded reports
-neither take nor clear it.
+A soft symbol is saturated when its scaled value lies outside the range, so
+that it leaves as 0x7f, or as 0x80 in the range -128 to 127 and 0x81 in the
+range -127 to 127. A value of exactly 127, or of the lowest symbol of the
+range, leaves the same way but is not saturated. Header and data symbols
+count alike. A symbol is counted when it enters the finger engine's output
+queue, whether or not the decoder has taken it, and by the range in force in
+that cycle. The parser takes a status header from the command FIFO only while
+the report formatter's own-report slot is free, because an error, range or
+time-loaded report may still hold it, and loads the status report into the
+slot in that cycle. The report takes the count of that cycle, and the count
+starts again from there. Error, range and time-loaded reports neither take
+nor clear it.
 
 Where requests meet
 -------------------
@@ -380,7 +388,17 @@ Where requests meet
      - they use different grids; an attempt waits for a grid whose peak
        search is unfinished
    * - configuration packet against running and queued attempts
-     - accepted attempts keep the configuration latched at acceptance
+     - accepted attempts keep the configuration latched at acceptance, except
+       the soft-symbol range, which no attempt latches
+   * - range write that takes effect while a frame is going out
+     - a symbol that enters the output queue in or before the cycle in which
+       the packet's last word is taken keeps the old range, and every later
+       one has the new range, so one frame can carry both. Symbols already
+       in the queue leave as they entered.
+   * - status report loaded around a range write
+     - each symbol counts by the range in force when it entered the queue. A
+       symbol of -128 that entered before a write of 1 is not in the count,
+       and one that entered after it is.
    * - time load against any attempt in the block
      - refused with error code 4; nothing changes
    * - accepted time load against a partly assembled word
@@ -416,6 +434,10 @@ Where requests meet
    * - core reset against the saturated-symbol count
      - the count returns to 0. The next status report counts only symbols
        that enter the queue after the reset.
+   * - core reset with the soft-symbol range at -127 to 127
+     - the range returns to -128 to 127 with the rest of the configuration.
+       The frame under way ends as any frame cut by a core reset, and later
+       frames leave -128 and below as 0x80 until a packet sets the bit again.
    * - fabric reset after a status report has been loaded
      - a status report that the flush discards takes its saturated-symbol
        count with it, because the count was cleared when the report was

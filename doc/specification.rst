@@ -449,17 +449,44 @@ symbol is::
 
     z = (y + 2^(r-1)) >> r      for r > 0, floor shift
     z = y                       for r = 0
-    soft = z saturated to -128 .. 127
+    soft = z saturated to L .. 127
 
 Symbols leave in frame order on ``sym_data`` with ``sym_header`` on header
 symbols, ``sym_first`` on the first symbol of the frame and ``sym_last`` on
 the last.
 
-A symbol whose z lies outside -128 to 127 is saturated. The combiner sets a
-flag register in the cycle after a saturated symbol enters its output queue,
+The lowest symbol L is -128, or -127 with the symmetric range (below). A
+symbol whose z lies outside L to 127 is saturated. The combiner sets a flag
+register in the cycle after a saturated symbol enters its output queue,
 header and data symbols alike, and the report formatter counts these flags for
 the status report (see Reports). The card controller can then judge whether
 its choice of r suits the signal levels.
+
+Soft-symbol range
+~~~~~~~~~~~~~~~~~
+
+The channel decoder of the next card revision takes soft symbols symmetric
+about zero, -127 to 127, where the present one takes -128 to 127.
+Configuration address 3 bit 8 selects the range. At 0, its reset value, every
+symbol leaves as before. At 1, a z of -128 or less leaves as 0x81 and is
+saturated, and -127 leaves as 0x81 without being saturated. The upper end is
+127 in both ranges.
+
+The bit is written like every other field. It enters the parser's working
+copy with its word and the settings register when the packet completes, so a
+cut packet, a packet lost to a flush and a packet with a bad word treat it as
+they treat the other fields, and a core reset returns it to 0. No attempt
+latches it. The settings register drives the combiner's saturation directly,
+because the range is a setting of the decoder, which reads every symbol by
+the range in force. The range therefore applies to each symbol as it enters
+the output queue, and a frame under way can change range between two of its
+symbols (interface specification, Where requests meet).
+
+The direct form costs two flops, the bit of the working copy and that of the
+settings register, which the spare flops of the layout can supply. Latching
+the bit with each attempt would cost seven, one in every place that carries
+an attempt: both queue slots, the searcher, the hand-off slot, the peak unit,
+the engine's hold register and the engine.
 
 Timing of the engine
 ~~~~~~~~~~~~~~~~~~~~
@@ -553,8 +580,9 @@ payload word, in both directions. After a flush, and after a framing error,
 the parser discards words up to the next header.
 
 Each attempt latches the configuration in force when it is accepted, so a
-configuration packet never changes an accepted attempt. On acceptance an
-attempt is checked in this order:
+configuration packet never changes an accepted attempt. The soft-symbol range
+is the exception (see Soft-symbol range). On acceptance an attempt is checked
+in this order:
 
 #. S of 0, or H0 below 256 S: error report, code 3;
 #. (W + H0) - C above 2^20 (the span from W to the header start ends more

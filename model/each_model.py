@@ -105,6 +105,13 @@ def saturate(value, low=-128, high=127):
     return max(low, min(high, value))
 
 
+# The symmetric range of address 3 bit 8 takes -127 as its lowest symbol, so
+# that -128 and below leave as 0x81 and count as saturated.
+def soft_symbol(value, symmetric=False):
+    soft = saturate(value, -127 if symmetric else -128)
+    return soft & 0xFF, soft != value
+
+
 def walsh(index, length):
     return np.array([1 - 2 * ((index & u).bit_count() & 1) for u in range(length)], np.int64)
 
@@ -157,6 +164,7 @@ class Config:
     data_sf_log2: int = 5
     data_count: int = 8
     scale: int = 16
+    symmetric: bool = False
 
     def frame_chips(self):
         return (self.hdr_count << self.hdr_sf_log2) + (self.data_count << self.data_sf_log2)
@@ -177,6 +185,7 @@ class Config:
                 self.data_walsh, self.data_sf_log2, self.data_count = value & 0xFF, sf_log2, value >> 12
         elif address == 3:
             self.scale = value & 0x1F
+            self.symmetric = bool(value >> 8 & 1)
         else:
             return False
         return True
@@ -278,12 +287,12 @@ def demodulate(samples, attempt, offsets):
     return frame_symbols(samples, attempt, offsets)[0]
 
 
-# soft symbols of a frame and, for each, whether it was saturated
-def frame_symbols(samples, attempt, offsets):
+# scaled values z of a frame with the flags of each symbol
+def frame_values(samples, attempt, offsets):
     config = attempt.config
     parts, length = frame_layout(config)
     if length == 0:
-        return [], []
+        return []
     ci, cq = pn_chips(attempt.lc, attempt.si, attempt.sq, attempt.mask, length, attempt.header_start)
     combined = np.zeros(len(parts), dtype=object)
     for offset in offsets:
@@ -298,13 +307,21 @@ def frame_symbols(samples, attempt, offsets):
                 data_i = int((v * d_i[chip:chip + sf]).sum())
                 data_q = int((v * d_q[chip:chip + sf]).sum())
                 combined[n] += pilot_i * data_i + pilot_q * data_q
-    symbols = []
-    clipped = []
+    values = []
     for n, (chip, sf, _, header) in enumerate(parts):
         shifted = round_shift(int(combined[n]), config.scale)
-        soft = saturate(shifted)
-        symbols.append((soft & 0xFF, int(n == 0), int(header), int(n == len(parts) - 1)))
-        clipped.append(soft != shifted)
+        values.append((shifted, int(n == 0), int(header), int(n == len(parts) - 1)))
+    return values
+
+
+# soft symbols of a frame in one range and, for each, whether it was saturated
+def frame_symbols(samples, attempt, offsets, symmetric=False):
+    symbols = []
+    clipped = []
+    for value, first, header, last in frame_values(samples, attempt, offsets):
+        data, saturated = soft_symbol(value, symmetric)
+        symbols.append((data, first, header, last))
+        clipped.append(saturated)
     return symbols, clipped
 
 
@@ -410,6 +427,8 @@ class Block:
         self.flush_windows = []
         self.core_resets = []
         self.clips = []
+        self.ranged = []
+        self.switches = []
         self.handoffs = []
         self.holds = []
         self.flushed = []
@@ -468,7 +487,7 @@ class Block:
             self.fail("core reset while reports wait behind the report FIFO")
         self.core_resets.append(self.tau)
         if self.finger is not None and self.finger["started"]:
-            self.close_frame(cut=True)
+            self.close_frame(cut=True, until=self.tau)
         self.pause += cycles / CHIP_CYCLES
         self.tau += cycles / CHIP_CYCLES
         frame_count = self.frame_count
@@ -661,6 +680,7 @@ class Block:
                     self.fail(f"time load at {tau:.1f} within {GUARD} chips of an idle change")
             elif kind == "clipped":
                 self.check_clipped(tau)
+        self.check_range()
         for tau in self.core_resets:
             for when, words in self.reports:
                 if tau - GUARD < when <= tau:
@@ -675,6 +695,15 @@ class Block:
             if due >= floor and due - GUARD < tau < entered + GUARD:
                 self.fail(f"status at {tau:.1f} within {GUARD} chips of a saturated symbol due at {due:.1f}"
                           f" and entered at {entered:.1f}")
+
+    # The range applies to each symbol as it enters the output queue, so no
+    # symbol at -128 or below may enter within GUARD chips of a change.
+    def check_range(self):
+        for tau in self.switches:
+            for due, entered in self.ranged:
+                if due - GUARD < tau < entered + GUARD:
+                    self.fail(f"range change at {tau:.1f} within {GUARD} chips of a symbol at -128 or below due at"
+                              f" {due:.1f} and entered at {entered:.1f}")
 
     # reports
 
@@ -808,9 +837,12 @@ class Block:
         tag = self.packet["tag"]
         payload = self.packet["payload"]
         if opcode == CMD_CONFIG:
+            symmetric = self.config.symmetric
             good = True
             for word in payload:
                 good &= self.config.apply(word)
+            if self.config.symmetric != symmetric:
+                self.switches.append(self.tau)
             if not good:
                 self.report(short_words(RPT_ERROR, tag, ERR_FIELD), parser=True)
         elif opcode == CMD_TIME:
@@ -1039,14 +1071,10 @@ class Block:
                     self.done = self.chip
                 return True
             parts, length = frame_layout(attempt.config)
-            symbols, clipped = self.samples.cached(
-                ("frame", attempt.window, attempt.header_start, attempt.mask, attempt.lc, attempt.si, attempt.sq,
-                 attempt.epoch, tuple(offsets), tuple(vars(attempt.config).items())),
-                lambda: frame_symbols(self.samples, attempt, offsets))
             self.finger = {
                 "attempt": attempt,
-                "symbols": symbols,
-                "clipped": clipped,
+                "values": self.frame_values(attempt, offsets),
+                "symbols": [],
                 "parts": parts,
                 "length": length,
                 # the code generator steps H0 times, once a cycle, before the first chip
@@ -1119,22 +1147,38 @@ class Block:
         self.done = self.chip
         return True
 
-    # Saturated symbols count as they enter the output queue. When a frame is
-    # cut, a symbol that was due but had not entered may have entered in the
-    # block if it lies within the deepest queue of the timing variants, so it
-    # stays open to the end.
-    def enter_symbol(self, finger, index):
-        if finger["clipped"][index]:
-            self.clipped = min(self.clipped + 1, CLIPPED_MAX)
-            self.clips.append((finger["due"][index], self.tau))
+    def frame_values(self, attempt, offsets):
+        key = ("frame", attempt.window, attempt.header_start, attempt.mask, attempt.lc, attempt.si, attempt.sq,
+               attempt.epoch, tuple(offsets), tuple(vars(attempt.config).items()))
+        return self.samples.cached(key, lambda: frame_values(self.samples, attempt, offsets))
 
-    def close_frame(self, cut):
-        if cut:
-            reach = min(len(self.finger["due"]), self.finger["sent"] + DEEPEST_QUEUE + 1)
-            for index in range(self.finger["computed"], reach):
-                if self.finger["clipped"][index]:
-                    self.clips.append((self.finger["due"][index], math.inf))
-        for data, first, header, last in self.finger["symbols"]:
+    # Saturated symbols count as they enter the output queue, and take the range
+    # in force there. When a frame is cut, a symbol that was due but had not
+    # entered may have entered in the block if it lies within the deepest queue
+    # of the timing variants, so it stays open to the end of the frame, which a
+    # core reset marks and an overrun does not.
+    def enter_symbol(self, finger, index):
+        saturated = self.queue_symbol(finger, index, self.tau)
+        if saturated:
+            self.clipped = min(self.clipped + 1, CLIPPED_MAX)
+
+    def queue_symbol(self, finger, index, entered, due=True):
+        value, first, header, last = finger["values"][index]
+        data, saturated = soft_symbol(value, self.config.symmetric)
+        finger["symbols"].append((data, first, header, last))
+        if due:
+            if saturated:
+                self.clips.append((finger["due"][index], entered))
+            if value <= -128:
+                self.ranged.append((finger["due"][index], entered))
+        return saturated
+
+    def close_frame(self, cut, until=math.inf):
+        finger = self.finger
+        reach = min(len(finger["due"]), finger["sent"] + DEEPEST_QUEUE + 1)
+        for index in range(finger["computed"], len(finger["values"])):
+            self.queue_symbol(finger, index, until, index < reach)
+        for data, first, header, last in finger["symbols"]:
             self.symbols.append(f"{self.frame_count} {data:02x} {first} {header} {last}")
         if cut:
             self.symbols.append(f"cut {self.frame_count}")

@@ -17,10 +17,13 @@ from each_model import (  # noqa: E402
     CMD_STATUS,
     CMD_TIME,
     CORE_PERIOD,
+    ERR_FIELD,
+    ERR_LENGTH,
     FAB_PERIOD,
     GUARD,
     NOMINAL,
     RPT_DETECT,
+    RPT_ERROR,
     RPT_EXPIRED,
     RPT_STATUS,
     RPT_TIME,
@@ -34,6 +37,8 @@ from each_model import (  # noqa: E402
     config_word,
     frame_layout,
     frame_symbols,
+    frame_values,
+    soft_symbol,
     Config,
     header_word,
     peak_search,
@@ -68,6 +73,11 @@ class Run:
         self.detect = 512 + self.search + math.ceil(self.timing.peak_chips())
         self.slow_search = max(math.ceil(timing.segment_chips()) for timing in self.variants)
         self.slow_peak = max(math.ceil(timing.peak_chips()) for timing in self.variants)
+
+
+# address 3 holds the scale shift and the symmetric range bit
+def scale_value(scale, symmetric=False):
+    return scale | int(symmetric) << 8
 
 
 def random_state(rng, bits):
@@ -125,7 +135,8 @@ class Scenario:
             self.config.apply(config_word(address, value))
         self.command(instant, words)
 
-    def frame_config(self, instant, tag, header=None, data=None, scale=None, factor=None, noise_shift=None):
+    def frame_config(self, instant, tag, header=None, data=None, scale=None, factor=None, noise_shift=None,
+                     symmetric=None):
         writes = []
         if factor is not None or noise_shift is not None:
             writes.append((0, (factor if factor is not None else self.config.factor)
@@ -136,8 +147,9 @@ class Scenario:
         if data is not None:
             walsh_index, sf_log2, count = data
             writes.append((2, walsh_index | (sf_log2 << 8) | (count << 12)))
-        if scale is not None:
-            writes.append((3, scale))
+        if scale is not None or symmetric is not None:
+            writes.append((3, scale_value(self.config.scale if scale is None else scale,
+                                          self.config.symmetric if symmetric is None else symmetric)))
         self.configure(instant, tag, writes)
 
     def status(self, instant, tag):
@@ -163,14 +175,20 @@ class Scenario:
             self.transmit(window, header_start, mask, lc, si, sq, paths, pilot, data, config or self.config)
         return mask, lc, si, sq
 
-    def transmit(self, window, header_start, mask, lc, si, sq, paths, pilot, data, config):
+    # levels and pilots, where given, set the signed data amplitude and the
+    # pilot amplitude of each symbol in place of data with a random bit and
+    # pilot
+    def transmit(self, window, header_start, mask, lc, si, sq, paths, pilot, data, config, levels=None, pilots=None):
         parts, length = frame_layout(config)
         total = header_start + length
         ci, cq = pn_chips(lc, si, sq, mask, total)
         chips = np.full(total, pilot)
-        for chip, sf, index, header in parts:
+        for n, (chip, sf, index, header) in enumerate(parts):
             bit = 1 - 2 * int(self.rng.integers(0, 2))
-            chips[header_start + chip:header_start + chip + sf] += data * bit * walsh(index, sf)
+            level = data * bit if levels is None else levels[n]
+            if pilots is not None:
+                chips[header_start + chip:header_start + chip + sf] = pilots[n]
+            chips[header_start + chip:header_start + chip + sf] += level * walsh(index, sf)
         spread = chips * (ci + 1j * cq)
         first_instant, first_chip = self.epoch_at_chip(window)
         stop = self.epoch_end(first_instant)
@@ -919,6 +937,192 @@ def clipping(run):
     return block
 
 
+# symbols at the edges of the range
+
+def clean_values(case, attempt, offset, gains, levels, pilots):
+    # z of each symbol where the frame's samples hold this one path alone, as
+    # on a silenced stretch, with the path reported at offset and offset + 1
+    parts, length = frame_layout(attempt.config)
+    ci, cq = pn_chips(attempt.lc, attempt.si, attempt.sq, attempt.mask, length, attempt.header_start)
+    chips = np.zeros(length)
+    for level, pilot, (chip, sf, index, header) in zip(levels, pilots, parts):
+        chips[chip:chip + sf] = pilot
+        chips[chip:chip + sf] += level * walsh(index, sf)
+    stream = np.repeat(chips * (ci + 1j * cq), 2)
+    first = case.instant(attempt.window) + 2 * attempt.header_start + offset
+    data = np.zeros((first + len(stream) + 1, 4), np.int64)
+    for antenna, gain in enumerate(gains):
+        wave = gain * stream
+        data[first:first + len(stream), 2 * antenna] = np.clip(np.rint(wave.real), -128, 127)
+        data[first:first + len(stream), 2 * antenna + 1] = np.clip(np.rint(wave.imag), -128, 127)
+    return np.array([value for value, *flags in frame_values(Samples(data), attempt, [offset, offset + 1])])
+
+
+def frame_levels(case, attempt, offset, gains, targets):
+    # The rounding of the samples makes z a step function of the level, with
+    # steps of 2 where the samples of both reported offsets move together. A
+    # symbol whose target lies between two steps tries the next pilot
+    # amplitude, which moves the steps.
+    targets = np.array(targets)
+    count = len(targets)
+    levels = np.zeros(count)
+    pilots = np.ones(count)
+    missing = np.ones(count, bool)
+    for pilot in 1.0 + 0.004 * np.array([0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5]):
+        trial = np.where(missing, pilot, pilots)
+        slope = clean_values(case, attempt, offset, gains, np.ones(count), trial) / pilot
+        guess = np.where(missing, targets / slope / pilot, levels)
+        for step in range(12):
+            values = clean_values(case, attempt, offset, gains, guess, trial)
+            hit = missing & (values == targets)
+            levels[hit], pilots[hit] = guess[hit], pilot
+            missing &= ~hit
+            if not missing.any():
+                return levels, pilots
+            guess = np.where(missing, guess + (targets - values) / slope / pilot, guess)
+    raise AssertionError(f"no levels give {targets[missing].tolist()}")
+
+
+def symmetric(run):
+    # Each frame comes on one clean path of amplitude 32 on both antennas,
+    # reported at two offsets, and the levels of each symbol give it exactly
+    # the scaled value z that the case plans. The frame's samples are
+    # silenced, and the offsets lie below 40 half-chips, so that the signal of
+    # the next attempt, from 24 chips after the frame, does not reach them.
+    # A change of range applies to the symbols that enter the output queue
+    # after it, and a status request counts those that entered before it, at
+    # instants that the model places only to within GUARD chips. Every change
+    # of range therefore lies GUARD chips or more from every symbol at -128 or
+    # below, and every status request as far from every saturated symbol,
+    # which the model checks. Each frame leaves out such symbols over ten
+    # symbols of 8 chips around the request.
+    case = Scenario(run, "symmetric", seed=1101, instants=6000)
+    scale = 12
+    case.frame_config(2, 0x01, header=(1, 3, 4), data=(2, 3, 12), scale=scale, factor=255)
+    frames = []
+
+    def send(instant, tag, window, header_start, targets):
+        config = replace(case.config)
+        offset = int(case.rng.integers(8, 40))
+        codes = case.attempt(instant, tag, window, 1, header_start)
+        paths = case.paths([offset], [32.0])
+        attempt = Attempt(tag, window, 1, header_start, *codes, config, case.epochs[-1])
+        levels, pilots = frame_levels(case, attempt, offset, paths[0][1:], targets)
+        case.transmit(window, header_start, *codes, paths, 1.0, 0.0, config, levels, pilots)
+        first = case.instant(window) + 2 * header_start + offset
+        case.silence(first, first + 2 * frame_layout(config)[1] + 1)
+        frames.append((attempt, offset, targets))
+        return attempt
+
+    # window of the next attempt, the chip at which a symbol enters the output
+    # queue, once the chip 256 after its last one is stored, and the chip
+    # halfway between two symbols
+    def following(attempt):
+        return attempt.window + attempt.header_start + frame_layout(attempt.config)[1] + 24
+
+    def entry(attempt, index):
+        chip, sf, walsh_index, header = frame_layout(attempt.config)[0][index]
+        return attempt.window + attempt.header_start + chip + sf + 257
+
+    def between(attempt, before, after):
+        return (entry(attempt, before) + entry(attempt, after)) // 2
+
+    # 0x10 leaves -128 and below as 0x80. A configuration packet sets bit 8 in
+    # its first word before the frame, and its last word follows the frame.
+    # No header may come in between, since it would cut the packet.
+    header_start = 440
+    first = send(4, 0x10, 0, header_start,
+                 [-140, 135, -128, 127, -127, 90, -60, 127, -128, 20, -100, 110, -127, 60, 128, -129])
+    split = [header_word(CMD_CONFIG, 2, 0x11), config_word(3, scale_value(scale, True)), config_word(0, 255 | 2 << 8)]
+    case.command(2 * (entry(first, 0) - 30), split[:2])
+    case.command(2 * (entry(first, 15) + 50), split[2:])
+    case.config.symmetric = True
+
+    # a packet that would clear the bit is cut by a status header, and a
+    # packet of another address follows
+    gap = entry(first, 15) + 70
+    case.command(2 * gap, [header_word(CMD_CONFIG, 2, 0x13), config_word(3, scale_value(scale, False))])
+    case.status(2 * gap + 2, 0x14)
+    case.frame_config(2 * gap + 4, 0x15, factor=255, noise_shift=2)
+
+    # 0x16 leaves -128 and below as 0x81. It is accepted GUARD chips after the
+    # status request, whose busy bits would otherwise have no sure value.
+    second = send(2 * (gap + 50), 0x16, following(first), header_start,
+                  [-128, -127, 140, -135, 127, -127, 80, -90, 127, -127, 30, -10, 100, -127, -128, 128])
+    case.status(2 * between(second, 3, 14), 0x17)
+
+    # A packet clears the bit beside a word of an unknown address, which
+    # gives error code 3, and lengthens the data for the next attempt. A
+    # packet that would set the bit again is cut by a fabric reset, and a
+    # packet of another address follows.
+    gap = entry(second, 15) + 50
+    case.configure(2 * gap, 0x18, [(3, scale_value(scale, False)), (2, 2 | 3 << 8 | 28 << 12), (5, 0x30)])
+    third = send(2 * gap + 2, 0x19, following(second), header_start,
+                 [-128, -129, 127, -127,
+                  128, 90, -127, 127, -50, 140, 60, -100, 127, -127,
+                  -128, -140, -127,
+                  127, -127, 70, -70, 127, -127, 10, -20, 100, -110,
+                  -128, 128, -128, -135, 127])
+    reset = 2 * (gap + 60)
+    case.command(reset - 10, [header_word(CMD_CONFIG, 2, 0x1A), config_word(3, scale_value(scale, True))])
+    case.event(reset, "fab_reset", 0x10)
+    case.command(reset, [config_word(0, 255 | 2 << 8)])
+    case.frame_config(reset + 2, 0x1B, factor=255, noise_shift=2)
+
+    # Within 0x19 the bit is set again, so its symbols at -128 and below
+    # leave as 0x80 and then as 0x81, and a core reset cuts the frame.
+    case.frame_config(2 * between(third, 1, 14), 0x1C, symmetric=True)
+    case.status(2 * between(third, 15, 27), 0x1D)
+    reset = 2 * (entry(third, 28) + 2)
+    case.event(reset, "core_reset", 0x40)
+    case.new_epoch(reset, 0)
+    case.config = Config()
+
+    # after the reset the frame of 0x1F leaves -128 and below as 0x80, with
+    # the scale shift at its reset value of 16
+    case.frame_config(reset + 2, 0x1E, header=(1, 5, 1), data=(2, 5, 4), factor=255, noise_shift=2)
+    fourth = send(reset + 4, 0x1F, 0, 256, [-128, 127, -135, 130, -127])
+    case.status(reset + 2 * (entry(fourth, 4) + 120), 0x20)
+    block = case.finish()
+
+    # every frame on its two offsets, with its planned values
+    detected = {}
+    for line in block.report_lines():
+        words = [int(word, 16) if word != "xxxxxxxx" else 0 for word in line.split()]
+        if (words[0] >> 27) & 0xF == RPT_DETECT:
+            detected[(words[0] >> 8) & 0xFF] = [words[7 + 3 * p] for p in range(words[1] & 7)]
+    for attempt, offset, targets in frames:
+        assert sorted(detected[attempt.tag]) == [offset, offset + 1], \
+            f"symmetric: {attempt.tag:02x} on {detected[attempt.tag]}"
+        values = [value for value, *flags in frame_values(block.samples, attempt, [offset, offset + 1])]
+        assert values == targets, f"symmetric: values of {attempt.tag:02x} are {values}"
+
+    # each frame in the range planned for it, the range switched between
+    # symbols 1 and 14 of 0x19 and the symbols of 0x19 after the reset left in
+    # the range in force there
+    ranges = [[False] * 16, [True] * 16, [False] * 14 + [True] * 18, [False] * 5]
+    expected = []
+    for frame, ((attempt, offset, targets), symmetric_range) in enumerate(zip(frames, ranges)):
+        values = frame_values(block.samples, attempt, [offset, offset + 1])
+        for n, (value, first_flag, header, last) in enumerate(values):
+            data, saturated = soft_symbol(value, symmetric_range[n])
+            expected.append(f"{frame} {data:02x} {first_flag} {header} {last}")
+        if frame == 2:
+            expected.append("cut 2")
+    assert block.symbols == expected, f"symmetric: symbols {block.symbols}"
+    for symmetric_range in (False, True):
+        values = {value for (attempt, offset, targets), frame_range in zip(frames, ranges)
+                  for value, ranged in zip(targets, frame_range) if ranged == symmetric_range}
+        assert {-128, -127, 127} <= values and min(values) < -128 and max(values) > 127, \
+            f"symmetric: values {sorted(values)} in the range of bit {int(symmetric_range)}"
+
+    counts = status_counts(block)
+    assert counts == {0x14: 4, 0x17: 3, 0x1D: 7, 0x20: 2}, f"symmetric: saturated symbols counted {counts}"
+    errors = {(words[0] >> 8 & 0xFF): words[1] for tau, words in block.reports if words[0] >> 27 & 0xF == RPT_ERROR}
+    assert errors == {0x13: ERR_LENGTH, 0x18: ERR_FIELD}, f"symmetric: errors {errors}"
+    return block
+
+
 def noise_chain(samples, chain, segment_counts):
     noise = None
     counts = []
@@ -940,6 +1144,7 @@ CASE_LIST = {
     "overrun": overrun,
     "config": config,
     "clipping": clipping,
+    "symmetric": symmetric,
 }
 
 

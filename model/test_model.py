@@ -109,6 +109,13 @@ def test_rounding():
     assert model.saturate(127) == 127
 
 
+def test_symmetric_range():
+    plain = [model.soft_symbol(value) for value in (-129, -128, -127, 127, 128)]
+    assert plain == [(0x80, True), (0x80, False), (0x81, False), (0x7F, False), (0x7F, True)], plain
+    symmetric = [model.soft_symbol(value, True) for value in (-129, -128, -127, 127, 128)]
+    assert symmetric == [(0x81, True), (0x81, True), (0x81, False), (0x7F, False), (0x7F, True)], symmetric
+
+
 def test_energy_and_grid():
     assert model.energy_term(65536, 65536) == (1 << 23)
     assert model.energy_term(-1023, 0) == 1022
@@ -177,6 +184,11 @@ def test_config_register():
     assert not config.apply(model.config_word(2, 0x000901))
     assert not config.apply(model.config_word(4, 0))
     assert config.data_sf_log2 == 5
+    assert not config.symmetric
+    assert config.apply(model.config_word(3, 0xFFFEEC))
+    assert (config.scale, config.symmetric) == (12, False)
+    assert config.apply(model.config_word(3, 0x00010D))
+    assert (config.scale, config.symmetric) == (13, True)
 
 
 # search energies against direct loops
@@ -647,6 +659,112 @@ def test_held_reports_need_margins():
     assert any("of a unit" in note for value, note in block.margins if value < 0), block.margins
     block = clip_run([(0x50, 740)], extra=[(1820, "report_ready", 0)])
     assert any("end instant" in note for value, note in block.margins if value < 0), block.margins
+
+
+# the symmetric range of address 3 bit 8
+
+def range_run(events, end=100):
+    events = sorted(events + [(end, "end", 0)], key=lambda event: event[0])
+    return model.Block(np.zeros((end + 1, 4), np.int64), events).run()
+
+
+def range_packet(tag, symmetric, more=()):
+    words = [model.config_word(3, 16 | symmetric << 8)] + list(more)
+    return [model.header_word(model.CMD_CONFIG, len(words), tag)] + words
+
+
+def test_range_with_its_packet():
+    # the bit in the first word of two takes effect with the last word
+    packet = range_packet(0x10, 1, [model.config_word(0, 0x230)])
+    block = range_run([(2, "cmd", word) for word in packet[:2]] + [(40, "cmd", packet[2])])
+    assert block.config.symmetric and block.switches == [20.5], block.switches
+    block = range_run([(2, "cmd", word) for word in packet[:2]] + [(40, "cmd", packet[2])], end=30)
+    assert not block.config.symmetric and not block.switches
+
+    # a packet cut by a header is lost with its error report, and one ended
+    # by the flush of a fabric reset is lost without one
+    status = model.header_word(model.CMD_STATUS, 0, 0x11)
+    block = range_run([(2, "cmd", word) for word in packet[:2]] + [(4, "cmd", status)])
+    assert not block.config.symmetric and block.report_lines()[0] == "90011000 00000002", block.report_lines()
+    block = range_run([(2, "cmd", word) for word in packet[:2]] + [(10, "fab_reset", 0x10), (10, "cmd", packet[2])])
+    assert not block.config.symmetric and not block.report_lines(), block.report_lines()
+
+    # a word of an unknown address gives error code 3, and the bit beside it
+    # is still applied
+    block = range_run([(2, "cmd", word) for word in range_packet(0x12, 1, [model.config_word(9, 0)])])
+    assert block.config.symmetric and block.report_lines() == ["90011200 00000003"], block.report_lines()
+
+    # a core reset returns the bit to 0
+    block = range_run([(2, "cmd", word) for word in range_packet(0x13, 1)] + [(20, "core_reset", 0x40)])
+    assert not block.config.symmetric and block.switches == [1.5], block.switches
+
+
+class FixedValues(model.Block):
+    # the frame of clip_run with the scaled values given, eight header symbols
+    # and two data symbols
+    values = [-129, -128, -127, 127, 128, -128, 0, 3, -128, -140]
+
+    def frame_values(self, attempt, offsets):
+        last = len(self.values) - 1
+        return [(value, int(n == 0), int(n < 8), int(n == last)) for n, value in enumerate(self.values)]
+
+
+def frame_bytes(block):
+    return [line.split()[1] for line in block.symbols if not line.startswith("cut")]
+
+
+def test_range_of_each_symbol():
+    # set before the frame, the range leaves -128 and below as 0x81 and
+    # counts them as saturated
+    statuses = [(0x50, 740), (0x51, 912), (0x52, 1150)]
+    setting = [(3, "cmd", word) for word in range_packet(0x43, 1)]
+    block = clip_run(statuses, extra=setting, block_class=FixedValues)
+    assert all(value >= 0 for value, note in block.margins), block.margins
+    assert frame_bytes(block) == ["81", "81", "81", "7f", "7f", "81", "00", "03", "81", "81"], block.symbols
+    assert status_fields(block) == {0x50: (0, 0), 0x51: (4, 0), 0x52: (2, 0)}, status_fields(block)
+
+    # set at chip 912, between the header and the data, it applies to the data
+    # symbols alone, which an attempt accepted before keeps no copy of
+    switch = [(1824, "cmd", word) for word in range_packet(0x43, 1)]
+    block = clip_run(statuses[:1] + [(0x51, 920), (0x52, 1150)], extra=switch, block_class=FixedValues)
+    assert all(value >= 0 for value, note in block.margins), block.margins
+    assert frame_bytes(block) == ["80", "80", "81", "7f", "7f", "80", "00", "03", "81", "81"], block.symbols
+    assert status_fields(block) == {0x50: (0, 0), 0x51: (2, 0), 0x52: (2, 0)}, status_fields(block)
+
+    # a change within GUARD chips of a symbol at -128 or below has no sure
+    # outcome
+    block = clip_run(statuses[:1], extra=[(1920, "cmd", word) for word in range_packet(0x43, 1)],
+                     block_class=FixedValues)
+    notes = [note for value, note in block.margins if value < 0]
+    assert notes and all(note.startswith("range change") for note in notes), block.margins
+    assert any("due at 975.5" in note for note in notes), notes
+
+
+class AboveRange(FixedValues):
+    values = [-127, 0, 5, 127, 128, -100, 0, 3, -128, -140]
+
+
+def test_range_change_near_other_symbols():
+    # a change at chip 830, among header symbols above -128, has a sure outcome
+    block = clip_run([(0x50, 740)], extra=[(1660, "cmd", word) for word in range_packet(0x43, 1)],
+                     block_class=AboveRange)
+    assert all(value >= 0 for value, note in block.margins), block.margins
+    assert frame_bytes(block) == ["81", "00", "05", "7f", "7f", "9c", "00", "03", "81", "81"], block.symbols
+
+
+def test_range_after_core_reset():
+    # The decoder takes no symbol from chip 800, so the output queue fills
+    # with the first header symbols, and the reset at chip 880 cuts the frame.
+    # The symbols after the cut are listed in the range in force at the reset,
+    # those that were due may have entered the queue up to the reset, and the
+    # range is 0 afterwards.
+    setting = [(3, "cmd", word) for word in range_packet(0x43, 1)]
+    block = clip_run([(0x50, 740)], extra=setting + [(1600, "ready", 0), (1760, "core_reset", 0x40)],
+                     block_class=FixedValues)
+    assert all(value >= 0 for value, note in block.margins), block.margins
+    assert frame_bytes(block) == ["81", "81", "81", "7f", "7f", "81", "00", "03", "81", "81"], block.symbols
+    assert block.symbols[-1] == "cut 0" and not block.config.symmetric
+    assert block.ranged == [(819.5, 819.5), (823.5, 823.5), (839.5, 879.5)], block.ranged
 
 
 def quiet_run(pause):

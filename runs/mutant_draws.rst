@@ -401,3 +401,52 @@ grid read-data enable, and the proof ``grid_write`` shows that the register
 never loads the written word. Draws 2 and 3 remain one and two below the
 bar of 26 of 30, and draw 4 meets both bars. No draw, bar or RTL line was
 changed for a mutant.
+
+Release 2.1
+-----------
+
+The draws were run again on the release 2.1 RTL (``ed7578d``), whose bench
+has the eleventh run ``symmetric``, each with ``signoff run
+signoff/revelstoke_each.toml --only lock,design,bench,mutants --seed N -j 4``
+and its own ``--out`` (``build/signoff/seed2``, ``seed3`` and ``seed4``). The
+default draw is that of ``build/signoff/fn``, which also ran the coverage
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, release 2.0
+     - All modules, release 2.1
+     - Control, release 2.0
+     - Control, release 2.1
+   * - default
+     - 27 of 30
+     - 28 of 30
+     - 18 of 20
+     - 18 of 20
+   * - ``--seed 2``
+     - 25 of 30
+     - 25 of 30
+     - 17 of 20
+     - 17 of 20
+   * - ``--seed 3``
+     - 24 of 30
+     - 24 of 30
+     - 18 of 20
+     - 18 of 20
+   * - ``--seed 4``
+     - 26 of 30
+     - 26 of 30
+     - 16 of 20
+     - 16 of 20
+
+Each draw leaves the survivors it left on release 2.0, under the same
+numbers and with the same answers: 8, 25, 100 and 107 in the default draw,
+whose mutant 7 the check now proved equivalent; 5, 20, 21, 26, 27, 95, 100
+and 102 in draw 2; 4, 16, 22, 25, 28, 29, 99 and 108 in draw 3; and 10, 13,
+24, 26, 93, 102, 106 and 107 in draw 4. None lies in the new logic.
+Survivor 24 of draw 4, bit 14 of the forward count, now has the proof
+``forward_count`` (``runs/mutants.rst``). Draws 2 and 3 stay one and two
+below the bar of 26 of 30. Each draw took 7 to 8 minutes. No draw, bar or
+RTL line was changed for a mutant.

@@ -807,3 +807,55 @@ Three proofs were added, each with a bad input that must fail:
 
 ``make check-mutants`` now runs 26 proofs, and every one of them passed, and
 failed on its bad input, in the own checks of the release layout.
+
+Release 2.1
+-----------
+
+The release 2.1 RTL (``ed7578d``) adds the soft-symbol range, and the bench
+has an eleventh run, ``symmetric``. The default draw on it catches 28 of 30
+and 18 of 20 (``signoff run signoff/revelstoke_each.toml --only
+lock,design,bench,coverage,mutants -j 4``, folder ``build/signoff/fn``). The
+check proved the lost reset of ``u_cmd.handed_over`` (7) equivalent this time
+and replaced it. The survivors are release 2.0's 8, 25, 100 and 107, with the
+same proofs. No mutant of this draw, or of the draws with seeds 2, 3 and 4
+(``runs/mutant_draws.rst``), lies in the new logic.
+
+Forward count bit 14 (24 of draw 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 24 of draw 4 inverts bit 14 of ``forward_left - 20'd1``
+(``each_finger.sv:268``). It changes the symbols of a frame whose header
+start H0 is 2^14 or more, which no bench run has, because the frame must be
+stored before it is demodulated. The new proof ``forward_count`` reads
+``each_finger`` with every header start of 20 bits allowed. It keeps the H0 of
+the attempt taken and counts the code steps from START, and shows that the
+count and ``forward_left`` add up to H0 throughout FORWARD, so FORWARD steps
+the code generator exactly H0 times. It passes by k-induction at depth 8.
+Its bad input is the RTL with the mutant's change, a copy of
+``each_finger.sv`` that make writes into ``build/check/mutants``, read without
+the invariant. It ends with a counterexample at step 9, where an H0 of 16,386
+leaves FORWARD after two steps. The mutant can change an output, so it stays
+a survivor of the sign-off's draw, but the project's own check now fails on
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Module
+     - Claim
+     - Result
+     - Bad input
+     - Result on it
+   * - ``forward_count``
+     - ``each_finger``
+     - FORWARD steps the code generator exactly H0 times, for every H0 of
+       20 bits
+     - pass
+     - the RTL with bit 14 of the decrement inverted
+     - counterexample at step 9
+
+``make check-mutants`` now runs 28 proofs. On the release 2.1 RTL every one
+passed and failed on its bad input, and the watch passed all eleven bench
+runs, in 2 min 35 s of wall time beside other jobs. In ``symmetric`` the
+watch saw FORWARD entered 4 times with a lowest count of 256.

@@ -33,6 +33,7 @@ module cmd_view
   logic     expired_ready;
   logic     detect_ready;
   logic     finger_event_ready;
+  logic     symmetric;
 
   each_cmd dut (.*);
 

@@ -13,3 +13,4 @@
     .read_valid        (read_valid),
     .read_data         (read_data),
     .sym_ready         (sym_ready),
+    .symmetric         (symmetric),

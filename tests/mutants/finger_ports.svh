@@ -12,4 +12,5 @@
   input  [1:0]   read_grant,
   input  [1:0]   read_valid,
   input  [127:0] read_data,
-  input          sym_ready
+  input          sym_ready,
+  input          symmetric
