@@ -22,7 +22,7 @@ $(RELEASE_2_0_SOURCE)/Makefile:
 	mkdir -p $(RELEASE_2_0_SOURCE)
 	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_SOURCE)
 
-$(ECO_START) $(RELEASE_2_0_LAYOUT)/final.def: $(RELEASE_2_0_SOURCE)/Makefile
+$(ECO_START) $(RELEASE_2_0_LAYOUT)/final.def $(RELEASE_2_0_LAYOUT)/2_scan.def $(RELEASE_2_0_LAYOUT)/$(TOP).gds: $(RELEASE_2_0_SOURCE)/Makefile
 	MAKEFLAGS= $(MAKE) -C $(RELEASE_2_0_SOURCE) gds BUILD=build
 
 release-2.0: $(ECO_START)
@@ -97,3 +97,21 @@ $(ECO_DIR)/reports/eco_nets_%.txt: eco/report.tcl $(FLOW_COMMON) $(ECO_DIR)/12_f
 eco-report: $(ECO_REPORTS)
 
 .PHONY: eco-report
+
+# size and checksum of every hand-off view, each compared with release 2.0's,
+# the GDS layer by layer against the rebuilt release 2.0, so that the chip
+# orders only the masks that changed, and the LEF outside and inside its
+# obstructions where release 2.0's LEF is given
+RELEASE_2_0_LEF ?=
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+runs/handoff_manifest.rst: scripts/handoff_manifest.py runs/handoff_manifest_2.0.rst $(HANDOFF_VIEWS) $(SUPPLY_PINS) \
+    $(SCAN_LISTING) $(RELEASE_2_0_LAYOUT)/$(TOP).gds
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@ \
+	  --compare runs/handoff_manifest_2.0.rst --release "release 2.0" \
+	  --compare-gds $(RELEASE_2_0_LAYOUT)/$(TOP).gds --layer-names $(KIT_LAYERS) \
+	  $(if $(RELEASE_2_0_LEF),--compare-lef $(RELEASE_2_0_LEF))
+
+handoff-manifest: runs/handoff_manifest.rst
+
+.PHONY: handoff-manifest

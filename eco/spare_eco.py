@@ -6,23 +6,18 @@ import sys
 from collections import defaultdict
 from random import Random
 
-from netlist import (TIES, is_sequential, read_directions, read_functions, read_listing, read_verilog,
+from netlist import (is_sequential, read_directions, read_functions, read_listing, read_verilog,
                      register_key, simulate)
 
 WIDTH = 16384
 MAX_FANOUT = 8
 LONG_WIRE = 520.0
+SYMBOL_RADIUS = 320.0
 WEAK_DRIVERS = {"nor2": 150.0}
 SCAN_PORTS = re.compile(r"^scan_(in|out)\[\d+\]$")
 CLOCK_CELLS = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 SPARE = re.compile(r"^spare_(\w+?)_(\d+)_(inv_1|nand2_1|nor2_1|mux2_1|flop)$")
-SPARE_PINS = {
-    "inv": ("Y", ["A"]),
-    "nand2": ("Y", ["A", "B"]),
-    "nor2": ("Y", ["A", "B"]),
-    "mux2": ("X", ["A0", "A1", "S"]),
-    "flop": ("Q", ["D"]),
-}
+OUTPUT_PINS = {"inv": "Y", "nand2": "Y", "nor2": "Y", "mux2": "X", "flop": "Q"}
 
 # The change as gates of the spare kinds. Signals are anchors in the start
 # layout (resolved below), outputs of earlier gates, or the cluster's tie
@@ -309,8 +304,7 @@ def main():
     def nearest(nets, place):
         return min(nets, key=lambda net: distance(driver_place(net), place))
 
-    # place the gates on spares: a star model of the patch's wires, with
-    # long runs and weak drivers paid extra, improved by moves and swaps
+    # place the gates on spares
     kinds = {name: kind for name, kind, inputs in patch}
     readers = defaultdict(list)
     for name, kind, inputs in patch:
@@ -320,19 +314,63 @@ def main():
                             (symbol0_sinks if old == "symbol0" else [(clipped, "D")])]
                      for name, old in REPLACE.items()}
 
-    # the symbol's gates lie on its path to the queue, which has the least
-    # slack; the configuration has a whole cycle to spare
-    critical = {name for name, kind, inputs in patch if any(
-        source.startswith("symbol") or source in ("low", "raise_n", "kept_n", "count_n") for source in inputs.values())}
+    # The symbol's gates lie on its path to the queue, which has the least
+    # slack, so their places are judged by a delay estimate of that path.
+    # The configuration has a whole cycle to spare and is judged by length.
+    critical = set()
+    for name, kind, inputs in patch:
+        if any(source.startswith("symbol") or source in critical for source in inputs.values()):
+            critical.add(name)
+    early = {"push": -2.0, "range": -4.0}
 
-    def wire_cost(length, driver_kind, name):
+    def slope(master):
+        """ns per um of wire (at 0.1 fF per um) for a driver of the master's kind and size."""
+        kind = master.replace("sg13g2_", "")
+        size = int(kind.rsplit("_", 1)[1]) if kind.rsplit("_", 1)[-1].isdigit() else 1
+        per_ff = (0.010 if kind.startswith("nor") else 0.008) / size
+        return per_ff * 0.1
+
+    def gate_delay(kind):
+        return {"nor2": 0.25, "nand2": 0.2, "mux2": 0.35, "inv": 0.1}.get(kind, 0.3)
+
+    def path_delay(assignment):
+        place = {name: start.location[inst] for name, inst in assignment.items()}
+        loads = defaultdict(float)
+        for name, kind, inputs in patch:
+            for source in inputs.values():
+                if source in place:
+                    loads[source] += distance(place[name], place[source])
+        for name, there in fixed_readers.items():
+            loads[name] += sum(distance(place[name], point) for point in there)
+        arrival = {}
+        worst = 0.0
+        for name, kind, inputs in patch:
+            if name not in critical:
+                continue
+            latest = 0.0
+            for source in inputs.values():
+                if source in ("high", "low"):
+                    continue
+                if source in arrival:
+                    latest = max(latest, arrival[source])
+                elif source in critical:
+                    continue
+                elif source in anchors:
+                    net = anchors[source][0]
+                    master = start.masters[start.driver[net][0]]
+                    latest = max(latest, early.get(source, 0.0) + slope(master) * distance(place[name], driver_place(net)))
+                else:
+                    latest = max(latest, early.get(source, -4.0))
+            arrival[name] = latest + gate_delay(kind) + slope(f"sg13g2_{kind}_1") * loads[name]
+            worst = max(worst, arrival[name])
+        return worst
+
+    def wire_cost(length, driver_kind):
         weak = 2.0 if driver_kind == "nor2" else 1.0
-        if name in critical:
-            return weak * (3.0 * length + length ** 2 / 100.0)
         return weak * (length + max(0.0, length - 350.0) ** 2 / 50.0)
 
     def cost(assignment):
-        total = 0.0
+        total = 20000.0 * path_delay(assignment)
         for name, kind, inputs in patch:
             here = start.location[assignment[name]]
             for pin, source in inputs.items():
@@ -344,9 +382,9 @@ def main():
                 else:
                     there = driver_place(anchors[source][0])
                     driver_kind = start.masters[start.driver[anchors[source][0]][0]].replace("sg13g2_", "").split("_")[0]
-                total += wire_cost(distance(here, there), driver_kind, name)
-            for there in fixed_readers.get(name, []):
-                total += wire_cost(distance(here, there), kind, name)
+                length = distance(here, there)
+                total += 0.1 * length if source in critical or source.startswith("symbol") \
+                    else wire_cost(length, driver_kind)
             if kind == "flop":
                 clock = distance(here, driver_place(nearest(flop_nets[name], here)))
                 total += 10.0 * clock + max(0.0, clock - 100.0) ** 2
@@ -360,7 +398,16 @@ def main():
         raise SystemExit(f"eco: {inst} is no spare")
 
     # first each gate on the free spare nearest the middle of its inputs
+    # the symbol's gates only on spares near its drivers
+    symbol_places = [driver_place(anchors[f"symbol{bit}"][0]) for bit in range(8)]
+    symbol_middle = (sum(p[0] for p in symbol_places) / 8, sum(p[1] for p in symbol_places) / 8)
     pools = {kind: sorted(cells) for kind, cells in free_spares.items()}
+    near = {kind: [inst for inst in cells if distance(start.location[inst], symbol_middle) <= SYMBOL_RADIUS]
+            for kind, cells in pools.items()}
+    choices = {name: near[kind] if name in critical else pools[kind] for name, kind, inputs in patch}
+    for name, options in choices.items():
+        if not options:
+            raise SystemExit(f"eco: no spare {kinds[name]} within {SYMBOL_RADIUS:.0f} um of the symbol for {name}")
     assigned = {}
     for name, kind, inputs in patch:
         points = []
@@ -373,52 +420,76 @@ def main():
         if kind == "flop":
             points.append(start.location[CLOCKS[name]])
         middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        options = [inst for inst in pools[kind] if inst not in assigned.values()]
+        options = [inst for inst in choices[name] if inst not in assigned.values()]
         if not options:
             raise SystemExit(f"eco: no spare {kind} left for {name}")
         assigned[name] = min(options, key=lambda inst: distance(start.location[inst], middle))
 
-    # annealed from there, with a fixed seed so that runs repeat
-    random = Random(2)
-    best = cost(assigned)
-    current, current_cost = assigned, best
-    trials = 30000
-    for step in range(trials):
-        temperature = 2000.0 * (1.0 - step / trials) + 1.0
+    # annealed from there with three fixed seeds, so that runs repeat, and
+    # the best polished by moves and swaps of single gates
+    def neighbour(current, random):
         name, kind, inputs = patch[random.randrange(len(patch))]
         trial = dict(current)
         if random.random() < 0.8:
-            inst = random.choice(pools[kind])
+            inst = random.choice(choices[name])
             other = next((n for n, i in current.items() if i == inst), None)
             if other is not None:
                 trial[other] = current[name]
             trial[name] = inst
-        else:
-            source = cluster(current[name])
-            target = random.choice(list(clusters))
-            for moved, inst in current.items():
-                if cluster(inst) != source or kinds[moved] not in clusters[target]:
-                    continue
-                spare = clusters[target][kinds[moved]]
-                other = next((n for n, i in trial.items() if i == spare), None)
+            return trial
+        source = cluster(current[name])
+        target = random.choice(list(clusters))
+        for moved, inst in current.items():
+            if cluster(inst) != source or kinds[moved] not in clusters[target]:
+                continue
+            spare = clusters[target][kinds[moved]]
+            other = next((n for n, i in trial.items() if i == spare), None)
+            if other is not None:
+                trial[other] = trial[moved]
+            trial[moved] = spare
+        if any(inst not in choices[name] for name, inst in trial.items()):
+            return current
+        return trial
+
+    def anneal(seed, start_assignment, trials=20000):
+        random = Random(seed)
+        current = dict(start_assignment)
+        current_cost = cost(current)
+        best_assignment, best_cost = dict(current), current_cost
+        for step in range(trials):
+            temperature = 300.0 * (1.0 - step / trials) + 0.5
+            trial = neighbour(current, random)
+            value = cost(trial)
+            if value < current_cost or random.random() < math.exp((current_cost - value) / temperature):
+                current, current_cost = trial, value
+                if value < best_cost:
+                    best_assignment, best_cost = dict(trial), value
+        return best_cost, best_assignment
+
+    best, assigned = min((anneal(seed, assigned) for seed in (2, 3, 4)), key=lambda result: result[0])
+    improved = True
+    while improved:
+        improved = False
+        for name, kind, inputs in patch:
+            for inst in choices[name]:
+                trial = dict(assigned)
+                other = next((n for n, i in assigned.items() if i == inst), None)
                 if other is not None:
-                    trial[other] = trial[moved]
-                trial[moved] = spare
-        value = cost(trial)
-        if value < current_cost or random.random() < math.exp((current_cost - value) / temperature):
-            current, current_cost = trial, value
-            if value < best:
-                assigned, best = dict(trial), value
+                    trial[other] = assigned[name]
+                trial[name] = inst
+                value = cost(trial)
+                if value < best - 1e-6:
+                    assigned, best = trial, value
+                    improved = True
     for name, kind, inputs in patch:
         free_spares[kind].remove(assigned[name])
-    say(f"placement cost {best:.0f}")
-
+    say(f"placement cost {best:.0f}, estimated delay of the symbol's gates {path_delay(assigned):.2f} ns")
     # the patched netlist
     patched = Patched(start)
     outputs = {}
     for name, kind, inputs in patch:
         inst = assigned[name]
-        output_pin = SPARE_PINS[kind][0]
+        output_pin = OUTPUT_PINS[kind]
         if kind == "flop":
             outputs[name] = start.pins[inst]["Q"]
         else:

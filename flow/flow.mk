@@ -370,17 +370,6 @@ check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_fu
 	@grep "^FAIL func slow samples in max" $(READBACK_DIR)/bad/compare.log
 	@echo "readback check failed the bad case as it should"
 
-# size and checksum of every hand-off view, for the release record, each view
-# compared with release 1.2's, and the LEF outside and inside its obstructions
-# where release 1.2's LEF is given
-RELEASE_1_2_LEF ?=
-runs/handoff_manifest.rst: scripts/handoff_manifest.py runs/handoff_manifest_1.2.rst $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@ \
-	  --compare runs/handoff_manifest_1.2.rst --release "release 1.2" $(if $(RELEASE_1_2_LEF),--compare-lef $(RELEASE_1_2_LEF))
-
-handoff-manifest: runs/handoff_manifest.rst
-
-.PHONY: handoff-manifest
 
 # spare cells of the routed layout by cluster and clock gate, for the integration notes
 doc/spares.rst: scripts/spare_listing.py $(ROUTED_DIR)/final.def

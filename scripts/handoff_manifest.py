@@ -37,6 +37,49 @@ def lef_parts(path):
     return geometry, antenna, match.group(0)
 
 
+def layer_names(path):
+    """GDS layer and datatype to the kit's name, from its KLayout layer properties."""
+    text = open(path).read()
+    pairs = re.findall(r"<name>([^<]+)</name>\s*<source>(\d+)/(\d+)</source>", text)
+    if not pairs:
+        raise ValueError(f"no layers found in {path}")
+    return {(int(layer), int(datatype)): name for name, layer, datatype in pairs}
+
+
+def gds_layers(path):
+    """A digest of each layer's shapes over the whole hierarchy, blind to cell names."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ValueError(f"{path}: {len(tops)} top cells")
+    placements = {}
+    for cell in layout.each_cell():
+        placements[cell.cell_index()] = [
+            (instance.cell_index, f"{instance.cplx_trans} {instance.na} {instance.nb} {instance.a} {instance.b}")
+            for instance in cell.each_inst()]
+    digests = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        memo = {}
+
+        def cell_digest(cell_index):
+            if cell_index not in memo:
+                cell = layout.cell(cell_index)
+                digest = hashlib.sha256()
+                digest.update("\n".join(sorted(str(shape) for shape in cell.shapes(index).each())).encode())
+                children = sorted(f"{place} {cell_digest(child)}" for child, place in placements[cell_index]
+                                  if not layout.cell(child).bbox_per_layer(index).empty())
+                digest.update("\n".join(children).encode())
+                memo[cell_index] = digest.hexdigest()
+            return memo[cell_index]
+
+        digests[(info.layer, info.datatype)] = cell_digest(tops[0].cell_index())
+    return digests
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
@@ -44,6 +87,8 @@ def main():
     parser.add_argument("--compare", help="manifest of an earlier release, whose views are compared by SHA-256")
     parser.add_argument("--release", default="the earlier release", help="name of that release in the table")
     parser.add_argument("--compare-lef", help="LEF of the earlier release, compared outside and inside its obstructions")
+    parser.add_argument("--compare-gds", help="GDS of the earlier release, compared layer by layer")
+    parser.add_argument("--layer-names", help="the kit's KLayout layer properties, which name the GDS layers")
     args = parser.parse_args()
     earlier = read_manifest(args.compare) if args.compare else None
 
@@ -108,6 +153,40 @@ def main():
         ]
         print(f"LEF against {args.release}: geometry {geometry}, obstructions {obstructions}, "
               f"antenna figures {antenna} ({changed} of {len(new[1])} lines differ)")
+    if args.compare_gds:
+        gds = [name for name in names if name.endswith(".gds")]
+        if len(gds) != 1 or not args.layer_names:
+            print(f"expected one GDS in {args.handoff} and --layer-names")
+            return 1
+        kit_names = layer_names(args.layer_names)
+        new = gds_layers(os.path.join(args.handoff, gds[0]))
+        old = gds_layers(args.compare_gds)
+        lines += [
+            "",
+            f"``{gds[0]}`` against the GDS of {args.release}, layer by layer (shapes of the",
+            "whole hierarchy under the top cell):",
+            "",
+            ".. list-table::",
+            "   :header-rows: 1",
+            "",
+            "   * - Layer",
+            "     - GDS",
+            f"     - Against {args.release}",
+        ]
+        changed = []
+        for key in sorted(set(new) | set(old)):
+            name = kit_names.get(key, "not in the kit's layer list")
+            if key not in old:
+                state = "new"
+            elif key not in new:
+                state = "gone"
+            else:
+                state = "identical" if new[key] == old[key] else "changed"
+            if state != "identical":
+                changed.append(name)
+            lines += [f"   * - {name}", f"     - {key[0]}/{key[1]}", f"     - {state}"]
+        print(f"GDS against {args.release}: {len(changed)} of {len(set(new) | set(old))} layers changed: "
+              + ", ".join(changed))
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     print(f"manifest of {len(names)} views in {args.out}")
