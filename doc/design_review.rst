@@ -8,7 +8,9 @@ finding below gave a fix that is now in the specification. The last column
 names the test or run that covers it and its status at the commit named in
 the README. Rows P1 to P11 cover the release 2.0 power plan (specification,
 Release 2.0 power changes), reviewed in the same way from the requirements
-and the plan alone.
+and the plan alone. Rows M1 to M4 cover the release 2.1 metal-only change
+(specification, Soft-symbol range and Release 2.1 metal-only ECO), and R22
+the change as a whole.
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +349,63 @@ and the plan alone.
        mutant check on each RTL change and draws 2 to 4, ``make
        check-mutants``, both releases' ``clock_insertion.rst``, the hand-off
        manifest
+   * - M1
+     - A setting bit loaded at the packet's commit misses a write in a
+       non-final word, and one loaded on its own word keeps a write from a
+       packet that is later cut. Either differs from the model, and a case
+       that only toggles the bit between frames does not see it.
+     - serious
+     - The bit follows the other fields: the working copy loads it with its
+       word on the working copy's clock gate, the settings register loads it
+       at the commit, and each header reloads the working copy from the
+       settings.
+     - case ``symmetric`` (the bit in the first word of two, in packets cut
+       by a header and by a fabric reset, beside a bad word) on the RTL and
+       on both netlists from every start state (the sign-off's ``bench`` and
+       ``gatesim``); RTL copies that load the bit on its word alone or at
+       the commit alone fail it (``runs/symmetric_range_function.rst``)
+   * - M2
+     - A spare flop that keeps its reset on the tie-high cell starts at 1 in
+       the gate-level runs from all ones, so the locked runs with symbols of
+       0x80 fail, and on silicon the range survives a core reset.
+     - serious
+     - Both spare flops take their reset from leaves of the core reset net,
+       behind its scan bypass.
+     - the sign-off's ``gatesim`` (eleven runs on both netlists from every
+       start state), the core reset with the bit set in case ``symmetric``,
+       and ``eco/spare_eco.py``, which fails a flop whose reset root differs
+       from the parser's settings register's
+   * - M3
+     - ``[frozen]`` with the ECO's metal layers under ``layers`` fails every
+       rewired net, and with the router's own database as its start cannot
+       run.
+     - moderate
+     - The start is release 2.0's final DEF rebuilt by ``make``, ``layers``
+       names only the power grid's TopVia1, TopMetal1, TopVia2 and
+       TopMetal2, and ``keep`` holds the base layers, pins, pin order and
+       outline.
+     - ``make signoff`` ending SIGNOFF PASS with ``frozen`` 8 of 8 and the
+       goals of 0 cells added, removed, moved and resized
+       (``runs/release_2.1.rst``)
+   * - M4
+     - A chip that keeps release 2.0's scan patterns expects the used spare
+       flops to capture their own output, so good dies fail at the tester.
+     - moderate
+     - The integration notes say that the patterns are regenerated, and why,
+       while the chains, their order and the scan listing stay release
+       2.0's.
+     - ``doc/integration.rst`` (Release 2.1), the hand-off manifest (scan
+       listing identical), ``make check-scan`` on the ECO netlist
+   * - R22
+     - The channel decoder of the next card revision takes soft symbols of
+       -127 to 127, and release 2.0 is in the chip's floorplan with base
+       layers that the chip will be built with.
+     - moderate
+     - A configuration bit selects the range, and release 2.1 adds it as a
+       metal-only ECO on release 2.0's spare cells (specification,
+       Soft-symbol range and Release 2.1 metal-only ECO).
+     - ``make signoff`` with ``[frozen]``, ``eco/spare_eco.py``'s comparison
+       with the new synthesis and its bad patch, ``make
+       equivalence-routed``, ``runs/eco_symmetric_range.rst``,
+       ``runs/release_2.1.rst``, the hand-off manifest with the GDS compared
+       layer by layer

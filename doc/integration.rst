@@ -6,6 +6,57 @@ sector. Each copy is one hard block with its own four SRAMs, placed between
 the downconverter on its north edge and the channel decoder on its south
 edge. This note lists what the chip top must provide and what it receives.
 
+Release 2.1
+-----------
+
+Release 2.1 adds a configuration bit that selects the soft-symbol range -127
+to 127 for the channel decoder of the next card revision (address 3 bit 8,
+interface specification, Configuration registers). At its reset value 0 the
+block behaves as release 2.0. The change is a metal-only ECO on the release
+2.0 layout: 17 of its spare cells are connected with new wires and vias on
+Metal1 to Metal5, and no cell is added, removed, moved or resized. The
+outline, the pins and their order, the supply pins and the LEF are those of
+release 2.0, so the chip's floorplan, its routing over the block and its
+power grid stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 2.0
+     - What the chip does
+   * - ``pin_order.txt``, ``revelstoke_each_supply_pins.txt``,
+       ``revelstoke_each.lef``, ``revelstoke_each_scan.txt``
+     - identical, the LEF's antenna figures included
+     - nothing
+   * - ``revelstoke_each.gds``
+     - Metal1 to Metal5 and Via1 to Via4 changed; every other layer
+       identical, the base layers and TopVia1, TopMetal1, TopVia2 and
+       TopMetal2 included
+     - orders new masks for the nine routing layers only, and replaces the
+       GDS in the merge
+   * - ``revelstoke_each.v``, SPEF of each corner
+     - changed (the spare cells' connections)
+     - replaces them in LVS and flat timing
+   * - ``revelstoke_each_<corner>.lib``, ``func_slow.sdc``,
+       ``func_typ.sdc``, ``shift_slow.sdc``, ``clock_insertion.rst``
+     - changed: the mean insertion delay of ``clk_core`` at the slow corner
+       is 1.804 ns against 1.803 ns; the other corners and ``clk_fab`` are
+       unchanged
+     - replaces them; the balancing of the neighbours' clocks stays
+   * - scan test patterns
+     - the chains, their order and the listing are release 2.0's, but the
+       two spare flops that became the range bit's working copy and setting
+       no longer capture their own output, and the registers behind the
+       symbol's bit 0 and the saturation flag capture new logic
+     - regenerates the patterns; release 2.0's patterns fail good dies
+
+A card controller that drives the new decoder writes address 3 bit 8 to 1
+after every core reset, which returns it to 0. The scale shift r shares
+address 3, so every write of r carries the range bit as well.
+``runs/handoff_manifest.rst`` gives each view's checksum and its comparison
+with release 2.0, the GDS layer by layer.
+
 Release 2.0
 -----------
 
@@ -52,6 +103,9 @@ Spare cells
 
 The layout holds 44 clusters of spare cells for metal-only changes, 24 in
 the lane band, 4 south of the sample channel and 16 over the finger engine.
+Release 2.1 uses 17 cells in 8 clusters (two flops, two inverters, four
+MUX2, four NAND2 and five NOR2), so 203 of the 220 spare gates and flops
+remain, among them 42 flops; 36 clusters are untouched.
 Each cluster has an ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
 ``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1`` beside one ``sg13g2_tielo`` and
 one ``sg13g2_tiehi``. The gate inputs are on the tie-low cell. The flop's
@@ -63,8 +117,8 @@ keep its scan input and output.
 A metal-only change cuts the tie net of a spare gate's input and the
 output's free end, and connects them to the nets of the change with new
 wires and vias. A spare flop is taken off its hold loop and, where it needs
-another clock, moved to the branch of another gate. The names and places
-below are the release layout's (``make spare-listing``), written by
+another clock, moved to the branch of another gate. The names, places and use
+below are the release 2.1 layout's (``make spare-listing``), written by
 ``scripts/spare_listing.py``:
 
 .. include:: spares.rst

@@ -826,7 +826,8 @@ model and cases without a new patch. The start layout is rebuilt by release 1.0'
 own files and flow, which ``make`` takes from the repository's history, so a
 checkout must hold that commit.
 
-The patch is worked out by ``eco/patch_netlist.py`` from a listing of the
+The patch was worked out by ``eco/patch_netlist.py`` (in release 1.1's
+commit; release 2.1's ECO replaced the folder) from a listing of the
 start layout (``eco/listing.tcl``) and the synthesized netlist of the new RTL.
 Both netlists are simulated with 65,536 random patterns, in which every
 register, macro output and input port is a free input named by its instance
@@ -1013,6 +1014,127 @@ eight balanced chains, the resets, the outline, the pins and pin order, and
 the mutant bars of the default draw. The hand-off LEF keeps release 1.2's
 outline, pins and obstructions, and only the pins' antenna figures, which
 follow the wiring behind each pin, change with the new layout.
+
+Release 2.1 metal-only ECO
+--------------------------
+
+Release 2.1 adds the soft-symbol range (Soft-symbol range) to the release
+2.0 layout by connecting its spare cells, because the chip is built with
+release 2.0's base layers. Only Metal1 to Metal5 and their vias change. No
+cell is added, removed, moved, resized or renamed, fill, tap and decap cells
+included, and the pins and the power grid on TopMetal1 and TopMetal2 stay as
+they are. Release 2.0's RTL and scripts stay as they were: ``make`` takes
+release 2.0 (``f9fb761``) from the repository's history, rebuilds its routed
+database with its own flow, and checks that ``eco/symmetric_range.patch``
+applied to a copy of its sources gives this checkout's RTL, testbench,
+model, cases and ``design.json``. A checkout must therefore hold that
+commit. The checkout's own flow still runs on the new RTL through placement
+and equivalence, as every landing's check does, but its layout is not the
+release.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/spare_eco.py`` reads a listing of the start layout
+(``eco/listing.tcl``) and the synthesized netlist of the new RTL. The change
+is written in it as 17 gates of the spare kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+     - Spare cells
+   * - working copy of the bit
+     - ``open ? setting : next``, clocked by the branch of the working
+       copy's clock gate
+     - flop, MUX2
+   * - setting
+     - ``next = address3 ? word[8] : copy``, clocked by the branch of the
+       settings gate, which opens at the packet's commit
+     - flop, MUX2
+   * - range at the combiner
+     - the setting, repeated by two inverters over about 1,000 um
+     - two inverters
+   * - lower bound
+     - ``symbol[7:1] == 7'b1000000`` and the range
+     - three NOR2 and two NAND2, then a NOR2 and a NAND2
+   * - symbol bit 0
+     - ``symbol[0] | (range & bound)``, in front of the buffer that drives
+       the four queue entries
+     - MUX2 with the cluster's tie-high
+   * - saturation flag
+     - ``flag | (push & range & bound & !symbol[0])``
+     - NOR2, NAND2, MUX2 with the cluster's tie-high
+
+The script finds the nets it reads in the start layout by their values. Both
+netlists are simulated with 16,384 random patterns, in which every register,
+macro output and input port is a free input named by its register or port.
+The parser's select of address 3 and its header signal ``open`` are the
+nets whose values equal the change of a scale bit's inputs when the other
+copy of that bit flips, ``word[8]`` the input of the attempt window's bit 8,
+and the symbol bits the inputs of the last queue entry. A net at the fanout
+limit is not used, and a select found only inverted swaps the MUX2's data
+inputs. Each gate is then placed on a spare of its kind. The symbol's gates
+lie on the path into the queue, which had 2.35 ns of slack in release 2.0 by
+the flow's timing and has the least after the change, so they are kept
+within 320 um of the symbol's drivers and placed by an estimate of that
+path's delay. The others are placed by wire length, the two flops near a branch of their gate with room for a
+load. The placement is annealed with fixed seeds, so it repeats.
+
+The patched netlist is compared with the new synthesis at every register
+input and output port, on the random patterns and on 16,384 patterns whose
+scaled symbol lies at -129, -128 or -127, because random register values
+almost never give a symbol of exactly -128. A patch whose flag misses -128
+passes the random patterns and fails the second set, and ``make`` runs it to
+show that. The two spare flops are compared as the registers that they
+become. The script writes only connections.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop leaves its hold loop and its lane-dump clock, and moves to
+the nearest leaf of the clock gate that loads its register, with at most
+eight loads on the leaf. Its reset moves from the tie-high cell to the
+nearest leaf of the core reset net with room for a load, behind the reset's
+scan bypass, so that both flops start at 0 after a core reset and in the
+gate-level runs from every start state. Each flop stays on its scan chain at
+its place, so the chains, their order and the scan listing are release
+2.0's, but the patterns of release 2.0 no longer hold for the flops and the
+registers behind the new logic.
+
+Layout stage
+~~~~~~~~~~~~
+
+``eco/apply.tcl`` makes the connections on the start database, checks that
+every cell keeps its master, place and orientation, removes the wires of the
+touched nets and routes them again with the router's incremental global and
+detailed routing, with antenna rules met by the routing alone. The sign-off
+reads the start's final DEF in its ``[frozen]`` table, which holds the base
+layers, pins, pin order and outline, and lists the power grid's TopVia1,
+TopMetal1, TopVia2 and TopMetal2 as layers that must not change. The routed
+netlist is proved equal to the RTL (``make equivalence-routed``).
+
+Spare plan for the next layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change found a spare of every kind within reach, but the plan of release
+2.0 was short in three places, which the next full layout corrects:
+
+* The lower bound reads a constant of seven symbol bits and took five NOR2
+  within 320 um of the symbol's drivers, where the four finger clusters there
+  hold four. The fifth came from lane cluster 6, 255 um away. Clusters over
+  the finger engine get two NAND2 and two NOR2 each, and one cluster sits
+  beside the combiner's output queue.
+* The working copy's clock leaf took its eighth load, the fanout limit. The
+  clock gates of the configuration registers keep one free load on every
+  leaf, so that a new field joins the gate that loads it.
+* The command link and the report formatter in the west column lie about
+  550 to 1,150 um from the nearest cluster. This change did not need a
+  spare there, because the parser's registers lie along the south edge
+  beside finger clusters 28 and 32, but a change to the link or the reports
+  would. Two clusters go in the west column, one by the report formatter and
+  one by the link.
 
 References
 ----------

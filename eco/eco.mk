@@ -115,3 +115,12 @@ runs/handoff_manifest.rst: scripts/handoff_manifest.py runs/handoff_manifest_2.0
 handoff-manifest: runs/handoff_manifest.rst
 
 .PHONY: handoff-manifest
+
+# picture of the patch's wires and spare cells over the finger area
+runs/eco_spares.png: eco/picture.py $(FLOW_DIR)/design_data.py $(ECO_DIR)/final.def
+	$(PYTHON) eco/picture.py --def $(ECO_DIR)/final.def $(foreach lef,$(PLAN_LEF),--lef $(lef)) \
+	  --nets $(ECO_DIR)/eco_nets.txt --area 950,0,2450,620 --out $@
+
+eco-picture: runs/eco_spares.png
+
+.PHONY: eco-picture

@@ -281,3 +281,31 @@ is the file named in its first column.
      - 0
      - 0
      - 822,584
+   * - ``eco_symmetric_range.rst`` (release 2.1 ECO, first mapping)
+     - scratch, before ``68fd83e``
+     - routed ECO, flow timing only
+     - +0.50 on the new logic (flow)
+     - 0
+     - +0.061 (flow)
+     - 0
+     - 0
+     - 822,584
+   * - ``eco_symmetric_range.rst`` (release 2.1 ECO, wire-length mapping)
+     - ``726146f``
+     - routed ECO, full sign-off (``SIGNOFF FAIL`` on the record only)
+     - +0.893
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 822,584
+   * - ``eco_symmetric_range.rst`` (release 2.1 ECO)
+     - ``68fd83e``
+     - routed ECO, full sign-off with ``--record`` (``SIGNOFF PASS``, 30
+       checks), own checks, hand-off
+     - +1.010
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 822,584

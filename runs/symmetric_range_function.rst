@@ -201,7 +201,11 @@ runs. The draws with ``--seed 2``, ``3`` and ``4`` are in
 Not run
 -------
 
-* Gate-level simulation, equivalence and the layout.
+* Gate-level simulation, equivalence and the layout were not part of these
+  runs. They ran on the ECO layout: the sign-off's ``gatesim`` passed 22 of
+  22 runs (the eleven on both netlists, from every start state), and
+  ``equiv``, ``rtl`` and ``make equivalence-routed`` passed
+  (``runs/eco_symmetric_range.rst``).
 * No mutant of the four draws lies in the new logic, so the draws say
   nothing of it. The copies above stand in for them.
 * The cycle from which a write applies (interface specification, Where
