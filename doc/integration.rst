@@ -511,8 +511,9 @@ reset pins straight to the registers. The SRAMs' BIST ports are tied
 inactive inside the block.
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, balanced to within
-one flop, and none of them inverts. The 44 spare flops are on the chains.
-The table is from the release 2.0 layout. ``make handoff`` writes the same
+one flop, and none of them inverts. The 44 spare flops are on the chains,
+two of them now as registers of the soft-symbol range. The table is from the
+release 2.0 layout, which release 2.1 keeps. ``make handoff`` writes the same
 listing from the routed database into ``revelstoke_each_scan.txt``, and
 fails if any chain cannot be traced from its scan input to its scan output.
 

@@ -472,6 +472,15 @@ symbol leaves as before. At 1, a z of -128 or less leaves as 0x81 and is
 saturated, and -127 leaves as 0x81 without being saturated. The upper end is
 127 in both ranges.
 
+The bit takes an unused bit of an existing address, because the parser
+already decodes address 3 for the scale shift. The change then reads that
+decode with one MUX2, and the address decode and error code 3 stay as they
+are. A new address would need a seven-bit compare of its own, four or more
+spare gates beside the parser, and would change error code 3 for that
+address. No locked bench case sets the bit: their 28 words at address 3 all
+carry bit 8 at 0, so the ten locked runs keep their expected outputs. Note
+that a write of r also writes the range.
+
 The bit is written like every other field. It enters the parser's working
 copy with its word and the settings register when the packet completes, so a
 cut packet, a packet lost to a flush and a packet with a bad word treat it as

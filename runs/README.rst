@@ -309,3 +309,14 @@ is the file named in its first column.
      - 0
      - 0
      - 822,584
+   * - ``release_2.1.rst`` (release 2.1)
+     - ``351ed1c``, clean clone, empty build
+     - release 2.0 rebuilt, ECO, GDS, full sign-off with ``[frozen]``
+       (``SIGNOFF PASS``, 30 checks), own checks, hand-off, release bars
+       (31 checks), CI
+     - +1.010
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 822,584

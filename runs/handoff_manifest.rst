@@ -2,7 +2,7 @@ Hand-off manifest
 =================
 
 Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from
-``build/handoff`` of a checkout of ``68fd83e``.
+``build/handoff`` of a checkout of ``351ed1c``.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from
      - identical
    * - ``revelstoke_each.gds``
      - 56,433,572
-     - ``4d9d54b7fab3df7f85c06e4fb9477f873fb1f5c97d699deb37362f431c60fa20``
+     - ``1b85d66f0ff9841b8fdac9c69c1120a13b4125752d7312dcf4dffae61e42a93b``
      - changed
    * - ``revelstoke_each.lef``
      - 74,836
