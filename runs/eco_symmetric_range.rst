@@ -85,7 +85,11 @@ resized, no change to the base layers, pins, pin order, outline or the
 TopVia1, TopMetal1, TopVia2 and TopMetal2 layers, and 48 nets rerouted.
 Routed wire grew by 3,491 um, most of it on Metal4 (+1,764 um). The longest
 new wires are the setting flop's output, 521 um to the working copy's MUX2
-and the first repeater, and the repeater's output, 476 um.
+and the first repeater, and the repeater's output, 476 um. The router took
+both mostly on Metal3 and Metal5 (the repeater's output 205 um and 268 um)
+without a layer rule, and their worst transitions are 0.52 and 0.42 ns at the
+slow corner. Hold through the spare cells is +0.145 ns at the fast corner,
+so no hold fix was needed.
 
 Before and after
 ----------------
