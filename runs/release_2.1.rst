@@ -112,6 +112,17 @@ Against the targets
      - 10 runs, 20 gate-level runs
      - 11 runs, 22 gate-level runs
 
+Flow from the RTL
+-----------------
+
+The checkout's own flow runs on the new RTL in CI as on every landing, and
+its layout is not the release. In the CI clone, synthesis gave 30,315 logic
+cells and 8,129 flops (621,928 um2 of cells; release 2.0's RTL gave 30,326
+and 8,127), and the layout reached placement with 8,173 scan flops on the
+chains (the 44 spare flops included), 54% utilization, setup +0.870 ns and
+hold +0.100 ns by the flow's estimate at placement. The synthesized and
+placed netlists were proved equal to the RTL, and the early check passed.
+
 Hand-off
 --------
 
