@@ -160,8 +160,8 @@ of the path's delay, annealed with fixed seeds. The flow's timing then read
 Not run
 -------
 
-* The kit's extra DRC rules and the stricter antenna deck, which found
-  nothing on release 2.0's GDS, were not run on the ECO's; only Metal1 to
-  Metal5 and their vias changed.
+* The density rules (no fill). The kit's extra DRC rules and the stricter
+  antenna deck ran on the ECO's GDS and found nothing
+  (``runs/release_2.1.rst``).
 * No scan patterns were generated. The shift simulation passed on the ECO
   netlist (``make check-scan``).

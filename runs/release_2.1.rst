@@ -140,8 +140,8 @@ Extra rules
 
 * The stricter antenna deck found no marker on the ECO's GDS in 14 min 14 s.
 * The kit's extra DRC rules, through a copy of the configuration with
-  ``extra_rules = true`` and ``--only drc`` on the ECO's GDS, had not ended
-  when this record was written.
+  ``extra_rules = true`` and ``--only drc`` on the ECO's GDS, found nothing
+  in 45 min 24 s (``PASS drc 3 of 3 items passed``).
 
 Not run
 -------
