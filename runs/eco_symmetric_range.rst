@@ -68,6 +68,14 @@ set with one register input differing, as ``make`` requires.
      - NOR2, NAND2
      - lower bound
 
+.. image:: eco_spares.png
+
+The picture (``make eco-picture``) shows the finger area from x = 950 to
+2,450 um: the cells in grey, the SRAMs in blue, the used spare cells in black
+and the patch's wires in red, with the parser's clusters on the left, the
+repeater in the middle and the lower-bound logic beside the combiner on the
+right.
+
 The two flops moved from the branches of a lane dump gate to leaves of the
 parser's working-copy and settings gates, and their resets from the tie-high
 cells to leaves of the core reset net (``net5591`` and ``net5716``, 8 and 6
