@@ -1,5 +1,5 @@
 # workload power by unit, clock gate, tree level and SRAM access, from a sign-off run
-POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_RUN ?= $(SIGNOFF_RUN_DIR)
 POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
 POWER_LAYOUT ?= $(POWER_RUN)/layout/final.def
 POWER_DIR ?= $(BUILD)/power
