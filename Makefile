@@ -1,9 +1,21 @@
 # revelstoke_each build and checks
 SHELL := /bin/bash
 TOP := revelstoke_each
-BUILD := build
-CONFIG := signoff/$(TOP).toml
 THREADS ?= 4
+
+# configuration: the block of release 2.1, or the compact derivative
+# (CONFIG_NAME=revelstoke_each_compact), which has its own settings, build
+# folder, sign-off run, views, listing and pictures
+CONFIG_NAME ?= $(TOP)
+CONFIG := signoff/$(CONFIG_NAME).toml
+CONFIG_SUFFIX := $(patsubst $(TOP)%,%,$(CONFIG_NAME))
+SIGNOFF_RUN_DIR := build/signoff/$(CONFIG_NAME)
+ifeq ($(CONFIG_SUFFIX),)
+BUILD := build
+else
+BUILD := build/$(patsubst _%,%,$(CONFIG_SUFFIX))
+FLOW_SETTINGS := flow/settings$(CONFIG_SUFFIX).tcl
+endif
 
 # the kit's location, for every tool and script that make starts
 PDK_ROOT ?= /opt/pdk
@@ -13,14 +25,19 @@ export PDK_ROOT
 
 all: place
 
-# checks and hand-off read the routed layout of the release 2.1 ECO
+# release 2.1's checks and hand-off read the routed layout of its ECO
+ifeq ($(CONFIG_SUFFIX),)
 ROUTED_DIR := $(BUILD)/eco
+endif
+LIMITS := signoff/$(CONFIG_NAME).limits.toml
 
 include tools/tools.mk
 include flow/flow.mk
 include tools/check.mk
 include tools/power.mk
+ifeq ($(CONFIG_SUFFIX),)
 include eco/eco.mk
+endif
 
 # reference model and generated cases
 model-test:
@@ -36,11 +53,14 @@ bench:
 early: $(BUILD)/layout/placed.def
 	signoff run $(CONFIG) --early $(BUILD)/layout/placed.def
 
-# what CI runs on every landing
+# what CI runs on every landing: the bench once, then both configurations
+# through placement
 test ci: model-test
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 	$(MAKE) place check-floorplan equivalence early
+	$(MAKE) CONFIG_NAME=$(COMPACT) place check-floorplan equivalence early
 
+ifeq ($(CONFIG_SUFFIX),)
 # floorplan rules on the final layout, against the floorplan of its start
 check-final: $(ROUTED_DIR)/final.def $(RELEASE_2_0_LAYOUT)/final.def
 	python3 scripts/check_floorplan.py --limits signoff/$(TOP).limits.toml \
@@ -53,6 +73,24 @@ signoff: eco-gds
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
 	$(MAKE) check-reset check-chip-time check-clip-count check-discard-count check-link check-mutants check-skew check-final
 	$(MAKE) handoff check-handoff ir-feed
+else
+check-final: $(ROUTED_DIR)/final.def
+	$(FLOORPLAN_CHECK) --placed $(ROUTED_DIR)/final.def
+
+# a derivative from the RTL to GDS, its sign-off, then the own checks that
+# read its netlists and layout
+signoff: gds
+	signoff run $(CONFIG)
+	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
+	$(MAKE) check-reset check-skew check-final
+	$(MAKE) handoff check-handoff ir-feed
+endif
+
+# the compact derivative: make signoff-compact, handoff-compact and so on
+COMPACT := $(TOP)_compact
+
+%-compact:
+	$(MAKE) CONFIG_NAME=$(COMPACT) $*
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff

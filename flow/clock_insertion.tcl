@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] handoff_common.tcl]
 
+if {![info exists view_name]} { set view_name $design }
 set handoff_dir $::env(HANDOFF_DIR)
 set table_file [file join $handoff_dir clock_insertion.rst]
 set corner_names {slow typ fast}
@@ -11,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corner_names {
-  read_spef -corner $corner [file join $handoff_dir ${design}_$corner.spef]
+  read_spef -corner $corner [file join $handoff_dir ${view_name}_$corner.spef]
 }
 
 # every sink of each clock at each corner

@@ -1,5 +1,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
-source [file join $flow_dir settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source [file join $flow_dir settings.tcl]
+}
 
 set layout_dir $::env(LAYOUT_DIR)
 set kit_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]

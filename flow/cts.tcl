@@ -52,6 +52,89 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_branch_root_cell -buf_list $clock_cells -sink_clustering_size $clock_fanout \
   -max_skew $clock_tree_skew -max_slew $clock_sink_slew
 report_cts -out_file $layout_dir/reports/cts.rpt
+
+# Leaves under the configuration registers' clock gates keep one free load,
+# so that a new field can join the gate that loads it. A full leaf is split
+# by a copy of its buffer on the same parent, which keeps the level count,
+# or where the parent is full too, gives its load nearest to another leaf of
+# the gate with two free loads to that leaf.
+proc gate_leaves {gate} {
+  set leaves {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      if {[lsearch -exact $::clock_cells [[$load getMaster] getName]] >= 0} {
+        lappend nets [[$load findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] > 0} { lappend leaves $net $sinks }
+  }
+  return $leaves
+}
+
+proc inst_x {inst} { return [um [[$inst getBBox] xMin]] }
+proc inst_y {inst} { return [um [[$inst getBBox] yMin]] }
+
+if {[info exists free_leaf_gates]} {
+  set splits 0
+  set moves 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate} { continue }
+    set listed 0
+    foreach pattern $free_leaf_gates {
+      if {[string match $pattern [plain_name $inst]]} { set listed 1 }
+    }
+    if {!$listed} { continue }
+    dict for {net sinks} [gate_leaves $inst] {
+      if {[llength $sinks] < $clock_fanout} { continue }
+      set driver [[$net getFirstOutput] getInst]
+      set parent [[$driver findITerm A] getNet]
+      if {[llength [$parent getITerms]] <= $clock_fanout} {
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_free]
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $parent
+        set leaf [odb::dbNet_create $block [$net getName]_free]
+        $leaf setSigType CLOCK
+        [$copy findITerm X] connect $leaf
+        set sinks [lsort -command {apply {{a b} {expr {[inst_x [$a getInst]] < [inst_x [$b getInst]] ? -1 : 1}}}} $sinks]
+        foreach iterm [lrange $sinks [expr {[llength $sinks] / 2}] end] {
+          $iterm disconnect
+          $iterm connect $leaf
+        }
+        incr splits
+        continue
+      }
+      set best ""
+      set best_distance 1e9
+      dict for {other other_sinks} [gate_leaves $inst] {
+        if {$other eq $net || [llength $other_sinks] > $clock_fanout - 2} { continue }
+        set other_driver [[$other getFirstOutput] getInst]
+        foreach iterm $sinks {
+          set distance [expr {abs([inst_x [$iterm getInst]] - [inst_x $other_driver]) + \
+            abs([inst_y [$iterm getInst]] - [inst_y $other_driver])}]
+          if {$distance < $best_distance} {
+            set best [list $iterm $other]
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best eq ""} { error "cts: no leaf of [plain_name $inst] has room for a load of [$net getName]" }
+      lassign $best iterm other
+      $iterm disconnect
+      $iterm connect $other
+      incr moves
+    }
+  }
+  puts "cts: full leaves under $free_leaf_gates: $splits split, $moves with a load moved"
+}
 set_propagated_clock [all_clocks]
 
 # clk_fab is balanced against clk_core at the slow corner, because both

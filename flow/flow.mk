@@ -14,22 +14,24 @@ SHIFT_SDC ?= constraints/shift.sdc
 LIMITS ?= signoff/revelstoke_each.limits.toml
 PICTURE_WIDTH ?= 1000
 ROUTED_PICTURE_WIDTH ?= 800
+FLOW_SETTINGS ?= $(FLOW_DIR)/settings.tcl
+CONFIG_SUFFIX ?=
 LAYOUT_STAGES := floorplan scan_swap pins grid place stitch repair cts shift_hold groute droute eco finish
 SKEW_LIMIT ?= 0.6
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) \
   FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
 # the routed layout that the checks and the hand-off read: the flow's own, or
 # the patched one where a functional change went in as an ECO
 ROUTED_DIR ?= $(LAYOUT_DIR)
-ROUTED_ENV = LAYOUT_DIR=$(ROUTED_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+ROUTED_ENV = LAYOUT_DIR=$(ROUTED_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) \
   FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl
+FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_SETTINGS)
 
 # $(call layout_stage,name): run flow/name.tcl and note its time
 define layout_stage
@@ -43,7 +45,7 @@ endef
 # floorplan and pin plans, which the floorplan and pins stages apply
 FLOORPLAN_PLAN := $(LAYOUT_DIR)/floorplan_plan.tcl
 PINS_PLAN := $(LAYOUT_DIR)/pins_plan.tcl
-PLAN_SCRIPTS := $(FLOW_DIR)/tcl_file.py $(FLOW_DIR)/design_data.py $(FLOW_DIR)/settings.tcl
+PLAN_SCRIPTS := $(FLOW_DIR)/tcl_file.py $(FLOW_DIR)/design_data.py $(FLOW_SETTINGS)
 PLAN_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)
 PLAN_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -55,13 +57,13 @@ run_plan = > $(1) 2>&1 || { cat $(1); exit 1; }; cat $(1)
 $(FLOORPLAN_PLAN): $(FLOW_DIR)/floorplan.py $(PLAN_SCRIPTS) $(SYNTH_NETLIST)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@echo "layout: floorplan plan"
-	@$(PYTHON) $(FLOW_DIR)/floorplan.py --settings $(FLOW_DIR)/settings.tcl --netlist $(SYNTH_NETLIST) \
+	@$(PYTHON) $(FLOW_DIR)/floorplan.py --settings $(FLOW_SETTINGS) --netlist $(SYNTH_NETLIST) \
 	  $(addprefix --lef ,$(PLAN_LEF)) $(addprefix --liberty ,$(PLAN_LIBERTY)) --out $@ \
 	  $(call run_plan,$(LAYOUT_DIR)/logs/floorplan_plan.log)
 
 $(PINS_PLAN): $(FLOW_DIR)/pins.py $(PLAN_SCRIPTS) $(FLOW_DIR)/pin_order.txt $(SYNTH_NETLIST) $(FLOORPLAN_PLAN)
 	@echo "layout: pins plan"
-	@$(PYTHON) $(FLOW_DIR)/pins.py --settings $(FLOW_DIR)/settings.tcl --pin-order $(FLOW_DIR)/pin_order.txt \
+	@$(PYTHON) $(FLOW_DIR)/pins.py --settings $(FLOW_SETTINGS) --pin-order $(FLOW_DIR)/pin_order.txt \
 	  --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(PLAN_LEF)) --floorplan $(FLOORPLAN_PLAN) --out $@ \
 	  $(call run_plan,$(LAYOUT_DIR)/logs/pins_plan.log)
 
@@ -120,13 +122,13 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/12_final.odb
 	  || { tail -n 30 $*/logs/gds.log; exit 1; }
 	@tail -n 1 $*/logs/gds.log
 
-runs/placed.png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/7_placed.odb
+runs/placed$(CONFIG_SUFFIX).png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/7_placed.odb
 	@mkdir -p $(dir $@)
 	PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/7_placed.def PICTURE=$@ \
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_ROUTES=0 \
 	  $(call run_picture,$(FLOW_DIR)/picture.tcl,$(LAYOUT_DIR)/logs/picture.log)
 
-runs/routed.png: $(FLOW_DIR)/picture.tcl $(ROUTED_DIR)/final.def
+runs/routed$(CONFIG_SUFFIX).png: $(FLOW_DIR)/picture.tcl $(ROUTED_DIR)/final.def
 	@mkdir -p $(dir $@)
 	PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ROUTED_DIR)/final.def PICTURE=$@ \
 	  PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) PICTURE_ROUTES=1 \
@@ -140,7 +142,7 @@ layout-floorplan: $(LAYOUT_DIR)/4_grid.odb
 layout-place: $(LAYOUT_DIR)/5_place.odb
 layout-stitch: $(LAYOUT_DIR)/6_stitch.odb
 layout-repair: $(LAYOUT_DIR)/7_placed.odb
-layout-picture: runs/placed.png
+layout-picture: runs/placed$(CONFIG_SUFFIX).png
 layout: place layout-picture check-placed layout-times
 
 # the placed layout as others read it
@@ -151,15 +153,15 @@ cts: $(LAYOUT_DIR)/8_cts.odb
 route: $(LAYOUT_DIR)/11_route.odb
 final: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
 gds: final $(LAYOUT_DIR)/$(TOP).gds
-routed-picture: runs/routed.png
+routed-picture: runs/routed$(CONFIG_SUFFIX).png
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/7_placed.odb
 	cp $(LAYOUT_DIR)/7_placed.def $@
 
 # floorplan rules on the placed and stitched layout
 PLACED_DEF ?= $(LAYOUT_DIR)/6_stitch.def
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --limits $(LIMITS) \
-  --floorplan $(LAYOUT_DIR)/2_scan.def --placed $(PLACED_DEF) --settings $(FLOW_DIR)/settings.tcl
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --limits $(LIMITS) --goals $(CONFIG) \
+  --floorplan $(LAYOUT_DIR)/2_scan.def --placed $(PLACED_DEF) --settings $(FLOW_SETTINGS)
 
 check-floorplan: $(LAYOUT_DIR)/6_stitch.odb check-floorplan-bad
 	$(FLOORPLAN_CHECK)
@@ -167,15 +169,28 @@ check-floorplan: $(LAYOUT_DIR)/6_stitch.odb check-floorplan-bad
 check-placed: $(LAYOUT_DIR)/7_placed.odb
 	$(FLOORPLAN_CHECK) --placed $(LAYOUT_DIR)/7_placed.def
 
-# the same layout against settings that route signals on TopMetal1, with
-# the earlier 3.81:1 outline, must fail
+# the same layout against settings that route signals on TopMetal1 with
+# another outline must fail: the earlier 3.81:1 outline for release 2.1, and
+# release 2.1's outline, over the die area goal, for a derivative
+FLOORPLAN_BAD := tests/cases/floorplan_bad$(CONFIG_SUFFIX)/settings.tcl
+
+# failures that the bad case must show, each + standing for a space
+ifeq ($(CONFIG_SUFFIX),)
+FLOORPLAN_BAD_FAILS := signal_layers core_width die_aspect+of+the+frozen+outline
+else
+FLOORPLAN_BAD_FAILS := signal_layers core_width goal+die_area_um2+of+the+settings'+outline
+endif
+
+define newline
+
+
+endef
+
 check-floorplan-bad: $(LAYOUT_DIR)/6_stitch.odb
-	@if $(FLOORPLAN_CHECK) --settings tests/cases/floorplan_bad/settings.tcl \
+	@if $(FLOORPLAN_CHECK) --settings $(FLOORPLAN_BAD) \
 	    > $(LAYOUT_DIR)/floorplan_bad.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/floorplan_bad.log; echo "floorplan check passed a bad layout"; exit 1; fi
-	@grep "^FAIL signal_layers" $(LAYOUT_DIR)/floorplan_bad.log
-	@grep "^FAIL core_width" $(LAYOUT_DIR)/floorplan_bad.log
-	@grep "^FAIL die_aspect of the frozen outline" $(LAYOUT_DIR)/floorplan_bad.log
+	$(foreach fail,$(FLOORPLAN_BAD_FAILS),@grep "^FAIL $(subst +, ,$(fail))" $(LAYOUT_DIR)/floorplan_bad.log$(newline))
 	@echo "floorplan check failed the bad case as it should"
 
 layout-ci: check-floorplan layout-times
@@ -204,14 +219,18 @@ check-skew-bad: $(ROUTED_DIR)/12_final.odb
 	@echo "skew check failed the bad case as it should"
 
 # hand-off views of the routed block
+# A derivative's files are named for its configuration, and its settings'
+# view_name gives the scripts the same stem. The cell and module inside keep
+# the name $(TOP), which the chip's netlist instantiates.
+VIEW_NAME ?= $(or $(CONFIG_NAME),$(TOP))
 HANDOFF_DIR ?= $(or $(BUILD),build)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SDC := $(ROUTED_DIR)/func_undriven.sdc
-HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(VIEW_NAME).lef $(HANDOFF_DIR)/$(VIEW_NAME).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).spef)
 HANDOFF_CONSTRAINTS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT_VIEWS) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(VIEW_NAME).gds $(HANDOFF_LAYOUT_VIEWS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).lib) \
   $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/clock_insertion.rst $(HANDOFF_DIR)/pin_order.txt
 HANDOFF_ENV = $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
 HANDOFF_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/handoff_common.tcl
@@ -231,31 +250,31 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DI
 	$(call check_views,$(HANDOFF_LAYOUT_VIEWS))
 
 # each corner in a session of its own, so that no other corner's delays leak into its model
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
-    $(HANDOFF_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
+$(HANDOFF_DIR)/$(VIEW_NAME)_%.lib: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
+    $(HANDOFF_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(ROUTED_DIR)/logs/handoff_$*.log)
 	$(call check_views,$@)
 
-$(HANDOFF_DIR)/$(TOP).gds: $(ROUTED_DIR)/$(TOP).gds
+$(HANDOFF_DIR)/$(VIEW_NAME).gds: $(ROUTED_DIR)/$(TOP).gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # constraints of each mode with every budget resolved at one corner
 $(HANDOFF_DIR)/func_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
-    $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
+    $(FUNC_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef
 	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SOURCE=$(FUNC_SDC) \
 	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff_func_$*.log)
 	$(call check_views,$@)
 
 $(HANDOFF_DIR)/shift_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
-    $(SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
+    $(SHIFT_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef
 	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SOURCE=$(SHIFT_SDC) \
 	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff_shift_$*.log)
 	$(call check_views,$@)
 
 # clock insertion delays at every corner, for the chip's tree
 $(HANDOFF_DIR)/clock_insertion.rst: $(FLOW_DIR)/clock_insertion.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
-    $(FUNC_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+    $(FUNC_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).spef)
 	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/clock_insertion.tcl,$(ROUTED_DIR)/logs/clock_insertion.log)
 	$(call check_views,$@)
 
@@ -270,8 +289,8 @@ handoff: $(HANDOFF_VIEWS)
 	@echo "hand-off views in $(HANDOFF_DIR)"
 
 # integration notes: supply pins and scan chains of the routed block
-SUPPLY_PINS := $(HANDOFF_DIR)/$(TOP)_supply_pins.txt
-SCAN_LISTING := $(HANDOFF_DIR)/$(TOP)_scan.txt
+SUPPLY_PINS := $(HANDOFF_DIR)/$(VIEW_NAME)_supply_pins.txt
+SCAN_LISTING := $(HANDOFF_DIR)/$(VIEW_NAME)_scan.txt
 SCAN_BAD_DIR := $(ROUTED_DIR)/scan_bad
 
 handoff: $(SUPPLY_PINS) $(SCAN_LISTING)
@@ -305,18 +324,18 @@ $(SCAN_BAD_DIR)/failed.txt: $(FLOW_DIR)/scan_listing.tcl $(FLOW_COMMON) $(ROUTED
 check-scan-listing-bad: $(SCAN_BAD_DIR)/failed.txt
 
 # floorplan picture for the README, from the routed layout without its wiring
-runs/floorplan.png: $(FLOW_DIR)/floorplan_picture.py $(FLOW_DIR)/settings.tcl $(ROUTED_DIR)/final.def
-	$(PYTHON) $(FLOW_DIR)/floorplan_picture.py --def $(ROUTED_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl \
+runs/floorplan$(CONFIG_SUFFIX).png: $(FLOW_DIR)/floorplan_picture.py $(FLOW_SETTINGS) $(ROUTED_DIR)/final.def
+	$(PYTHON) $(FLOW_DIR)/floorplan_picture.py --def $(ROUTED_DIR)/final.def --settings $(FLOW_SETTINGS) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach cell,$(SRAM_CELLS),--lef $(KIT_REF)/sg13g2_sram/lef/$(cell).lef) \
 	  --width $(PICTURE_WIDTH) --out $@
 
-floorplan-picture: runs/floorplan.png
+floorplan-picture: runs/floorplan$(CONFIG_SUFFIX).png
 
 .PHONY: check-scan-listing-bad floorplan-picture
 
 # static drop with the supply pins fed along their length, at both ends, and at
 # one end, from each instance's power on the workload in the sign-off run
-SIGNOFF_RUN_DIR ?= $(or $(BUILD),build)/signoff/$(TOP)
+SIGNOFF_RUN_DIR ?= build/signoff/$(TOP)
 IR_FEED_REPORT := $(ROUTED_DIR)/reports/ir_feed.txt
 
 $(IR_FEED_REPORT): $(FLOW_DIR)/ir_feed.tcl $(FLOW_COMMON) $(ROUTED_DIR)/final.def $(SIGNOFF_RUN_DIR)/power/instances.tsv
@@ -332,7 +351,7 @@ ir-feed: $(IR_FEED_REPORT)
 # the hand-off constraints read back in a fresh timer, with the netlist and
 # with the timing models, beside the block's own constraints and the sign-off
 READBACK_DIR := $(ROUTED_DIR)/readback
-SIGNOFF_TIMING ?= $(or $(BUILD),build)/signoff/$(TOP)/timing
+SIGNOFF_TIMING ?= $(SIGNOFF_RUN_DIR)/timing
 READBACK_CORNERS := slow typ fast
 READBACK_RESULTS := $(foreach corner,$(READBACK_CORNERS),$(foreach session,netlist_func source_func model_func \
   netlist_shift source_shift,$(READBACK_DIR)/$(session)_$(corner).tsv))
@@ -371,10 +390,25 @@ check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_fu
 	@echo "readback check failed the bad case as it should"
 
 
-# spare cells of the routed layout by cluster and clock gate, for the integration notes
-doc/spares.rst: scripts/spare_listing.py $(ROUTED_DIR)/final.def
-	$(PYTHON) scripts/spare_listing.py --def $(ROUTED_DIR)/final.def --out $@
+# size and checksum of every hand-off view of a derivative
+# The views are compared with no release, because the outline differs.
+ifneq ($(CONFIG_SUFFIX),)
+HANDOFF_MANIFEST := runs/handoff_manifest$(CONFIG_SUFFIX).rst
 
-spare-listing: doc/spares.rst
+$(HANDOFF_MANIFEST): scripts/handoff_manifest.py $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@ \
+	  --title "Hand-off manifest of $(VIEW_NAME)" --target handoff-manifest$(subst _,-,$(CONFIG_SUFFIX))
+
+handoff-manifest: $(HANDOFF_MANIFEST)
+
+.PHONY: handoff-manifest
+endif
+
+# spare cells of the routed layout by cluster and clock gate, for the integration notes
+# a derivative's listing adds the clock domain, gate distance and reset of each flop
+doc/spares$(CONFIG_SUFFIX).rst: scripts/spare_listing.py $(ROUTED_DIR)/final.def
+	$(PYTHON) scripts/spare_listing.py --def $(ROUTED_DIR)/final.def --out $@$(if $(CONFIG_SUFFIX), --flops)
+
+spare-listing: doc/spares$(CONFIG_SUFFIX).rst
 
 .PHONY: spare-listing

@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] handoff_common.tcl]
 
+if {![info exists view_name]} { set view_name $design }
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 
 proc spef_file {corner} {
-  global handoff_dir design
-  return [file join $handoff_dir ${design}_$corner.spef]
+  global handoff_dir view_name
+  return [file join $handoff_dir ${view_name}_$corner.spef]
 }
 
 if {[info exists ::env(HANDOFF_CORNER)]} {
@@ -22,17 +23,17 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
 
   # the model must not count a source latency that the chip top sets itself
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
-    $handoff_dir/${design}_$corner.lib
+  write_timing_model -corner $corner -library_name ${view_name}_$corner -cell_name $design \
+    $handoff_dir/${view_name}_$corner.lib
 
 } else {
   read_db $layout_dir/12_final.odb
 
   # abstract
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$view_name.lef
 
   # netlist without cells that have no function
-  write_verilog -remove_cells [concat $fill_cells $antenna_cell] $handoff_dir/$design.v
+  write_verilog -remove_cells [concat $fill_cells $antenna_cell] $handoff_dir/$view_name.v
 
   # parasitics
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules

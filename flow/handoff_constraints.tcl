@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] handoff_common.tcl]
 
+if {![info exists view_name]} { set view_name $design }
 set handoff_dir $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
@@ -9,7 +10,7 @@ file mkdir $handoff_dir
 
 read_corner_libraries $corner
 read_db $layout_dir/12_final.odb
-set spef_file [file join $handoff_dir ${design}_$corner.spef]
+set spef_file [file join $handoff_dir ${view_name}_$corner.spef]
 read_spef -corner $corner $spef_file
 set ::clock_tree_built 1
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
+if {![info exists view_name]} { set view_name $design }
 if {[info exists ::env(SCAN_DEF)]} {
   read_layers
   read_def $::env(SCAN_DEF)
@@ -162,7 +163,7 @@ if {[llength $faults] > 0} {
 set listing $::env(SCAN_LISTING)
 file mkdir [file dirname $listing]
 set file [open $listing.tmp w]
-puts $file "# scan chains of $design, traced from scan_in to scan_out in the routed layout"
+puts $file "# scan chains of $view_name, traced from scan_in to scan_out in the routed layout"
 puts $file "# shift with scan_mode and scan_en at 1 and the tester clock on clk_core and clk_fab"
 puts $file ""
 puts $file [format "%-5s  %-11s  %-12s  %5s  %-8s  %s" chain "scan in" "scan out" flops polarity "clock domains from scan in"]

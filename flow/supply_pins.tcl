@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
+if {![info exists view_name]} { set view_name $design }
 read_db $layout_dir/12_final.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -33,7 +34,7 @@ set shapes [lsort -index 0 [lsort -real -index 4 $shapes]]
 set output $::env(SUPPLY_PINS)
 file mkdir [file dirname $output]
 set file [open $output w]
-puts $file "# supply pins of $design, die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um"
+puts $file "# supply pins of $view_name, die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um"
 puts $file "# a horizontal shape is placed by its centre y and runs from x to x, a vertical one the other way"
 puts $file ""
 puts $file [format "%-4s  %-10s  %-10s  %6s  %8s  %8s  %8s" net layer axis width centre from to]

@@ -2,6 +2,7 @@
 """Hold a placed layout to the floorplan and scan rules of the specification."""
 
 import argparse
+import ast
 import fnmatch
 import math
 import os
@@ -26,6 +27,9 @@ LOCKUP_MASTER = "sg13g2_dllrq_1"
 # repairs put buffers and pairs of inverters into scan and clock nets
 BUFFER_MASTERS = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
 CLOCK_GATE_MASTER = "sg13g2_slgcp_1"
+
+# goal figures that the outline alone gives
+OUTLINE_FIGURES = ("die_width_um", "die_height_um", "die_area_um2", "core_width_um", "core_height_um")
 
 
 class Failures:
@@ -229,6 +233,76 @@ def check_floorplan(layout, masters, settings, failures):
     failures.check(abs(frozen_width - ratio * frozen_height) <= site + 0.005,
                    f"die_aspect of the frozen outline {frozen_width:.2f} x {frozen_height:.2f} um is "
                    f"{frozen_width / frozen_height:.4f}:1, not {ratio:g}:1 within one site")
+
+
+def read_goals(path, seen=()):
+    """The [[goal]] entries of a sign-off configuration and of every file it includes."""
+    if path in seen:
+        raise ValueError(f"{path} includes itself")
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    includes = config.get("include", [])
+    goals = []
+    for include in [includes] if isinstance(includes, str) else includes:
+        goals += read_goals(include, seen + (path,))
+    return goals + [(path, goal) for goal in config.get("goal", [])]
+
+
+def outline_formula(goal):
+    """The goal's figure as an expression of outline figures alone, or None."""
+    text = goal.get("value", goal["figure"])
+    tree = ast.parse(text, mode="eval")
+    allowed = (ast.Expression, ast.BinOp, ast.UnaryOp, ast.Add, ast.Sub, ast.Mult, ast.Div,
+               ast.USub, ast.UAdd, ast.Constant, ast.Name, ast.Load)
+    for node in ast.walk(tree):
+        if not isinstance(node, allowed):
+            return None
+        if isinstance(node, ast.Name) and node.id not in OUTLINE_FIGURES:
+            return None
+        if isinstance(node, ast.Constant) and not isinstance(node.value, (int, float)):
+            return None
+    return compile(tree, text, "eval")
+
+
+def outline_figures(die_width, die_height, core_width, core_height):
+    return {"die_width_um": die_width, "die_height_um": die_height, "die_area_um2": die_width * die_height,
+            "core_width_um": core_width, "core_height_um": core_height}
+
+
+def check_goals(goals, layout, settings, failures):
+    # the placed outline, and the die that the settings' core and margins give
+    core = layout.core()
+    site = layout.site_width
+    row = layout.row_height()
+    margin = float(settings["core_margin"])
+    core_width = float(settings["core_width"])
+    core_height = float(settings["core_height"])
+    outlines = {
+        "placed layout": outline_figures(layout.die[2] - layout.die[0], layout.die[3] - layout.die[1],
+                                         core[2] - core[0], core[3] - core[1]),
+        "settings' outline": outline_figures(core_width + 2 * math.ceil(margin / site - 1e-9) * site,
+                                             core_height + 2 * math.ceil(margin / row - 1e-9) * row,
+                                             core_width, core_height),
+    }
+
+    left = []
+    for path, goal in goals:
+        formula = outline_formula(goal)
+        if formula is None:
+            left.append(goal["figure"])
+            continue
+        for name, figures in outlines.items():
+            value = eval(formula, {"__builtins__": {}}, figures)
+            text = f"{value:,.0f}" if abs(value) >= 1000 else f"{value:.4f}"
+            print(f"goal: {goal['figure']} of the {name} {text}")
+            if "max" in goal:
+                failures.check(value <= goal["max"],
+                               f"goal {goal['figure']} of the {name} is {text}, over its max {goal['max']:,} ({path})")
+            if "min" in goal:
+                failures.check(value >= goal["min"],
+                               f"goal {goal['figure']} of the {name} is {text}, under its min {goal['min']:,} ({path})")
+    if left:
+        print(f"note: {len(left)} goals left to the sign-off ({', '.join(left)})")
 
 
 def check_macros(layout, masters, settings, failures):
@@ -447,6 +521,8 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with its scan flops")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched layout")
+    parser.add_argument("--goals", action="append", default=[],
+                        help="sign-off configuration whose outline goals are checked here")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
 
@@ -460,11 +536,14 @@ def main():
         settings.update(read_settings(path))
     with open(args.limits, "rb") as file:
         limits = tomllib.load(file)
+    goals = [entry for path in args.goals for entry in read_goals(path)]
 
     failures = Failures()
     check_settings(settings, limits, failures)
     check_floorplan(Def(args.floorplan), masters, settings, failures)
     placed = Def(args.placed)
+    if args.goals:
+        check_goals(goals, placed, settings, failures)
     boxes = check_macros(placed, masters, settings, failures)
     if boxes:
         check_pins(placed, boxes, settings, failures)

@@ -89,6 +89,8 @@ def main():
     parser.add_argument("--compare-lef", help="LEF of the earlier release, compared outside and inside its obstructions")
     parser.add_argument("--compare-gds", help="GDS of the earlier release, compared layer by layer")
     parser.add_argument("--layer-names", help="the kit's KLayout layer properties, which name the GDS layers")
+    parser.add_argument("--title", default="Hand-off manifest", help="title of the manifest")
+    parser.add_argument("--target", default="handoff-manifest", help="make target that writes the manifest")
     args = parser.parse_args()
     earlier = read_manifest(args.compare) if args.compare else None
 
@@ -109,10 +111,10 @@ def main():
         return 1
 
     lines = [
-        "Hand-off manifest",
-        "=================",
+        args.title,
+        "=" * len(args.title),
         "",
-        f"Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from",
+        f"Written by ``scripts/handoff_manifest.py`` (``make {args.target}``) from",
         f"``{args.handoff}`` of a checkout of ``{commit}``" + (" with local changes." if dirty else "."),
         "",
         ".. list-table::",

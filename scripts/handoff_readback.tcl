@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow handoff_common.tcl]
 
+if {![info exists view_name]} { set view_name $design }
 set view $::env(READBACK_VIEW)
 set corner $::env(READBACK_CORNER)
 set sdc $::env(READBACK_SDC)
@@ -10,14 +11,14 @@ read_corner_libraries $corner
 
 # the routed netlist with its parasitics, or the timing model in a wrapper
 # that ties every port of the block straight to a port of the same name
-set spef_file $handoff_dir/${design}_$corner.spef
+set spef_file $handoff_dir/${view_name}_$corner.spef
 if {$view eq "netlist"} {
-  read_verilog $handoff_dir/$design.v
+  read_verilog $handoff_dir/$view_name.v
   link_design $design
   read_spef -corner $corner $spef_file
 } elseif {$view eq "model"} {
-  read_liberty -corner $corner $handoff_dir/${design}_$corner.lib
-  set input [open $handoff_dir/$design.v r]
+  read_liberty -corner $corner $handoff_dir/${view_name}_$corner.lib
+  set input [open $handoff_dir/$view_name.v r]
   set header ""
   set declarations {}
   while {[gets $input line] >= 0} {
@@ -31,7 +32,7 @@ if {$view eq "netlist"} {
   }
   close $input
   if {![regexp "^module $design \\((\[^)\]*)\\);" $header -> port_list] || ![llength $declarations]} {
-    error "no port list of $design in $handoff_dir/$design.v"
+    error "no port list of $design in $handoff_dir/$view_name.v"
   }
   set ports [lmap port [split $port_list ,] { string trim $port }]
   set wrapper [file join [file dirname $result_file] ${design}_wrapper.v]

@@ -6,6 +6,13 @@ import collections
 import re
 import sys
 
+# areas of the first spare plan
+OLD_AREAS = ("lane", "channel", "finger")
+# output pins of the kit's cells, which drive their nets
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+# names that synthesis, repair and the clock tree give their nets
+GENERATED_NET = re.compile(r"^(_\d+_|net\d+|clknet_\S*)$")
+
 
 def read_def(path):
     text = open(path).read()
@@ -20,23 +27,27 @@ def read_def(path):
         name, master, x, y = match.groups()
         cells[name] = (master, int(x) / scale, int(y) / scale)
     loads = {}
+    connections = {}
     for block in nets.group(1).split(";\n"):
         head = re.match(r"\s*- (\S+)", block)
         if head:
             loads[head.group(1)] = re.findall(r"\( (\S+) (\S+) \)", block)
-    return cells, loads
+            connections[head.group(1)] = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", block, 1)[0])
+    return cells, loads, connections
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--out", required=True, help="table to write")
+    parser.add_argument("--flops", action="store_true",
+                        help="list the domain, gate distance and reset of every flop, as a new-style cluster does")
     args = parser.parse_args()
-    cells, loads = read_def(args.def_file)
+    cells, loads, connections = read_def(args.def_file)
 
     clusters = collections.defaultdict(dict)
     for name, (master, x, y) in cells.items():
-        cluster = re.match(r"spare_(lane|channel|finger)_(\d+)_(.+)$", name)
+        cluster = re.match(r"spare_([a-z][a-z0-9]*)_(\d+)_(.+)$", name)
         if cluster:
             clusters[(int(cluster.group(2)), cluster.group(1))][cluster.group(3)] = (master, x, y)
     if not clusters:
@@ -63,6 +74,66 @@ def main():
             net = net_of.get((cell, "A"))
         return None
 
+    # every pin of each cell, the driver of each net and the port on it
+    pins_of = collections.defaultdict(list)
+    net_driver = {}
+    port_on = {}
+    for net, pins in connections.items():
+        for cell, pin in pins:
+            if cell == "PIN":
+                port_on[net] = pin
+                continue
+            pins_of[cell].append((pin, net))
+            if pin in OUTPUTS:
+                net_driver[net] = (cell, pin)
+
+    # clock port behind the gate, through the buffers, inverters and gates above it
+    def domain_of(gate):
+        net = net_of.get((gate, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            if net in port_on:
+                return port_on[net]
+            cell, pin = net_driver.get(net, (None, None))
+            if pin == "GCLK":
+                net = net_of.get((cell, "CLK"))
+            elif pin in ("X", "Y"):
+                net = net_of.get((cell, "A"))
+            else:
+                return None
+        return None
+
+    # A reset that comes from the registers' tree is named by the first net
+    # with a name of the RTL or a port above the flop, because the leaves
+    # that repair adds carry made-up names.
+    def reset_of(flop):
+        net = net_of.get((flop, "RESET_B"))
+        cell, pin = net_driver.get(net, (None, None))
+        if pin in ("L_HI", "L_LO"):
+            return f"``{cell}``"
+        queue = [net]
+        seen = set()
+        while queue and len(seen) < 256:
+            net = queue.pop(0)
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if net in port_on or not GENERATED_NET.match(net):
+                return f"``{net.replace(chr(92), '')}``"
+            cell, _ = net_driver.get(net, (None, None))
+            if cell is not None:
+                queue += [input_net for pin, input_net in pins_of[cell] if pin not in OUTPUTS]
+        return None
+
+    # a cluster of an area of its own, with two cells of a kind, or with its
+    # flop's reset taken from the registers' tree
+    def new_style(area, members):
+        if area not in OLD_AREAS or "tie_high" not in members:
+            return True
+        return any(kind != master.replace("sg13g2_", "") for kind, (master, _, _) in members.items()
+                   if kind not in ("flop", "tie_high", "tie_low"))
+
     # a gate is used where its output has a load, a flop where it no longer
     # holds its own output
     def used(cell, master):
@@ -86,6 +157,17 @@ def main():
         "     - Used",
         "     - Clock of the flop",
     ]
+    flop_lines = [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Cluster",
+        "     - Clock gate",
+        "     - Domain",
+        "     - To the gate (um)",
+        "     - Reset from",
+    ]
+    newer = 0
     counts = collections.defaultdict(lambda: [0, 0])
     areas = []
     for (index, area), members in sorted(clusters.items()):
@@ -100,6 +182,15 @@ def main():
         if gate is None:
             print(f"{name}_flop is behind no clock gate")
             return 1
+        domain = domain_of(gate)
+        reset = reset_of(f"{name}_flop")
+        if domain is None or reset is None:
+            print(f"{name}_flop: " + ("clock domain not traced to a port" if domain is None else "reset source not found"))
+            return 1
+        gate_x, gate_y = cells[gate][1:]
+        flop_lines += [f"   * - ``{name}``", f"     - ``{gate.replace(chr(92), '')}``", f"     - ``{domain}``",
+                       f"     - {abs(flop[1] - gate_x) + abs(flop[2] - gate_y):.1f}", f"     - {reset}"]
+        newer += new_style(area, members)
         free = []
         taken = []
         for kind, (master, _, _) in sorted(members.items()):
@@ -130,7 +221,13 @@ def main():
             free, taken = counts[(kind, area)]
             summary.append(f"     - {free} / {taken}")
         summary.append(f"     - {sum(counts[(kind, area)][0] for area in areas)}")
-    lines = lines[:2] + summary + ["", "Clusters, each with a tie-low and a tie-high cell:", ""] + lines[2:]
+    tied = all("tie_high" in members for members in clusters.values())
+    title = ("Clusters, each with a tie-low and a tie-high cell:" if tied else
+             "Clusters, each with a tie-low cell, and a tie-high cell where the flop's reset is tied off:")
+    lines = lines[:2] + summary + ["", title, ""] + lines[2:]
+    if newer or args.flops:
+        lines += ["", "Spare flops, each with the port its clock comes from, the distance from its clock gate",
+                  "(x plus y) and the tie cell or register reset that holds its reset:", ""] + flop_lines
 
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
