@@ -28,9 +28,12 @@ $(ECO_START) $(RELEASE_2_0_LAYOUT)/final.def $(RELEASE_2_0_LAYOUT)/2_scan.def $(
 release-2.0: $(ECO_START)
 
 # the patch applied to a copy of release 2.0 must give this checkout's sources
+# The floorplan check's bad cases are inputs of the layout checks, and a later
+# configuration adds its own, so they are left out of the comparison.
 # $(call eco_source,patch,folder)
 eco_source = rm -rf $(2) && mkdir -p $(2) && git archive $(RELEASE_2_0) $(ECO_SOURCES) | tar -x -C $(2) \
-  && patch -s -p1 -d $(2) < $(1) && for path in $(ECO_SOURCES); do diff -r -q -x __pycache__ $(2)/$$path $$path || exit 1; done
+  && patch -s -p1 -d $(2) < $(1) && for path in $(ECO_SOURCES); do \
+  diff -r -q -x __pycache__ -x 'floorplan_bad*' $(2)/$$path $$path || exit 1; done
 
 $(ECO_DIR)/source.txt: $(ECO_PATCH) $(RELEASE_2_0_SOURCE)/Makefile $(shell git ls-files $(ECO_SOURCES)) \
     $(ECO_DIR)/source_bad.txt
