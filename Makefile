@@ -21,7 +21,7 @@ endif
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
-.PHONY: all test ci bench model-test cases signoff early check-final clean
+.PHONY: all test ci bench model-test cases signoff early check-final clean area-budget
 
 all: place
 
@@ -73,6 +73,19 @@ signoff: eco-gds
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
 	$(MAKE) check-reset check-chip-time check-clip-count check-discard-count check-link check-mutants check-skew check-final
 	$(MAKE) handoff check-handoff ir-feed
+
+# release 2.1's cell area by kind, unit and region, carried into the compact
+# floorplan (runs/area_budget.rst)
+COMPACT_PLAN := build/compact/layout/floorplan_plan.tcl
+
+$(COMPACT_PLAN):
+	$(MAKE) CONFIG_NAME=$(COMPACT) $@
+
+area-budget: scripts/area_budget.py $(ROUTED_DIR)/final.def $(RELEASE_2_0_LAYOUT)/final.def $(COMPACT_PLAN)
+	python3 scripts/area_budget.py --def $(ROUTED_DIR)/final.def --stages $(RELEASE_2_0_LAYOUT) \
+	  $(addprefix --lef ,$(PLAN_LEF)) --netlist $(RELEASE_2_0_SOURCE)/build/synth/$(TOP).v \
+	  --settings flow/settings.tcl --plan $(RELEASE_2_0_LAYOUT)/floorplan_plan.tcl --second-plan $(COMPACT_PLAN) \
+	  --signoff-area 822584 --out $(BUILD)/area_budget.rst
 else
 check-final: $(ROUTED_DIR)/final.def
 	$(FLOORPLAN_CHECK) --placed $(ROUTED_DIR)/final.def

@@ -412,3 +412,16 @@ doc/spares$(CONFIG_SUFFIX).rst: scripts/spare_listing.py $(ROUTED_DIR)/final.def
 spare-listing: doc/spares$(CONFIG_SUFFIX).rst
 
 .PHONY: spare-listing
+
+# nets through the openings of the sram row and the tracks there, before
+# placement, placed and routed
+$(LAYOUT_DIR)/reports/row_crossings.txt: scripts/row_crossings.py $(FLOORPLAN_PLAN) $(LAYOUT_DIR)/3_pins.odb \
+    $(LAYOUT_DIR)/7_placed.odb $(LAYOUT_DIR)/final.def
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/row_crossings.py --plan $(FLOORPLAN_PLAN) --def $(LAYOUT_DIR)/3_pins.def \
+	  --def $(LAYOUT_DIR)/7_placed.def --def $(LAYOUT_DIR)/final.def --settings $(FLOW_SETTINGS) \
+	  $(addprefix --lef ,$(PLAN_LEF)) --out $@
+
+row-crossings: $(LAYOUT_DIR)/reports/row_crossings.txt
+
+.PHONY: row-crossings
