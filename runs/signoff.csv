@@ -16,3 +16,21 @@ revelstoke_each,synth_cells,31400
 revelstoke_each,timed_endpoints,49860
 revelstoke_each,window_cycles_over_ideal,1.02475
 revelstoke_each,wire_length_um,2.53342e+06
+revelstoke_each_compact,bench_cycles,136821
+revelstoke_each_compact,bench_lanes,18
+revelstoke_each_compact,bench_window_cycles,14924
+revelstoke_each_compact,cell_area_um2,816600
+revelstoke_each_compact,core_area_um2,1.84352e+06
+revelstoke_each_compact,die_area_um2,1.99843e+06
+revelstoke_each_compact,die_aspect,3.99966
+revelstoke_each_compact,excepted_endpoints,1054
+revelstoke_each_compact,exceptions,10
+revelstoke_each_compact,hold_slack_ns,0.085851
+revelstoke_each_compact,max_delays_ns,8.477
+revelstoke_each_compact,period_ns,8.477
+revelstoke_each_compact,power_mw,15.2601
+revelstoke_each_compact,setup_slack_ns,1.14394
+revelstoke_each_compact,synth_cells,31400
+revelstoke_each_compact,timed_endpoints,49975
+revelstoke_each_compact,window_cycles_over_ideal,1.02475
+revelstoke_each_compact,wire_length_um,2.3662e+06
