@@ -6,6 +6,182 @@ sector. Each copy is one hard block with its own four SRAMs, placed between
 the downconverter on its north edge and the channel decoder on its south
 edge. This note lists what the chip top must provide and what it receives.
 
+Compact derivative (release 3.0)
+--------------------------------
+
+The next modem ASIC takes the compact derivative ``revelstoke_each_compact``,
+which is release 2.1's RTL and synthesized netlist laid out anew on a die of
+2,827.20 x 706.86 um (1,998,435 um2, 3.9997:1) for that chip's slot of at
+most 2,000,000 um2 at 4:1 (specification, Compact derivative). Its function,
+ports, port budgets, clocks, resets and test modes are release 2.1's, and
+so are the sections of this note on ports, budgets, clocks, resets, routing
+over the block and fill. Release 2.1 stays the hand-off of the current ASIC,
+and nothing in its views changes.
+
+The signal pins keep release 2.1's edges, order and layers
+(``pin_order.txt``, 136 pins on four segments), but sit on the smaller
+outline. The sample pins, ``clk_core`` and ``rst_core_n`` enter through the
+sample channel on the north edge, between x 1,916.92 and 2,007.24 um from
+the west edge. The soft-symbol pins are at the centre of the south edge, the
+command link on the west edge and the scan ports on the east edge. The
+chip's floorplan must therefore take the derivative's LEF.
+
+``make handoff-compact`` builds the views from the routed database that its
+sign-off run judged into ``build/compact/handoff``, and
+``make handoff-manifest-compact`` gives their checksums
+(``runs/handoff_manifest_compact.rst``). The files are named for the
+derivative, but the module inside the netlist, the LEF macro and the
+Liberty cell stay ``revelstoke_each``, so the chip instantiates it as
+before. The corners and the contents of each view are those of Hand-off
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``revelstoke_each_compact.gds``
+   * - abstract
+     - ``revelstoke_each_compact.lef``
+   * - timing
+     - ``revelstoke_each_compact_<corner>.lib``
+   * - netlist
+     - ``revelstoke_each_compact.v``
+   * - parasitics
+     - ``revelstoke_each_compact_<corner>.spef``
+   * - constraints
+     - ``func_<corner>.sdc``, ``shift_<corner>.sdc``
+   * - clock insertion
+     - ``clock_insertion.rst``
+   * - pin order
+     - ``pin_order.txt``
+   * - supply pins
+     - ``revelstoke_each_compact_supply_pins.txt``
+   * - scan chains
+     - ``revelstoke_each_compact_scan.txt``
+
+The chip balances the neighbours' registers against the derivative's
+mean insertion delays, not release 2.1's. They are measured as in Clock
+insertion delay, from ``make handoff-compact``
+(``build/compact/handoff/clock_insertion.rst``), and lie up to 0.072 ns
+above release 2.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ns)
+     - Latest (ns)
+     - Mean of the flops (ns)
+     - Release 2.1 mean (ns)
+   * - ``clk_core``
+     - slow
+     - 1.504
+     - 2.033
+     - 1.876
+     - 1.804
+   * - ``clk_core``
+     - typ
+     - 0.933
+     - 1.252
+     - 1.167
+     - 1.118
+   * - ``clk_core``
+     - fast
+     - 0.610
+     - 0.825
+     - 0.764
+     - 0.726
+   * - ``clk_fab``
+     - slow
+     - 1.922
+     - 1.989
+     - 1.963
+     - 1.936
+   * - ``clk_fab``
+     - typ
+     - 1.190
+     - 1.232
+     - 1.216
+     - 1.201
+   * - ``clk_fab``
+     - fast
+     - 0.785
+     - 0.817
+     - 0.807
+     - 0.800
+
+The hand-off constraints are written from the derivative's routed database
+with these means, so an input delay at the slow corner is the budget plus
+1.876 ns. ``make check-handoff-compact`` read every file back (141 rows
+agree). The margins that the chip's fill may use up are those of the
+derivative's sign-off: setup +1.144 ns at the slow corner, and hold
++0.086 ns at the fast corner in both modes.
+
+The supply pins are TopMetal2 shapes as in Supplies, on the derivative's
+outline (``revelstoke_each_compact_supply_pins.txt``). Every shape runs from
+3.66 um inside the west edge to 3.66 um inside the east edge (10.66 um for
+the sides of the VSS ring):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Shapes
+     - Width (um)
+     - Centres (um)
+     - Ends (um)
+   * - VDD
+     - 10 straps
+     - 3.00
+     - 83.16 to 627.48, pitch 60.48
+     - 3.66 and 2,823.54
+   * - VDD
+     - 2 ring sides
+     - 5.00
+     - 8.68 and 698.18
+     - 3.66 and 2,823.54
+   * - VSS
+     - 11 straps
+     - 3.00
+     - 52.92 to 657.72, pitch 60.48
+     - 3.66 and 2,823.54
+   * - VSS
+     - 2 ring sides
+     - 5.00
+     - 15.68 and 691.18
+     - 10.66 and 2,816.54
+
+The derivative takes 15.260 mW on the workload at the typical corner in its
+sign-off run, against release 2.1's 15.092 mW. The rise is in the clock
+tree above the gates, 1.267 to 1.519 mW (specification, Compact
+derivative). Its static IR drop is 0.058% by the sign-off with the pin shapes
+held along their whole length. Fed at both ends of every shape,
+``make ir-feed-compact`` gives 0.192% on VDD and 0.187% on VSS, against
+release 2.1's 0.203% on VDD. Both lie within the 0.24% share of the 3%
+that Supplies gives the block, so the chip grid keeps its 2.76% when it
+joins both ends of every shape.
+
+The spare cells follow the plan of the specification (Compact derivative,
+Spare cells): 47 clusters, with two NAND2 and two NOR2 in each finger and
+queue cluster, and one cluster each beside the link, the report formatter
+and the combiner's output queue. No spare flop has a tie-high cell. Each
+takes its domain's reset from a leaf of that reset's tree and its clock from
+a rarely open gate of its domain, and the link cluster's flop is on
+``clk_fab``. A change that uses a spare flop therefore connects only its D
+and Q. ``make spare-listing-compact`` writes the names, places, clocks and
+resets of every cluster into ``doc/spares_compact.rst``, whose clusters are
+all free.
+
+The scan chains are the derivative's own. Its 8,176 flops, the 47 spare
+flops included, lie on eight chains of 1,022, and the one lockup latch
+follows the 340 ``clk_fab`` flops of chain 1
+(``revelstoke_each_compact_scan.txt``). The chip must generate the
+derivative's test patterns from its own netlist and scan listing. Release
+2.1's patterns do not apply to it.
+
 Release 2.1
 -----------
 

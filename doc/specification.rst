@@ -1127,6 +1127,8 @@ netlist is proved equal to the RTL (``make equivalence-routed``).
 Spare plan for the next layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The compact derivative implements this plan (Compact derivative, Spare
+cells).
 The change found a spare of every kind within reach, but the plan of release
 2.0 was short in three places, which the next full layout corrects:
 
@@ -1144,6 +1146,504 @@ The change found a spare of every kind within reach, but the plan of release
   beside finger clusters 28 and 32, but a change to the link or the reports
   would. Two clusters go in the west column, one by the report formatter and
   one by the link.
+
+Compact derivative
+------------------
+
+The compact derivative ``revelstoke_each_compact`` (release 3.0) is the
+block of release 2.1 laid out anew for the next modem ASIC. That chip gives
+the block a slot of at most 2,000,000 um2 at 4:1, between the downconverter
+on the north long edge and the decoder on the south long edge, with the
+command link on the west short edge. Release 2.1 takes 2,496,716 um2 and
+stays the hand-off of the current ASIC, and ``make signoff`` still builds
+it as before.
+
+The derivative's RTL is release 2.1's, unchanged, and its synthesized
+netlist is byte for byte the synthesis of release 2.1's RTL, with the same
+script and settings. The function, clocks, resets, modes, constraints
+(``constraints/func.sdc`` and ``shift.sdc``), port budgets, full scan in
+eight balanced chains, clock gating, the 18 lanes and the four SRAMs are
+therefore those of the sections above, and the module and its Liberty cell
+keep the name ``revelstoke_each``. Only the layout differs: a smaller
+outline, a narrower sample channel, a denser core and the spare plan of
+Release 2.1 metal-only ECO (Spare plan for the next layout).
+
+The derivative is a second configuration of the same flow. Its settings are
+``flow/settings_compact.tcl``, which the stages read through
+``FLOW_SETTINGS`` in place of ``flow/settings.tcl``. Its sign-off
+configuration ``signoff/revelstoke_each_compact.toml`` includes the locked
+``signoff/revelstoke_each_compact.limits.toml`` and adds the goals below.
+``CONFIG_NAME=revelstoke_each_compact``, or a make target with the suffix
+``-compact`` (``make signoff-compact``, ``make handoff-compact``), builds it
+in ``build/compact`` and signs it off in
+``build/signoff/revelstoke_each_compact``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+   * - ``die_area_um2``
+     - 2,000,000 or less
+   * - ``die_width_um / die_height_um``
+     - 3.98 to 4.02
+   * - ``power_mw`` on the workload, typical corner
+     - 15.5 or less
+
+Outline
+~~~~~~~
+
+The outline follows the derivation of the Floorplan section. With the ring
+margins, a 4:1 die on a core of N rows is 4 x (3.78 N + 45.36) um wide, and
+the core is 40.32 um narrower, rounded down to the 0.48 um site. 175 rows is
+the largest count whose die fits the slot. The utilization is that of
+release 2.1's 822,584 um2 of cells and 459,645 um2 of SRAMs in each core
+(``runs/area_budget.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Core (um)
+     - Core area (um2)
+     - Die (um)
+     - Die area (um2)
+     - Utilization
+   * - 174
+     - 2,772.00 x 657.72
+     - 1,823,200
+     - 2,812.32 x 703.08
+     - 1,977,286
+     - 70.3%
+   * - 175
+     - 2,786.88 x 661.50
+     - 1,843,521
+     - 2,827.20 x 706.86
+     - 1,998,435
+     - 69.6%
+   * - 176
+     - 2,802.24 x 665.28
+     - 1,864,274
+     - 2,842.56 x 710.64
+     - 2,020,037, over the slot
+     - 68.8%
+
+The die is 3.9997:1, within one site of 4:1. The core runs from
+(20.16, 22.68) to (2,807.04, 684.18) um.
+
+Area budget
+~~~~~~~~~~~
+
+``runs/area_budget.rst`` splits release 2.1's routed cell area by kind and by
+region and carries each region into the derivative's floorplan. Every
+standard cell but the fill counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Area (um2)
+   * - logic from synthesis
+     - 206,330
+   * - registers at their synthesized size
+     - 398,206
+   * - registers, scan swap growth
+     - 117,965
+   * - registers, resized by repair
+     - 457
+   * - clock gates
+     - 5,521
+   * - clock tree, root and trunks included
+     - 20,751
+   * - timing repair
+     - 36,811
+   * - port buffers
+     - 1,277
+   * - hold buffers
+     - 14,051
+   * - scan-enable tree
+     - 11,405
+   * - spare cells
+     - 5,109
+   * - tie cells
+     - 4,638
+   * - lockup latch
+     - 29
+   * - antenna diodes
+     - 33
+   * - **total**
+     - **822,584**
+
+Only the buffers that span the outline follow it: the repeaters on nets
+longer than 300 um (2,746 cells of 21,517 um2 along x, 187 cells of
+2,070 um2 along y) and the clock buffers above the leaves (6,557 um2). Scaled
+with the core, they save an estimated 3,243 um2, 0.4% of the cell area.
+Registers, logic, hold buffers, port buffers and the scan-enable tree are
+set by the netlist and do not shrink, so the derivative is budgeted at
+release 2.1's full cell area. Each region of the floorplan then keeps its
+cell area, and the densities become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 2.1
+     - Compact derivative, planned
+   * - gap EG0/EG1
+     - 30%
+     - 68%
+   * - gap EG1/CB0
+     - 24%
+     - 54%
+   * - sample channel
+     - 9%
+     - 18%
+   * - staging band
+     - 54%
+     - 60%
+   * - lane band
+     - 45%
+     - 44%
+   * - west column
+     - 48%
+     - 65%
+   * - south
+     - 46%
+     - 71%
+   * - core less the SRAMs
+     - 44%
+     - 59%
+
+The measures below would recover area if a smaller slot needs it. Their
+estimates are from the budget, and none was applied, because the first
+layout at 175 rows closed at 69.2% with +1.128 ns of setup slack and passed
+every sign-off check but the record, which had no row yet
+(``runs/compact_layout.rst``). Together they come to
+about 25,000 um2, 3% of the cell area or 1.4 points of utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimate (um2)
+     - Cost
+   * - hold margin 0.05 ns instead of 0.1 ns, about 40% of the 14,051 um2 of
+       hold buffers
+     - 5,600
+     - hold slack at sign-off moves from about +0.08 ns toward +0.03 ns
+   * - global placement without timing drive, or with a lower buffering
+       effort, against the 3,411 cells (25,438 um2) that it adds with
+       +1 ns of setup slack to spare
+     - 12,000, half of them
+     - setup margin, and a placement that follows the nets less
+   * - transition repair margin 10% instead of 20%
+     - 3,000
+     - transitions that miss after detailed routing
+   * - a larger fanout for the scan-enable tree (1,169 cells, 11,405 um2,
+       ``sg13g2_buf_2`` leaves at a fanout of 8) where shift timing allows
+     - 2,000
+     - shift-mode transitions
+   * - the shorter long axis, which the layout takes by itself (repeaters
+       and clock tree)
+     - 2,300 and 700
+     - none
+
+Synthesis settings for area were not tried, because the derivative's
+synthesis is release 2.1's.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is release 2.1's: the SRAM row against the north edge in R0
+with grids EG0 and EG1 at the west end, then CB0, the sample channel and
+CB1, the read-data and staging band under the row, the lane band below it,
+the west column under EG0 and EG1, and the finger engine and the symbol
+pins at the south centre. The pins keep release 2.1's edges and order
+(``flow/pin_order.txt``), 136 pins on four segments. These rules differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Release 2.1
+     - Compact derivative
+   * - die (um)
+     - 3,160.32 x 790.02, 197 rows
+     - 2,827.20 x 706.86, 175 rows
+   * - ``utilization``, the floorplan check's target
+     - 0.52 (51.5% at the floorplan)
+     - 0.65 (65.1% at the floorplan)
+   * - sample channel (``channel_width``)
+     - 200 um
+     - 120 um (120.32 um between CB0 and CB1)
+   * - openings EG0/EG1 and EG1/CB0
+     - 258.7 um
+     - 132.00 um
+   * - lane band
+     - y 380.0 to 501.0 um, slots of 111.8 um
+     - y 281.76 to 417.84 um, 18 slots of about 100.4 um from x 1,000.44 um
+   * - placement density (cells over rows plus 0.15)
+     - 0.56
+     - 0.71
+   * - spare clusters
+     - 44
+     - 47 (Spare cells below)
+   * - free loads on configuration clock leaves
+     - none
+     - one on every leaf of the parser's settings and working-copy gates
+
+The SRAMs keep their 15 um halo. Their lower-left corners are at y 492.84 um,
+flush with the core's north edge, and at x 20.16 um (EG0), 568.80 um (EG1),
+1,117.44 um (CB0) and 2,022.24 um (CB1), so CB1 is flush east. The fence of
+the sample input registers, ``sample_valid`` and their clock gate (34 cells)
+runs from x 1,917.24 to 2,007.24 um, and the sample pins, ``clk_core`` and
+``rst_core_n`` enter between the halos at x 1,916.92 to 2,007.24 um. The
+channel is narrower than release 2.1's because only 38 nets must cross it
+before placement (below). The lane band keeps the lane density of 0.45, so
+its narrower slots make it taller.
+
+Before placement only the channel has terminals in the row. Its 38 nets are
+the 32 sample register outputs, ``sample_valid``, ``clk_core``,
+``rst_core_n``, the synchronized core reset, ``scan_en`` and ``scan_mode``.
+After placement the gaps hold grid-port and CB0 read-data cells as well. The
+tracks are the vertical Metal2 and Metal4 tracks between the SRAM bodies,
+less the router's layer adjustment (``scripts/row_crossings.py``,
+``runs/area_budget.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opening
+     - Width (um)
+     - Tracks
+     - Nets before placement
+     - Nets routed
+     - Nets per track
+     - Release 2.1, nets per track
+   * - EG0/EG1
+     - 132.00
+     - 369
+     - 0
+     - 155
+     - 0.42
+     - 0.27
+   * - EG1/CB0
+     - 132.00
+     - 369
+     - 0
+     - 157
+     - 0.43
+     - 0.20
+   * - channel
+     - 120.32
+     - 337
+     - 38
+     - 64
+     - 0.19
+     - 0.10
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 47 clusters of spare cells (``flow/spares.tcl``,
+listing in ``doc/spares_compact.rst``, ``make spare-listing-compact``). The
+three clusters that the plan adds sit at the median place of the cells they
+serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Place
+     - Cells
+   * - 24
+     - lane band, 12 x 2
+     - inverter, NAND2, NOR2, MUX2, scan flop
+   * - 4
+     - mouth of the sample channel
+     - inverter, NAND2, NOR2, MUX2, scan flop
+   * - 16
+     - over the finger engine, 4 x 4
+     - inverter, two NAND2, two NOR2, MUX2, scan flop
+   * - 1 (link)
+     - median place of the link's cells
+     - inverter, NAND2, NOR2, MUX2, scan flop
+   * - 1 (report)
+     - median place of the report formatter's cells
+     - inverter, NAND2, NOR2, MUX2, scan flop
+   * - 1 (queue)
+     - median place of the combiner's output queue entries
+     - inverter, two NAND2, two NOR2, MUX2, scan flop
+
+The gate inputs of each cluster are on a tie-low cell. Each flop holds its
+own output and sits on a scan chain, as in release 2.0.
+
+Each flop takes its clock from the nearest rarely open clock gate of its
+cluster's domain: the lane dump, capture slot and finger bank gates of
+release 2.0 (open in 4% of the workload's cycles or less) and the link's
+FIFO word gates, the combiner's queue entry gates and the report
+formatter's clipped and discard gates (0.02% or less,
+``runs/power_analysis.rst``). The gate must lie within 400 um
+(``spare_clock_reach``), and the flow stops otherwise. The link cluster's
+flop is on ``clk_fab``, on the gate of ``u_link.u_cmd_fifo.u_word[4]``
+187 um away. The report cluster's is on ``u_cmd.u_report.u_discard_gate``
+(87 um) and the queue cluster's on ``u_finger.u_combine.g_entry[0]``
+(49 um). No flop is more than 315.5 um from its gate.
+
+Each flop takes its domain's reset from the start, instead of a tie-high
+cell. The domain's reset is the root that most of the domain's registers
+share (``u_core_reset.stage2`` for ``clk_core``, and
+``u_link.u_fab_link_reset.stage2``, the reset of the link's fabric side, for
+the link cluster), and the flop joins the nearest leaf of that reset's tree
+with room for a load. Release 2.1's ECO had to rewire the resets of both
+spare flops it used by hand, from the tie-high cells to core reset leaves
+(Release 2.1 metal-only ECO, Clocks, resets and scan), because a flop that a
+change takes into use must start at 0 after a reset and in the gate-level
+runs from every start state. With the reset in place a change connects only
+D and Q. The cost is 47 loads on the reset trees, and the spare flops are
+held in reset like any register.
+
+Every leaf of the parser's settings and working-copy gates
+(``u_cmd.u_parser.u_settings_gate``, ``u_shadow_gate``) keeps one free load,
+so that a new field joins the gate that loads it. After the tree is built,
+``flow/cts.tcl`` splits each full leaf of these gates by a copy of its buffer
+on the same parent, or, where the parent is full too, moves one load to
+another leaf of the gate with two free loads. In the layout six leaves were
+split and one load was moved, and the final leaves of the two gates carry 4
+to 7 loads. The clock power rose by 0.10 mW from the first layout to the
+second, for these leaves, the flops' new branches and one more ``clk_fab``
+delay buffer (``runs/compact_layout.rst``).
+
+Layout
+~~~~~~
+
+Two layouts were made at 175 rows (``runs/compact_layout.rst``). The first
+kept release 2.1's spare plan and passed every sign-off check but the
+record, which had no row yet. The second
+adds the spare plan above and is the derivative's layout. Its sign-off run
+with ``--record`` ended ``SIGNOFF PASS`` with 29 checks passed, and the
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` checks do not apply. The
+figures below are from that run, the skew from ``make check-skew`` as well,
+and the ends-fed IR drop from ``make ir-feed``, each on the layout it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Compact derivative
+   * - utilization
+     - 55.2%
+     - 69.2%
+   * - cell area (um2)
+     - 822,584
+     - 816,600
+   * - wire length (um)
+     - 2,533,424
+     - 2,366,199
+   * - setup slack, slow corner
+     - +1.010 ns
+     - +1.144 ns
+   * - hold slack, fast corner, both modes
+     - +0.081 ns
+     - +0.086 ns
+   * - ``clk_core`` skew by ``make check-skew``, slow and fast
+     - 0.451 ns, 0.215 ns
+     - 0.524 ns, 0.219 ns
+   * - static IR drop, sign-off
+     - 0.072%
+     - 0.058%
+   * - static IR drop fed at the pin ends (``make ir-feed``), VDD and VSS
+     - 0.203% on VDD
+     - 0.192%, 0.187%
+   * - power on the workload, typical corner
+     - 15.092 mW
+     - 15.260 mW
+   * - DRC, LVS, antenna, router violations
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+
+The sign-off itself measured a ``clk_core`` skew of 0.312 ns. The worst
+setup path is an SRAM read, as in release 2.1
+(``u_port1.u_sram.u_sram/A_DOUT[28]`` to ``u_port1.g_entry[1].value[28]``),
+and the worst hold path a command input into the link's FIFO
+(``cmd_data[19]`` to ``u_link.u_cmd_fifo.words[83]``). The denser core
+shortens the wires, but the clock tree's insertion delay and power rise.
+The sign-off's power check and ``make power-analysis-compact`` split the
+power as follows (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.1
+     - Compact derivative
+   * - lanes
+     - 6.974
+     - 6.980
+   * - chip-buffer ports and SRAMs
+     - 3.016
+     - 2.971
+   * - clock tree shared above the gates
+     - 1.267
+     - 1.519
+   * - broadcast and code generator
+     - 1.141
+     - 1.124
+   * - link, command and resets
+     - 0.783
+     - 0.768
+   * - searcher
+     - 0.616
+     - 0.642
+   * - grid ports and SRAMs
+     - 0.446
+     - 0.435
+   * - finger engine
+     - 0.435
+     - 0.377
+   * - energy and peak search
+     - 0.332
+     - 0.356
+   * - capture
+     - 0.071
+     - 0.074
+   * - spare cells
+     - 0.013
+     - 0.015
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 2.1
+     - Compact derivative
+   * - clock tree buffers
+     - 2.994
+     - 3.181
+   * - clock gates
+     - 0.443
+     - 0.454
+   * - flops
+     - 6.602
+     - 6.620
+   * - logic
+     - 2.206
+     - 2.156
+   * - SRAMs
+     - 2.847
+     - 2.849
+
+The derivative's checks beside the sign-off passed: scan shift on all eight chains and its
+bad case, equivalence of the routed netlist and of the synthesized and
+placed netlists with the RTL, the reset check on the netlist and the RTL,
+the skew check, the floorplan check on the final layout (die area 1,998,435
+um2, aspect 3.9997), the hand-off readback (141 rows agree) with its bad
+case, ``make ir-feed`` and the scan listing's bad case. The checks that
+read only the RTL (``check-chip-time``, ``check-clip-count``,
+``check-discard-count``, ``check-link``, ``check-mutants``) are not part of
+``make signoff-compact``, because the RTL is release 2.1's. The mean insertion delays and the hand-off views
+are listed in ``doc/integration.rst``.
 
 References
 ----------
