@@ -14,7 +14,7 @@ ifeq ($(CONFIG_SUFFIX),)
 BUILD := build
 else
 BUILD := build/$(patsubst _%,%,$(CONFIG_SUFFIX))
-FLOW_SETTINGS := flow/settings$(CONFIG_SUFFIX).tcl
+FLOW_SETTINGS := flow/settings.tcl flow/settings$(CONFIG_SUFFIX).tcl
 endif
 
 # the kit's location, for every tool and script that make starts

@@ -1,6 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 if {[info exists ::env(FLOW_SETTINGS)]} {
-  source $::env(FLOW_SETTINGS)
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
 } else {
   source [file join $flow_dir settings.tcl]
 }

@@ -7,7 +7,7 @@ import re
 import sys
 
 from design_data import DesignError, Lef, Liberty, Netlist, db_name, fanout_endpoints
-from tcl_file import TclError, read_sets, split_list, string_match, tcl_round, write_sets
+from tcl_file import TclError, read_settings, split_list, string_match, tcl_round, write_sets
 
 SAMPLE_PORTS = "smp_*"
 SRAM_ORIENTATION = "R0"
@@ -211,7 +211,7 @@ def plan(settings, netlist, lef, liberty):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True, action="append")
     parser.add_argument("--liberty", required=True, action="append")
@@ -219,16 +219,16 @@ def main():
     args = parser.parse_args()
 
     try:
-        settings = read_sets(args.settings)
+        settings = read_settings(args.settings)
         netlist = Netlist(args.netlist, settings["design"])
         values = plan(settings, netlist, Lef(args.lef), Liberty(args.liberty))
     except KeyError as error:
-        print(f"floorplan: no setting {error} in {args.settings}", file=sys.stderr)
+        print(f"floorplan: no setting {error} in {', '.join(args.settings)}", file=sys.stderr)
         return 1
     except (DesignError, FloorplanError, TclError) as error:
         print(f"floorplan: {error}", file=sys.stderr)
         return 1
-    write_sets(args.out, [f"written by flow/floorplan.py from {args.netlist} and {args.settings}"], values)
+    write_sets(args.out, [f"written by flow/floorplan.py from {args.netlist} and {', '.join(args.settings)}"], values)
     return 0
 
 

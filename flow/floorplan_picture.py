@@ -193,7 +193,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -235,7 +235,8 @@ def main():
         f"{UNITS[int(key[4:])][0] if key != 'other' else 'other'} {count}" for key, count in sorted(counts.items())))
 
     # srams, outlined and labelled
-    for label, pattern in read_sram_labels(args.settings):
+    rows = [path for path in args.settings if re.search(r"^set sram_row ", open(path).read(), re.M)]
+    for label, pattern in read_sram_labels(rows[-1] if rows else args.settings[-1]):
         found = [name for name, (master, *_) in layout.components.items()
                  if master in blocks and fnmatch.fnmatchcase(name, pattern)]
         if len(found) != 1:

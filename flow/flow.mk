@@ -22,13 +22,13 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SETTINGS='$(FLOW_SETTINGS)' \
   FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
 # the routed layout that the checks and the hand-off read: the flow's own, or
 # the patched one where a functional change went in as an ECO
 ROUTED_DIR ?= $(LAYOUT_DIR)
-ROUTED_ENV = LAYOUT_DIR=$(ROUTED_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+ROUTED_ENV = LAYOUT_DIR=$(ROUTED_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SETTINGS='$(FLOW_SETTINGS)' \
   FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_SETTINGS)
@@ -57,13 +57,13 @@ run_plan = > $(1) 2>&1 || { cat $(1); exit 1; }; cat $(1)
 $(FLOORPLAN_PLAN): $(FLOW_DIR)/floorplan.py $(PLAN_SCRIPTS) $(SYNTH_NETLIST)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@echo "layout: floorplan plan"
-	@$(PYTHON) $(FLOW_DIR)/floorplan.py --settings $(FLOW_SETTINGS) --netlist $(SYNTH_NETLIST) \
+	@$(PYTHON) $(FLOW_DIR)/floorplan.py $(addprefix --settings ,$(FLOW_SETTINGS)) --netlist $(SYNTH_NETLIST) \
 	  $(addprefix --lef ,$(PLAN_LEF)) $(addprefix --liberty ,$(PLAN_LIBERTY)) --out $@ \
 	  $(call run_plan,$(LAYOUT_DIR)/logs/floorplan_plan.log)
 
 $(PINS_PLAN): $(FLOW_DIR)/pins.py $(PLAN_SCRIPTS) $(FLOW_DIR)/pin_order.txt $(SYNTH_NETLIST) $(FLOORPLAN_PLAN)
 	@echo "layout: pins plan"
-	@$(PYTHON) $(FLOW_DIR)/pins.py --settings $(FLOW_SETTINGS) --pin-order $(FLOW_DIR)/pin_order.txt \
+	@$(PYTHON) $(FLOW_DIR)/pins.py $(addprefix --settings ,$(FLOW_SETTINGS)) --pin-order $(FLOW_DIR)/pin_order.txt \
 	  --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(PLAN_LEF)) --floorplan $(FLOORPLAN_PLAN) --out $@ \
 	  $(call run_plan,$(LAYOUT_DIR)/logs/pins_plan.log)
 
@@ -161,7 +161,7 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/7_placed.odb
 # floorplan rules on the placed and stitched layout
 PLACED_DEF ?= $(LAYOUT_DIR)/6_stitch.def
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --limits $(LIMITS) --goals $(CONFIG) \
-  --floorplan $(LAYOUT_DIR)/2_scan.def --placed $(PLACED_DEF) --settings $(FLOW_SETTINGS)
+  --floorplan $(LAYOUT_DIR)/2_scan.def --placed $(PLACED_DEF) $(addprefix --settings ,$(FLOW_SETTINGS))
 
 check-floorplan: $(LAYOUT_DIR)/6_stitch.odb check-floorplan-bad
 	$(FLOORPLAN_CHECK)
@@ -325,7 +325,7 @@ check-scan-listing-bad: $(SCAN_BAD_DIR)/failed.txt
 
 # floorplan picture for the README, from the routed layout without its wiring
 runs/floorplan$(CONFIG_SUFFIX).png: $(FLOW_DIR)/floorplan_picture.py $(FLOW_SETTINGS) $(ROUTED_DIR)/final.def
-	$(PYTHON) $(FLOW_DIR)/floorplan_picture.py --def $(ROUTED_DIR)/final.def --settings $(FLOW_SETTINGS) \
+	$(PYTHON) $(FLOW_DIR)/floorplan_picture.py --def $(ROUTED_DIR)/final.def $(addprefix --settings ,$(FLOW_SETTINGS)) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach cell,$(SRAM_CELLS),--lef $(KIT_REF)/sg13g2_sram/lef/$(cell).lef) \
 	  --width $(PICTURE_WIDTH) --out $@
 
@@ -419,7 +419,7 @@ $(LAYOUT_DIR)/reports/row_crossings.txt: scripts/row_crossings.py $(FLOORPLAN_PL
     $(LAYOUT_DIR)/7_placed.odb $(LAYOUT_DIR)/final.def
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/row_crossings.py --plan $(FLOORPLAN_PLAN) --def $(LAYOUT_DIR)/3_pins.def \
-	  --def $(LAYOUT_DIR)/7_placed.def --def $(LAYOUT_DIR)/final.def --settings $(FLOW_SETTINGS) \
+	  --def $(LAYOUT_DIR)/7_placed.def --def $(LAYOUT_DIR)/final.def $(addprefix --settings ,$(FLOW_SETTINGS)) \
 	  $(addprefix --lef ,$(PLAN_LEF)) --out $@
 
 row-crossings: $(LAYOUT_DIR)/reports/row_crossings.txt

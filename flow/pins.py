@@ -7,7 +7,7 @@ import sys
 from collections import Counter
 
 from design_data import DesignError, Lef, Netlist
-from tcl_file import TclError, read_sets, split_list, tcl_round, write_sets
+from tcl_file import TclError, read_sets, read_settings, split_list, tcl_round, write_sets
 from floorplan import FloorplanError, numbers, sram_entries
 
 
@@ -109,7 +109,7 @@ def plan(settings, order, netlist, lef, floorplan):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True, action="append")
@@ -118,7 +118,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        settings = read_sets(args.settings)
+        settings = read_settings(args.settings)
         values = plan(settings, read_order(args.pin_order), Netlist(args.netlist, settings["design"]),
                       Lef(args.lef), read_sets(args.floorplan))
     except KeyError as error:

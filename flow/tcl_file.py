@@ -116,6 +116,14 @@ def read_sets(path):
     return values
 
 
+def read_settings(paths):
+    """Settings of several files, each overriding the ones before it."""
+    values = {}
+    for path in paths:
+        values.update(read_sets(path))
+    return values
+
+
 def quote(value):
     """A Tcl word that reads back as value."""
     if isinstance(value, float):

@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 
 from design_data import DesignError, Lef  # noqa: E402
-from tcl_file import TclError, read_sets, split_list  # noqa: E402
+from tcl_file import TclError, read_sets, read_settings, split_list  # noqa: E402
 
 CHANNEL_REGION = "sample_channel"
 VERTICAL_LAYERS = ("Metal2", "Metal4")
@@ -620,15 +620,15 @@ def report(args):
     lef = Lef(args.lef)
     layers = read_layers(args.lef[0])
     try:
-        settings = read_sets(args.settings)
+        settings = read_settings(args.settings)
         words = split_list(settings["layer_adjustments"])
         adjustments = {name: float(value) for name, value in zip(words[0::2], words[1::2])}
     except OSError as error:
-        raise RowError(f"cannot read {args.settings}: {error.strerror}")
+        raise RowError(f"cannot read {error.filename}: {error.strerror}")
     except KeyError as error:
-        raise RowError(f"{args.settings}: no setting {error}")
+        raise RowError(f"{', '.join(args.settings)}: no setting {error}")
     except (TclError, ValueError) as error:
-        raise RowError(f"{args.settings}: {error}")
+        raise RowError(str(error))
     core, srams, regions = read_plan(args.plan)
 
     header = ["Layout", "Opening", "Width (um)", "Nets", "Signal", "Clock", "Reset", "Routed through",
@@ -649,7 +649,8 @@ def main():
                         help="DEF with the pins placed, or placed or routed, repeated")
     parser.add_argument("--lef", required=True, action="append",
                         help="LEF file, repeated; the first is the tech LEF")
-    parser.add_argument("--settings", required=True, help="flow settings with the layer adjustments")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings with the layer adjustments, a later file overriding an earlier one")
     parser.add_argument("--list", action="store_true", help="also list the nets of each opening")
     parser.add_argument("--out", help="write the table here as well")
     args = parser.parse_args()
