@@ -320,3 +320,31 @@ is the file named in its first column.
      - 0
      - 0
      - 822,584
+   * - ``area_budget.rst`` (release 2.1's area for the compact outline)
+     - ``80cef12``
+     - analysis of release 2.1's routed layout, no new layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 822,584
+   * - ``compact_layout.rst`` (compact, attempt 1, release 2.1's settings)
+     - before ``3cdf363``
+     - GDS, full sign-off (``SIGNOFF FAIL`` on the record only, no row yet)
+     - +1.128
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 816,279
+   * - ``compact_layout.rst`` (compact, attempt 2, the derivative's layout)
+     - ``3cdf363``
+     - GDS, full sign-off with ``--record`` (``SIGNOFF PASS``, 29 checks),
+       own checks, hand-off
+     - +1.144
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 816,600
