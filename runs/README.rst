@@ -348,3 +348,14 @@ is the file named in its first column.
      - 0
      - 0
      - 816,600
+   * - ``release_3.0.rst`` (release 3.0)
+     - ``69aa562``, clean clone, empty build
+     - release 2.1 (``SIGNOFF PASS``, 31 checks) and the compact derivative
+       (``SIGNOFF PASS``, 30 checks) from the RTL to GDS, own checks,
+       hand-offs, release bars of both, CI
+     - +1.144
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 816,600

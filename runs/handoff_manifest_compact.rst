@@ -2,7 +2,7 @@ Hand-off manifest of revelstoke_each_compact
 ============================================
 
 Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest-compact``) from
-``build/compact/handoff`` of a checkout of ``f10dc05`` with local changes.
+``build/compact/handoff`` of a checkout of ``69aa562``.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest-compact``) f
      - ``8ca68f9fd01b516bd0528e5adb3a535185930a8d57e8962e85112604a8a396ba``
    * - ``revelstoke_each_compact.gds``
      - 54,222,504
-     - ``ad817f3543b0a6772152c2e4ce253e61292fb0538e79f282457f0cf3cd4eb6cb``
+     - ``e81150117a9614e16f8199a6732f5fd67d0f2e1e642757f0ab72cdcdbf90e93c``
    * - ``revelstoke_each_compact.lef``
      - 77,861
      - ``76c1add3b56b55911355e78d552a68bcf4106e35862d9232f71a2377d2fc73bd``
