@@ -9,6 +9,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 from design_data import DesignError, Lef, Netlist  # noqa: E402
 from tcl_file import TclError, read_sets, split_list  # noqa: E402
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from power_analysis import InputError, need  # noqa: E402
 
 STAGES = ("1_floorplan 2_scan 3_pins 4_grid 5_place 6_stitch 7_placed 8_cts 9_shift "
           "10_groute 11_route 11_eco 12_final")
@@ -62,17 +64,6 @@ KINDS = (
     ("antenna", "antenna diodes"),
     ("other", "other cells"),
 )
-
-
-class InputError(Exception):
-    pass
-
-
-def need(path):
-    path = Path(path)
-    if not path.is_file():
-        raise InputError(f"missing input {path}")
-    return path
 
 
 def plain(name):
