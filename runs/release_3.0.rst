@@ -311,9 +311,11 @@ On the derivative's release GDS, run apart from the ``make`` runs:
   only through upper metal no longer counts, run from a temporary copy):
   no marker, in 37 min 20 s beside the release runs;
 * the kit's extra DRC rules, through a copy of the configuration with
-  ``extra_rules = true`` and ``--only drc``: its front-end and back-end
-  decks had finished, and its one-core full rule set was still running
-  after 106 minutes when this record was written.
+  ``extra_rules = true`` and ``--only drc``, found nothing in 2 h 34 min
+  (9,235 s), most of it the full rule set on one core after the other runs
+  had ended; its report of the full rule set holds no item::
+
+    PASS  drc          3 of 3 items passed, 9230 s
 
 Not run
 -------
