@@ -58,7 +58,6 @@ to fail on its bad input in the same run.
     the source check failed the bad patch as it should
     SIGNOFF PASS revelstoke_each: 31 passed; not applicable: rebuilt, levels, faults
     scan shift passed on all 8 chains
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, scan_mode=0
     reset check passed: 739 samples after release (core_first), no unknown control output
     reset check passed: 739 samples after release (fab_first), no unknown control output
     chip time check passed: 8880 instants, 3 reports
@@ -73,8 +72,8 @@ to fail on its bad input in the same run.
     scan listing: 8125 scan flops on 8 chains in build/handoff/revelstoke_each_scan.txt
     hand-off readback: 141 rows agree with the block's constraints and the models
 
-The equivalence line is ``make equivalence-routed`` on the routed netlist of
-the ECO. ``make ir-feed`` on the release 1.1 layout gives VDD drops of 0.083%
+``make equivalence-routed`` proved the routed netlist of
+the ECO equal to the RTL, with ``scan_en`` and ``scan_mode`` held at 0 (exit code 0; the log line is in ``tools/README.rst``). ``make ir-feed`` on the release 1.1 layout gives VDD drops of 0.083%
 with every pin fed, 0.236% with the pins fed at both ends and 0.724% fed at
 the west end alone (release 1.0: 0.083%, 0.236% and 0.723%).
 

@@ -40,7 +40,6 @@ to fail on its bad input in the same run.
 
     SIGNOFF PASS revelstoke_each: 30 passed; not applicable: frozen, rebuilt, levels, faults
     scan shift passed on all 8 chains
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, scan_mode=0
     reset check passed: 739 samples after release (core_first), no unknown control output
     reset check passed: 739 samples after release (fab_first), no unknown control output
     chip time check passed: 8880 instants, 3 reports
@@ -55,7 +54,7 @@ to fail on its bad input in the same run.
     scan listing: 8171 scan flops on 8 chains in build/handoff/revelstoke_each_scan.txt
     hand-off readback: 141 rows agree with the block's constraints and the models
 
-The equivalence line is ``make equivalence-routed`` on the routed netlist,
+``make equivalence-routed`` proved the routed netlist equal to the RTL, with ``scan_en`` and ``scan_mode`` held at 0 (exit code 0; the log line is in ``tools/README.rst``),
 spare cells included. ``make check-mutants`` ran 26 proofs, all of which
 passed. ``make ir-feed`` gives VDD drops of 0.070% with every pin fed,
 0.203% with the pins fed at both ends and 0.586% fed at the west end alone

@@ -119,7 +119,6 @@ Release 2.1 (``make signoff``)::
     the patch check failed the bad patch as it should
     SIGNOFF PASS revelstoke_each: 31 passed; not applicable: rebuilt, levels, faults
     scan shift passed on all 8 chains
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, scan_mode=0
     reset check passed: 739 samples after release (core_first), no unknown control output
     reset check passed: 739 samples after release (fab_first), no unknown control output
     chip time check passed: 8880 instants, 3 reports
@@ -138,7 +137,6 @@ The derivative (``make signoff-compact``)::
 
     SIGNOFF PASS revelstoke_each_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
     scan shift passed on all 8 chains
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, scan_mode=0
     reset check passed: 739 samples after release (core_first), no unknown control output
     reset check passed: 739 samples after release (fab_first), no unknown control output
       skew     0.524 ns, limit 0.600 ns
@@ -149,7 +147,7 @@ The derivative (``make signoff-compact``)::
     ends    VDD       24     2.299   0.1916  ...
     ends    VSS       26     2.239   0.1866  ...
 
-The equivalence line is ``make equivalence-routed`` on each routed netlist.
+``make equivalence-routed`` proved each routed netlist equal to the RTL, with ``scan_en`` and ``scan_mode`` held at 0 (exit code 0; the log line is in ``tools/README.rst``).
 The derivative's readback compares its views with
 ``build/signoff/revelstoke_each_compact``, its own sign-off run. The
 derivative's chip-time, clipped-count, discard-count, link and mutant checks
