@@ -373,6 +373,10 @@ class Timing:
     start_overrun_sets_done: bool = True
     fab_reset_pauses: bool = True
     step: float = 0.5
+    # core cycles a chip and the core period: 96 at 8.477 ns, or 100 at
+    # 8.138 ns for the faster grade; a chip lasts 813.8 ns at both
+    chip_cycles: int = CHIP_CYCLES
+    core_period: float = CORE_PERIOD
 
     def stream_cycles(self):
         return 512 * math.ceil(512 / self.lanes) + self.lanes // 2 - 1
@@ -383,10 +387,10 @@ class Timing:
         return self.stream_cycles() + QUIET_TAIL_CYCLES
 
     def segment_chips(self):
-        return self.stream_cycles() * (1 + self.stall) / CHIP_CYCLES
+        return self.stream_cycles() * (1 + self.stall) / self.chip_cycles
 
     def peak_chips(self):
-        return self.peak_cycles / CHIP_CYCLES
+        return self.peak_cycles / self.chip_cycles
 
 
 NOMINAL = Timing()
@@ -488,8 +492,8 @@ class Block:
         self.core_resets.append(self.tau)
         if self.finger is not None and self.finger["started"]:
             self.close_frame(cut=True, until=self.tau)
-        self.pause += cycles / CHIP_CYCLES
-        self.tau += cycles / CHIP_CYCLES
+        self.pause += cycles / self.timing.chip_cycles
+        self.tau += cycles / self.timing.chip_cycles
         frame_count = self.frame_count
         self.reset_core(instant)
         self.frame_count = frame_count
@@ -504,7 +508,7 @@ class Block:
         self.require_quiet("fabric reset", core=False)
         sampled = bool(argument & SAMPLED_RESET)
         cycles = argument & ~SAMPLED_RESET
-        length = cycles * FAB_PERIOD / (CHIP_CYCLES * CORE_PERIOD) + 0.1
+        length = cycles * FAB_PERIOD / (self.timing.chip_cycles * self.timing.core_period) + 0.1
         self.flush_windows.append((start, start + length))
         self.flush_held(start)
 
@@ -524,7 +528,7 @@ class Block:
     # segment that runs inside it takes no sample write and so never stalls.
     def hold_samples(self, instant, cycles):
         start = instant / 2 + self.pause
-        length = cycles / CHIP_CYCLES
+        length = cycles / self.timing.chip_cycles
         self.quiet = (start, start + length)
         self.run_until(start + length)
         self.quiet = None
@@ -896,7 +900,7 @@ class Block:
     # rather than to GUARD, and is discarded and counted when the load takes
     # effect inside the flush.
     def report_load(self, words):
-        margin = 12 / CHIP_CYCLES
+        margin = 12 / self.timing.chip_cycles
         for start, stop in self.flush_windows:
             if start - GUARD < self.tau < start + margin or stop - margin < self.tau < stop + margin:
                 self.fail(f"time load at {self.tau:.2f} close to the flush {start:.2f} to {stop:.2f}")
@@ -1078,7 +1082,7 @@ class Block:
                 "parts": parts,
                 "length": length,
                 # the code generator steps H0 times, once a cycle, before the first chip
-                "begin": self.tau + attempt.header_start / CHIP_CYCLES + 0.2,
+                "begin": self.tau + attempt.header_start / self.timing.chip_cycles + 0.2,
                 "processed": 0,
                 "free": 0,
                 "due": [],
@@ -1102,7 +1106,7 @@ class Block:
         finger["started"] = True
         start = attempt.frame_start()
         stored = chip_diff(self.chip, start) - 256
-        rate = CHIP_CYCLES / self.timing.finger_cycles_per_chip
+        rate = self.timing.chip_cycles / self.timing.finger_cycles_per_chip
         limit = finger["processed"] + (self.tau - finger["last"]) * rate
         free = finger["free"] + (self.tau - finger["last"]) * rate
         finger["last"] = self.tau

@@ -63,11 +63,15 @@ def package_lanes():
 
 
 class Run:
-    def __init__(self, out=CASES, check=True, lanes=18):
+    def __init__(self, out=CASES, check=True, lanes=18, chip_cycles=CHIP_CYCLES):
         self.out = out
         self.check = check
         self.lanes = lanes
         self.timing = replace(NOMINAL, lanes=lanes)
+        if chip_cycles != CHIP_CYCLES:
+            # the chip lasts as long at every grade
+            self.timing = replace(self.timing, chip_cycles=chip_cycles,
+                                  core_period=NOMINAL.core_period * CHIP_CYCLES / chip_cycles)
         self.variants = timing_variants(self.timing)
         self.search = math.ceil(self.timing.segment_chips())
         self.detect = 512 + self.search + math.ceil(self.timing.peak_chips())
@@ -288,8 +292,10 @@ class Scenario:
         (folder / "events.txt").write_text("\n".join(lines) + "\n")
         (folder / "reports.txt").write_text("\n".join([BANNER] + block.report_lines()) + "\n")
         (folder / "symbols.txt").write_text("\n".join([BANNER] + block.symbols) + "\n")
-        watchdog = int((end / 2 + watchdog_chips) * 96)
-        case = [BANNER, "instant_cycles = 48", f"jitter = {self.jitter}", f"watchdog_cycles = {watchdog}"]
+        chip_cycles = self.run.timing.chip_cycles
+        watchdog = int((end / 2 + watchdog_chips) * chip_cycles)
+        case = [BANNER, f"instant_cycles = {chip_cycles // 2}", f"jitter = {self.jitter}",
+                f"watchdog_cycles = {watchdog}"]
         (folder / "case.txt").write_text("\n".join(case) + "\n")
 
 
@@ -324,8 +330,8 @@ def spread_offsets(rng, count, low=8, high=500, spacing=24):
             return offsets
 
 
-def workload(run):
-    case = Scenario(run, "workload", seed=101)
+def workload(run, name="workload", block_run=None):
+    case = Scenario(block_run or run, name, seed=101)
     case.frame_config(2, 0x01, header=(1, 3, 2), data=(3, 2, 8), scale=12)
 
     # a window without signal searched at the top factor gives no path, so the
@@ -345,6 +351,14 @@ def workload(run):
             amplitudes = case.rng.permutation([16.0, 12.0, 9.0, 7.0])
             case.attempt(instant, 0x10 + k, window, 1, header_start, case.paths(offsets, amplitudes))
     return case.finish()
+
+
+# The power workload of the faster grade, 122.88 MHz: the frames of workload,
+# placed by the block's timing at 96 cycles a chip as there, with a sample
+# instant every 50 core cycles, so that the block sees the same air time at
+# 100 cycles a chip
+def workload_x100(run):
+    return workload(run, "workload_x100", Run(run.out, run.check, run.lanes, chip_cycles=100))
 
 
 def detected_while_held(hold, tag):
@@ -1145,6 +1159,7 @@ CASE_LIST = {
     "config": config,
     "clipping": clipping,
     "symmetric": symmetric,
+    "workload_x100": workload_x100,
 }
 
 
