@@ -86,6 +86,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/period.sdc",
       "constraints/func.sdc"
     ]
   },

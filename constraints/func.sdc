@@ -1,4 +1,3 @@
-set core_period 8.477
 set fab_period 10.0
 
 # clocks

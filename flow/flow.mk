@@ -9,7 +9,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 LAYOUT_DIR ?= $(or $(BUILD),build)/layout
 SYNTH_NETLIST ?= build/synth/revelstoke_each.v
-FUNC_SDC ?= constraints/func.sdc
+GRADE_SUFFIX ?=
+PERIOD_SDC ?= constraints/period$(GRADE_SUFFIX).sdc
+FUNC_SDC ?= $(or $(BUILD),build)/constraints/func$(GRADE_SUFFIX).sdc
+LAYOUT_SDC ?= $(FUNC_SDC)
 SHIFT_SDC ?= constraints/shift.sdc
 LIMITS ?= signoff/revelstoke_each.limits.toml
 PICTURE_WIDTH ?= 1000
@@ -23,7 +26,16 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SETTINGS='$(FLOW_SETTINGS)' \
-  FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+  FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC)
+
+# a grade's functional constraints: its period file, then the common ones
+$(or $(BUILD),build)/constraints/func%.sdc: constraints/period%.sdc constraints/func.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
+
+$(or $(BUILD),build)/constraints/func.sdc: constraints/period.sdc constraints/func.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
 
 # the routed layout that the checks and the hand-off read: the flow's own, or
 # the patched one where a functional change went in as an ECO
@@ -67,7 +79,7 @@ $(PINS_PLAN): $(FLOW_DIR)/pins.py $(PLAN_SCRIPTS) $(FLOW_DIR)/pin_order.txt $(SY
 	  --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(PLAN_LEF)) --floorplan $(FLOORPLAN_PLAN) --out $@ \
 	  $(call run_plan,$(LAYOUT_DIR)/logs/pins_plan.log)
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_PLAN)
+$(LAYOUT_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_PLAN)
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_DIR)/2_scan.odb: $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb
@@ -88,7 +100,7 @@ $(LAYOUT_DIR)/6_stitch.odb: $(FLOW_DIR)/stitch.tcl $(LAYOUT_DIR)/5_place.odb
 $(LAYOUT_DIR)/7_placed.odb: $(FLOW_DIR)/repair.tcl $(LAYOUT_DIR)/6_stitch.odb
 	$(call layout_stage,repair)
 
-$(LAYOUT_DIR)/8_cts.odb: $(FLOW_DIR)/cts.tcl $(FUNC_SDC) $(LAYOUT_DIR)/7_placed.odb
+$(LAYOUT_DIR)/8_cts.odb: $(FLOW_DIR)/cts.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/7_placed.odb
 	$(call layout_stage,cts)
 
 $(LAYOUT_DIR)/9_shift.odb: $(FLOW_DIR)/shift_hold.tcl $(SHIFT_SDC) $(LAYOUT_DIR)/8_cts.odb
@@ -206,33 +218,39 @@ layout-clean:
 SKEW_CHECK = SKEW_CLOCK=clk_core SKEW_PARASITICS=routed SKEW_DB=$(ROUTED_DIR)/12_final.odb
 
 check-skew: $(ROUTED_DIR)/12_final.odb check-skew-bad
-	$(ROUTED_ENV) $(SKEW_CHECK) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(ROUTED_DIR)/reports/skew.txt \
-	  $(call run_layout,scripts/clock_skew.tcl,$(ROUTED_DIR)/logs/skew.log)
-	@cat $(ROUTED_DIR)/reports/skew.txt
+	$(ROUTED_ENV) $(SKEW_CHECK) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(ROUTED_DIR)/reports/skew$(GRADE_SUFFIX).txt \
+	  $(call run_layout,scripts/clock_skew.tcl,$(ROUTED_DIR)/logs/skew$(GRADE_SUFFIX).log)
+	@cat $(ROUTED_DIR)/reports/skew$(GRADE_SUFFIX).txt
 
 # the same layout against a limit of 10 ps must fail
 check-skew-bad: $(ROUTED_DIR)/12_final.odb
-	@if $(ROUTED_ENV) $(SKEW_CHECK) SKEW_LIMIT=0.01 SKEW_REPORT=$(ROUTED_DIR)/reports/skew_bad.txt \
-	    $(call layout_command,scripts/clock_skew.tcl) > $(ROUTED_DIR)/logs/skew_bad.log 2>&1; then \
+	@if $(ROUTED_ENV) $(SKEW_CHECK) SKEW_LIMIT=0.01 SKEW_REPORT=$(ROUTED_DIR)/reports/skew$(GRADE_SUFFIX)_bad.txt \
+	    $(call layout_command,scripts/clock_skew.tcl) > $(ROUTED_DIR)/logs/skew$(GRADE_SUFFIX)_bad.log 2>&1; then \
 	  echo "skew check passed a limit of 0.01 ns"; exit 1; fi
-	@grep "^FAIL" $(ROUTED_DIR)/reports/skew_bad.txt
+	@grep "^FAIL" $(ROUTED_DIR)/reports/skew$(GRADE_SUFFIX)_bad.txt
 	@echo "skew check failed the bad case as it should"
 
 # hand-off views of the routed block
 # A derivative's files are named for its configuration, and its settings'
 # view_name gives the scripts the same stem. The cell and module inside keep
 # the name $(TOP), which the chip's netlist instantiates.
+# The layout's views (GDS, LEF, netlist, parasitics) are shared by the grades
+# of a layout; each grade has its own constraints and timing models, in a
+# folder of its own below the views for a faster grade.
 VIEW_NAME ?= $(or $(CONFIG_NAME),$(TOP))
+GRADE_NAME ?= $(VIEW_NAME)
 HANDOFF_DIR ?= $(or $(BUILD),build)/handoff
+GRADE_DIR := $(HANDOFF_DIR)$(if $(GRADE_SUFFIX),/$(patsubst _%,%,$(GRADE_SUFFIX)))
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_SDC := $(ROUTED_DIR)/func_undriven.sdc
+HANDOFF_SDC := $(ROUTED_DIR)/func$(GRADE_SUFFIX)_undriven.sdc
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(VIEW_NAME).lef $(HANDOFF_DIR)/$(VIEW_NAME).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).spef)
-HANDOFF_CONSTRAINTS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
+HANDOFF_CONSTRAINTS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(GRADE_DIR)/$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(VIEW_NAME).gds $(HANDOFF_LAYOUT_VIEWS) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_DIR)/$(GRADE_NAME)_$(corner).lib) \
   $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/clock_insertion.rst $(HANDOFF_DIR)/pin_order.txt
-HANDOFF_ENV = $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC)
+HANDOFF_ENV = $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
+  HANDOFF_GRADE_DIR=$(GRADE_DIR) HANDOFF_GRADE_NAME=$(GRADE_NAME)
 HANDOFF_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/handoff_common.tcl
 
 # $(call check_views,files): fail on a missing or empty file, and remove it so that make builds it again
@@ -250,9 +268,9 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DI
 	$(call check_views,$(HANDOFF_LAYOUT_VIEWS))
 
 # each corner in a session of its own, so that no other corner's delays leak into its model
-$(HANDOFF_DIR)/$(VIEW_NAME)_%.lib: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
+$(GRADE_DIR)/$(GRADE_NAME)_%.lib: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
     $(HANDOFF_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(ROUTED_DIR)/logs/handoff_$*.log)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_$*.log)
 	$(call check_views,$@)
 
 $(HANDOFF_DIR)/$(VIEW_NAME).gds: $(ROUTED_DIR)/$(TOP).gds
@@ -260,22 +278,22 @@ $(HANDOFF_DIR)/$(VIEW_NAME).gds: $(ROUTED_DIR)/$(TOP).gds
 	cp $< $@
 
 # constraints of each mode with every budget resolved at one corner
-$(HANDOFF_DIR)/func_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
+$(GRADE_DIR)/func_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
     $(FUNC_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef
-	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SOURCE=$(FUNC_SDC) \
-	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff_func_$*.log)
+	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SOURCE=constraints/func.sdc HANDOFF_PERIOD=$(PERIOD_SDC) \
+	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_func_$*.log)
 	$(call check_views,$@)
 
-$(HANDOFF_DIR)/shift_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
+$(GRADE_DIR)/shift_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
     $(SHIFT_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef
-	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SOURCE=$(SHIFT_SDC) \
-	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff_shift_$*.log)
+	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SOURCE=$(SHIFT_SDC) HANDOFF_PERIOD= \
+	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_shift_$*.log)
 	$(call check_views,$@)
 
 # clock insertion delays at every corner, for the chip's tree
 $(HANDOFF_DIR)/clock_insertion.rst: $(FLOW_DIR)/clock_insertion.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
-    $(FUNC_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).spef)
-	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/clock_insertion.tcl,$(ROUTED_DIR)/logs/clock_insertion.log)
+    $(LAYOUT_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).spef)
+	$(HANDOFF_ENV) FLOW_SDC=$(LAYOUT_SDC) $(call run_layout,$(FLOW_DIR)/clock_insertion.tcl,$(ROUTED_DIR)/logs/clock_insertion.log)
 	$(call check_views,$@)
 
 $(HANDOFF_DIR)/pin_order.txt: $(FLOW_DIR)/pin_order.txt
@@ -336,12 +354,12 @@ floorplan-picture: runs/floorplan$(CONFIG_SUFFIX).png
 # static drop with the supply pins fed along their length, at both ends, and at
 # one end, from each instance's power on the workload in the sign-off run
 SIGNOFF_RUN_DIR ?= build/signoff/$(TOP)
-IR_FEED_REPORT := $(ROUTED_DIR)/reports/ir_feed.txt
+IR_FEED_REPORT := $(ROUTED_DIR)/reports/ir_feed$(GRADE_SUFFIX).txt
 
 $(IR_FEED_REPORT): $(FLOW_DIR)/ir_feed.tcl $(FLOW_COMMON) $(ROUTED_DIR)/final.def $(SIGNOFF_RUN_DIR)/power/instances.tsv
 	@mkdir -p $(dir $@) $(ROUTED_DIR)/logs
 	$(ROUTED_ENV) IR_POWER=$(SIGNOFF_RUN_DIR)/power/instances.tsv IR_REPORT=$@ \
-	  $(call run_layout,$(FLOW_DIR)/ir_feed.tcl,$(ROUTED_DIR)/logs/ir_feed.log)
+	  $(call run_layout,$(FLOW_DIR)/ir_feed.tcl,$(ROUTED_DIR)/logs/ir_feed$(GRADE_SUFFIX).log)
 	@cat $@
 
 ir-feed: $(IR_FEED_REPORT)
@@ -350,7 +368,7 @@ ir-feed: $(IR_FEED_REPORT)
 
 # the hand-off constraints read back in a fresh timer, with the netlist and
 # with the timing models, beside the block's own constraints and the sign-off
-READBACK_DIR := $(ROUTED_DIR)/readback
+READBACK_DIR := $(ROUTED_DIR)/readback$(GRADE_SUFFIX)
 SIGNOFF_TIMING ?= $(SIGNOFF_RUN_DIR)/timing
 READBACK_CORNERS := slow typ fast
 READBACK_RESULTS := $(foreach corner,$(READBACK_CORNERS),$(foreach session,netlist_func source_func model_func \
@@ -360,17 +378,18 @@ readback_corner = $(word 2,$(subst _, ,$(1)))
 readback_source = $(if $(filter func_%,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 
 # $(call readback,view,corner,constraints,result)
-readback = @mkdir -p $(dir $(4)); $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) READBACK_VIEW=$(1) READBACK_CORNER=$(2) \
+readback = @mkdir -p $(dir $(4)); $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_GRADE_DIR=$(GRADE_DIR) \
+  HANDOFF_GRADE_NAME=$(GRADE_NAME) READBACK_VIEW=$(1) READBACK_CORNER=$(2) \
   READBACK_SDC=$(3) READBACK_RESULT=$(4) $(call run_timer,scripts/handoff_readback.tcl,$(basename $(4)).log)
 
 $(READBACK_DIR)/netlist_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS)
-	$(call readback,netlist,$(call readback_corner,$*),$(HANDOFF_DIR)/$*.sdc,$@)
+	$(call readback,netlist,$(call readback_corner,$*),$(GRADE_DIR)/$*.sdc,$@)
 
 $(READBACK_DIR)/source_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
 	$(call readback,netlist,$(call readback_corner,$*),$(call readback_source,$*),$@)
 
 $(READBACK_DIR)/model_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS)
-	$(call readback,model,$(call readback_corner,$*),$(HANDOFF_DIR)/$*.sdc,$@)
+	$(call readback,model,$(call readback_corner,$*),$(GRADE_DIR)/$*.sdc,$@)
 
 check-handoff: $(READBACK_RESULTS) check-handoff-bad
 	$(READBACK_COMPARE) --readback $(READBACK_DIR) --table $(READBACK_DIR)/readback.rst
@@ -379,9 +398,9 @@ check-handoff: $(READBACK_RESULTS) check-handoff-bad
 check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_func_slow.tsv
 	@mkdir -p $(READBACK_DIR)/bad
 	awk '!done && /^set_input_delay .* -max .*smp_valid/ { $$5 = sprintf("%.3f", $$5 + 0.05); done = 1 } { print }' \
-	  $(HANDOFF_DIR)/func_slow.sdc > $(READBACK_DIR)/bad/func_slow.sdc
-	@! cmp -s $(HANDOFF_DIR)/func_slow.sdc $(READBACK_DIR)/bad/func_slow.sdc \
-	  || { echo "the sample budget was not found in $(HANDOFF_DIR)/func_slow.sdc"; exit 1; }
+	  $(GRADE_DIR)/func_slow.sdc > $(READBACK_DIR)/bad/func_slow.sdc
+	@! cmp -s $(GRADE_DIR)/func_slow.sdc $(READBACK_DIR)/bad/func_slow.sdc \
+	  || { echo "the sample budget was not found in $(GRADE_DIR)/func_slow.sdc"; exit 1; }
 	cp $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_func_slow.tsv $(READBACK_DIR)/bad
 	$(call readback,netlist,slow,$(READBACK_DIR)/bad/func_slow.sdc,$(READBACK_DIR)/bad/netlist_func_slow.tsv)
 	@if $(READBACK_COMPARE) --readback $(READBACK_DIR)/bad > $(READBACK_DIR)/bad/compare.log 2>&1; then \
@@ -390,13 +409,16 @@ check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_fu
 	@echo "readback check failed the bad case as it should"
 
 
-# size and checksum of every hand-off view of a derivative
-# The views are compared with no release, because the outline differs.
+# size and checksum of every hand-off view of a derivative, both grades', each
+# against release 3.0's views
 ifneq ($(CONFIG_SUFFIX),)
 HANDOFF_MANIFEST := runs/handoff_manifest$(CONFIG_SUFFIX).rst
+RELEASE_3_0_MANIFEST := runs/handoff_manifest_3.0.rst
 
-$(HANDOFF_MANIFEST): scripts/handoff_manifest.py $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
+$(HANDOFF_MANIFEST): scripts/handoff_manifest.py $(RELEASE_3_0_MANIFEST) $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
+	$(MAKE) CONFIG_NAME=$(LAYOUT_NAME)_x100 handoff
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@ \
+	  --compare $(RELEASE_3_0_MANIFEST) --release "release 3.0" \
 	  --title "Hand-off manifest of $(VIEW_NAME)" --target handoff-manifest$(subst _,-,$(CONFIG_SUFFIX))
 
 handoff-manifest: $(HANDOFF_MANIFEST)

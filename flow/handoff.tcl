@@ -13,6 +13,9 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   # one corner only, because with several loaded the fast model takes the
   # slow corner's clock-to-output times
   set corner $::env(HANDOFF_CORNER)
+  set grade_dir $::env(HANDOFF_GRADE_DIR)
+  set grade_name $::env(HANDOFF_GRADE_NAME)
+  file mkdir $grade_dir
   read_corner_libraries $corner
   read_db $layout_dir/12_final.odb
 
@@ -23,8 +26,8 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
 
   # the model must not count a source latency that the chip top sets itself
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -corner $corner -library_name ${view_name}_$corner -cell_name $design \
-    $handoff_dir/${view_name}_$corner.lib
+  write_timing_model -corner $corner -library_name ${grade_name}_$corner -cell_name $design \
+    $grade_dir/${grade_name}_$corner.lib
 
 } else {
   read_db $layout_dir/12_final.odb

@@ -5,8 +5,10 @@ set handoff_dir $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set source_sdc $::env(HANDOFF_SOURCE)
-set output_sdc [file join $handoff_dir ${mode}_$corner.sdc]
-file mkdir $handoff_dir
+set period_sdc $::env(HANDOFF_PERIOD)
+set grade_dir $::env(HANDOFF_GRADE_DIR)
+set output_sdc [file join $grade_dir ${mode}_$corner.sdc]
+file mkdir $grade_dir
 
 read_corner_libraries $corner
 read_db $layout_dir/12_final.odb
@@ -121,6 +123,12 @@ foreach line [split [read $input] "\n"] {
 close $input
 if {$pending ne ""} {
   error "$source_sdc ends inside a command"
+}
+
+# The grade's period file only sets variables that the source reads, so it
+# runs first and none of its lines is carried.
+if {$period_sdc ne ""} {
+  uplevel #0 [list source $period_sdc]
 }
 
 # run the source

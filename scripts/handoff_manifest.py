@@ -94,7 +94,9 @@ def main():
     args = parser.parse_args()
     earlier = read_manifest(args.compare) if args.compare else None
 
-    names = sorted(name for name in os.listdir(args.handoff) if os.path.isfile(os.path.join(args.handoff, name)))
+    # a faster grade's constraints and timing models lie in a folder of their own
+    names = sorted(os.path.relpath(os.path.join(folder, name), args.handoff)
+                   for folder, _, files in os.walk(args.handoff) for name in files)
     if not names:
         print(f"no views in {args.handoff}")
         return 1

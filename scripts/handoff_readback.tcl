@@ -5,6 +5,8 @@ set view $::env(READBACK_VIEW)
 set corner $::env(READBACK_CORNER)
 set sdc $::env(READBACK_SDC)
 set handoff_dir $::env(HANDOFF_DIR)
+set grade_dir $::env(HANDOFF_GRADE_DIR)
+set grade_name $::env(HANDOFF_GRADE_NAME)
 set result_file $::env(READBACK_RESULT)
 
 read_corner_libraries $corner
@@ -17,7 +19,7 @@ if {$view eq "netlist"} {
   link_design $design
   read_spef -corner $corner $spef_file
 } elseif {$view eq "model"} {
-  read_liberty -corner $corner $handoff_dir/${view_name}_$corner.lib
+  read_liberty -corner $corner $grade_dir/${grade_name}_$corner.lib
   set input [open $handoff_dir/$view_name.v r]
   set header ""
   set declarations {}

@@ -57,7 +57,7 @@ reason = "lockup latch where a scan chain passes from clk_fab flops to clk_core 
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/period.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
