@@ -3,12 +3,12 @@ module chip_time_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 8.477;
   localparam real FAB_PERIOD = 10.0;
-  localparam int SLOW_GAP = 48;
+  localparam real CHIP_NS = 1000.0 / 1.2288;
   localparam int FAST_GAP = 6;
   localparam int FILL_CHIPS = 1100;
-  localparam int REPORT_WAIT_CYCLES = 40000;
+  localparam int REPORT_WAIT_CHIPS = 420;
+  localparam int FRAME_WAIT_CHIPS = 4200;
   localparam int FRAME_SYMBOLS = 4;
 
   logic clk_core = 1'b0;
@@ -44,7 +44,30 @@ module chip_time_tb;
 
   revelstoke_each dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // core clock from +period_ns, and two sample instants a chip; the cycle is
+  // split into two halves of whole picoseconds, because a half period such as
+  // 4.2385 ns would round on the time grid and stretch every cycle
+  real core_period = 8.477;
+  int chip_cycles;
+  int slow_gap;
+
+  initial begin : core_clock
+    longint period_ps;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period < 4.0 || core_period > 20.0) $fatal(1, "core period %0.3f ns is outside 4 to 20 ns", core_period);
+    chip_cycles = $rtoi(CHIP_NS / core_period + 0.5);
+    if (chip_cycles % 2 != 0 || chip_cycles * core_period < CHIP_NS * 0.999
+        || chip_cycles * core_period > CHIP_NS * 1.001)
+      $fatal(1, "a chip of %0.3f ns is no even number of %0.3f ns cycles", CHIP_NS, core_period);
+    slow_gap = chip_cycles / 2;
+    $display("core period %0.3f ns, %0d cycles a chip", core_period, chip_cycles);
+    period_ps = longint'(core_period * 1000.0);
+    forever begin
+      #((period_ps / 2) * 1ps) clk_core = 1'b1;
+      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
+    end
+  end
+
   always #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
 
   int faults;
@@ -118,7 +141,7 @@ module chip_time_tb;
 
   task automatic wait_report(int tag, output int index);
     index = -1;
-    for (int cycle = 0; cycle < REPORT_WAIT_CYCLES && index < 0; cycle++) begin
+    for (int cycle = 0; cycle < REPORT_WAIT_CHIPS * chip_cycles && index < 0; cycle++) begin
       @(posedge clk_core);
       index = find_report(tag);
     end
@@ -135,7 +158,7 @@ module chip_time_tb;
     end
   end
 
-  // samples: slow while a segment is searched, fast otherwise
+  // samples: at the chip rate while a segment is searched, fast otherwise
   bit slow;
   bit advance_request;
   logic [31:0] advance_amount;
@@ -188,7 +211,7 @@ module chip_time_tb;
     repeat (20) @(posedge clk_core);
     forever begin
       present_instant();
-      repeat ((slow || searching() ? SLOW_GAP : FAST_GAP) - 2) @(posedge clk_core);
+      repeat ((slow || searching() ? slow_gap : FAST_GAP) - 2) @(posedge clk_core);
       if (advance_request && dut.u_capture.phase == 2'd0) advance_at_boundary();
     end
   end
@@ -244,7 +267,7 @@ module chip_time_tb;
       fault($sformatf("attempt %02h: detection without a path", tag));
       return;
     end
-    for (int cycle = 0; cycle < 400000 && frames == frames_before; cycle++) begin
+    for (int cycle = 0; cycle < FRAME_WAIT_CHIPS * chip_cycles && frames == frames_before; cycle++) begin
       @(posedge clk_core);
       foreach (reports[i])
         if (reports[i][0][15:8] == 8'(tag) && reports[i][0][30:27] inside {4'd5, 4'd6}) begin
@@ -313,7 +336,9 @@ module chip_time_tb;
     foreach (reports[i])
       if (!(reports[i][0][30:27] inside {4'd1, 4'd8}))
         fault($sformatf("unexpected report %08h", reports[i][0]));
-    if (faults == 0) $display("chip time check passed: %0d instants, %0d reports", instants, reports.size());
+    if (faults == 0)
+      $display("chip time check passed: %0d instants, %0d reports, core period %0.3f ns", instants, reports.size(),
+               core_period);
     else $error("chip time check failed: %0d faults", faults);
     $finish;
   end

@@ -3,15 +3,14 @@ module clip_count_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 8.477;
   localparam real FAB_PERIOD = 10.0;
-  localparam int SLOW_GAP = 48;
+  localparam real CHIP_NS = 1000.0 / 1.2288;
   localparam int FAST_GAP = 12;
   localparam int FILL_CHIPS = 600;
   localparam int CLIPPED_MAX = 32767;
   localparam logic [14:0] DEPOSIT = 15'd32760;
   localparam int FLAGS_BEFORE_STATUS = 16;
-  localparam int WAIT_CYCLES = 200000;
+  localparam int WAIT_CHIPS = 2100;
   localparam logic [2:0] FORWARD = 3'd2;
 
   logic clk_core = 1'b0;
@@ -47,7 +46,30 @@ module clip_count_tb;
 
   revelstoke_each dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // core clock from +period_ns, and two sample instants a chip; the cycle is
+  // split into two halves of whole picoseconds, because a half period such as
+  // 4.2385 ns would round on the time grid and stretch every cycle
+  real core_period = 8.477;
+  int chip_cycles;
+  int slow_gap;
+
+  initial begin : core_clock
+    longint period_ps;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period < 4.0 || core_period > 20.0) $fatal(1, "core period %0.3f ns is outside 4 to 20 ns", core_period);
+    chip_cycles = $rtoi(CHIP_NS / core_period + 0.5);
+    if (chip_cycles % 2 != 0 || chip_cycles * core_period < CHIP_NS * 0.999
+        || chip_cycles * core_period > CHIP_NS * 1.001)
+      $fatal(1, "a chip of %0.3f ns is no even number of %0.3f ns cycles", CHIP_NS, core_period);
+    slow_gap = chip_cycles / 2;
+    $display("core period %0.3f ns, %0d cycles a chip", core_period, chip_cycles);
+    period_ps = longint'(core_period * 1000.0);
+    forever begin
+      #((period_ps / 2) * 1ps) clk_core = 1'b1;
+      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
+    end
+  end
+
   always #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
 
   int faults;
@@ -96,7 +118,7 @@ module clip_count_tb;
     command_queue.push_back({2'd0, 15'h0F0F, 15'h5A5A});
   endtask
 
-  // samples: slow while the attempt is searched, fast otherwise
+  // samples: at the chip rate while the attempt is searched, fast otherwise
   int unsigned noise = 32'h2468_ace1;
 
   function automatic bit searching();
@@ -115,7 +137,7 @@ module clip_count_tb;
       smp_valid <= 1'b1;
       @(posedge clk_core);
       smp_valid <= 1'b0;
-      repeat ((searching() ? SLOW_GAP : FAST_GAP) - 2) @(posedge clk_core);
+      repeat ((searching() ? slow_gap : FAST_GAP) - 2) @(posedge clk_core);
     end
   end
 
@@ -224,7 +246,7 @@ module clip_count_tb;
     flags_at_deposit = flags;
 
     // the count passes its end before the first status request
-    while (flags - flags_at_deposit < FLAGS_BEFORE_STATUS && cycle < WAIT_CYCLES) begin
+    while (flags - flags_at_deposit < FLAGS_BEFORE_STATUS && cycle < WAIT_CHIPS * chip_cycles) begin
       @(posedge clk_core);
       cycle++;
     end
@@ -233,7 +255,7 @@ module clip_count_tb;
     // Then status requests one behind the other until the frame has left, so
     // that some load in a cycle with a flag. Each waits a random few cycles,
     // because flags and loads at fixed periods never meet.
-    while (frames == 0 && cycle < WAIT_CYCLES) begin
+    while (frames == 0 && cycle < WAIT_CHIPS * chip_cycles) begin
       @(posedge clk_core);
       cycle++;
       if (command_queue.size() == 0 && $urandom_range(3) == 0) command_queue.push_back(header(4, 0, tag++));
@@ -247,7 +269,7 @@ module clip_count_tb;
     if (flags_in_load == 0) fault("no flag in the load cycle of a status report");
     $display("%0d status reports, %0d flags, %0d while the count was full, %0d in a load cycle",
              status_reports, flags, flags_while_full, flags_in_load);
-    if (faults == 0) $display("clipped count check passed");
+    if (faults == 0) $display("clipped count check passed, core period %0.3f ns", core_period);
     else $error("clipped count check failed: %0d faults", faults);
     $finish;
   end

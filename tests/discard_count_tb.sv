@@ -3,7 +3,6 @@ module discard_count_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 8.477;
   localparam real FAB_PERIOD = 10.0;
   localparam int DISCARDED_MAX = 65535;
   localparam logic [15:0] DEPOSIT = 16'hfffd;
@@ -47,7 +46,23 @@ module discard_count_tb;
 
   revelstoke_each dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // core clock from +period_ns; the cycle is split into two halves of whole
+  // picoseconds, because a half period such as 4.2385 ns would round on the
+  // time grid and stretch every cycle
+  real core_period = 8.477;
+
+  initial begin : core_clock
+    longint period_ps;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period < 4.0 || core_period > 20.0) $fatal(1, "core period %0.3f ns is outside 4 to 20 ns", core_period);
+    $display("core period %0.3f ns", core_period);
+    period_ps = longint'(core_period * 1000.0);
+    forever begin
+      #((period_ps / 2) * 1ps) clk_core = 1'b1;
+      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
+    end
+  end
+
   always #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
 
   int faults;
@@ -240,7 +255,7 @@ module discard_count_tb;
     if (drops_at_end == 0) fault("no flush while the count stood at its end");
     $display("%0d status reports of %0d loaded, %0d flushes that dropped reports, %0d past the end, %0d at the end",
              status_reports, loads, drops, drops_past_end, drops_at_end);
-    if (faults == 0) $display("discard count check passed");
+    if (faults == 0) $display("discard count check passed, core period %0.3f ns", core_period);
     else $error("discard count check failed: %0d faults", faults);
     $finish;
   end

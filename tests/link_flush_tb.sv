@@ -3,7 +3,6 @@ module link_flush_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 8.477;
   localparam real FAB_PERIOD = 10.0;
   localparam int REOPEN_FAB_CYCLES = 10;
   localparam int REOPEN_CORE_CYCLES = 8;
@@ -60,7 +59,25 @@ module link_flush_tb;
     forever #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
   end
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // the core clock from +period_ns, in two halves of whole picoseconds so that
+  // the time grid does not stretch the cycle, and the reopening bound at that
+  // period
+  real core_period = 8.477;
+  real reopen_bound = 0.0;
+
+  initial begin : core_clock
+    longint period_ps;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period < 4.0 || core_period > 20.0) $fatal(1, "core period %0.3f ns is outside 4 to 20 ns", core_period);
+    reopen_bound = REOPEN_FAB_CYCLES * FAB_PERIOD + REOPEN_CORE_CYCLES * core_period;
+    $display("core period %0.3f ns, link reopening within %0.3f ns", core_period, reopen_bound);
+    period_ps = longint'(core_period * 1000.0);
+    forever begin
+      #((period_ps / 2) * 1ps) clk_core = 1'b1;
+      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
+    end
+  end
+
   always @(posedge clk_core) core_rise = $realtime;
   always @(posedge clk_fab) fab_rise = $realtime;
 
@@ -177,8 +194,9 @@ module link_flush_tb;
   int port_faults = 0;
   int core_fall_edges = CLOSE_EDGES;
   int quiet_edges = 0;
-  int reopen_limit = 0;
-  int reopen_latest = 0;
+  realtime release_time = 0.0;
+  realtime previous_fab_rise = 0.0;
+  realtime reopen_latest = 0.0;
   bit link_open = 1'b0;
 
   task automatic port_fault(string text);
@@ -194,15 +212,19 @@ module link_flush_tb;
   always @(negedge rst_core_n) core_fall_edges = 0;
   always @(negedge rst_core_n or negedge rst_fab_n) link_open = 1'b0;
 
-  // the link is closed from the fourth clk_fab edge after a core reset, and
-  // at once with the fabric reset, until both resets have ended
+  // The link is closed from the fourth clk_fab edge after a core reset, and
+  // at once with the fabric reset, until both resets have ended. The cmd_ready
+  // seen at an edge was set at the edge before. That edge must lie within the
+  // reopening bound after the later pin rose, a time that a count of clk_fab
+  // edges would match only at the worst phase.
   always @(posedge clk_fab) begin
     if (checking && !link_open && rst_core_n && rst_fab_n && quiet_edges >= 2) begin
       if (cmd_ready) begin
         link_open = 1'b1;
-        if (quiet_edges > reopen_latest) reopen_latest = quiet_edges;
-      end else if (quiet_edges > reopen_limit) begin
-        port_fault($sformatf("the link is still closed %0d clk_fab edges after the resets ended", quiet_edges));
+        if (previous_fab_rise - release_time > reopen_latest) reopen_latest = previous_fab_rise - release_time;
+      end else if ($realtime - release_time > reopen_bound) begin
+        port_fault($sformatf("the link is still closed %0.3f ns (%0d clk_fab edges) after the resets ended",
+                             previous_fab_rise - release_time, quiet_edges));
         link_open = 1'b1;
       end
     end else if (checking && !link_open && core_fall_edges >= CLOSE_EDGES && pin_time != $realtime
@@ -211,10 +233,14 @@ module link_flush_tb;
     end
     if (core_fall_edges < CLOSE_EDGES) core_fall_edges++;
     quiet_edges++;
+    previous_fab_rise = $realtime;
   end
 
   always @(negedge rst_core_n or negedge rst_fab_n) quiet_edges = 0;
-  always @(posedge rst_core_n or posedge rst_fab_n) quiet_edges = 0;
+  always @(posedge rst_core_n or posedge rst_fab_n) begin
+    quiet_edges = 0;
+    release_time = $realtime;
+  end
 
   // command traffic: configuration, status, time load and attempt packets,
   // dropped at a fabric reset as the card controller does
@@ -339,8 +365,6 @@ module link_flush_tb;
 
   initial begin : main
     $timeformat(-9, 3, " ns", 0);
-    reopen_limit = $rtoi((REOPEN_FAB_CYCLES * FAB_PERIOD + REOPEN_CORE_CYCLES * CORE_PERIOD) / FAB_PERIOD) + 1;
-
     #100;
     rst_core_n = 1'b1;
     #7.3;
@@ -359,14 +383,14 @@ module link_flush_tb;
 
     $display("%0d fabric and %0d core resets, %0d packets, %0d attempts pushed, %0d configurations committed",
              fab_resets, core_resets, packets, pushes, commits);
-    $display("%0d packets cut by a fabric reset, latest reopening %0d clk_fab edges after the resets ended (limit %0d)",
-             cut_packets, reopen_latest, reopen_limit);
+    $display("%0d packets cut by a fabric reset, latest reopening %0.3f ns after the resets ended (bound %0.3f ns)",
+             cut_packets, reopen_latest, reopen_bound);
     if (pushes < events / 10 || commits < events / 10 || cut_packets < events / 10)
       $error("the traffic reached too few pushes, commits or cut packets");
     if (core_faults + fab_faults + step_faults + port_faults > 0)
       $error("%0d core, %0d fabric, %0d pointer and %0d port faults", core_faults, fab_faults, step_faults, port_faults);
     else
-      $display("link flush check passed");
+      $display("link flush check passed, core period %0.3f ns", core_period);
     $finish;
   end
 

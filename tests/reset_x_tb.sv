@@ -3,7 +3,6 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 8.477;
   localparam real FAB_PERIOD = 10.0;
   localparam int RESET_CYCLES = 8;
   localparam int RELEASE_GAP_CYCLES = 3;
@@ -43,8 +42,34 @@ module reset_x_tb;
 
   revelstoke_each dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // core clock from +period_ns; the cycle is split into two halves of whole
+  // picoseconds, because a half period such as 4.2385 ns would round on the
+  // time grid and stretch every cycle
+  real core_period = 8.477;
+  longint period_ps;
+
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period < 4.0 || core_period > 20.0) $fatal(1, "core period %0.3f ns is outside 4 to 20 ns", core_period);
+    $display("core period %0.3f ns", core_period);
+    period_ps = longint'(core_period * 1000.0);
+    forever begin
+      #((period_ps / 2) * 1ps) clk_core = 1'b1;
+      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
+    end
+  end
+
   always #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
+
+  // The releases are timed from clk_fab, so where they fall in the clk_core
+  // cycle depends on the core period. One in the time step of a clk_core edge
+  // would race that edge.
+  task automatic release_phase(string pins);
+    longint phase_ps = (longint'($realtime * 1000.0) - period_ps / 2) % period_ps;
+    if (phase_ps == 0 || phase_ps == period_ps - period_ps / 2)
+      $fatal(1, "%s released on an edge of clk_core at %t", pins, $realtime);
+    $display("%t, %s released %0.3f ns after a rising edge of clk_core", $realtime, pins, phase_ps / 1000.0);
+  endtask
 
   bit checking;
   int samples;
@@ -88,12 +113,18 @@ module reset_x_tb;
 
     repeat (RESET_CYCLES) @(posedge clk_fab);
     #1.3;
-    if (order == "core_first") rst_core_n = 1'b1;
-    else rst_fab_n = 1'b1;
+    if (order == "core_first") begin
+      rst_core_n = 1'b1;
+      release_phase("rst_core_n");
+    end else begin
+      rst_fab_n = 1'b1;
+      release_phase("rst_fab_n");
+    end
     repeat (RELEASE_GAP_CYCLES) @(posedge clk_fab);
     #2.1;
     rst_core_n = 1'b1;
     rst_fab_n = 1'b1;
+    release_phase(order == "core_first" ? "rst_fab_n" : "rst_core_n");
 
     checking = 1'b1;
     repeat (CHECK_CYCLES) @(posedge clk_core);
@@ -104,8 +135,8 @@ module reset_x_tb;
     end else if (unknown_samples > 0) begin
       $error("%0d of %0d samples after reset hold an unknown control output", unknown_samples, samples);
     end else begin
-      $display("reset check passed: %0d samples after release (%s), no unknown control output",
-               samples, order);
+      $display("reset check passed: %0d samples after release (%s), no unknown control output, core period %0.3f ns",
+               samples, order, core_period);
     end
     $finish;
   end
