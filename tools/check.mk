@@ -12,10 +12,14 @@ SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERIL
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CHIP_TIME_SIM = poppy sim --top chip_time_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
-CLIP_COUNT_SIM = poppy sim --top clip_count_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
-DISCARD_COUNT_SIM = poppy sim --top discard_count_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4
-LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 +events=1000
+CHIP_TIME_SIM = poppy sim --top chip_time_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
+  +period_ns=$(CORE_PERIOD)
+CLIP_COUNT_SIM = poppy sim --top clip_count_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
+  +period_ns=$(CORE_PERIOD)
+DISCARD_COUNT_SIM = poppy sim --top discard_count_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
+  +period_ns=$(CORE_PERIOD)
+LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 +events=1000 \
+  +period_ns=$(CORE_PERIOD)
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_PROOFS := forward gap group drain energy lane finger_step search_prime search_load search_count search_dump \
   lane_sign grid_energy grid_peak grid_owner link_resets link_stage peak_count gate_test search_pass search_grid \
@@ -51,10 +55,10 @@ check-scan-bad: $(SCAN_NETLIST)
 check-reset: check-reset-bad check-reset-rtl check-reset-netlist
 
 check-reset-rtl:
-	PDK_ROOT=$(PDK_ROOT) tools/xcheck.sh $(CHECK_DIR)/reset_rtl $(RTL_FILES)
+	PDK_ROOT=$(PDK_ROOT) tools/xcheck.sh --period $(CORE_PERIOD) $(CHECK_DIR)/reset_rtl $(RTL_FILES)
 
 check-reset-netlist: $(RESET_NETLIST)
-	PDK_ROOT=$(PDK_ROOT) tools/xcheck.sh $(CHECK_DIR)/reset_netlist $(RESET_NETLIST)
+	PDK_ROOT=$(PDK_ROOT) tools/xcheck.sh --period $(CORE_PERIOD) $(CHECK_DIR)/reset_netlist $(RESET_NETLIST)
 
 # a copy of the rtl whose rpt_valid keeps its value in reset must fail
 check-reset-bad:
@@ -64,9 +68,10 @@ check-reset-bad:
 	sed -i "s/rpt_held <= 1'b0;/rpt_held <= rpt_held;/" $(RESET_BAD_RTL)/each_link.sv
 	@grep -q "rpt_held <= rpt_held;" $(RESET_BAD_RTL)/each_link.sv \
 	  || { echo "the reset of rpt_valid was not found in each_link.sv"; exit 1; }
-	@if PDK_ROOT=$(PDK_ROOT) tools/xcheck.sh $(CHECK_DIR)/reset_bad \
+	@if PDK_ROOT=$(PDK_ROOT) tools/xcheck.sh --period $(CORE_PERIOD) $(CHECK_DIR)/reset_bad \
 	    $(addprefix $(RESET_BAD_RTL)/,$(notdir $(RTL_FILES))) > $(CHECK_DIR)/reset_bad.log 2>&1; then \
 	  cat $(CHECK_DIR)/reset_bad.log; echo "reset check passed an rtl without the reset of rpt_valid"; exit 1; fi
+	@grep -m 1 "^core period" $(CHECK_DIR)/reset_bad.log
 	@grep -m 2 "unknown.* rpt_valid" $(CHECK_DIR)/reset_bad.log
 	@echo "reset check failed the bad case as it should"
 
@@ -91,6 +96,7 @@ check-chip-time-bad:
 	    $(addprefix $(CHIP_TIME_BAD_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/chip_time_bad.log 2>&1 \
 	    && grep -q "^chip time check passed" $(CHECK_DIR)/chip_time_bad.log; then \
 	  cat $(CHECK_DIR)/chip_time_bad.log; echo "chip time check passed an rtl that expires attempts 2^31 chips after F"; exit 1; fi
+	@grep -m 1 "^core period" $(CHECK_DIR)/chip_time_bad.log
 	@grep -m 1 "attempt 81: report opcode 3" $(CHECK_DIR)/chip_time_bad.log
 	@echo "chip time check failed the bad case as it should"
 
@@ -121,6 +127,7 @@ check-clip-count-bad:
 	      $(addprefix $$bad/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $$bad.log 2>&1 \
 	      && grep -q "^clipped count check passed" $$bad.log; then \
 	    cat $$bad.log; echo "clipped count check passed the bad rtl in $$bad"; exit 1; fi; \
+	  grep -m 1 "^core period" $$bad.log; \
 	  grep -m 1 "counts .*, expected" $$bad.log || { tail -n 20 $$bad.log; echo "no wrong count in $$bad.log"; exit 1; }; \
 	done
 	@echo "clipped count check failed both bad cases as it should"
@@ -153,6 +160,7 @@ check-discard-count-bad:
 	      $(addprefix $$bad/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $$bad.log 2>&1 \
 	      && grep -q "^discard count check passed" $$bad.log; then \
 	    cat $$bad.log; echo "discard count check passed the bad rtl in $$bad"; exit 1; fi; \
+	  grep -m 1 "^core period" $$bad.log; \
 	  grep -m 1 "discarded reports, expected" $$bad.log || { tail -n 20 $$bad.log; echo "no wrong count in $$bad.log"; exit 1; }; \
 	done
 	@echo "discard count check failed both bad cases as it should"
@@ -164,8 +172,9 @@ check-link: check-link-bad
 	@mkdir -p $(CHECK_DIR)
 	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_cache tests/link_flush_tb.sv $(RTL_FILES) $(SIM_MODELS) \
 	  > $(CHECK_DIR)/link.log 2>&1 || { grep -v warning $(CHECK_DIR)/link.log | tail -n 20; exit 1; }
+	@grep "^core period" $(CHECK_DIR)/link.log
 	@grep -A 1 "core resets," $(CHECK_DIR)/link.log
-	@grep -q "^link flush check passed" $(CHECK_DIR)/link.log || { echo "no pass line in $(CHECK_DIR)/link.log"; exit 1; }
+	@grep "^link flush check passed" $(CHECK_DIR)/link.log || { echo "no pass line in $(CHECK_DIR)/link.log"; exit 1; }
 
 # a copy of the rtl whose command FIFO read side is reset by the fabric reset must fail
 check-link-bad:
@@ -178,6 +187,7 @@ check-link-bad:
 	@if $(LINK_SIM) --cache $(CHECK_DIR)/link_bad_cache tests/link_flush_tb.sv \
 	    $(addprefix $(LINK_BAD_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_bad.log 2>&1; then \
 	  grep -v warning $(CHECK_DIR)/link_bad.log | tail -n 5; echo "link flush check passed an rtl with the fabric reset on the core side"; exit 1; fi
+	@grep -m 1 "^core period" $(CHECK_DIR)/link_bad.log
 	@grep -m 2 "command FIFO read side changed off" $(CHECK_DIR)/link_bad.log
 	@echo "link flush check failed the bad case as it should"
 

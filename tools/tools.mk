@@ -2,7 +2,7 @@ SYNTH_TOOL ?= gatesyn
 SYNTH_THREADS ?= 4
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC := $(LAYOUT_SDC)
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
@@ -14,7 +14,7 @@ PLACED_NETLIST ?= $(BUILD)/layout/7_placed.v
 synth: $(SYNTH_NETLIST)
 
 # synthesis
-$(SYNTH_NETLIST): tools/synth.tcl tools/cell_counts.awk $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl tools/cell_counts.awk $(SYNTH_SDC) design.json $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	PDK_ROOT=$(PDK_ROOT) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" \

@@ -1,6 +1,17 @@
 #!/bin/bash
-# tools/xcheck.sh FOLDER FILE...
+# tools/xcheck.sh [--period NS] FOLDER FILE...
 set -euo pipefail
+
+# core clock period, the testbench's own when none is given
+plusargs=()
+if [ "${1:-}" = "--period" ]; then
+  if [ $# -lt 2 ] || [ -z "$2" ]; then
+    echo "reset check: --period needs a value in ns"
+    exit 1
+  fi
+  plusargs=("+period_ns=$2")
+  shift 2
+fi
 
 work=$1
 shift
@@ -30,9 +41,9 @@ failed=0
 for order in core_first fab_first; do
   status=0
   poppy sim --top reset_x_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
-    --cache "$work/cache" +release=$order \
+    --cache "$work/cache" +release=$order "${plusargs[@]}" \
     "$root/tests/reset_x_tb.sv" "$@" "${models[@]}" > "$work/$order.log" 2>&1 || status=$?
-  grep -E "^(reset check|[0-9.]+ ns,|ERROR|FATAL)" "$work/$order.log" || true
+  grep -E "^(core period|reset check|[0-9.]+ ns,|ERROR|FATAL)" "$work/$order.log" || true
   if [ $status -ne 0 ] || ! grep -q "^reset check passed" "$work/$order.log"; then
     echo "reset check failed with release $order (simulator exit $status, log $work/$order.log)"
     failed=1
