@@ -34,3 +34,21 @@ revelstoke_each_compact,synth_cells,31400
 revelstoke_each_compact,timed_endpoints,49975
 revelstoke_each_compact,window_cycles_over_ideal,1.02475
 revelstoke_each_compact,wire_length_um,2.3662e+06
+revelstoke_each_compact_x100,bench_cycles,142522
+revelstoke_each_compact_x100,bench_lanes,18
+revelstoke_each_compact_x100,bench_window_cycles,14924
+revelstoke_each_compact_x100,cell_area_um2,816600
+revelstoke_each_compact_x100,core_area_um2,1.84352e+06
+revelstoke_each_compact_x100,die_area_um2,1.99843e+06
+revelstoke_each_compact_x100,die_aspect,3.99966
+revelstoke_each_compact_x100,excepted_endpoints,1054
+revelstoke_each_compact_x100,exceptions,10
+revelstoke_each_compact_x100,hold_slack_ns,0.085851
+revelstoke_each_compact_x100,max_delays_ns,8.138
+revelstoke_each_compact_x100,period_ns,8.138
+revelstoke_each_compact_x100,power_mw,15.4087
+revelstoke_each_compact_x100,setup_slack_ns,0.804941
+revelstoke_each_compact_x100,synth_cells,31400
+revelstoke_each_compact_x100,timed_endpoints,49975
+revelstoke_each_compact_x100,window_cycles_over_ideal,1.02475
+revelstoke_each_compact_x100,wire_length_um,2.3662e+06
