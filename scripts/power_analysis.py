@@ -4,6 +4,7 @@ import collections
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 import numpy
@@ -741,13 +742,56 @@ class SignoffRun:
         return self.power[cell][4]
 
 
-def bench_figures(log):
+# the configuration's workload and the bench's figures
+
+def configured_workload(path, seen=()):
+    path = need(path)
+    if path in seen:
+        raise InputError(f"{path} includes itself")
+    try:
+        settings = tomllib.loads(path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise InputError(f"{path}: {error}")
+    found = []
+    if "power" in settings and "workload" in settings["power"]:
+        found.append((path, settings["power"]["workload"]))
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        workload = configured_workload(name, seen + (path,))
+        if workload:
+            found.append(workload)
+    if len(found) > 1:
+        raise InputError(f"[power] workload is set in both {found[0][0]} and {found[1][0]}")
+    return found[0] if found else None
+
+
+def workload_plusargs(config):
+    found = configured_workload(config)
+    value = found[1] if found else "test=workload"
+    if not isinstance(value, str):
+        raise InputError(f"{found[0]}: [power] workload is not a string")
+    plusargs = ["+" + word.lstrip("+") for word in re.split(r'[\s,]+', value.strip()) if word]
+    cases = [word.split("=", 1)[1] for word in plusargs if word.startswith("+test=")]
+    if len(cases) != 1 or not cases[0]:
+        raise InputError(f"{found[0] if found else config}: the workload {value!r} names no single +test case")
+    return plusargs, cases[0], str(found[0]) if found else "the sign-off's default"
+
+
+def bench_figures(log, case, period_ns):
     text = need(log).read_text()
-    match = re.search(r'case workload: (\d+) instants', text)
-    lanes = re.search(r'^FIGURE lanes (\d+)$', text, re.M)
-    if not match or not lanes:
-        raise InputError(f"{log}: no instant count or lane count")
-    return int(match.group(1)), int(lanes.group(1))
+    match = re.search(rf'^case {re.escape(case)}: (\d+) instants, .*, core period ([\d.]+) ns', text, re.M)
+    if not match:
+        raise InputError(f"{log}: no instant count for case {case}")
+    if match.group(2) != f"{period_ns:.3f}":
+        raise InputError(f"{log}: case {case} ran at {match.group(2)} ns, the configuration's period is {period_ns:.3f} ns")
+    return int(match.group(1))
+
+
+def package_lanes(path):
+    match = re.search(r'^\s*parameter\s+int\s+LANES\s*=\s*(\d+)\s*;', need(path).read_text(), re.M)
+    if not match:
+        raise InputError(f"{path}: no parameter int LANES")
+    return int(match.group(1))
 
 
 # tables
@@ -1155,20 +1199,30 @@ def estimates(run, gates, signals, conditions, cycles, fits, tree, srams):
 
 
 def write_watch(arguments):
+    plusargs, case, source = workload_plusargs(arguments.config)
     run = SignoffRun(arguments.run, arguments.netlist)
     plan = WatchPlan(run.netlist, run.tree)
     arguments.out.mkdir(parents=True, exist_ok=True)
     plan.write(arguments.out / "power_watch.sv")
+    (arguments.out / "workload.args").write_text(" ".join(plusargs) + "\n")
     print(f"power watch: {len(plan.groups)} register groups over {len(plan.signals)} rtl signals, "
-          f"{arguments.out / 'power_watch.sv'}")
+          f"{arguments.out / 'power_watch.sv'}, workload {' '.join(plusargs)} ({source})")
 
 
 def write_report(arguments):
     run = SignoffRun(arguments.run, arguments.netlist)
     plan = WatchPlan(run.netlist, run.tree)
     watch, conditions = read_watch(arguments.log, plan)
-    instants, lanes = bench_figures(arguments.log)
+    plusargs, case, source = workload_plusargs(arguments.config)
+    instants = bench_figures(arguments.log, case, arguments.period_ns)
+    lanes = package_lanes(arguments.package)
+
+    # the sign-off weighs power at the clock of its activity, which must be
+    # the configuration's own grade
     clock = run.rate("clk_core") / 2
+    if abs(clock * arguments.period_ns * 1e-9 - 1) > 0.01:
+        raise InputError(f"the sign-off run's clk_core runs at {clock / 1e6:.3f} MHz, the configuration's period of "
+                         f"{arguments.period_ns} ns is {1e3 / arguments.period_ns:.3f} MHz")
     cycles = next(counts["cycles"] for number, counts in watch.items() if plan.groups[number]["root"] == "clk_core")
     if abs(cycles / clock - run.figures["workload_ns"] * 1e-9) > 2 / clock:
         raise InputError(f"the simulation ran {cycles} clk_core cycles, the sign-off's workload "
@@ -1234,7 +1288,10 @@ def main():
         command.add_argument("--run", type=Path, required=True, help="folder of a sign-off run (report.json, power/, activity/)")
         command.add_argument("--netlist", type=Path, required=True, help="routed netlist")
         command.add_argument("--out", type=Path, required=True, help="folder for the monitor or the tables")
+        command.add_argument("--config", type=Path, required=True, help="sign-off configuration, for its power workload")
     report = commands.choices["report"]
+    report.add_argument("--period-ns", type=float, required=True, help="the configuration's clk_core period")
+    report.add_argument("--package", type=Path, required=True, help="rtl package with the lane count")
     report.add_argument("--layout", type=Path, required=True, help="routed DEF")
     report.add_argument("--log", type=Path, required=True, help="log of the workload run with the monitor")
     report.add_argument("--registers", type=Path, help="file for the data of every gate and ungated register")
