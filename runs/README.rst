@@ -359,3 +359,14 @@ is the file named in its first column.
      - 0
      - 0
      - 816,600
+   * - ``power_grades.rst`` (122.88 MHz grade)
+     - ``c6ebc79`` on release 3.0's layout
+     - power check and full sign-off of ``revelstoke_each_compact_x100``
+       (``SIGNOFF PASS``, 29 checks with ``--record``), power analysis of
+       both grades
+     - +0.805 at 8.138 ns
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 816,600
