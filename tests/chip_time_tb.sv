@@ -4,14 +4,13 @@ module chip_time_tb;
   timeprecision 1ps;
 
   localparam real FAB_PERIOD = 10.0;
-  localparam real CHIP_NS = 1000.0 / 1.2288;
   localparam int FAST_GAP = 6;
   localparam int FILL_CHIPS = 1100;
   localparam int REPORT_WAIT_CHIPS = 420;
   localparam int FRAME_WAIT_CHIPS = 4200;
   localparam int FRAME_SYMBOLS = 4;
 
-  logic clk_core = 1'b0;
+  logic clk_core;
   logic clk_fab = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_fab_n = 1'b0;
@@ -44,28 +43,18 @@ module chip_time_tb;
 
   revelstoke_each dut (.*);
 
-  // core clock from +period_ns, and two sample instants a chip; the cycle is
-  // split into two halves of whole picoseconds, because a half period such as
-  // 4.2385 ns would round on the time grid and stretch every cycle
-  real core_period = 8.477;
+  // core clock from +period_ns, and two sample instants a chip
+  core_clock u_core_clock (.clk(clk_core));
+
+  real core_period;
   int chip_cycles;
   int slow_gap;
 
-  initial begin : core_clock
-    longint period_ps;
-    void'($value$plusargs("period_ns=%f", core_period));
-    if (core_period < 4.0 || core_period > 20.0) $fatal(1, "core period %0.3f ns is outside 4 to 20 ns", core_period);
-    chip_cycles = $rtoi(CHIP_NS / core_period + 0.5);
-    if (chip_cycles % 2 != 0 || chip_cycles * core_period < CHIP_NS * 0.999
-        || chip_cycles * core_period > CHIP_NS * 1.001)
-      $fatal(1, "a chip of %0.3f ns is no even number of %0.3f ns cycles", CHIP_NS, core_period);
+  initial begin : chip_length
+    core_period = core_clock_pkg::period_ns();
+    chip_cycles = core_clock_pkg::chip_cycles();
     slow_gap = chip_cycles / 2;
     $display("core period %0.3f ns, %0d cycles a chip", core_period, chip_cycles);
-    period_ps = longint'(core_period * 1000.0);
-    forever begin
-      #((period_ps / 2) * 1ps) clk_core = 1'b1;
-      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
-    end
   end
 
   always #(FAB_PERIOD / 2) clk_fab = ~clk_fab;

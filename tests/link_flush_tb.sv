@@ -9,7 +9,7 @@ module link_flush_tb;
   localparam int CLOSE_EDGES = 3;
   localparam int REPORT_LIMIT = 10;
 
-  logic clk_core = 1'b0;
+  logic clk_core;
   logic clk_fab = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_fab_n = 1'b0;
@@ -59,23 +59,16 @@ module link_flush_tb;
     forever #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
   end
 
-  // the core clock from +period_ns, in two halves of whole picoseconds so that
-  // the time grid does not stretch the cycle, and the reopening bound at that
-  // period
-  real core_period = 8.477;
+  // core clock from +period_ns, and the reopening bound at that period
+  core_clock u_core_clock (.clk(clk_core));
+
+  real core_period;
   real reopen_bound = 0.0;
 
-  initial begin : core_clock
-    longint period_ps;
-    void'($value$plusargs("period_ns=%f", core_period));
-    if (core_period < 4.0 || core_period > 20.0) $fatal(1, "core period %0.3f ns is outside 4 to 20 ns", core_period);
+  initial begin : period
+    core_period = core_clock_pkg::period_ns();
     reopen_bound = REOPEN_FAB_CYCLES * FAB_PERIOD + REOPEN_CORE_CYCLES * core_period;
     $display("core period %0.3f ns, link reopening within %0.3f ns", core_period, reopen_bound);
-    period_ps = longint'(core_period * 1000.0);
-    forever begin
-      #((period_ps / 2) * 1ps) clk_core = 1'b1;
-      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
-    end
   end
 
   always @(posedge clk_core) core_rise = $realtime;

@@ -9,7 +9,7 @@ module reset_x_tb;
   localparam int CHECK_CYCLES = 400;
   localparam int REPORT_LIMIT = 10;
 
-  logic clk_core = 1'b0;
+  logic clk_core;
   logic clk_fab = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_fab_n = 1'b0;
@@ -42,21 +42,15 @@ module reset_x_tb;
 
   revelstoke_each dut (.*);
 
-  // core clock from +period_ns; the cycle is split into two halves of whole
-  // picoseconds, because a half period such as 4.2385 ns would round on the
-  // time grid and stretch every cycle
-  real core_period = 8.477;
+  core_clock u_core_clock (.clk(clk_core));
+
+  real core_period;
   longint period_ps;
 
-  initial begin : core_clock
-    void'($value$plusargs("period_ns=%f", core_period));
-    if (core_period < 4.0 || core_period > 20.0) $fatal(1, "core period %0.3f ns is outside 4 to 20 ns", core_period);
+  initial begin : period
+    core_period = core_clock_pkg::period_ns();
+    period_ps = core_clock_pkg::period_ps();
     $display("core period %0.3f ns", core_period);
-    period_ps = longint'(core_period * 1000.0);
-    forever begin
-      #((period_ps / 2) * 1ps) clk_core = 1'b1;
-      #((period_ps - period_ps / 2) * 1ps) clk_core = 1'b0;
-    end
   end
 
   always #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
