@@ -79,7 +79,7 @@ check-reset-bad:
 # in the middle of a word, with the chip counter moved inside the rtl
 check-chip-time: check-chip-time-bad
 	@mkdir -p $(CHECK_DIR)
-	PDK_ROOT=$(PDK_ROOT) $(CHIP_TIME_SIM) --cache $(CHECK_DIR)/chip_time_cache tests/chip_time_tb.sv $(RTL_FILES) $(SIM_MODELS) \
+	PDK_ROOT=$(PDK_ROOT) $(CHIP_TIME_SIM) --cache $(CHECK_DIR)/chip_time_cache tests/core_clock.sv tests/chip_time_tb.sv $(RTL_FILES) $(SIM_MODELS) \
 	  > $(CHECK_DIR)/chip_time.log 2>&1 || { grep -v warning $(CHECK_DIR)/chip_time.log | tail -n 20; exit 1; }
 	@grep -E "^(chip time check|[0-9.]+ ns:)" $(CHECK_DIR)/chip_time.log
 	@grep -q "^chip time check passed" $(CHECK_DIR)/chip_time.log || { echo "no pass line in $(CHECK_DIR)/chip_time.log"; exit 1; }
@@ -92,7 +92,7 @@ check-chip-time-bad:
 	sed -i "s/(before_first\[31\] \&\& !ring_full)/before_first[31]/" $(CHIP_TIME_BAD_RTL)/each_search.sv
 	@grep -q "assign late = before_first\[31\] ||" $(CHIP_TIME_BAD_RTL)/each_search.sv \
 	  || { echo "the ring-full term of the expiry test was not found in each_search.sv"; exit 1; }
-	@if PDK_ROOT=$(PDK_ROOT) $(CHIP_TIME_SIM) --cache $(CHECK_DIR)/chip_time_bad_cache tests/chip_time_tb.sv \
+	@if PDK_ROOT=$(PDK_ROOT) $(CHIP_TIME_SIM) --cache $(CHECK_DIR)/chip_time_bad_cache tests/core_clock.sv tests/chip_time_tb.sv \
 	    $(addprefix $(CHIP_TIME_BAD_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/chip_time_bad.log 2>&1 \
 	    && grep -q "^chip time check passed" $(CHECK_DIR)/chip_time_bad.log; then \
 	  cat $(CHECK_DIR)/chip_time_bad.log; echo "chip time check passed an rtl that expires attempts 2^31 chips after F"; exit 1; fi
@@ -104,7 +104,7 @@ check-chip-time-bad:
 # status requests one behind the other while a frame of saturated symbols runs
 check-clip-count: check-clip-count-bad
 	@mkdir -p $(CHECK_DIR)
-	PDK_ROOT=$(PDK_ROOT) $(CLIP_COUNT_SIM) --cache $(CHECK_DIR)/clip_count_cache tests/clip_count_tb.sv $(RTL_FILES) $(SIM_MODELS) \
+	PDK_ROOT=$(PDK_ROOT) $(CLIP_COUNT_SIM) --cache $(CHECK_DIR)/clip_count_cache tests/core_clock.sv tests/clip_count_tb.sv $(RTL_FILES) $(SIM_MODELS) \
 	  > $(CHECK_DIR)/clip_count.log 2>&1 || { grep -v warning $(CHECK_DIR)/clip_count.log | tail -n 20; exit 1; }
 	@grep -E "^(clipped count check|[0-9]+ status reports|[0-9.]+ ns:)" $(CHECK_DIR)/clip_count.log
 	@grep -q "^clipped count check passed" $(CHECK_DIR)/clip_count.log || { echo "no pass line in $(CHECK_DIR)/clip_count.log"; exit 1; }
@@ -123,7 +123,7 @@ check-clip-count-bad:
 	@! grep -q "clipped_count <= 15'(symbol_clipped);" $(CLIP_COUNT_BAD_RTL)_edge/each_cmd_report.sv \
 	  || { echo "the restart of the clipped count was not found in each_cmd_report.sv"; exit 1; }
 	@for bad in $(CLIP_COUNT_BAD_RTL) $(CLIP_COUNT_BAD_RTL)_edge; do \
-	  if PDK_ROOT=$(PDK_ROOT) $(CLIP_COUNT_SIM) --cache $$bad.cache tests/clip_count_tb.sv \
+	  if PDK_ROOT=$(PDK_ROOT) $(CLIP_COUNT_SIM) --cache $$bad.cache tests/core_clock.sv tests/clip_count_tb.sv \
 	      $(addprefix $$bad/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $$bad.log 2>&1 \
 	      && grep -q "^clipped count check passed" $$bad.log; then \
 	    cat $$bad.log; echo "clipped count check passed the bad rtl in $$bad"; exit 1; fi; \
@@ -136,7 +136,7 @@ check-clip-count-bad:
 # resets that each drop a status report held behind a full report FIFO
 check-discard-count: check-discard-count-bad
 	@mkdir -p $(CHECK_DIR)
-	PDK_ROOT=$(PDK_ROOT) $(DISCARD_COUNT_SIM) --cache $(CHECK_DIR)/discard_count_cache tests/discard_count_tb.sv $(RTL_FILES) \
+	PDK_ROOT=$(PDK_ROOT) $(DISCARD_COUNT_SIM) --cache $(CHECK_DIR)/discard_count_cache tests/core_clock.sv tests/discard_count_tb.sv $(RTL_FILES) \
 	  $(SIM_MODELS) > $(CHECK_DIR)/discard_count.log 2>&1 || { grep -v warning $(CHECK_DIR)/discard_count.log | tail -n 20; exit 1; }
 	@grep -E "^(discard count check|[0-9]+ status reports|[0-9.]+ ns:)" $(CHECK_DIR)/discard_count.log
 	@grep -q "^discard count check passed" $(CHECK_DIR)/discard_count.log \
@@ -156,7 +156,7 @@ check-discard-count-bad:
 	@! grep -q "discarded <= '1;" $(DISCARD_COUNT_BAD_RTL)_value/each_cmd_report.sv \
 	  || { echo "the end value of the discard count was not found in each_cmd_report.sv"; exit 1; }
 	@for bad in $(DISCARD_COUNT_BAD_RTL) $(DISCARD_COUNT_BAD_RTL)_value; do \
-	  if PDK_ROOT=$(PDK_ROOT) $(DISCARD_COUNT_SIM) --cache $$bad.cache tests/discard_count_tb.sv \
+	  if PDK_ROOT=$(PDK_ROOT) $(DISCARD_COUNT_SIM) --cache $$bad.cache tests/core_clock.sv tests/discard_count_tb.sv \
 	      $(addprefix $$bad/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $$bad.log 2>&1 \
 	      && grep -q "^discard count check passed" $$bad.log; then \
 	    cat $$bad.log; echo "discard count check passed the bad rtl in $$bad"; exit 1; fi; \
@@ -170,7 +170,7 @@ check-discard-count-bad:
 # other side, and the link closes and reopens within its bounds
 check-link: check-link-bad
 	@mkdir -p $(CHECK_DIR)
-	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_cache tests/link_flush_tb.sv $(RTL_FILES) $(SIM_MODELS) \
+	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_cache tests/core_clock.sv tests/link_flush_tb.sv $(RTL_FILES) $(SIM_MODELS) \
 	  > $(CHECK_DIR)/link.log 2>&1 || { grep -v warning $(CHECK_DIR)/link.log | tail -n 20; exit 1; }
 	@grep "^core period" $(CHECK_DIR)/link.log
 	@grep -A 1 "core resets," $(CHECK_DIR)/link.log
@@ -184,7 +184,7 @@ check-link-bad:
 	sed -i "s/\.rd_rst_n  (core_link_rst_n),/.rd_rst_n  (core_link_rst_n \& fab_rst_n),/" $(LINK_BAD_RTL)/each_link.sv
 	@grep -q "(core_link_rst_n & fab_rst_n)" $(LINK_BAD_RTL)/each_link.sv \
 	  || { echo "the read reset of the command FIFO was not found in each_link.sv"; exit 1; }
-	@if $(LINK_SIM) --cache $(CHECK_DIR)/link_bad_cache tests/link_flush_tb.sv \
+	@if $(LINK_SIM) --cache $(CHECK_DIR)/link_bad_cache tests/core_clock.sv tests/link_flush_tb.sv \
 	    $(addprefix $(LINK_BAD_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_bad.log 2>&1; then \
 	  grep -v warning $(CHECK_DIR)/link_bad.log | tail -n 5; echo "link flush check passed an rtl with the fabric reset on the core side"; exit 1; fi
 	@grep -m 1 "^core period" $(CHECK_DIR)/link_bad.log

@@ -42,7 +42,7 @@ for order in core_first fab_first; do
   status=0
   poppy sim --top reset_x_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
     --cache "$work/cache" +release=$order "${plusargs[@]}" \
-    "$root/tests/reset_x_tb.sv" "$@" "${models[@]}" > "$work/$order.log" 2>&1 || status=$?
+    "$root/tests/core_clock.sv" "$root/tests/reset_x_tb.sv" "$@" "${models[@]}" > "$work/$order.log" 2>&1 || status=$?
   grep -E "^(core period|reset check|[0-9.]+ ns,|ERROR|FATAL)" "$work/$order.log" || true
   if [ $status -ne 0 ] || ! grep -q "^reset check passed" "$work/$order.log"; then
     echo "reset check failed with release $order (simulator exit $status, log $work/$order.log)"
