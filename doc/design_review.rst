@@ -463,3 +463,55 @@ the change as a whole. Rows C1 to C4 cover the compact derivative of release
      - CI (``make test``), ``make signoff-compact``'s
        ``equivalence-routed``, and the sign-off's ``gatesim`` on both
        netlists
+   * - S1
+     - ``make power-analysis`` simulates ``+test=workload`` at the bench's
+       default 8.477 ns and requires its cycle count to match the sign-off's
+       workload within two cycles. At 122.88 MHz the sign-off runs
+       ``workload_x100`` (about 144,500 cycles), so the breakdown stops, and
+       on ``workload_x100`` it finds no lane figure, which the bench prints
+       only in its ``workload`` run.
+     - serious
+     - The analysis simulates the configuration's own ``[power]`` workload
+       at the grade's period, reads the instant count under that case's
+       name and the lane count from ``rtl/each_pkg.sv``, and fails on a
+       period or case that does not match.
+     - ``make power-analysis-compact`` and ``make power-analysis`` on
+       release 3.0's and release 2.1's sign-off runs, byte for byte their
+       tables, then ``make power-analysis-x100`` on the faster grade's run
+       (``runs/power_grades.rst``)
+   * - S2
+     - Counting the whole clock tree, every gate and the SRAMs' clock as
+       power that scales with the clock puts release 3.0's layout near
+       15.53 mW at 122.88 MHz. The gated branches and SRAM accesses scale
+       with the work per unit of air time, so far less rises.
+     - serious
+     - The estimate counts the buffers above the gates, the gate cells, the
+       SRAMs' idle clocks and the registers behind no gate (3.280 mW), which
+       gives a rise of 0.137 mW and 15.397 mW. The measured figure is
+       15.409 mW, and the record explains the 0.012 mW between them.
+     - the estimate beside the sign-off's 15.409 mW, by unit, kind and tree
+       position (``runs/power_grades.rst``)
+   * - S3
+     - The sign-off's power needs detailed routing, and two layouts of the
+       same RTL differ by a few tenths of a milliwatt, so an attempt judged
+       at placement or global route cannot settle a 0.15 mW margin.
+     - moderate
+     - No new layout was needed: release 3.0's routed layout meets 15.5 mW
+       at 122.88 MHz by the sign-off's own power check, and no attempt was
+       screened or routed.
+     - the faster grade's full sign-off on release 3.0's layout with
+       ``--record`` (``runs/signoff.csv``), and the release 3.1 clean build,
+       whose ``final.def`` is byte for byte release 3.0's
+       (``runs/release_3.1.rst``)
+   * - S4
+     - Withholding release 3.1 after three missed attempts would leave the
+       next ASIC with no views for the faster grade, where the requirements
+       let the hand-off and release go on from the best routed database
+       with the miss listed.
+     - moderate
+     - Both grades pass, so ``tb/pending`` stays empty, and the README and
+       the integration notes say that both grades are signed off and which
+       files belong to each.
+     - ``signoff run --release`` on all three configurations in the release
+       record (``runs/release_3.1.rst``), README Release 3.1 and
+       ``doc/integration.rst``

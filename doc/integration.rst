@@ -6,6 +6,80 @@ sector. Each copy is one hard block with its own four SRAMs, placed between
 the downconverter on its north edge and the channel decoder on its south
 edge. This note lists what the chip top must provide and what it receives.
 
+Faster grade of the compact derivative (release 3.1)
+----------------------------------------------------
+
+The next modem ASIC serves two card revisions from one die. The reference of
+today's card gives the block 117.96 MHz (8.477 ns, 96 core cycles a chip),
+and that of the new card 122.88 MHz (8.138 ns, 100 core cycles a chip). The
+compact derivative is signed off at both clocks on the same GDS, as two
+grades of one layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Configuration
+     - ``clk_core``
+     - Power workload
+   * - 117.96 MHz
+     - ``revelstoke_each_compact``
+     - 8.477 ns
+     - ``workload``, a sample instant every 48 cycles
+   * - 122.88 MHz
+     - ``revelstoke_each_compact_x100``
+     - 8.138 ns
+     - ``workload_x100``, the same frames with an instant every 50 cycles
+
+The layout is release 3.0's, unchanged: its routed DEF is byte for byte
+release 3.0's, so the die, the pins and their order, the supply pins, the
+scan chains, the spare cells and the clock insertion delays of Compact
+derivative (release 3.0) hold for both grades. The chip keeps release 3.0's
+GDS, LEF, netlist and SPEF, and takes for the faster grade only its
+constraints and timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 117.96 MHz
+     - 122.88 MHz
+   * - layout, abstract, netlist, parasitics, clock insertion, pin order,
+       supply pins, scan chains
+     - the derivative's views in ``build/compact/handoff``
+     - the same files
+   * - timing
+     - ``revelstoke_each_compact_<corner>.lib``
+     - ``x100/revelstoke_each_compact_x100_<corner>.lib``
+   * - constraints
+     - ``func_<corner>.sdc``, ``shift_<corner>.sdc``
+     - ``x100/func_<corner>.sdc``, ``x100/shift_<corner>.sdc``
+
+The faster grade's functional constraints differ from the 117.96 MHz ones in
+the core period and in what follows it: the bound of the crossings and reset
+pins (8.138 ns) and the scan ports' budget of a quarter period in functional
+mode. The port budgets in ns (3.8 ns samples, 3.4 ns symbols, 5.0 ns link),
+the fabric clock and the shift mode at 25 MHz are the same at both grades.
+``make handoff-x100`` writes the grade's files and ``make check-handoff-x100``
+reads them back; ``runs/handoff_manifest_compact.rst`` lists both grades'
+views against release 3.0's.
+
+The faster grade takes 15.409 mW on its workload at the typical corner,
+against 15.260 mW for the 117.96 MHz grade on ``workload``; both are within
+the card's 15.5 mW for the block. The rise is in what is clocked every
+cycle, mainly the clock tree above the gates (``runs/power_grades.rst``). At
+that power the static IR drop is 0.059% by the sign-off, and
+``make ir-feed-x100`` gives 0.193% on VDD and 0.190% on VSS with every
+supply shape fed at both ends, within the block's 0.24% share of Supplies.
+The margins that the chip's fill may use up at 122.88 MHz are setup
++0.805 ns at the slow corner and hold +0.086 ns at the fast corner. The
+skew and the mean insertion delays are the layout's and do not depend on
+the grade (0.524 ns slow by ``make check-skew``; insertion table below).
+
+To use the faster grade, the chip changes its constraints and timing models
+to the grade's files, and its own clock plan to 8.138 ns. Nothing else in
+the chip's database changes.
+
 Compact derivative (release 3.0)
 --------------------------------
 
@@ -28,8 +102,9 @@ chip's floorplan must therefore take the derivative's LEF.
 
 ``make handoff-compact`` builds the views from the routed database that its
 sign-off run judged into ``build/compact/handoff``, and
-``make handoff-manifest-compact`` gives their checksums
-(``runs/handoff_manifest_compact.rst``). The files are named for the
+``make handoff-manifest-compact`` gives their checksums with the faster
+grade's (``runs/handoff_manifest_compact.rst``; release 3.0's in
+``runs/handoff_manifest_3.0.rst``). The files are named for the
 derivative, but the module inside the netlist, the LEF macro and the
 Liberty cell stay ``revelstoke_each``, so the chip instantiates it as
 before. The corners and the contents of each view are those of Hand-off

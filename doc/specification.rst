@@ -1161,7 +1161,7 @@ it as before.
 The derivative's RTL is release 2.1's, unchanged, and its synthesized
 netlist is byte for byte the synthesis of release 2.1's RTL, with the same
 script and settings. The function, clocks, resets, modes, constraints
-(``constraints/func.sdc`` and ``shift.sdc``), port budgets, full scan in
+(``constraints/period.sdc``, ``func.sdc`` and ``shift.sdc``), port budgets, full scan in
 eight balanced chains, clock gating, the 18 lanes and the four SRAMs are
 therefore those of the sections above, and the module and its Liberty cell
 keep the name ``revelstoke_each``. Only the layout differs: a smaller
@@ -1644,6 +1644,50 @@ read only the RTL (``check-chip-time``, ``check-clip-count``,
 ``check-discard-count``, ``check-link``, ``check-mutants``) are not part of
 ``make signoff-compact``, because the RTL is release 2.1's. The mean insertion delays and the hand-off views
 are listed in ``doc/integration.rst``.
+
+Faster grade
+~~~~~~~~~~~~
+
+The next modem ASIC serves a second card revision whose reference gives
+the block 122.88 MHz, 100 times the chip rate. The compact derivative is
+therefore signed off at two grades on one layout: ``revelstoke_each_compact``
+at 117.96 MHz (8.477 ns, 96 core cycles a chip) and
+``revelstoke_each_compact_x100`` at 122.88 MHz (8.138 ns, 100 core cycles a
+chip). The function is the same at both, because the block counts chips by
+its sample instants, two a chip, and not by core cycles. A segment search
+takes 14,924 cycles at both grades, which is 155.5 chips at 96 cycles a chip
+and 149.2 at 100, within the 256 chips of air time (24,576 and 25,600
+cycles).
+
+The core period is set in one file for each grade,
+``constraints/period.sdc`` (8.477 ns) and ``constraints/period_x100.sdc``
+(8.138 ns), which the tools read ahead of ``constraints/func.sdc``. Every
+figure of ``func.sdc`` that follows the core clock is derived from that
+period: the bound of the crossings and reset pins, and the scan ports'
+budget of a quarter period in functional mode. The port budgets in ns, the
+fabric clock at 10 ns and the shift mode at 25 MHz are the same at both
+grades. The faster grade's configuration reads ``design_x100.json``, which
+``scripts/grade_design.py`` writes from ``design.json`` with ``clk_core`` at
+8.138 ns and a twelfth bench run, ``workload_x100``. That case holds the
+frames of ``workload`` with a sample instant every 50 core cycles instead of
+48, so power is measured at the air rate of 122.88 MHz over the same air
+time. ``CONFIG_NAME=revelstoke_each_compact_x100``, or a make target with
+the suffix ``-x100``, reaches ``build/compact`` and
+``flow/settings_compact.tcl`` and never builds a layout of its own. Its
+sign-off run, own checks, power analysis and hand-off constraints and timing
+models are its own.
+
+The synthesis and the layout are built against the 117.96 MHz constraints,
+and release 3.0's routed layout serves both grades unchanged. On it the
+faster grade passes every check with a setup slack of +0.805 ns at 8.138 ns
+and takes 15.409 mW on ``workload_x100``, against 15.260 mW at 117.96 MHz.
+The power that rises with the clock is that of the clock tree above the
+gates, the gate cells, the SRAMs' idle clocks and the registers behind no
+gate, 3.280 mW at 117.96 MHz by ``make power-analysis-compact``, which
+gives an estimated rise of 4.17% of it, 0.137 mW. The gated branches, the
+registers behind them, the logic and the SRAM accesses spend the same energy
+per unit of work at both grades, because every gate but six opens for the
+same number of cycles (``runs/power_grades.rst``).
 
 References
 ----------
