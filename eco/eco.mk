@@ -27,15 +27,25 @@ $(ECO_START) $(RELEASE_2_0_LAYOUT)/final.def $(RELEASE_2_0_LAYOUT)/2_scan.def $(
 
 release-2.0: $(ECO_START)
 
-# the patch applied to a copy of release 2.0 must give this checkout's sources
+# The patch applied to a copy of release 2.0 must give release 2.1's sources:
+# this checkout's RTL and bench, which its synthesis and sign-off read, and
+# release 2.1's own model, cases and design description, which later
+# releases extend (the faster grade's case, model timing and period file).
 # The floorplan check's bad cases are inputs of the layout checks, and a later
 # configuration adds its own, so they are left out of the comparison.
-# $(call eco_source,patch,folder)
-eco_source = rm -rf $(2) && mkdir -p $(2) && git archive $(RELEASE_2_0) $(ECO_SOURCES) | tar -x -C $(2) \
-  && patch -s -p1 -d $(2) < $(1) && for path in $(ECO_SOURCES); do \
-  diff -r -q -x __pycache__ -x 'floorplan_bad*' $(2)/$$path $$path || exit 1; done
+RELEASE_2_1 := 351ed1c049d0757e31aeab700e6dd7f40e932649
+ECO_DESIGN_SOURCES := rtl tb
+ECO_RELEASE_SOURCES := $(filter-out $(ECO_DESIGN_SOURCES),$(ECO_SOURCES))
 
-$(ECO_DIR)/source.txt: $(ECO_PATCH) $(RELEASE_2_0_SOURCE)/Makefile $(shell git ls-files $(ECO_SOURCES)) \
+# $(call eco_source,patch,folder)
+eco_source = rm -rf $(2) $(2)_2.1 && mkdir -p $(2) $(2)_2.1 && git archive $(RELEASE_2_0) $(ECO_SOURCES) | tar -x -C $(2) \
+  && git archive $(RELEASE_2_1) $(ECO_RELEASE_SOURCES) | tar -x -C $(2)_2.1 \
+  && patch -s -p1 -d $(2) < $(1) && for path in $(ECO_DESIGN_SOURCES); do \
+  diff -r -q -x __pycache__ $(2)/$$path $$path || exit 1; done \
+  && for path in $(ECO_RELEASE_SOURCES); do \
+  diff -r -q -x __pycache__ -x 'floorplan_bad*' $(2)/$$path $(2)_2.1/$$path || exit 1; done
+
+$(ECO_DIR)/source.txt: $(ECO_PATCH) $(RELEASE_2_0_SOURCE)/Makefile $(shell git ls-files $(ECO_DESIGN_SOURCES)) \
     $(ECO_DIR)/source_bad.txt
 	$(call eco_source,$(ECO_PATCH),$(ECO_DIR)/source)
 	git diff --stat $(RELEASE_2_0) -- $(ECO_SOURCES) > $@
