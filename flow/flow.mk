@@ -217,13 +217,13 @@ layout-clean:
 # clk_core skew over every sink, sram clock pins included, on the routed layout
 SKEW_CHECK = SKEW_CLOCK=clk_core SKEW_PARASITICS=routed SKEW_DB=$(ROUTED_DIR)/12_final.odb
 
-check-skew: $(ROUTED_DIR)/12_final.odb check-skew-bad
+check-skew: $(ROUTED_DIR)/12_final.odb $(FUNC_SDC) check-skew-bad
 	$(ROUTED_ENV) $(SKEW_CHECK) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(ROUTED_DIR)/reports/skew$(GRADE_SUFFIX).txt \
 	  $(call run_layout,scripts/clock_skew.tcl,$(ROUTED_DIR)/logs/skew$(GRADE_SUFFIX).log)
 	@cat $(ROUTED_DIR)/reports/skew$(GRADE_SUFFIX).txt
 
 # the same layout against a limit of 10 ps must fail
-check-skew-bad: $(ROUTED_DIR)/12_final.odb
+check-skew-bad: $(ROUTED_DIR)/12_final.odb $(FUNC_SDC)
 	@if $(ROUTED_ENV) $(SKEW_CHECK) SKEW_LIMIT=0.01 SKEW_REPORT=$(ROUTED_DIR)/reports/skew$(GRADE_SUFFIX)_bad.txt \
 	    $(call layout_command,scripts/clock_skew.tcl) > $(ROUTED_DIR)/logs/skew$(GRADE_SUFFIX)_bad.log 2>&1; then \
 	  echo "skew check passed a limit of 0.01 ns"; exit 1; fi
