@@ -370,3 +370,14 @@ is the file named in its first column.
      - 0
      - 0
      - 816,600
+   * - ``release_3.1.rst`` (release 3.1)
+     - ``b32bf78``, clean clone, empty build
+     - release 2.1 (``SIGNOFF PASS``, 31 checks) and both grades of the
+       compact derivative (``SIGNOFF PASS``, 30 checks each) from the RTL to
+       GDS, own checks, hand-offs, release bars of all three, CI
+     - +1.144 at 8.477 ns, +0.805 at 8.138 ns
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 816,600
