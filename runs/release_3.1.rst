@@ -256,10 +256,36 @@ the GDS is layer by layer release 3.0's, on which both found nothing
 Bench time
 ----------
 
-The sign-off's bench runs of each grade, one after another with the bench
-the sign-off compiled, took 26.2 s for the 11 runs at 117.96 MHz and 32.3 s
-for the 12 at 122.88 MHz, both beside other runs in the working build. The
-sign-off runs them side by side and notes 42 to 44 s in all.
+The bench's runs must stay within 40 s for each grade. Measured as before,
+with ``signoff run ... --only lock,design,bench -j 1`` on the idle machine of
+this build (``build/signoff/bench1_*``), the simulator time
+(``rtl_simulation_s``) was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Runs
+     - Simulator time
+   * - ``revelstoke_each`` (release 2.1, unchanged bench and RTL)
+     - 11
+     - 39.7 s
+   * - ``revelstoke_each_compact``
+     - 11
+     - 39.6 s
+   * - ``revelstoke_each_compact_x100``
+     - 12
+     - 42.2 s
+
+The faster grade's 12 runs are over 40 s on this machine. Release 2.1's
+eleven runs, whose bench, cases and RTL are unchanged, measured 23.2 to
+25.8 s the same way at release 2.1 (``runs/symmetric_range_function.rst``)
+and 39.7 s here, so this machine runs the bench about 1.6 times slower than
+that one. The faster grade adds ``workload_x100`` (about 2.5 s) and runs
+every case 4% more cycles for the same air time, about 6% in all over the
+117.96 MHz grade. The bench, the cases and the RTL are held fixed, so the
+miss stays listed. The sign-off's bench check passes and notes the time,
+which it measures side by side at 42 to 47 s.
 
 Not run
 -------
