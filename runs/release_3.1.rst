@@ -257,9 +257,9 @@ Bench time
 ----------
 
 The bench's runs must stay within 40 s for each grade. Measured as before,
-with ``signoff run ... --only lock,design,bench -j 1`` on the idle machine of
-this build (``build/signoff/bench1_*``), the simulator time
-(``rtl_simulation_s``) was:
+with ``signoff run ... --only lock,design,bench -j 1`` on the otherwise idle
+machine of this build (``build/signoff/bench*``), one run after another, the
+simulator time (``rtl_simulation_s``) was:
 
 .. list-table::
    :header-rows: 1
@@ -272,18 +272,19 @@ this build (``build/signoff/bench1_*``), the simulator time
      - 39.7 s
    * - ``revelstoke_each_compact``
      - 11
-     - 39.6 s
+     - 39.6, 34.2 and 34.9 s
    * - ``revelstoke_each_compact_x100``
      - 12
-     - 42.2 s
+     - 42.2, 36.8, 38.8 and 40.6 s
 
-The faster grade's 12 runs are over 40 s on this machine. Release 2.1's
-eleven runs, whose bench, cases and RTL are unchanged, measured 23.2 to
-25.8 s the same way at release 2.1 (``runs/symmetric_range_function.rst``)
-and 39.7 s here, so this machine runs the bench about 1.6 times slower than
-that one. The faster grade adds ``workload_x100`` (about 2.5 s) and runs
-every case 4% more cycles for the same air time, about 6% in all over the
-117.96 MHz grade. The bench, the cases and the RTL are held fixed, so the
+Two of the faster grade's four measurements are over 40 s on this machine.
+Release 2.1's eleven runs, whose bench, cases and RTL are unchanged,
+measured 23.2 to 25.8 s the same way at release 2.1
+(``runs/symmetric_range_function.rst``) and 39.7 s here, so this machine
+runs the bench about 1.6 times slower than that one and varies by about 15%
+from run to run. The faster grade adds ``workload_x100`` (about 2.5 s) and
+runs every case 4% more cycles for the same air time, about 10% in all over
+the 117.96 MHz grade. The bench, the cases and the RTL are held fixed, so the
 miss stays listed. The sign-off's bench check passes and notes the time,
 which it measures side by side at 42 to 47 s.
 
