@@ -55,9 +55,11 @@ if {$count != [dict size $names]} {
 puts [format "ir feed: %.3f mW over %d instances, %.3f mA at %.2f V" \
   [expr {$total * 1e3}] $count [expr {$total / $supply * 1e3}] $supply]
 
-# feed points on a net's pin shapes: points along each at half the strap
-# pitch, which stands for feeding the whole shape, both ends, or the low end
-proc feed_points {net feed volts} {
+# A chip strap reaches a supply pin shape only at its ends, through the
+# openings of the abstract's TopMetal2 from each end to the outline. Each feed
+# point is a source square of the pin's width at one end of a shape: both
+# ends, or the west (south) end only.
+proc feed_points {net feed} {
   set points {}
   foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
     foreach box [$bpin getBoxes] {
@@ -67,38 +69,36 @@ proc feed_points {net feed volts} {
       set y1 [um [$box yMax]]
       set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
       set width [expr {$horizontal ? $y1 - $y0 : $x1 - $x0}]
-      set low [expr {($horizontal ? $x0 : $y0) + $width / 2}]
-      set high [expr {($horizontal ? $x1 : $y1) - $width / 2}]
       set across [expr {$horizontal ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
-      if {$feed eq "ends"} {
-        set along [list $low $high]
-      } elseif {$feed eq "low"} {
-        set along [list $low]
-      } else {
-        set steps [expr {int(ceil(($high - $low) / ($::strap_pitch / 2)))}]
-        set along {}
-        for {set step 0} {$step <= $steps} {incr step} {
-          lappend along [expr {$low + ($high - $low) * $step / $steps}]
-        }
+      set ends [list \
+        [expr {$horizontal ? "west" : "south"}] [expr {($horizontal ? $x0 : $y0) + $width / 2}] \
+        [expr {$horizontal ? "east" : "north"}] [expr {($horizontal ? $x1 : $y1) - $width / 2}]]
+      if {$feed eq "west"} {
+        set ends [lrange $ends 0 1]
       }
-      foreach position $along {
+      foreach {end position} $ends {
         set x [expr {$horizontal ? $position : $across}]
         set y [expr {$horizontal ? $across : $position}]
-        lappend points [format "%.3f, %.3f, %.3f, %.4f" $x $y $width $volts]
+        lappend points [list $end $x $y $width $across]
       }
     }
   }
-  return $points
+  return [lsort -real -index 4 $points]
 }
 
 set results {}
-foreach feed {shapes ends low} {
+set feed_listing {}
+foreach feed {ends west} {
   foreach {net volts} [list VDD $supply VSS 0] {
     set_pdnsim_net_voltage -net $net -voltage $volts -corner typ
-    set points [feed_points $net $feed $volts]
+    set points [feed_points $net $feed]
     set sources $report_dir/ir_${feed}_$net.vsrc
     set file [open $sources w]
-    puts $file [join $points \n]
+    foreach point $points {
+      lassign $point end x y width
+      puts $file [format "%.3f, %.3f, %.3f, %.4f" $x $y $width $volts]
+      lappend feed_listing [format "%-5s  %-4s  %-5s  %9.3f  %8.3f  %5.2f" $feed $net $end $x $y $width]
+    }
     close $file
 
     set voltages $report_dir/ir_${feed}_$net.csv
@@ -136,12 +136,16 @@ set file [open $::env(IR_REPORT) w]
 puts $file [format "# static drop at %s, %.3f mW from the sign-off power run, %.3f mA at %.2f V" \
   $corner [expr {$total * 1e3}] [expr {$total / $supply * 1e3}] $supply]
 puts $file "# technology LEF resistances (ohm a square, ohm a cut): [join $resistances {, }]"
-puts $file "# shapes: every supply pin shape fed along its length; ends: fed at its two ends only; low: at its west or south end only"
+puts $file "# ends: every supply pin shape fed at both ends; west: at its west (south) end only"
 puts $file [format "%-6s  %-4s  %6s  %8s  %7s  %s" feed net points "drop mV" "drop %" "worst pin"]
 foreach result $results {
   lassign $result feed net points drop
   puts $file [format "%-6s  %-4s  %6d  %8.3f  %7.4f  %s" $feed $net $points [expr {$drop * 1e3}] \
     [expr {$drop / $supply * 100}] [join [lrange $result 4 end] ,]]
 }
+puts $file ""
+puts $file "# feed points: a source square as wide as the pin shape, its edge on the end of the shape"
+puts $file [format "%-5s  %-4s  %-5s  %9s  %8s  %5s" feed net end x y size]
+puts $file [join $feed_listing \n]
 close $file
 puts "ir feed: [llength $results] runs in $::env(IR_REPORT)"
