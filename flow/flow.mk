@@ -243,13 +243,18 @@ HANDOFF_DIR ?= $(or $(BUILD),build)/handoff
 GRADE_DIR := $(HANDOFF_DIR)$(if $(GRADE_SUFFIX),/$(patsubst _%,%,$(GRADE_SUFFIX)))
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SDC := $(ROUTED_DIR)/func$(GRADE_SUFFIX)_undriven.sdc
-HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/$(VIEW_NAME).lef $(HANDOFF_DIR)/$(VIEW_NAME).v \
+TEST_SDC := $(ROUTED_DIR)/test.sdc
+TEST_HANDOFF_SDC := $(ROUTED_DIR)/test_undriven.sdc
+HANDOFF_ABSTRACT := $(ROUTED_DIR)/abstract.lef
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/$(VIEW_NAME).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).spef)
-HANDOFF_CONSTRAINTS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(GRADE_DIR)/$(mode)_$(corner).sdc))
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(VIEW_NAME).gds $(HANDOFF_LAYOUT_VIEWS) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_DIR)/$(GRADE_NAME)_$(corner).lib) \
-  $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/clock_insertion.rst $(HANDOFF_DIR)/pin_order.txt
-HANDOFF_ENV = $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
+HANDOFF_CONSTRAINTS := $(foreach mode,func shift test,$(foreach corner,$(HANDOFF_CORNERS),$(GRADE_DIR)/$(mode)_$(corner).sdc))
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_DIR)/$(GRADE_NAME)_$(corner).lib \
+  $(GRADE_DIR)/$(GRADE_NAME)_test_$(corner).lib)
+HANDOFF_BOUNDS := $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_DIR)/bounds_$(corner).sdc) $(GRADE_DIR)/check_bounds.tcl
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(VIEW_NAME).gds $(HANDOFF_DIR)/$(VIEW_NAME).lef $(HANDOFF_LAYOUT_VIEWS) \
+  $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_BOUNDS) $(HANDOFF_DIR)/clock_insertion.rst $(HANDOFF_DIR)/pin_order.txt
+HANDOFF_ENV = $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ABSTRACT=$(HANDOFF_ABSTRACT) \
   HANDOFF_GRADE_DIR=$(GRADE_DIR) HANDOFF_GRADE_NAME=$(GRADE_NAME)
 HANDOFF_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/handoff_common.tcl
 
@@ -262,15 +267,47 @@ $(HANDOFF_SDC): $(FUNC_SDC)
 	@mkdir -p $(dir $@)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
+# The test mode holds scan_mode and leaves scan_en free, so that shift,
+# capture and the paths from scan_en are all timed at the tester rate. The
+# block's shift constraints, which the layout reads, hold scan_en as well.
+$(TEST_SDC): $(SHIFT_SDC)
+	@mkdir -p $(dir $@)
+	awk '/^# the tester holds scan mode and shift enable/ { print "# the tester holds scan mode for the whole test, which bypasses the reset"; \
+	    print "# synchronizers, and drives scan_en, so that shift, capture and the scan"; \
+	    print "# enables are all timed"; getline; next } \
+	  /^set_case_analysis 1 \[get_ports scan_en\]$$/ { next } { print }' $< > $@.tmp
+	@[ "$$(grep -c 'set_case_analysis' $@.tmp)" = 1 ] && grep -q 'drives scan_en, so that' $@.tmp \
+	  || { echo "the scan_en case analysis of $< was not found"; exit 1; }
+	mv $@.tmp $@
+
+$(TEST_HANDOFF_SDC): $(TEST_SDC)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
 $(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb
 	@mkdir -p $(HANDOFF_DIR) $(ROUTED_DIR)/logs
 	$(HANDOFF_ENV) $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(ROUTED_DIR)/logs/handoff.log)
 	$(call check_views,$(HANDOFF_LAYOUT_VIEWS))
 
-# each corner in a session of its own, so that no other corner's delays leak into its model
+# each corner and mode in a session of its own, so that no other corner's
+# delays leak into its model
+# the test-mode models carry the margins of flow/model_margins.txt
+MODEL_MARGINS := $(FLOW_DIR)/model_margins.txt
+RAW_MODEL_DIR := $(ROUTED_DIR)/models$(GRADE_SUFFIX)
+
+$(GRADE_DIR)/$(GRADE_NAME)_test_%.lib: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
+    $(TEST_HANDOFF_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef scripts/model_margins.py $(MODEL_MARGINS)
+	$(HANDOFF_ENV) HANDOFF_MODE=test HANDOFF_SDC=$(TEST_HANDOFF_SDC) HANDOFF_CORNER=$* HANDOFF_MODEL=$(RAW_MODEL_DIR)/test_$*.lib \
+	  $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_model_test_$*.log)
+	@grep "^handoff: test" $(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_model_test_$*.log
+	$(PYTHON) scripts/model_margins.py --model $(RAW_MODEL_DIR)/test_$*.lib --margins $(MODEL_MARGINS) --mode test --out $@
+	$(call check_views,$@)
+
 $(GRADE_DIR)/$(GRADE_NAME)_%.lib: $(FLOW_DIR)/handoff.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
     $(HANDOFF_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_$*.log)
+	@mkdir -p $(BOUNDED_DIR)
+	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=$* HANDOFF_BOUNDED=$(BOUNDED_DIR)/bounded_$*.txt \
+	  $(call run_layout,$(FLOW_DIR)/handoff.tcl,$(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_$*.log)
+	@grep "^handoff: func" $(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_$*.log
 	$(call check_views,$@)
 
 $(HANDOFF_DIR)/$(VIEW_NAME).gds: $(ROUTED_DIR)/$(TOP).gds
@@ -288,6 +325,13 @@ $(GRADE_DIR)/shift_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) 
     $(SHIFT_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef
 	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SOURCE=$(SHIFT_SDC) HANDOFF_PERIOD= \
 	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_shift_$*.log)
+	$(call check_views,$@)
+
+$(GRADE_DIR)/test_%.sdc: $(FLOW_DIR)/handoff_constraints.tcl $(HANDOFF_COMMON) $(ROUTED_DIR)/12_final.odb \
+    $(TEST_SDC) $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef
+	$(HANDOFF_ENV) HANDOFF_MODE=test HANDOFF_CORNER=$* HANDOFF_SOURCE=$(TEST_SDC) HANDOFF_PERIOD= \
+	  HANDOFF_SOURCE_NAME="$(SHIFT_SDC) with scan_en free" \
+	  $(call run_layout,$(FLOW_DIR)/handoff_constraints.tcl,$(ROUTED_DIR)/logs/handoff$(GRADE_SUFFIX)_test_$*.log)
 	$(call check_views,$@)
 
 # clock insertion delays at every corner, for the chip's tree
@@ -351,8 +395,9 @@ floorplan-picture: runs/floorplan$(CONFIG_SUFFIX).png
 
 .PHONY: check-scan-listing-bad floorplan-picture
 
-# static drop with the supply pins fed along their length, at both ends, and at
-# one end, from each instance's power on the workload in the sign-off run
+# static drop with the supply pins fed where a chip strap can join them, at
+# both ends and at the west end, from each instance's power on the workload in
+# the sign-off run
 SIGNOFF_RUN_DIR ?= build/signoff/$(TOP)
 IR_FEED_REPORT := $(ROUTED_DIR)/reports/ir_feed$(GRADE_SUFFIX).txt
 
@@ -366,16 +411,16 @@ ir-feed: $(IR_FEED_REPORT)
 
 .PHONY: ir-feed
 
-# the hand-off constraints read back in a fresh timer, with the netlist and
-# with the timing models, beside the block's own constraints and the sign-off
+# the hand-off constraints read back in a fresh timer with the netlist, beside
+# the block's own constraints and the sign-off
 READBACK_DIR := $(ROUTED_DIR)/readback$(GRADE_SUFFIX)
 SIGNOFF_TIMING ?= $(SIGNOFF_RUN_DIR)/timing
 READBACK_CORNERS := slow typ fast
-READBACK_RESULTS := $(foreach corner,$(READBACK_CORNERS),$(foreach session,netlist_func source_func model_func \
-  netlist_shift source_shift,$(READBACK_DIR)/$(session)_$(corner).tsv))
+READBACK_RESULTS := $(foreach corner,$(READBACK_CORNERS),$(foreach session,netlist_func source_func \
+  netlist_shift source_shift netlist_test source_test,$(READBACK_DIR)/$(session)_$(corner).tsv))
 READBACK_COMPARE = $(PYTHON) scripts/handoff_compare.py --signoff $(SIGNOFF_TIMING)
 readback_corner = $(word 2,$(subst _, ,$(1)))
-readback_source = $(if $(filter func_%,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+readback_source = $(if $(filter func_%,$(1)),$(FUNC_SDC),$(if $(filter test_%,$(1)),$(TEST_SDC),$(SHIFT_SDC)))
 
 # $(call readback,view,corner,constraints,result)
 readback = @mkdir -p $(dir $(4)); $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_GRADE_DIR=$(GRADE_DIR) \
@@ -385,29 +430,146 @@ readback = @mkdir -p $(dir $(4)); $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDO
 $(READBACK_DIR)/netlist_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS)
 	$(call readback,netlist,$(call readback_corner,$*),$(GRADE_DIR)/$*.sdc,$@)
 
-$(READBACK_DIR)/source_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS) $(FUNC_SDC) $(SHIFT_SDC)
+$(READBACK_DIR)/source_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(TEST_SDC)
 	$(call readback,netlist,$(call readback_corner,$*),$(call readback_source,$*),$@)
 
-$(READBACK_DIR)/model_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS)
-	$(call readback,model,$(call readback_corner,$*),$(GRADE_DIR)/$*.sdc,$@)
-
-check-handoff: $(READBACK_RESULTS) check-handoff-bad
+check-handoff: $(READBACK_RESULTS) check-handoff-bad check-handoff-pins check-handoff-bounds
 	$(READBACK_COMPARE) --readback $(READBACK_DIR) --table $(READBACK_DIR)/readback.rst
 
 # the slow func constraints with the sample budget 50 ps longer must fail
-check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_func_slow.tsv
+check-handoff-bad: $(READBACK_DIR)/source_func_slow.tsv
 	@mkdir -p $(READBACK_DIR)/bad
 	awk '!done && /^set_input_delay .* -max .*smp_valid/ { $$5 = sprintf("%.3f", $$5 + 0.05); done = 1 } { print }' \
 	  $(GRADE_DIR)/func_slow.sdc > $(READBACK_DIR)/bad/func_slow.sdc
 	@! cmp -s $(GRADE_DIR)/func_slow.sdc $(READBACK_DIR)/bad/func_slow.sdc \
 	  || { echo "the sample budget was not found in $(GRADE_DIR)/func_slow.sdc"; exit 1; }
-	cp $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/model_func_slow.tsv $(READBACK_DIR)/bad
+	cp $(READBACK_DIR)/source_func_slow.tsv $(READBACK_DIR)/bad
 	$(call readback,netlist,slow,$(READBACK_DIR)/bad/func_slow.sdc,$(READBACK_DIR)/bad/netlist_func_slow.tsv)
 	@if $(READBACK_COMPARE) --readback $(READBACK_DIR)/bad > $(READBACK_DIR)/bad/compare.log 2>&1; then \
 	  cat $(READBACK_DIR)/bad/compare.log; echo "readback passed constraints with a changed sample budget"; exit 1; fi
 	@grep "^FAIL func slow samples in max" $(READBACK_DIR)/bad/compare.log
 	@echo "readback check failed the bad case as it should"
 
+# Every signal pin, in both modes, at every corner and at both ends of the
+# transition range that the integration notes give the chip: the worst slack
+# through the timing model, in a wrapper, against the netlist with its SPEF,
+# both under the hand-off constraints with the transitions in place of the
+# driving cells. The low end is a strong driver with no wire, the high end a
+# table point of the models above the transition of a long wire at the slow
+# corner. The clock pins stay within the block's clock transition limit.
+PINS_DIR := $(ROUTED_DIR)/pins$(GRADE_SUFFIX)
+PINS_MODES := func test
+PINS_ENDS := low high
+PINS_DATA_low := 0.02
+PINS_CLOCK_low := 0.02
+PINS_DATA_high := 0.64
+PINS_CLOCK_high := 0.30
+PINS_SESSIONS := $(foreach mode,$(PINS_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach end,$(PINS_ENDS),$(mode)_$(corner)_$(end))))
+PINS_RESULTS := $(foreach session,$(PINS_SESSIONS),$(PINS_DIR)/netlist_$(session).tsv $(PINS_DIR)/model_$(session).tsv)
+PINS_COMPARE = $(PYTHON) scripts/handoff_pins.py compare --libraries $(GRADE_DIR) --grade $(GRADE_NAME)
+pins_word = $(word $(1),$(subst _, ,$(2)))
+pins_model = $(GRADE_DIR)/$(GRADE_NAME)_$(if $(filter test,$(1)),test_)$(2).lib
+
+# $(call pins,view,session,result[,model])
+pins = mkdir -p $(dir $(3)); $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) PINS_VIEW=$(1) \
+  PINS_CORNER=$(call pins_word,2,$(2)) PINS_SDC=$(GRADE_DIR)/$(call pins_word,1,$(2))_$(call pins_word,2,$(2)).sdc \
+  PINS_DATA_TRANSITION=$(PINS_DATA_$(call pins_word,3,$(2))) PINS_CLOCK_TRANSITION=$(PINS_CLOCK_$(call pins_word,3,$(2))) \
+  PINS_MODEL=$(or $(4),$(call pins_model,$(call pins_word,1,$(2)),$(call pins_word,2,$(2)))) PINS_RESULT=$(3) \
+  $(call run_layout,scripts/handoff_pins.tcl,$(basename $(3)).log)
+
+$(PINS_DIR)/netlist_%.tsv: scripts/handoff_pins.tcl $(HANDOFF_COMMON) $(HANDOFF_VIEWS)
+	@$(call pins,netlist,$*,$@)
+
+$(PINS_DIR)/model_%.tsv: scripts/handoff_pins.tcl $(HANDOFF_COMMON) $(HANDOFF_VIEWS)
+	@$(call pins,model,$*,$@)
+
+$(PINS_DIR)/pins.tsv $(PINS_DIR)/summary.rst &: scripts/handoff_pins.py $(PINS_RESULTS)
+	$(PINS_COMPARE) --netlist $(PINS_DIR) --model $(PINS_DIR) --table $(PINS_DIR)/pins.tsv \
+	  --summary $(PINS_DIR)/summary.rst > $(PINS_DIR)/compare.log || { cat $(PINS_DIR)/compare.log; exit 1; }
+	@grep -v "^PESSIMISTIC" $(PINS_DIR)/compare.log
+
+check-handoff-pins: $(PINS_DIR)/pins.tsv check-handoff-pins-release check-handoff-pins-short
+
+# release 3.1's functional models, written by its own scripts on this
+# layout, carry arcs on the bounded pins and must fail
+PINS_RELEASE := b32bf78
+PINS_RELEASE_DIR := $(PINS_DIR)/release_3.1
+PINS_RELEASE_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach end,$(PINS_ENDS),func_$(corner)_$(end)))
+
+$(PINS_RELEASE_DIR)/models: $(ROUTED_DIR)/12_final.odb $(HANDOFF_SDC) $(HANDOFF_LAYOUT_VIEWS)
+	rm -rf $(PINS_RELEASE_DIR) && mkdir -p $(PINS_RELEASE_DIR)/source $(PINS_RELEASE_DIR)/models
+	git archive $(PINS_RELEASE) flow | tar -x -C $(PINS_RELEASE_DIR)/source
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_GRADE_DIR=$(PINS_RELEASE_DIR)/models HANDOFF_CORNER=$$corner \
+	    $(call run_layout,$(PINS_RELEASE_DIR)/source/flow/handoff.tcl,$(PINS_RELEASE_DIR)/handoff_$$corner.log); done
+	touch $@
+
+check-handoff-pins-release: $(PINS_RELEASE_DIR)/models $(addprefix $(PINS_DIR)/netlist_,$(addsuffix .tsv,$(PINS_RELEASE_SESSIONS)))
+	@$(foreach session,$(PINS_RELEASE_SESSIONS),$(call pins,model,$(session),$(PINS_RELEASE_DIR)/model_$(session).tsv,$(PINS_RELEASE_DIR)/models/$(GRADE_NAME)_$(call pins_word,2,$(session)).lib) \
+	  || exit 1;)
+	@if $(PYTHON) scripts/handoff_pins.py compare --libraries $(PINS_RELEASE_DIR)/models --grade $(GRADE_NAME) \
+	    --modes func --netlist $(PINS_DIR) --model $(PINS_RELEASE_DIR) --table $(PINS_RELEASE_DIR)/pins.tsv \
+	    --summary $(PINS_RELEASE_DIR)/summary.rst > $(PINS_RELEASE_DIR)/compare.log 2>&1; then \
+	  cat $(PINS_RELEASE_DIR)/compare.log; echo "pin comparison passed release 3.1's models"; exit 1; fi
+	@grep -m 2 "^FAIL func slow low rst_.* bounded pin has" $(PINS_RELEASE_DIR)/compare.log
+	@echo "pin comparison failed release 3.1's models as it should"
+
+# one output arc of the slow functional model 50 ps shorter, on a pin where
+# model and netlist agree within 5 ps, must fail and name the pin
+PINS_SHORT_DIR := $(PINS_DIR)/short
+
+check-handoff-pins-short: $(PINS_DIR)/pins.tsv
+	rm -rf $(PINS_SHORT_DIR) && mkdir -p $(PINS_SHORT_DIR)/models
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(call pins_model,func,$(corner))) $(PINS_SHORT_DIR)/models
+	$(PYTHON) scripts/handoff_pins.py pick --table $(PINS_DIR)/pins.tsv --mode func --corner slow > $(PINS_SHORT_DIR)/pin.txt
+	$(PYTHON) scripts/handoff_pins.py shorten --library $(call pins_model,func,slow) --pin $$(cat $(PINS_SHORT_DIR)/pin.txt) \
+	  --out $(PINS_SHORT_DIR)/models/$(GRADE_NAME)_slow.lib
+	cp $(PINS_DIR)/model_func_*.tsv $(PINS_SHORT_DIR)
+	@$(foreach end,$(PINS_ENDS),$(call pins,model,func_slow_$(end),$(PINS_SHORT_DIR)/model_func_slow_$(end).tsv,$(PINS_SHORT_DIR)/models/$(GRADE_NAME)_slow.lib) || exit 1;)
+	@if $(PYTHON) scripts/handoff_pins.py compare --libraries $(PINS_SHORT_DIR)/models --grade $(GRADE_NAME) \
+	    --modes func --netlist $(PINS_DIR) --model $(PINS_SHORT_DIR) --table $(PINS_SHORT_DIR)/pins.tsv \
+	    --summary $(PINS_SHORT_DIR)/summary.rst > $(PINS_SHORT_DIR)/compare.log 2>&1; then \
+	  cat $(PINS_SHORT_DIR)/compare.log; echo "pin comparison passed a model with a shortened arc"; exit 1; fi
+	@grep "^FAIL func slow .* $$(cat $(PINS_SHORT_DIR)/pin.txt) max" $(PINS_SHORT_DIR)/compare.log
+	@echo "pin comparison failed the shortened arc as it should"
+
+# the bound constraints of each corner, and their script, which must give the
+# netlist's slack of every bounded pin at both ends of the transition range
+BOUNDED_DIR := $(ROUTED_DIR)/bounded$(GRADE_SUFFIX)
+BOUNDS_DIR := $(PINS_DIR)/bounds
+bounds_cell_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
+bounds_sram_corner = $(if $(filter fast,$(1)),fast_1p32V_m55C,$(call bounds_cell_corner,$(1)))
+
+.PRECIOUS: $(BOUNDED_DIR)/bounded_%.txt
+
+$(BOUNDED_DIR)/bounded_%.txt: $(GRADE_DIR)/$(GRADE_NAME)_%.lib
+	@test -f $@ || { echo "the model session of $< wrote no $@"; exit 1; }
+
+$(GRADE_DIR)/bounds_%.sdc: scripts/handoff_bounds.py $(GRADE_DIR)/func_%.sdc $(BOUNDED_DIR)/bounded_%.txt
+	$(PYTHON) scripts/handoff_bounds.py --constraints $(GRADE_DIR)/func_$*.sdc --bounded $(BOUNDED_DIR)/bounded_$*.txt --out $@
+
+$(GRADE_DIR)/check_bounds.tcl: scripts/check_bounds.tcl
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(BOUNDS_DIR)/%.tsv: $(HANDOFF_VIEWS) $(PINS_DIR)/pins.tsv
+	@mkdir -p $(dir $@)
+	corner=$(call pins_word,1,$*); end=$(call pins_word,2,$*); \
+	{ echo "set bounds_libraries {$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(call bounds_cell_corner,$(call pins_word,1,$*)).lib \
+	    $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(cell)_$(call bounds_sram_corner,$(call pins_word,1,$*)).lib)}"; \
+	  echo "set bounds_netlist $(HANDOFF_DIR)/$(VIEW_NAME).v"; \
+	  echo "set bounds_spef $(HANDOFF_DIR)/$(VIEW_NAME)_$$corner.spef"; \
+	  echo "set bounds_constraints $(GRADE_DIR)/bounds_$$corner.sdc"; \
+	  echo "set bounds_copies {block {$$(for pin in $$(cat $(BOUNDED_DIR)/bounded_$$corner.txt); do \
+	    printf '%s %s ' $$pin $(PINS_DATA_$(call pins_word,2,$*)); done)}}"; \
+	  echo "set bounds_report $@"; } > $(basename $@)_settings.tcl
+	BOUNDS_SETTINGS=$(basename $@)_settings.tcl $(call run_layout,$(GRADE_DIR)/check_bounds.tcl,$(basename $@).log)
+	@grep "^check_bounds: every bound met" $(basename $@).log
+
+check-handoff-bounds: $(foreach corner,$(HANDOFF_CORNERS),$(foreach end,$(PINS_ENDS),$(BOUNDS_DIR)/$(corner)_$(end).tsv))
+	$(PYTHON) scripts/handoff_pins.py bounds --table $(PINS_DIR)/pins.tsv --bounds $(BOUNDS_DIR)
+
+.PHONY: check-handoff-pins check-handoff-pins-release check-handoff-pins-short check-handoff-bounds
 
 # size and checksum of every hand-off view of a derivative, both grades', each
 # against release 3.0's views
@@ -447,3 +609,4 @@ $(LAYOUT_DIR)/reports/row_crossings.txt: scripts/row_crossings.py $(FLOORPLAN_PL
 row-crossings: $(LAYOUT_DIR)/reports/row_crossings.txt
 
 .PHONY: row-crossings
+include $(FLOW_DIR)/supply.mk

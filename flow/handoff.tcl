@@ -13,10 +13,12 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   # one corner only, because with several loaded the fast model takes the
   # slow corner's clock-to-output times
   set corner $::env(HANDOFF_CORNER)
+  set mode $::env(HANDOFF_MODE)
   set grade_dir $::env(HANDOFF_GRADE_DIR)
   set grade_name $::env(HANDOFF_GRADE_NAME)
+  set library_name [expr {$mode eq "func" ? "${grade_name}_$corner" : "${grade_name}_${mode}_$corner"}]
   file mkdir $grade_dir
-  read_corner_libraries $corner
+  read_corner_libraries $corner signoff
   read_db $layout_dir/12_final.odb
 
   set ::clock_tree_built 1
@@ -26,14 +28,33 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
 
   # the model must not count a source latency that the chip top sets itself
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -corner $corner -library_name ${grade_name}_$corner -cell_name $design \
-    $grade_dir/${grade_name}_$corner.lib
+
+  # A bounded pin gets no arc. The chip times its bound on the netlist with
+  # the hand-off's bound constraints instead.
+  set bounded [bounded_ports]
+  puts "handoff: $mode $corner bounded pins [expr {[llength $bounded] ? $bounded : {none}}]"
+  if {[info exists ::env(HANDOFF_BOUNDED)]} {
+    set listing [open $::env(HANDOFF_BOUNDED) w]
+    puts $listing [join $bounded "\n"]
+    close $listing
+  }
+  foreach port $bounded {
+    if {[get_property [get_ports $port] direction] eq "input"} {
+      set_false_path -from [get_ports $port]
+    } else {
+      set_false_path -to [get_ports $port]
+    }
+  }
+  set model_file [expr {[info exists ::env(HANDOFF_MODEL)] ? $::env(HANDOFF_MODEL) : "$grade_dir/$library_name.lib"}]
+  file mkdir [file dirname $model_file]
+  write_timing_model -corner $corner -library_name $library_name -cell_name $design $model_file
 
 } else {
   read_db $layout_dir/12_final.odb
 
   # abstract
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$view_name.lef
+  # the raw abstract, whose supply openings are cut by scripts/lef_supply_openings.py
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_ABSTRACT)
 
   # netlist without cells that have no function
   write_verilog -remove_cells [concat $fill_cells $antenna_cell] $handoff_dir/$view_name.v

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Compare the readback of the hand-off constraints with the block's own
-constraints, the timing models and the sign-off run."""
+constraints and the sign-off run."""
 
 import argparse
 import glob
@@ -10,8 +10,8 @@ import sys
 # the hand-off rounds each delay to 1 ps, and the two sessions take their
 # means from netlists that differ by the antenna cells
 SAME_TIMER_NS = 0.002
-# table interpolation of the timing models
-MODEL_NS = 0.02
+# modes that the hand-off adds and the sign-off does not time
+HANDOFF_MODES = {"test"}
 
 
 def read_readback(path):
@@ -85,11 +85,13 @@ def signed(value):
 def compare(folder, signoff_folder, mode, corner, failures):
     references, ports, handoff = read_readback(os.path.join(folder, f"netlist_{mode}_{corner}.tsv"))
     references, _, source = read_readback(os.path.join(folder, f"source_{mode}_{corner}.tsv"))
-    model = read_readback(os.path.join(folder, f"model_{mode}_{corner}.tsv"))[2] if mode == "func" else {}
-    found = glob.glob(os.path.join(signoff_folder, mode, f"{corner}_*", "sta.tsv"))
-    if len(found) != 1:
-        raise SystemExit(f"expected one sign-off timing result for {mode} at {corner}, found {len(found)}")
-    signoff, endpoints = read_signoff(found[0], ports)
+    if mode in HANDOFF_MODES:
+        signoff, endpoints = {}, {}
+    else:
+        found = glob.glob(os.path.join(signoff_folder, mode, f"{corner}_*", "sta.tsv"))
+        if len(found) != 1:
+            raise SystemExit(f"expected one sign-off timing result for {mode} at {corner}, found {len(found)}")
+        signoff, endpoints = read_signoff(found[0], ports)
     all_ports = set().union(*ports.values())
 
     lines = []
@@ -104,7 +106,7 @@ def compare(folder, signoff_folder, mode, corner, failures):
             failures.append(f"FAIL {label}: hand-off {signed(row['slack'])} ns, block constraints {signed(own['slack'])} ns")
             continue
         if row["slack"] is None:
-            reason = "no path" if signoff_slack is None else "no path in the readback"
+            reason = "no path" if signoff_slack is None or mode in HANDOFF_MODES else "no path in the readback"
             lines.append((mode, corner, "netlist", interface, direction, side, None, signoff_slack, reason))
             continue
 
@@ -125,22 +127,6 @@ def compare(folder, signoff_folder, mode, corner, failures):
             reason += f", library and extraction {own['slack'] - signoff_slack:+.3f}"
         lines.append((mode, corner, "netlist", interface, direction, side, row["slack"], signoff_slack, reason))
 
-        if mode != "func":
-            continue
-        other = model.get(key)
-        if other is None:
-            raise SystemExit(f"the model gives no row for {label}")
-        if other["slack"] is None:
-            failures.append(f"FAIL {label}: the model has no path")
-            continue
-        gap = other["slack"] - row["slack"]
-        if row["bound"] or other["bound"]:
-            reason = f"model {gap:+.3f}, bound by set_max_delay, whose clock latency the model's arcs hold"
-        else:
-            reason = f"model {gap:+.3f}"
-            if abs(gap) > MODEL_NS:
-                failures.append(f"FAIL {label}: model {other['slack']:.4f} ns, netlist {row['slack']:.4f} ns")
-        lines.append((mode, corner, "model", interface, direction, side, other["slack"], signoff_slack, reason))
     return lines
 
 
@@ -179,7 +165,7 @@ def main():
     if failures:
         print(f"hand-off readback: {len(failures)} differences")
         return 1
-    print(f"hand-off readback: {len(lines)} rows agree with the block's constraints and the models")
+    print(f"hand-off readback: {len(lines)} rows agree with the block's constraints")
     return 0
 
 

@@ -9,7 +9,7 @@ set grade_dir $::env(HANDOFF_GRADE_DIR)
 set grade_name $::env(HANDOFF_GRADE_NAME)
 set result_file $::env(READBACK_RESULT)
 
-read_corner_libraries $corner
+read_corner_libraries $corner signoff
 
 # the routed netlist with its parasitics, or the timing model in a wrapper
 # that ties every port of the block straight to a port of the same name
@@ -20,30 +20,8 @@ if {$view eq "netlist"} {
   read_spef -corner $corner $spef_file
 } elseif {$view eq "model"} {
   read_liberty -corner $corner $grade_dir/${grade_name}_$corner.lib
-  set input [open $handoff_dir/$view_name.v r]
-  set header ""
-  set declarations {}
-  while {[gets $input line] >= 0} {
-    if {![string match {*);*} $header]} {
-      append header $line " "
-    } elseif {[regexp {^\s*(input|output|inout)\s} $line]} {
-      lappend declarations [string trim $line]
-    } elseif {[string trim $line] ne ""} {
-      break
-    }
-  }
-  close $input
-  if {![regexp "^module $design \\((\[^)\]*)\\);" $header -> port_list] || ![llength $declarations]} {
-    error "no port list of $design in $handoff_dir/$view_name.v"
-  }
-  set ports [lmap port [split $port_list ,] { string trim $port }]
   set wrapper [file join [file dirname $result_file] ${design}_wrapper.v]
-  set output [open $wrapper w]
-  puts $output "module ${design}_wrapper ([join $ports {, }]);"
-  foreach declaration $declarations { puts $output "  $declaration" }
-  puts $output "  $design block ([join [lmap port $ports { format ".%s(%s)" $port $port }] {, }]);"
-  puts $output "endmodule"
-  close $output
+  write_wrapper $handoff_dir/$view_name.v $design $wrapper
   read_verilog $wrapper
   link_design ${design}_wrapper
 } else {
