@@ -54,6 +54,7 @@ LIMITS := signoff/$(CONFIG_NAME).limits.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include testtop/testtop.mk
 include tools/check.mk
 include tools/power.mk
 ifeq ($(CONFIG_SUFFIX),)
