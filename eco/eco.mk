@@ -111,24 +111,6 @@ eco-report: $(ECO_REPORTS)
 
 .PHONY: eco-report
 
-# size and checksum of every hand-off view, each compared with release 2.0's,
-# the GDS layer by layer against the rebuilt release 2.0, so that the chip
-# orders only the masks that changed, and the LEF outside and inside its
-# obstructions where release 2.0's LEF is given
-RELEASE_2_0_LEF ?=
-KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-
-runs/handoff_manifest.rst: scripts/handoff_manifest.py runs/handoff_manifest_2.0.rst $(HANDOFF_VIEWS) $(SUPPLY_PINS) \
-    $(SCAN_LISTING) $(RELEASE_2_0_LAYOUT)/$(TOP).gds
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@ \
-	  --compare runs/handoff_manifest_2.0.rst --release "release 2.0" \
-	  --compare-gds $(RELEASE_2_0_LAYOUT)/$(TOP).gds --layer-names $(KIT_LAYERS) \
-	  $(if $(RELEASE_2_0_LEF),--compare-lef $(RELEASE_2_0_LEF))
-
-handoff-manifest: runs/handoff_manifest.rst
-
-.PHONY: handoff-manifest
-
 # picture of the patch's wires and spare cells over the finger area
 runs/eco_spares.png: eco/picture.py $(FLOW_DIR)/design_data.py $(ECO_DIR)/final.def
 	$(PYTHON) eco/picture.py --def $(ECO_DIR)/final.def $(foreach lef,$(PLAN_LEF),--lef $(lef)) \

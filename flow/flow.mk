@@ -571,22 +571,41 @@ check-handoff-bounds: $(foreach corner,$(HANDOFF_CORNERS),$(foreach end,$(PINS_E
 
 .PHONY: check-handoff-pins check-handoff-pins-release check-handoff-pins-short check-handoff-bounds
 
-# size and checksum of every hand-off view of a derivative, both grades', each
-# against release 3.0's views
-ifneq ($(CONFIG_SUFFIX),)
+# size and checksum of every hand-off view against its last release, release
+# 2.1's for the block and release 3.1's for the derivative with both grades,
+# each changed or new view with its reason; RELEASE_GDS names that release's
+# GDS for a comparison layer by layer
 HANDOFF_MANIFEST := runs/handoff_manifest$(CONFIG_SUFFIX).rst
-RELEASE_3_0_MANIFEST := runs/handoff_manifest_3.0.rst
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+HANDOFF_REASONS := scripts/handoff_reasons.txt
+MANIFEST_RELEASE := $(if $(CONFIG_SUFFIX),release 3.1,release 2.1)
+MANIFEST_START := runs/handoff_manifest_$(if $(CONFIG_SUFFIX),3.1,2.1).rst
+MANIFEST_BAD_DIR := $(ROUTED_DIR)/manifest_bad
+MANIFEST_COMMAND = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) \
+  --compare $(MANIFEST_START) --release "$(MANIFEST_RELEASE)" $(if $(RELEASE_GDS),--compare-gds $(RELEASE_GDS)) \
+  --layer-names $(KIT_LAYERS) --title "Hand-off manifest of $(VIEW_NAME)" \
+  --target handoff-manifest$(subst _,-,$(CONFIG_SUFFIX))
 
-$(HANDOFF_MANIFEST): scripts/handoff_manifest.py $(RELEASE_3_0_MANIFEST) $(HANDOFF_VIEWS) $(SUPPLY_PINS) $(SCAN_LISTING)
-	$(MAKE) CONFIG_NAME=$(LAYOUT_NAME)_x100 handoff
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --out $@ \
-	  --compare $(RELEASE_3_0_MANIFEST) --release "release 3.0" \
-	  --title "Hand-off manifest of $(VIEW_NAME)" --target handoff-manifest$(subst _,-,$(CONFIG_SUFFIX))
+$(HANDOFF_MANIFEST): scripts/handoff_manifest.py $(HANDOFF_REASONS) $(MANIFEST_START) $(HANDOFF_VIEWS) \
+    $(SUPPLY_PINS) $(SCAN_LISTING) check-handoff-manifest-bad
+	$(if $(CONFIG_SUFFIX),$(MAKE) CONFIG_NAME=$(LAYOUT_NAME)_x100 handoff)
+	$(MANIFEST_COMMAND) --reasons $(HANDOFF_REASONS) --out $@
+
+# the reasons without the bound constraints' line must fail and name them
+check-handoff-manifest-bad: scripts/handoff_manifest.py $(HANDOFF_REASONS) $(HANDOFF_VIEWS)
+	@mkdir -p $(MANIFEST_BAD_DIR)
+	grep -v '^\*bounds_\*\.sdc	' $(HANDOFF_REASONS) > $(MANIFEST_BAD_DIR)/reasons.txt
+	@! cmp -s $(HANDOFF_REASONS) $(MANIFEST_BAD_DIR)/reasons.txt \
+	  || { echo "no line for the bound constraints in $(HANDOFF_REASONS)"; exit 1; }
+	@if $(MANIFEST_COMMAND) --reasons $(MANIFEST_BAD_DIR)/reasons.txt --out $(MANIFEST_BAD_DIR)/manifest.rst \
+	    > $(MANIFEST_BAD_DIR)/manifest.log 2>&1; then \
+	  cat $(MANIFEST_BAD_DIR)/manifest.log; echo "manifest passed bound constraints without a reason"; exit 1; fi
+	@grep "bounds_slow.sdc is new against $(MANIFEST_RELEASE)$$" $(MANIFEST_BAD_DIR)/manifest.log
+	@echo "manifest failed the bad case as it should"
 
 handoff-manifest: $(HANDOFF_MANIFEST)
 
-.PHONY: handoff-manifest
-endif
+.PHONY: handoff-manifest check-handoff-manifest-bad
 
 # spare cells of the routed layout by cluster and clock gate, for the integration notes
 # a derivative's listing adds the clock domain, gate distance and reset of each flop
@@ -610,3 +629,4 @@ row-crossings: $(LAYOUT_DIR)/reports/row_crossings.txt
 
 .PHONY: row-crossings
 include $(FLOW_DIR)/supply.mk
+include $(FLOW_DIR)/revision.mk
