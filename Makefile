@@ -142,7 +142,7 @@ signoff: eco-gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
 	$(MAKE) check-reset check-chip-time check-clip-count check-discard-count check-link check-mutants check-skew check-final
-	$(MAKE) handoff check-handoff check-supply-strips ir-feed
+	$(MAKE) handoff check-handoff check-supply-strips ir-feed testtop
 
 # release 2.1's cell area by kind, unit and region, carried into the compact
 # floorplan (runs/area_budget.rst)
@@ -166,7 +166,7 @@ signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
 	$(MAKE) check-reset check-chip-time check-link check-skew check-final
-	$(MAKE) handoff check-handoff check-supply-strips ir-feed
+	$(MAKE) handoff check-handoff check-supply-strips ir-feed testtop
 ifeq ($(GRADE_SUFFIX),)
 	$(MAKE) CONFIG_NAME=$(CONFIG_NAME)_x100 signoff
 endif

@@ -515,3 +515,60 @@ the change as a whole. Rows C1 to C4 cover the compact derivative of release
      - ``signoff run --release`` on all three configurations in the release
        record (``runs/release_3.1.rst``), README Release 3.1 and
        ``doc/integration.rst``
+   * - H1
+     - The abstract obstructs TopMetal2 over the whole outline and the supply
+       pins end inside it, so no chip strap can join them without a short
+       against the obstruction.
+     - serious
+     - The hand-off LEF opens TopMetal2 over each supply pin shape and the
+       strips from its ends to the outline, grown by the TM2.b spacing of
+       2.00 um. An opening only as wide as the pin left a short along both
+       long edges of every joined pin in the test top's router.
+     - ``make check-supply-strips`` on each hand-off with its bad input (a
+       TopMetal2 square in one strip), and the three-copy test top's
+       power-grid check on every copy (``runs/handoff_models.rst``)
+   * - H2
+     - A recovery or setup arc against one clock cannot carry the reset
+       bound, because each reset pin reaches flops of both clocks and the
+       other clock's crossing bound brings the insertion back, and a form
+       kept only in the hand-off constraints would leave the models byte for
+       byte release 3.1's.
+     - serious
+     - The functional models have no arc on the bounded pins (both resets
+       and the scan input whose chain starts on ``clk_fab`` flops).
+       ``bounds_<corner>.sdc`` and ``check_bounds.tcl`` time their bounds
+       on the netlist and SPEF for every copy.
+     - ``make check-handoff`` on each hand-off: the comparison that expects
+       no arc on exactly the bounded pins, its failure on release 3.1's
+       functional models, and the bound script at both transition ends
+       against the netlist sessions (``runs/handoff_models.rst``)
+   * - H3
+     - The readback compares the models with the netlist only with every
+       pin driven by a buffer and no wire, and no run shows that the tables
+       follow the netlist at the transitions that a chip's wires give.
+     - serious
+     - The comparison sets the transition at every pin in place of the
+       driving cell, at 0.02 ns and at the largest transitions that the
+       integration notes allow (0.64 ns data, 0.30 ns clocks). It found
+       ``scan_en`` up to 40 ps optimistic at slow edges, and the test-mode
+       models carry a 45 ps margin on that pin.
+     - ``make check-handoff`` pin by pin on all three hand-offs, and the
+       three-copy test top timed through the models and flat with its real
+       wires (``runs/handoff_models.rst``)
+   * - H4
+     - ``scan_en`` is held constant in both modes, so a shift model written
+       from the block's own shift constraints has no arc for it, and its
+       paths are timed nowhere.
+     - serious
+     - The test-mode constraints and models hold ``scan_mode`` at 1 and
+       leave ``scan_en`` free, with both clocks at the tester rate.
+     - the test-mode models of every hand-off and corner, and the netlist
+       slack of ``scan_en`` at each corner (``doc/integration.rst``, Test)
+   * - H5
+     - Every sign-off of the block reads the platform's 0.1.3 cell library,
+       so models on the kit's 0.1.4 would not match what was signed off.
+     - moderate
+     - The models, the hand-off constraints and their checks read the
+       platform's copy. The kit's revision is reported beside it.
+     - the whole block's timing on both revisions for each hand-off
+       (``runs/handoff_models.rst``)

@@ -394,11 +394,12 @@ sign-off run judged.
      - ``revelstoke_each.lef``
      - signal pins on Metal2 (north and south edges) and Metal3 (east and
        west edges), supply pins on TopMetal2, Metal1 to TopMetal2 blocked
-       over the whole outline
+       over the whole outline but for the supply openings on TopMetal2
+       (Supplies)
    * - timing
-     - ``revelstoke_each_<corner>.lib``
-     - functional mode, one per corner, each written with only that corner
-       loaded
+     - ``revelstoke_each_<corner>.lib``, ``revelstoke_each_test_<corner>.lib``
+     - functional and test mode, one per corner, each written with only that
+       corner loaded
    * - netlist
      - ``revelstoke_each.v``
      - final netlist with scan chains
@@ -406,9 +407,13 @@ sign-off run judged.
      - ``revelstoke_each_<corner>.spef``
      - for flat timing at the chip top
    * - constraints
-     - ``func_<corner>.sdc``, ``shift_<corner>.sdc``
+     - ``func_<corner>.sdc``, ``test_<corner>.sdc``, ``shift_<corner>.sdc``
      - the block's constraints of each mode with every value a plain
        number, one file per corner, port delays counted from the clock ports
+   * - bounds
+     - ``bounds_<corner>.sdc``, ``check_bounds.tcl``
+     - the bounded pins that the models leave out, and the script that times
+       them on the netlist and SPEF for each copy
    * - clock insertion
      - ``clock_insertion.rst``
      - earliest, latest and mean insertion delay of both clocks at every
@@ -424,11 +429,69 @@ sign-off run judged.
      - each chain's ports, length, clock domains and lockup latch
 
 The corners are those of the PDK: ``slow`` (1.08 V, 125 C), ``typ``
-(1.20 V, 25 C) and ``fast`` (1.32 V, -40 C, with the SRAMs at -55 C). The
-timing models are written from ``func.sdc`` without its
-``set_driving_cell`` line, because a driving cell on the clock ports would
-be counted into every arc. The case analysis of that mode holds
-``scan_mode`` and ``scan_en`` at 0, so these two pins have no arcs.
+(1.20 V, 25 C) and ``fast`` (1.32 V, -40 C, with the SRAMs at -55 C).
+
+Timing models
+~~~~~~~~~~~~~
+
+The models, the hand-off constraints and every check of them read the cell
+library at the revision that the block's sign-off reads: the layout
+platform's copy of ``sg13g2_stdcell``, revision 0.1.3, with the kit's SRAM
+views. The kit's own copy is revision 0.1.4. A chip that times the block on
+another revision must allow for the difference, which reaches 0.144 ns on
+one traced path of the block (``runs/handoff_models.rst`` gives the whole
+block's timing on both revisions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Models
+     - Constraints
+     - Held
+   * - functional
+     - ``<grade>_<corner>.lib``
+     - ``func_<corner>.sdc``
+     - ``scan_mode`` and ``scan_en`` at 0, so these two pins have no arcs
+   * - test
+     - ``<grade>_test_<corner>.lib``
+     - ``test_<corner>.sdc``
+     - ``scan_mode`` at 1, both clocks at 25 MHz; ``scan_en`` is free, so
+       shift and capture are both timed
+
+Each model is written from the block's constraints of its mode without
+their ``set_driving_cell`` line, because a driving cell on the clock ports
+would be counted into every arc. In functional mode the reset pins and the
+scan input whose chain starts on ``clk_fab`` flops (``scan_in[2]``, and
+``scan_in[1]`` in the derivative) have no arc, because their paths are
+bounded with ``-ignore_clock_latency`` (Hand-off constraints). The test-mode
+models add 45 ps to the setup and 75 ps to the hold of ``scan_en``, which the
+models without them read up to 40 ps and 61 ps better than the netlist
+(specification, Hand-off timing views).
+
+The chip may present these transitions at the block's pins at every corner,
+which the models' tables hold (0 to about 1.0 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Largest transition
+   * - data inputs
+     - 0.64 ns
+   * - ``clk_core``, ``clk_fab``
+     - 0.30 ns, the block's own clock transition limit
+
+``make check-handoff`` compares every model with the hand-off netlist and
+SPEF under the hand-off constraints, pin by pin, at 0.02 ns and at the
+largest transitions of the table. No pin reads more than 8 ps better through
+a model than through the netlist, and none more than 0.1 ns worse
+(``runs/handoff_models.rst``). With a driver and a top wire on the pin, the
+setup of ``scan_en`` in test mode reads up to 116 ps worse through the
+models than flat at the slow corner (Three-copy test top). That is the
+margin above and the lumped load that the model shows the driver. It costs
+the chip nothing it could use, because the setup slack of ``scan_en`` at the
+tester rate is above 25 ns.
 
 The platform's extraction rules hold one nominal model. The typical SPEF is
 that extraction, and the slow and fast files scale its capacitance by 1.12
@@ -486,17 +549,31 @@ the workload at the typical corner (1.20 V, 25 C), which is the corner of
 that power figure. The average supply current is therefore
 15.09 mW / 1.20 V = 12.58 mA. Releases 1.1 and 1.2 took 18.27 mW.
 
+No routing layer lies above TopMetal2, and the abstract blocks TopMetal2
+over the outline but for one opening at each supply pin shape. The opening
+is the shape and the strip from each of its ends to the west and east edges,
+grown by the TopMetal2 spacing of 2.00 um (TM2.b) on each side, so 7.00 um
+across at a strap and 9.00 um at a ring side. The ring sides of VDD and VSS
+lie 2.00 um apart, and their openings merge into one of 16.00 um. The chip
+joins each shape with a TopMetal2 strap of the shape's width, which comes in
+from outside the outline along the strip and ends on the end of the shape.
+``make check-supply-strips`` shows on the GDS that each opening holds no
+TopMetal2 but the shape's own, and that the LEF opens exactly these regions.
+No other layer is opened, because the strap needs no via to meet the shape,
+and the block's TopMetal1 ring lies under the strips of the VSS ring sides.
+A test top with three copies joins every shape at both ends this way
+(Three-copy test top).
+
 The static IR drop from the chip's supply to any cell may be at most 3% of
 the supply on each rail. The drops of the chip grid and of the block add, so
 the 3% is shared between them. The sign-off's own figure holds every pin
-shape at the supply along its whole length. The chip cannot do that here,
-because the abstract blocks TopMetal2 over the outline and no routing layer
-lies above it, so that figure is a lower bound. The chip joins the pin
-shapes at their ends. The block's drop was therefore also analysed with the
-power of every instance from the sign-off run and the supply fed only at
-chosen points of the pin shapes, both by ``make ir-feed`` and by the
-sign-off's ir check with those points as its sources. All figures are from
-the release layout (``10d6c96``), and ``runs/ir_feed.rst`` records the runs.
+shape at the supply along its whole length, which no chip strap can do, so
+that figure is a lower bound. The block's drop was therefore also analysed
+with the power of every instance from the sign-off run and the supply fed
+only at the ends of the pin shapes, where a chip strap can reach them, both
+by ``make ir-feed`` and by the sign-off's ir check with those points as its
+sources. The figures are from the release layout (``10d6c96``), and
+``runs/ir_feed.rst`` records the runs.
 
 .. list-table::
    :header-rows: 1
@@ -509,10 +586,6 @@ the release layout (``10d6c96``), and ``runs/ir_feed.rst`` records the runs.
      - sign-off
      - 0.066% (0.79 mV)
      - 0.057% (0.68 mV)
-   * - whole length, a feed point every 30.24 um
-     - ``make ir-feed``
-     - 0.083% (1.00 mV)
-     - 0.067% (0.80 mV)
    * - both ends of every shape
      - sign-off
      - 0.194% (2.33 mV)
@@ -533,9 +606,8 @@ the release layout (``10d6c96``), and ``runs/ir_feed.rst`` records the runs.
 ``make ir-feed`` reads about 1.2 times the sign-off's drop for every feed,
 and the cause of that difference has not been found. The block's share is
 therefore taken from the larger figures. On the release 2.0 layout, at its
-lower power, ``make ir-feed`` gives 0.070% (whole length), 0.203% (both
-ends) and 0.586% (west end only) on VDD, and the sign-off 0.072% along the
-whole length. The share below keeps the release 1.0 figures, which are the
+lower power, ``make ir-feed`` gives 0.203% (both ends) and 0.586% (west end
+only) on VDD, and the sign-off 0.072% along the whole length. The share below keeps the release 1.0 figures, which are the
 larger ones. With both ends of all 14 VDD and 14 VSS pin shapes joined, the
 block takes 0.24% of the supply and leaves 2.76% (33.1 mV at 1.20 V) to the
 chip grid on each rail, measured at the ends of the pin shapes. A chip that
@@ -711,7 +783,7 @@ Hand-off constraints
 --------------------
 
 ``make handoff`` writes the constraints of each mode at each corner
-(``func_slow.sdc`` to ``shift_fast.sdc``) from the routed database with the
+(``func_slow.sdc`` to ``test_fast.sdc``) from the routed database with the
 hand-off SPEF of that corner and the clocks propagated. Each file holds the
 block's own constraints with every value resolved to a plain number: clocks
 with their period and waveform, uncertainty, any transition limits, derates,
@@ -732,26 +804,55 @@ must read the file of the corner that it analyses:
 * ``func_slow.sdc`` for setup at the slow corner, which binds the budgets,
 * ``func_fast.sdc`` for hold at the fast corner,
 * ``func_typ.sdc`` for timing and power at the typical corner,
-* ``shift_slow.sdc``, ``shift_typ.sdc`` and ``shift_fast.sdc`` alike for the
-  scan shift.
+* ``test_slow.sdc``, ``test_typ.sdc`` and ``test_fast.sdc`` alike for the
+  test mode, with the test-mode models. They are the block's shift
+  constraints with ``scan_en`` left free, so they time shift, capture and
+  the paths from ``scan_en``.
+* ``shift_<corner>.sdc`` hold ``scan_en`` at 1 as well, as the block's own
+  shift mode does, and time the shift alone.
 
 Each file sets the block's two clocks as propagated, because its port
 delays hold the block's tree. ``make check-handoff`` reads every file back
-in a fresh timer, with the hand-off netlist and SPEF and, for the functional
-mode, with the timing models (``runs/handoff_constraints.rst``).
-Two differences against the block's sign-off matter at the top.
+in a fresh timer with the hand-off netlist and SPEF, beside the block's own
+constraints (``runs/handoff_constraints.rst``), and compares the timing
+models with the netlist pin by pin (Timing models). Two differences against
+the block's sign-off matter at the top.
 
 * The block's own constraints take the reference register's late arrival on
   the max side and its early arrival on the min side. The hand-off counts
   from the mean itself, so its input slacks read about 0.11 ns higher at the
   slow corner and 0.05 ns higher at the fast corner than in the block's own
   constraints, and its output slacks as much lower.
-* The timing models hold the block's clock insertion inside their arcs. The
-  reset pins and the paths from the scan inputs to ``clk_fab`` flops are
-  bounded by ``set_max_delay -ignore_clock_latency``, which cannot take a
-  latency out of a model's arc. Through a model these paths read up to one
-  insertion delay too well (up to 1.61 ns at the slow corner), so the chip must
-  time those bounds with the netlist.
+* The timing models hold the block's clock insertion inside their arcs, so
+  a bound set with ``set_max_delay -ignore_clock_latency`` cannot be carried
+  by an arc. In functional mode the reset pins and one scan input have only
+  such paths, and the models give them no arc. ``bounds_<corner>.sdc`` holds
+  their bounds, one core period of the grade (8.477 ns, 8.138 ns at the
+  faster grade), and ``check_bounds.tcl`` times them on the hand-off netlist
+  and the corner's SPEF once for every copy, with the transition that the
+  chip gives each of these pins in that copy. The script names its inputs in
+  its first lines and fails if a bound is missed. With 0.64 ns at the pins,
+  the worst slacks of the bounds at the slow corner are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release 2.1 (ns)
+     - Derivative, 117.96 MHz (ns)
+     - Derivative, 122.88 MHz (ns)
+   * - ``rst_core_n``
+     - +3.900
+     - +4.525
+     - +4.186
+   * - ``rst_fab_n``
+     - +7.152
+     - +7.200
+     - +6.861
+   * - ``scan_in[2]``, ``scan_in[1]`` in the derivative
+     - +3.396
+     - +2.983
+     - +2.729
 
 Test
 ----
@@ -760,6 +861,38 @@ Test
 mode both clock ports carry the tester clock, and ``scan_mode`` routes both
 reset pins straight to the registers. The SRAMs' BIST ports are tied
 inactive inside the block.
+
+``scan_en`` reaches about 8,200 scan enables and the test enables of the
+clock gates through its own buffer tree, and its pin carries 0.21 pF (0.29 pF
+in the derivative). The
+block's sign-off holds it constant in both of its modes, so only the test
+mode of the hand-off times it (``test_<corner>.sdc`` and the test-mode
+models). Its worst slacks on the hand-off netlist at the tester rate, with
+0.02 to 0.64 ns at the pin, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 2.1 setup (ns)
+     - Release 2.1 hold (ns)
+     - Derivative setup (ns)
+     - Derivative hold (ns)
+   * - slow
+     - +26.454
+     - +1.703
+     - +26.225
+     - +1.842
+   * - typ
+     - +27.700
+     - +1.012
+     - +27.533
+     - +1.100
+   * - fast
+     - +28.414
+     - +0.610
+     - +28.286
+     - +0.671
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, balanced to within
 one flop, and none of them inverts. The 44 spare flops are on the chains,
@@ -823,3 +956,30 @@ between ``u_link.u_cmd_fifo.words[203]$_DFF_PN0_`` in ``clk_fab`` and
 ``u_link.u_rpt_fifo.words[363]$_DFF_PN0_`` in ``clk_core``. The latch is
 open while ``clk_fab`` is low, so it holds the bit for half a tester period,
 and the two clock trees may differ by up to that much in shift.
+
+Three-copy test top
+-------------------
+
+``make testtop`` and ``make testtop-compact`` build a test top from the
+hand-off views of each layout, as a chip would: three copies of the LEF
+stacked north to south on a die that ``testtop/plan.py`` sizes from its own
+count of nets and tracks, the middle copy mirrored about its vertical axis
+(``MY``, command link on the east), every copy on the 5 nm grid with its
+pins on the routing tracks. The soft-symbol outputs of each copy but the
+last drive sample inputs of the copy below, and every other pin goes to a
+top pin. The router's pin access on one copy, placed and mirrored, found an
+access point for every pin, and detailed routing of the three copies ended
+with no violation and every net joined. A top grid of TopMetal1 trunks and
+TopMetal2 straps joins both ends of every supply pin shape of every copy
+through the openings, and the power-grid check finds VDD and VSS connected.
+
+The top is timed at each corner in both modes through the models and flat,
+with the hand-off netlist and SPEF of each copy, under constraints built
+from the hand-off constraints for each copy and with the top's own wires,
+whose transitions stay within the table of Timing models. The models read
+at most 17 ps better than flat on any top port or copy-to-copy path, and
+``check_bounds.tcl`` met every bound of every copy with the transitions of
+the flat top. ``make testtop-x100`` times the derivative's top at the faster
+grade. ``runs/handoff_models.rst`` gives the figures and the picture. The
+GDS merge, DRC and LVS of the test top were not run.
+

@@ -1689,6 +1689,61 @@ registers behind them, the logic and the SRAM accesses spend the same energy
 per unit of work at both grades, because every gate but six opens for the
 same number of cycles (``runs/power_grades.rst``).
 
+Hand-off timing views
+---------------------
+
+Each hand-off carries a functional and a test-mode timing model at the slow,
+typical and fast corners, each written with that corner alone loaded, on the
+platform's copy of the cell library that the sign-off reads. The functional
+models come from ``func.sdc`` and the grade's period file, the test-mode
+models from ``shift.sdc`` with ``scan_en`` left free, so that they hold the
+arcs of ``scan_en`` and time shift and capture at the tester rate. Neither
+reads a driving cell, which would be counted into every arc.
+
+A model holds the block's clock insertion inside its arcs, so a bound set
+with ``set_max_delay -ignore_clock_latency`` cannot be carried by an arc. In
+functional mode three pins of each layout have only such paths, and their
+models give them no arc. Their bounds go to the chip as constraints of
+their own, timed on the netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - What it reaches in functional mode
+     - What the bound rests on
+   * - ``rst_core_n``
+     - the asynchronous resets of the core reset synchronizer and the link
+       reset synchronizers of both domains, and the set of the flush request
+       flop in ``clk_fab``
+     - every flop it reaches samples it through a two-flop synchronizer
+       (Clocks and resets, Link flush), which the sign-off's crossings check
+       confirms for the pin (scheme ``reset``); ``make check-link`` releases
+       both resets at random times against both clocks and checks that the
+       link closes and reopens within its bounds
+   * - ``rst_fab_n``
+     - the fabric reset synchronizer, the link reset synchronizers and the
+       flush request flop
+     - as ``rst_core_n``
+   * - the one scan input whose chain starts on ``clk_fab`` flops
+       (``scan_in[2]`` in release 2.1, ``scan_in[1]`` in the derivative)
+     - the scan data pin of that chain's first flop
+     - ``scan_en`` is 0 in functional use, so the scan data never reaches a
+       register. The equivalence checks prove the netlists equal to the RTL
+       with ``scan_en`` held at 0, and the path is bounded only because the
+       timer still checks the scan data pin against ``clk_fab``. In test mode
+       the path is timed at the tester rate and has its arc.
+
+A reset pin's bound of one core period keeps the release of every
+synchronizer it reaches within one cycle, and the synchronizers absorb any
+arrival within that bound. Neither pin has a hold check.
+
+The test-mode models add a margin of 45 ps to the setup tables of
+``scan_en`` (``flow/model_margins.txt``). The pin reaches its first buffer
+over about 0.2 pF of wire, and for edges slower than about 0.15 ns at the
+pin the model writer's tables read its setup up to 40 ps shorter than the
+netlist.
+
 References
 ----------
 

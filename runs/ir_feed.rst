@@ -220,3 +220,60 @@ Not checked: a feed other than these three, current density (the sign-off
 does not judge it), and whether other steps that read a stage database, such
 as the extraction of the hand-off SPEF, take resistances from its layers.
 The OpenROAD figure was not analysed further.
+
+Feed points a chip strap can reach
+----------------------------------
+
+Release 3.2 opens the abstract's TopMetal2 over each supply pin shape and the
+strips from its ends to the west and east edges, grown by 2.00 um
+(``scripts/lef_supply_openings.py``). A chip strap can therefore join a shape
+only at its ends, and ``flow/ir_feed.tcl`` no longer feeds the shapes along
+their length. It feeds both ends of every shape (``ends``) or the west end
+only (``west``, formerly ``low``), each point a source square as wide as the
+shape with its edge on the end of the shape, as before. The report lists
+every point by feed, net, end and position::
+
+    # ends: every supply pin shape fed at both ends; west: at its west (south) end only
+    feed    net   points   drop mV   drop %  worst pin
+    ends    VDD       28     2.432   0.2027  clkbuf_leaf_6_clk_core_west8902,VDD,Metal1,1913.2600,373.7280
+
+The runs read the routed DEFs of release 2.1 (``build/eco``) and of the
+compact derivative and the power files of their sign-off runs. The
+derivative's faster grade reads its own power file on the same DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Feed
+     - VDD
+     - VSS
+   * - release 2.1
+     - both ends
+     - 2.432 mV (0.203%)
+     - 2.136 mV (0.178%)
+   * - release 2.1
+     - west end
+     - 7.033 mV (0.586%)
+     - 7.006 mV (0.584%)
+   * - derivative, 117.96 MHz
+     - both ends
+     - 2.299 mV (0.192%)
+     - 2.239 mV (0.187%)
+   * - derivative, 117.96 MHz
+     - west end
+     - 7.099 mV (0.592%)
+     - 6.599 mV (0.550%)
+   * - derivative, 122.88 MHz
+     - both ends
+     - 2.321 mV (0.193%)
+     - 2.276 mV (0.190%)
+   * - derivative, 122.88 MHz
+     - west end
+     - 7.175 mV (0.598%)
+     - 6.645 mV (0.554%)
+
+The figures equal the earlier ``ends`` and ``low`` rows to the last digit,
+because the points did not move. The whole-length feed remains only as the
+sign-off's own figure, a lower bound. The sign-off's ir check with the end
+points as sources was not run again.
