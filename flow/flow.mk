@@ -427,10 +427,11 @@ readback = @mkdir -p $(dir $(4)); $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDO
   HANDOFF_GRADE_NAME=$(GRADE_NAME) READBACK_VIEW=$(1) READBACK_CORNER=$(2) \
   READBACK_SDC=$(3) READBACK_RESULT=$(4) $(call run_timer,scripts/handoff_readback.tcl,$(basename $(4)).log)
 
-$(READBACK_DIR)/netlist_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS)
+$(READBACK_DIR)/netlist_%.tsv: scripts/handoff_readback.tcl scripts/worst_paths.tcl $(HANDOFF_VIEWS)
 	$(call readback,netlist,$(call readback_corner,$*),$(GRADE_DIR)/$*.sdc,$@)
 
-$(READBACK_DIR)/source_%.tsv: scripts/handoff_readback.tcl $(HANDOFF_VIEWS) $(FUNC_SDC) $(SHIFT_SDC) $(TEST_SDC)
+$(READBACK_DIR)/source_%.tsv: scripts/handoff_readback.tcl scripts/worst_paths.tcl $(HANDOFF_VIEWS) $(FUNC_SDC) \
+    $(SHIFT_SDC) $(TEST_SDC)
 	$(call readback,netlist,$(call readback_corner,$*),$(call readback_source,$*),$@)
 
 check-handoff: $(READBACK_RESULTS) check-handoff-bad check-handoff-pins check-handoff-bounds
@@ -477,10 +478,10 @@ pins = mkdir -p $(dir $(3)); $(ROUTED_ENV) HANDOFF_DIR=$(HANDOFF_DIR) PINS_VIEW=
   PINS_MODEL=$(or $(4),$(call pins_model,$(call pins_word,1,$(2)),$(call pins_word,2,$(2)))) PINS_RESULT=$(3) \
   $(call run_layout,scripts/handoff_pins.tcl,$(basename $(3)).log)
 
-$(PINS_DIR)/netlist_%.tsv: scripts/handoff_pins.tcl $(HANDOFF_COMMON) $(HANDOFF_VIEWS)
+$(PINS_DIR)/netlist_%.tsv: scripts/handoff_pins.tcl scripts/worst_paths.tcl $(HANDOFF_COMMON) $(HANDOFF_VIEWS)
 	@$(call pins,netlist,$*,$@)
 
-$(PINS_DIR)/model_%.tsv: scripts/handoff_pins.tcl $(HANDOFF_COMMON) $(HANDOFF_VIEWS)
+$(PINS_DIR)/model_%.tsv: scripts/handoff_pins.tcl scripts/worst_paths.tcl $(HANDOFF_COMMON) $(HANDOFF_VIEWS)
 	@$(call pins,model,$*,$@)
 
 $(PINS_DIR)/pins.tsv $(PINS_DIR)/summary.rst &: scripts/handoff_pins.py $(PINS_RESULTS)

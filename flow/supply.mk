@@ -17,7 +17,7 @@ SUPPLY_OPENINGS = $(PYTHON) scripts/lef_supply_openings.py --abstract $(SUPPLY_A
 SUPPLY_CHECK = $(PYTHON) scripts/check_supply_strips.py --lef $(SUPPLY_LEF) --tech-lef $(SUPPLY_TECH_LEF) $(SUPPLY_KIT)
 
 # the opened abstract goes into the hand-off only after the layout tool has read it back
-$(SUPPLY_LEF): scripts/lef_supply_openings.py $(SUPPLY_ABSTRACT) $(SUPPLY_GDS)
+$(SUPPLY_LEF): scripts/lef_supply_openings.py scripts/supply_views.py $(SUPPLY_ABSTRACT) $(SUPPLY_GDS)
 	@mkdir -p $(SUPPLY_STRIPS_DIR) $(dir $@)
 	$(SUPPLY_OPENINGS) --gds $(SUPPLY_GDS) --out $(SUPPLY_STRIPS_DIR)/$(VIEW_NAME).lef \
 	  $(call run_plan,$(SUPPLY_STRIPS_DIR)/openings.log)
@@ -36,11 +36,11 @@ SUPPLY_BAD_NET := VDD
 SUPPLY_BAD_CENTRE := 83.16
 SUPPLY_BAD_GDS := $(SUPPLY_STRIPS_DIR)/bad.gds
 
-$(SUPPLY_BAD_GDS): scripts/check_supply_strips.py $(SUPPLY_LEF) $(SUPPLY_GDS)
+$(SUPPLY_BAD_GDS): scripts/check_supply_strips.py scripts/supply_views.py $(SUPPLY_LEF) $(SUPPLY_GDS)
 	@mkdir -p $(dir $@)
 	$(SUPPLY_CHECK) --gds $(SUPPLY_GDS) --write-bad $@ --bad-pin $(SUPPLY_BAD_NET):$(SUPPLY_BAD_CENTRE)
 
-check-supply-strips-bad: $(SUPPLY_BAD_GDS) scripts/lef_supply_openings.py $(SUPPLY_ABSTRACT)
+check-supply-strips-bad: $(SUPPLY_BAD_GDS) scripts/lef_supply_openings.py scripts/supply_views.py $(SUPPLY_ABSTRACT)
 	@if $(SUPPLY_CHECK) --gds $(SUPPLY_BAD_GDS) > $(SUPPLY_STRIPS_DIR)/bad.log 2>&1; then \
 	  cat $(SUPPLY_STRIPS_DIR)/bad.log; echo "supply strip check passed a GDS with a shape in a strip"; exit 1; fi
 	@grep "^FAIL $(SUPPLY_BAD_NET) TopMetal2 horizontal $(SUPPLY_BAD_CENTRE): foreign" $(SUPPLY_STRIPS_DIR)/bad.log

@@ -5,209 +5,34 @@ with the layer's minimum spacing beside the pin and its strips."""
 import argparse
 import json
 import os
-import re
 import sys
 from decimal import Decimal
 
 import klayout.db as db
 
-RECT = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$")
-LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;\s*$")
-
-
-class InputError(Exception):
-    pass
-
-
-def units_of(text, units, where):
-    value = Decimal(text) * units
-    if value != value.to_integral_value():
-        raise InputError(f"{where}: {text} is off the grid of 1/{units} um")
-    return int(value)
-
-
-def ordered(rect):
-    x0, y0, x1, y1 = rect
-    return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+from supply_views import (InputError, bounds, gds_layer_number, layer_metal, obstruction_rect, read_abstract,
+                          read_gds, region, strips_region, supply_shapes, um, units_of)
 
 
 def read_lef(path, opened):
-    """Units, macro, outline, supply pin shapes, obstructions, and the text less the opened layers' obstructions."""
-    if not os.path.isfile(path):
-        raise InputError(f"{path} is missing")
-    with open(path, "rb") as file:
-        lines = file.read().decode("latin-1").splitlines(keepends=True)
-    lef = {"units": None, "macro": None, "size": None, "pins": {}, "obs": {}, "kept": []}
-    context = []
-    pin = None
-    layer = None
-    for number, line in enumerate(lines, 1):
-        words = line.split()
-        where = context[-1] if context else None
-        head = words[0] if words else ""
-        keep = True
-
-        if not words or head.startswith("#"):
-            pass
-        elif where is None:
-            if head == "UNITS":
-                context.append("UNITS")
-            elif head == "MACRO":
-                if lef["macro"] is not None:
-                    raise InputError(f"{path}:{number}: a second macro")
-                lef["macro"] = words[1]
-                context.append("MACRO")
-        elif where == "UNITS":
-            if head == "DATABASE":
-                lef["units"] = int(words[2])
-            elif head == "END":
-                context.pop()
-        elif where == "MACRO":
-            if head == "SIZE":
-                lef["size"] = (words[1], words[3])
-            elif head == "PIN":
-                pin = lef["pins"].setdefault(words[1], {"use": None, "shapes": []})
-                context.append("PIN")
-            elif head == "OBS":
-                layer = None
-                context.append("OBS")
-            elif head == "END":
-                context.pop()
-        elif where == "PIN":
-            if head == "USE":
-                pin["use"] = words[1]
-            elif head == "PORT":
-                layer = None
-                context.append("PORT")
-            elif head == "END":
-                context.pop()
-        elif where == "PORT":
-            if LAYER.match(line):
-                layer = LAYER.match(line).group(1)
-            elif RECT.match(line) and layer:
-                pin["shapes"].append((layer, RECT.match(line).groups(), number))
-            elif head == "END":
-                context.pop()
-            elif pin["use"] in ("POWER", "GROUND"):
-                raise InputError(f"{path}:{number}: unread line in a supply port: {line.strip()}")
-        elif where == "OBS":
-            if LAYER.match(line):
-                layer = LAYER.match(line).group(1)
-                lef["obs"].setdefault(layer, [])
-                keep = layer not in opened
-            elif RECT.match(line) and layer:
-                lef["obs"][layer].append((RECT.match(line).groups(), number))
-                keep = layer not in opened
-            elif head == "END":
-                context.pop()
-            else:
-                raise InputError(f"{path}:{number}: unread obstruction line: {line.strip()}")
-        if keep:
-            lef["kept"].append((number, line))
-
-    if context:
-        raise InputError(f"{path} ends inside {context[-1]}")
-    for key in ("units", "macro", "size"):
-        if lef[key] is None:
-            raise InputError(f"{path} has no {key}")
-    units = lef["units"]
-    lef["outline"] = (0, 0) + tuple(units_of(text, units, f"{path} SIZE") for text in lef["size"])
-    lef["obs"] = {name: [ordered(tuple(units_of(text, units, f"{path}:{number}") for text in texts))
-                         for texts, number in rects]
-                  for name, rects in lef["obs"].items()}
+    """The abstract, its obstructions by layer, and its lines less the opened layers' obstructions."""
+    lef = read_abstract(path)
+    unread = [number for kind, _, number in lef["obs"] if kind == "UNREAD"]
+    if unread:
+        raise InputError(f"{path}:{unread[0]}: unread obstruction line: {lef['lines'][unread[0] - 1].strip()}")
+    obs = {}
+    for kind, layer, number in lef["obs"]:
+        obs.setdefault(layer, [])
+        if kind == "RECT":
+            obs[layer].append(obstruction_rect(lef, number))
+    dropped = {number for _, layer, number in lef["obs"] if layer in opened}
+    lef["kept"] = [(number, line) for number, line in enumerate(lef["lines"], 1) if number not in dropped]
+    lef["obs"] = obs
     return lef
-
-
-def supply_shapes(lef, path):
-    units = lef["units"]
-    _, _, width, height = lef["outline"]
-    shapes = []
-    for net, pin in lef["pins"].items():
-        if pin["use"] not in ("POWER", "GROUND"):
-            continue
-        if not pin["shapes"]:
-            raise InputError(f"{path}: supply pin {net} has no shapes")
-        for layer, texts, number in pin["shapes"]:
-            x0, y0, x1, y1 = ordered(tuple(units_of(text, units, f"{path}:{number}") for text in texts))
-            horizontal = x1 - x0 >= y1 - y0
-            centre = (y0 + y1 if horizontal else x0 + x1) / 2 / units
-            axis = "horizontal" if horizontal else "vertical"
-            if horizontal:
-                strips = [("west", (0, y0, x0, y1)), ("east", (x1, y0, width, y1))]
-            else:
-                strips = [("south", (x0, 0, x1, y0)), ("north", (x0, y1, x1, height))]
-            shapes.append({
-                "net": net, "layer": layer, "rect": (x0, y0, x1, y1), "axis": axis, "centre": centre,
-                "name": f"{net} {layer} {axis} {centre:.2f}",
-                "strips": [(end, strip) for end, strip in strips if strip[2] > strip[0] and strip[3] > strip[1]],
-            })
-    if not shapes:
-        raise InputError(f"{path} has no supply pin shapes")
-    return sorted(shapes, key=lambda shape: (shape["net"], shape["layer"], shape["centre"]))
-
-
-def region(rects):
-    return db.Region([db.Box(*rect) for rect in rects])
-
-
-def strips_region(shape):
-    return region([shape["rect"]] + [strip for _, strip in shape["strips"]])
 
 
 def opening(shape, spacing, outline):
     return strips_region(shape).sized(spacing, spacing, 2) & outline
-
-
-def um(value, units):
-    return f"{value / units:.2f}"
-
-
-def bounds(found, units):
-    box = found.bbox()
-    return " ".join(um(value, units) for value in (box.left, box.bottom, box.right, box.top))
-
-
-def gds_layer_number(map_path, layer):
-    if not os.path.isfile(map_path):
-        raise InputError(f"{map_path} is missing")
-    for line in open(map_path):
-        fields = line.split()
-        if len(fields) == 4 and fields[0] == layer and "NET" in fields[1].split(","):
-            return int(fields[2])
-    raise InputError(f"{map_path} maps no drawing layer for {layer}")
-
-
-def read_gds(path, macro, units):
-    if not os.path.isfile(path):
-        raise InputError(f"{path} is missing")
-    layout = db.Layout()
-    try:
-        layout.read(path)
-    except RuntimeError as error:
-        raise InputError(f"{path} cannot be read: {error}")
-    if layout.cell(macro) is None:
-        raise InputError(f"{path} has no cell {macro}")
-    if Decimal(1) / Decimal(str(layout.dbu)) != units:
-        raise InputError(f"{path} has a database unit of {layout.dbu} um, the LEF 1/{units} um")
-    return layout
-
-
-def layer_metal(layout, macro, number):
-    """All shapes on every datatype of the GDS layer, texts left out, and the datatypes that held any."""
-    cell = layout.cell(macro)
-    metal = db.Region()
-    datatypes = []
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.layer != number:
-            continue
-        iterator = cell.begin_shapes_rec(index)
-        iterator.shape_flags = db.Shapes.SPolygons | db.Shapes.SBoxes | db.Shapes.SPaths
-        found = db.Region(iterator)
-        if found.count():
-            datatypes.append(f"{info.layer}/{info.datatype}")
-            metal += found
-    return metal.merged(), datatypes
 
 
 def read_lef_in_klayout(tech_lef, path, macro, layers):
@@ -397,7 +222,7 @@ def main():
         for layer in layers.values():
             layer["spacing"] = units_of(str(rules[layer["rule"]]), lef["units"], layer["rule"])
             layer["grid"] = units_of(str(rules["grid"]), lef["units"], "grid")
-        shapes = supply_shapes(lef, args.lef)
+        shapes = sorted(supply_shapes(lef), key=lambda shape: (shape["net"], shape["layer"], shape["centre"]))
 
         if args.write_bad:
             if not args.bad_pin:

@@ -21,6 +21,10 @@ CLOCK_PINS = ["clk_core", "clk_fab"]
 COLUMNS = ["pin", "direction", "check", "slack", "bounded", "far", "clock"]
 
 
+class TableError(Exception):
+    pass
+
+
 def fail(message):
     print(f"handoff pins: {message}", file=sys.stderr)
     sys.exit(2)
@@ -33,28 +37,39 @@ def interface_of(pin, direction):
     fail(f"pin {pin} ({direction}) belongs to no interface")
 
 
-def read_rows(path):
+def read_table(path, columns):
     if not path.is_file():
-        fail(f"missing result {path}")
+        raise TableError(f"missing result {path}")
     lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t") != COLUMNS:
-        fail(f"{path} has no header {' '.join(COLUMNS)}")
-    rows = {}
+    if not lines or lines[0].split("\t") != columns:
+        raise TableError(f"{path} has no header {' '.join(columns)}")
+    rows = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != len(COLUMNS):
-            fail(f"{path}:{number}: cannot read '{line}'")
-        row = dict(zip(COLUMNS, fields))
-        if row["direction"] not in ("input", "output") or row["check"] not in ("max", "min"):
-            fail(f"{path}:{number}: cannot read '{line}'")
-        if row["slack"] != "none":
-            try:
-                row["slack"] = float(row["slack"])
-            except ValueError:
-                fail(f"{path}:{number}: slack '{row['slack']}' is not a number")
-        rows[(row["pin"], row["check"])] = row
+        if len(fields) != len(columns):
+            raise TableError(f"{path}:{number}: cannot read '{line}'")
+        rows.append(dict(zip(columns, fields)))
     if not rows:
-        fail(f"{path} holds no rows")
+        raise TableError(f"{path} holds no rows")
+    return rows
+
+
+def slack_value(text, where):
+    if text == "none":
+        return text
+    try:
+        return float(text)
+    except ValueError:
+        raise TableError(f"{where}: slack '{text}' is not a number")
+
+
+def read_rows(path):
+    rows = {}
+    for number, row in enumerate(read_table(path, COLUMNS), 2):
+        if row["direction"] not in ("input", "output") or row["check"] not in ("max", "min"):
+            raise TableError(f"{path}:{number}: cannot read the row of {row['pin']}")
+        row["slack"] = slack_value(row["slack"], f"{path}:{number}")
+        rows[(row["pin"], row["check"])] = row
     return rows
 
 
@@ -159,11 +174,7 @@ def compare(args):
     Path(args.summary).write_text(summary)
     for line in failures:
         print(line)
-    counts = {}
-    for record in records:
-        counts[record["status"]] = counts.get(record["status"], 0) + 1
-    print("handoff pins: " + ", ".join(f"{counts[key]} {key}" for key in sorted(counts)) +
-          f" rows, worst optimism {worst(records, max):+.1f} ps, worst pessimism {worst(records, min):+.1f} ps")
+    print(f"handoff pins: {tally(records)}")
     for mode in args.modes:
         print(f"handoff pins: {mode} bounded pins {' '.join(sorted(bounded_pins.get(mode, []))) or 'none'}")
     for record in pessimistic:
@@ -179,6 +190,14 @@ def compare(args):
 def worst(records, pick):
     values = [r["difference"] for r in records if r["difference"] is not None]
     return pick(values) * 1e3 if values else 0.0
+
+
+def tally(records):
+    counts = {}
+    for record in records:
+        counts[record["status"]] = counts.get(record["status"], 0) + 1
+    return (", ".join(f"{counts[key]} {key}" for key in sorted(counts)) +
+            f" rows, worst optimism {worst(records, max):+.1f} ps, worst pessimism {worst(records, min):+.1f} ps")
 
 
 def number(value):
@@ -385,7 +404,10 @@ def main():
     check.add_argument("--bounds", required=True, help="folder of the bound script's reports")
     check.add_argument("--margin", type=float, default=0.001)
     args = parser.parse_args()
-    return {"compare": compare, "pick": pick, "shorten": shorten, "bounds": bounds}[args.command](args)
+    try:
+        return {"compare": compare, "pick": pick, "shorten": shorten, "bounds": bounds}[args.command](args)
+    except TableError as error:
+        fail(error)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow handoff_common.tcl]
+source [file join [file dirname [info script]] worst_paths.tcl]
 
 if {![info exists view_name]} { set view_name $design }
 set view $::env(PINS_VIEW)
@@ -74,23 +75,8 @@ set count 0
 foreach port [concat $data_ports [all_outputs]] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
-  set key [expr {$direction eq "input" ? "-from" : "-to"}]
-  foreach side {max min} {
-    set worst ""
-    foreach end [find_timing_paths $key $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-      set slack [get_property $end slack]
-      if {$worst ne "" && $slack >= $worst} { continue }
-      set worst $slack
-      set far [get_full_name [get_property $end [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]]
-      set clock [get_property $end [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]
-      set clock [expr {$clock eq "" ? "-" : [get_name $clock]}]
-      set bounded [$end is_path_delay]
-    }
-    if {$worst eq ""} {
-      puts $output [join [list $name $direction $side none - - -] \t]
-    } else {
-      puts $output [join [list $name $direction $side [format %.4f $worst] $bounded $far $clock] \t]
-    }
+  foreach row [worst_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port] {
+    puts $output [join [concat [list $name $direction] $row] \t]
     incr count
   }
 }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow handoff_common.tcl]
+source [file join [file dirname [info script]] worst_paths.tcl]
 
 if {![info exists view_name]} { set view_name $design }
 set view $::env(READBACK_VIEW)
@@ -112,24 +113,18 @@ foreach {interface direction patterns} $interfaces {
   }
   set key [expr {$direction eq "in" ? "-from" : "-to"}]
   foreach side {max min} {
-    set worst ""
-    foreach end [find_timing_paths $key $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-      set slack [get_property $end slack]
-      if {$worst ne "" && $slack >= $worst} { continue }
-      set worst $slack
-      set start [get_full_name [get_property $end startpoint]]
-      set finish [get_full_name [get_property $end endpoint]]
-      set bound [$end is_path_delay]
-    }
-    if {$worst eq ""} {
+    set end [worst_path_end $key $ports $side]
+    if {$end eq ""} {
       set row [list none - - - - -]
     } else {
+      set start [get_full_name [get_property $end startpoint]]
+      set finish [get_full_name [get_property $end endpoint]]
       set port [expr {$direction eq "in" ? $start : $finish}]
       set far [expr {$direction eq "in" ? $finish : $start}]
       set clocks [lmap name [list $port $far] {
         expr {[dict exists $delay_clock $name] ? [dict get $delay_clock $name] : "-"}
       }]
-      set row [list [format %.4f $worst] $port $far $bound {*}$clocks]
+      set row [list [format %.4f [get_property $end slack]] $port $far [$end is_path_delay] {*}$clocks]
     }
     puts $output [join [list slack $interface $direction $side {*}$row] \t]
     puts [format "readback: %-8s %-3s %s %s" $interface $direction $side [join $row]]

@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from handoff_pins import TableError, number, read_table, slack_value, tally  # noqa: E402
+
 COLUMNS = ["kind", "name", "pin", "direction", "check", "slack", "bounded", "far", "clock"]
 TRANSITION_COLUMNS = ["pin", "direction", "transition_max", "transition_min"]
 
@@ -14,34 +17,13 @@ class CompareError(Exception):
     pass
 
 
-def read_table(path, columns):
-    if not path.is_file():
-        raise CompareError(f"missing result {path}")
-    lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t") != columns:
-        raise CompareError(f"{path} has no header {' '.join(columns)}")
-    rows = []
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        if len(fields) != len(columns):
-            raise CompareError(f"{path}:{number}: cannot read '{line}'")
-        rows.append(dict(zip(columns, fields)))
-    if not rows:
-        raise CompareError(f"{path} holds no rows")
-    return rows
-
-
 def read_results(path):
     rows = {}
     for number, row in enumerate(read_table(path, COLUMNS), 2):
         if row["kind"] not in ("port", "link") or row["check"] not in ("max", "min") or \
                 row["direction"] not in ("input", "output"):
             raise CompareError(f"{path}:{number}: cannot read the row of {row['name']}")
-        if row["slack"] != "none":
-            try:
-                row["slack"] = float(row["slack"])
-            except ValueError:
-                raise CompareError(f"{path}:{number}: slack '{row['slack']}' is not a number")
+        row["slack"] = slack_value(row["slack"], f"{path}:{number}")
         key = (row["kind"], row["name"], row["check"])
         if key in rows:
             raise CompareError(f"{path}:{number}: {row['name']} {row['check']} twice")
@@ -113,11 +95,7 @@ def compare(args):
     Path(args.summary).write_text(summarize(records, args))
     for line in failures:
         print(line)
-    counts = {}
-    for record in records:
-        counts[record["status"]] = counts.get(record["status"], 0) + 1
-    print("test top timing: " + ", ".join(f"{counts[key]} {key}" for key in sorted(counts)) + " rows, "
-          f"worst optimism {worst(records, max):+.1f} ps, worst pessimism {worst(records, min):+.1f} ps")
+    print(f"test top timing: {tally(records)}")
     for record in records:
         if record["status"] == "pessimistic":
             print(f"PESSIMISTIC {record['mode']} {record['corner']} {record['kind']} {record['name']} "
@@ -127,15 +105,6 @@ def compare(args):
         return 1
     print("test top timing: PASS")
     return 0
-
-
-def worst(records, pick):
-    values = [record["difference"] for record in records if record["difference"] is not None]
-    return pick(values) * 1e3 if values else 0.0
-
-
-def number(value):
-    return "none" if value == "none" or value is None else f"{value:+.4f}"
 
 
 def write_table(path, records):
@@ -321,7 +290,7 @@ def main():
     args = parser.parse_args()
     try:
         return {"compare": compare, "pick": pick, "bounds": bounds, "range": check_range}[args.command](args)
-    except (OSError, CompareError) as error:
+    except (OSError, CompareError, TableError) as error:
         print(f"test top timing: {error}", file=sys.stderr)
         return 2
 

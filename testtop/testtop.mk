@@ -120,12 +120,13 @@ testtop_timing = @echo "test top: timing $(1) $(2) $(3)"; start=$$(date +%s); \
   echo "timing$(GRADE_SUFFIX)_$(1)_$(2)_$(3) $$(( $$(date +%s) - start )) s" > $(basename $(4)).time
 
 define testtop_session
-$(TESTTOP_TIMING)/models_$(1)_$(2).tsv: testtop/timing.tcl $(TESTTOP_COMMON) $(TESTTOP_VIEWS) $(TESTTOP_PLAN_FILES) \
-    $(TESTTOP_TIMING)/constraints/$(1)_$(2).sdc $(call testtop_model,$(1),$(2))
+$(TESTTOP_TIMING)/models_$(1)_$(2).tsv: testtop/timing.tcl scripts/worst_paths.tcl $(TESTTOP_COMMON) $(TESTTOP_VIEWS) \
+    $(TESTTOP_PLAN_FILES) $(TESTTOP_TIMING)/constraints/$(1)_$(2).sdc $(call testtop_model,$(1),$(2))
 	$$(call testtop_timing,models,$(1),$(2),$$@)
 
-$(TESTTOP_TIMING)/flat_$(1)_$(2).tsv: testtop/timing.tcl $(TESTTOP_COMMON) $(TESTTOP_VIEWS) $(TESTTOP_PLAN_FILES) \
-    $(TESTTOP_TIMING)/constraints/$(1)_$(2).sdc $(TESTTOP_INPUTS)/$(VIEW_NAME).v $(TESTTOP_INPUTS)/$(VIEW_NAME)_$(2).spef
+$(TESTTOP_TIMING)/flat_$(1)_$(2).tsv: testtop/timing.tcl scripts/worst_paths.tcl $(TESTTOP_COMMON) $(TESTTOP_VIEWS) \
+    $(TESTTOP_PLAN_FILES) $(TESTTOP_TIMING)/constraints/$(1)_$(2).sdc $(TESTTOP_INPUTS)/$(VIEW_NAME).v \
+    $(TESTTOP_INPUTS)/$(VIEW_NAME)_$(2).spef
 	$$(call testtop_timing,flat,$(1),$(2),$$@)
 endef
 $(foreach mode,$(TESTTOP_MODES),$(foreach corner,$(TESTTOP_CORNERS),$(eval $(call testtop_session,$(mode),$(corner)))))
@@ -136,7 +137,7 @@ TESTTOP_COMPARE := $(PYTHON) testtop/compare.py compare --bounds $(TESTTOP_GRADE
 # The table is written whatever the verdict, which compare.txt holds only
 # once every row passes. An input that cannot be read stops both.
 $(TESTTOP_TIMING)/compare.tsv $(TESTTOP_TIMING)/summary.rst $(TESTTOP_TIMING)/compare.log &: testtop/compare.py \
-    $(TESTTOP_RESULTS) $(TESTTOP_BOUNDS)
+    scripts/handoff_pins.py $(TESTTOP_RESULTS) $(TESTTOP_BOUNDS)
 	@$(TESTTOP_COMPARE) --results $(TESTTOP_TIMING) --table $(TESTTOP_TIMING)/compare.tsv \
 	  --summary $(TESTTOP_TIMING)/summary.rst > $(TESTTOP_TIMING)/compare.log 2>&1; \
 	if [ $$? -gt 1 ]; then cat $(TESTTOP_TIMING)/compare.log; rm -f $(TESTTOP_TIMING)/compare.tsv; exit 1; fi
@@ -149,8 +150,9 @@ $(TESTTOP_TIMING)/compare.txt: $(TESTTOP_TIMING)/compare.tsv
 
 # the pins without an arc in the models, timed on the hand-off netlist once for
 # each copy, with the transitions that the flat top gives them
-$(TESTTOP_TIMING)/bounds_%.tsv: testtop/compare.py $(TESTTOP_TIMING)/flat_func_%.tsv $(TESTTOP_GRADE_VIEWS)/bounds_%.sdc \
-    $(TESTTOP_GRADE_VIEWS)/check_bounds.tcl $(TESTTOP_INPUTS)/$(VIEW_NAME).v $(TESTTOP_INPUTS)/$(VIEW_NAME)_%.spef
+$(TESTTOP_TIMING)/bounds_%.tsv: testtop/compare.py scripts/handoff_pins.py $(TESTTOP_TIMING)/flat_func_%.tsv \
+    $(TESTTOP_GRADE_VIEWS)/bounds_%.sdc $(TESTTOP_GRADE_VIEWS)/check_bounds.tcl $(TESTTOP_INPUTS)/$(VIEW_NAME).v \
+    $(TESTTOP_INPUTS)/$(VIEW_NAME)_%.spef
 	$(PYTHON) testtop/compare.py bounds --transitions $(TESTTOP_TIMING)/flat_func_$*_transitions.tsv \
 	  --constraints $(TESTTOP_GRADE_VIEWS)/bounds_$*.sdc --netlist $(TESTTOP_INPUTS)/$(VIEW_NAME).v \
 	  --spef $(TESTTOP_INPUTS)/$(VIEW_NAME)_$*.spef --report $@.tmp --out $(basename $@)_settings.tcl \
@@ -165,7 +167,7 @@ $(TESTTOP_TIMING)/bounds_%.tsv: testtop/compare.py $(TESTTOP_TIMING)/flat_func_%
 # over, and every output within the models' limits
 TESTTOP_RANGE := --data $(PINS_DATA_low) $(PINS_DATA_high) --clock $(PINS_CLOCK_low) $(PINS_CLOCK_high)
 
-$(TESTTOP_DIR)/reports/range$(GRADE_SUFFIX).txt: testtop/compare.py $(TESTTOP_LOADS)
+$(TESTTOP_DIR)/reports/range$(GRADE_SUFFIX).txt: testtop/compare.py scripts/handoff_pins.py $(TESTTOP_LOADS)
 	$(PYTHON) testtop/compare.py range --reports $(TESTTOP_DIR)/reports --grade "$(GRADE_SUFFIX)" $(TESTTOP_RANGE) \
 	  > $@.tmp 2>&1 || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
@@ -271,8 +273,9 @@ $(TESTTOP_SHORT)/failed.txt: testtop/compare.py scripts/handoff_pins.py $(TESTTO
 # at the ends of the channels too slow at the slow corner
 TESTTOP_WEAK := $(TESTTOP_BAD)/weak$(GRADE_SUFFIX)
 
-$(TESTTOP_WEAK)/failed.txt: testtop/compare.py testtop/constraints.py testtop/loads.tcl $(TESTTOP_COMMON) \
-    $(TESTTOP_VIEWS) $(TESTTOP_NETS) $(TESTTOP_GRADE_VIEWS)/func_slow.sdc $(TESTTOP_GRADE_VIEWS)/$(GRADE_NAME)_slow.lib
+$(TESTTOP_WEAK)/failed.txt: testtop/compare.py scripts/handoff_pins.py testtop/constraints.py testtop/loads.tcl \
+    $(TESTTOP_COMMON) $(TESTTOP_VIEWS) $(TESTTOP_NETS) $(TESTTOP_GRADE_VIEWS)/func_slow.sdc \
+    $(TESTTOP_GRADE_VIEWS)/$(GRADE_NAME)_slow.lib
 	rm -rf $(TESTTOP_WEAK) && mkdir -p $(TESTTOP_WEAK)
 	echo 'set input_drivers {straight * 1 sg13g2_buf_1 channel * 1 sg13g2_buf_1}' > $(TESTTOP_WEAK)/settings.tcl
 	$(PYTHON) testtop/constraints.py --constraints $(TESTTOP_GRADE_VIEWS)/func_slow.sdc --nets $(TESTTOP_NETS) \

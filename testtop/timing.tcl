@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] .. flow handoff_common.tcl]
+source [file join [file dirname [file normalize [info script]]] .. scripts worst_paths.tcl]
 source $layout_dir/plan/plan.tcl
 
 set view $::env(TIMING_VIEW)
@@ -54,28 +55,6 @@ while {[gets $input line] >= 0} {
 close $input
 
 # worst path of each check from an input, to an output, or through a net
-proc worst_paths {key object} {
-  set rows {}
-  foreach side {max min} {
-    set worst ""
-    foreach end [find_timing_paths $key $object -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-      set slack [get_property $end slack]
-      if {$worst ne "" && $slack >= $worst} { continue }
-      set worst $slack
-      set far [get_full_name [get_property $end [expr {$key eq "-to" ? "startpoint" : "endpoint"}]]]
-      set clock [get_property $end [expr {$key eq "-to" ? "startpoint_clock" : "endpoint_clock"}]]
-      set clock [expr {$clock eq "" ? "-" : [get_name $clock]}]
-      set bounded [$end is_path_delay]
-    }
-    if {$worst eq ""} {
-      lappend rows [list $side none - - -]
-    } else {
-      lappend rows [list $side [format %.4f $worst] $bounded $far $clock]
-    }
-  }
-  return $rows
-}
-
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
