@@ -5,7 +5,7 @@ REVISION_DIR := $(or $(BUILD),build)/revision$(GRADE_SUFFIX)
 REVISION_LIBRARIES := platform kit
 REVISION_MODES := func shift
 REVISION_CORNERS := slow typ fast
-REVISION_TABLE := $(REVISION_DIR)/library_revision.rst
+REVISION_TABLE := runs/library_revision$(CONFIG_SUFFIX)$(GRADE_SUFFIX).rst
 
 # sign-off corner, its role and the sram views' corner
 revision_corner_slow := slow_1p08V_125C slow slow_1p08V_125C

@@ -396,3 +396,18 @@ Not checked
   1.813 ns at the slow corner, the reference shift is again about 0.11 ns
   at the slow corner and 0.05 ns at the fast one, and the models read the
   bounded reset and scan paths up to 1.61 ns too well.
+
+Release 3.2
+-----------
+
+The hand-off constraints, the models and the readback now read the
+platform's copy of the cell library (revision 0.1.3), which the sign-off
+reads, so the library part of the differences above is gone and what stays
+is extraction. The means of the insertion delays moved by at most 1 ps.
+The readback adds the test mode (``test_<corner>.sdc`` against the shift
+constraints with ``scan_en`` left free), which the sign-off does not time,
+and its model sessions moved into the pin-by-pin comparison of
+``runs/handoff_models.rst``. ``make check-handoff`` found all 144 rows of
+each hand-off in agreement, and the lengthened sample budget still fails::
+
+    FAIL func slow samples in max: hand-off 3.1874 ns, block constraints 3.1475 ns, reference shift +0.0900 ns, -0.0501 ns unexplained

@@ -1,8 +1,9 @@
-Hand-off manifest
-=================
+Hand-off manifest of revelstoke_each
+====================================
 
 Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from
-``build/handoff`` of a checkout of ``351ed1c``.
+``build/handoff`` of a checkout of ``2a00d9b`` with local changes,
+with the reasons of ``scripts/handoff_reasons.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -10,90 +11,148 @@ Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from
    * - File
      - Bytes
      - SHA-256
-     - Against release 2.0
+     - Against release 2.1
+   * - ``bounds_fast.sdc``
+     - 1,791
+     - ``159cea1744686996d171d121036010257d28f5e376d710f55ff181030bfd6e96``
+     - new (1)
+   * - ``bounds_slow.sdc``
+     - 1,791
+     - ``4be4a0b3ead21ae1f90711fcf9ec441e3bedb7997b84bac32de50bc6bdb7e816``
+     - new (1)
+   * - ``bounds_typ.sdc``
+     - 1,790
+     - ``b88ddee9461aedefecb798bf0288c6d74e211fd0495c15c5902eafcb70bd2508``
+     - new (1)
+   * - ``check_bounds.tcl``
+     - 2,984
+     - ``bd69618b0625ea582aa9ca18ecdd32556573050d2311b1dcfa41ca82e3eb319e``
+     - new (2)
    * - ``clock_insertion.rst``
      - 1,512
      - ``40c067af782f5fa0473d794fb58d2f9420e373bf2aa3e86a88a9c155582906cb``
-     - changed
+     - identical
    * - ``func_fast.sdc``
      - 3,925
-     - ``c8b402683fd51d4236c53ac4889b86371f9bc648d5f1296f8f4e7f7d54cfd7da``
-     - identical
+     - ``312f76458a82e880510aa776cd497bd0b9fed2f7a37f1dc9d2813e034cbd5f9a``
+     - changed (3)
    * - ``func_slow.sdc``
      - 3,925
-     - ``fce8c13fc4d7834ff5974e9e2ddd79868265c714ab2a9b3c8dcac7ca891f8cb3``
-     - changed
+     - ``7c79f4e9b549a8fc390ec6f25288193d5ef547ed747a77ca21e30e8e14fb27c1``
+     - changed (3)
    * - ``func_typ.sdc``
      - 3,924
-     - ``b4ac81540b0ece0ac0419d744bde803feedcb426383c31c515bd4fef76ff4254``
-     - changed
+     - ``93b5b28aa5c377b8dea6b96eb191b0f9d7b5c79d79902bdafd1d5f639c2a3e75``
+     - changed (3)
    * - ``pin_order.txt``
      - 1,246
      - ``8ca68f9fd01b516bd0528e5adb3a535185930a8d57e8962e85112604a8a396ba``
      - identical
    * - ``revelstoke_each.gds``
      - 56,433,572
-     - ``1b85d66f0ff9841b8fdac9c69c1120a13b4125752d7312dcf4dffae61e42a93b``
-     - changed
+     - ``16f4497d37cd1f2540d4fa8f0db858cd8fa08bc1f45b5e6d86301f56affae925``
+     - changed (4)
    * - ``revelstoke_each.lef``
-     - 74,836
-     - ``9132eef89a8253a7e6009eb00b4b171414379130121bc4b752c9e90d2b8a962f``
-     - identical
+     - 75,781
+     - ``fc10621fa03ad22aa6a5a229e5fd22fbb1c85f9fd21fbe5b1967732d280b4950``
+     - changed (5)
    * - ``revelstoke_each.v``
      - 5,520,858
      - ``e2bb5c24a73e8cad6b339eac5a613cce2fe19aaaccdb3bfa21c90c98cf58d2c4``
-     - changed
+     - identical
    * - ``revelstoke_each_fast.lib``
-     - 350,880
-     - ``67acbf92a3729c60f47e85ad9bbd6071e807d6aaefa3a5c2cacedb463b2d1e4f``
-     - changed
+     - 344,323
+     - ``882080acdc655dea3a58a68299f0f82b646b578e2a239d367caf842db803e8be``
+     - changed (6)
    * - ``revelstoke_each_fast.spef``
      - 59,713,319
      - ``093a97dd3c90f6607cb2cd4ae1d64230a3bfb5a4abc4cc94cdc1fae75cd9127b``
-     - changed
+     - identical
    * - ``revelstoke_each_scan.txt``
      - 1,114
      - ``91e08033c7b7610090a66246c6bc7cb34d9d3bb32567b184a71561efa18279d0``
      - identical
    * - ``revelstoke_each_slow.lib``
-     - 355,193
-     - ``526faadd798a95aad5eac2cfbc0f1a53eb748a1abb15b4c121a908e1ef64ab70``
-     - changed
+     - 349,749
+     - ``1abaf29f510ef3a9b42a8375466e40431c13e8ea067aad0b69a4313d6aa2a00c``
+     - changed (6)
    * - ``revelstoke_each_slow.spef``
      - 59,713,319
      - ``8269fd7f5d549e035e4c1ad98eddb4d9b9ae19c2109df87e65ef461dbdb63e89``
-     - changed
+     - identical
    * - ``revelstoke_each_supply_pins.txt``
      - 2,463
      - ``caa72f7bdbe91a98941d0a26a8bb518c8b23b161e8a942162697ef44d17edcd0``
      - identical
+   * - ``revelstoke_each_test_fast.lib``
+     - 363,594
+     - ``e7ae024e61cd5869d2753effc97c91da2c516f748fbd192586d347ad1ae078f1``
+     - new (7)
+   * - ``revelstoke_each_test_slow.lib``
+     - 368,965
+     - ``f32645c0c5604806d4fe46e46fcfb6fe9575542e31b6647ca532e5557c625ea2``
+     - new (7)
+   * - ``revelstoke_each_test_typ.lib``
+     - 371,562
+     - ``a95c94d1bba3ad3aa866384336c17f4f403e2b96585199df22abfe04e7509f72``
+     - new (7)
    * - ``revelstoke_each_typ.lib``
-     - 358,041
-     - ``3e9e4165ea2135cd590c45f096894dff6c65285e72c0fcd896c6d21026c89dc4``
-     - changed
+     - 352,443
+     - ``e1d2db18f4e07f787e2be98c566c07f3f3fbe730df6d5e5c273f838359a334e2``
+     - changed (6)
    * - ``revelstoke_each_typ.spef``
      - 59,713,316
      - ``19369df5a5946cb56527e91311632d605b7ff9ed2fd10153a2427f852b7949aa``
-     - changed
+     - identical
    * - ``shift_fast.sdc``
      - 2,636
-     - ``d89efc013c5259c6dfb9d11c5e1b713f83635ab4645105bd196f942505398bfa``
-     - identical
+     - ``476855842f5390b04a7aef48459d5667b0c0b7a701a477552bb7aaedbd1c4c4f``
+     - changed (3)
    * - ``shift_slow.sdc``
      - 2,636
-     - ``bb7e3aac0a3a5d28469d2ffc446897f2bcb22353e893b22c74fbabba1d19ee94``
-     - changed
+     - ``55cd31eb7d48b5faca3e88d5abe3348bab1464a83c3812078c286d8ebb2b0462``
+     - changed (3)
    * - ``shift_typ.sdc``
      - 2,635
-     - ``a67c9ec4c7ae47a7d7264f991824f3757e9b5ffaee0035e14c4ea0955021246e``
-     - identical
+     - ``10230d7c4d0c733520e66a0ed3463674c64f3400124ec226b8d0b6aa35cd67fb``
+     - changed (3)
+   * - ``test_fast.sdc``
+     - 2,644
+     - ``c5d645b91d8685810bcdd031a0321caa7b67258ff09de0a839fdbb7a39f202d7``
+     - new (8)
+   * - ``test_slow.sdc``
+     - 2,644
+     - ``2fc79349904e7d0acd42fe32ed4253784bf88ce34aa813595cc98f92f08c8dcd``
+     - new (8)
+   * - ``test_typ.sdc``
+     - 2,643
+     - ``d223508abbd94c0998815edce2743aa687a65d70611e6a5219f39ff33259d0fb``
+     - new (8)
 
-``revelstoke_each.lef`` against the LEF of release 2.0: the outline, site, pins with
-their shapes, layers and order are identical, the OBS section is
-identical, and the pins' antenna figures are identical (0 of
-1065 lines differ).
+Reasons
+-------
 
-``revelstoke_each.gds`` against the GDS of release 2.0, layer by layer (shapes of the
+1. Bound constraints, new. A pin whose paths set_max_delay bounds gets no arc
+   in the timing models, and the chip times its bound on the block's netlist
+   and parasitics with these constraints.
+2. The script that times the bound constraints at the chip, new with them.
+3. The sign-off's copy of the cell library (revision 0.1.3) is read where the
+   earlier views read the kit's (0.1.4), which moves the mean insertion delays
+   that the budgets count from.
+4. The GDS holds the dates on which its library and cells were written. Its
+   layers are compared below.
+5. The abstract leaves TopMetal2 open over each supply pin and over its strips
+   to the outline, grown by rule TM2.b (scripts/lef_supply_openings.py).
+6. The functional timing models are written on the sign-off's copy of the cell
+   library (revision 0.1.3), where the earlier views read the kit's (0.1.4),
+   and a pin whose paths set_max_delay bounds gets no arc.
+7. Timing models of the test mode, new. It holds scan_mode and leaves scan_en
+   free, so that shift, capture and the paths from scan_en are all timed at the
+   tester rate.
+8. Hand-off constraints of the test mode at each corner, new with its timing
+   models.
+
+``revelstoke_each.gds`` against the GDS of release 2.1, layer by layer (shapes of the
 whole hierarchy under the top cell):
 
 .. list-table::
@@ -101,7 +160,7 @@ whole hierarchy under the top cell):
 
    * - Layer
      - GDS
-     - Against release 2.0
+     - Against release 2.1
    * - Activ.drawing
      - 1/0
      - identical
@@ -113,7 +172,7 @@ whole hierarchy under the top cell):
      - identical
    * - Metal1.drawing
      - 8/0
-     - changed
+     - identical
    * - Metal1.pin
      - 8/2
      - identical
@@ -125,7 +184,7 @@ whole hierarchy under the top cell):
      - identical
    * - Metal2.drawing
      - 10/0
-     - changed
+     - identical
    * - Metal2.pin
      - 10/2
      - identical
@@ -143,16 +202,16 @@ whole hierarchy under the top cell):
      - identical
    * - Via1.drawing
      - 19/0
-     - changed
+     - identical
    * - SRAM.drawing
      - 25/0
      - identical
    * - Via2.drawing
      - 29/0
-     - changed
+     - identical
    * - Metal3.drawing
      - 30/0
-     - changed
+     - identical
    * - Metal3.pin
      - 30/2
      - identical
@@ -167,10 +226,10 @@ whole hierarchy under the top cell):
      - identical
    * - Via3.drawing
      - 49/0
-     - changed
+     - identical
    * - Metal4.drawing
      - 50/0
-     - changed
+     - identical
    * - Metal4.pin
      - 50/2
      - identical
@@ -182,10 +241,10 @@ whole hierarchy under the top cell):
      - identical
    * - Via4.drawing
      - 66/0
-     - changed
+     - identical
    * - Metal5.drawing
      - 67/0
-     - changed
+     - identical
    * - Recog.diode
      - 99/31
      - identical
