@@ -424,7 +424,7 @@ the change as a whole. Rows C1 to C4 cover the compact derivative of release
        ``FLOW_SETTINGS`` is set.
      - the release 3.0 clean build, in which release 2.1's synthesized
        netlist and the ECO's ``final.def`` are byte for byte those of its
-       recorded run and its views equal ``runs/handoff_manifest.rst``, the
+       recorded run and its views equal ``runs/handoff_manifest_2.1.rst``, the
        GDS layer by layer (``runs/release_3.0.rst``)
    * - C2
      - A fallback outline one row larger (176 rows, 2,842.56 x 710.64 um,

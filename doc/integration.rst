@@ -49,11 +49,14 @@ constraints and timing models.
      - the derivative's views in ``build/compact/handoff``
      - the same files
    * - timing
-     - ``revelstoke_each_compact_<corner>.lib``
-     - ``x100/revelstoke_each_compact_x100_<corner>.lib``
-   * - constraints
-     - ``func_<corner>.sdc``, ``shift_<corner>.sdc``
-     - ``x100/func_<corner>.sdc``, ``x100/shift_<corner>.sdc``
+     - ``revelstoke_each_compact_<corner>.lib``,
+       ``revelstoke_each_compact_test_<corner>.lib``
+     - ``x100/revelstoke_each_compact_x100_<corner>.lib``,
+       ``x100/revelstoke_each_compact_x100_test_<corner>.lib``
+   * - constraints and bounds
+     - ``func_<corner>.sdc``, ``test_<corner>.sdc``, ``shift_<corner>.sdc``,
+       ``bounds_<corner>.sdc``, ``check_bounds.tcl``
+     - the same names in ``x100/``
 
 The faster grade's functional constraints differ from the 117.96 MHz ones in
 the core period and in what follows it: the bound of the crossings and reset
@@ -61,7 +64,7 @@ pins (8.138 ns) and the scan ports' budget of a quarter period in functional
 mode. The port budgets in ns (3.8 ns samples, 3.4 ns symbols, 5.0 ns link),
 the fabric clock and the shift mode at 25 MHz are the same at both grades.
 ``make handoff-x100`` writes the grade's files and ``make check-handoff-x100``
-reads them back; ``runs/handoff_manifest_compact.rst`` lists both grades'
+reads them back; ``runs/handoff_manifest_3.1.rst`` lists both grades'
 views against release 3.0's.
 
 The faster grade takes 15.409 mW on its workload at the typical corner,
@@ -103,7 +106,8 @@ chip's floorplan must therefore take the derivative's LEF.
 ``make handoff-compact`` builds the views from the routed database that its
 sign-off run judged into ``build/compact/handoff``, and
 ``make handoff-manifest-compact`` gives their checksums with the faster
-grade's (``runs/handoff_manifest_compact.rst``; release 3.0's in
+grade's (``runs/handoff_manifest_compact.rst``; release 3.1's in
+``runs/handoff_manifest_3.1.rst`` and release 3.0's in
 ``runs/handoff_manifest_3.0.rst``). The files are named for the
 derivative, but the module inside the netlist, the LEF macro and the
 Liberty cell stay ``revelstoke_each``, so the chip instantiates it as
@@ -120,13 +124,16 @@ views.
    * - abstract
      - ``revelstoke_each_compact.lef``
    * - timing
-     - ``revelstoke_each_compact_<corner>.lib``
+     - ``revelstoke_each_compact_<corner>.lib``,
+       ``revelstoke_each_compact_test_<corner>.lib``
    * - netlist
      - ``revelstoke_each_compact.v``
    * - parasitics
      - ``revelstoke_each_compact_<corner>.spef``
    * - constraints
-     - ``func_<corner>.sdc``, ``shift_<corner>.sdc``
+     - ``func_<corner>.sdc``, ``test_<corner>.sdc``, ``shift_<corner>.sdc``
+   * - bounds
+     - ``bounds_<corner>.sdc``, ``check_bounds.tcl``
    * - clock insertion
      - ``clock_insertion.rst``
    * - pin order
@@ -305,8 +312,9 @@ power grid stay as they were.
 A card controller that drives the new decoder writes address 3 bit 8 to 1
 after every core reset, which returns it to 0. The scale shift r shares
 address 3, so every write of r carries the range bit as well.
-``runs/handoff_manifest.rst`` gives each view's checksum and its comparison
-with release 2.0, the GDS layer by layer.
+``runs/handoff_manifest_2.1.rst`` gives each view's checksum and its
+comparison with release 2.0, the GDS layer by layer, and
+``runs/handoff_manifest.rst`` the release 3.2 views against release 2.1's.
 
 Release 2.0
 -----------
@@ -346,8 +354,8 @@ pins changes:
        1,021 and 1,022
      - regenerate the test patterns
 
-``runs/handoff_manifest.rst`` gives each view's checksum and its comparison
-with release 1.2.
+``runs/handoff_manifest_2.0.rst`` gives each view's checksum and its
+comparison with release 1.2.
 
 Spare cells
 -----------

@@ -125,7 +125,7 @@ placed netlists were proved equal to the RTL, and the early check passed.
 Hand-off
 --------
 
-``runs/handoff_manifest.rst`` is written from this clone's hand-off views
+``runs/handoff_manifest_2.1.rst`` (then ``runs/handoff_manifest.rst``) is written from this clone's hand-off views
 (``make handoff-manifest`` with release 2.0's LEF). The LEF, pin order,
 supply pins, scan listing, ``func_fast.sdc``, ``shift_fast.sdc`` and
 ``shift_typ.sdc`` are identical to release 2.0's. The GDS differs from

@@ -80,7 +80,7 @@ variables whose defaults are release 2.1's. In the clean build of release
      - ``0f978f21aa19b46a6ea6c70a58bd41e51843034eb121d40a59b6e559ea0b0693``
      - identical to the recorded run's
 
-``scripts/handoff_manifest.py --compare runs/handoff_manifest.rst`` on this
+``scripts/handoff_manifest.py --compare runs/handoff_manifest_2.1.rst`` on this
 build's ``build/handoff`` found 18 of the 19 views identical by SHA-256 to
 release 2.1's manifest: the netlist, the three SPEF and Liberty views, the
 LEF, the nine constraint files, the pin order, supply pins, scan listing and
@@ -101,7 +101,7 @@ The derivative's synthesized netlist is release 2.1's, byte for byte (the
 same SHA-256 as above). Its ``final.def`` has SHA-256
 ``32eb7ad38d6ef2ab197e09a3afa674eb8768526f9734951674a6295131a720dc``, and
 its hand-off views equal those of the recorded layout, all but the GDS by
-SHA-256 (``runs/handoff_manifest_compact.rst`` is written from this build,
+SHA-256 (``runs/handoff_manifest_3.0.rst``, then ``runs/handoff_manifest_compact.rst``, is written from this build,
 and only the GDS line changed). The sign-off's figures of this build equal
 the recorded ones: setup +1.144 ns, hold +0.086 ns, 15.260 mW, 816,600 um2,
 69.2%, IR drop 0.058%. ``doc/spares_compact.rst``, regenerated from this

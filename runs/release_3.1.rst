@@ -88,7 +88,7 @@ In this build release 2.1's files came out as those of its recorded run:
      - ``0f978f21aa19b46a6ea6c70a58bd41e51843034eb121d40a59b6e559ea0b0693``
      - identical to the recorded run's
 
-``scripts/handoff_manifest.py --compare runs/handoff_manifest.rst`` on this
+``scripts/handoff_manifest.py --compare runs/handoff_manifest_2.1.rst`` on this
 build's ``build/handoff`` found 18 of the 19 views identical by SHA-256 to
 release 2.1's manifest, the nine constraint files among them. The GDS, whose
 bytes hold the dates of its library and cells, was compared layer by layer
@@ -116,7 +116,7 @@ listing, netlist, SPEF, clock insertion and the 117.96 MHz grade's
 constraints and timing models. The GDS differs in its dates only: against
 the GDS of release 3.0's clean build, 0 of 37 layers changed. The faster
 grade's nine files in ``x100/`` have the checksums of
-``runs/handoff_manifest_compact.rst``.
+``runs/handoff_manifest_3.1.rst``.
 
 The sign-off figures of this build equal the recorded ones:
 
