@@ -2,7 +2,7 @@ Hand-off manifest of revelstoke_each
 ====================================
 
 Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from
-``build/handoff`` of a checkout of ``2a00d9b`` with local changes,
+``build/handoff`` of a checkout of ``fccf504``,
 with the reasons of ``scripts/handoff_reasons.txt``.
 
 .. list-table::
@@ -50,7 +50,7 @@ with the reasons of ``scripts/handoff_reasons.txt``.
      - identical
    * - ``revelstoke_each.gds``
      - 56,433,572
-     - ``16f4497d37cd1f2540d4fa8f0db858cd8fa08bc1f45b5e6d86301f56affae925``
+     - ``453db581de23fd4640a8407dc563b3dcf1a49bc8d54db124183f9847a64076fb``
      - changed (4)
    * - ``revelstoke_each.lef``
      - 75,781

@@ -2,7 +2,7 @@ Hand-off manifest of revelstoke_each_compact
 ============================================
 
 Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest-compact``) from
-``build/compact/handoff`` of a checkout of ``2a00d9b`` with local changes,
+``build/compact/handoff`` of a checkout of ``fccf504`` with local changes,
 with the reasons of ``scripts/handoff_reasons.txt``.
 
 .. list-table::
@@ -50,12 +50,12 @@ with the reasons of ``scripts/handoff_reasons.txt``.
      - identical
    * - ``revelstoke_each_compact.gds``
      - 54,222,504
-     - ``e81150117a9614e16f8199a6732f5fd67d0f2e1e642757f0ab72cdcdbf90e93c``
-     - identical
+     - ``f598a5de5a1193668e10421d1d3c8427d53b21841fd6d15f6f66bb4952b7985b``
+     - changed (4)
    * - ``revelstoke_each_compact.lef``
      - 78,674
      - ``8ceb16b7a5258152bc74e7a69db5b1cf83414e12a1e19b8e21ccb58ef943a532``
-     - changed (4)
+     - changed (5)
    * - ``revelstoke_each_compact.v``
      - 5,488,889
      - ``444d98c28ac2daa8f6e72d04cf14f69a4baa13012207a606130feb87fbc80305``
@@ -63,7 +63,7 @@ with the reasons of ``scripts/handoff_reasons.txt``.
    * - ``revelstoke_each_compact_fast.lib``
      - 347,877
      - ``7332d8b330d554482b9e833a4d8e4ab097bb8aa1f214bcf5a8a3b8f96953db7a``
-     - changed (5)
+     - changed (6)
    * - ``revelstoke_each_compact_fast.spef``
      - 62,474,915
      - ``2f6beefb93bee9744aa880b67b98b6cd54aa01a44af79eca3399cfdf731fb70a``
@@ -75,7 +75,7 @@ with the reasons of ``scripts/handoff_reasons.txt``.
    * - ``revelstoke_each_compact_slow.lib``
      - 353,566
      - ``7dbc14ec6d62a703692841d37128a52cc7fecf558b0ec2f5033428a4d229296d``
-     - changed (5)
+     - changed (6)
    * - ``revelstoke_each_compact_slow.spef``
      - 62,474,915
      - ``eb6ba585a3690c5b84069a038f7bfcb12b14808d03e648286e48b27734556d71``
@@ -87,19 +87,19 @@ with the reasons of ``scripts/handoff_reasons.txt``.
    * - ``revelstoke_each_compact_test_fast.lib``
      - 366,739
      - ``767e32feeb5718d44a728f1c7bac5d2e2fd75202611d75aa811ab5eae9b483a2``
-     - new (6)
+     - new (7)
    * - ``revelstoke_each_compact_test_slow.lib``
      - 372,796
      - ``5b5c28e9d84271300ab4eaeb0bcdc1f6ae4f58dd957761af70a05dd1f901b0ae``
-     - new (6)
+     - new (7)
    * - ``revelstoke_each_compact_test_typ.lib``
      - 373,923
      - ``2532b9aaa77baa9bc12f278d15a4db5f8017b3f426c85fb76a814153af971d3e``
-     - new (6)
+     - new (7)
    * - ``revelstoke_each_compact_typ.lib``
      - 354,533
      - ``f5c12cbdc26d118227e7e232f9c34ae308d464a2bdb7f67b9e959e7052a157ea``
-     - changed (5)
+     - changed (6)
    * - ``revelstoke_each_compact_typ.spef``
      - 62,474,912
      - ``3a0d4d72786ebb18471ea3ff0528535b77b494d485d80f23e3b3652fcdf3e79f``
@@ -119,15 +119,15 @@ with the reasons of ``scripts/handoff_reasons.txt``.
    * - ``test_fast.sdc``
      - 2,644
      - ``883b466b8b6cedb73aa5680e84b220badf6daaf8043e5c1c053f3b5f26029b8a``
-     - new (7)
+     - new (8)
    * - ``test_slow.sdc``
      - 2,644
      - ``360c6f20145b6337e94f7bdbfdc4d1cfcf9a7bc46353f15d7742ca2a41624625``
-     - new (7)
+     - new (8)
    * - ``test_typ.sdc``
      - 2,643
      - ``983cce50a9aa1ce16b7f789838e9c97743d8c6d559f9642adbedd90d66caa715``
-     - new (7)
+     - new (8)
    * - ``x100/bounds_fast.sdc``
      - 1,790
      - ``4039732e86eaa3184f06163535abfafcfdc82caae9535a14bd1944dd6e694aad``
@@ -159,27 +159,27 @@ with the reasons of ``scripts/handoff_reasons.txt``.
    * - ``x100/revelstoke_each_compact_x100_fast.lib``
      - 347,882
      - ``db62d777d803cc409b2765ab836c9d01af7f6c9eef043409f210ea2f40ca9599``
-     - changed (5)
+     - changed (6)
    * - ``x100/revelstoke_each_compact_x100_slow.lib``
      - 353,571
      - ``ccd914e7172531c39b8892da8448884127b553439972b462e9b81bd1334d63f1``
-     - changed (5)
+     - changed (6)
    * - ``x100/revelstoke_each_compact_x100_test_fast.lib``
      - 366,744
      - ``4b3715b5daf73dfba7cd377a7207d7e1ed39e24b87da298559ffac3d1a9717df``
-     - new (6)
+     - new (7)
    * - ``x100/revelstoke_each_compact_x100_test_slow.lib``
      - 372,801
      - ``42e2ad6694ed5fc62056c733f2f79714838d4dab865b69f34af70321593876e6``
-     - new (6)
+     - new (7)
    * - ``x100/revelstoke_each_compact_x100_test_typ.lib``
      - 373,928
      - ``c9c1d52d47efdd80931fc50dc62198623ba6ced6b29c530d84642d870c23a558``
-     - new (6)
+     - new (7)
    * - ``x100/revelstoke_each_compact_x100_typ.lib``
      - 354,538
      - ``772c429ef50afcaefabca80cf2f8c9f9af2a3ae16c35797934facb31f58629d0``
-     - changed (5)
+     - changed (6)
    * - ``x100/shift_fast.sdc``
      - 2,636
      - ``560eb8b5d84f2867533de94a38462cee858ffe59a8a768396f2c6a3e60e829e4``
@@ -195,15 +195,15 @@ with the reasons of ``scripts/handoff_reasons.txt``.
    * - ``x100/test_fast.sdc``
      - 2,644
      - ``883b466b8b6cedb73aa5680e84b220badf6daaf8043e5c1c053f3b5f26029b8a``
-     - new (7)
+     - new (8)
    * - ``x100/test_slow.sdc``
      - 2,644
      - ``360c6f20145b6337e94f7bdbfdc4d1cfcf9a7bc46353f15d7742ca2a41624625``
-     - new (7)
+     - new (8)
    * - ``x100/test_typ.sdc``
      - 2,643
      - ``983cce50a9aa1ce16b7f789838e9c97743d8c6d559f9642adbedd90d66caa715``
-     - new (7)
+     - new (8)
 
 Reasons
 -------
@@ -215,15 +215,17 @@ Reasons
 3. The sign-off's copy of the cell library (revision 0.1.3) is read where the
    earlier views read the kit's (0.1.4), which moves the mean insertion delays
    that the budgets count from.
-4. The abstract leaves TopMetal2 open over each supply pin and over its strips
+4. The GDS holds the dates on which its library and cells were written. Its
+   layers are compared below.
+5. The abstract leaves TopMetal2 open over each supply pin and over its strips
    to the outline, grown by rule TM2.b (scripts/lef_supply_openings.py).
-5. The functional timing models are written on the sign-off's copy of the cell
+6. The functional timing models are written on the sign-off's copy of the cell
    library (revision 0.1.3), where the earlier views read the kit's (0.1.4),
    and a pin whose paths set_max_delay bounds gets no arc.
-6. Timing models of the test mode, new. It holds scan_mode and leaves scan_en
+7. Timing models of the test mode, new. It holds scan_mode and leaves scan_en
    free, so that shift, capture and the paths from scan_en are all timed at the
    tester rate.
-7. Hand-off constraints of the test mode at each corner, new with its timing
+8. Hand-off constraints of the test mode at each corner, new with its timing
    models.
 
 ``revelstoke_each_compact.gds`` against the GDS of release 3.1, layer by layer (shapes of the
