@@ -91,6 +91,99 @@ test mode). Model less netlist, in ps:
      - +7.2 / -75.1
      - +6.6 / -75.1
 
+By interface, over corners, checks and ends (model less netlist, worst
+optimism / worst pessimism; the rows that the netlist does not time or
+bounds are counted apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Release 2.1 (ps)
+     - Derivative, 117.96 MHz (ps)
+     - Derivative, 122.88 MHz (ps)
+   * - samples in
+     - functional
+     - +0.5 / +0.0
+     - +0.7 / -0.2
+     - +0.7 / -0.2
+   * - samples in
+     - test
+     - +0.5 / +0.0
+     - +0.7 / -0.2
+     - +0.7 / -0.2
+   * - soft symbols in
+     - functional
+     - +0.4 / -0.4
+     - +0.7 / -0.6
+     - +0.7 / -0.6
+   * - soft symbols in
+     - test
+     - +0.4 / -0.4
+     - +0.7 / -0.6
+     - +0.7 / -0.6
+   * - soft symbols out
+     - functional
+     - +0.0 / -0.6
+     - +0.1 / -1.4
+     - +0.1 / -1.4
+   * - soft symbols out
+     - test
+     - +0.0 / -0.5
+     - +0.1 / -1.4
+     - +0.1 / -1.4
+   * - command link in
+     - functional
+     - +1.9 / -0.1
+     - +3.2 / -0.1
+     - +3.2 / -0.1
+   * - command link in
+     - test
+     - +1.9 / -0.1
+     - +3.2 / -0.1
+     - +3.2 / -0.1
+   * - command link out
+     - functional
+     - +0.0 / -0.5
+     - +0.1 / -0.5
+     - +0.1 / -0.5
+   * - command link out
+     - test
+     - +0.1 / -0.6
+     - +0.1 / -0.5
+     - +0.1 / -0.5
+   * - scan ports in
+     - functional
+     - +0.4 / -0.4, 36 rows bounded or held
+     - +0.7 / -0.6, 36 rows bounded or held
+     - +0.7 / -0.6, 36 rows bounded or held
+   * - scan ports in
+     - test
+     - +7.3 / -75.1, 12 rows bounded or held
+     - +7.9 / -75.1, 12 rows bounded or held
+     - +7.9 / -75.1, 12 rows bounded or held
+   * - scan ports out
+     - functional
+     - +0.0 / -1.1
+     - +0.3 / -1.3
+     - +0.3 / -1.3
+   * - scan ports out
+     - test
+     - +0.0 / -1.1
+     - +0.3 / -1.3
+     - +0.3 / -1.3
+   * - resets in
+     - functional
+     - bounded, no arc
+     - bounded, no arc
+     - bounded, no arc
+   * - resets in
+     - test
+     - +0.8 / -0.4
+     - +0.6 / -0.5
+     - +0.6 / -0.5
+
 The worst optimism is on ``cmd_data`` setup at the high end in functional
 mode and on the bounded scan input's setup in test mode, where it is an
 ordinary tester-rate path. The worst pessimism is the margin on ``scan_en``
