@@ -7,6 +7,7 @@ module each_async_fifo #(
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_open,
+  input  logic             wr_stop_n,
   input  logic             wr_zero,
   input  logic             wr_valid,
   output logic             wr_ready,
@@ -27,41 +28,50 @@ module each_async_fifo #(
   // wr_rst_n and rd_rst_n are asserted only while both domains are in reset.
   // Otherwise a side zeroes its pointers synchronously, and only while the
   // other side is closed and holds its copy of them cleared.
+  //
+  // A transfer is recorded in one flop (wr_step, rd_step) and moves the
+  // pointers at the next edge, because wr_valid, wr_stop_n and rd_ready may
+  // fall at once with a domain reset. Every other flop of a side reads only
+  // flops of that side and its synchronizers, so a transfer that such a fall
+  // meets at an edge is either whole or absent.
   logic [ADDR:0] wr_bin;
   logic [ADDR:0] wr_gray;
-  logic [ADDR:0] wr_bin_next;
-  logic [ADDR:0] wr_gray_next;
+  logic          wr_step;
+  logic [ADDR:0] wr_at;
+  logic [ADDR:0] wr_at_gray;
   logic [ADDR:0] rd_gray_at_wr;
   logic          wr_full;
   logic          wr_take;
 
   logic [ADDR:0] rd_bin;
   logic [ADDR:0] rd_gray;
-  logic [ADDR:0] rd_bin_next;
-  logic [ADDR:0] rd_gray_next;
+  logic          rd_step;
+  logic [ADDR:0] rd_at;
+  logic [ADDR:0] rd_at_gray;
   logic [ADDR:0] wr_gray_at_rd;
   logic          rd_empty;
   logic          rd_take;
 
-  // write side
-  assign wr_ready = wr_open & ~wr_full;
+  // write side, where wr_at is the free slot
+  assign wr_at = wr_bin + (ADDR + 1)'(wr_step);
+  assign wr_at_gray = wr_at ^ (wr_at >> 1);
+  assign wr_full = wr_at_gray == {~rd_gray_at_wr[ADDR:ADDR-1], rd_gray_at_wr[ADDR-2:0]};
+  assign wr_ready = wr_open & ~wr_full & wr_stop_n;
   assign wr_take = wr_valid & wr_ready;
-  assign wr_bin_next = wr_bin + (ADDR + 1)'(wr_take);
-  assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin <= '0;
       wr_gray <= '0;
-      wr_full <= 1'b0;
+      wr_step <= 1'b0;
     end else if (wr_zero) begin
       wr_bin <= '0;
       wr_gray <= '0;
-      wr_full <= 1'b0;
+      wr_step <= 1'b0;
     end else begin
-      wr_bin <= wr_bin_next;
-      wr_gray <= wr_gray_next;
-      wr_full <= wr_gray_next == {~rd_gray_at_wr[ADDR:ADDR-1], rd_gray_at_wr[ADDR-2:0]};
+      wr_bin <= wr_at;
+      wr_gray <= wr_at_gray;
+      wr_step <= wr_take;
     end
   end
 
@@ -76,6 +86,8 @@ module each_async_fifo #(
   );
 
   // storage, one clock gate a word
+  // The free slot takes wr_data at every edge with room, whether or not the
+  // word is taken, so that its write enable never depends on a transfer.
   logic [DEPTH-1:0][WIDTH-1:0] words;
 
   for (genvar i = 0; i < DEPTH; i++) begin : u_word
@@ -83,7 +95,7 @@ module each_async_fifo #(
 
     each_clock_gate u_gate (
       .clk         (wr_clk),
-      .enable      (wr_take && wr_bin[ADDR-1:0] == ADDR'(i)),
+      .enable      (wr_open && !wr_full && wr_at[ADDR-1:0] == ADDR'(i)),
       .test_enable (test_mode),
       .gclk        (word_clk)
     );
@@ -97,29 +109,30 @@ module each_async_fifo #(
     end
   end
 
-  // read side
+  // read side, where rd_at is the oldest word
+  assign rd_at = rd_bin + (ADDR + 1)'(rd_step);
+  assign rd_at_gray = rd_at ^ (rd_at >> 1);
+  assign rd_empty = rd_at_gray == wr_gray_at_rd;
   assign rd_valid = rd_open & ~rd_empty;
   assign rd_take = rd_ready & rd_valid;
-  assign rd_bin_next = rd_bin + (ADDR + 1)'(rd_take);
-  assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin <= '0;
       rd_gray <= '0;
-      rd_empty <= 1'b1;
+      rd_step <= 1'b0;
     end else if (rd_zero) begin
       rd_bin <= '0;
       rd_gray <= '0;
-      rd_empty <= 1'b1;
+      rd_step <= 1'b0;
     end else begin
-      rd_bin <= rd_bin_next;
-      rd_gray <= rd_gray_next;
-      rd_empty <= rd_gray_next == wr_gray_at_rd;
+      rd_bin <= rd_at;
+      rd_gray <= rd_at_gray;
+      rd_step <= rd_take;
     end
   end
 
-  assign rd_data = words[rd_bin[ADDR-1:0]];
+  assign rd_data = words[rd_at[ADDR-1:0]];
 
   each_sync_clear #(
     .WIDTH (ADDR + 1)

@@ -30,11 +30,18 @@ module each_codegen #(
   logic [41:0] lc_next;
   logic [14:0] si_next;
   logic [14:0] sq_next;
+  logic        si_inserted;
+  logic        sq_inserted;
 
   // one chip step
   assign lc_next = {lc[40:0], 1'b0} ^ (lc[41] ? LC_TAPS : '0);
-  assign si_next = {si[13:0], 1'b0} ^ (si[14] ? SI_TAPS : '0);
-  assign sq_next = {sq[13:0], 1'b0} ^ (sq[14] ? SQ_TAPS : '0);
+  assign si_next = {si[13:0], 1'b0} ^ (si[14] ? SI_TAPS : '0) ^ {si_inserted, 14'd0};
+  assign sq_next = {sq[13:0], 1'b0} ^ (sq[14] ? SQ_TAPS : '0) ^ {sq_inserted, 14'd0};
+
+  // the zero state is the chip inserted after the run of 14 zeros, so bit 14
+  // of the step flips at 15'h2000 (to zero) and at zero (to 15'h4000)
+  assign si_inserted = {si[14], si[12:0]} == 14'd0;
+  assign sq_inserted = {sq[14], sq[12:0]} == 14'd0;
 
   logic state_clk;
   logic saved_clk;

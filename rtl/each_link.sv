@@ -68,6 +68,22 @@ module each_link (
     .core_flush      (core_flush)
   );
 
+  // The fabric reset closes cmd_ready and rpt_valid at once, and reaches the
+  // link only through them and the request flop. The stop stays on until its
+  // synchronized copy has risen, which covers the request synchronizer, so
+  // that the side never opens between the reset and its flush.
+  logic fab_run;
+  logic fab_stop_n;
+
+  each_sync u_fab_run_sync (
+    .clk   (clk_fab),
+    .rst_n (fab_link_rst_n),
+    .d     (fab_rst_n),
+    .q     (fab_run)
+  );
+
+  assign fab_stop_n = test_mode ? 1'b1 : fab_rst_n & fab_run;
+
   // command words, fabric to core
   each_async_fifo #(
     .DEPTH (8),
@@ -77,6 +93,7 @@ module each_link (
     .wr_clk    (clk_fab),
     .wr_rst_n  (fab_link_rst_n),
     .wr_open   (fab_open),
+    .wr_stop_n (fab_stop_n),
     .wr_zero   (fab_zero),
     .wr_valid  (cmd_valid),
     .wr_ready  (cmd_ready),
@@ -103,6 +120,7 @@ module each_link (
     .wr_clk    (clk_core),
     .wr_rst_n  (core_link_rst_n),
     .wr_open   (core_open),
+    .wr_stop_n (1'b1),
     .wr_zero   (core_flush),
     .wr_valid  (rpt_word_valid),
     .wr_ready  (rpt_word_ready),
@@ -117,17 +135,20 @@ module each_link (
   );
 
   // report output register
-  // rpt_valid drops with fab_open at a clk_fab edge, or at once with the fabric reset
+  // A word that the stop hides at an edge where rpt_ready is 1 is dropped, as
+  // the flush that follows drops the rest of its report.
   logic rpt_held;
+  logic rpt_shown;
   logic rpt_load;
   logic rpt_clk;
 
-  assign rpt_valid = rpt_held & fab_open;
-  assign rpt_word_out_ready = ~rpt_valid | rpt_ready;
+  assign rpt_shown = rpt_held & fab_open;
+  assign rpt_valid = rpt_shown & fab_stop_n;
+  assign rpt_word_out_ready = ~rpt_shown | rpt_ready;
   assign rpt_load = rpt_word_out_valid & rpt_word_out_ready;
 
-  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  always_ff @(posedge clk_fab or negedge fab_link_rst_n) begin
+    if (!fab_link_rst_n) begin
       rpt_held <= 1'b0;
     end else if (!fab_open) begin
       rpt_held <= 1'b0;
@@ -143,8 +164,8 @@ module each_link (
     .gclk        (rpt_clk)
   );
 
-  always_ff @(posedge rpt_clk or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  always_ff @(posedge rpt_clk or negedge fab_link_rst_n) begin
+    if (!fab_link_rst_n) begin
       rpt_data <= '0;
     end else begin
       rpt_data <= rpt_word_out;

@@ -50,14 +50,17 @@ module each_link_flush (
   );
 
   // fabric side, master of a four-phase handshake
+  // The fabric reset reaches this side only through the request flop, so the
+  // side closes at a clk_fab edge and its FIFO pointers never see an
+  // asynchronous change.
   logic fab_pending;
   logic flush_request;
   logic releasing;
   logic acknowledge_seen;
   logic fab_start;
 
-  assign fab_start = !flush_request && !releasing && (request_seen || fab_pending);
-  assign fab_zero = flush_request && acknowledge_seen && fab_rst_n && !request_seen;
+  assign fab_start = !flush_request && !releasing && request_seen;
+  assign fab_zero = flush_request && acknowledge_seen && !request_seen;
   assign request_clear = flush_request && !fab_zero;
 
   always_ff @(posedge clk_fab or negedge fab_link_rst_n) begin
@@ -74,9 +77,9 @@ module each_link_flush (
     end
   end
 
-  // a fabric reset keeps the side closed until a flush has ended after it
-  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  // the side stays closed after the link reset until the first flush
+  always_ff @(posedge clk_fab or negedge fab_link_rst_n) begin
+    if (!fab_link_rst_n) begin
       fab_pending <= 1'b1;
     end else if (fab_zero) begin
       fab_pending <= 1'b0;
@@ -91,11 +94,17 @@ module each_link_flush (
   );
 
   // scan mode opens the link with the reset pins
-  assign fab_open = test_mode ? fab_rst_n : fab_rst_n && !fab_pending && !request_seen && !flush_request;
+  assign fab_open = test_mode ? fab_rst_n : !fab_pending && !request_seen && !flush_request;
 
   // core side, which flushes while the request is raised and acknowledges
+  // The core reset is taken through a synchronizer, so that the handshake
+  // flops and core_open change only at clk_core edges.
   logic flush_request_seen;
+  logic core_run;
+  logic core_run_last;
   logic core_pending;
+  logic core_armed;
+  logic core_start;
   logic core_leave;
 
   each_sync u_flush_request_sync (
@@ -105,27 +114,55 @@ module each_link_flush (
     .q     (flush_request_seen)
   );
 
-  assign core_leave = core_flush && !flush_request_seen && core_rst_n;
+  each_sync u_core_run_sync (
+    .clk   (clk_core),
+    .rst_n (core_link_rst_n),
+    .d     (core_rst_n),
+    .q     (core_run)
+  );
+
+  assign core_start = !core_flush && flush_request_seen;
+  assign core_leave = core_flush && !flush_request_seen && core_run;
 
   always_ff @(posedge clk_core or negedge core_link_rst_n) begin
     if (!core_link_rst_n) begin
       core_flush <= 1'b0;
-    end else if (!core_flush && flush_request_seen) begin
+    end else if (core_start) begin
       core_flush <= 1'b1;
     end else if (core_leave) begin
       core_flush <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // A core reset keeps the side closed until a flush whose request is seen
+  // after it has ended. The request may already be in flight or falling when
+  // the reset arrives, so only a request seen one edge after the reset was
+  // seen arms the release.
+  always_ff @(posedge clk_core or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      core_run_last <= 1'b0;
       core_pending <= 1'b1;
-    end else if (core_leave) begin
-      core_pending <= 1'b0;
+      core_armed <= 1'b0;
+    end else begin
+      core_run_last <= core_run;
+
+      if (!core_run) begin
+        core_pending <= 1'b1;
+      end else if (core_leave && core_armed) begin
+        core_pending <= 1'b0;
+      end
+
+      if (core_run_last && !core_run) begin
+        core_armed <= 1'b0;
+      end else if (core_leave) begin
+        core_armed <= 1'b0;
+      end else if (core_pending && flush_request_seen) begin
+        core_armed <= 1'b1;
+      end
     end
   end
 
-  assign core_open = test_mode ? core_rst_n : core_rst_n && !core_pending && !core_flush;
+  assign core_open = test_mode ? core_rst_n : core_run && !core_pending && !core_flush;
 
   // handshake order
   assert property (@(posedge clk_fab) disable iff (!fab_link_rst_n || test_mode)
