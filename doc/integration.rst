@@ -666,6 +666,9 @@ same card reference as the downconverter's sample clock. ``clk_fab``
 (100 MHz) enters on the west edge with the command link and is asynchronous
 to ``clk_core``. Both resets are asynchronous, active low, and may be
 asserted or released in any order. Each is synchronized inside the block.
+The soft-symbol outputs change at once when ``rst_core_n`` falls, so the
+channel decoder must be reset with ``rst_core_n``, as the card controller
+shares ``rst_fab_n``.
 Both must be low together at power-up, and both clocks must run while
 either reset is low and until the command link has reopened, because the
 link's flush runs on both clocks (the specification gives the bounds).
@@ -870,9 +873,11 @@ mode both clock ports carry the tester clock, and ``scan_mode`` routes both
 reset pins straight to the registers. The SRAMs' BIST ports are tied
 inactive inside the block.
 
-``scan_en`` reaches about 8,200 scan enables and the test enables of the
-clock gates through its own buffer tree, and its pin carries 0.21 pF (0.29 pF
-in the derivative). The
+``scan_en`` reaches the scan enables of about 8,200 scan flops, and nothing
+else, through its own buffer tree. Its pin carries 0.21 pF (0.29 pF in the
+derivative). The test enable of every clock gate is on ``scan_mode``, so every
+gate is held open for the whole of test mode, in capture as in shift, and a
+capture procedure or ATPG setup needs no gate enable from ``scan_en``. The
 block's sign-off holds it constant in both of its modes, so only the test
 mode of the hand-off times it (``test_<corner>.sdc`` and the test-mode
 models). Its worst slacks on the hand-off netlist at the tester rate, with

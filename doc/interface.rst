@@ -159,8 +159,10 @@ every edge where it is 1 and the core is out of reset.
 ``clk_fab`` while ``rst_fab_n`` is high, and ``sym_valid``, ``sym_data``,
 ``sym_first``, ``sym_header`` and ``sym_last`` only at a rising edge of
 ``clk_core`` while ``rst_core_n`` is high. ``cmd_ready`` and ``rpt_valid`` fall
-at once with ``rst_fab_n``, which the card controller shares. After
-``rst_core_n`` falls they fall at one of the next three rising edges of
+at once with ``rst_fab_n``, which the card controller shares, and the
+soft-symbol outputs change at once when ``rst_core_n`` falls, so the channel
+decoder must be reset with ``rst_core_n``. After ``rst_core_n`` falls
+``cmd_ready`` and ``rpt_valid`` fall at one of the next three rising edges of
 ``clk_fab``. A command word taken at those edges is discarded with the rest of
 its packet, and a report word handed out there belongs to a report whose
 remaining words are lost.
@@ -399,7 +401,7 @@ Where requests meet
      - each symbol counts by the range in force when it entered the queue. A
        symbol of -128 that entered before a write of 1 is not in the count,
        and one that entered after it is.
-   * - time load against any attempt in the block
+   * - an even time load against any attempt in the block
      - refused with error code 4; nothing changes
    * - accepted time load against a partly assembled word
      - the load waits for the word's remaining samples and takes effect after

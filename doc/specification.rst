@@ -430,6 +430,8 @@ part has its own Walsh index w (8 bits), spreading factor SF = 2^e (e from 2
 to 8) and symbol count, latched with the attempt. Header symbol j covers
 frame chips j SFh to j SFh + SFh - 1, and data symbol j covers frame chips
 nh SFh + j SFd to nh SFh + j SFd + SFd - 1, where nh is the header count.
+A count may be 0. A frame with no symbols sends nothing, is tested at the take
+as any frame (Busy and overrun), and sets D to C at the take when it passes.
 
 For frame chip c, the finger of path offset t on antenna a despreads sample
 h = 2(W + H0 + c) + t of antenna a with PN chip W + H0 + c from the finger code
@@ -501,10 +503,11 @@ Timing of the engine
 ~~~~~~~~~~~~~~~~~~~~
 
 The engine takes attempts in the order of their detection reports. It starts
-an attempt once the attempt's detection report is formed and the previous
-attempt has left the engine. It processes frame chip c only when
-C > W + H0 + c + 256, so every sample that the chip needs is stored. Eight
-fingers need about 8 cycles a chip against 96. Detection of the last segment
+an attempt once the attempt's detection report is formed, whether or not it
+has entered the report FIFO, and the previous attempt has left the engine.
+It processes frame chip c only when C > W + H0 + c + 256, so every sample
+that the chip needs is stored. Eight fingers need about 8 cycles a chip
+against 96. Detection of the last segment
 completes about 420 chips after chip W + 256 S (span 256 chips, search 156
 at 18 lanes, peak search and report about 6), so the engine starts from the
 ring and catches up with the write pointer.
@@ -531,13 +534,13 @@ from the engine back:
      - Detection report
    * - finger engine
      - the attempt being demodulated
-     - sent
+     - formed
    * - hold register
      - the next attempt with paths
-     - sent
+     - formed
    * - peak unit
      - the attempt after that, with its paths
-     - sent
+     - formed
    * - hand-off slot
      - a searched attempt and its grid
      - not yet formed
@@ -561,7 +564,8 @@ Busy and overrun
 ~~~~~~~~~~~~~~~~
 
 Let D be the value of C when the engine last finished or abandoned an
-attempt (0 after reset, T after a time load). D is aged once C - D has
+attempt (0 after reset, T after a time load). A busy or overrun report at
+the take leaves D as it was. D is aged once C - D has
 exceeded 960, and stays aged until D next changes. When the engine takes an
 attempt with P above 0, however long it has waited:
 
@@ -594,17 +598,18 @@ is the exception (see Soft-symbol range). On acceptance an attempt is checked
 in this order:
 
 #. S of 0, or H0 below 256 S: error report, code 3;
-#. (W + H0) - C above 2^20 (the span from W to the header start ends more
-   than 2^20 chips ahead): range report;
+#. (W + H0) - C, as a signed 32-bit number, above 2^20 (the span from W to
+   the header start ends more than 2^20 chips ahead): range report;
 #. otherwise the attempt joins the queue.
 
 Up to two attempts wait behind the one in the searcher. While the queue is
 full the parser holds the next attempt packet, the command FIFO fills and
 ``cmd_ready`` falls.
 
-A time load is refused with error code 5 if the value is odd, and with
-error code 4 unless the block is idle: no attempt queued, searching, in the
-peak unit or in the finger engine.
+A time load is refused with error code 5 if the value is odd, whether or not
+the block is idle, and with error code 4 if the value is even and the block
+is not idle: an attempt is queued, searching, in the peak unit or in the
+finger engine.
 
 An accepted time load takes effect at the next word boundary. That is at once
 if no word is partly assembled, and otherwise after the word in assembly has
@@ -1654,10 +1659,10 @@ therefore signed off at two grades on one layout: ``revelstoke_each_compact``
 at 117.96 MHz (8.477 ns, 96 core cycles a chip) and
 ``revelstoke_each_compact_x100`` at 122.88 MHz (8.138 ns, 100 core cycles a
 chip). The function is the same at both, because the block counts chips by
-its sample instants, two a chip, and not by core cycles. A segment search
-takes 14,924 cycles at both grades, which is 155.5 chips at 96 cycles a chip
-and 149.2 at 100, within the 256 chips of air time (24,576 and 25,600
-cycles).
+its sample instants, two a chip, and not by core cycles. The workload's
+slowest segment takes 14,924 cycles at both grades, the 14,896 of a segment
+without stalls and its stalls. That is 155.5 chips at 96 cycles a chip and
+149.2 at 100, within the 256 chips of air time (24,576 and 25,600 cycles).
 
 The core period is set in one file for each grade,
 ``constraints/period.sdc`` (8.477 ns) and ``constraints/period_x100.sdc``
