@@ -73,7 +73,8 @@
       "+test=overrun",
       "+test=config",
       "+test=clipping",
-      "+test=symmetric"
+      "+test=symmetric",
+      "+test=inserted_chip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -230,7 +230,9 @@ Commands
      - w0 [23:0] = W[23:0]; w1 [7:0] = W[31:24]; w2 [27:20] = S,
        [19:0] = H0; w3 [20:0] = mask[20:0]; w4 [20:0] = mask[41:21];
        w5 [20:0] = long-code state[20:0]; w6 [20:0] = state[41:21];
-       w7 [14:0] = short I state, [29:15] = short Q state
+       w7 [14:0] = short I state, [29:15] = short Q state, each any of
+       the 32,768 states of its sequence (0 is the zero inserted after the
+       run of 14 zeros)
    * - 4
      - status
      - 0

@@ -194,6 +194,18 @@ x^n, with bit 0 for the constant term), one chip step is::
      - x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1
      - sq[14]
 
+The short registers give the I and Q pilot PN sequences of cdma2000 (3GPP2
+C.S0002, quadrature spreading), whose period is 2^15 = 32,768 chips. Each is
+the maximal-length sequence of its polynomial with one 0 inserted after its
+run of 14 zeros, so a period holds one run of 15 zeros. The run of 14 zeros is
+held in the 14 states with a single bit below bit 14 (0x0001 to 0x2000), and
+the zero state, which the Galois step never reaches, is the inserted chip. A
+short register therefore steps from 0x2000 to 0 and from 0 to 0x4000, and
+from every other state as above. State 0x4000 gives the 1 that follows the run
+of 15 zeros. Kim et al., "A Development of DS/CDMA MODEM Architecture and Its
+Implementation", section II (Table 1), gives its I and Q codes the same period
+of 32,768.
+
 An attempt command gives the 42-bit mask and the three register states at its
 window base, chip W. The state at chip c is the state at W stepped c - W times.
 The PN bits of chip c are pi = long bit xor si[14] and pq = long bit xor

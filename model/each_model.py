@@ -20,6 +20,7 @@ SAMPLED_RESET = 1 << 31
 LC_TAPS = sum(1 << bit for bit in (35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17, 16, 10, 7, 6, 5, 3, 2, 1, 0))
 SI_TAPS = sum(1 << bit for bit in (13, 9, 8, 7, 5, 0))
 SQ_TAPS = sum(1 << bit for bit in (12, 11, 10, 6, 5, 4, 3, 0))
+SHORT_PERIOD = 1 << 15
 
 RPT_DETECT = 1
 RPT_ERROR = 2
@@ -67,6 +68,16 @@ def galois_step(state, bits, taps):
     return state
 
 
+# the zero state is the chip inserted after the run of 14 zeros, which the
+# register holds as states 1 << 0 to 1 << 13
+def short_step(state, taps):
+    if state == 1 << 13:
+        return 0
+    if state == 0:
+        return 1 << 14
+    return galois_step(state, 15, taps)
+
+
 def pn_bits(lc, si, sq, mask):
     long_bit = (lc & mask).bit_count() & 1
     return long_bit ^ ((si >> 14) & 1), long_bit ^ ((sq >> 14) & 1)
@@ -75,8 +86,8 @@ def pn_bits(lc, si, sq, mask):
 def pn_chips(lc, si, sq, mask, count, skip=0):
     for _ in range(skip):
         lc = galois_step(lc, 42, LC_TAPS)
-        si = galois_step(si, 15, SI_TAPS)
-        sq = galois_step(sq, 15, SQ_TAPS)
+        si = short_step(si, SI_TAPS)
+        sq = short_step(sq, SQ_TAPS)
     ci = np.empty(count, np.int64)
     cq = np.empty(count, np.int64)
     for n in range(count):
@@ -84,8 +95,8 @@ def pn_chips(lc, si, sq, mask, count, skip=0):
         ci[n] = 1 - 2 * pi
         cq[n] = 1 - 2 * pq
         lc = galois_step(lc, 42, LC_TAPS)
-        si = galois_step(si, 15, SI_TAPS)
-        sq = galois_step(sq, 15, SQ_TAPS)
+        si = short_step(si, SI_TAPS)
+        sq = short_step(sq, SQ_TAPS)
     return ci, cq
 
 

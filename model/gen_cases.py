@@ -22,12 +22,16 @@ from each_model import (  # noqa: E402
     FAB_PERIOD,
     GUARD,
     NOMINAL,
+    RPT_BUSY,
     RPT_DETECT,
     RPT_ERROR,
     RPT_EXPIRED,
     RPT_STATUS,
     RPT_TIME,
     SAMPLED_RESET,
+    SHORT_PERIOD,
+    SI_TAPS,
+    SQ_TAPS,
     WORD,
     Attempt,
     Block,
@@ -43,6 +47,7 @@ from each_model import (  # noqa: E402
     header_word,
     peak_search,
     pn_chips,
+    short_step,
     timing_variants,
     walsh,
 )
@@ -86,6 +91,15 @@ def scale_value(scale, symmetric=False):
 
 def random_state(rng, bits):
     return int(rng.integers(1, 1 << bits))
+
+
+# short-code state at the window base whose zero state, the inserted chip,
+# falls the given number of chips later
+def inserted_at(taps, chip):
+    state = 0
+    for _ in range(-chip % SHORT_PERIOD):
+        state = short_step(state, taps)
+    return state
 
 
 def polar(amplitude, rng):
@@ -1137,6 +1151,56 @@ def symmetric(run):
     return block
 
 
+def inserted_chip(run):
+    # Each code's inserted chip, its zero state, falls in a searched segment,
+    # in a header and in the data of a demodulated frame. The frames of 0xB1
+    # and 0xB3 hold one chip of each code, in the header of one and the data
+    # of the other, and the second frame starts GUARD chips or more after the
+    # engine has finished the first. 0xB2 loads the zero state of I at its
+    # window base, so the searcher saves and restores it for every pass, and
+    # its Q chip lies inside the segment. Its frame starts before the first
+    # one ends, so it is reported busy and takes none of the engine's time.
+    case = Scenario(run, "inserted_chip", seed=1201, jitter=1)
+    case.frame_config(2, 0xB0, header=(1, 3, 4), data=(2, 2, 8), scale=12)
+    length = frame_layout(case.config)[1]
+    spacing = max(run.search + 3, 174)
+    first = run.detect + 60
+    frames = [first, spacing + 256, first + length + 256 + 2 * GUARD]
+
+    # chips of I and Q: the header has four symbols of 8 chips, the data
+    # eight of 4 from chip 32
+    places = [(first + 13, first + 41), (spacing, spacing + 130), (frames[2] + 54, frames[2] + 23)]
+    amplitudes = [15.0, 12.0, 10.0, 8.0]
+    strongest = {}
+    for k, (frame, (chip_i, chip_q)) in enumerate(zip(frames, places)):
+        window = spacing * k
+        tag = 0xB1 + k
+        mask = random_state(case.rng, 42)
+        lc = random_state(case.rng, 42)
+        si = inserted_at(SI_TAPS, chip_i - window)
+        sq = inserted_at(SQ_TAPS, chip_q - window)
+        instant = 4 if k == 0 else 2 * (window + 200)
+        case.command(instant, attempt_words(tag, window, 1, frame - window, mask, lc, si, sq))
+        offsets = spread_offsets(case.rng, 4)
+        levels = case.rng.permutation(amplitudes)
+        case.transmit(window, frame - window, mask, lc, si, sq, case.paths(offsets, levels), 1.0, 0.6, case.config)
+        strongest[tag] = {offset + step for offset, level in zip(offsets, levels) if level > 11 for step in (0, 1)}
+    block = case.finish()
+
+    # each attempt reported on its two strongest paths, each at t and t + 1,
+    # and the two frames whole
+    reported = {}
+    for line in block.report_lines():
+        words = [int(word, 16) if word != "xxxxxxxx" else 0 for word in line.split()]
+        if words[0] >> 27 & 0xF == RPT_DETECT:
+            reported[words[0] >> 8 & 0xFF] = {words[7 + 3 * p] for p in range(words[1] & 7)}
+    assert reported == strongest, f"inserted_chip: offsets {reported} against {strongest}"
+    busy = [words[0] >> 8 & 0xFF for tau, words in block.reports if words[0] >> 27 & 0xF == RPT_BUSY]
+    assert busy == [0xB2], f"inserted_chip: busy reports of {busy}"
+    assert block.frame_count == 2 and not any(line.startswith("cut") for line in block.symbols), block.symbols
+    return block
+
+
 def noise_chain(samples, chain, segment_counts):
     noise = None
     counts = []
@@ -1159,6 +1223,7 @@ CASE_LIST = {
     "config": config,
     "clipping": clipping,
     "symmetric": symmetric,
+    "inserted_chip": inserted_chip,
     "workload_x100": workload_x100,
 }
 

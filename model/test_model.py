@@ -1,3 +1,4 @@
+import functools
 import sys
 import tempfile
 from dataclasses import replace
@@ -34,21 +35,72 @@ class Register:
         return sum(bit << k for k, bit in enumerate(self.bits))
 
 
+# the I and Q pilot recursions of IS-95, each chip from the 15 before it
+PILOT_I = [15, 10, 8, 7, 6, 2]
+PILOT_Q = [15, 12, 11, 10, 9, 5, 4, 3]
+
+
+def pilot_sequence(delays):
+    # one period from the 1 that follows the run of 15 zeros, with the zero
+    # inserted after the 14 zeros of the maximal-length sequence
+    chips = [0] * 14 + [1]
+    while len(chips) < 14 + 32767:
+        chips.append(sum(chips[-delay] for delay in delays) & 1)
+    return chips[14:] + [0]
+
+
+@functools.cache
+def pilot(code):
+    # The plain register walks the 32,767 nonzero states from 1 << 14, which
+    # outputs the 1 after the run of zeros, and the zero state names the
+    # inserted chip.
+    exponents, delays = {"i": (SHORT_I, PILOT_I), "q": (SHORT_Q, PILOT_Q)}[code]
+    register = Register(exponents, 1 << 14)
+    phases = {0: 32767}
+    for phase in range(32767):
+        phases[register.value()] = phase
+        register.step()
+    return pilot_sequence(delays), phases
+
+
+def pilot_bits(code, state, count):
+    sequence, phases = pilot(code)
+    return [sequence[(phases[state] + n) % 32768] for n in range(count)]
+
+
 def reference_chips(lc, si, sq, mask, count):
     long_code = Register(LONG_CODE, lc)
-    short_i = Register(SHORT_I, si)
-    short_q = Register(SHORT_Q, sq)
+    short_i = pilot_bits("i", si, count)
+    short_q = pilot_bits("q", sq, count)
     mask_bits = [(mask >> k) & 1 for k in range(42)]
     chips = []
-    for _ in range(count):
+    for n in range(count):
         long_bit = 0
         for bit, selected in zip(long_code.bits, mask_bits):
             long_bit ^= bit & selected
-        chips.append((1 - 2 * (long_bit ^ short_i.bits[14]), 1 - 2 * (long_bit ^ short_q.bits[14])))
+        chips.append((1 - 2 * (long_bit ^ short_i[n]), 1 - 2 * (long_bit ^ short_q[n])))
         long_code.step()
-        short_i.step()
-        short_q.step()
     return chips
+
+
+def short_bits(si, sq, count, skip=0):
+    ci, cq = model.pn_chips(0, si, sq, 0, count, skip)
+    return ((1 - ci) // 2).tolist(), ((1 - cq) // 2).tolist()
+
+
+def zero_runs(bits):
+    # lengths of the runs of zeros in one period, taken as a cycle
+    start = bits.index(1)
+    runs = []
+    length = 0
+    for bit in bits[start:] + bits[:start + 1]:
+        if bit:
+            if length:
+                runs.append(length)
+            length = 0
+        else:
+            length += 1
+    return runs
 
 
 def test_taps():
@@ -62,23 +114,87 @@ def test_taps():
 def test_short_code_period():
     for taps in (model.SI_TAPS, model.SQ_TAPS):
         state = 1
-        for step in range(1, 32768):
-            state = model.galois_step(state, 15, taps)
+        seen = set()
+        for step in range(1, 32770):
+            seen.add(state)
+            state = model.short_step(state, taps)
             if state == 1:
                 break
-        assert step == 32767
+        assert step == 32768 and len(seen) == 32768, (step, len(seen))
+
+
+def test_short_codes_are_pilot_sequences():
+    # The reference is a maximal-length sequence, each nonzero 15-chip window
+    # once, with one zero inserted into its run of 14 zeros. The model gives
+    # it for a whole period and more from 1 << 14, with one run of 15 zeros
+    # and no longer run.
+    bits_i, bits_q = short_bits(1 << 14, 1 << 14, 32768 + 40)
+    for code, bits in (("i", bits_i), ("q", bits_q)):
+        sequence, phases = pilot(code)
+        plain = sequence[:32767] + sequence[:14]
+        windows = {tuple(plain[n:n + 15]) for n in range(32767)}
+        assert len(windows) == 32767 and (0,) * 15 not in windows
+        assert sorted(zero_runs(sequence))[-2:] == [13, 15] and len(set(phases.values())) == 32768
+        assert bits == sequence + sequence[:40], code
+        runs = zero_runs(bits[:32768])
+        assert max(runs) == 15 and runs.count(15) == 1 and runs.count(14) == 0, (code, sorted(runs)[-3:])
+
+
+def test_short_codes_at_every_phase():
+    # the chips from each of the 32,768 states against the pilot sequence at
+    # that state's phase
+    for state in range(32768):
+        bits_i, bits_q = short_bits(state, state, 16)
+        assert bits_i == pilot_bits("i", state, 16), hex(state)
+        assert bits_q == pilot_bits("q", state, 16), hex(state)
+
+
+def test_inserted_chip():
+    # 1 << 13 ends the 14 zeros of the register, the zero state is the
+    # inserted zero, and 1 << 14 the 1 after it
+    assert short_bits(1 << 13, 1 << 13, 3) == ([0, 0, 1], [0, 0, 1])
+    assert short_bits(0, 0, 2) == ([0, 1], [0, 1])
+    assert short_bits(1, 1, 16) == ([0] * 15 + [1], [0] * 15 + [1])
+    for code in "iq":
+        assert pilot(code)[1][0] == 32767 and pilot(code)[1][1 << 13] == 32766
+
+    # every other state steps as the plain register
+    for taps in (model.SI_TAPS, model.SQ_TAPS):
+        assert model.short_step(1 << 13, taps) == 0 and model.short_step(0, taps) == 1 << 14
+        plain = [state for state in range(32768)
+                 if model.short_step(state, taps) != model.galois_step(state, 15, taps)]
+        assert plain == [0, 1 << 13], plain
+
+
+def test_skip_across_inserted_chip():
+    # the chips after a skip over the inserted chip, and the states that
+    # place the inserted chip for the cases
+    lc, mask = 0x2A5A5A5A5A5, 0x155555AAAAA
+    for si, sq in [(0x0040, 0x2000), (0, 1), (0x51D0, 0x4000)]:
+        full = model.pn_chips(lc, si, sq, mask, 300)
+        assert list(zip(*[chips.tolist() for chips in full])) == reference_chips(lc, si, sq, mask, 300)
+        for skip in (1, 6, 7, 8, 14, 15, 16, 17, 200):
+            ci, cq = model.pn_chips(lc, si, sq, mask, 300 - skip, skip)
+            assert ci.tolist() == full[0][skip:].tolist() and cq.tolist() == full[1][skip:].tolist(), skip
+    for chip in (0, 1, 40, 256, 5000, 32767, 32768 + 77):
+        for code, taps in (("i", model.SI_TAPS), ("q", model.SQ_TAPS)):
+            state = gen_cases.inserted_at(taps, chip)
+            assert pilot(code)[1][state] == (32767 - chip) % 32768, (code, chip)
 
 
 def test_first_chips():
-    state = model.galois_step(1, 15, model.SI_TAPS)
+    state = 1
     for _ in range(13):
-        state = model.galois_step(state, 15, model.SI_TAPS)
+        state = model.short_step(state, model.SI_TAPS)
+    assert state == 1 << 13
+    state = model.short_step(model.short_step(state, model.SI_TAPS), model.SI_TAPS)
     assert state == 1 << 14
-    assert model.galois_step(state, 15, model.SI_TAPS) == 0x23A1
+    assert model.short_step(state, model.SI_TAPS) == 0x23A1
 
     for lc, si, sq, mask in [(1, 1, 1, (1 << 42) - 1),
                              (0x2A5A5A5A5A5, 0x1234, 0x7FFF, 0x155555AAAAA),
-                             (0x3FFFFFFFFFF, 0x4000, 0x0001, 0x00000000001)]:
+                             (0x3FFFFFFFFFF, 0x4000, 0x0001, 0x00000000001),
+                             (0x0F0F0F0F0F0, 0x0000, 0x0100, 0x3FF00FF00FF)]:
         expected = reference_chips(lc, si, sq, mask, 300)
         ci, cq = model.pn_chips(lc, si, sq, mask, 300)
         assert list(zip(ci.tolist(), cq.tolist())) == expected

@@ -2,9 +2,11 @@
 """Writes the design description of a faster grade from design.json.
 
 The grade differs from design.json in the core clock's period, which the
-sign-off's bench runs pass to the bench as +period_ns, in one more bench run,
-the grade's power workload, and in the period file that its flow reads before
-constraints/func.sdc. design_x100.json is written by
+sign-off's bench runs pass to the bench as +period_ns, in the period file that
+its flow reads before constraints/func.sdc, and in its power workload. The
+grade's workload run takes the place of the workload run, which carries the
+same frames at the other air rate, because a bench has twelve runs at most.
+design_x100.json is written by
 
     python3 scripts/grade_design.py --period 8.138 --workload workload_x100 \
         --period-sdc constraints/period_x100.sdc --out design_x100.json
@@ -28,7 +30,9 @@ def grade(design, period, workload, period_sdc):
     clocks[0]["period_ns"] = period
     clocks[0]["target_ns"] = period
     bench = out["bench"]
-    runs = bench["plusargs"] + [f"+test={workload}"]
+    if "+test=workload" not in bench["plusargs"]:
+        raise SystemExit("design.json: no workload run")
+    runs = [f"+test={workload}" if run == "+test=workload" else run for run in bench["plusargs"]]
     if len(runs) > 12:
         raise SystemExit(f"{len(runs)} bench runs, more than the twelve a bench may have")
     bench["plusargs"] = runs
