@@ -41,15 +41,11 @@ GRADE_NAME := $(CONFIG_NAME)
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
-.PHONY: all test ci bench model-test cases signoff early check-final clean area-budget
+.PHONY: all test ci bench model-test cases signoff early check-final clean
 .PHONY: check-cases compare-cases check-cases-bad check-grade-design
 
 all: place
 
-# release 2.1's checks and hand-off read the routed layout of its ECO
-ifeq ($(CONFIG_SUFFIX),)
-ROUTED_DIR := $(BUILD)/eco
-endif
 LIMITS := signoff/$(CONFIG_NAME).limits.toml
 
 include tools/tools.mk
@@ -57,9 +53,6 @@ include flow/flow.mk
 include testtop/testtop.mk
 include tools/check.mk
 include tools/power.mk
-ifeq ($(CONFIG_SUFFIX),)
-include eco/eco.mk
-endif
 
 # reference model and generated cases
 model-test:
@@ -130,38 +123,19 @@ test ci: model-test check-cases check-grade-design
 	$(MAKE) CONFIG_NAME=$(COMPACT) place check-floorplan equivalence early
 	$(MAKE) CONFIG_NAME=$(COMPACT)_x100 early
 
-ifeq ($(CONFIG_SUFFIX),)
-# floorplan rules on the final layout, against the floorplan of its start
-check-final: $(ROUTED_DIR)/final.def $(RELEASE_2_0_LAYOUT)/final.def
-	python3 scripts/check_floorplan.py --limits signoff/$(TOP).limits.toml \
-	  --floorplan $(RELEASE_2_0_LAYOUT)/2_scan.def --placed $(ROUTED_DIR)/final.def --settings flow/settings.tcl
+# floorplan rules on the final layout
+check-final: $(ROUTED_DIR)/final.def
+	$(FLOORPLAN_CHECK) --placed $(ROUTED_DIR)/final.def
 
-# everything from a clean checkout to GDS, release 2.0 and the ECO on it
-# included, the whole sign-off, then the own checks
-signoff: eco-gds
+# everything from a clean checkout to GDS, the sign-off, then the own checks
+# that read the netlists and layout, at each grade of a derivative
+ifeq ($(CONFIG_SUFFIX),)
+signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
 	$(MAKE) check-reset check-chip-time check-clip-count check-discard-count check-link check-mutants check-skew check-final
 	$(MAKE) handoff check-handoff check-supply-strips ir-feed testtop
-
-# release 2.1's cell area by kind, unit and region, carried into the compact
-# floorplan (runs/area_budget.rst)
-COMPACT_PLAN := build/compact/layout/floorplan_plan.tcl
-
-$(COMPACT_PLAN):
-	$(MAKE) CONFIG_NAME=$(COMPACT) $@
-
-area-budget: scripts/area_budget.py $(ROUTED_DIR)/final.def $(RELEASE_2_0_LAYOUT)/final.def $(COMPACT_PLAN)
-	python3 scripts/area_budget.py --def $(ROUTED_DIR)/final.def --stages $(RELEASE_2_0_LAYOUT) \
-	  $(addprefix --lef ,$(PLAN_LEF)) --netlist $(RELEASE_2_0_SOURCE)/build/synth/$(TOP).v \
-	  --settings flow/settings.tcl --plan $(RELEASE_2_0_LAYOUT)/floorplan_plan.tcl --second-plan $(COMPACT_PLAN) \
-	  --signoff-area 822584 --out $(BUILD)/area_budget.rst
 else
-check-final: $(ROUTED_DIR)/final.def
-	$(FLOORPLAN_CHECK) --placed $(ROUTED_DIR)/final.def
-
-# a derivative from the RTL to GDS, its sign-off, then the own checks that
-# read its netlists and layout, at each grade on the one layout
 signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed

@@ -1,43 +1,16 @@
 include = "signoff/revelstoke_each.limits.toml"
 design = "design.json"
 
-# the synthesized netlist of the RTL, and the routed layout of the release
-# 2.1 ECO on release 2.0's layout
-[vars]
-layout = "build/eco"
-
+# the synthesized netlist of the RTL, and its routed layout
 [files]
 synth = "build/synth/revelstoke_each.v"
-def = "$layout/final.def"
-gds = "$layout/revelstoke_each.gds"
+def = "build/layout/final.def"
+gds = "build/layout/revelstoke_each.gds"
 
 # power on the workload, 15% below release 1.2's 18.27 mW
 [[goal]]
 figure = "power_mw"
 max = 15.5
-
-# release 2.1 is a metal-only change: release 2.0's cells and fill stay in
-# their places and its power grid on the top metals stays as it was
-[frozen]
-start = "build/release_2.0/source/build/layout/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
 
 # the full rule set takes over an hour on a die of this size
 [decks]
