@@ -35,11 +35,14 @@ Clocks and resets
 
 ``rst_core_n`` and ``rst_fab_n`` are active low. Each is asserted
 asynchronously and released through a two-flop reset synchronizer in its own
-domain, and resets every register of that domain except the link flops below.
-Both pins must be low together at power-up. The link reset is asserted only
-while both are low, and is the one asynchronous reset of the FIFO pointers,
-their synchronizers, the FIFO words and the flush handshake. It is released
-through a reset synchronizer in each domain.
+domain. The core reset resets every register of the core domain except the
+link flops below. Every register of the fabric domain is a link flop, so the
+fabric reset resets none of them: it closes ``cmd_ready`` and ``rpt_valid``
+at once and starts a flush. Both pins must be low together at power-up. The
+link reset is asserted only while both are low, and is the one asynchronous
+reset of the FIFO pointers, their synchronizers, the FIFO words, the report
+output register and the flush handshake. It is released through a reset
+synchronizer in each domain.
 
 What a reset of one domain alone does:
 
@@ -58,8 +61,8 @@ What a reset of one domain alone does:
      - the core keeps running; the flush clears the parser and report
        formatter, and a report completed while the core side is flushed is
        discarded and counted
-     - link registers reset, ``cmd_ready`` and ``rpt_valid`` are 0 at once,
-       both FIFOs are flushed
+     - ``cmd_ready`` and ``rpt_valid`` are 0 at once and until the flush
+       after the reset has completed, both FIFOs are flushed
 
 A frame of soft symbols cut by a core reset ends without ``sym_last``. A
 command packet cut by either reset is lost whole. When the link closes and
@@ -78,24 +81,62 @@ fabric side is the master of a four-phase handshake with the core side:
 #. The core side sees the request through its synchronizer, closes, zeroes
    its pointers and its copies of the fabric pointers, clears the command
    parser and the report formatter, and raises the acknowledge.
-#. The fabric side sees the acknowledge, and once its own reset has ended and
-   the request flop has stayed clear, zeroes its pointers and copies, drops
-   the request and reopens.
-#. The core side sees the request fall and, once its own reset has ended,
-   drops the acknowledge and reopens.
+#. The fabric side sees the acknowledge, and once its synchronizer has shown
+   the request flop clear for four edges, zeroes its pointers and copies,
+   drops the request and reopens.
+#. The core side sees the request fall, drops the acknowledge, and reopens
+   once its own reset has ended.
 
 A closed side moves no FIFO word and holds its copies of the other side's
-pointers cleared, and ``cmd_ready`` and ``rpt_valid`` fall with the fabric
-side at a ``clk_fab`` edge. Each side sets its own pointers to zero only while
-the other side is closed, so no pointer that a running side samples ever moves
-by more than one Gray step. The core side stays flushed until the request falls,
-which covers a fabric reset of any length. The request flop is cleared only
-while the flush request is raised, so a reset that arrives after the fabric
-side has reopened starts another flush. The fabric side starts that flush only
-after it has seen the acknowledge fall, because a stale acknowledge would let
-it zero its pointers while the core side is already open again. A reset of
-either domain also keeps that side closed after it ends until a flush has
-completed.
+pointers cleared. Each side sets its own pointers to zero only while the other
+side is closed, so no pointer that a running side samples ever moves by more
+than one Gray step. The core side stays flushed until the request falls,
+which covers a fabric reset of any length. The request flop is cleared when a
+flush starts, and during a flush only at edges where both the acknowledge and
+the request are seen, and a pin that is low holds it set. A reset that
+arrives after the fabric side has reopened therefore starts another flush,
+and one that arrives during a flush either starts another flush after it or
+is cleared at least six ``clk_fab`` edges before the zeroing. The fabric side
+starts a flush only after it has seen the acknowledge of the last one fall,
+because a stale acknowledge would let it zero its pointers while the core side
+is already open again.
+
+Each side opens and closes only at its own clock edges, so ``cmd_ready`` and
+``rpt_valid`` fall with the fabric side at a ``clk_fab`` edge. The core side
+takes the core reset through a two-flop synchronizer, and the fabric side sees
+the fabric reset only through the request flop. The fabric reset pin also
+gates ``cmd_ready`` and ``rpt_valid`` at the ports from the moment it falls
+until a synchronized copy of its reset has risen, which is after the request
+synchronizer has closed the side.
+
+A core reset keeps the core side closed until a flush ends whose request the
+core side sees six ``clk_core`` edges or more after its synchronizer first saw
+the reset (48.8 to 67.8 ns after the pin fell, at either grade). A flush
+request seen earlier does not count, for two reasons. A reset may arrive after
+the fabric side has zeroed and reopened but before the core side has seen the
+request fall. And a flush that zeroes within three ``clk_fab`` edges after the
+reset may not yet have seen the reset's request, so the fabric side may reopen
+for up to two edges, still within the three edges of the interface, and take
+words that the next flush discards. Such a zeroing lies at most 30 ns after
+the pin fell, and its request's fall reaches the core side's synchronizer
+within one core period more, before the 48.8 ns. A flush that clears the
+reset's request, and so is the last one, zeroes at least 80 ns after the pin
+fell, after the 67.8 ns.
+
+A FIFO transfer is recorded in one flop of its side and moves that side's
+pointer at the next edge. The free slot takes the write data at every edge at
+which the FIFO has room, whether or not a word is taken, so no word's write
+enable depends on a transfer. Only the transfer flop samples a valid or ready
+that a reset can drop at any phase (``cmd_valid`` from the controller,
+``cmd_ready`` and ``rpt_valid`` under the fabric reset pin, and the parser's
+and report formatter's handshakes under the core reset), so a transfer that
+such a fall meets at an edge is either whole or absent. A report word that the
+pin hides at an edge where ``rpt_ready`` is 1 is dropped with the rest of its
+report. A report word written at the edge where the core reset falls may hold
+any value. Its pointer is published at the next ``clk_core`` edge and reaches
+the port through a two-flop synchronizer and the output register, while the
+request flop, set as the pin falls, closes the fabric side through a
+synchronizer of the same length, so that word is never handed out.
 
 Each synchronizer takes two edges of the receiving clock, or three where its
 first stage resolves late, and one more edge registers the response. The
@@ -1685,10 +1726,10 @@ budget of a quarter period in functional mode. The port budgets in ns, the
 fabric clock at 10 ns and the shift mode at 25 MHz are the same at both
 grades. The faster grade's configuration reads ``design_x100.json``, which
 ``scripts/grade_design.py`` writes from ``design.json`` with ``clk_core`` at
-8.138 ns and a twelfth bench run, ``workload_x100``. That case holds the
-frames of ``workload`` with a sample instant every 50 core cycles instead of
-48, so power is measured at the air rate of 122.88 MHz over the same air
-time. ``CONFIG_NAME=revelstoke_each_compact_x100``, or a make target with
+8.138 ns and the bench run ``workload_x100`` in place of ``workload``. That
+case holds the frames of ``workload`` with a sample instant every 50 core
+cycles instead of 48, so power is measured at the air rate of 122.88 MHz over
+the same air time. ``CONFIG_NAME=revelstoke_each_compact_x100``, or a make target with
 the suffix ``-x100``, reaches ``build/compact`` and
 ``flow/settings_compact.tcl`` and never builds a layout of its own. Its
 sign-off run, own checks, power analysis and hand-off constraints and timing

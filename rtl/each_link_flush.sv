@@ -16,9 +16,11 @@ module each_link_flush (
 );
 
   // flush request, set at once by either reset pin
-  // The flop is read only through the synchronizer below. It is cleared only
-  // while the flush request is raised, so a reset that arrives after the
-  // fabric side has reopened starts another flush.
+  // The flop is read only through the synchronizer below. It is cleared when a
+  // flush starts, and during a flush only once both the acknowledge and the
+  // request have been seen, so a reset that arrives after a flush has started
+  // either starts another flush or is cleared at least six clk_fab edges
+  // before the zeroing.
   logic flush_pin_n;
   logic request;
   logic request_clear;
@@ -58,22 +60,27 @@ module each_link_flush (
   logic releasing;
   logic acknowledge_seen;
   logic fab_start;
+  logic [2:0] request_history;
 
-  assign fab_start = !flush_request && !releasing && request_seen;
-  assign fab_zero = flush_request && acknowledge_seen && !request_seen;
-  assign request_clear = flush_request && !fab_zero;
+  assign fab_start = !flush_request && !releasing && (request_seen || fab_pending);
+  assign fab_zero = flush_request && acknowledge_seen && !request_seen && request_history == 3'b000;
+  assign request_clear = fab_start || (flush_request && acknowledge_seen && request_seen);
 
   always_ff @(posedge clk_fab or negedge fab_link_rst_n) begin
     if (!fab_link_rst_n) begin
       flush_request <= 1'b0;
       releasing <= 1'b0;
-    end else if (fab_start) begin
-      flush_request <= 1'b1;
-    end else if (fab_zero) begin
-      flush_request <= 1'b0;
-      releasing <= 1'b1;
-    end else if (releasing && !acknowledge_seen) begin
-      releasing <= 1'b0;
+      request_history <= 3'b000;
+    end else begin
+      request_history <= {request_history[1:0], request_seen};
+      if (fab_start) begin
+        flush_request <= 1'b1;
+      end else if (fab_zero) begin
+        flush_request <= 1'b0;
+        releasing <= 1'b1;
+      end else if (releasing && !acknowledge_seen) begin
+        releasing <= 1'b0;
+      end
     end
   end
 
@@ -104,6 +111,7 @@ module each_link_flush (
   logic core_run_last;
   logic core_pending;
   logic core_armed;
+  logic [2:0] core_age;
   logic core_start;
   logic core_leave;
 
@@ -122,7 +130,7 @@ module each_link_flush (
   );
 
   assign core_start = !core_flush && flush_request_seen;
-  assign core_leave = core_flush && !flush_request_seen && core_run;
+  assign core_leave = core_flush && !flush_request_seen;
 
   always_ff @(posedge clk_core or negedge core_link_rst_n) begin
     if (!core_link_rst_n) begin
@@ -134,15 +142,18 @@ module each_link_flush (
     end
   end
 
-  // A core reset keeps the side closed until a flush whose request is seen
-  // after it has ended. The request may already be in flight or falling when
-  // the reset arrives, so only a request seen one edge after the reset was
-  // seen arms the release.
+  // A core reset keeps the side closed until a flush ends whose request is
+  // seen high six clk_core edges or more after the synchronizer first saw the
+  // reset. A flush that zeroes up to three clk_fab edges after the reset may
+  // not yet have seen its request, and then reopens the fabric side for words
+  // that the next flush discards; one that clears the reset's request zeroes
+  // six clk_fab edges after that. The age lies between the two.
   always_ff @(posedge clk_core or negedge core_link_rst_n) begin
     if (!core_link_rst_n) begin
       core_run_last <= 1'b0;
       core_pending <= 1'b1;
       core_armed <= 1'b0;
+      core_age <= 3'd5;
     end else begin
       core_run_last <= core_run;
 
@@ -153,10 +164,16 @@ module each_link_flush (
       end
 
       if (core_run_last && !core_run) begin
+        core_age <= 3'd0;
+      end else if (core_age != 3'd5) begin
+        core_age <= core_age + 3'd1;
+      end
+
+      if (core_run_last && !core_run) begin
         core_armed <= 1'b0;
       end else if (core_leave) begin
         core_armed <= 1'b0;
-      end else if (core_pending && flush_request_seen) begin
+      end else if (core_pending && flush_request_seen && core_age == 3'd5) begin
         core_armed <= 1'b1;
       end
     end
