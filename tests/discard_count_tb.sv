@@ -12,6 +12,9 @@ module discard_count_tb;
   localparam int FILL_CYCLES = 300;
   localparam int RESET_CYCLES = 4;
   localparam int WAIT_CYCLES = 5000;
+  localparam realtime CORE_PULSE = 5.0;
+  localparam int CLOSE_EDGES = 4;
+  localparam realtime HEADER_OFFSETS[3] = '{0.5, 2.0, 7.0};
 
   logic clk_core;
   logic clk_fab = 1'b0;
@@ -94,6 +97,8 @@ module discard_count_tb;
   int drops_past_end = 0;
   int drops_at_end = 0;
 
+  always @(negedge rst_core_n) expected_count = 0;
+
   always @(posedge clk_core) begin
     if (rst_core_n) begin
       if (dut.u_cmd.u_report.status_load) begin
@@ -115,6 +120,7 @@ module discard_count_tb;
   int status_reports = 0;
   int most = 0;
   int last_count = -1;
+  int lost_tag = -1;
 
   task automatic check_status(logic [31:0] words[$]);
     int tag = int'(words[0][15:8]);
@@ -122,6 +128,8 @@ module discard_count_tb;
     status_reports++;
     if (words[3][30:16] != '0)
       fault($sformatf("status report tag %02h counts %0d saturated symbols, expected 0", tag, words[3][30:16]));
+    if (tag == lost_tag)
+      fault($sformatf("status report tag %02h answers a header taken before the core reset", tag));
     last_count = count;
     if (count > most) most = count;
     if (!expected.exists(tag) || expected[tag].size() == 0) begin
@@ -227,6 +235,38 @@ module discard_count_tb;
     if (timed_out) fault("no status report after the fabric reset");
   endtask
 
+  // A status header waits at the port while the link is closed and is taken
+  // as it reopens. A short core reset just after that must discard it with
+  // the FIFO, so no report is lost after the reset and the next status report
+  // counts 0.
+  task automatic status_at_reopening(realtime offset);
+    bit timed_out;
+    rst_core_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk_fab);
+    #1.3;
+    rst_core_n = 1'b1;
+    lost_tag = next_tag;
+    status();
+    wait_open(timed_out);
+    if (timed_out) fault("the link did not reopen after the core reset");
+    #(offset);
+    rst_core_n = 1'b0;
+    #(CORE_PULSE);
+    rst_core_n = 1'b1;
+    repeat (CLOSE_EDGES) @(posedge clk_fab);
+    if (cmd_ready !== 1'b0) fault("the link did not close after the short core reset");
+    wait_open(timed_out);
+    if (timed_out) fault("the link did not reopen after the short core reset");
+
+    status();
+    wait_reports(timed_out);
+    if (timed_out) fault("no status report after the short core reset");
+    else if (last_count != 0)
+      fault($sformatf("the status report after a core reset %0.1f ns after the link reopened counts %0d discarded reports, expected 0",
+                      offset, last_count));
+    lost_tag = -1;
+  endtask
+
   initial begin : main
     bit timed_out;
     $timeformat(-9, 3, " ns", 0);
@@ -237,6 +277,8 @@ module discard_count_tb;
     rst_core_n = 1'b1;
     wait_open(timed_out);
     if (timed_out) fault("the link did not open after the first reset");
+
+    foreach (HEADER_OFFSETS[i]) status_at_reopening(HEADER_OFFSETS[i]);
 
     deposit(DEPOSIT);
     repeat (FLUSHES) flush_with_status();

@@ -8,6 +8,15 @@ module link_flush_tb;
   localparam int REOPEN_CORE_CYCLES = 8;
   localparam int CLOSE_EDGES = 3;
   localparam int REPORT_LIMIT = 10;
+  localparam longint FAB_PERIOD_PS = 10000;
+  localparam realtime TAKE_MARGIN = 1.0;
+  localparam int SWEEP_PHASES = 4;
+  localparam int SWEEP_EDGES_BEFORE = 4;
+  localparam int SWEEP_EDGES_AFTER = 8;
+  localparam realtime SWEEP_CORE_RESET = 5.0;
+  localparam realtime SWEEP_FAB_RESET = 30.0;
+  localparam realtime SWEEP_FAB_LEAD = 0.2;
+  localparam int SWEEP_FAB_WORDS = 16;
 
   logic clk_core;
   logic clk_fab = 1'b0;
@@ -48,15 +57,24 @@ module link_flush_tb;
   bit checking = 1'b0;
 
   // clocks, the fabric clock at a phase of the seed
+  // A low phase of clk_fab is stretched by fab_stretch, which the sweeps use
+  // to set the phase of a clk_fab edge within the clk_core cycle.
   realtime core_rise = -1.0;
   realtime fab_rise = -1.0;
+  realtime fab_stretch = 0.0;
 
   initial begin
+    realtime low;
     void'($value$plusargs("events=%d", events));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     #($urandom_range(9999) * 1ps);
-    forever #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
+    forever begin
+      low = FAB_PERIOD / 2 + fab_stretch;
+      fab_stretch = 0.0;
+      #(low) clk_fab = 1'b1;
+      #(FAB_PERIOD / 2) clk_fab = 1'b0;
+    end
   end
 
   // core clock from +period_ns, and the reopening bound at that period
@@ -235,10 +253,109 @@ module link_flush_tb;
     release_time = $realtime;
   end
 
+  // latest clk_fab edge at which cmd_ready rose
+  realtime ready_rise = -1.0;
+  bit ready_last = 1'b0;
+
+  always @(posedge clk_fab) begin
+    if (cmd_ready === 1'b1 && !ready_last) ready_rise = $realtime;
+    ready_last = cmd_ready === 1'b1;
+  end
+
+  // command words from the port to the parser
+  // Every word that the command FIFO hands out must have been taken at the
+  // port, in order. A core reset discards the words in the FIFO and those
+  // taken after it until the link has reopened (from the fourth clk_fab edge
+  // on), so none of these may reach the parser once it is out of reset.
+  typedef struct {
+    logic [31:0] word;
+    int epoch;
+    bit stale;
+    bit late;
+    realtime taken;
+  } taken_word_t;
+
+  taken_word_t taken_words[$];
+  int core_epoch = 0;
+  bit core_stale = 1'b0;
+  int stale_edges = 0;
+  realtime core_fall_time = -1.0;
+  realtime fab_fall_time = -1.0;
+  int reset_faults = 0;
+  int order_faults = 0;
+  int parser_words = 0;
+  int late_words = 0;
+
+  task automatic reset_fault(string text);
+    reset_faults++;
+    if (reset_faults <= REPORT_LIMIT) $display("%t: %s", $realtime, text);
+  endtask
+
+  task automatic order_fault(string text);
+    order_faults++;
+    if (order_faults <= REPORT_LIMIT) $display("%t: %s", $realtime, text);
+  endtask
+
+  always @(negedge rst_core_n) begin
+    core_epoch++;
+    core_stale = 1'b1;
+    stale_edges = 0;
+    core_fall_time = $realtime;
+  end
+
+  always @(negedge rst_fab_n) fab_fall_time = $realtime;
+
+  // The FIFO's transfer flop may see cmd_ready fall with the fabric reset
+  // later than the card controller does, so a word offered at the first edge
+  // within TAKE_MARGIN of that fall may enter the FIFO as well.
+  always @(posedge clk_fab) begin
+    stale_edges++;
+    if (core_stale && stale_edges > CLOSE_EDGES && cmd_ready === 1'b1) core_stale = 1'b0;
+    if (checking && cmd_valid === 1'b1) begin
+      if (cmd_ready === 1'b1)
+        taken_words.push_back('{cmd_data, core_epoch, core_stale, 1'b0, $realtime});
+      else if (!rst_fab_n && $realtime - fab_fall_time < TAKE_MARGIN)
+        taken_words.push_back('{cmd_data, core_epoch, core_stale, 1'b1, $realtime});
+    end
+  end
+
+  // a word that may stand for more than one taken word is judged against all
+  // of them, and the earliest is the one consumed
+  task automatic parser_read(logic [31:0] word, bit judged);
+    int found = -1;
+    bit allowed = 1'b0;
+    foreach (taken_words[i]) begin
+      if (taken_words[i].word === word) begin
+        if (found < 0) found = i;
+        if (!taken_words[i].stale && taken_words[i].epoch == core_epoch) allowed = 1'b1;
+      end
+    end
+    if (found < 0) begin
+      order_fault($sformatf("the command FIFO handed out %h, which the port did not take after the words before it", word));
+      return;
+    end
+    if (judged) begin
+      parser_words++;
+      if (taken_words[found].late) late_words++;
+      if (!allowed && taken_words[found].epoch != core_epoch)
+        reset_fault($sformatf("command word %h taken at %t, before the core reset at %t, reached the parser after it",
+                             word, taken_words[found].taken, core_fall_time));
+      else if (!allowed)
+        reset_fault($sformatf("command word %h taken at %t, after the core reset at %t and before the link reopened, reached the parser",
+                             word, taken_words[found].taken, core_fall_time));
+    end
+    repeat (found + 1) void'(taken_words.pop_front());
+  endtask
+
+  always @(posedge clk_core)
+    if (checking && dut.cmd_word_valid === 1'b1 && dut.cmd_word_ready === 1'b1)
+      parser_read(dut.cmd_word, dut.core_rst_n === 1'b1 && pin_time != $realtime);
+
   // command traffic: configuration, status, time load and attempt packets,
   // dropped at a fabric reset as the card controller does
   int packets = 0;
   logic [31:0] packet[$];
+  bit random_traffic = 1'b0;
 
   function automatic logic [31:0] header(logic [3:0] opcode, int length, logic [7:0] tag);
     return {1'b1, opcode, 5'd0, 1'b0, 5'(length), tag, 8'd0};
@@ -282,7 +399,7 @@ module link_flush_tb;
   initial begin : traffic
     int gap;
     bit taken;
-    @(posedge checking);
+    wait (random_traffic);
     forever begin
       @(posedge clk_fab);
       taken = cmd_valid && cmd_ready;
@@ -321,11 +438,11 @@ module link_flush_tb;
   int core_resets = 0;
 
   always @(posedge clk_core) begin
-    if (checking && dut.u_cmd.u_parser.push) pushes++;
-    if (checking && dut.u_cmd.u_parser.commit) commits++;
+    if (random_traffic && dut.u_cmd.u_parser.push) pushes++;
+    if (random_traffic && dut.u_cmd.u_parser.commit) commits++;
   end
 
-  always @(negedge rst_fab_n) if (checking && dut.u_cmd.u_parser.state != 0) cut_packets++;
+  always @(negedge rst_fab_n) if (random_traffic && dut.u_cmd.u_parser.state != 0) cut_packets++;
 
   // reset pulses at any phase of both clocks, short and long, of one domain
   // or of both
@@ -356,6 +473,180 @@ module link_flush_tb;
     end
   endtask
 
+  // directed traffic of unique words, one offered at every clk_fab edge:
+  // configuration packets of one word (factor 8), or plain words that the
+  // parser takes and drops
+  int directed = 0;
+  int directed_number = 0;
+
+  function automatic logic [31:0] directed_word(int number);
+    logic [31:0] word;
+    int packet_number = number / 2;
+    if (directed == 2) return {1'b0, 7'h7f, 24'(number)};
+    if (number % 2 != 0) return {1'b0, 7'd0, 12'(packet_number), 12'h008};
+    word = header(each_pkg::CMD_CONFIG, 1, 8'(packet_number));
+    word[7:0] = 8'(packet_number >> 8);
+    return word;
+  endfunction
+
+  initial begin : directed_traffic
+    bit taken;
+    forever begin
+      @(posedge clk_fab);
+      if (directed == 0) continue;
+      taken = cmd_valid && cmd_ready;
+      #1;
+      if (directed == 0) continue;
+      if (taken || (cmd_valid && !rst_fab_n)) directed_number++;
+      cmd_valid = rst_fab_n;
+      cmd_data = directed_word(directed_number);
+    end
+  end
+
+  // 2 ns after an edge, clear of the traffic's own step
+  task automatic stop_directed();
+    #2;
+    directed = 0;
+    cmd_valid = 1'b0;
+  endtask
+
+  // clk_fab is stretched once so that its next rising edge falls phase_ps
+  // after a rising edge of clk_core, whose first rise is at half its period
+  task automatic align(longint phase_ps, output realtime next_edge);
+    longint period = core_clock_pkg::period_ps();
+    longint next_ps;
+    longint shift;
+    @(posedge clk_fab);
+    next_ps = longint'($realtime * 1000.0) + FAB_PERIOD_PS;
+    shift = ((phase_ps - (next_ps - period / 2)) % period + period) % period;
+    fab_stretch = shift / 1000.0;
+    next_edge = (next_ps + shift) / 1000.0;
+  endtask
+
+  // the link must be open again within the bound after the last reset
+  task automatic settle();
+    #(reopen_bound + 2 * FAB_PERIOD);
+    repeat (REOPEN_FAB_CYCLES) begin
+      @(posedge clk_fab);
+      if (cmd_ready === 1'b1) return;
+    end
+    port_fault("the link did not reopen after a reset of the sweep");
+  endtask
+
+  task automatic core_pulse();
+    rst_core_n = 1'b0;
+    #(SWEEP_CORE_RESET);
+    rst_core_n = 1'b1;
+  endtask
+
+  // the first clk_fab edge with cmd_ready 1 after a core reset, within the
+  // reopening bound
+  task automatic wait_reopening(realtime reset_time, output bit timed_out);
+    timed_out = 1'b0;
+    fork
+      wait (ready_rise > reset_time);
+      #(reopen_bound + 2 * FAB_PERIOD) timed_out = 1'b1;
+    join_any
+    disable fork;
+  endtask
+
+  // Each case starts with a core reset A at a fixed phase of both clocks and
+  // ends with a core reset B 0.5 to 9.5 ns after one of the clk_fab edges
+  // around the reopening that follows A, while configuration packets are
+  // offered at every edge. The first reset A of a phase only measures that
+  // reopening. It may still move by a clk_fab edge in a later case, because
+  // the zeroing waits until the request has stayed low behind its
+  // synchronizer, so a B after the reopening is placed from the reopening of
+  // its own case.
+  task automatic core_reset_sweep();
+    realtime next_edge;
+    realtime reset_a;
+    realtime reset_b;
+    realtime reopening;
+    realtime expected;
+    bit timed_out;
+    int edge_offset;
+    int cases = 0;
+    int moved = 0;
+    int words_before = parser_words;
+    int faults_before = reset_faults + order_faults;
+
+    // A reset A within the flush that follows the power-on resets would
+    // reopen the link early, so the sweep starts on an open link.
+    settle();
+    directed = 1;
+    for (int phase_index = 0; phase_index < SWEEP_PHASES; phase_index++) begin
+      longint phase_ps = core_clock_pkg::period_ps() * (2 * phase_index + 1) / (2 * SWEEP_PHASES);
+      realtime delay = -1.0;
+      for (int step = -1; step < (SWEEP_EDGES_BEFORE + SWEEP_EDGES_AFTER) * 10; step++) begin
+        align(phase_ps, next_edge);
+        #(next_edge + 0.5 - $realtime);
+        reset_a = $realtime;
+        core_pulse();
+        if (step < 0) begin
+          settle();
+          delay = ready_rise - reset_a;
+          if (delay <= 0.0) port_fault("the link did not close and reopen after the first core reset of a phase");
+          continue;
+        end
+
+        expected = reset_a + delay;
+        edge_offset = step / 10 - SWEEP_EDGES_BEFORE;
+        reopening = expected;
+        if (edge_offset >= 0) begin
+          wait_reopening(reset_a, timed_out);
+          if (timed_out) port_fault($sformatf("the link did not reopen after the core reset at %t", reset_a));
+          else reopening = ready_rise;
+        end
+        reset_b = reopening + edge_offset * FAB_PERIOD + step % 10 + 0.5;
+        #(reset_b - $realtime);
+        if (ready_rise > reset_a) begin
+          if (ready_rise < expected - FAB_PERIOD - 0.001 || ready_rise > expected + FAB_PERIOD + 0.001)
+            port_fault($sformatf("the link reopened at %t after the core reset at %t, more than a clk_fab cycle from %t",
+                                 ready_rise, reset_a, expected));
+          else if (ready_rise < expected - 0.001 || ready_rise > expected + 0.001)
+            moved++;
+        end
+
+        core_pulse();
+        cases++;
+        settle();
+      end
+    end
+    stop_directed();
+    if (parser_words == words_before) port_fault("no command word reached the parser in the core reset sweep");
+    $display("core reset sweep: %0d resets from %0d edges before to %0d edges after a reopening at %0d clk_core phases, %0d reopenings a clk_fab edge off the first, %0d words read by the parser, %0d faults",
+             cases, SWEEP_EDGES_BEFORE, SWEEP_EDGES_AFTER, SWEEP_PHASES, moved, parser_words - words_before,
+             reset_faults + order_faults - faults_before);
+  endtask
+
+  // Fabric resets fall SWEEP_FAB_LEAD before a clk_fab edge while plain words
+  // flow, at every clk_core phase of that edge in 0.1 ns steps.
+  task automatic fab_reset_sweep();
+    realtime next_edge;
+    int phases = int'((core_clock_pkg::period_ps() + 99) / 100);
+    int words_before = parser_words;
+    int late_before = late_words;
+    int faults_before = reset_faults + order_faults;
+    directed = 2;
+    for (int phase_index = 0; phase_index < phases; phase_index++) begin
+      repeat (SWEEP_FAB_WORDS) @(posedge clk_fab);
+      align(phase_index * 100, next_edge);
+      if (cmd_ready !== 1'b1) port_fault("the link is not open before a fabric reset of the sweep");
+      #(next_edge - SWEEP_FAB_LEAD - $realtime);
+      rst_fab_n = 1'b0;
+      #(SWEEP_FAB_RESET);
+      rst_fab_n = 1'b1;
+      settle();
+    end
+    stop_directed();
+    if (parser_words - words_before < phases * SWEEP_FAB_WORDS)
+      port_fault("too few command words reached the parser in the fabric reset sweep");
+    $display("fabric reset sweep: %0d resets %0.1f ns before a clk_fab edge at clk_core phases 0.0 to %0.1f ns, %0d words read by the parser, %0d of them offered at the reset edge, %0d faults",
+             phases, SWEEP_FAB_LEAD, (phases - 1) * 0.1, parser_words - words_before,
+             late_words - late_before, reset_faults + order_faults - faults_before);
+  endtask
+
   initial begin : main
     $timeformat(-9, 3, " ns", 0);
     #100;
@@ -363,6 +654,10 @@ module link_flush_tb;
     #7.3;
     rst_fab_n = 1'b1;
     checking = 1'b1;
+
+    core_reset_sweep();
+    fab_reset_sweep();
+    random_traffic = 1'b1;
 
     // one reset in five follows the last one closely, while the link is still
     // flushing or has just reopened
@@ -380,8 +675,9 @@ module link_flush_tb;
              cut_packets, reopen_latest, reopen_bound);
     if (pushes < events / 10 || commits < events / 10 || cut_packets < events / 10)
       $error("the traffic reached too few pushes, commits or cut packets");
-    if (core_faults + fab_faults + step_faults + port_faults > 0)
-      $error("%0d core, %0d fabric, %0d pointer and %0d port faults", core_faults, fab_faults, step_faults, port_faults);
+    if (core_faults + fab_faults + step_faults + port_faults + reset_faults + order_faults > 0)
+      $error("%0d core, %0d fabric, %0d pointer, %0d port, %0d command order and %0d core reset word faults",
+             core_faults, fab_faults, step_faults, port_faults, order_faults, reset_faults);
     else
       $display("link flush check passed, core period %0.3f ns", core_period);
     $finish;
