@@ -7,6 +7,12 @@ CHIP_TIME_BAD_RTL := $(CHECK_DIR)/chip_time_bad_rtl
 CLIP_COUNT_BAD_RTL := $(CHECK_DIR)/clip_count_bad_rtl
 DISCARD_COUNT_BAD_RTL := $(CHECK_DIR)/discard_count_bad_rtl
 LINK_BAD_RTL := $(CHECK_DIR)/link_bad_rtl
+LINK_SKEW_RTL := $(CHECK_DIR)/link_skew_rtl
+LINK_RELEASE_COMMIT := fccf504
+LINK_RELEASE_FILES := rtl/each_async_fifo.sv rtl/each_link_flush.sv rtl/each_link.sv
+LINK_RELEASE_DIR := $(CHECK_DIR)/link_release_rtl
+LINK_RELEASE_RTL := $(filter-out $(LINK_RELEASE_FILES),$(RTL_FILES)) $(addprefix $(LINK_RELEASE_DIR)/,$(notdir $(LINK_RELEASE_FILES)))
+LINK_RELEASE_SKEW_RTL := $(CHECK_DIR)/link_release_skew_rtl
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -18,8 +24,18 @@ CLIP_COUNT_SIM = poppy sim --top clip_count_tb -nospecify -DFUNCTIONAL --seed 1 
   +period_ns=$(CORE_PERIOD)
 DISCARD_COUNT_SIM = poppy sim --top discard_count_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
   +period_ns=$(CORE_PERIOD)
-LINK_SIM = poppy sim --top link_flush_tb -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 +events=1000 \
-  +period_ns=$(CORE_PERIOD)
+LINK_SIM = poppy sim --top link_flush_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
+  +events=1000 +period_ns=$(CORE_PERIOD)
+# A transfer reaches the FIFO pointer flops 0.3 ns after the word gates, and
+# flush_request reaches the core's synchronizer 1.0 ns late. The rtl records
+# a transfer in wr_step and rd_step, release 3.2 feeds it to the pointers, so
+# each copy takes only the edits whose pattern it holds.
+LINK_SKEW_SED = -e 's/assign wr_take = wr_valid & wr_ready;/&\n  logic wr_take_late;\n  assign \#0.3 wr_take_late = wr_take;/' \
+  -e 's/assign rd_take = rd_ready & rd_valid;/&\n  logic rd_take_late;\n  assign \#0.3 rd_take_late = rd_take;/' \
+  -e 's/wr_step <= wr_take;/wr_step <= wr_take_late;/' -e 's/rd_step <= rd_take;/rd_step <= rd_take_late;/' \
+  -e "s/(ADDR + 1)'(wr_take)/(ADDR + 1)'(wr_take_late)/" -e "s/(ADDR + 1)'(rd_take)/(ADDR + 1)'(rd_take_late)/" \
+  -e 's/^  each_sync u_flush_request_sync (/  logic flush_request_late;\n  assign \#1.0 flush_request_late = flush_request;\n\n&/' \
+  -e 's/\.d     (flush_request),/.d     (flush_request_late),/'
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_PROOFS := forward gap group drain energy lane finger_step search_prime search_load search_count search_dump \
   lane_sign grid_energy grid_peak grid_owner link_resets link_stage peak_count gate_test search_pass search_grid \
@@ -30,7 +46,7 @@ WATCH_SIM = poppy sim --top revelstoke_each_tb --timescale 1ns/1ps -nospecify -D
 BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
-.PHONY: check-link check-link-bad
+.PHONY: check-link check-link-bad check-link-release-bad link-release-rtl
 .PHONY: check-chip-time check-chip-time-bad
 .PHONY: check-clip-count check-clip-count-bad
 .PHONY: check-discard-count check-discard-count-bad
@@ -132,8 +148,9 @@ check-clip-count-bad:
 	done
 	@echo "clipped count check failed both bad cases as it should"
 
-# the discard count moved to just below its end inside the rtl, and fabric
-# resets that each drop a status report held behind a full report FIFO
+# the discard count moved to just below its end inside the rtl, fabric resets
+# that each drop a status report held behind a full report FIFO, and core
+# resets just after a status header is taken as the link reopens
 check-discard-count: check-discard-count-bad
 	@mkdir -p $(CHECK_DIR)
 	PDK_ROOT=$(PDK_ROOT) $(DISCARD_COUNT_SIM) --cache $(CHECK_DIR)/discard_count_cache tests/core_clock.sv tests/discard_count_tb.sv $(RTL_FILES) \
@@ -143,8 +160,8 @@ check-discard-count: check-discard-count-bad
 	  || { echo "no pass line in $(CHECK_DIR)/discard_count.log"; exit 1; }
 
 # copies of the rtl whose count wraps at its end, and whose count saturates at
-# another value, must fail
-check-discard-count-bad:
+# another value, and the link of release 3.2, must fail
+check-discard-count-bad: link-release-rtl
 	rm -rf $(DISCARD_COUNT_BAD_RTL) $(DISCARD_COUNT_BAD_RTL)_value
 	mkdir -p $(DISCARD_COUNT_BAD_RTL) $(DISCARD_COUNT_BAD_RTL)_value
 	cp $(RTL_FILES) $(DISCARD_COUNT_BAD_RTL)
@@ -163,18 +180,39 @@ check-discard-count-bad:
 	  grep -m 1 "^core period" $$bad.log; \
 	  grep -m 1 "discarded reports, expected" $$bad.log || { tail -n 20 $$bad.log; echo "no wrong count in $$bad.log"; exit 1; }; \
 	done
-	@echo "discard count check failed both bad cases as it should"
+	@if PDK_ROOT=$(PDK_ROOT) $(DISCARD_COUNT_SIM) --cache $(CHECK_DIR)/discard_count_release_cache tests/core_clock.sv \
+	    tests/discard_count_tb.sv $(LINK_RELEASE_RTL) $(SIM_MODELS) > $(CHECK_DIR)/discard_count_release.log 2>&1 \
+	    && grep -q "^discard count check passed" $(CHECK_DIR)/discard_count_release.log; then \
+	  cat $(CHECK_DIR)/discard_count_release.log; echo "discard count check passed the link of release 3.2"; exit 1; fi
+	@grep -m 1 "after a core reset .* discarded reports, expected 0" $(CHECK_DIR)/discard_count_release.log \
+	  || { tail -n 20 $(CHECK_DIR)/discard_count_release.log; echo "no wrong count after a core reset in $(CHECK_DIR)/discard_count_release.log"; exit 1; }
+	@echo "discard count check failed all three bad cases as it should"
 
 # reset pulses of either domain at any phase during command traffic: no flop of
 # a running domain moves off its own clock edges, no pointer jumps under the
-# other side, and the link closes and reopens within its bounds
-check-link: check-link-bad
+# other side, the link closes and reopens within its bounds, and the parser
+# reads only words taken at the port, none from before a core reset; then the
+# same on a copy of the rtl with the transfer and flush request skewed
+check-link: check-link-bad check-link-release-bad
 	@mkdir -p $(CHECK_DIR)
 	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_cache tests/core_clock.sv tests/link_flush_tb.sv $(RTL_FILES) $(SIM_MODELS) \
 	  > $(CHECK_DIR)/link.log 2>&1 || { grep -v warning $(CHECK_DIR)/link.log | tail -n 20; exit 1; }
 	@grep "^core period" $(CHECK_DIR)/link.log
+	@grep -E "^(core|fabric) reset sweep:" $(CHECK_DIR)/link.log
 	@grep -A 1 "core resets," $(CHECK_DIR)/link.log
 	@grep "^link flush check passed" $(CHECK_DIR)/link.log || { echo "no pass line in $(CHECK_DIR)/link.log"; exit 1; }
+	rm -rf $(LINK_SKEW_RTL)
+	mkdir -p $(LINK_SKEW_RTL)
+	cp $(RTL_FILES) $(LINK_SKEW_RTL)
+	sed -i $(LINK_SKEW_SED) $(LINK_SKEW_RTL)/each_async_fifo.sv $(LINK_SKEW_RTL)/each_link_flush.sv
+	@grep -q "wr_step <= wr_take_late;" $(LINK_SKEW_RTL)/each_async_fifo.sv && grep -q "rd_step <= rd_take_late;" $(LINK_SKEW_RTL)/each_async_fifo.sv \
+	  && grep -q "(flush_request_late)," $(LINK_SKEW_RTL)/each_link_flush.sv \
+	  || { echo "the transfer flops or the flush request synchronizer were not found in the rtl"; exit 1; }
+	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_skew_cache tests/core_clock.sv tests/link_flush_tb.sv \
+	  $(addprefix $(LINK_SKEW_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_skew.log 2>&1 \
+	  || { grep -v warning $(CHECK_DIR)/link_skew.log | tail -n 20; exit 1; }
+	@grep -E "^(core|fabric) reset sweep:" $(CHECK_DIR)/link_skew.log
+	@grep "^link flush check passed" $(CHECK_DIR)/link_skew.log || { echo "no pass line in $(CHECK_DIR)/link_skew.log"; exit 1; }
 
 # a copy of the rtl whose command FIFO read side is reset by the fabric reset must fail
 check-link-bad:
@@ -190,6 +228,39 @@ check-link-bad:
 	@grep -m 1 "^core period" $(CHECK_DIR)/link_bad.log
 	@grep -m 2 "command FIFO read side changed off" $(CHECK_DIR)/link_bad.log
 	@echo "link flush check failed the bad case as it should"
+
+# the link of release 3.2 must fail: its core side opens at the end of a flush
+# that began before a core reset, and with the skew its pointer passes a word
+# that a fabric reset kept from being written
+check-link-release-bad: link-release-rtl
+	rm -rf $(LINK_RELEASE_SKEW_RTL)
+	mkdir -p $(LINK_RELEASE_SKEW_RTL)
+	cp $(LINK_RELEASE_RTL) $(LINK_RELEASE_SKEW_RTL)
+	sed -i $(LINK_SKEW_SED) $(LINK_RELEASE_SKEW_RTL)/each_async_fifo.sv $(LINK_RELEASE_SKEW_RTL)/each_link_flush.sv
+	@grep -q "(ADDR + 1)'(wr_take_late)" $(LINK_RELEASE_SKEW_RTL)/each_async_fifo.sv \
+	  && grep -q "(ADDR + 1)'(rd_take_late)" $(LINK_RELEASE_SKEW_RTL)/each_async_fifo.sv \
+	  && grep -q "(flush_request_late)," $(LINK_RELEASE_SKEW_RTL)/each_link_flush.sv \
+	  || { echo "the pointer updates or the flush request synchronizer were not found in the link of release 3.2"; exit 1; }
+	@if PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_release_cache tests/core_clock.sv tests/link_flush_tb.sv $(LINK_RELEASE_RTL) $(SIM_MODELS) \
+	    > $(CHECK_DIR)/link_release.log 2>&1; then \
+	  grep -v warning $(CHECK_DIR)/link_release.log | tail -n 5; echo "link flush check passed the link of release 3.2"; exit 1; fi
+	@grep -m 1 "^core period" $(CHECK_DIR)/link_release.log
+	@grep -m 2 "reached the parser" $(CHECK_DIR)/link_release.log
+	@if PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_release_skew_cache tests/core_clock.sv tests/link_flush_tb.sv \
+	    $(addprefix $(LINK_RELEASE_SKEW_RTL)/,$(notdir $(LINK_RELEASE_RTL))) $(SIM_MODELS) > $(CHECK_DIR)/link_release_skew.log 2>&1; then \
+	  grep -v warning $(CHECK_DIR)/link_release_skew.log | tail -n 5; echo "link flush check passed the skewed link of release 3.2"; exit 1; fi
+	@grep -m 2 "which the port did not take" $(CHECK_DIR)/link_release_skew.log
+	@echo "link flush check failed both cases of release 3.2 as it should"
+
+# the three link modules of release 3.2, taken from its commit
+link-release-rtl:
+	@git cat-file -e "$(LINK_RELEASE_COMMIT)^{commit}" 2>/dev/null \
+	  || { echo "the link of release 3.2 cannot be checked, because its commit $(LINK_RELEASE_COMMIT) is not in this checkout (fetch the full history)"; exit 1; }
+	rm -rf $(LINK_RELEASE_DIR)
+	mkdir -p $(LINK_RELEASE_DIR)
+	for file in $(LINK_RELEASE_FILES); do \
+	  git show $(LINK_RELEASE_COMMIT):$$file > $(LINK_RELEASE_DIR)/$$(basename $$file) || exit 1; \
+	done
 
 # proofs that the surviving mutants change no output (runs/mutants.rst)
 check-mutants: check-mutants-bad check-mutant-watch
