@@ -128,7 +128,10 @@ Transfers
 
 ``sym_*``, ``cmd_*`` and ``rpt_*`` are valid/ready interfaces: a word moves on
 a rising edge of its clock where valid and ready are both 1. A valid word and
-its flags hold until taken. ``smp_valid`` has no ready: an instant is taken on
+its flags hold until taken. ``cmd_valid``, ``cmd_data`` and ``rpt_ready``
+change only at rising edges of ``clk_fab``, within their budgets, also when
+``rst_fab_n`` falls, so a card controller that shares ``rst_fab_n`` must
+clear them at a ``clk_fab`` edge and not at once with the pin. ``smp_valid`` has no ready: an instant is taken on
 every edge where it is 1 and the core is out of reset.
 
 .. list-table::

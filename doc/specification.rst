@@ -124,19 +124,22 @@ reset's request, and so is the last one, zeroes at least 80 ns after the pin
 fell, after the 67.8 ns.
 
 A FIFO transfer is recorded in one flop of its side and moves that side's
-pointer at the next edge. The free slot takes the write data at every edge at
-which the FIFO has room, whether or not a word is taken, so no word's write
-enable depends on a transfer. Only the transfer flop samples a valid or ready
-that a reset can drop at any phase (``cmd_valid`` from the controller,
-``cmd_ready`` and ``rpt_valid`` under the fabric reset pin, and the parser's
-and report formatter's handshakes under the core reset), so a transfer that
-such a fall meets at an edge is either whole or absent. A report word that the
-pin hides at an edge where ``rpt_ready`` is 1 is dropped with the rest of its
-report. A report word written at the edge where the core reset falls may hold
-any value. Its pointer is published at the next ``clk_core`` edge and reaches
-the port through a two-flop synchronizer and the output register, while the
-request flop, set as the pin falls, closes the fabric side through a
-synchronizer of the same length, so that word is never handed out.
+pointer at the next edge. Only that flop samples a ready that a reset can
+drop at any phase (``cmd_ready`` and ``rpt_valid`` under the fabric reset pin,
+and the parser's ready under the core reset), so a transfer that such a fall
+meets at an edge is either whole or absent. The free slot takes the write data
+at every edge at which the FIFO has room and the writer's valid is 1, whether
+or not the word is taken, so a recorded transfer has its word written while
+that valid changes only at clock edges, as ``cmd_valid`` must (interface
+specification, Transfers). A report word that the pin hides at an edge where
+``rpt_ready`` is 1 is dropped with the rest of its report.
+
+The report formatter's valid and data fall at once with the core reset, so
+the report word of a transfer that meets that fall may hold any value. Its
+pointer is published at the next ``clk_core`` edge and reaches the port
+through a two-flop synchronizer and the output register, while the request
+flop, set as the pin falls, closes the fabric side through a synchronizer of
+the same length, so that word is never handed out.
 
 Each synchronizer takes two edges of the receiving clock, or three where its
 first stage resolves late, and one more edge registers the response. The

@@ -30,10 +30,10 @@ module each_async_fifo #(
   // other side is closed and holds its copy of them cleared.
   //
   // A transfer is recorded in one flop (wr_step, rd_step) and moves the
-  // pointers at the next edge, because wr_valid, wr_stop_n and rd_ready may
-  // fall at once with a domain reset. Every other flop of a side reads only
-  // flops of that side and its synchronizers, so a transfer that such a fall
-  // meets at an edge is either whole or absent.
+  // pointers at the next edge, because wr_stop_n and rd_ready may fall at once
+  // with a domain reset. The pointers read only flops of their side and its
+  // synchronizers, so a transfer that such a fall meets at an edge is either
+  // whole or absent.
   logic [ADDR:0] wr_bin;
   logic [ADDR:0] wr_gray;
   logic          wr_step;
@@ -86,8 +86,10 @@ module each_async_fifo #(
   );
 
   // storage, one clock gate a word
-  // The free slot takes wr_data at every edge with room, whether or not the
-  // word is taken, so that its write enable never depends on a transfer.
+  // The free slot takes wr_data at every edge with room where wr_valid is 1,
+  // whether or not wr_stop_n lets the word be taken, so a transfer that
+  // wr_step records has its word written as long as wr_valid changes only at
+  // wr_clk edges.
   logic [DEPTH-1:0][WIDTH-1:0] words;
 
   for (genvar i = 0; i < DEPTH; i++) begin : u_word
@@ -95,7 +97,7 @@ module each_async_fifo #(
 
     each_clock_gate u_gate (
       .clk         (wr_clk),
-      .enable      (wr_open && !wr_full && wr_at[ADDR-1:0] == ADDR'(i)),
+      .enable      (wr_open && !wr_full && wr_valid && wr_at[ADDR-1:0] == ADDR'(i)),
       .test_enable (test_mode),
       .gclk        (word_clk)
     );
