@@ -10,7 +10,6 @@ module link_flush_tb;
   localparam int REPORT_LIMIT = 10;
   localparam longint FAB_PERIOD_PS = 10000;
   localparam realtime TAKE_MARGIN = 1.0;
-  localparam int SWEEP_PHASES = 4;
   localparam int SWEEP_EDGES_BEFORE = 4;
   localparam int SWEEP_EDGES_AFTER = 8;
   localparam realtime SWEEP_CORE_RESET = 5.0;
@@ -53,6 +52,7 @@ module link_flush_tb;
 
   // run settings
   int events = 300;
+  int sweep_phases = 4;
   int unsigned seed = 1;
   bit checking = 1'b0;
 
@@ -67,6 +67,7 @@ module link_flush_tb;
     realtime low;
     void'($value$plusargs("events=%d", events));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sweep_phases=%d", sweep_phases));
     void'($urandom(seed));
     #($urandom_range(9999) * 1ps);
     forever begin
@@ -542,12 +543,9 @@ module link_flush_tb;
   // the first clk_fab edge with cmd_ready 1 after a core reset, within the
   // reopening bound
   task automatic wait_reopening(realtime reset_time, output bit timed_out);
-    timed_out = 1'b0;
-    fork
-      wait (ready_rise > reset_time);
-      #(reopen_bound + 2 * FAB_PERIOD) timed_out = 1'b1;
-    join_any
-    disable fork;
+    realtime limit = $realtime + reopen_bound + 2 * FAB_PERIOD;
+    while (!(ready_rise > reset_time) && $realtime < limit) @(ready_rise or posedge clk_fab);
+    timed_out = !(ready_rise > reset_time);
   endtask
 
   // Each case starts with a core reset A at a fixed phase of both clocks and
@@ -575,8 +573,8 @@ module link_flush_tb;
     // reopen the link early, so the sweep starts on an open link.
     settle();
     directed = 1;
-    for (int phase_index = 0; phase_index < SWEEP_PHASES; phase_index++) begin
-      longint phase_ps = core_clock_pkg::period_ps() * (2 * phase_index + 1) / (2 * SWEEP_PHASES);
+    for (int phase_index = 0; phase_index < sweep_phases; phase_index++) begin
+      longint phase_ps = core_clock_pkg::period_ps() * (2 * phase_index + 1) / (2 * sweep_phases);
       realtime delay = -1.0;
       for (int step = -1; step < (SWEEP_EDGES_BEFORE + SWEEP_EDGES_AFTER) * 10; step++) begin
         align(phase_ps, next_edge);
@@ -616,7 +614,7 @@ module link_flush_tb;
     stop_directed();
     if (parser_words == words_before) port_fault("no command word reached the parser in the core reset sweep");
     $display("core reset sweep: %0d resets from %0d edges before to %0d edges after a reopening at %0d clk_core phases, %0d reopenings a clk_fab edge off the first, %0d words read by the parser, %0d faults",
-             cases, SWEEP_EDGES_BEFORE, SWEEP_EDGES_AFTER, SWEEP_PHASES, moved, parser_words - words_before,
+             cases, SWEEP_EDGES_BEFORE, SWEEP_EDGES_AFTER, sweep_phases, moved, parser_words - words_before,
              reset_faults + order_faults - faults_before);
   endtask
 
@@ -678,8 +676,10 @@ module link_flush_tb;
     if (core_faults + fab_faults + step_faults + port_faults + reset_faults + order_faults > 0)
       $error("%0d core, %0d fabric, %0d pointer, %0d port, %0d command order and %0d core reset word faults",
              core_faults, fab_faults, step_faults, port_faults, order_faults, reset_faults);
-    else
+    else begin
       $display("link flush check passed, core period %0.3f ns", core_period);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
