@@ -133,13 +133,13 @@ ifeq ($(CONFIG_SUFFIX),)
 signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
-	$(MAKE) check-reset check-chip-time check-clip-count check-discard-count check-link check-mutants check-skew check-final
+	$(MAKE) check-reset check-chip-time check-clip-count check-discard-count check-link check-link-ports check-mutants check-skew check-final
 	$(MAKE) handoff check-handoff check-supply-strips ir-feed testtop
 else
 signoff: gds
 	signoff run $(CONFIG)
 	$(MAKE) check-scan SCAN_NETLIST=$(ROUTED_NETLIST) equivalence-routed
-	$(MAKE) check-reset check-chip-time check-link check-skew check-final
+	$(MAKE) check-reset check-chip-time check-link check-link-ports check-skew check-final
 	$(MAKE) handoff check-handoff check-supply-strips ir-feed testtop
 ifeq ($(GRADE_SUFFIX),)
 	$(MAKE) CONFIG_NAME=$(CONFIG_NAME)_x100 signoff

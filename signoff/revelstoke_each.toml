@@ -110,3 +110,10 @@ scheme = "reset"
 from = ["rst_fab_n"]
 modes = ["func"]
 reason = "asynchronous reset pin into the fabric reset synchronizer, the link reset synchronizers of both domains, and the set of the flush request flop, which is read only through a two-flop synchronizer in clk_fab"
+
+# core resets at the link's reopening while status headers are offered, which
+# the design's own bench never places, judged at the ports for the mutant check
+[[extra_bench]]
+top = "link_ports_tb"
+files = ["tests/core_clock.sv", "tests/link_ports_tb.sv"]
+plusargs = ["+phases=3"]

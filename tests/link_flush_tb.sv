@@ -202,6 +202,24 @@ module link_flush_tb;
     rpt_read_last = dut.u_link.u_rpt_fifo.rd_gray;
   end
 
+  // the fabric side zeroes only after its synchronizer has shown the request
+  // flop clear at that edge and the three before it
+  int zero_faults = 0;
+  int zeroings = 0;
+  logic [2:0] request_seen_before = '0;
+
+  always @(posedge clk_fab) begin
+    if (checking && !scan_mode && dut.u_link.u_flush.fab_zero) begin
+      zeroings++;
+      if (dut.u_link.u_flush.request_seen || request_seen_before != 3'b000) begin
+        zero_faults++;
+        if (zero_faults <= REPORT_LIMIT)
+          $display("%t: the fabric side zeroed with the request seen at one of the last four edges", $realtime);
+      end
+    end
+    request_seen_before <= {request_seen_before[1:0], dut.u_link.u_flush.request_seen};
+  end
+
   // closing and reopening of the link at the ports
   int port_faults = 0;
   int core_fall_edges = CLOSE_EDGES;
@@ -673,9 +691,10 @@ module link_flush_tb;
              cut_packets, reopen_latest, reopen_bound);
     if (pushes < events / 10 || commits < events / 10 || cut_packets < events / 10)
       $error("the traffic reached too few pushes, commits or cut packets");
-    if (core_faults + fab_faults + step_faults + port_faults + reset_faults + order_faults > 0)
-      $error("%0d core, %0d fabric, %0d pointer, %0d port, %0d command order and %0d core reset word faults",
-             core_faults, fab_faults, step_faults, port_faults, order_faults, reset_faults);
+    if (zeroings == 0) $error("the fabric side never zeroed");
+    if (core_faults + fab_faults + step_faults + port_faults + reset_faults + order_faults + zero_faults > 0)
+      $error("%0d core, %0d fabric, %0d pointer, %0d port, %0d command order, %0d core reset word and %0d zeroing faults",
+             core_faults, fab_faults, step_faults, port_faults, order_faults, reset_faults, zero_faults);
     else begin
       $display("link flush check passed, core period %0.3f ns", core_period);
       $display("BENCH PASS");
