@@ -8,6 +8,7 @@ CLIP_COUNT_BAD_RTL := $(CHECK_DIR)/clip_count_bad_rtl
 DISCARD_COUNT_BAD_RTL := $(CHECK_DIR)/discard_count_bad_rtl
 LINK_BAD_RTL := $(CHECK_DIR)/link_bad_rtl
 LINK_SKEW_RTL := $(CHECK_DIR)/link_skew_rtl
+LINK_PORTS_BAD_RTL := $(CHECK_DIR)/link_ports_bad_rtl
 LINK_RELEASE_COMMIT := fccf504
 LINK_RELEASE_FILES := rtl/each_async_fifo.sv rtl/each_link_flush.sv rtl/each_link.sv
 LINK_RELEASE_DIR := $(CHECK_DIR)/link_release_rtl
@@ -26,6 +27,8 @@ DISCARD_COUNT_SIM = poppy sim --top discard_count_tb -nospecify -DFUNCTIONAL --s
   +period_ns=$(CORE_PERIOD)
 LINK_SIM = poppy sim --top link_flush_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
   +events=1000 +period_ns=$(CORE_PERIOD)
+LINK_PORTS_SIM = poppy sim --top link_ports_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
+  +period_ns=$(CORE_PERIOD)
 # A transfer reaches the FIFO pointer flops 0.3 ns after the word gates, and
 # flush_request reaches the core's synchronizer 1.0 ns late. The rtl records
 # a transfer in wr_step and rd_step, release 3.2 feeds it to the pointers, so
@@ -47,6 +50,7 @@ BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("="
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
 .PHONY: check-link check-link-bad check-link-release-bad link-release-rtl
+.PHONY: check-link-ports check-link-ports-bad
 .PHONY: check-chip-time check-chip-time-bad
 .PHONY: check-clip-count check-clip-count-bad
 .PHONY: check-discard-count check-discard-count-bad
@@ -214,7 +218,8 @@ check-link: check-link-bad check-link-release-bad
 	@grep -E "^(core|fabric) reset sweep:" $(CHECK_DIR)/link_skew.log
 	@grep "^link flush check passed" $(CHECK_DIR)/link_skew.log || { echo "no pass line in $(CHECK_DIR)/link_skew.log"; exit 1; }
 
-# a copy of the rtl whose command FIFO read side is reset by the fabric reset must fail
+# copies of the rtl whose command FIFO read side is reset by the fabric reset,
+# and whose fabric side zeroes after three clear edges of the request, must fail
 check-link-bad:
 	rm -rf $(LINK_BAD_RTL)
 	mkdir -p $(LINK_BAD_RTL)
@@ -227,7 +232,17 @@ check-link-bad:
 	  grep -v warning $(CHECK_DIR)/link_bad.log | tail -n 5; echo "link flush check passed an rtl with the fabric reset on the core side"; exit 1; fi
 	@grep -m 1 "^core period" $(CHECK_DIR)/link_bad.log
 	@grep -m 2 "command FIFO read side changed off" $(CHECK_DIR)/link_bad.log
-	@echo "link flush check failed the bad case as it should"
+	rm -rf $(LINK_BAD_RTL)_zero
+	mkdir -p $(LINK_BAD_RTL)_zero
+	cp $(RTL_FILES) $(LINK_BAD_RTL)_zero
+	sed -i "s/request_history == 3'b000/request_history[1:0] == 2'b00/" $(LINK_BAD_RTL)_zero/each_link_flush.sv
+	@grep -q "request_history\[1:0\] == 2'b00" $(LINK_BAD_RTL)_zero/each_link_flush.sv \
+	  || { echo "the zeroing's request history was not found in each_link_flush.sv"; exit 1; }
+	@if PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_bad_zero_cache tests/core_clock.sv tests/link_flush_tb.sv \
+	    $(addprefix $(LINK_BAD_RTL)_zero/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_bad_zero.log 2>&1; then \
+	  grep -v warning $(CHECK_DIR)/link_bad_zero.log | tail -n 5; echo "link flush check passed an rtl that zeroes after three clear edges"; exit 1; fi
+	@grep -m 2 "zeroed with the request seen" $(CHECK_DIR)/link_bad_zero.log
+	@echo "link flush check failed both bad cases as it should"
 
 # the link of release 3.2 must fail: its core side opens at the end of a flush
 # that began before a core reset, and with the skew its pointer passes a word
@@ -251,6 +266,52 @@ check-link-release-bad: link-release-rtl
 	  grep -v warning $(CHECK_DIR)/link_release_skew.log | tail -n 5; echo "link flush check passed the skewed link of release 3.2"; exit 1; fi
 	@grep -m 2 "which the port did not take" $(CHECK_DIR)/link_release_skew.log
 	@echo "link flush check failed both cases of release 3.2 as it should"
+
+# core resets around the link's reopening while status headers are offered at
+# every clk_fab edge, judged at the ports alone: the link closes and reopens
+# within its bounds, no report answers a header that the reset discards, and
+# no status report counts a discarded report
+check-link-ports: check-link-ports-bad
+	@mkdir -p $(CHECK_DIR)
+	PDK_ROOT=$(PDK_ROOT) $(LINK_PORTS_SIM) --cache $(CHECK_DIR)/link_ports_cache tests/core_clock.sv tests/link_ports_tb.sv \
+	  $(RTL_FILES) $(SIM_MODELS) > $(CHECK_DIR)/link_ports.log 2>&1 || { grep -v warning $(CHECK_DIR)/link_ports.log | tail -n 20; exit 1; }
+	@grep -E "^(core period|[0-9]+ core resets|[0-9]+ status headers|latest reopening)" $(CHECK_DIR)/link_ports.log
+	@grep "^link ports check passed" $(CHECK_DIR)/link_ports.log || { echo "no pass line in $(CHECK_DIR)/link_ports.log"; exit 1; }
+
+# copies of the rtl whose core side takes no core reset through its
+# synchronizer, and whose core reset leaves the side armed, and the link of
+# release 3.2, must fail
+check-link-ports-bad: link-release-rtl
+	rm -rf $(LINK_PORTS_BAD_RTL)_run $(LINK_PORTS_BAD_RTL)_armed
+	mkdir -p $(LINK_PORTS_BAD_RTL)_run $(LINK_PORTS_BAD_RTL)_armed
+	cp $(RTL_FILES) $(LINK_PORTS_BAD_RTL)_run
+	cp $(RTL_FILES) $(LINK_PORTS_BAD_RTL)_armed
+	sed -i "s/\.d     (core_rst_n),/.d     (1'b1),/" $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv
+	sed -i "/if (core_run_last && !core_run) begin/{N;s/(core_run_last && !core_run) begin\(\n *core_armed <= 1'b0;\)/(1'b0) begin\1/}" \
+	  $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv
+	@grep -q "\.d     (1'b1)," $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv \
+	  || { echo "the core reset synchronizer was not found in each_link_flush.sv"; exit 1; }
+	@grep -q "if (1'b0) begin" $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv \
+	  || { echo "the disarming by a core reset was not found in each_link_flush.sv"; exit 1; }
+	@for bad in $(LINK_PORTS_BAD_RTL)_run $(LINK_PORTS_BAD_RTL)_armed; do \
+	  if PDK_ROOT=$(PDK_ROOT) $(LINK_PORTS_SIM) --cache $$bad.cache tests/core_clock.sv tests/link_ports_tb.sv \
+	      $(addprefix $$bad/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $$bad.log 2>&1 \
+	      && grep -q "^link ports check passed" $$bad.log; then \
+	    cat $$bad.log; echo "link ports check passed the bad rtl in $$bad"; exit 1; fi; \
+	  grep -m 1 "^core period" $$bad.log; \
+	  grep -m 2 "discarded reports, expected 0" $$bad.log || { tail -n 20 $$bad.log; echo "no wrong discard count in $$bad.log"; exit 1; }; \
+	  grep -m 1 "link ports check failed" $$bad.log; \
+	done
+	@if PDK_ROOT=$(PDK_ROOT) $(LINK_PORTS_SIM) --cache $(CHECK_DIR)/link_ports_release_cache tests/core_clock.sv tests/link_ports_tb.sv \
+	    $(LINK_RELEASE_RTL) $(SIM_MODELS) > $(CHECK_DIR)/link_ports_release.log 2>&1 \
+	    && grep -q "^link ports check passed" $(CHECK_DIR)/link_ports_release.log; then \
+	  cat $(CHECK_DIR)/link_ports_release.log; echo "link ports check passed the link of release 3.2"; exit 1; fi
+	@grep -m 1 "^core period" $(CHECK_DIR)/link_ports_release.log
+	@grep -m 1 "fourth clk_fab edge after rst_core_n fell" $(CHECK_DIR)/link_ports_release.log || true
+	@grep -m 2 "discarded reports, expected 0" $(CHECK_DIR)/link_ports_release.log \
+	  || { tail -n 20 $(CHECK_DIR)/link_ports_release.log; echo "no wrong discard count in $(CHECK_DIR)/link_ports_release.log"; exit 1; }
+	@grep -m 1 "link ports check failed" $(CHECK_DIR)/link_ports_release.log
+	@echo "link ports check failed all three bad cases as it should"
 
 # the three link modules of release 3.2, taken from its commit
 link-release-rtl:
