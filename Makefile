@@ -93,7 +93,7 @@ check-cases-bad: $(CASES_BUILD)/written
 	@echo "case comparison failed the bad case as it should"
 
 # the faster grade's design description, as scripts/grade_design.py writes it
-GRADE_DESIGN = python3 scripts/grade_design.py --period 8.138 --workload workload_x100 \
+GRADE_DESIGN = python3 scripts/grade_design.py --period 8.138 --workload workload_x100 --drop inserted_chip \
   --period-sdc constraints/period_x100.sdc
 
 design_x100.json: scripts/grade_design.py design.json constraints/period_x100.sdc
