@@ -1093,14 +1093,12 @@ Release 2.1 adds the soft-symbol range (Soft-symbol range) to the release
 release 2.0's base layers. Only Metal1 to Metal5 and their vias change. No
 cell is added, removed, moved, resized or renamed, fill, tap and decap cells
 included, and the pins and the power grid on TopMetal1 and TopMetal2 stay as
-they are. Release 2.0's RTL and scripts stay as they were: ``make`` takes
-release 2.0 (``f9fb761``) from the repository's history, rebuilds its routed
-database with its own flow, and checks that ``eco/symmetric_range.patch``
-applied to a copy of its sources gives this checkout's RTL, testbench,
-model, cases and ``design.json``. A checkout must therefore hold that
-commit. The checkout's own flow still runs on the new RTL through placement
-and equivalence, as every landing's check does, but its layout is not the
-release.
+they are. Up to ``85d4be1``, ``make`` took release 2.0 (``f9fb761``) from the
+repository's history, rebuilt its routed database with its own flow, and
+checked that ``eco/symmetric_range.patch`` applied to a copy of its sources
+gave the checkout's RTL, testbench, model, cases and ``design.json``. The
+ECO's scripts stay in ``eco/`` and run at that commit. Release 4.0 replaces
+the layout (Release 4.0 layouts).
 
 Mapping onto the spares
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1189,9 +1187,10 @@ Spare plan for the next layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The compact derivative implements this plan (Compact derivative, Spare
-cells).
+cells). Release 4.0's layout of the block keeps the plan of release 2.0
+(``flow/settings.tcl``).
 The change found a spare of every kind within reach, but the plan of release
-2.0 was short in three places, which the next full layout corrects:
+2.0 was short in three places:
 
 * The lower bound reads a constant of seven symbol bits and took five NOR2
   within 320 um of the symbol's drivers, where the four finger clusters there
@@ -1729,8 +1728,9 @@ budget of a quarter period in functional mode. The port budgets in ns, the
 fabric clock at 10 ns and the shift mode at 25 MHz are the same at both
 grades. The faster grade's configuration reads ``design_x100.json``, which
 ``scripts/grade_design.py`` writes from ``design.json`` with ``clk_core`` at
-8.138 ns and the bench run ``workload_x100`` in place of ``workload``. That
-case holds the frames of ``workload`` with a sample instant every 50 core
+8.138 ns, the bench run ``workload_x100`` added and ``inserted_chip`` left out,
+because a bench has twelve runs at most and the inserted chip does not
+depend on the core period. That case holds the frames of ``workload`` with a sample instant every 50 core
 cycles instead of 48, so power is measured at the air rate of 122.88 MHz over
 the same air time. ``CONFIG_NAME=revelstoke_each_compact_x100``, or a make target with
 the suffix ``-x100``, reaches ``build/compact`` and
@@ -1749,6 +1749,19 @@ gives an estimated rise of 4.17% of it, 0.137 mW. The gated branches, the
 registers behind them, the logic and the SRAM accesses spend the same energy
 per unit of work at both grades, because every gate but six opens for the
 same number of cycles (``runs/power_grades.rst``).
+
+Release 4.0 layouts
+-------------------
+
+Release 4.0 mends the short PN codes (PN generators) and the link flush
+(Link flush). The change adds logic to both code generators, the flush
+handshake and both FIFOs, which no spare plan can carry, so both layouts are
+made anew from the RTL. The block ``revelstoke_each`` is synthesized and laid
+out by ``make`` with ``flow/settings.tcl``, on the outline, pins, pin order
+and supply pins of release 2.0, and the compact derivative with
+``flow/settings_compact.tcl`` on its release 3.0 outline. Both grades of the
+derivative read its one layout, as before. Every layer of both GDS changes,
+and so do the netlists, parasitics, timing models and scan chains.
 
 Hand-off timing views
 ---------------------

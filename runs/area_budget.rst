@@ -7,7 +7,9 @@ SRAMs of 459,645 um2 in a core of 3,120.00 x 744.66 um. The compact
 derivative keeps the function and the SRAMs on a core of 2,786.88 x
 661.50 um, so this record splits the cell area of release 2.1 by kind, by
 unit and by region, and carries each region into the derivative's
-floorplan. Nothing in the design or the flow was changed.
+floorplan. Nothing in the design or the flow was changed. The tables were
+written by ``make area-budget`` at ``85d4be1``, the last commit that builds
+release 2.1's layout.
 
 Method
 ------
