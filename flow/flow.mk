@@ -573,14 +573,14 @@ check-handoff-bounds: $(foreach corner,$(HANDOFF_CORNERS),$(foreach end,$(PINS_E
 .PHONY: check-handoff-pins check-handoff-pins-release check-handoff-pins-short check-handoff-bounds
 
 # size and checksum of every hand-off view against its last release, release
-# 2.1's for the block and release 3.1's for the derivative with both grades,
-# each changed or new view with its reason; RELEASE_GDS names that release's
+# 3.2's for the block and for the derivative with both grades, each changed or
+# new view with its reason; RELEASE_GDS names that release's
 # GDS for a comparison layer by layer
 HANDOFF_MANIFEST := runs/handoff_manifest$(CONFIG_SUFFIX).rst
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 HANDOFF_REASONS := scripts/handoff_reasons.txt
-MANIFEST_RELEASE := $(if $(CONFIG_SUFFIX),release 3.1,release 2.1)
-MANIFEST_START := runs/handoff_manifest_$(if $(CONFIG_SUFFIX),3.1,2.1).rst
+MANIFEST_RELEASE := release 3.2
+MANIFEST_START := runs/handoff_manifest$(CONFIG_SUFFIX)_3.2.rst
 MANIFEST_BAD_DIR := $(ROUTED_DIR)/manifest_bad
 MANIFEST_COMMAND = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) \
   --compare $(MANIFEST_START) --release "$(MANIFEST_RELEASE)" $(if $(RELEASE_GDS),--compare-gds $(RELEASE_GDS)) \
@@ -592,16 +592,16 @@ $(HANDOFF_MANIFEST): scripts/handoff_manifest.py $(HANDOFF_REASONS) $(MANIFEST_S
 	$(if $(CONFIG_SUFFIX),$(MAKE) CONFIG_NAME=$(LAYOUT_NAME)_x100 handoff)
 	$(MANIFEST_COMMAND) --reasons $(HANDOFF_REASONS) --out $@
 
-# the reasons without the bound constraints' line must fail and name them
+# the reasons without the GDS's line must fail and name it
 check-handoff-manifest-bad: scripts/handoff_manifest.py $(HANDOFF_REASONS) $(HANDOFF_VIEWS)
 	@mkdir -p $(MANIFEST_BAD_DIR)
-	grep -v '^\*bounds_\*\.sdc	' $(HANDOFF_REASONS) > $(MANIFEST_BAD_DIR)/reasons.txt
+	grep -v '^\*\.gds	' $(HANDOFF_REASONS) > $(MANIFEST_BAD_DIR)/reasons.txt
 	@! cmp -s $(HANDOFF_REASONS) $(MANIFEST_BAD_DIR)/reasons.txt \
-	  || { echo "no line for the bound constraints in $(HANDOFF_REASONS)"; exit 1; }
+	  || { echo "no line for the GDS in $(HANDOFF_REASONS)"; exit 1; }
 	@if $(MANIFEST_COMMAND) --reasons $(MANIFEST_BAD_DIR)/reasons.txt --out $(MANIFEST_BAD_DIR)/manifest.rst \
 	    > $(MANIFEST_BAD_DIR)/manifest.log 2>&1; then \
-	  cat $(MANIFEST_BAD_DIR)/manifest.log; echo "manifest passed bound constraints without a reason"; exit 1; fi
-	@grep "bounds_slow.sdc is new against $(MANIFEST_RELEASE)$$" $(MANIFEST_BAD_DIR)/manifest.log
+	  cat $(MANIFEST_BAD_DIR)/manifest.log; echo "manifest passed a GDS without a reason"; exit 1; fi
+	@grep -E "$(VIEW_NAME).gds is (new|changed) against $(MANIFEST_RELEASE)$$" $(MANIFEST_BAD_DIR)/manifest.log
 	@echo "manifest failed the bad case as it should"
 
 handoff-manifest: $(HANDOFF_MANIFEST)

@@ -68,7 +68,7 @@ byte those of its recorded run (SHA-256 ``4b5189bb...`` and
 ``0f978f21...``), and the derivative's ``final.def`` is release 3.0's
 (``32eb7ad3...``). ``make handoff-manifest`` and
 ``make handoff-manifest-compact`` on this build wrote
-``runs/handoff_manifest.rst`` and ``runs/handoff_manifest_compact.rst``
+``runs/handoff_manifest_3.2.rst`` and ``runs/handoff_manifest_compact_3.2.rst``
 against the manifests of release 2.1 (``runs/handoff_manifest_2.1.rst``)
 and release 3.1 (``runs/handoff_manifest_3.1.rst``), which release 3.1's
 block shares with release 2.1. Each changed or new file is named there with
