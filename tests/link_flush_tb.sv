@@ -326,14 +326,15 @@ module link_flush_tb;
 
   // The FIFO's transfer flop may see cmd_ready fall with the fabric reset
   // later than the card controller does, so a word offered at the first edge
-  // within TAKE_MARGIN of that fall may enter the FIFO as well.
+  // within TAKE_MARGIN of that fall may enter the FIFO as well, also where
+  // the pin has risen again before that edge.
   always @(posedge clk_fab) begin
     stale_edges++;
     if (core_stale && stale_edges > CLOSE_EDGES && cmd_ready === 1'b1) core_stale = 1'b0;
     if (checking && cmd_valid === 1'b1) begin
       if (cmd_ready === 1'b1)
         taken_words.push_back('{cmd_data, core_epoch, core_stale, 1'b0, $realtime});
-      else if (!rst_fab_n && $realtime - fab_fall_time < TAKE_MARGIN)
+      else if ($realtime - fab_fall_time < TAKE_MARGIN)
         taken_words.push_back('{cmd_data, core_epoch, core_stale, 1'b1, $realtime});
     end
   end
@@ -366,9 +367,12 @@ module link_flush_tb;
     repeat (found + 1) void'(taken_words.pop_front());
   endtask
 
+  // A handshake while the core reset is in force reaches no parser state,
+  // and the FIFO's transfer flop may or may not record it, so the word may
+  // come again; such a read is not the parser's.
   always @(posedge clk_core)
-    if (checking && dut.cmd_word_valid === 1'b1 && dut.cmd_word_ready === 1'b1)
-      parser_read(dut.cmd_word, dut.core_rst_n === 1'b1 && pin_time != $realtime);
+    if (checking && dut.cmd_word_valid === 1'b1 && dut.cmd_word_ready === 1'b1 && dut.core_rst_n === 1'b1)
+      parser_read(dut.cmd_word, pin_time != $realtime);
 
   // command traffic: configuration, status, time load and attempt packets,
   // dropped at a fabric reset as the card controller does
