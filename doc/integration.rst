@@ -6,6 +6,37 @@ sector. Each copy is one hard block with its own four SRAMs, placed between
 the downconverter on its north edge and the channel decoder on its south
 edge. This note lists what the chip top must provide and what it receives.
 
+Release 4.0
+-----------
+
+Release 4.0 mends three faults of the RTL that both hand-offs share, and
+lays out release 2.1's block ``revelstoke_each`` and the compact derivative
+anew. Three things change at the ports:
+
+* The short I and Q codes are the cdma2000 pilot sequences of 32,768 chips,
+  with the zero inserted after the run of 14 zeros. An attempt's short-code
+  state (word w7) of 0 names that inserted chip, and every other state keeps
+  its meaning, so a controller that computes the states as before needs no
+  change, and one that placed a window across the inserted chip gets the
+  mobile's full energy there.
+* After a core reset no command word taken before it, or at the three
+  ``clk_fab`` edges after it, takes effect, in every phase of the link's
+  flush. The interface's closing and reopening bounds are unchanged.
+* ``cmd_valid``, ``cmd_data`` and ``rpt_ready`` must change only at rising
+  edges of ``clk_fab``, within their budgets, also when ``rst_fab_n`` falls.
+  A card controller that shares ``rst_fab_n`` must therefore clear its valid
+  at a ``clk_fab`` edge. ``cmd_ready`` and ``rpt_valid`` still fall at once
+  with ``rst_fab_n``.
+
+The block keeps release 2.0's outline, pins and their order, supply pins and
+spare plan (44 clusters, all free), and the derivative keeps release 3.0's,
+so the chips' floorplans, their routing over the blocks and their power
+grids stay as they were. Every layer of each GDS, the netlists, SPEF,
+timing models, constraints with their resolved budgets, clock insertion
+delays and scan listings change, and the chip replaces them all and
+regenerates its scan patterns. Both grades of the derivative still read one
+layout.
+
 Faster grade of the compact derivative (release 3.1)
 ----------------------------------------------------
 
@@ -67,17 +98,17 @@ the fabric clock and the shift mode at 25 MHz are the same at both grades.
 reads them back; ``runs/handoff_manifest_3.1.rst`` lists both grades'
 views against release 3.0's.
 
-The faster grade takes 15.409 mW on its workload at the typical corner,
-against 15.260 mW for the 117.96 MHz grade on ``workload``; both are within
-the card's 15.5 mW for the block. The rise is in what is clocked every
+In release 4.0 the faster grade takes 15.400 mW on its workload at the
+typical corner, against 15.260 mW for the 117.96 MHz grade on ``workload``;
+both are within the card's 15.5 mW for the block. The rise is in what is clocked every
 cycle, mainly the clock tree above the gates (``runs/power_grades.rst``). At
-that power the static IR drop is 0.059% by the sign-off, and
-``make ir-feed-x100`` gives 0.193% on VDD and 0.190% on VSS with every
+that power the static IR drop is 0.071% by the sign-off, and
+``make ir-feed-x100`` gives X100VDD on VDD and X100VSS on VSS with every
 supply shape fed at both ends, within the block's 0.24% share of Supplies.
 The margins that the chip's fill may use up at 122.88 MHz are setup
-+0.805 ns at the slow corner and hold +0.086 ns at the fast corner. The
++0.645 ns at the slow corner and hold +0.088 ns at the fast corner. The
 skew and the mean insertion delays are the layout's and do not depend on
-the grade (0.524 ns slow by ``make check-skew``; insertion table below).
+the grade (0.420 ns slow by ``make check-skew``; insertion table below).
 
 To use the faster grade, the chip changes its constraints and timing models
 to the grade's files, and its own clock plan to 8.138 ns. Nothing else in
@@ -106,7 +137,8 @@ chip's floorplan must therefore take the derivative's LEF.
 ``make handoff-compact`` builds the views from the routed database that its
 sign-off run judged into ``build/compact/handoff``, and
 ``make handoff-manifest-compact`` gives their checksums with the faster
-grade's (``runs/handoff_manifest_compact.rst``; release 3.1's in
+grade's (``runs/handoff_manifest_compact.rst``; release 3.2's in
+``runs/handoff_manifest_compact_3.2.rst``, release 3.1's in
 ``runs/handoff_manifest_3.1.rst`` and release 3.0's in
 ``runs/handoff_manifest_3.0.rst``). The files are named for the
 derivative, but the module inside the netlist, the LEF macro and the
@@ -144,10 +176,10 @@ views.
      - ``revelstoke_each_compact_scan.txt``
 
 The chip balances the neighbours' registers against the derivative's
-mean insertion delays, not release 2.1's. They are measured as in Clock
+mean insertion delays, not the block's. They are measured as in Clock
 insertion delay, from ``make handoff-compact``
-(``build/compact/handoff/clock_insertion.rst``), and lie up to 0.072 ns
-above release 2.1's:
+(``build/compact/handoff/clock_insertion.rst``) on release 4.0's layout in
+the clean build of ``1720e03``, and lie up to 0.155 ns above the block's:
 
 .. list-table::
    :header-rows: 1
@@ -157,50 +189,50 @@ above release 2.1's:
      - Earliest (ns)
      - Latest (ns)
      - Mean of the flops (ns)
-     - Release 2.1 mean (ns)
+     - Block mean (ns)
    * - ``clk_core``
      - slow
-     - 1.504
-     - 2.033
-     - 1.876
-     - 1.804
+     - 1.561
+     - 1.999
+     - 1.890
+     - 1.820
    * - ``clk_core``
      - typ
-     - 0.933
-     - 1.252
-     - 1.167
-     - 1.118
+     - 0.978
+     - 1.243
+     - 1.172
+     - 1.132
    * - ``clk_core``
      - fast
-     - 0.610
-     - 0.825
-     - 0.764
-     - 0.726
+     - 0.650
+     - 0.815
+     - 0.762
+     - 0.741
    * - ``clk_fab``
      - slow
-     - 1.922
-     - 1.989
-     - 1.963
-     - 1.936
+     - 1.940
+     - 2.045
+     - 2.028
+     - 1.873
    * - ``clk_fab``
      - typ
-     - 1.190
-     - 1.232
-     - 1.216
-     - 1.201
+     - 1.200
+     - 1.265
+     - 1.254
+     - 1.160
    * - ``clk_fab``
      - fast
-     - 0.785
-     - 0.817
-     - 0.807
-     - 0.800
+     - 0.798
+     - 0.836
+     - 0.828
+     - 0.768
 
 The hand-off constraints are written from the derivative's routed database
 with these means, so an input delay at the slow corner is the budget plus
-1.876 ns. ``make check-handoff-compact`` read every file back (141 rows
-agree). The margins that the chip's fill may use up are those of the
-derivative's sign-off: setup +1.144 ns at the slow corner, and hold
-+0.086 ns at the fast corner in both modes.
+1.890 ns. ``make check-handoff-compact`` reads every file back. The margins
+that the chip's fill may use up are those of the derivative's sign-off:
+setup +0.984 ns at the slow corner, and hold +0.088 ns at the fast corner in
+both modes.
 
 The supply pins are TopMetal2 shapes as in Supplies, on the derivative's
 outline (``revelstoke_each_compact_supply_pins.txt``). Every shape runs from
@@ -237,12 +269,10 @@ the sides of the VSS ring):
      - 10.66 and 2,816.54
 
 The derivative takes 15.260 mW on the workload at the typical corner in its
-sign-off run, against release 2.1's 15.092 mW. The rise is in the clock
-tree above the gates, 1.267 to 1.519 mW (specification, Compact
-derivative). Its static IR drop is 0.058% by the sign-off with the pin shapes
-held along their whole length. Fed at both ends of every shape,
-``make ir-feed-compact`` gives 0.192% on VDD and 0.187% on VSS, against
-release 2.1's 0.203% on VDD. Both lie within the 0.24% share of the 3%
+sign-off run of release 4.0, against the block's 15.200 mW. Its static IR
+drop is 0.070% by the sign-off with the pin shapes held along their whole
+length. Fed at both ends of every shape, ``make ir-feed-compact`` gives
+0.199% on VDD and 0.183% on VSS, against the block's 0.185% on VDD. Both lie within the 0.24% share of the 3%
 that Supplies gives the block, so the chip grid keeps its 2.76% when it
 joins both ends of every shape.
 
@@ -257,9 +287,9 @@ and Q. ``make spare-listing-compact`` writes the names, places, clocks and
 resets of every cluster into ``doc/spares_compact.rst``, whose clusters are
 all free.
 
-The scan chains are the derivative's own. Its 8,176 flops, the 47 spare
-flops included, lie on eight chains of 1,022, and the one lockup latch
-follows the 340 ``clk_fab`` flops of chain 1
+The scan chains are the derivative's own. Its 8,188 flops, the 47 spare
+flops included, lie on eight chains of 1,023 and 1,024, and the one lockup
+latch follows the 345 ``clk_fab`` flops of chain 1
 (``revelstoke_each_compact_scan.txt``). The chip must generate the
 derivative's test patterns from its own netlist and scan listing. Release
 2.1's patterns do not apply to it.
@@ -314,7 +344,7 @@ after every core reset, which returns it to 0. The scale shift r shares
 address 3, so every write of r carries the range bit as well.
 ``runs/handoff_manifest_2.1.rst`` gives each view's checksum and its
 comparison with release 2.0, the GDS layer by layer, and
-``runs/handoff_manifest.rst`` the release 3.2 views against release 2.1's.
+``runs/handoff_manifest_3.2.rst`` the release 3.2 views against release 2.1's.
 
 Release 2.0
 -----------
@@ -360,11 +390,10 @@ comparison with release 1.2.
 Spare cells
 -----------
 
-The layout holds 44 clusters of spare cells for metal-only changes, 24 in
-the lane band, 4 south of the sample channel and 16 over the finger engine.
-Release 2.1 uses 17 cells in 8 clusters (two flops, two inverters, four
-MUX2, four NAND2 and five NOR2), so 203 of the 220 spare gates and flops
-remain, among them 42 flops; 36 clusters are untouched.
+The block's layout holds 44 clusters of spare cells for metal-only changes,
+24 in the lane band, 4 south of the sample channel and 16 over the finger
+engine, placed by release 2.0's plan. In release 4.0's layout all 220 spare
+gates and flops are free.
 Each cluster has an ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
 ``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1`` beside one ``sg13g2_tielo`` and
 one ``sg13g2_tiehi``. The gate inputs are on the tie-low cell. The flop's
@@ -377,7 +406,7 @@ A metal-only change cuts the tie net of a spare gate's input and the
 output's free end, and connects them to the nets of the change with new
 wires and vias. A spare flop is taken off its hold loop and, where it needs
 another clock, moved to the branch of another gate. The names, places and use
-below are the release 2.1 layout's (``make spare-listing``), written by
+below are the release 4.0 layout's (``make spare-listing``), written by
 ``scripts/spare_listing.py``:
 
 .. include:: spares.rst
@@ -552,10 +581,11 @@ are distances from its west edge. The table is from the routed layout at
      - 15.68 and 774.34
      - 10.66 and 3,149.66
 
-In the sign-off run of the release 2.0 layout the block takes 15.09 mW on
-the workload at the typical corner (1.20 V, 25 C), which is the corner of
-that power figure. The average supply current is therefore
-15.09 mW / 1.20 V = 12.58 mA. Releases 1.1 and 1.2 took 18.27 mW.
+In the sign-off run of release 4.0's layout the block takes 15.20 mW on the
+workload at the typical corner (1.20 V, 25 C), which is the corner of that
+power figure. The average supply current is therefore
+15.20 mW / 1.20 V = 12.67 mA. Release 2.1 took 15.09 mW, and releases 1.1
+and 1.2 18.27 mW.
 
 No routing layer lies above TopMetal2, and the abstract blocks TopMetal2
 over the outline but for one opening at each supply pin shape. The opening
@@ -613,9 +643,9 @@ sources. The figures are from the release layout (``10d6c96``), and
 
 ``make ir-feed`` reads about 1.2 times the sign-off's drop for every feed,
 and the cause of that difference has not been found. The block's share is
-therefore taken from the larger figures. On the release 2.0 layout, at its
-lower power, ``make ir-feed`` gives 0.203% (both ends) and 0.586% (west end
-only) on VDD, and the sign-off 0.072% along the whole length. The share below keeps the release 1.0 figures, which are the
+therefore taken from the larger figures. On release 4.0's layout, at its
+lower power, ``make ir-feed`` gives 0.185% (both ends) and 0.591% (west end
+only) on VDD, and the sign-off 0.053% along the whole length. The share below keeps the release 1.0 figures, which are the
 larger ones. With both ends of all 14 VDD and 14 VSS pin shapes joined, the
 block takes 0.24% of the supply and leaves 2.76% (33.1 mV at 1.20 V) to the
 chip grid on each rail, measured at the ends of the pin shapes. A chip that
@@ -684,11 +714,12 @@ driving cell that the constraints set on its port (``sg13g2_buf_4``) to
 every register, latch and SRAM clock pin, with the hand-off SPEF of each
 corner. Each sink's delay is taken midway between its early and late
 arrival, where the 5% derates of the constraints cancel. The mean is taken
-over the flops alone (7,832 of ``clk_core``, the spare flops included, and
-339 of ``clk_fab``), as the port budgets count it. The SRAM clock pins are
-the earliest ``clk_core`` sinks. The figures are from ``make handoff`` on
-the release 2.0 layout, which writes the same table into
-``clock_insertion.rst``, and the last column gives release 1.2's mean.
+over the flops alone (of 7,845 ``clk_core`` sinks, the spare flops and four
+SRAM clock pins among them, and 345 of ``clk_fab``), as the port budgets
+count it. The SRAM clock pins are among the earliest ``clk_core`` sinks. The
+figures are from ``make handoff`` on release 4.0's layout in the clean build
+of ``1720e03``, which writes the same table into ``clock_insertion.rst``,
+and the last column gives release 2.1's mean.
 
 .. list-table::
    :header-rows: 1
@@ -698,45 +729,45 @@ the release 2.0 layout, which writes the same table into
      - Earliest (ns)
      - Latest (ns)
      - Mean of the flops (ns)
-     - Release 1.2 mean (ns)
+     - Release 2.1 mean (ns)
    * - ``clk_core``
      - slow
-     - 1.482
-     - 1.956
-     - 1.803
-     - 1.814
+     - 1.557
+     - 1.940
+     - 1.820
+     - 1.804
    * - ``clk_core``
      - typ
-     - 0.904
-     - 1.205
+     - 0.966
+     - 1.206
+     - 1.132
      - 1.118
-     - 1.142
    * - ``clk_core``
      - fast
-     - 0.580
-     - 0.786
+     - 0.632
+     - 0.784
+     - 0.741
      - 0.726
-     - 0.759
    * - ``clk_fab``
      - slow
-     - 1.909
-     - 1.980
+     - 1.801
+     - 1.906
+     - 1.873
      - 1.936
-     - 1.917
    * - ``clk_fab``
      - typ
-     - 1.181
-     - 1.227
+     - 1.116
+     - 1.178
+     - 1.160
      - 1.201
-     - 1.196
    * - ``clk_fab``
      - fast
-     - 0.782
-     - 0.816
+     - 0.736
+     - 0.779
+     - 0.768
      - 0.800
-     - 0.796
 
-The sign-off run of the release layout reported a mean of 1.845 ns for
+The sign-off run of the release layout reported a mean of 1.874 ns for
 ``clk_core`` at the slow corner, from its own extraction and reference. The
 chip reads the hand-off SPEF, so the hand-off figures are the ones to
 balance against.
@@ -757,8 +788,8 @@ covers the decoder's hold time plus e.
 
 The chip must therefore clock the downconverter's and the decoder's
 registers one mean insertion delay after its clock reaches the buffer that
-drives ``clk_core``, at every corner: 1.803 ns at the slow corner, 1.118 ns
-at the typical corner and 0.726 ns at the fast one. A balancing delay made of
+drives ``clk_core``, at every corner: 1.820 ns at the slow corner, 1.132 ns
+at the typical corner and 0.741 ns at the fast one. A balancing delay made of
 the chip's own tree buffers scales with the corners much as the block's tree
 does. Whatever error e remains at a corner comes out of the neighbours'
 budgets as above, and the chip's own timing of the block shows it directly.
@@ -874,43 +905,43 @@ reset pins straight to the registers. The SRAMs' BIST ports are tied
 inactive inside the block.
 
 ``scan_en`` reaches the scan enables of about 8,200 scan flops, and nothing
-else, through its own buffer tree. Its pin carries 0.21 pF (0.29 pF in the
-derivative). The test enable of every clock gate is on ``scan_mode``, so every
+else, through a repeater midway on the wire from its pin and then its own
+buffer tree. Its pin carries 0.11 pF (0.12 pF in the derivative). The test enable of every clock gate is on ``scan_mode``, so every
 gate is held open for the whole of test mode, in capture as in shift, and a
 capture procedure or ATPG setup needs no gate enable from ``scan_en``. The
 block's sign-off holds it constant in both of its modes, so only the test
 mode of the hand-off times it (``test_<corner>.sdc`` and the test-mode
 models). Its worst slacks on the hand-off netlist at the tester rate, with
-0.02 to 0.64 ns at the pin, are:
+0.02 to 0.64 ns at the pin, are (``make check-handoff``, clean build of
+``1720e03``):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Release 2.1 setup (ns)
-     - Release 2.1 hold (ns)
+     - Block setup (ns)
+     - Block hold (ns)
      - Derivative setup (ns)
      - Derivative hold (ns)
    * - slow
-     - +26.454
-     - +1.703
-     - +26.225
-     - +1.842
+     - +26.148
+     - +2.048
+     - +25.969
+     - +1.960
    * - typ
-     - +27.700
-     - +1.012
-     - +27.533
-     - +1.100
+     - +27.525
+     - +1.203
+     - +27.433
+     - +1.147
    * - fast
-     - +28.414
-     - +0.610
-     - +28.286
-     - +0.671
+     - +28.314
+     - +0.737
+     - +28.275
+     - +0.693
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, balanced to within
-one flop, and none of them inverts. The 44 spare flops are on the chains,
-two of them now as registers of the soft-symbol range. The table is from the
-release 2.0 layout, which release 2.1 keeps. ``make handoff`` writes the same
+one flop, and none of them inverts. The 44 spare flops are on the chains.
+The table is from release 4.0's layout of the block (8,185 scan flops). ``make handoff`` writes the same
 listing from the routed database into ``revelstoke_each_scan.txt``, and
 fails if any chain cannot be traced from its scan input to its scan output.
 
@@ -925,48 +956,48 @@ fails if any chain cannot be traced from its scan input to its scan output.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,021
+     - 1,023
      - ``clk_core``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,021
+     - 1,023
      - ``clk_core``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,022
-     - ``clk_fab`` (339 flops), lockup latch, ``clk_core`` (683 flops)
+     - 1,023
+     - ``clk_fab`` (344 flops), lockup latch, ``clk_core`` (679 flops)
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,021
+     - 1,023
      - ``clk_core``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,021
+     - 1,023
      - ``clk_core``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,022
+     - 1,023
      - ``clk_core``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,021
+     - 1,023
      - ``clk_core``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,022
+     - 1,024
      - ``clk_core``
 
 Chain 2 is the only one that passes from one clock to the other. Its
-lockup latch ``scan_lockup_1`` (``sg13g2_dllrq_1``) follows the 339th flop,
-between ``u_link.u_cmd_fifo.words[203]$_DFF_PN0_`` in ``clk_fab`` and
-``u_link.u_rpt_fifo.words[363]$_DFF_PN0_`` in ``clk_core``. The latch is
+lockup latch ``scan_lockup_1`` (``sg13g2_dllrq_1``) follows the 344th flop,
+between ``u_link.u_cmd_fifo.words[193]$_DFF_PN0_`` in ``clk_fab`` and
+``u_link.u_flush.u_flush_request_sync.stage1$_DFF_PN0_`` in ``clk_core``. The latch is
 open while ``clk_fab`` is low, so it holds the bit for half a tester period,
 and the two clock trees may differ by up to that much in shift.
 
