@@ -103,7 +103,7 @@ typical corner, against 15.260 mW for the 117.96 MHz grade on ``workload``;
 both are within the card's 15.5 mW for the block. The rise is in what is clocked every
 cycle, mainly the clock tree above the gates (``runs/power_grades.rst``). At
 that power the static IR drop is 0.071% by the sign-off, and
-``make ir-feed-x100`` gives X100VDD on VDD and X100VSS on VSS with every
+``make ir-feed-x100`` gives 0.202% on VDD and 0.185% on VSS with every
 supply shape fed at both ends, within the block's 0.24% share of Supplies.
 The margins that the chip's fill may use up at 122.88 MHz are setup
 +0.645 ns at the slow corner and hold +0.088 ns at the fast corner. The

@@ -165,7 +165,8 @@ Clean build
        ``dd75fd8``, and ``check-link``, ``check-link-ports``,
        ``check-skew``, ``check-final``, the hand-off, ``check-handoff``,
        ``check-supply-strips``, ``ir-feed`` and ``testtop`` of the faster
-       grade were then run on that build
+       grade were then run on that build and passed, ``ir-feed-x100`` at 0.202%
+       VDD and 0.185% VSS
      - stopped at 72 min
    * - ``.ci/run`` in a second clone, ``HOME`` empty, the system's ``PATH``
      - ``make test`` passed
@@ -173,7 +174,7 @@ Clean build
    * - ``signoff run signoff/revelstoke_each.toml --release``
      - ``SIGNOFF FAIL``: 29 checks passed; the mutant check caught 25 of 30
        without the extra bench, which a release does not count
-     - about 25 min
+     - 24 min 53 s
    * - ``make library-revision``
      - failed: the platform revision gave +0.960 ns of setup, the sign-off
        +0.940 ns
@@ -187,7 +188,9 @@ other runs.
 Not done
 --------
 
-The derivative's release runs were not finished, the hand-off manifests of
+``signoff run signoff/revelstoke_each_compact.toml --release`` also failed on
+the mutant check alone (29 checks passed), and the faster grade's release run
+was not made. The hand-off manifests of
 release 4.0 were not written, the library revision tables are release 3.2's,
 and the mutant draws ``--seed 2`` to ``4`` were not run. The density rules,
 the kit's extra DRC rules and the stricter antenna deck were not run on the
