@@ -3,7 +3,7 @@ Cell library revisions of revelstoke_each
 
 Written by ``scripts/library_revision.py`` (``make library-revision``) from
 ``build/revision`` and the sign-off run ``build/signoff/revelstoke_each``, in a
-checkout of ``fccf504``.
+checkout of ``987eea7`` with local changes.
 
 Each session read the sign-off's netlist, parasitics and sram views and
 its constraints with the tree built, with the standard cells of the
@@ -28,87 +28,87 @@ Worst slack
    * - func
      - slow
      - setup
-     - 1.010
-     - 1.010
-     - 0.806
-     - -0.204
+     - 0.940
+     - 0.940
+     - 0.816
+     - -0.123
    * - func
      - slow
      - hold
-     - 0.266
-     - 0.266
-     - 0.231
-     - -0.035
+     - 0.284
+     - 0.284
+     - 0.237
+     - -0.047
    * - func
      - typ
      - setup
-     - 3.131
-     - 3.131
-     - 3.036
-     - -0.094
+     - 3.091
+     - 3.091
+     - 2.976
+     - -0.116
    * - func
      - typ
      - hold
-     - 0.163
-     - 0.163
-     - 0.124
-     - -0.039
+     - 0.118
+     - 0.118
+     - 0.081
+     - -0.037
    * - func
      - fast
      - setup
-     - 3.688
-     - 3.688
-     - 3.616
-     - -0.072
+     - 3.690
+     - 3.690
+     - 3.591
+     - -0.100
    * - func
      - fast
      - hold
-     - 0.081
-     - 0.081
-     - 0.053
-     - -0.029
+     - 0.030
+     - 0.030
+     - 0.003
+     - -0.028
    * - shift
      - slow
      - setup
-     - 18.088
-     - 18.088
-     - 18.068
-     - -0.020
+     - 18.343
+     - 18.343
+     - 18.310
+     - -0.032
    * - shift
      - slow
      - hold
-     - 0.266
-     - 0.266
-     - 0.231
-     - -0.035
+     - 0.284
+     - 0.284
+     - 0.237
+     - -0.047
    * - shift
      - typ
      - setup
-     - 18.729
-     - 18.729
-     - 18.715
-     - -0.014
+     - 18.868
+     - 18.868
+     - 18.845
+     - -0.023
    * - shift
      - typ
      - hold
-     - 0.163
-     - 0.163
-     - 0.124
-     - -0.039
+     - 0.118
+     - 0.118
+     - 0.081
+     - -0.037
    * - shift
      - fast
      - setup
-     - 19.097
-     - 19.097
-     - 19.086
-     - -0.010
+     - 19.170
+     - 19.170
+     - 19.153
+     - -0.017
    * - shift
      - fast
      - hold
-     - 0.081
-     - 0.081
-     - 0.053
-     - -0.029
+     - 0.030
+     - 0.030
+     - 0.003
+     - -0.028
 
 Interfaces
 ----------
@@ -137,136 +137,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.164
-     - 3.164
-     - 3.117
-     - -0.047
+     - 3.194
+     - 3.194
+     - 3.148
+     - -0.046
    * - func
      - slow
      - samples
      - in
      - hold
-     - 0.490
-     - 0.490
-     - 0.449
-     - -0.040
+     - 0.467
+     - 0.467
+     - 0.426
+     - -0.041
    * - func
      - slow
      - symbols
      - in
      - setup
-     - 2.165 *
-     - 2.158
-     - 2.026
-     - -0.132
+     - 1.964
+     - 1.964
+     - 1.802
+     - -0.162
    * - func
      - slow
      - symbols
      - in
      - hold
-     - 0.598
-     - 0.598
-     - 0.542
-     - -0.056
+     - 0.709
+     - 0.709
+     - 0.651
+     - -0.058
    * - func
      - slow
      - symbols
      - out
      - setup
-     - 3.975
-     - 3.975
-     - 3.949
-     - -0.026
+     - 3.904
+     - 3.904
+     - 3.902
+     - -0.002
    * - func
      - slow
      - symbols
      - out
      - hold
-     - 0.558
-     - 0.558
-     - 0.557
+     - 0.645
+     - 0.645
+     - 0.644
      - -0.001
    * - func
      - slow
      - link
      - in
      - setup
-     - 2.171
-     - 2.171
-     - 2.043
-     - -0.128
+     - 2.743
+     - 2.743
+     - 2.678
+     - -0.065
    * - func
      - slow
      - link
      - in
      - hold
-     - 0.306
-     - 0.306
-     - 0.252
-     - -0.054
+     - 0.284
+     - 0.284
+     - 0.237
+     - -0.047
    * - func
      - slow
      - link
      - out
      - setup
-     - 2.860
-     - 2.860
-     - 2.833
-     - -0.027
+     - 2.578
+     - 2.578
+     - 2.490
+     - -0.089
    * - func
      - slow
      - link
      - out
      - hold
-     - 0.462
-     - 0.462
-     - 0.459
-     - -0.003
+     - 0.468
+     - 0.468
+     - 0.464
+     - -0.004
    * - func
      - slow
      - scan
      - in
      - setup
-     - 3.372
-     - 3.372
-     - 3.330
-     - -0.042
+     - 3.354
+     - 3.354
+     - 3.314
+     - -0.041
    * - func
      - slow
      - scan
      - in
      - hold
-     - 0.585
-     - 0.585
-     - 0.539
+     - 0.318
+     - 0.318
+     - 0.272
      - -0.046
    * - func
      - slow
      - scan
      - out
      - setup
-     - 5.128
-     - 5.128
-     - 5.126
-     - -0.002
+     - 5.064
+     - 5.064
+     - 5.063
+     - -0.001
    * - func
      - slow
      - scan
      - out
      - hold
-     - 0.528
-     - 0.528
-     - 0.524
+     - 0.642
+     - 0.642
+     - 0.637
      - -0.004
    * - func
      - slow
      - resets
      - in
      - setup
-     - 4.064
-     - 4.064
-     - 4.027
-     - -0.037
+     - 2.300
+     - 2.300
+     - 2.260
+     - -0.040
    * - func
      - slow
      - resets
@@ -281,136 +281,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.653
-     - 3.653
-     - 3.615
+     - 3.670
+     - 3.670
+     - 3.633
      - -0.038
    * - func
      - typ
      - samples
      - in
      - hold
-     - 0.281
-     - 0.281
-     - 0.247
+     - 0.259
+     - 0.259
+     - 0.225
+     - -0.035
+   * - func
+     - typ
+     - symbols
+     - in
+     - setup
+     - 3.091
+     - 3.091
+     - 2.976
+     - -0.116
+   * - func
+     - typ
+     - symbols
+     - in
+     - hold
+     - 0.404
+     - 0.404
+     - 0.360
+     - -0.045
+   * - func
+     - typ
+     - symbols
+     - out
+     - setup
+     - 4.256
+     - 4.256
+     - 4.254
+     - -0.002
+   * - func
+     - typ
+     - symbols
+     - out
+     - hold
+     - 0.388
+     - 0.388
+     - 0.387
+     - -0.001
+   * - func
+     - typ
+     - link
+     - in
+     - setup
+     - 3.522
+     - 3.522
+     - 3.476
+     - -0.047
+   * - func
+     - typ
+     - link
+     - in
+     - hold
+     - 0.157
+     - 0.157
+     - 0.123
      - -0.034
    * - func
      - typ
-     - symbols
-     - in
-     - setup
-     - 3.211
-     - 3.211
-     - 3.104
-     - -0.107
-   * - func
-     - typ
-     - symbols
-     - in
-     - hold
-     - 0.343
-     - 0.343
-     - 0.300
-     - -0.043
-   * - func
-     - typ
-     - symbols
-     - out
-     - setup
-     - 4.301
-     - 4.301
-     - 4.282
-     - -0.018
-   * - func
-     - typ
-     - symbols
-     - out
-     - hold
-     - 0.326
-     - 0.326
-     - 0.327
-     - +0.001
-   * - func
-     - typ
-     - link
-     - in
-     - setup
-     - 3.131
-     - 3.131
-     - 3.036
-     - -0.094
-   * - func
-     - typ
-     - link
-     - in
-     - hold
-     - 0.163
-     - 0.163
-     - 0.124
-     - -0.039
-   * - func
-     - typ
      - link
      - out
      - setup
-     - 3.594
-     - 3.594
-     - 3.576
-     - -0.018
+     - 3.372
+     - 3.372
+     - 3.322
+     - -0.050
    * - func
      - typ
      - link
      - out
      - hold
-     - 0.263
-     - 0.263
-     - 0.261
+     - 0.270
+     - 0.270
+     - 0.267
+     - -0.003
+   * - func
+     - typ
+     - scan
+     - in
+     - setup
+     - 4.468
+     - 4.468
+     - 4.434
+     - -0.035
+   * - func
+     - typ
+     - scan
+     - in
+     - hold
+     - 0.154
+     - 0.154
+     - 0.117
+     - -0.037
+   * - func
+     - typ
+     - scan
+     - out
+     - setup
+     - 5.462
+     - 5.462
+     - 5.461
      - -0.001
    * - func
      - typ
      - scan
-     - in
-     - setup
-     - 4.486
-     - 4.486
-     - 4.451
-     - -0.034
-   * - func
-     - typ
-     - scan
-     - in
-     - hold
-     - 0.317
-     - 0.317
-     - 0.279
-     - -0.038
-   * - func
-     - typ
-     - scan
-     - out
-     - setup
-     - 5.504
-     - 5.504
-     - 5.503
-     - -0.001
-   * - func
-     - typ
-     - scan
      - out
      - hold
-     - 0.318
-     - 0.318
-     - 0.315
+     - 0.381
+     - 0.381
+     - 0.378
      - -0.003
    * - func
      - typ
      - resets
      - in
      - setup
-     - 5.784
-     - 5.784
-     - 5.757
-     - -0.026
+     - 4.732
+     - 4.732
+     - 4.703
+     - -0.029
    * - func
      - typ
      - resets
@@ -425,136 +425,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.930
-     - 3.930
-     - 3.903
-     - -0.027
+     - 3.937
+     - 3.937
+     - 3.907
+     - -0.031
    * - func
      - fast
      - samples
      - in
      - hold
-     - 0.166
-     - 0.166
-     - 0.142
-     - -0.024
-   * - func
-     - fast
-     - symbols
-     - in
-     - setup
-     - 3.775
-     - 3.775
-     - 3.692
-     - -0.083
-   * - func
-     - fast
-     - symbols
-     - in
-     - hold
-     - 0.194
-     - 0.194
-     - 0.164
-     - -0.030
-   * - func
-     - fast
-     - symbols
-     - out
-     - setup
-     - 4.486
-     - 4.486
-     - 4.468
-     - -0.018
-   * - func
-     - fast
-     - symbols
-     - out
-     - hold
-     - 0.193
-     - 0.193
-     - 0.191
-     - -0.003
-   * - func
-     - fast
-     - link
-     - in
-     - setup
-     - 3.688
-     - 3.688
-     - 3.616
-     - -0.072
-   * - func
-     - fast
-     - link
-     - in
-     - hold
-     - 0.081
-     - 0.081
-     - 0.053
+     - 0.150
+     - 0.150
+     - 0.121
      - -0.029
    * - func
      - fast
+     - symbols
+     - in
+     - setup
+     - 3.690
+     - 3.690
+     - 3.591
+     - -0.100
+   * - func
+     - fast
+     - symbols
+     - in
+     - hold
+     - 0.228
+     - 0.228
+     - 0.193
+     - -0.035
+   * - func
+     - fast
+     - symbols
+     - out
+     - setup
+     - 4.453
+     - 4.453
+     - 4.451
+     - -0.002
+   * - func
+     - fast
+     - symbols
+     - out
+     - hold
+     - 0.237
+     - 0.237
+     - 0.235
+     - -0.001
+   * - func
+     - fast
+     - link
+     - in
+     - setup
+     - 3.957
+     - 3.957
+     - 3.922
+     - -0.035
+   * - func
+     - fast
+     - link
+     - in
+     - hold
+     - 0.080
+     - 0.080
+     - 0.054
+     - -0.025
+   * - func
+     - fast
      - link
      - out
      - setup
-     - 4.009
-     - 4.009
-     - 3.994
-     - -0.015
+     - 3.847
+     - 3.847
+     - 3.797
+     - -0.050
    * - func
      - fast
      - link
      - out
      - hold
-     - 0.153
-     - 0.153
-     - 0.153
+     - 0.162
+     - 0.162
+     - 0.161
+     - -0.002
+   * - func
+     - fast
+     - scan
+     - in
+     - setup
+     - 5.094
+     - 5.094
+     - 5.064
+     - -0.030
+   * - func
+     - fast
+     - scan
+     - in
+     - hold
+     - 0.060
+     - 0.060
+     - 0.029
+     - -0.030
+   * - func
+     - fast
+     - scan
+     - out
+     - setup
+     - 5.684
+     - 5.684
+     - 5.683
      - -0.001
    * - func
      - fast
      - scan
-     - in
-     - setup
-     - 5.122
-     - 5.122
-     - 5.095
-     - -0.027
-   * - func
-     - fast
-     - scan
-     - in
-     - hold
-     - 0.175
-     - 0.175
-     - 0.146
-     - -0.028
-   * - func
-     - fast
-     - scan
-     - out
-     - setup
-     - 5.716
-     - 5.716
-     - 5.712
-     - -0.005
-   * - func
-     - fast
-     - scan
      - out
      - hold
-     - 0.196
-     - 0.196
-     - 0.190
-     - -0.005
+     - 0.235
+     - 0.235
+     - 0.233
+     - -0.002
    * - func
      - fast
      - resets
      - in
      - setup
-     - 6.727
-     - 6.727
-     - 6.708
-     - -0.019
+     - 6.046
+     - 6.046
+     - 6.025
+     - -0.020
    * - func
      - fast
      - resets
@@ -569,433 +569,433 @@ asterisk.
      - samples
      - in
      - setup
-     - 28.437
-     - 28.437
-     - 28.390
+     - 28.467
+     - 28.467
+     - 28.421
+     - -0.046
+   * - shift
+     - slow
+     - samples
+     - in
+     - hold
+     - 0.467
+     - 0.467
+     - 0.426
+     - -0.041
+   * - shift
+     - slow
+     - symbols
+     - in
+     - setup
+     - 26.837
+     - 26.837
+     - 26.675
+     - -0.162
+   * - shift
+     - slow
+     - symbols
+     - in
+     - hold
+     - 0.709
+     - 0.709
+     - 0.651
+     - -0.058
+   * - shift
+     - slow
+     - symbols
+     - out
+     - setup
+     - 28.776
+     - 28.776
+     - 28.775
+     - -0.002
+   * - shift
+     - slow
+     - symbols
+     - out
+     - hold
+     - 0.645
+     - 0.645
+     - 0.644
+     - -0.001
+   * - shift
+     - slow
+     - link
+     - in
+     - setup
+     - 28.226 *
+     - 27.743
+     - 27.678
+     - -0.065
+   * - shift
+     - slow
+     - link
+     - in
+     - hold
+     - 0.284
+     - 0.284
+     - 0.237
      - -0.047
    * - shift
      - slow
-     - samples
-     - in
-     - hold
-     - 0.490
-     - 0.490
-     - 0.449
-     - -0.040
-   * - shift
-     - slow
-     - symbols
-     - in
-     - setup
-     - 27.031
-     - 27.031
-     - 26.899
-     - -0.132
-   * - shift
-     - slow
-     - symbols
-     - in
-     - hold
-     - 0.598
-     - 0.598
-     - 0.542
-     - -0.056
-   * - shift
-     - slow
-     - symbols
+     - link
      - out
      - setup
-     - 28.848
-     - 28.848
-     - 28.822
-     - -0.026
+     - 18.343
+     - 18.343
+     - 18.310
+     - -0.032
    * - shift
      - slow
-     - symbols
+     - link
      - out
      - hold
-     - 0.557
-     - 0.557
-     - 0.557
+     - 0.468
+     - 0.468
+     - 0.464
+     - -0.004
+   * - shift
+     - slow
+     - scan
+     - in
+     - setup
+     - 28.464
+     - 28.464
+     - 28.418
+     - -0.047
+   * - shift
+     - slow
+     - scan
+     - in
+     - hold
+     - 0.318
+     - 0.318
+     - 0.272
+     - -0.046
+   * - shift
+     - slow
+     - scan
+     - out
+     - setup
+     - 28.656
+     - 28.656
+     - 28.655
      - -0.001
    * - shift
      - slow
-     - link
-     - in
-     - setup
-     - 28.296 *
-     - 27.171
-     - 27.043
-     - -0.128
-   * - shift
-     - slow
-     - link
-     - in
-     - hold
-     - 0.306
-     - 0.306
-     - 0.252
-     - -0.054
-   * - shift
-     - slow
-     - link
-     - out
-     - setup
-     - 18.088
-     - 18.088
-     - 18.068
-     - -0.020
-   * - shift
-     - slow
-     - link
-     - out
-     - hold
-     - 0.462
-     - 0.462
-     - 0.459
-     - -0.003
-   * - shift
-     - slow
-     - scan
-     - in
-     - setup
-     - 28.389
-     - 28.389
-     - 28.345
-     - -0.044
-   * - shift
-     - slow
-     - scan
-     - in
-     - hold
-     - 0.548
-     - 0.548
-     - 0.489
-     - -0.059
-   * - shift
-     - slow
-     - scan
-     - out
-     - setup
-     - 28.720
-     - 28.720
-     - 28.718
-     - -0.002
-   * - shift
-     - slow
      - scan
      - out
      - hold
-     - 0.528
-     - 0.528
-     - 0.524
+     - 0.642
+     - 0.642
+     - 0.637
      - -0.004
    * - shift
      - slow
      - resets
      - in
      - setup
-     - 18.088
-     - 18.088
-     - 18.068
-     - -0.020
+     - 18.343
+     - 18.343
+     - 18.310
+     - -0.032
    * - shift
      - slow
      - resets
      - in
      - hold
-     - 0.453
-     - 0.453
-     - 0.404
-     - -0.049
-   * - shift
-     - typ
-     - samples
-     - in
-     - setup
-     - 28.926
-     - 28.926
-     - 28.888
-     - -0.038
-   * - shift
-     - typ
-     - samples
-     - in
-     - hold
-     - 0.281
-     - 0.281
-     - 0.247
-     - -0.034
-   * - shift
-     - typ
-     - symbols
-     - in
-     - setup
-     - 28.084
-     - 28.084
-     - 27.977
-     - -0.107
-   * - shift
-     - typ
-     - symbols
-     - in
-     - hold
-     - 0.343
-     - 0.343
-     - 0.300
+     - 0.414
+     - 0.414
+     - 0.371
      - -0.043
    * - shift
      - typ
-     - symbols
-     - out
-     - setup
-     - 29.174
-     - 29.174
-     - 29.156
-     - -0.018
-   * - shift
-     - typ
-     - symbols
-     - out
-     - hold
-     - 0.326
-     - 0.326
-     - 0.327
-     - +0.001
-   * - shift
-     - typ
-     - link
+     - samples
      - in
      - setup
-     - 28.854 *
-     - 28.131
-     - 28.036
-     - -0.094
-   * - shift
-     - typ
-     - link
-     - in
-     - hold
-     - 0.163
-     - 0.163
-     - 0.124
-     - -0.039
-   * - shift
-     - typ
-     - link
-     - out
-     - setup
-     - 18.729
-     - 18.729
-     - 18.715
-     - -0.014
-   * - shift
-     - typ
-     - link
-     - out
-     - hold
-     - 0.262
-     - 0.262
-     - 0.261
-     - -0.001
-   * - shift
-     - typ
-     - scan
-     - in
-     - setup
-     - 28.904
-     - 28.904
-     - 28.868
-     - -0.036
-   * - shift
-     - typ
-     - scan
-     - in
-     - hold
-     - 0.317
-     - 0.317
-     - 0.279
+     - 28.943
+     - 28.943
+     - 28.906
      - -0.038
    * - shift
      - typ
+     - samples
+     - in
+     - hold
+     - 0.259
+     - 0.259
+     - 0.225
+     - -0.035
+   * - shift
+     - typ
+     - symbols
+     - in
+     - setup
+     - 27.964
+     - 27.964
+     - 27.849
+     - -0.116
+   * - shift
+     - typ
+     - symbols
+     - in
+     - hold
+     - 0.404
+     - 0.404
+     - 0.360
+     - -0.045
+   * - shift
+     - typ
+     - symbols
+     - out
+     - setup
+     - 29.129
+     - 29.129
+     - 29.127
+     - -0.002
+   * - shift
+     - typ
+     - symbols
+     - out
+     - hold
+     - 0.388
+     - 0.388
+     - 0.387
+     - -0.001
+   * - shift
+     - typ
+     - link
+     - in
+     - setup
+     - 28.821 *
+     - 28.522
+     - 28.476
+     - -0.047
+   * - shift
+     - typ
+     - link
+     - in
+     - hold
+     - 0.157
+     - 0.157
+     - 0.123
+     - -0.034
+   * - shift
+     - typ
+     - link
+     - out
+     - setup
+     - 18.868
+     - 18.868
+     - 18.845
+     - -0.023
+   * - shift
+     - typ
+     - link
+     - out
+     - hold
+     - 0.270
+     - 0.270
+     - 0.267
+     - -0.003
+   * - shift
+     - typ
+     - scan
+     - in
+     - setup
+     - 28.922
+     - 28.922
+     - 28.872
+     - -0.050
+   * - shift
+     - typ
+     - scan
+     - in
+     - hold
+     - 0.154
+     - 0.154
+     - 0.117
+     - -0.037
+   * - shift
+     - typ
      - scan
      - out
      - setup
-     - 29.096
-     - 29.096
-     - 29.095
+     - 29.054
+     - 29.054
+     - 29.054
      - -0.001
    * - shift
      - typ
      - scan
      - out
      - hold
-     - 0.318
-     - 0.318
-     - 0.315
+     - 0.381
+     - 0.381
+     - 0.378
      - -0.003
    * - shift
      - typ
      - resets
      - in
      - setup
-     - 18.729
-     - 18.729
-     - 18.715
-     - -0.014
+     - 18.868
+     - 18.868
+     - 18.845
+     - -0.023
    * - shift
      - typ
      - resets
      - in
      - hold
-     - 0.248
-     - 0.248
-     - 0.213
-     - -0.035
+     - 0.228
+     - 0.228
+     - 0.196
+     - -0.032
    * - shift
      - fast
      - samples
      - in
      - setup
-     - 29.203
-     - 29.203
-     - 29.176
-     - -0.027
+     - 29.210
+     - 29.210
+     - 29.180
+     - -0.031
    * - shift
      - fast
      - samples
      - in
      - hold
-     - 0.166
-     - 0.166
-     - 0.142
-     - -0.024
-   * - shift
-     - fast
-     - symbols
-     - in
-     - setup
-     - 28.648
-     - 28.648
-     - 28.565
-     - -0.083
-   * - shift
-     - fast
-     - symbols
-     - in
-     - hold
-     - 0.194
-     - 0.194
-     - 0.164
-     - -0.030
-   * - shift
-     - fast
-     - symbols
-     - out
-     - setup
-     - 29.359
-     - 29.359
-     - 29.341
-     - -0.018
-   * - shift
-     - fast
-     - symbols
-     - out
-     - hold
-     - 0.193
-     - 0.193
-     - 0.191
-     - -0.003
-   * - shift
-     - fast
-     - link
-     - in
-     - setup
-     - 29.156 *
-     - 28.688
-     - 28.616
-     - -0.072
-   * - shift
-     - fast
-     - link
-     - in
-     - hold
-     - 0.081
-     - 0.081
-     - 0.053
+     - 0.150
+     - 0.150
+     - 0.121
      - -0.029
    * - shift
      - fast
+     - symbols
+     - in
+     - setup
+     - 28.563
+     - 28.563
+     - 28.464
+     - -0.100
+   * - shift
+     - fast
+     - symbols
+     - in
+     - hold
+     - 0.228
+     - 0.228
+     - 0.193
+     - -0.035
+   * - shift
+     - fast
+     - symbols
+     - out
+     - setup
+     - 29.326
+     - 29.326
+     - 29.324
+     - -0.002
+   * - shift
+     - fast
+     - symbols
+     - out
+     - hold
+     - 0.237
+     - 0.237
+     - 0.235
+     - -0.001
+   * - shift
+     - fast
+     - link
+     - in
+     - setup
+     - 29.148 *
+     - 28.957
+     - 28.922
+     - -0.035
+   * - shift
+     - fast
+     - link
+     - in
+     - hold
+     - 0.080
+     - 0.080
+     - 0.054
+     - -0.025
+   * - shift
+     - fast
      - link
      - out
      - setup
-     - 19.097
-     - 19.097
-     - 19.086
-     - -0.010
+     - 19.170
+     - 19.170
+     - 19.153
+     - -0.017
    * - shift
      - fast
      - link
      - out
      - hold
-     - 0.153
-     - 0.153
-     - 0.153
+     - 0.162
+     - 0.162
+     - 0.161
+     - -0.002
+   * - shift
+     - fast
+     - scan
+     - in
+     - setup
+     - 29.179
+     - 29.179
+     - 29.138
+     - -0.041
+   * - shift
+     - fast
+     - scan
+     - in
+     - hold
+     - 0.060
+     - 0.060
+     - 0.029
+     - -0.030
+   * - shift
+     - fast
+     - scan
+     - out
+     - setup
+     - 29.276
+     - 29.276
+     - 29.275
      - -0.001
    * - shift
      - fast
      - scan
-     - in
-     - setup
-     - 29.199
-     - 29.199
-     - 29.173
-     - -0.026
-   * - shift
-     - fast
-     - scan
-     - in
-     - hold
-     - 0.175
-     - 0.175
-     - 0.146
-     - -0.028
-   * - shift
-     - fast
-     - scan
-     - out
-     - setup
-     - 29.309
-     - 29.309
-     - 29.304
-     - -0.005
-   * - shift
-     - fast
-     - scan
      - out
      - hold
-     - 0.196
-     - 0.196
-     - 0.190
-     - -0.005
+     - 0.235
+     - 0.235
+     - 0.233
+     - -0.002
    * - shift
      - fast
      - resets
      - in
      - setup
-     - 19.097
-     - 19.097
-     - 19.086
-     - -0.010
+     - 19.170
+     - 19.170
+     - 19.153
+     - -0.017
    * - shift
      - fast
      - resets
      - in
      - hold
-     - 0.145
-     - 0.145
-     - 0.119
-     - -0.025
+     - 0.133
+     - 0.133
+     - 0.109
+     - -0.024
 
 Against the sign-off
 --------------------
@@ -1019,54 +1019,54 @@ makes worse, with the range of the change in ps.
      - Kit less platform (ps)
    * - func
      - slow
-     - 49,847
+     - 49,928
      - 0.00
      - identical
-     - ``u_capture.stored_chip[28]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[236]$_DFF_PN0_/CLK``
-     - 49,842
-     - -410.2 to +0.3
+     - ``u_link.rpt_data[27]$_DFF_PN0_/CLK``, ``u_search.handoff_attempt[37]$_DFF_PP0_/CLK``
+     - 49,928
+     - -420.3 to -0.3
    * - func
      - typ
-     - 49,847
+     - 49,928
      - 0.00
      - identical
-     - ``u_lane[3].u_lane.acc_q[4]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[75]$_DFF_PN0_/CLK``
-     - 49,824
-     - -277.1 to +1.2
+     - ``u_link.rpt_data[27]$_DFF_PN0_/CLK``, ``u_search.bcast_chip0[27]$_DFF_PP0_/CLK``
+     - 49,928
+     - -280.1 to -0.5
    * - func
      - fast
-     - 49,847
+     - 49,928
      - 0.00
      - identical
-     - ``u_capture.g_slot[3].value0[10]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[240]$_DFF_PN0_/CLK``
-     - 49,847
-     - -209.2 to -0.1
+     - ``u_lane[11].u_lane.sample_i[2]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[120]$_DFF_PN0_/CLK``
+     - 49,928
+     - -203.0 to -0.8
    * - shift
      - slow
-     - 49,854
+     - 49,934
      - 0.00
      - identical
-     - ``u_capture.stored_chip[28]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[236]$_DFF_PN0_/CLK``
-     - 49,849
-     - -410.2 to +0.3
+     - ``u_link.rpt_data[27]$_DFF_PN0_/CLK``, ``u_search.handoff_attempt[37]$_DFF_PP0_/CLK``
+     - 49,934
+     - -420.3 to -0.3
    * - shift
      - typ
-     - 49,854
+     - 49,934
      - 0.00
      - identical
-     - ``u_lane[3].u_lane.acc_q[4]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[75]$_DFF_PN0_/CLK``
-     - 49,831
-     - -277.2 to +1.2
+     - ``u_link.rpt_data[27]$_DFF_PN0_/CLK``, ``u_search.bcast_chip0[27]$_DFF_PP0_/CLK``
+     - 49,934
+     - -280.1 to -0.5
    * - shift
      - fast
-     - 49,854
-     - 0.03
+     - 49,934
+     - 0.00
      - identical
-     - ``u_capture.g_slot[3].value0[10]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[240]$_DFF_PN0_/CLK``
-     - 49,854
-     - -209.2 to -0.1
+     - ``u_lane[11].u_lane.sample_i[2]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[120]$_DFF_PN0_/CLK``
+     - 49,934
+     - -203.0 to -0.8
 
-The 12 sessions took 1128 s together, the longest 112 s.
+The 12 sessions took 312 s together, the longest 33 s.
 
 The platform sessions reproduce the sign-off within 3 ps.
 

@@ -3,7 +3,7 @@ Cell library revisions of revelstoke_each_compact
 
 Written by ``scripts/library_revision.py`` (``make library-revision-compact``)
 from ``build/compact/revision`` and the sign-off run
-``build/signoff/revelstoke_each_compact``, in a checkout of ``fccf504`` with
+``build/signoff/revelstoke_each_compact``, in a checkout of ``987eea7`` with
 local changes.
 
 Each session read the sign-off's netlist, parasitics and sram views and
@@ -29,86 +29,86 @@ Worst slack
    * - func
      - slow
      - setup
-     - 1.144
-     - 1.144
-     - 0.996
-     - -0.148
+     - 0.984
+     - 0.984
+     - 0.843
+     - -0.141
    * - func
      - slow
      - hold
-     - 0.285
-     - 0.285
-     - 0.244
-     - -0.041
+     - 0.283
+     - 0.283
+     - 0.241
+     - -0.042
    * - func
      - typ
      - setup
-     - 3.118
-     - 3.118
-     - 3.022
-     - -0.096
+     - 3.053
+     - 3.053
+     - 2.943
+     - -0.110
    * - func
      - typ
      - hold
-     - 0.172
-     - 0.172
-     - 0.131
-     - -0.041
+     - 0.162
+     - 0.162
+     - 0.129
+     - -0.033
    * - func
      - fast
      - setup
-     - 3.673
-     - 3.673
-     - 3.611
-     - -0.063
+     - 3.676
+     - 3.676
+     - 3.576
+     - -0.100
    * - func
      - fast
      - hold
-     - 0.086
-     - 0.086
-     - 0.056
+     - 0.088
+     - 0.088
+     - 0.058
      - -0.030
    * - shift
      - slow
      - setup
-     - 18.295
-     - 18.295
-     - 18.283
-     - -0.013
+     - 18.184
+     - 18.184
+     - 18.142
+     - -0.042
    * - shift
      - slow
      - hold
-     - 0.285
-     - 0.285
-     - 0.244
-     - -0.041
+     - 0.283
+     - 0.283
+     - 0.241
+     - -0.042
    * - shift
      - typ
      - setup
-     - 18.842
-     - 18.842
-     - 18.833
-     - -0.009
+     - 18.768
+     - 18.768
+     - 18.736
+     - -0.032
    * - shift
      - typ
      - hold
-     - 0.172
-     - 0.172
-     - 0.131
-     - -0.041
+     - 0.162
+     - 0.162
+     - 0.129
+     - -0.033
    * - shift
      - fast
      - setup
-     - 19.155
-     - 19.155
-     - 19.148
-     - -0.007
+     - 19.094
+     - 19.094
+     - 19.069
+     - -0.025
    * - shift
      - fast
      - hold
-     - 0.086
-     - 0.086
-     - 0.056
+     - 0.088
+     - 0.088
+     - 0.058
      - -0.030
 
 Interfaces
@@ -138,136 +138,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.124
-     - 3.124
-     - 3.074
-     - -0.050
+     - 3.061
+     - 3.061
+     - 3.018
+     - -0.043
    * - func
      - slow
      - samples
      - in
      - hold
-     - 0.381
-     - 0.381
-     - 0.339
-     - -0.042
+     - 0.517
+     - 0.517
+     - 0.480
+     - -0.037
    * - func
      - slow
      - symbols
      - in
      - setup
-     - 2.176
-     - 2.176
-     - 2.051
-     - -0.125
+     - 1.920
+     - 1.920
+     - 1.779
+     - -0.141
    * - func
      - slow
      - symbols
      - in
      - hold
-     - 0.678
-     - 0.678
-     - 0.614
-     - -0.063
-   * - func
-     - slow
-     - symbols
-     - out
-     - setup
-     - 3.900
-     - 3.900
-     - 3.880
-     - -0.020
-   * - func
-     - slow
-     - symbols
-     - out
-     - hold
-     - 0.637
-     - 0.637
-     - 0.637
-     - +0.000
-   * - func
-     - slow
-     - link
-     - in
-     - setup
-     - 2.149
-     - 2.149
-     - 2.027
-     - -0.123
-   * - func
-     - slow
-     - link
-     - in
-     - hold
-     - 0.322
-     - 0.322
-     - 0.265
+     - 0.670
+     - 0.670
+     - 0.612
      - -0.057
    * - func
      - slow
+     - symbols
+     - out
+     - setup
+     - 3.792
+     - 3.792
+     - 3.786
+     - -0.007
+   * - func
+     - slow
+     - symbols
+     - out
+     - hold
+     - 0.572
+     - 0.572
+     - 0.571
+     - -0.001
+   * - func
+     - slow
+     - link
+     - in
+     - setup
+     - 2.699
+     - 2.699
+     - 2.638
+     - -0.061
+   * - func
+     - slow
+     - link
+     - in
+     - hold
+     - 0.328
+     - 0.328
+     - 0.270
+     - -0.058
+   * - func
+     - slow
      - link
      - out
      - setup
-     - 2.769
-     - 2.769
-     - 2.743
-     - -0.026
+     - 2.550
+     - 2.550
+     - 2.463
+     - -0.087
    * - func
      - slow
      - link
      - out
      - hold
-     - 0.445
-     - 0.445
-     - 0.442
+     - 0.471
+     - 0.471
+     - 0.469
      - -0.002
    * - func
      - slow
      - scan
      - in
      - setup
-     - 2.847
-     - 2.847
-     - 2.809
-     - -0.038
+     - 3.352
+     - 3.352
+     - 3.310
+     - -0.042
    * - func
      - slow
      - scan
      - in
      - hold
-     - 0.584
-     - 0.584
-     - 0.536
-     - -0.048
+     - 0.449
+     - 0.449
+     - 0.404
+     - -0.044
    * - func
      - slow
      - scan
      - out
      - setup
-     - 4.998
-     - 4.998
-     - 4.995
-     - -0.003
+     - 5.206
+     - 5.206
+     - 5.204
+     - -0.002
    * - func
      - slow
      - scan
      - out
      - hold
-     - 0.518
-     - 0.518
-     - 0.514
-     - -0.004
+     - 0.510
+     - 0.510
+     - 0.507
+     - -0.003
    * - func
      - slow
      - resets
      - in
      - setup
-     - 4.705
-     - 4.705
-     - 4.674
-     - -0.032
+     - 5.083
+     - 5.083
+     - 5.064
+     - -0.020
    * - func
      - slow
      - resets
@@ -282,280 +282,280 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.619
-     - 3.619
-     - 3.579
-     - -0.041
+     - 3.594
+     - 3.594
+     - 3.559
+     - -0.034
    * - func
      - typ
      - samples
      - in
      - hold
-     - 0.220
-     - 0.220
-     - 0.179
-     - -0.041
+     - 0.298
+     - 0.298
+     - 0.264
+     - -0.034
    * - func
      - typ
      - symbols
      - in
      - setup
-     - 3.206
-     - 3.206
-     - 3.109
-     - -0.097
+     - 3.053
+     - 3.053
+     - 2.943
+     - -0.110
    * - func
      - typ
      - symbols
      - in
      - hold
-     - 0.402
-     - 0.402
-     - 0.352
-     - -0.050
+     - 0.388
+     - 0.388
+     - 0.344
+     - -0.043
    * - func
      - typ
      - symbols
      - out
      - setup
-     - 4.272
-     - 4.272
-     - 4.252
-     - -0.021
+     - 4.199
+     - 4.199
+     - 4.195
+     - -0.005
    * - func
      - typ
      - symbols
      - out
      - hold
-     - 0.365
-     - 0.365
-     - 0.364
-     - -0.001
+     - 0.338
+     - 0.338
+     - 0.338
+     - -0.000
    * - func
      - typ
      - link
      - in
      - setup
-     - 3.118
-     - 3.118
-     - 3.022
-     - -0.096
+     - 3.504
+     - 3.504
+     - 3.458
+     - -0.046
    * - func
      - typ
      - link
      - in
      - hold
-     - 0.172
-     - 0.172
-     - 0.131
-     - -0.041
+     - 0.175
+     - 0.175
+     - 0.135
+     - -0.040
    * - func
      - typ
      - link
      - out
      - setup
-     - 3.522
-     - 3.522
-     - 3.503
-     - -0.019
-   * - func
-     - typ
-     - link
-     - out
-     - hold
-     - 0.256
-     - 0.256
-     - 0.255
-     - -0.001
-   * - func
-     - typ
-     - scan
-     - in
-     - setup
-     - 4.153
-     - 4.153
-     - 4.122
-     - -0.031
-   * - func
-     - typ
-     - scan
-     - in
-     - hold
-     - 0.321
-     - 0.321
-     - 0.282
-     - -0.039
-   * - func
-     - typ
-     - scan
-     - out
-     - setup
-     - 5.436
-     - 5.436
-     - 5.433
-     - -0.003
-   * - func
-     - typ
-     - scan
-     - out
-     - hold
-     - 0.308
-     - 0.308
-     - 0.304
-     - -0.004
-   * - func
-     - typ
-     - resets
-     - in
-     - setup
-     - 6.188
-     - 6.188
-     - 6.165
-     - -0.023
-   * - func
-     - typ
-     - resets
-     - in
-     - hold
-     - none
-     - none
-     - none
-     - -
-   * - func
-     - fast
-     - samples
-     - in
-     - setup
-     - 3.901
-     - 3.901
-     - 3.869
-     - -0.033
-   * - func
-     - fast
-     - samples
-     - in
-     - hold
-     - 0.121
-     - 0.121
-     - 0.089
-     - -0.032
-   * - func
-     - fast
-     - symbols
-     - in
-     - setup
-     - 3.757
-     - 3.757
-     - 3.676
-     - -0.081
-   * - func
-     - fast
-     - symbols
-     - in
-     - hold
-     - 0.242
-     - 0.242
-     - 0.205
-     - -0.038
-   * - func
-     - fast
-     - symbols
-     - out
-     - setup
-     - 4.480
-     - 4.480
-     - 4.465
-     - -0.015
-   * - func
-     - fast
-     - symbols
-     - out
-     - hold
-     - 0.208
-     - 0.208
-     - 0.207
-     - -0.001
-   * - func
-     - fast
-     - link
-     - in
-     - setup
-     - 3.673
-     - 3.673
-     - 3.611
+     - 3.373
+     - 3.373
+     - 3.310
      - -0.063
    * - func
+     - typ
+     - link
+     - out
+     - hold
+     - 0.270
+     - 0.270
+     - 0.268
+     - -0.002
+   * - func
+     - typ
+     - scan
+     - in
+     - setup
+     - 4.464
+     - 4.464
+     - 4.428
+     - -0.036
+   * - func
+     - typ
+     - scan
+     - in
+     - hold
+     - 0.249
+     - 0.249
+     - 0.214
+     - -0.036
+   * - func
+     - typ
+     - scan
+     - out
+     - setup
+     - 5.552
+     - 5.552
+     - 5.551
+     - -0.001
+   * - func
+     - typ
+     - scan
+     - out
+     - hold
+     - 0.313
+     - 0.313
+     - 0.309
+     - -0.003
+   * - func
+     - typ
+     - resets
+     - in
+     - setup
+     - 6.435
+     - 6.435
+     - 6.421
+     - -0.014
+   * - func
+     - typ
+     - resets
+     - in
+     - hold
+     - none
+     - none
+     - none
+     - -
+   * - func
+     - fast
+     - samples
+     - in
+     - setup
+     - 3.896
+     - 3.896
+     - 3.866
+     - -0.030
+   * - func
+     - fast
+     - samples
+     - in
+     - hold
+     - 0.166
+     - 0.166
+     - 0.136
+     - -0.030
+   * - func
+     - fast
+     - symbols
+     - in
+     - setup
+     - 3.676
+     - 3.676
+     - 3.576
+     - -0.100
+   * - func
+     - fast
+     - symbols
+     - in
+     - hold
+     - 0.221
+     - 0.221
+     - 0.186
+     - -0.036
+   * - func
+     - fast
+     - symbols
+     - out
+     - setup
+     - 4.430
+     - 4.430
+     - 4.428
+     - -0.003
+   * - func
+     - fast
+     - symbols
+     - out
+     - hold
+     - 0.210
+     - 0.210
+     - 0.211
+     - +0.001
+   * - func
+     - fast
+     - link
+     - in
+     - setup
+     - 3.937
+     - 3.937
+     - 3.902
+     - -0.035
+   * - func
      - fast
      - link
      - in
      - hold
-     - 0.086
-     - 0.086
-     - 0.056
+     - 0.088
+     - 0.088
+     - 0.058
      - -0.030
    * - func
      - fast
      - link
      - out
      - setup
-     - 3.956
-     - 3.956
-     - 3.939
-     - -0.017
+     - 3.839
+     - 3.839
+     - 3.782
+     - -0.056
    * - func
      - fast
      - link
      - out
      - hold
-     - 0.153
-     - 0.153
-     - 0.152
-     - -0.001
+     - 0.161
+     - 0.161
+     - 0.159
+     - -0.002
    * - func
      - fast
      - scan
      - in
      - setup
-     - 4.903
-     - 4.903
-     - 4.879
-     - -0.024
+     - 5.098
+     - 5.098
+     - 5.066
+     - -0.032
    * - func
      - fast
      - scan
      - in
      - hold
-     - 0.180
-     - 0.180
-     - 0.149
+     - 0.128
+     - 0.128
+     - 0.097
      - -0.031
    * - func
      - fast
      - scan
      - out
      - setup
-     - 5.685
-     - 5.685
-     - 5.682
-     - -0.004
+     - 5.741
+     - 5.741
+     - 5.741
+     - -0.000
    * - func
      - fast
      - scan
      - out
      - hold
-     - 0.185
-     - 0.185
-     - 0.181
-     - -0.004
+     - 0.201
+     - 0.201
+     - 0.199
+     - -0.002
    * - func
      - fast
      - resets
      - in
      - setup
-     - 7.027
-     - 7.027
-     - 7.009
-     - -0.018
+     - 7.182
+     - 7.182
+     - 7.171
+     - -0.011
    * - func
      - fast
      - resets
@@ -570,433 +570,433 @@ asterisk.
      - samples
      - in
      - setup
-     - 28.397
-     - 28.397
-     - 28.347
-     - -0.050
+     - 28.334
+     - 28.334
+     - 28.291
+     - -0.043
    * - shift
      - slow
      - samples
      - in
      - hold
-     - 0.381
-     - 0.381
-     - 0.339
-     - -0.042
+     - 0.517
+     - 0.517
+     - 0.480
+     - -0.037
    * - shift
      - slow
      - symbols
      - in
      - setup
-     - 27.049
-     - 27.049
-     - 26.924
-     - -0.125
+     - 26.793
+     - 26.793
+     - 26.652
+     - -0.141
    * - shift
      - slow
      - symbols
      - in
      - hold
-     - 0.678
-     - 0.678
-     - 0.614
-     - -0.063
-   * - shift
-     - slow
-     - symbols
-     - out
-     - setup
-     - 28.773
-     - 28.773
-     - 28.753
-     - -0.020
-   * - shift
-     - slow
-     - symbols
-     - out
-     - hold
-     - 0.637
-     - 0.637
-     - 0.637
-     - +0.000
-   * - shift
-     - slow
-     - link
-     - in
-     - setup
-     - 28.230 *
-     - 27.149
-     - 27.027
-     - -0.123
-   * - shift
-     - slow
-     - link
-     - in
-     - hold
-     - 0.322
-     - 0.322
-     - 0.265
+     - 0.670
+     - 0.670
+     - 0.612
      - -0.057
    * - shift
      - slow
-     - link
+     - symbols
      - out
      - setup
-     - 18.295
-     - 18.295
-     - 18.283
-     - -0.013
+     - 28.665
+     - 28.665
+     - 28.659
+     - -0.007
    * - shift
      - slow
-     - link
+     - symbols
      - out
      - hold
-     - 0.445
-     - 0.445
-     - 0.442
-     - -0.002
+     - 0.572
+     - 0.572
+     - 0.571
+     - -0.001
    * - shift
      - slow
-     - scan
+     - link
      - in
      - setup
-     - 28.019
-     - 28.019
-     - 27.961
+     - 28.309 *
+     - 27.699
+     - 27.638
+     - -0.061
+   * - shift
+     - slow
+     - link
+     - in
+     - hold
+     - 0.328
+     - 0.328
+     - 0.270
      - -0.058
    * - shift
      - slow
+     - link
+     - out
+     - setup
+     - 18.184
+     - 18.184
+     - 18.142
+     - -0.042
+   * - shift
+     - slow
+     - link
+     - out
+     - hold
+     - 0.471
+     - 0.471
+     - 0.469
+     - -0.002
+   * - shift
+     - slow
+     - scan
+     - in
+     - setup
+     - 28.349
+     - 28.349
+     - 28.306
+     - -0.043
+   * - shift
+     - slow
      - scan
      - in
      - hold
-     - 0.584
-     - 0.584
-     - 0.536
-     - -0.048
+     - 0.449
+     - 0.449
+     - 0.404
+     - -0.044
    * - shift
      - slow
      - scan
      - out
      - setup
-     - 28.591
-     - 28.591
-     - 28.587
+     - 28.798
+     - 28.798
+     - 28.797
+     - -0.002
+   * - shift
+     - slow
+     - scan
+     - out
+     - hold
+     - 0.511
+     - 0.511
+     - 0.507
      - -0.003
    * - shift
      - slow
-     - scan
-     - out
-     - hold
-     - 0.518
-     - 0.518
-     - 0.514
-     - -0.004
-   * - shift
-     - slow
      - resets
      - in
      - setup
-     - 18.295
-     - 18.295
-     - 18.283
-     - -0.013
+     - 18.184
+     - 18.184
+     - 18.142
+     - -0.042
    * - shift
      - slow
      - resets
      - in
      - hold
-     - 0.433
-     - 0.433
-     - 0.389
-     - -0.044
+     - 0.435
+     - 0.435
+     - 0.388
+     - -0.047
    * - shift
      - typ
      - samples
      - in
      - setup
-     - 28.892
-     - 28.892
-     - 28.852
-     - -0.041
+     - 28.867
+     - 28.867
+     - 28.832
+     - -0.034
    * - shift
      - typ
      - samples
      - in
      - hold
-     - 0.220
-     - 0.220
-     - 0.179
-     - -0.041
+     - 0.298
+     - 0.298
+     - 0.264
+     - -0.034
    * - shift
      - typ
      - symbols
      - in
      - setup
-     - 28.079
-     - 28.079
-     - 27.982
-     - -0.097
+     - 27.926
+     - 27.926
+     - 27.816
+     - -0.110
    * - shift
      - typ
      - symbols
      - in
      - hold
-     - 0.402
-     - 0.402
-     - 0.352
-     - -0.050
+     - 0.388
+     - 0.388
+     - 0.344
+     - -0.043
    * - shift
      - typ
      - symbols
      - out
      - setup
-     - 29.145
-     - 29.145
-     - 29.125
-     - -0.020
+     - 29.072
+     - 29.072
+     - 29.068
+     - -0.005
    * - shift
      - typ
      - symbols
      - out
      - hold
-     - 0.365
-     - 0.365
-     - 0.364
-     - -0.001
+     - 0.338
+     - 0.338
+     - 0.338
+     - -0.000
    * - shift
      - typ
      - link
      - in
      - setup
-     - 28.817 *
-     - 28.118
-     - 28.022
-     - -0.096
-   * - shift
-     - typ
-     - link
-     - in
-     - hold
-     - 0.172
-     - 0.172
-     - 0.131
-     - -0.041
-   * - shift
-     - typ
-     - link
-     - out
-     - setup
-     - 18.842
-     - 18.842
-     - 18.833
-     - -0.009
-   * - shift
-     - typ
-     - link
-     - out
-     - hold
-     - 0.256
-     - 0.256
-     - 0.255
-     - -0.001
-   * - shift
-     - typ
-     - scan
-     - in
-     - setup
-     - 28.633
-     - 28.633
-     - 28.587
+     - 28.845 *
+     - 28.504
+     - 28.458
      - -0.046
    * - shift
      - typ
+     - link
+     - in
+     - hold
+     - 0.175
+     - 0.175
+     - 0.135
+     - -0.040
+   * - shift
+     - typ
+     - link
+     - out
+     - setup
+     - 18.768
+     - 18.768
+     - 18.736
+     - -0.032
+   * - shift
+     - typ
+     - link
+     - out
+     - hold
+     - 0.270
+     - 0.270
+     - 0.268
+     - -0.002
+   * - shift
+     - typ
+     - scan
+     - in
+     - setup
+     - 28.888
+     - 28.888
+     - 28.853
+     - -0.035
+   * - shift
+     - typ
      - scan
      - in
      - hold
-     - 0.321
-     - 0.321
-     - 0.282
-     - -0.039
+     - 0.249
+     - 0.249
+     - 0.214
+     - -0.036
    * - shift
      - typ
      - scan
      - out
      - setup
-     - 29.028
-     - 29.028
-     - 29.025
+     - 29.144
+     - 29.144
+     - 29.143
+     - -0.001
+   * - shift
+     - typ
+     - scan
+     - out
+     - hold
+     - 0.313
+     - 0.313
+     - 0.309
      - -0.003
    * - shift
      - typ
-     - scan
-     - out
-     - hold
-     - 0.308
-     - 0.308
-     - 0.304
-     - -0.004
-   * - shift
-     - typ
      - resets
      - in
      - setup
-     - 18.842
-     - 18.842
-     - 18.833
-     - -0.009
-   * - shift
-     - typ
-     - resets
-     - in
-     - hold
-     - 0.249
-     - 0.249
-     - 0.216
-     - -0.033
-   * - shift
-     - fast
-     - samples
-     - in
-     - setup
-     - 29.174
-     - 29.174
-     - 29.142
-     - -0.033
-   * - shift
-     - fast
-     - samples
-     - in
-     - hold
-     - 0.121
-     - 0.121
-     - 0.089
+     - 18.768
+     - 18.768
+     - 18.736
      - -0.032
    * - shift
+     - typ
+     - resets
+     - in
+     - hold
+     - 0.246
+     - 0.246
+     - 0.212
+     - -0.033
+   * - shift
+     - fast
+     - samples
+     - in
+     - setup
+     - 29.169
+     - 29.169
+     - 29.139
+     - -0.030
+   * - shift
+     - fast
+     - samples
+     - in
+     - hold
+     - 0.166
+     - 0.166
+     - 0.136
+     - -0.030
+   * - shift
      - fast
      - symbols
      - in
      - setup
-     - 28.630
-     - 28.630
      - 28.549
-     - -0.081
+     - 28.549
+     - 28.449
+     - -0.100
    * - shift
      - fast
      - symbols
      - in
      - hold
-     - 0.242
-     - 0.242
-     - 0.205
-     - -0.038
+     - 0.221
+     - 0.221
+     - 0.186
+     - -0.036
    * - shift
      - fast
      - symbols
      - out
      - setup
-     - 29.353
-     - 29.353
-     - 29.338
-     - -0.015
+     - 29.303
+     - 29.303
+     - 29.301
+     - -0.003
    * - shift
      - fast
      - symbols
      - out
      - hold
-     - 0.208
-     - 0.208
-     - 0.207
-     - -0.001
+     - 0.210
+     - 0.210
+     - 0.211
+     - +0.001
    * - shift
      - fast
      - link
      - in
      - setup
-     - 29.136 *
-     - 28.673
-     - 28.611
-     - -0.063
+     - 29.150 *
+     - 28.937
+     - 28.902
+     - -0.035
    * - shift
      - fast
      - link
      - in
      - hold
-     - 0.086
-     - 0.086
-     - 0.056
+     - 0.088
+     - 0.088
+     - 0.058
      - -0.030
    * - shift
      - fast
      - link
      - out
      - setup
-     - 19.155
-     - 19.155
-     - 19.148
-     - -0.007
+     - 19.094
+     - 19.094
+     - 19.069
+     - -0.025
    * - shift
      - fast
      - link
      - out
      - hold
-     - 0.153
-     - 0.153
-     - 0.152
-     - -0.001
+     - 0.161
+     - 0.161
+     - 0.159
+     - -0.002
    * - shift
      - fast
      - scan
      - in
      - setup
-     - 29.001
-     - 29.001
-     - 28.966
-     - -0.036
+     - 29.194
+     - 29.194
+     - 29.163
+     - -0.031
    * - shift
      - fast
      - scan
      - in
      - hold
-     - 0.180
-     - 0.180
-     - 0.149
+     - 0.128
+     - 0.128
+     - 0.097
      - -0.031
    * - shift
      - fast
      - scan
      - out
      - setup
-     - 29.277
-     - 29.277
-     - 29.274
-     - -0.004
+     - 29.333
+     - 29.333
+     - 29.333
+     - -0.000
    * - shift
      - fast
      - scan
      - out
      - hold
-     - 0.185
-     - 0.185
-     - 0.181
-     - -0.004
+     - 0.201
+     - 0.201
+     - 0.199
+     - -0.002
    * - shift
      - fast
      - resets
      - in
      - setup
-     - 19.155
-     - 19.155
-     - 19.148
-     - -0.007
+     - 19.094
+     - 19.094
+     - 19.069
+     - -0.025
    * - shift
      - fast
      - resets
      - in
      - hold
-     - 0.154
-     - 0.154
-     - 0.130
-     - -0.024
+     - 0.149
+     - 0.149
+     - 0.124
+     - -0.025
 
 Against the sign-off
 --------------------
@@ -1020,54 +1020,54 @@ makes worse, with the range of the change in ps.
      - Kit less platform (ps)
    * - func
      - slow
-     - 49,962
+     - 50,034
      - 0.00
      - identical
-     - ``u_link.u_cmd_fifo.words[122]$_DFF_PN0_/CLK``, ``u_link.u_rpt_fifo.words[427]$_DFF_PN0_/CLK``
-     - 49,956
-     - -409.7 to +0.9
+     - ``u_link.u_cmd_fifo.words[47]$_DFF_PN0_/CLK``, ``u_peak.top_offset[23]$_DFFE_PP0P_/CLK``
+     - 50,034
+     - -431.3 to -0.5
    * - func
      - typ
-     - 49,962
+     - 50,034
      - 0.00
      - identical
-     - ``spare_lane_9_flop/CLK``, ``u_link.u_cmd_fifo.words[113]$_DFF_PN0_/CLK``
-     - 49,959
-     - -289.7 to +0.3
+     - ``u_finger.g_bank[3].entry_pilot_i[16]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[196]$_DFF_PN0_/CLK``
+     - 50,032
+     - -288.8 to +0.1
    * - func
      - fast
-     - 49,962
+     - 50,034
      - 0.00
      - identical
-     - ``u_finger.g_bank[6].entry_channel_q[16]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[109]$_DFF_PN0_/CLK``
-     - 49,962
-     - -226.6 to -0.3
+     - ``u_energy.write_data[15]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[64]$_DFF_PN0_/CLK``
+     - 50,012
+     - -213.3 to +1.0
    * - shift
      - slow
-     - 49,968
+     - 50,040
      - 0.00
      - identical
-     - ``u_link.u_cmd_fifo.words[122]$_DFF_PN0_/CLK``, ``u_link.u_rpt_fifo.words[427]$_DFF_PN0_/CLK``
-     - 49,962
-     - -409.6 to +0.9
+     - ``u_link.u_cmd_fifo.words[47]$_DFF_PN0_/CLK``, ``u_peak.top_offset[23]$_DFFE_PP0P_/CLK``
+     - 50,040
+     - -431.3 to -0.5
    * - shift
      - typ
-     - 49,968
+     - 50,040
      - 0.00
      - identical
-     - ``spare_lane_9_flop/CLK``, ``u_link.u_cmd_fifo.words[113]$_DFF_PN0_/CLK``
-     - 49,965
-     - -289.7 to +0.3
+     - ``u_finger.g_bank[3].entry_pilot_i[16]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[196]$_DFF_PN0_/CLK``
+     - 50,038
+     - -288.8 to +0.1
    * - shift
      - fast
-     - 49,968
+     - 50,040
      - 0.00
      - identical
-     - ``u_finger.g_bank[6].entry_channel_q[16]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[109]$_DFF_PN0_/CLK``
-     - 49,968
-     - -226.6 to -0.3
+     - ``u_energy.write_data[15]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[64]$_DFF_PN0_/CLK``
+     - 50,018
+     - -213.3 to +1.0
 
-The 12 sessions took 1433 s together, the longest 144 s.
+The 12 sessions took 268 s together, the longest 29 s.
 
 The platform sessions reproduce the sign-off within 3 ps.
 

@@ -185,13 +185,46 @@ and 0.420 ns and 0.170 ns for the derivative. The sign-off's bench note gave
 45 s and 43 to 52 s for the runs together, over the 40 s budget, beside the
 other runs.
 
+Second clean build
+------------------
+
+A clean clone of ``987eea7`` with an empty build folder, ``make signoff``
+and ``make signoff-compact`` side by side (4 layout threads each, beside a
+sign-off mutant run), both ended without error: ``SIGNOFF PASS`` (30
+checks) for each of the three configurations, every own check, the hand-off
+checks, ``ir-feed`` and the test tops. On that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make library-revision``, ``-compact`` and the faster grade's
+     - passed each; the platform sessions reproduce the sign-off within 3 ps,
+       no slack negative on the kit's revision (``runs/library_revision*.rst``)
+   * - ``make handoff-manifest``, ``-compact``
+     - ``runs/handoff_manifest.rst`` (29 views), ``runs/handoff_manifest_compact.rst``
+       (48 views); the checkout's only local changes were the regenerated
+       test-top pictures and library revision tables, which no view reads
+   * - ``signoff run --release``, the derivative at 117.96 MHz
+     - ``SIGNOFF PASS``, 30 checks, mutants 26 of 30 by the bench alone
+   * - ``signoff run --release``, the block and the faster grade
+     - ``SIGNOFF FAIL``, 29 checks passed; mutants 25 of 30: the proof that
+       a lost reset of ``u_cmd.handed_over`` (mutant 7) changes no output was
+       undecided within its time-out, with four runs on the machine
+   * - ``signoff run --only lock,design,bench,mutants`` on the block, in the
+       working checkout
+     - mutant 7 proved equivalent; 26 of 30 by the bench alone, 27 with the
+       extra bench, 17 and 18 of 20 in control
+
+The sign-off configurations at ``5234443`` double every time-out
+(``patience = 2``). The block's and the faster grade's release runs on that
+commit were started and had not ended when this record was written.
+
 Not done
 --------
 
-``signoff run signoff/revelstoke_each_compact.toml --release`` also failed on
-the mutant check alone (29 checks passed), and the faster grade's release run
-was not made. The hand-off manifests of
-release 4.0 were not written, the library revision tables are release 3.2's,
-and the mutant draws ``--seed 2`` to ``4`` were not run. The density rules,
+On ``1720e03`` the derivative's release run also failed on the mutant check
+alone; on ``987eea7`` it passed (above). The mutant draws ``--seed 2`` to ``4`` were not run. The density rules,
 the kit's extra DRC rules and the stricter antenna deck were not run on the
 new GDS.
