@@ -218,8 +218,9 @@ checks, ``ir-feed`` and the test tops. On that build:
        extra bench, 17 and 18 of 20 in control
 
 The sign-off configurations at ``5234443`` double every time-out
-(``patience = 2``). The block's and the faster grade's release runs on that
-commit were started and had not ended when this record was written.
+(``patience = 2``). On that commit, in the same build, ``signoff run
+--release`` of the block and of the faster grade, side by side with 6 threads
+each, ended ``SIGNOFF PASS`` (30 checks each; mutant check 837 s and 845 s).
 
 Not done
 --------
