@@ -88,8 +88,11 @@ module each_async_fifo #(
   // storage, one clock gate a word
   // The free slot takes wr_data at every edge with room where wr_valid is 1,
   // whether or not wr_stop_n lets the word be taken, so a transfer that
-  // wr_step records has its word written as long as wr_valid changes only at
-  // wr_clk edges.
+  // wr_step records has its word written whole where wr_valid and wr_data
+  // hold through the edge. Where the writer clears them at a reset that
+  // meets the edge, the slot may keep its old word or take a mixed one; the
+  // command FIFO's reader closes on that reset's flush request before the
+  // pointer of such a transfer reaches it (each_link_flush).
   logic [DEPTH-1:0][WIDTH-1:0] words;
 
   for (genvar i = 0; i < DEPTH; i++) begin : u_word

@@ -179,7 +179,40 @@ module each_link_flush (
     end
   end
 
-  assign core_open = test_mode ? core_rst_n : core_run && !core_pending && !core_flush;
+  // The core side also reads the request flop through a synchronizer of its
+  // own and closes on it, ahead of the flush. A fabric reset pin can fall at
+  // any phase, and the card controller that shares it may clear cmd_valid and
+  // cmd_data at once with it, so the command word recorded at the clk_fab edge
+  // that meets that fall may hold any value. Its pointer is published at the
+  // next clk_fab edge, while the request flop is set as the pin falls, at
+  // least a clk_core period (the shorter) before that publication; this
+  // synchronizer therefore closes the core side no later than the pointer's
+  // synchronizer could show the word. The side stays closed until a flush has
+  // reached it and the request is no longer seen, since the request flop is
+  // cleared at the clk_fab edge that raises the flush request and the two
+  // synchronizers may resolve one clk_core edge apart.
+  logic request_core_seen;
+  logic request_core_held;
+
+  each_sync u_request_core_sync (
+    .clk   (clk_core),
+    .rst_n (core_link_rst_n),
+    .d     (request),
+    .q     (request_core_seen)
+  );
+
+  always_ff @(posedge clk_core or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      request_core_held <= 1'b0;
+    end else if (request_core_seen) begin
+      request_core_held <= 1'b1;
+    end else if (core_flush) begin
+      request_core_held <= 1'b0;
+    end
+  end
+
+  assign core_open = test_mode ? core_rst_n
+                   : core_run && !core_pending && !core_flush && !request_core_seen && !request_core_held;
 
   // handshake order
   assert property (@(posedge clk_fab) disable iff (!fab_link_rst_n || test_mode)
@@ -192,5 +225,7 @@ module each_link_flush (
     $rose(core_flush) |-> flush_request && !fab_open);
   assert property (@(posedge clk_core) disable iff (!core_link_rst_n || test_mode)
     core_flush |-> !core_open);
+  assert property (@(posedge clk_core) disable iff (!core_link_rst_n || test_mode)
+    request_core_seen || request_core_held |-> !core_open);
 
 endmodule

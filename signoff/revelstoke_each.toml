@@ -1,11 +1,11 @@
 include = "signoff/revelstoke_each.limits.toml"
 design = "design.json"
 
-# Every tool time-out doubled: with other runs beside it, the mutant check's
+# Every tool time-out tripled: with other runs beside it, the mutant check's
 # proof that a lost reset of u_cmd.handed_over changes no output was left
-# undecided after the default minute in a release run, and then counts as a
-# survivor.
-patience = 2
+# undecided after the default minute in a release run, and after two minutes
+# in a run beside four simulations, and then counts as a survivor.
+patience = 3
 
 # the synthesized netlist of the RTL, and its routed layout
 [files]

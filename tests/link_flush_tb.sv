@@ -50,6 +50,16 @@ module link_flush_tb;
 
   revelstoke_each dut (.*);
 
+  // The card controller is reset by rst_fab_n. With clear_at_once it clears
+  // cmd_valid, cmd_data and rpt_ready as the pin falls, at any phase of
+  // clk_fab, as a controller whose registers take the pin as an asynchronous
+  // reset does; otherwise it clears them 1 ns after the next clk_fab edge.
+  bit clear_at_once = 1'b0;
+
+  // directed traffic of the sweeps (1 and 2), its next word
+  int directed = 0;
+  int directed_number = 0;
+
   // run settings
   int events = 300;
   int sweep_phases = 4;
@@ -322,20 +332,34 @@ module link_flush_tb;
     core_fall_time = $realtime;
   end
 
-  always @(negedge rst_fab_n) fab_fall_time = $realtime;
+  bit offered_at_fall = 1'b0;
+  logic [31:0] word_at_fall = '0;
 
-  // The FIFO's transfer flop may see cmd_ready fall with the fabric reset
-  // later than the card controller does, so a word offered at the first edge
-  // within TAKE_MARGIN of that fall may enter the FIFO as well, also where
-  // the pin has risen again before that edge.
+  always @(negedge rst_fab_n) begin
+    fab_fall_time = $realtime;
+    offered_at_fall = cmd_valid === 1'b1;
+    word_at_fall = cmd_data;
+    if (clear_at_once) begin
+      if (directed != 0 && cmd_valid === 1'b1) directed_number++;
+      cmd_valid = 1'b0;
+      cmd_data = '0;
+      rpt_ready = 1'b0;
+    end
+  end
+
+  // The FIFO's transfer flop may see cmd_ready and cmd_valid fall with the
+  // fabric reset later than the card controller does, so the word offered as
+  // the pin fell may enter the FIFO, whole, at the first edge within
+  // TAKE_MARGIN of that fall, also where the controller has already cleared
+  // it and where the pin has risen again before that edge. No other word may.
   always @(posedge clk_fab) begin
     stale_edges++;
     if (core_stale && stale_edges > CLOSE_EDGES && cmd_ready === 1'b1) core_stale = 1'b0;
-    if (checking && cmd_valid === 1'b1) begin
-      if (cmd_ready === 1'b1)
+    if (checking) begin
+      if (cmd_valid === 1'b1 && cmd_ready === 1'b1)
         taken_words.push_back('{cmd_data, core_epoch, core_stale, 1'b0, $realtime});
-      else if ($realtime - fab_fall_time < TAKE_MARGIN)
-        taken_words.push_back('{cmd_data, core_epoch, core_stale, 1'b1, $realtime});
+      else if (offered_at_fall && $realtime - fab_fall_time < TAKE_MARGIN)
+        taken_words.push_back('{word_at_fall, core_epoch, core_stale, 1'b1, $realtime});
     end
   end
 
@@ -373,6 +397,58 @@ module link_flush_tb;
   always @(posedge clk_core)
     if (checking && dut.cmd_word_valid === 1'b1 && dut.cmd_word_ready === 1'b1 && dut.core_rst_n === 1'b1)
       parser_read(dut.cmd_word, pin_time != $realtime);
+
+  // report words from the formatter to the port
+  // Every word handed out at the port must be the oldest word that the
+  // formatter put into the report FIFO and that was not handed out before.
+  // A flush empties the FIFO, so the words still in it at a zeroing of the
+  // fabric side, or at the link reset, are dropped; no other word may be lost,
+  // repeated, changed or put in. A word that the formatter offers in the very
+  // step of a core reset pin change may or may not be put in.
+  typedef struct {
+    logic [31:0] word;
+    bit maybe;
+  } report_word_t;
+
+  report_word_t report_words[$];
+  int report_faults = 0;
+  int reports_out = 0;
+  int reports_dropped = 0;
+
+  task automatic report_fault(string text);
+    report_faults++;
+    if (report_faults <= REPORT_LIMIT) $display("%t: %s", $realtime, text);
+  endtask
+
+  always @(posedge clk_core)
+    if (checking && dut.rpt_word_valid === 1'b1 && dut.rpt_word_ready === 1'b1)
+      report_words.push_back('{dut.rpt_word, pin_time == $realtime});
+
+  always @(posedge clk_fab) begin
+    if (checking && rpt_valid === 1'b1 && rpt_ready === 1'b1 && pin_time != $realtime) begin
+      while (report_words.size() > 0 && report_words[0].maybe && report_words[0].word !== rpt_data)
+        void'(report_words.pop_front());
+      if (report_words.size() == 0) begin
+        report_fault($sformatf("report word %h handed out, which the formatter did not put into the FIFO", rpt_data));
+      end else if (report_words[0].word !== rpt_data) begin
+        report_fault($sformatf("report word %h handed out where %h, the oldest word not yet handed out, was due",
+                               rpt_data, report_words[0].word));
+        void'(report_words.pop_front());
+      end else begin
+        reports_out++;
+        void'(report_words.pop_front());
+      end
+    end
+    if (dut.u_link.u_flush.fab_zero === 1'b1) begin
+      reports_dropped += report_words.size();
+      report_words.delete();
+    end
+  end
+
+  always @(negedge dut.u_link.fab_link_rst_n) begin
+    reports_dropped += report_words.size();
+    report_words.delete();
+  end
 
   // command traffic: configuration, status, time load and attempt packets,
   // dropped at a fabric reset as the card controller does
@@ -430,6 +506,7 @@ module link_flush_tb;
       if (!rst_fab_n) begin
         packet.delete();
         cmd_valid = 1'b0;
+        if (clear_at_once) cmd_data = '0;
         continue;
       end
       if (taken) begin
@@ -450,7 +527,7 @@ module link_flush_tb;
 
   always @(posedge clk_fab) begin
     #1;
-    rpt_ready = $urandom_range(3) != 0;
+    rpt_ready = (rst_fab_n || !clear_at_once) && $urandom_range(3) != 0;
   end
 
   // the traffic must reach the flops of this case
@@ -473,6 +550,7 @@ module link_flush_tb;
     int choice = $urandom_range(9);
     realtime length = $urandom_range(1, 3) == 1 ? $urandom_range(25000, 500) * 1ps
                                                  : $urandom_range(400000, 25000) * 1ps;
+    clear_at_once = $urandom_range(1);
     if (choice < 6) begin
       fab_resets++;
       rst_fab_n = 1'b0;
@@ -499,9 +577,6 @@ module link_flush_tb;
   // directed traffic of unique words, one offered at every clk_fab edge:
   // configuration packets of one word (factor 8), or plain words that the
   // parser takes and drops
-  int directed = 0;
-  int directed_number = 0;
-
   function automatic logic [31:0] directed_word(int number);
     logic [31:0] word;
     int packet_number = number / 2;
@@ -522,7 +597,7 @@ module link_flush_tb;
       if (directed == 0) continue;
       if (taken || (cmd_valid && !rst_fab_n)) directed_number++;
       cmd_valid = rst_fab_n;
-      cmd_data = directed_word(directed_number);
+      cmd_data = rst_fab_n || !clear_at_once ? directed_word(directed_number) : '0;
     end
   end
 
@@ -641,13 +716,15 @@ module link_flush_tb;
   endtask
 
   // Fabric resets fall SWEEP_FAB_LEAD before a clk_fab edge while plain words
-  // flow, at every clk_core phase of that edge in 0.1 ns steps.
-  task automatic fab_reset_sweep();
+  // flow, at every clk_core phase of that edge in 0.1 ns steps, with a card
+  // controller that clears its outputs at the next edge or at once.
+  task automatic fab_reset_sweep(bit at_once);
     realtime next_edge;
     int phases = int'((core_clock_pkg::period_ps() + 99) / 100);
     int words_before = parser_words;
     int late_before = late_words;
     int faults_before = reset_faults + order_faults;
+    clear_at_once = at_once;
     directed = 2;
     for (int phase_index = 0; phase_index < phases; phase_index++) begin
       repeat (SWEEP_FAB_WORDS) @(posedge clk_fab);
@@ -662,9 +739,10 @@ module link_flush_tb;
     stop_directed();
     if (parser_words - words_before < phases * SWEEP_FAB_WORDS)
       port_fault("too few command words reached the parser in the fabric reset sweep");
-    $display("fabric reset sweep: %0d resets %0.1f ns before a clk_fab edge at clk_core phases 0.0 to %0.1f ns, %0d words read by the parser, %0d of them offered at the reset edge, %0d faults",
-             phases, SWEEP_FAB_LEAD, (phases - 1) * 0.1, parser_words - words_before,
-             late_words - late_before, reset_faults + order_faults - faults_before);
+    clear_at_once = 1'b0;
+    $display("fabric reset sweep: %0d resets %0.1f ns before a clk_fab edge at clk_core phases 0.0 to %0.1f ns, controller cleared %s, %0d words read by the parser, %0d of them offered at the reset edge, %0d faults",
+             phases, SWEEP_FAB_LEAD, (phases - 1) * 0.1, at_once ? "at once with the pin" : "at the next clk_fab edge",
+             parser_words - words_before, late_words - late_before, reset_faults + order_faults - faults_before);
   endtask
 
   initial begin : main
@@ -676,7 +754,8 @@ module link_flush_tb;
     checking = 1'b1;
 
     core_reset_sweep();
-    fab_reset_sweep();
+    fab_reset_sweep(1'b0);
+    fab_reset_sweep(1'b1);
     random_traffic = 1'b1;
 
     // one reset in five follows the last one closely, while the link is still
@@ -693,12 +772,14 @@ module link_flush_tb;
              fab_resets, core_resets, packets, pushes, commits);
     $display("%0d packets cut by a fabric reset, latest reopening %0.3f ns after the resets ended (bound %0.3f ns)",
              cut_packets, reopen_latest, reopen_bound);
-    if (pushes < events / 10 || commits < events / 10 || cut_packets < events / 10)
-      $error("the traffic reached too few pushes, commits or cut packets");
+    $display("report words: %0d handed out in order, %0d dropped by a flush, %0d faults",
+             reports_out, reports_dropped, report_faults);
+    if (pushes < events / 10 || commits < events / 10 || cut_packets < events / 10 || reports_out < events)
+      $error("the traffic reached too few pushes, commits, cut packets or report words");
     if (zeroings == 0) $error("the fabric side never zeroed");
-    if (core_faults + fab_faults + step_faults + port_faults + reset_faults + order_faults + zero_faults > 0)
-      $error("%0d core, %0d fabric, %0d pointer, %0d port, %0d command order, %0d core reset word and %0d zeroing faults",
-             core_faults, fab_faults, step_faults, port_faults, order_faults, reset_faults, zero_faults);
+    if (core_faults + fab_faults + step_faults + port_faults + reset_faults + order_faults + zero_faults + report_faults > 0)
+      $error("%0d core, %0d fabric, %0d pointer, %0d port, %0d command order, %0d core reset word, %0d zeroing and %0d report faults",
+             core_faults, fab_faults, step_faults, port_faults, order_faults, reset_faults, zero_faults, report_faults);
     else begin
       $display("link flush check passed, core period %0.3f ns", core_period);
       $display("BENCH PASS");
