@@ -14,6 +14,9 @@ LINK_RELEASE_FILES := rtl/each_async_fifo.sv rtl/each_link_flush.sv rtl/each_lin
 LINK_RELEASE_DIR := $(CHECK_DIR)/link_release_rtl
 LINK_RELEASE_RTL := $(filter-out $(LINK_RELEASE_FILES),$(RTL_FILES)) $(addprefix $(LINK_RELEASE_DIR)/,$(notdir $(LINK_RELEASE_FILES)))
 LINK_RELEASE_SKEW_RTL := $(CHECK_DIR)/link_release_skew_rtl
+LINK_RELEASE40_COMMIT := 523fcae
+LINK_RELEASE40_DIR := $(CHECK_DIR)/link_release40_rtl
+LINK_RELEASE40_RTL := $(filter-out $(LINK_RELEASE_FILES),$(RTL_FILES)) $(addprefix $(LINK_RELEASE40_DIR)/,$(notdir $(LINK_RELEASE_FILES)))
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -29,16 +32,19 @@ LINK_SIM = poppy sim --top link_flush_tb --timescale 1ns/1ps -nospecify -DFUNCTI
   +events=1000 +period_ns=$(CORE_PERIOD)
 LINK_PORTS_SIM = poppy sim --top link_ports_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
   +period_ns=$(CORE_PERIOD)
-# A transfer reaches the FIFO pointer flops 0.3 ns after the word gates, and
-# flush_request reaches the core's synchronizer 1.0 ns late. The rtl records
-# a transfer in wr_step and rd_step, release 3.2 feeds it to the pointers, so
+# A transfer reaches the FIFO transfer flops 0.3 ns after the word gates, and
+# flush_request and the request flop reach the core's synchronizers 1.0 ns
+# late. The rtl records a transfer in wr_step and rd_step, release 3.2 feeds
+# it to the pointers, and only the rtl has the core's request synchronizer, so
 # each copy takes only the edits whose pattern it holds.
 LINK_SKEW_SED = -e 's/assign wr_take = wr_valid & wr_ready;/&\n  logic wr_take_late;\n  assign \#0.3 wr_take_late = wr_take;/' \
   -e 's/assign rd_take = rd_ready & rd_valid;/&\n  logic rd_take_late;\n  assign \#0.3 rd_take_late = rd_take;/' \
   -e 's/wr_step <= wr_take;/wr_step <= wr_take_late;/' -e 's/rd_step <= rd_take;/rd_step <= rd_take_late;/' \
   -e "s/(ADDR + 1)'(wr_take)/(ADDR + 1)'(wr_take_late)/" -e "s/(ADDR + 1)'(rd_take)/(ADDR + 1)'(rd_take_late)/" \
   -e 's/^  each_sync u_flush_request_sync (/  logic flush_request_late;\n  assign \#1.0 flush_request_late = flush_request;\n\n&/' \
-  -e 's/\.d     (flush_request),/.d     (flush_request_late),/'
+  -e 's/\.d     (flush_request),/.d     (flush_request_late),/' \
+  -e 's/^  each_sync u_request_core_sync (/  logic request_late;\n  assign \#1.0 request_late = request;\n\n&/' \
+  -e '/u_request_core_sync (/,/);/s/\.d     (request),/.d     (request_late),/'
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_PROOFS := forward gap group drain energy lane finger_step search_prime search_load search_count search_dump \
   lane_sign grid_energy grid_peak grid_owner link_resets link_stage peak_count gate_test search_pass search_grid \
@@ -49,7 +55,7 @@ WATCH_SIM = poppy sim --top revelstoke_each_tb --timescale 1ns/1ps -nospecify -D
 BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
 
 .PHONY: check-scan check-scan-bad check-reset check-reset-rtl check-reset-netlist check-reset-bad
-.PHONY: check-link check-link-bad check-link-release-bad link-release-rtl
+.PHONY: check-link check-link-bad check-link-release-bad link-release-rtl check-link-release40-bad
 .PHONY: check-link-ports check-link-ports-bad
 .PHONY: check-chip-time check-chip-time-bad
 .PHONY: check-clip-count check-clip-count-bad
@@ -192,34 +198,39 @@ check-discard-count-bad: link-release-rtl
 	  || { tail -n 20 $(CHECK_DIR)/discard_count_release.log; echo "no wrong count after a core reset in $(CHECK_DIR)/discard_count_release.log"; exit 1; }
 	@echo "discard count check failed all three bad cases as it should"
 
-# reset pulses of either domain at any phase during command traffic: no flop of
-# a running domain moves off its own clock edges, no pointer jumps under the
-# other side, the link closes and reopens within its bounds, and the parser
-# reads only words taken at the port, none from before a core reset; then the
-# same on a copy of the rtl with the transfer and flush request skewed
-check-link: check-link-bad check-link-release-bad
+# reset pulses of either domain at any phase during command traffic, with a
+# card controller that clears its outputs at the next clk_fab edge or at once
+# with rst_fab_n: no flop of a running domain moves off its own clock edges, no
+# pointer jumps under the other side, the link closes and reopens within its
+# bounds, the parser reads only words offered and taken at the port, none from
+# before a core reset, and the port hands out report words in the order they
+# entered the report FIFO, losing only those a flush empties; then the same on
+# a copy of the rtl with the transfers and both requests skewed
+check-link: check-link-bad check-link-release-bad check-link-release40-bad
 	@mkdir -p $(CHECK_DIR)
 	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_cache tests/core_clock.sv tests/link_flush_tb.sv $(RTL_FILES) $(SIM_MODELS) \
 	  > $(CHECK_DIR)/link.log 2>&1 || { grep -v warning $(CHECK_DIR)/link.log | tail -n 20; exit 1; }
 	@grep "^core period" $(CHECK_DIR)/link.log
 	@grep -E "^(core|fabric) reset sweep:" $(CHECK_DIR)/link.log
 	@grep -A 1 "core resets," $(CHECK_DIR)/link.log
+	@grep "^report words:" $(CHECK_DIR)/link.log
 	@grep "^link flush check passed" $(CHECK_DIR)/link.log || { echo "no pass line in $(CHECK_DIR)/link.log"; exit 1; }
 	rm -rf $(LINK_SKEW_RTL)
 	mkdir -p $(LINK_SKEW_RTL)
 	cp $(RTL_FILES) $(LINK_SKEW_RTL)
 	sed -i $(LINK_SKEW_SED) $(LINK_SKEW_RTL)/each_async_fifo.sv $(LINK_SKEW_RTL)/each_link_flush.sv
 	@grep -q "wr_step <= wr_take_late;" $(LINK_SKEW_RTL)/each_async_fifo.sv && grep -q "rd_step <= rd_take_late;" $(LINK_SKEW_RTL)/each_async_fifo.sv \
-	  && grep -q "(flush_request_late)," $(LINK_SKEW_RTL)/each_link_flush.sv \
-	  || { echo "the transfer flops or the flush request synchronizer were not found in the rtl"; exit 1; }
+	  && grep -q "(flush_request_late)," $(LINK_SKEW_RTL)/each_link_flush.sv && grep -q "(request_late)," $(LINK_SKEW_RTL)/each_link_flush.sv \
+	  || { echo "the transfer flops or the core's request synchronizers were not found in the rtl"; exit 1; }
 	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_skew_cache tests/core_clock.sv tests/link_flush_tb.sv \
 	  $(addprefix $(LINK_SKEW_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_skew.log 2>&1 \
 	  || { grep -v warning $(CHECK_DIR)/link_skew.log | tail -n 20; exit 1; }
-	@grep -E "^(core|fabric) reset sweep:" $(CHECK_DIR)/link_skew.log
+	@grep -E "^(core|fabric) reset sweep:|^report words:" $(CHECK_DIR)/link_skew.log
 	@grep "^link flush check passed" $(CHECK_DIR)/link_skew.log || { echo "no pass line in $(CHECK_DIR)/link_skew.log"; exit 1; }
 
 # copies of the rtl whose command FIFO read side is reset by the fabric reset,
-# and whose fabric side zeroes after three clear edges of the request, must fail
+# whose fabric side zeroes after three clear edges of the request, and whose
+# report output register loads without a take, must fail
 check-link-bad:
 	rm -rf $(LINK_BAD_RTL)
 	mkdir -p $(LINK_BAD_RTL)
@@ -242,7 +253,17 @@ check-link-bad:
 	    $(addprefix $(LINK_BAD_RTL)_zero/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_bad_zero.log 2>&1; then \
 	  grep -v warning $(CHECK_DIR)/link_bad_zero.log | tail -n 5; echo "link flush check passed an rtl that zeroes after three clear edges"; exit 1; fi
 	@grep -m 2 "zeroed with the request seen" $(CHECK_DIR)/link_bad_zero.log
-	@echo "link flush check failed both bad cases as it should"
+	rm -rf $(LINK_BAD_RTL)_report
+	mkdir -p $(LINK_BAD_RTL)_report
+	cp $(RTL_FILES) $(LINK_BAD_RTL)_report
+	sed -i "s/assign rpt_load = rpt_word_out_valid & rpt_word_out_ready;/assign rpt_load = rpt_word_out_valid;/" $(LINK_BAD_RTL)_report/each_link.sv
+	@grep -q "assign rpt_load = rpt_word_out_valid;" $(LINK_BAD_RTL)_report/each_link.sv \
+	  || { echo "the load of the report output register was not found in each_link.sv"; exit 1; }
+	@if PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_bad_report_cache tests/core_clock.sv tests/link_flush_tb.sv \
+	    $(addprefix $(LINK_BAD_RTL)_report/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_bad_report.log 2>&1; then \
+	  grep -v warning $(CHECK_DIR)/link_bad_report.log | tail -n 5; echo "link flush check passed an rtl whose report output register loads without a take"; exit 1; fi
+	@grep -m 2 "the oldest word not yet handed out, was due" $(CHECK_DIR)/link_bad_report.log
+	@echo "link flush check failed all three bad cases as it should"
 
 # the link of release 3.2 must fail: its core side opens at the end of a flush
 # that began before a core reset, and with the skew its pointer passes a word
@@ -267,6 +288,31 @@ check-link-release-bad: link-release-rtl
 	@grep -m 2 "which the port did not take" $(CHECK_DIR)/link_release_skew.log
 	@echo "link flush check failed both cases of release 3.2 as it should"
 
+# the link of release 4.0 must fail: with the skew, a card controller that
+# clears cmd_valid and cmd_data at once with rst_fab_n lets the transfer flop
+# record a word that the word gates did not write, and the core side reads it
+check-link-release40-bad:
+	@git cat-file -e "$(LINK_RELEASE40_COMMIT)^{commit}" 2>/dev/null \
+	  || { echo "the link of release 4.0 cannot be checked, because its commit $(LINK_RELEASE40_COMMIT) is not in this checkout (fetch the full history)"; exit 1; }
+	rm -rf $(LINK_RELEASE40_DIR)
+	mkdir -p $(LINK_RELEASE40_DIR)
+	for file in $(LINK_RELEASE_FILES); do \
+	  git show $(LINK_RELEASE40_COMMIT):$$file > $(LINK_RELEASE40_DIR)/$$(basename $$file) || exit 1; \
+	done
+	sed -i $(LINK_SKEW_SED) $(LINK_RELEASE40_DIR)/each_async_fifo.sv $(LINK_RELEASE40_DIR)/each_link_flush.sv
+	@grep -q "wr_step <= wr_take_late;" $(LINK_RELEASE40_DIR)/each_async_fifo.sv \
+	  && grep -q "(flush_request_late)," $(LINK_RELEASE40_DIR)/each_link_flush.sv \
+	  && ! grep -q "u_request_core_sync" $(LINK_RELEASE40_DIR)/each_link_flush.sv \
+	  || { echo "the transfer flop or the flush request synchronizer of release 4.0 was not found, or it has the core's request synchronizer"; exit 1; }
+	@if PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_release40_cache tests/core_clock.sv tests/link_flush_tb.sv $(LINK_RELEASE40_RTL) $(SIM_MODELS) \
+	    > $(CHECK_DIR)/link_release40.log 2>&1; then \
+	  grep -v warning $(CHECK_DIR)/link_release40.log | tail -n 5; echo "link flush check passed the skewed link of release 4.0"; exit 1; fi
+	@grep -m 1 "^core period" $(CHECK_DIR)/link_release40.log
+	@grep "cleared at once with the pin" $(CHECK_DIR)/link_release40.log | grep -v ", 0 faults$$" \
+	  || { grep -v warning $(CHECK_DIR)/link_release40.log | tail -n 20; echo "no fault in the sweep with a controller that clears at once in $(CHECK_DIR)/link_release40.log"; exit 1; }
+	@grep -m 2 "which the port did not take" $(CHECK_DIR)/link_release40.log
+	@echo "link flush check failed the skewed link of release 4.0 as it should"
+
 # core resets around the link's reopening while status headers are offered at
 # every clk_fab edge, judged at the ports alone: the link closes and reopens
 # within its bounds, no report answers a header that the reset discards, and
@@ -279,8 +325,10 @@ check-link-ports: check-link-ports-bad
 	@grep "^link ports check passed" $(CHECK_DIR)/link_ports.log || { echo "no pass line in $(CHECK_DIR)/link_ports.log"; exit 1; }
 
 # copies of the rtl whose core side takes no core reset through its
-# synchronizer, and whose core reset leaves the side armed, and the link of
-# release 3.2, must fail
+# synchronizer, and whose core reset leaves the side armed, both also without
+# the core side's request synchronizer, and the link of release 3.2, must fail.
+# That synchronizer alone keeps the side closed after a core reset until a
+# flush reaches it, so either fault alone passes this check.
 check-link-ports-bad: link-release-rtl
 	rm -rf $(LINK_PORTS_BAD_RTL)_run $(LINK_PORTS_BAD_RTL)_armed
 	mkdir -p $(LINK_PORTS_BAD_RTL)_run $(LINK_PORTS_BAD_RTL)_armed
@@ -289,10 +337,14 @@ check-link-ports-bad: link-release-rtl
 	sed -i "s/\.d     (core_rst_n),/.d     (1'b1),/" $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv
 	sed -i "/if (core_run_last && !core_run) begin/{N;s/(core_run_last && !core_run) begin\(\n *core_armed <= 1'b0;\)/(1'b0) begin\1/}" \
 	  $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv
+	sed -i "/u_request_core_sync (/,/);/s/\.d     (request),/.d     (1'b0),/" \
+	  $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv
 	@grep -q "\.d     (1'b1)," $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv \
 	  || { echo "the core reset synchronizer was not found in each_link_flush.sv"; exit 1; }
 	@grep -q "if (1'b0) begin" $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv \
 	  || { echo "the disarming by a core reset was not found in each_link_flush.sv"; exit 1; }
+	@grep -q "\.d     (1'b0)," $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv && grep -q "\.d     (1'b0)," $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv \
+	  || { echo "the core side's request synchronizer was not found in each_link_flush.sv"; exit 1; }
 	@for bad in $(LINK_PORTS_BAD_RTL)_run $(LINK_PORTS_BAD_RTL)_armed; do \
 	  if PDK_ROOT=$(PDK_ROOT) $(LINK_PORTS_SIM) --cache $$bad.cache tests/core_clock.sv tests/link_ports_tb.sv \
 	      $(addprefix $$bad/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $$bad.log 2>&1 \
