@@ -129,6 +129,42 @@ module each_link_flush (
     .q     (core_run)
   );
 
+  // core side's request flop, set at once by either reset pin like the one in
+  // clk_fab, read only through the synchronizer below, and cleared once that
+  // synchronizer shows it with both pins high
+  // A card controller that shares rst_fab_n may clear cmd_valid and cmd_data
+  // at once with the pin, so the command word recorded at the clk_fab edge
+  // that meets the fall may hold any value. Its pointer is published at the
+  // next clk_fab edge, 10 ns after this flop is set, and crosses through a
+  // synchronizer of the same length, so the side closes on this flop no later
+  // than the edge at which it could first read that word.
+  logic request_core;
+  logic request_core_clk;
+  logic request_core_seen;
+  logic request_core_last;
+
+  each_clock_gate u_request_core_gate (
+    .clk         (clk_core),
+    .enable      (request_core_seen),
+    .test_enable (test_mode),
+    .gclk        (request_core_clk)
+  );
+
+  always_ff @(posedge request_core_clk or negedge flush_pin_n) begin
+    if (!flush_pin_n) begin
+      request_core <= 1'b1;
+    end else begin
+      request_core <= 1'b0;
+    end
+  end
+
+  each_sync u_request_core_sync (
+    .clk   (clk_core),
+    .rst_n (core_link_rst_n),
+    .d     (request_core),
+    .q     (request_core_seen)
+  );
+
   assign core_start = !core_flush && flush_request_seen;
   assign core_leave = core_flush && !flush_request_seen;
 
@@ -142,34 +178,40 @@ module each_link_flush (
     end
   end
 
-  // A core reset keeps the side closed until a flush ends whose request is
-  // seen high six clk_core edges or more after the synchronizer first saw the
-  // reset. A flush that zeroes up to three clk_fab edges after the reset may
+  // A reset of either domain keeps the side closed until a flush ends whose
+  // request is seen high six clk_core edges or more after the core run
+  // synchronizer, or the request synchronizer, first saw the reset. A flush that zeroes up to three clk_fab edges after the reset may
   // not yet have seen its request, and then reopens the fabric side for words
   // that the next flush discards; one that clears the reset's request zeroes
   // six clk_fab edges after that. The age lies between the two.
+  logic core_cut;
+
+  assign core_cut = (core_run_last && !core_run) || (request_core_seen && !request_core_last);
+
   always_ff @(posedge clk_core or negedge core_link_rst_n) begin
     if (!core_link_rst_n) begin
       core_run_last <= 1'b0;
+      request_core_last <= 1'b0;
       core_pending <= 1'b1;
       core_armed <= 1'b0;
       core_age <= 3'd5;
     end else begin
       core_run_last <= core_run;
+      request_core_last <= request_core_seen;
 
-      if (!core_run) begin
+      if (!core_run || request_core_seen) begin
         core_pending <= 1'b1;
       end else if (core_leave && core_armed) begin
         core_pending <= 1'b0;
       end
 
-      if (core_run_last && !core_run) begin
+      if (core_cut) begin
         core_age <= 3'd0;
       end else if (core_age != 3'd5) begin
         core_age <= core_age + 3'd1;
       end
 
-      if (core_run_last && !core_run) begin
+      if (core_cut) begin
         core_armed <= 1'b0;
       end else if (core_leave) begin
         core_armed <= 1'b0;
@@ -179,40 +221,7 @@ module each_link_flush (
     end
   end
 
-  // The core side also reads the request flop through a synchronizer of its
-  // own and closes on it, ahead of the flush. A fabric reset pin can fall at
-  // any phase, and the card controller that shares it may clear cmd_valid and
-  // cmd_data at once with it, so the command word recorded at the clk_fab edge
-  // that meets that fall may hold any value. Its pointer is published at the
-  // next clk_fab edge, while the request flop is set as the pin falls, at
-  // least a clk_core period (the shorter) before that publication; this
-  // synchronizer therefore closes the core side no later than the pointer's
-  // synchronizer could show the word. The side stays closed until a flush has
-  // reached it and the request is no longer seen, since the request flop is
-  // cleared at the clk_fab edge that raises the flush request and the two
-  // synchronizers may resolve one clk_core edge apart.
-  logic request_core_seen;
-  logic request_core_held;
-
-  each_sync u_request_core_sync (
-    .clk   (clk_core),
-    .rst_n (core_link_rst_n),
-    .d     (request),
-    .q     (request_core_seen)
-  );
-
-  always_ff @(posedge clk_core or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
-      request_core_held <= 1'b0;
-    end else if (request_core_seen) begin
-      request_core_held <= 1'b1;
-    end else if (core_flush) begin
-      request_core_held <= 1'b0;
-    end
-  end
-
-  assign core_open = test_mode ? core_rst_n
-                   : core_run && !core_pending && !core_flush && !request_core_seen && !request_core_held;
+  assign core_open = test_mode ? core_rst_n : core_run && !request_core_seen && !core_pending && !core_flush;
 
   // handshake order
   assert property (@(posedge clk_fab) disable iff (!fab_link_rst_n || test_mode)
@@ -226,6 +235,6 @@ module each_link_flush (
   assert property (@(posedge clk_core) disable iff (!core_link_rst_n || test_mode)
     core_flush |-> !core_open);
   assert property (@(posedge clk_core) disable iff (!core_link_rst_n || test_mode)
-    request_core_seen || request_core_held |-> !core_open);
+    request_core_seen |-> !core_open);
 
 endmodule

@@ -97,8 +97,8 @@ reason = "the engine state register holds one of the seven codes of its enumerat
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.u_cmd_fifo.rd_gray", "u_link.u_cmd_fifo.wr_gray", "u_link.u_rpt_fifo.rd_gray", "u_link.u_rpt_fifo.wr_gray"]
-gated_by = ["u_link.u_flush.flush_request", "u_link.u_flush.fab_pending", "u_link.u_flush.core_flush", "u_link.u_flush.core_pending"]
-reason = "Gray pointers of the two link FIFOs, each into a two-flop synchronizer of the other side, which that side holds cleared while it is closed for a flush or its own reset"
+gated_by = ["u_link.u_flush.flush_request", "u_link.u_flush.fab_pending", "u_link.u_flush.core_flush", "u_link.u_flush.core_pending", "u_link.u_flush.u_request_core_sync.q"]
+reason = "Gray pointers of the two link FIFOs, each into a two-flop synchronizer of the other side, which that side holds cleared while it is closed for a flush or a reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,13 +115,13 @@ reason = "FIFO words, read only at a read pointer that the synchronized write po
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous reset pin into the core reset synchronizer, the link reset synchronizers of both domains, and the set of the flush request flop, which is read only through a two-flop synchronizer in clk_fab"
+reason = "asynchronous reset pin into the core reset synchronizer, the link reset synchronizers of both domains, and the set of the flush request flops in clk_fab and clk_core, each read only through a two-flop synchronizer of its own clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n"]
 modes = ["func"]
-reason = "asynchronous reset pin into the fabric reset synchronizer, the link reset synchronizers of both domains, and the set of the flush request flop, which is read only through a two-flop synchronizer in clk_fab"
+reason = "asynchronous reset pin into the fabric reset synchronizer, the link reset synchronizers of both domains, and the set of the flush request flops in clk_fab and clk_core, each read only through a two-flop synchronizer of its own clock"
 
 # core resets at the link's reopening while status headers are offered, which
 # the design's own bench never places, judged at the ports for the mutant check
