@@ -33,18 +33,18 @@ LINK_SIM = poppy sim --top link_flush_tb --timescale 1ns/1ps -nospecify -DFUNCTI
 LINK_PORTS_SIM = poppy sim --top link_ports_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL --seed 1 --threads 4 --build-threads 4 \
   +period_ns=$(CORE_PERIOD)
 # A transfer reaches the FIFO transfer flops 0.3 ns after the word gates, and
-# flush_request and the request flop reach the core's synchronizers 1.0 ns
-# late. The rtl records a transfer in wr_step and rd_step, release 3.2 feeds
-# it to the pointers, and only the rtl has the core's request synchronizer, so
-# each copy takes only the edits whose pattern it holds.
+# flush_request and the core side's request flop reach their synchronizers
+# 1.0 ns late. The rtl records a transfer in wr_step and rd_step, release 3.2
+# feeds it to the pointers, and only the rtl has the core side's request flop,
+# so each copy takes only the edits whose pattern it holds.
 LINK_SKEW_SED = -e 's/assign wr_take = wr_valid & wr_ready;/&\n  logic wr_take_late;\n  assign \#0.3 wr_take_late = wr_take;/' \
   -e 's/assign rd_take = rd_ready & rd_valid;/&\n  logic rd_take_late;\n  assign \#0.3 rd_take_late = rd_take;/' \
   -e 's/wr_step <= wr_take;/wr_step <= wr_take_late;/' -e 's/rd_step <= rd_take;/rd_step <= rd_take_late;/' \
   -e "s/(ADDR + 1)'(wr_take)/(ADDR + 1)'(wr_take_late)/" -e "s/(ADDR + 1)'(rd_take)/(ADDR + 1)'(rd_take_late)/" \
   -e 's/^  each_sync u_flush_request_sync (/  logic flush_request_late;\n  assign \#1.0 flush_request_late = flush_request;\n\n&/' \
   -e 's/\.d     (flush_request),/.d     (flush_request_late),/' \
-  -e 's/^  each_sync u_request_core_sync (/  logic request_late;\n  assign \#1.0 request_late = request;\n\n&/' \
-  -e '/u_request_core_sync (/,/);/s/\.d     (request),/.d     (request_late),/'
+  -e 's/^  each_sync u_request_core_sync (/  logic request_core_late;\n  assign \#1.0 request_core_late = request_core;\n\n&/' \
+  -e 's/\.d     (request_core),/.d     (request_core_late),/'
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_PROOFS := forward gap group drain energy lane finger_step search_prime search_load search_count search_dump \
   lane_sign grid_energy grid_peak grid_owner link_resets link_stage peak_count gate_test search_pass search_grid \
@@ -220,7 +220,7 @@ check-link: check-link-bad check-link-release-bad check-link-release40-bad
 	cp $(RTL_FILES) $(LINK_SKEW_RTL)
 	sed -i $(LINK_SKEW_SED) $(LINK_SKEW_RTL)/each_async_fifo.sv $(LINK_SKEW_RTL)/each_link_flush.sv
 	@grep -q "wr_step <= wr_take_late;" $(LINK_SKEW_RTL)/each_async_fifo.sv && grep -q "rd_step <= rd_take_late;" $(LINK_SKEW_RTL)/each_async_fifo.sv \
-	  && grep -q "(flush_request_late)," $(LINK_SKEW_RTL)/each_link_flush.sv && grep -q "(request_late)," $(LINK_SKEW_RTL)/each_link_flush.sv \
+	  && grep -q "(flush_request_late)," $(LINK_SKEW_RTL)/each_link_flush.sv && grep -q "(request_core_late)," $(LINK_SKEW_RTL)/each_link_flush.sv \
 	  || { echo "the transfer flops or the core's request synchronizers were not found in the rtl"; exit 1; }
 	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_skew_cache tests/core_clock.sv tests/link_flush_tb.sv \
 	  $(addprefix $(LINK_SKEW_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_skew.log 2>&1 \
@@ -325,19 +325,19 @@ check-link-ports: check-link-ports-bad
 	@grep "^link ports check passed" $(CHECK_DIR)/link_ports.log || { echo "no pass line in $(CHECK_DIR)/link_ports.log"; exit 1; }
 
 # copies of the rtl whose core side takes no core reset through its
-# synchronizer, and whose core reset leaves the side armed, both also without
-# the core side's request synchronizer, and the link of release 3.2, must fail.
-# That synchronizer alone keeps the side closed after a core reset until a
-# flush reaches it, so either fault alone passes this check.
+# synchronizer, and whose resets leave the side armed, both also with the core
+# side's request flop cut off, and the link of release 3.2, must fail. That
+# flop also closes and arms the side after a core reset, so the first fault
+# alone passes this check.
 check-link-ports-bad: link-release-rtl
 	rm -rf $(LINK_PORTS_BAD_RTL)_run $(LINK_PORTS_BAD_RTL)_armed
 	mkdir -p $(LINK_PORTS_BAD_RTL)_run $(LINK_PORTS_BAD_RTL)_armed
 	cp $(RTL_FILES) $(LINK_PORTS_BAD_RTL)_run
 	cp $(RTL_FILES) $(LINK_PORTS_BAD_RTL)_armed
 	sed -i "s/\.d     (core_rst_n),/.d     (1'b1),/" $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv
-	sed -i "/if (core_run_last && !core_run) begin/{N;s/(core_run_last && !core_run) begin\(\n *core_armed <= 1'b0;\)/(1'b0) begin\1/}" \
+	sed -i "/if (core_cut) begin/{N;s/(core_cut) begin\(\n *core_armed <= 1'b0;\)/(1'b0) begin\1/}" \
 	  $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv
-	sed -i "/u_request_core_sync (/,/);/s/\.d     (request),/.d     (1'b0),/" \
+	sed -i "s/\.d     (request_core),/.d     (1'b0),/" \
 	  $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv
 	@grep -q "\.d     (1'b1)," $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv \
 	  || { echo "the core reset synchronizer was not found in each_link_flush.sv"; exit 1; }
