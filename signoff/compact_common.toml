@@ -4,11 +4,11 @@
 # GDS. Each grade's file gives its locked limits, its design description and
 # its modes' constraints.
 
-# Every tool time-out tripled: with other runs beside it, the mutant check's
-# proof that a lost reset of u_cmd.handed_over changes no output was left
-# undecided after the default minute in a release run, and after two minutes
-# in a run beside four simulations, and then counts as a survivor.
-patience = 3
+# Every tool time-out five times the default: the mutant check's proof that a
+# lost reset of u_cmd.handed_over changes no output runs under a limit of
+# processor time, which it overran at twice and three times the default with
+# other runs on the machine, and an undecided proof counts as a survivor.
+patience = 5
 
 # release 2.1's RTL, synthesized and laid out anew on the compact outline
 [files]
