@@ -129,40 +129,42 @@ module each_link_flush (
     .q     (core_run)
   );
 
-  // core side's request flop, set at once by either reset pin like the one in
-  // clk_fab, read only through the synchronizer below, and cleared once that
-  // synchronizer shows it with both pins high
+  // core side's request flop, active low, set at once by either reset pin like
+  // the one in clk_fab, read only through the synchronizer below, and cleared
+  // once that synchronizer shows it with both pins high. Like the core reset,
+  // it is in force during the link reset, so its release after that reset is
+  // no new request.
   // A card controller that shares rst_fab_n may clear cmd_valid and cmd_data
   // at once with the pin, so the command word recorded at the clk_fab edge
   // that meets the fall may hold any value. Its pointer is published at the
   // next clk_fab edge, 10 ns after this flop is set, and crosses through a
   // synchronizer of the same length, so the side closes on this flop no later
   // than the edge at which it could first read that word.
-  logic request_core;
+  logic request_core_n;
   logic request_core_clk;
-  logic request_core_seen;
-  logic request_core_last;
+  logic request_core_seen_n;
+  logic request_core_last_n;
 
   each_clock_gate u_request_core_gate (
     .clk         (clk_core),
-    .enable      (request_core_seen),
+    .enable      (!request_core_seen_n),
     .test_enable (test_mode),
     .gclk        (request_core_clk)
   );
 
   always_ff @(posedge request_core_clk or negedge flush_pin_n) begin
     if (!flush_pin_n) begin
-      request_core <= 1'b1;
+      request_core_n <= 1'b0;
     end else begin
-      request_core <= 1'b0;
+      request_core_n <= 1'b1;
     end
   end
 
   each_sync u_request_core_sync (
     .clk   (clk_core),
     .rst_n (core_link_rst_n),
-    .d     (request_core),
-    .q     (request_core_seen)
+    .d     (request_core_n),
+    .q     (request_core_seen_n)
   );
 
   assign core_start = !core_flush && flush_request_seen;
@@ -186,20 +188,20 @@ module each_link_flush (
   // six clk_fab edges after that. The age lies between the two.
   logic core_cut;
 
-  assign core_cut = (core_run_last && !core_run) || (request_core_seen && !request_core_last);
+  assign core_cut = (core_run_last && !core_run) || (request_core_last_n && !request_core_seen_n);
 
   always_ff @(posedge clk_core or negedge core_link_rst_n) begin
     if (!core_link_rst_n) begin
       core_run_last <= 1'b0;
-      request_core_last <= 1'b0;
+      request_core_last_n <= 1'b0;
       core_pending <= 1'b1;
       core_armed <= 1'b0;
       core_age <= 3'd5;
     end else begin
       core_run_last <= core_run;
-      request_core_last <= request_core_seen;
+      request_core_last_n <= request_core_seen_n;
 
-      if (!core_run || request_core_seen) begin
+      if (!core_run || !request_core_seen_n) begin
         core_pending <= 1'b1;
       end else if (core_leave && core_armed) begin
         core_pending <= 1'b0;
@@ -221,7 +223,7 @@ module each_link_flush (
     end
   end
 
-  assign core_open = test_mode ? core_rst_n : core_run && !request_core_seen && !core_pending && !core_flush;
+  assign core_open = test_mode ? core_rst_n : core_run && request_core_seen_n && !core_pending && !core_flush;
 
   // handshake order
   assert property (@(posedge clk_fab) disable iff (!fab_link_rst_n || test_mode)
@@ -235,6 +237,6 @@ module each_link_flush (
   assert property (@(posedge clk_core) disable iff (!core_link_rst_n || test_mode)
     core_flush |-> !core_open);
   assert property (@(posedge clk_core) disable iff (!core_link_rst_n || test_mode)
-    request_core_seen |-> !core_open);
+    !request_core_seen_n |-> !core_open);
 
 endmodule
