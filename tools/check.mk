@@ -43,8 +43,8 @@ LINK_SKEW_SED = -e 's/assign wr_take = wr_valid & wr_ready;/&\n  logic wr_take_l
   -e "s/(ADDR + 1)'(wr_take)/(ADDR + 1)'(wr_take_late)/" -e "s/(ADDR + 1)'(rd_take)/(ADDR + 1)'(rd_take_late)/" \
   -e 's/^  each_sync u_flush_request_sync (/  logic flush_request_late;\n  assign \#1.0 flush_request_late = flush_request;\n\n&/' \
   -e 's/\.d     (flush_request),/.d     (flush_request_late),/' \
-  -e 's/^  each_sync u_request_core_sync (/  logic request_core_late;\n  assign \#1.0 request_core_late = request_core;\n\n&/' \
-  -e 's/\.d     (request_core),/.d     (request_core_late),/'
+  -e 's/^  each_sync u_request_core_sync (/  logic request_core_late_n;\n  assign \#1.0 request_core_late_n = request_core_n;\n\n&/' \
+  -e 's/\.d     (request_core_n),/.d     (request_core_late_n),/'
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_PROOFS := forward gap group drain energy lane finger_step search_prime search_load search_count search_dump \
   lane_sign grid_energy grid_peak grid_owner link_resets link_stage peak_count gate_test search_pass search_grid \
@@ -220,7 +220,7 @@ check-link: check-link-bad check-link-release-bad check-link-release40-bad
 	cp $(RTL_FILES) $(LINK_SKEW_RTL)
 	sed -i $(LINK_SKEW_SED) $(LINK_SKEW_RTL)/each_async_fifo.sv $(LINK_SKEW_RTL)/each_link_flush.sv
 	@grep -q "wr_step <= wr_take_late;" $(LINK_SKEW_RTL)/each_async_fifo.sv && grep -q "rd_step <= rd_take_late;" $(LINK_SKEW_RTL)/each_async_fifo.sv \
-	  && grep -q "(flush_request_late)," $(LINK_SKEW_RTL)/each_link_flush.sv && grep -q "(request_core_late)," $(LINK_SKEW_RTL)/each_link_flush.sv \
+	  && grep -q "(flush_request_late)," $(LINK_SKEW_RTL)/each_link_flush.sv && grep -q "(request_core_late_n)," $(LINK_SKEW_RTL)/each_link_flush.sv \
 	  || { echo "the transfer flops or the core's request synchronizers were not found in the rtl"; exit 1; }
 	PDK_ROOT=$(PDK_ROOT) $(LINK_SIM) --cache $(CHECK_DIR)/link_skew_cache tests/core_clock.sv tests/link_flush_tb.sv \
 	  $(addprefix $(LINK_SKEW_RTL)/,$(notdir $(RTL_FILES))) $(SIM_MODELS) > $(CHECK_DIR)/link_skew.log 2>&1 \
@@ -337,13 +337,13 @@ check-link-ports-bad: link-release-rtl
 	sed -i "s/\.d     (core_rst_n),/.d     (1'b1),/" $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv
 	sed -i "/if (core_cut) begin/{N;s/(core_cut) begin\(\n *core_armed <= 1'b0;\)/(1'b0) begin\1/}" \
 	  $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv
-	sed -i "s/\.d     (request_core),/.d     (1'b0),/" \
+	sed -i "s/\.d     (request_core_n),/.d     (1'b1),/" \
 	  $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv
 	@grep -q "\.d     (1'b1)," $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv \
 	  || { echo "the core reset synchronizer was not found in each_link_flush.sv"; exit 1; }
 	@grep -q "if (1'b0) begin" $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv \
 	  || { echo "the disarming by a core reset was not found in each_link_flush.sv"; exit 1; }
-	@grep -q "\.d     (1'b0)," $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv && grep -q "\.d     (1'b0)," $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv \
+	@grep -q "\.d     (1'b1)," $(LINK_PORTS_BAD_RTL)_armed/each_link_flush.sv && test $$(grep -c "\.d     (1'b1)," $(LINK_PORTS_BAD_RTL)_run/each_link_flush.sv) -eq 2 \
 	  || { echo "the core side's request synchronizer was not found in each_link_flush.sv"; exit 1; }
 	@for bad in $(LINK_PORTS_BAD_RTL)_run $(LINK_PORTS_BAD_RTL)_armed; do \
 	  if PDK_ROOT=$(PDK_ROOT) $(LINK_PORTS_SIM) --cache $$bad.cache tests/core_clock.sv tests/link_ports_tb.sv \
