@@ -158,11 +158,17 @@ the change as a whole. Rows C1 to C4 cover the compact derivative of release
        core side flushes its FIFO ends, parser and formatter synchronously
        and acknowledges, and the fabric side zeroes its own ends and reopens
        after the acknowledge, in a four-phase handshake. Only both pins low
-       together clear pointers and FIFO words asynchronously.
+       together clear pointers and FIFO words asynchronously. The core side
+       also closes on its own synchronizer of the request flop, so that a
+       command word recorded at the edge that meets a fabric reset, which a
+       card controller may clear at once with the pin, never reaches the
+       parser.
      - the bench's port-timing monitor (it failed ``reset_core`` on the
        earlier RTL) and ``make check-link`` (1,000 reset pulses at random
        phases during command traffic, which found register changes off the
-       clock edges and pointer jumps on the earlier RTL)
+       clock edges and pointer jumps on the earlier RTL; fabric reset sweeps
+       with a controller that clears its outputs at the next edge and at
+       once, which fail release 4.0's link with the transfer skewed)
    * - R14
      - Attempts detected while the finger engine was busy had no stated place
        to wait or limit. The RTL kept them in the engine's hold register, the

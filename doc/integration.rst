@@ -6,12 +6,39 @@ sector. Each copy is one hard block with its own four SRAMs, placed between
 the downconverter on its north edge and the channel decoder on its south
 edge. This note lists what the chip top must provide and what it receives.
 
+Release 4.1
+-----------
+
+Release 4.1 mends the link's fabric reset in the RTL that both hand-offs
+share, and lays out release 2.1's block and the compact derivative anew on
+the same outlines, pins, pin order and supply pins. At the ports:
+
+* A card controller that shares ``rst_fab_n`` may clear ``cmd_valid``,
+  ``cmd_data`` and ``rpt_ready`` at once as the pin falls, at any phase of
+  ``clk_fab``, as a controller whose registers take the pin as an
+  asynchronous reset does. Release 4.0 asked for them to change only at
+  ``clk_fab`` edges; that rule is withdrawn. No command word that the
+  controller did not offer, or offered at the edge that meets the fall,
+  takes effect, and no report word is handed out from the fall until the
+  link has reopened.
+* The core side now closes two or three ``clk_core`` edges after either
+  reset pin falls, ahead of the flush handshake. Command words that were
+  taken before the reset and that the parser has not read by then are lost
+  with the command FIFO, as the interface already allowed for a packet
+  whole in the FIFO. The closing and reopening bounds at the ports are
+  unchanged.
+
+Every layer of each GDS, the netlists, SPEF, timing models, constraints with
+their resolved budgets, clock insertion delays and scan listings change, and
+the chip replaces them all and regenerates its scan patterns, as for
+release 4.0.
+
 Release 4.0
 -----------
 
-Release 4.0 mends three faults of the RTL that both hand-offs share, and
-lays out release 2.1's block ``revelstoke_each`` and the compact derivative
-anew. Three things change at the ports:
+Release 4.0 mends faults of the RTL that both hand-offs share, and lays out
+release 2.1's block ``revelstoke_each`` and the compact derivative anew. Two
+things change at the ports:
 
 * The short I and Q codes are the cdma2000 pilot sequences of 32,768 chips,
   with the zero inserted after the run of 14 zeros. An attempt's short-code
@@ -22,11 +49,6 @@ anew. Three things change at the ports:
 * After a core reset no command word taken before it, or at the three
   ``clk_fab`` edges after it, takes effect, in every phase of the link's
   flush. The interface's closing and reopening bounds are unchanged.
-* ``cmd_valid``, ``cmd_data`` and ``rpt_ready`` must change only at rising
-  edges of ``clk_fab``, within their budgets, also when ``rst_fab_n`` falls.
-  A card controller that shares ``rst_fab_n`` must therefore clear its valid
-  at a ``clk_fab`` edge. ``cmd_ready`` and ``rpt_valid`` still fall at once
-  with ``rst_fab_n``.
 
 The block keeps release 2.0's outline, pins and their order, supply pins and
 spare plan (44 clusters, all free), and the derivative keeps release 3.0's,

@@ -129,9 +129,9 @@ Transfers
 ``sym_*``, ``cmd_*`` and ``rpt_*`` are valid/ready interfaces: a word moves on
 a rising edge of its clock where valid and ready are both 1. A valid word and
 its flags hold until taken. ``cmd_valid``, ``cmd_data`` and ``rpt_ready``
-change only at rising edges of ``clk_fab``, within their budgets, also when
-``rst_fab_n`` falls, so a card controller that shares ``rst_fab_n`` must
-clear them at a ``clk_fab`` edge and not at once with the pin. ``smp_valid`` has no ready: an instant is taken on
+change at rising edges of ``clk_fab`` within their budgets, and a card
+controller that shares ``rst_fab_n`` may also clear them at once as the pin
+falls, at any phase of ``clk_fab``. ``smp_valid`` has no ready: an instant is taken on
 every edge where it is 1 and the core is out of reset.
 
 .. list-table::
@@ -164,7 +164,12 @@ every edge where it is 1 and the core is out of reset.
 ``clk_core`` while ``rst_core_n`` is high. ``cmd_ready`` and ``rpt_valid`` fall
 at once with ``rst_fab_n``, which the card controller shares, and the
 soft-symbol outputs change at once when ``rst_core_n`` falls, so the channel
-decoder must be reset with ``rst_core_n``. After ``rst_core_n`` falls
+decoder must be reset with ``rst_core_n``. A command word offered at the
+``clk_fab`` edge that meets a fall of ``rst_fab_n`` never takes effect,
+whether or not the controller saw ``cmd_ready`` at 1 there, and neither does
+any word the controller did not offer: the flush discards it with the
+command FIFO. No report word is handed out from the fall of ``rst_fab_n``
+until the link has reopened. After ``rst_core_n`` falls
 ``cmd_ready`` and ``rpt_valid`` fall at one of the next three rising edges of
 ``clk_fab``. A command word taken at those edges is discarded with the rest of
 its packet, and a report word handed out there belongs to a report whose
@@ -462,7 +467,10 @@ Where requests meet
    * - reset of either domain against a packet already whole in the command
        FIFO
      - the packet takes effect if the core side takes its last word before
-       the flush reaches it, and is lost otherwise
+       the flush reaches it, and is lost otherwise. The core side closes two
+       or three ``clk_core`` edges after either pin falls, so the last words
+       taken before the reset are lost too where the parser has not yet read
+       them
    * - reset of either domain while the link is still flushing after
        another
      - the running flush covers it, or another flush follows; the link

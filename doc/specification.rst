@@ -73,14 +73,18 @@ Link flush
 
 A reset of one domain empties both FIFOs without any asynchronous change in
 the domain that keeps running. Either reset pin sets a request flop in
-``clk_fab`` at once, which is read only through a two-flop synchronizer. The
-fabric side is the master of a four-phase handshake with the core side:
+``clk_fab`` and one in ``clk_core`` at once, each read only through a
+two-flop synchronizer of its own clock. The core side closes as its
+synchronizer shows its request flop, which it clears once it has seen it
+with both pins high. The fabric side is the master of a four-phase handshake
+with the core side:
 
 #. On the synchronized request the fabric side closes and raises the flush
    request.
-#. The core side sees the request through its synchronizer, closes, zeroes
+#. The core side sees the flush request through its synchronizer, zeroes
    its pointers and its copies of the fabric pointers, clears the command
-   parser and the report formatter, and raises the acknowledge.
+   parser and the report formatter, and raises the acknowledge. It has
+   already closed on the request flop (below).
 #. The fabric side sees the acknowledge, and once its synchronizer has shown
    the request flop clear for four edges, zeroes its pointers and copies,
    drops the request and reopens.
@@ -109,9 +113,10 @@ gates ``cmd_ready`` and ``rpt_valid`` at the ports from the moment it falls
 until a synchronized copy of its reset has risen, which is after the request
 synchronizer has closed the side.
 
-A core reset keeps the core side closed until a flush ends whose request the
-core side sees six ``clk_core`` edges or more after its synchronizer first saw
-the reset (48.8 to 67.8 ns after the pin fell, at either grade). A flush
+A reset of either domain keeps the core side closed until a flush ends whose
+request the core side sees six ``clk_core`` edges or more after its core
+reset synchronizer or its request synchronizer first saw the reset (48.8 to
+67.8 ns after the pin fell, at either grade). A flush
 request seen earlier does not count, for two reasons. A reset may arrive after
 the fabric side has zeroed and reopened but before the core side has seen the
 request fall. And a flush that zeroes within three ``clk_fab`` edges after the
@@ -126,13 +131,39 @@ fell, after the 67.8 ns.
 A FIFO transfer is recorded in one flop of its side and moves that side's
 pointer at the next edge. Only that flop samples a ready that a reset can
 drop at any phase (``cmd_ready`` and ``rpt_valid`` under the fabric reset pin,
-and the parser's ready under the core reset), so a transfer that such a fall
-meets at an edge is either whole or absent. The free slot takes the write data
-at every edge at which the FIFO has room and the writer's valid is 1, whether
-or not the word is taken, so a recorded transfer has its word written while
-that valid changes only at clock edges, as ``cmd_valid`` must (interface
-specification, Transfers). A report word that the pin hides at an edge where
-``rpt_ready`` is 1 is dropped with the rest of its report.
+and the parser's ready under the core reset), so the pointers see a transfer
+that such a fall meets at an edge either whole or not at all. The free slot
+takes the write data at every edge at which the FIFO has room and the
+writer's valid is 1, whether or not the word is taken, so a recorded transfer
+has its word written whole where the writer's valid and data hold through the
+edge.
+
+The card controller may clear ``cmd_valid`` and ``cmd_data`` at once as
+``rst_fab_n`` falls, at any phase (interface specification, Transfers). At
+the ``clk_fab`` edge that meets that fall the transfer flop and the word gates
+may then see ``cmd_valid`` differently, so a transfer recorded there may leave
+its slot with an old word or with old and cleared bits mixed. The core side
+closes on its own request flop and stays closed until the flush after the
+reset has ended (below). That flop is set as the pin falls, no later than
+that edge, while the transfer's pointer is published at the next
+``clk_fab`` edge, 10 ns later, and reaches the core side through a two-flop
+synchronizer as well. The request's synchronizer therefore takes the request
+at a ``clk_core`` edge no later than the pointer's synchronizer can first
+take the pointer, and the core side is closed from the edge at which it
+could first read that word; the flush then discards it. This holds while
+the paths from the pin to the core side's request flop and from that flop to
+its synchronizer take less than the ``clk_fab`` period together, less the
+setup and hold of one synchronizer flop. Either pin sets the flop, so the
+core side closes this way two or three ``clk_core`` edges after either pin
+falls. A command word taken before the reset that the parser has not read by
+then is lost with the rest of the FIFO.
+
+``rpt_ready`` may also fall at once with the pin. The report FIFO's read
+transfer flop and the output register may then disagree at that edge, but
+``rpt_valid`` is 0 at the port from the fall, and the flush empties the FIFO
+and clears the register, so the port hands out no report word from the fall
+until the link has reopened, and the report words handed out before it came
+in the order the formatter wrote them.
 
 The report formatter's valid and data fall at once with the core reset, so
 the report word of a transfer that meets that fall may hold any value. Its
@@ -1098,7 +1129,7 @@ repository's history, rebuilt its routed database with its own flow, and
 checked that ``eco/symmetric_range.patch`` applied to a copy of its sources
 gave the checkout's RTL, testbench, model, cases and ``design.json``. The
 ECO's scripts stay in ``eco/`` and run at that commit. Release 4.0 replaces
-the layout (Release 4.0 layouts).
+the layout (Release 4.0 and 4.1 layouts).
 
 Mapping onto the spares
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1750,13 +1781,14 @@ registers behind them, the logic and the SRAM accesses spend the same energy
 per unit of work at both grades, because every gate but six opens for the
 same number of cycles (``runs/power_grades.rst``).
 
-Release 4.0 layouts
--------------------
+Release 4.0 and 4.1 layouts
+---------------------------
 
 Release 4.0 mends the short PN codes (PN generators) and the link flush
-(Link flush). The change adds logic to both code generators, the flush
-handshake and both FIFOs, which no spare plan can carry, so both layouts are
-made anew from the RTL. The block ``revelstoke_each`` is synthesized and laid
+(Link flush), and release 4.1 adds the core side's request flop of the link
+flush. The changes add logic to both code generators, the flush handshake
+and both FIFOs, which no spare plan can carry, so both layouts are made anew
+from the RTL. The block ``revelstoke_each`` is synthesized and laid
 out by ``make`` with ``flow/settings.tcl``, on the outline, pins, pin order
 and supply pins of release 2.0, and the compact derivative with
 ``flow/settings_compact.tcl`` on its release 3.0 outline. Both grades of the
@@ -1788,8 +1820,8 @@ their own, timed on the netlist and SPEF.
      - What the bound rests on
    * - ``rst_core_n``
      - the asynchronous resets of the core reset synchronizer and the link
-       reset synchronizers of both domains, and the set of the flush request
-       flop in ``clk_fab``
+       reset synchronizers of both domains, and the sets of the flush request
+       flops in ``clk_fab`` and ``clk_core``
      - every flop it reaches samples it through a two-flop synchronizer
        (Clocks and resets, Link flush), which the sign-off's crossings check
        confirms for the pin (scheme ``reset``); ``make check-link`` releases
@@ -1797,7 +1829,7 @@ their own, timed on the netlist and SPEF.
        link closes and reopens within its bounds
    * - ``rst_fab_n``
      - the fabric reset synchronizer, the link reset synchronizers and the
-       flush request flop
+       flush request flops
      - as ``rst_core_n``
    * - the one scan input whose chain starts on ``clk_fab`` flops
        (``scan_in[2]`` in release 2.1, ``scan_in[1]`` in the derivative)
