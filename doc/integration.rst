@@ -21,7 +21,7 @@ the same outlines, pins, pin order and supply pins. At the ports:
   controller did not offer, or offered at the edge that meets the fall,
   takes effect, and no report word is handed out from the fall until the
   link has reopened.
-* The core side now closes two or three ``clk_core`` edges after either
+* The core side now closes within four ``clk_core`` edges of the time either
   reset pin falls, ahead of the flush handshake. Command words that were
   taken before the reset and that the parser has not read by then are lost
   with the command FIFO, as the interface already allowed for a packet

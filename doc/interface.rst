@@ -467,8 +467,8 @@ Where requests meet
    * - reset of either domain against a packet already whole in the command
        FIFO
      - the packet takes effect if the core side takes its last word before
-       the flush reaches it, and is lost otherwise. The core side closes two
-       or three ``clk_core`` edges after either pin falls, so the last words
+       the flush reaches it, and is lost otherwise. The core side closes within
+       four ``clk_core`` edges of the time either pin falls, so the last words
        taken before the reset are lost too where the parser has not yet read
        them
    * - reset of either domain while the link is still flushing after

@@ -154,7 +154,7 @@ could first read that word; the flush then discards it. This holds while
 the paths from the pin to the core side's request flop and from that flop to
 its synchronizer take less than the ``clk_fab`` period together, less the
 setup and hold of one synchronizer flop. Either pin sets the flop, so the
-core side closes this way two or three ``clk_core`` edges after either pin
+core side closes this way within four ``clk_core`` edges of the time either pin
 falls. A command word taken before the reset that the parser has not read by
 then is lost with the rest of the FIFO.
 

@@ -2,7 +2,7 @@ Hand-off manifest of revelstoke_each
 ====================================
 
 Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest``) from
-``build/handoff`` of a checkout of ``987eea7`` with local changes,
+``build/handoff`` of a checkout of ``ee4e9e0`` with local changes,
 with the reasons of ``scripts/handoff_reasons.txt``.
 
 .. list-table::
@@ -14,15 +14,15 @@ with the reasons of ``scripts/handoff_reasons.txt``.
      - Against release 3.2
    * - ``bounds_fast.sdc``
      - 1,791
-     - ``46ac0a8bb0f175f5c61be29f93d6c313ecaec116b38497be35cb7c28d10dbbec``
+     - ``9c66597d67ccd6a04eeca89e9f309abc8d7b6ac195cb38842151b3ef51567249``
      - changed (1)
    * - ``bounds_slow.sdc``
      - 1,791
-     - ``2de09d2aa3d64a91467ee981a82902ba0f4a66376080b3bf1ea11d2c4414e3fc``
+     - ``c302c36b69a0da3514a0aa6f5bbab12e85dbf6dedd53d4eee07ddce75d655a08``
      - changed (1)
    * - ``bounds_typ.sdc``
      - 1,790
-     - ``baf1adb14da376c4dbe75abaa5d807f5d77d287a70f39267ea6915e0f02951b1``
+     - ``23c7130fa82e1283f6eace70bc54ce1b3afa1aeaceea38d30eb9da2a5593cb31``
      - changed (1)
    * - ``check_bounds.tcl``
      - 2,984
@@ -30,103 +30,103 @@ with the reasons of ``scripts/handoff_reasons.txt``.
      - identical
    * - ``clock_insertion.rst``
      - 1,512
-     - ``3cef29f693d91c79f903205c90769c65c737c5c446fc590b87836967960d0585``
+     - ``b6ee6e4450e9385c0c8762275a434fe33258538f9e7309a98bf468e3c9148418``
      - changed (2)
    * - ``func_fast.sdc``
      - 3,925
-     - ``41b53aa7adeea9f93ba8ead758e403fe5c9a366dc53a7b391413fe66347157c5``
+     - ``d0fb6910f9a7072e6345df7704b607d81867c22aecf5dcb41d8ff2ea2228acab``
      - changed (1)
    * - ``func_slow.sdc``
      - 3,925
-     - ``0461ff19bf7d71ee35e57faa3dacf8c5d956d8075314ed551e41fb491046e9df``
+     - ``0d35c4e9810e453aa54d9089eaeb3f68844b1772f074efaa57ec25857120b27d``
      - changed (1)
    * - ``func_typ.sdc``
      - 3,924
-     - ``f40fb3c71b3d81b82332bd5cd04a66c045e4e17d31a196dcdd5b4ae537b2eb7c``
+     - ``5c40eaf494081a7791b18f0cf1f52d5b8b4ee666816ca33d74d38e65ff71995b``
      - changed (1)
    * - ``pin_order.txt``
      - 1,246
      - ``8ca68f9fd01b516bd0528e5adb3a535185930a8d57e8962e85112604a8a396ba``
      - identical
    * - ``revelstoke_each.gds``
-     - 56,333,458
-     - ``4c008d482018cebd842825ab8bdc5517cd441bd59dfe839e8c37e1385ea57c78``
+     - 55,897,584
+     - ``fc0cde8bbffb5f2622012e93ce912075bc912edc67109cec81a06db34c5f48da``
      - changed (3)
    * - ``revelstoke_each.lef``
-     - 75,476
-     - ``8071f4be405b681c94b9d112e2f271be54323a272f9c314680713f1673b57ede``
+     - 75,512
+     - ``14958f60ceca5bcee9af2a0bbc4853e483a2769c6b31c8af11bd54acc8327ce6``
      - changed (4)
    * - ``revelstoke_each.v``
-     - 5,545,025
-     - ``adf3a438e917226a26e359644616287017992c1666a9d430bf148cb1e4898d50``
+     - 5,486,345
+     - ``4b7f795925ebc881631e7fa82c3aad6123bd88a8e22b4cd1cc89caced1729842``
      - changed (5)
    * - ``revelstoke_each_fast.lib``
-     - 349,306
-     - ``a81ec8bf9f4f836b87cc2856ac5c752cb2498dfcbcf6adab6354358617f4c2c3``
+     - 346,898
+     - ``ac8b4817d9d6dc5a2ad0266ec5290e6d21734d57e9d739cda1651fb68fcdb47d``
      - changed (6)
    * - ``revelstoke_each_fast.spef``
-     - 59,135,352
-     - ``a480abfa443987d4bc6aaf9bcd2121ae74099b33a4113c6bf6536ae40be568bc``
+     - 58,850,113
+     - ``9f9166011ca9488a23f28299380a407331ca724d4ec7c74e3de1227571e0b478``
      - changed (5)
    * - ``revelstoke_each_scan.txt``
-     - 1,128
-     - ``53b89f019259e1189b49c1161ce7b84e27bb07be0b5be4a8e2d2cee99b97a9ec``
+     - 1,114
+     - ``e8a3f67b9842b77be4de4f3721feda2e17cd582e1cba49de7b95c56593221f60``
      - changed (7)
    * - ``revelstoke_each_slow.lib``
-     - 353,511
-     - ``b38bddc82634a3558c6a562ffa07f1c4b7ca64a55eb0a789be940c634287b692``
+     - 352,926
+     - ``deae5abb01f9a07dd39ad69720f7480a808eec4a2e55e8d29408c5b13ca0d9b1``
      - changed (6)
    * - ``revelstoke_each_slow.spef``
-     - 59,135,352
-     - ``93bf093585793072cc92a6df0bd1e57b24563a62e9033021aa5774278220d59e``
+     - 58,850,113
+     - ``dd608a99728f55bb372616b58c7ff523d9e1a4e1278fddc0cd71d429c84dcf81``
      - changed (5)
    * - ``revelstoke_each_supply_pins.txt``
      - 2,463
      - ``caa72f7bdbe91a98941d0a26a8bb518c8b23b161e8a942162697ef44d17edcd0``
      - identical
    * - ``revelstoke_each_test_fast.lib``
-     - 368,880
-     - ``f37b3b90cea1afa05bcc685ea1e9433bcb36e59f78ef1f89d4902ac12720c435``
+     - 365,936
+     - ``718422fbb317536a566500b05b84dc99f339cf6a1fe09975073fe7b4647680c1``
      - changed (6)
    * - ``revelstoke_each_test_slow.lib``
-     - 372,645
-     - ``aa1b6e31ffe22a65ae1f31808b64be6d8e804e060649f922bcda26d37a86c547``
+     - 372,024
+     - ``dc79fd0b3ee8b2e9d9abaf9bce2cf7d68ec4ccae950e1620ee7827a9dff215c2``
      - changed (6)
    * - ``revelstoke_each_test_typ.lib``
-     - 371,624
-     - ``c0b6563bb92c70e73548f2ae404ac27bead9373159a8951649c7f72e08ac733e``
+     - 371,742
+     - ``01bbc3fee0f9277c2a4b94764871894c73abb92701f45845b155216d5ad99d96``
      - changed (6)
    * - ``revelstoke_each_typ.lib``
-     - 352,228
-     - ``2da778ad3fdd2d75cfbd3c00b6fcbb6900b0ef85ddd3b5440ab0fee743c41710``
+     - 352,551
+     - ``69a3f8d61a0ecba691207f31cd59a1e7bda7f073f38c3be999b8b9fd610171de``
      - changed (6)
    * - ``revelstoke_each_typ.spef``
-     - 59,135,349
-     - ``9c426f9dfdc28426e3e81dd6606ebc852dfde7d1d765a6978d3c7f31e95d2e96``
+     - 58,850,110
+     - ``a6257b4b5b6530284f75baf19c5baa2367d9fb96dcfc6e190888e2f4fb61395e``
      - changed (5)
    * - ``shift_fast.sdc``
      - 2,636
-     - ``6d81f981574e1429b101c7c650ca2bd695cc91fd589a177716d272087c0b5368``
+     - ``756a00427bf1b5ae160774b879448257c707e6d8c467e22fd3fb33cc3e6909c2``
      - changed (1)
    * - ``shift_slow.sdc``
      - 2,636
-     - ``d5b5dde17fe26c0b947dbd8a27bf759c29dfd9f269ac070bca265a292b436622``
+     - ``a65c8499301d49c718cc6038d1be2f9d1a7c8b2a12fc17dc4bf478345d2453df``
      - changed (1)
    * - ``shift_typ.sdc``
      - 2,635
-     - ``b053a132f95492822b6f182e4ef03f67b54248a84ff88e69bd6f43940b63cfe8``
+     - ``43f36ddb8f775930e23445e3c1ecda0789aeac808a66ea59393d3ae15e2da00f``
      - changed (1)
    * - ``test_fast.sdc``
      - 2,644
-     - ``3076006674af99f60e057ddfabcecedffbcb9194273903037d2bd94927c50e23``
+     - ``d2d43528e1f4e845e739979f9be3b472eb0e27b7bf83630699ee111ad6840dfa``
      - changed (1)
    * - ``test_slow.sdc``
      - 2,644
-     - ``37df1625f4b50b33f94a15bee607ae33745b3f86a22ef4a377d6c3da2e6d119d``
+     - ``c021117d81f8d42c615583e0990548b35acfcbebc8aab085dbe4da3503914f9e``
      - changed (1)
    * - ``test_typ.sdc``
      - 2,643
-     - ``0bcb8afd2e0eee5ccf4f679f574353416e83c3749e8705d44f15a6ffbea5629c``
+     - ``0873cfaf34d556f12acc35ec45bacc76919069218a700bfdbac4c8483496299c``
      - changed (1)
 
 Reasons

@@ -2,7 +2,7 @@ Hand-off manifest of revelstoke_each_compact
 ============================================
 
 Written by ``scripts/handoff_manifest.py`` (``make handoff-manifest-compact``) from
-``build/compact/handoff`` of a checkout of ``987eea7`` with local changes,
+``build/compact/handoff`` of a checkout of ``ee4e9e0`` with local changes,
 with the reasons of ``scripts/handoff_reasons.txt``.
 
 .. list-table::
@@ -14,15 +14,15 @@ with the reasons of ``scripts/handoff_reasons.txt``.
      - Against release 3.2
    * - ``bounds_fast.sdc``
      - 1,791
-     - ``47f6fca3454c196efc4ea35f13d11f33464015948937f61fc8d6338bd2e70b55``
+     - ``38e473c1f1d388842fa2bdc2ed7daf1412806dac2ddd38b999d2397b6d6e5a1c``
      - changed (1)
    * - ``bounds_slow.sdc``
      - 1,791
-     - ``41348015f528c6db5eec2eef5f93ddd931bd4b997ebb66ec88e4e5b5ac99785f``
+     - ``5c1913287b8c7791feb9dfb32898c4f95b2007df13e50219934dd8f58b1b985d``
      - changed (1)
    * - ``bounds_typ.sdc``
      - 1,790
-     - ``6b1c2235c0355a87b3e5cd8e7f1197193e1a635e4d99e500c4d116bd7f9b9e0f``
+     - ``5c9ad1412f3b081b798c5a1599811eb4cb9ff01b397742245688ad1ce2dc72b6``
      - changed (1)
    * - ``check_bounds.tcl``
      - 2,984
@@ -30,115 +30,115 @@ with the reasons of ``scripts/handoff_reasons.txt``.
      - identical
    * - ``clock_insertion.rst``
      - 1,512
-     - ``249485d80a8e84d7125b57c20c4f11c4b53bc5e0ce12099bae1949927f51fb85``
+     - ``f61477f1819e0e167ecd5c82f6376de0138191574485d6a341e3ff809b83bb56``
      - changed (2)
    * - ``func_fast.sdc``
      - 3,925
-     - ``39209d2b5556c9a54cb017b0446d3f08d3dd86c477853dda6ec945301d7ddcdc``
+     - ``1d552d518673da63b6634aa3f7c6202d9f7cee8302e0b8b5e4f71d42125d0e83``
      - changed (1)
    * - ``func_slow.sdc``
      - 3,925
-     - ``91a176845de06da0f73faf40695fb4b34e9e2284dc411b69bbcd843cec74c442``
+     - ``abddd1b6bbc0f14f195e34a4468beb3270a137c36e1f0193a1713edeceaa3928``
      - changed (1)
    * - ``func_typ.sdc``
      - 3,924
-     - ``18479c2eaf6a62950f1a8822f9c1e03cf588d894bc6ab8a3dddfd14d8712af74``
+     - ``d78fc0f76907a5eba6043a3653150b824d54ea04304b1269c2b06fc06c8d9605``
      - changed (1)
    * - ``pin_order.txt``
      - 1,246
      - ``8ca68f9fd01b516bd0528e5adb3a535185930a8d57e8962e85112604a8a396ba``
      - identical
    * - ``revelstoke_each_compact.gds``
-     - 53,808,160
-     - ``e4fb1dae1ae879ea333860cc124eb4a5770755aee1ac691ccbc059785b8880bc``
+     - 54,219,056
+     - ``ae8822106b2bdf40a094139b6e3d43b64f8c3da3d2beb8deb1b453a97313caa8``
      - changed (3)
    * - ``revelstoke_each_compact.lef``
-     - 78,076
-     - ``221dc0059bd623177c9237047434a17ce18af4a850f3ef598c22727a064cce4c``
+     - 74,865
+     - ``eab7beee3979c28b97eebb310d9931aaa6a465ccb45d5cb90f5406b546f243d9``
      - changed (4)
    * - ``revelstoke_each_compact.v``
-     - 5,492,128
-     - ``1d53d293bf64e9d659523454937f4ae630abc55fbfa9e93f9f8503911895addf``
+     - 5,520,575
+     - ``ac005aff5fbbd60f5715a8ce85f14bfefdc2ed26fcd5cca9242d6bc7a9520014``
      - changed (5)
    * - ``revelstoke_each_compact_fast.lib``
-     - 350,249
-     - ``5de25ffdab135bb33b7cee6f4afff3f412f7c0acf0145a64e6e644f773593803``
+     - 350,248
+     - ``dc3ba7f85bf387e6da24a555ebe77353b37358f9d1642cef55e8fe3bd8fa0ff7``
      - changed (6)
    * - ``revelstoke_each_compact_fast.spef``
-     - 61,699,264
-     - ``74622bf5f8de39bd81e278fd2e7659c208e5b76c64f75c92dd7461c2b451a85d``
+     - 62,481,234
+     - ``a7811e214d2c7bf1d98fb36eb1c44ff965ea6c8b5bf26ffcfa610a234ae96d44``
      - changed (5)
    * - ``revelstoke_each_compact_scan.txt``
      - 1,121
-     - ``de8c2000ab350930a6522a30d477634fa5d972805e6bc30370f74587b790d517``
+     - ``961fdb2e042fc801ecd9b05b315598a6515c8afe48e7891632bcf96b7bde9f95``
      - changed (7)
    * - ``revelstoke_each_compact_slow.lib``
-     - 356,382
-     - ``3f79663dae2b4ea791b0cf17998ef2d90f9cd0d470b90e78f1e68a8fa954a797``
+     - 356,255
+     - ``51f7975e6651cf3bdbe2e2959729cdbde79fa7c2a1f043510257cdfcc4994e35``
      - changed (6)
    * - ``revelstoke_each_compact_slow.spef``
-     - 61,699,264
-     - ``c62fb687205be509608616ef5f0cb65e67b3361e215519bdb0890f2a2828bbd3``
+     - 62,481,234
+     - ``5dd4993755ad5de176f2ddcd85f8e151d1358523f1eea845879fbc2d43f5a548``
      - changed (5)
    * - ``revelstoke_each_compact_supply_pins.txt``
      - 2,268
      - ``20149af7302c4d8e044a71a40d0116d94f2ee05a1c9168596ac0c62754b76e1a``
      - identical
    * - ``revelstoke_each_compact_test_fast.lib``
-     - 369,703
-     - ``f4546cd0479df6abea912678525105c1b9dfe1572a441ebdf937c88219c01923``
+     - 369,374
+     - ``e6074fb326e023425101c2b5d03c08d25ce536409c61ebf5d9dbf7cf47000798``
      - changed (6)
    * - ``revelstoke_each_compact_test_slow.lib``
-     - 375,864
-     - ``226bb406d556c5332f77c32fa462193ca16952bb390943f65f86dc024455f26e``
+     - 375,442
+     - ``fcada9b19c5c6633370d60c23298986a7cd971c24caf3ca63fbb11ea2199a383``
      - changed (6)
    * - ``revelstoke_each_compact_test_typ.lib``
-     - 374,751
-     - ``751fe3a116186b9c81dd4a2c11febbf16110cb277ad76aa316445c1aa2c8d44e``
+     - 369,951
+     - ``2d46075b80083bd75bbaee2ff68afcee905e1e60af6bf4196e69f4a32b0a9047``
      - changed (6)
    * - ``revelstoke_each_compact_typ.lib``
-     - 355,397
-     - ``dd520e701042e828614edd5066cf7f6d87731ad3c5462a23217a95e94fbfc650``
+     - 350,659
+     - ``809893a83f7857203d8ccf7e3a9b42835166f718f78bb333273ff0abd86bbd6c``
      - changed (6)
    * - ``revelstoke_each_compact_typ.spef``
-     - 61,699,261
-     - ``2e6141d7c887f5a1b2e85f6c01f6d84c60a66f7c3a29043e723f0b92413e4a50``
+     - 62,481,231
+     - ``149529b869b84f9f4ebb6e6907685d6fb5bbbdee4e7f12a681787baec0dbeb96``
      - changed (5)
    * - ``shift_fast.sdc``
      - 2,636
-     - ``aefb20fed6224b476cb66d5d122639edf9690fc42d696902f58eee6b9836424b``
+     - ``2c18d1472af8fb00c4bfb875cbbc9e19ee651a882ec97f8799fcbbe26f917b30``
      - changed (1)
    * - ``shift_slow.sdc``
      - 2,636
-     - ``61b8c8b0313c192905af7d20bb87bbef9dd1b53f7055011c837582a31d95c2ea``
+     - ``cf7f5b44562a7d509cdeeced26c21e46fa012d39966391955db8d9e1a0828619``
      - changed (1)
    * - ``shift_typ.sdc``
      - 2,635
-     - ``3c3281e227d48df2cab3697bf582fe8e0ba2d480dcd1276944b824d1ed730548``
+     - ``eb0539850b21697eb6a55dea8884d951ae56c68e5c1369d5738ac9c2b24f9d08``
      - changed (1)
    * - ``test_fast.sdc``
      - 2,644
-     - ``b8329d79720cc243c7fd93da296bd57dd9a3cd65deee37e3c37f53b2e71a3976``
+     - ``ac70c17eaf673aa74a350d7f72d76cbd88f85d20b6cde0c27bcd106d82b310b2``
      - changed (1)
    * - ``test_slow.sdc``
      - 2,644
-     - ``640177e8f97eb4b4c6c834159cfdce2c0cae79e83292b0fd30ad2a303f0a4e61``
+     - ``9893478e23404c37947d7b4ff7b5755a048114bfd0e9a9dcf94076064d7da520``
      - changed (1)
    * - ``test_typ.sdc``
      - 2,643
-     - ``634fb76a53a4e9c1be3faa6a208a8ed17770f9e2b01f119ad9da8507b12c2c5d``
+     - ``155da96d7dbb7ed2692df59dc2018c83347af505f63b28c6073104aee2102cfc``
      - changed (1)
    * - ``x100/bounds_fast.sdc``
      - 1,790
-     - ``1d5fa920c2ccd7cdf9ea7b14798c52abb51fa8a48e4cb01bbf9b5800903daed2``
+     - ``aed716e1c223eb4db4088e38713550159c349b7836d6786f27cad3ac5cd3e43f``
      - changed (1)
    * - ``x100/bounds_slow.sdc``
      - 1,790
-     - ``456ea45608e601862aebaf514e0cd4ea0f260d424d67a57fd5a68fe5a982b59a``
+     - ``4a29e3436c1170dcbba06ea45fa7b5298dde1f50f53715e8d8be0fe7a5200f8c``
      - changed (1)
    * - ``x100/bounds_typ.sdc``
      - 1,789
-     - ``8c4bae3798a8bd48922bbbe3edd9d99321942b81f574b289537e68f8cf794e05``
+     - ``8e2cc5c0e3e9f83f3635544ce77e772b44af27576dd767ee9030299b774dfa87``
      - changed (1)
    * - ``x100/check_bounds.tcl``
      - 2,984
@@ -146,63 +146,63 @@ with the reasons of ``scripts/handoff_reasons.txt``.
      - identical
    * - ``x100/func_fast.sdc``
      - 3,924
-     - ``a34e29143204712deff7e5eeec93e162f536ce8fe774e567d537d6b20d254d81``
+     - ``b9a791682c4c20c08097a05ef42ef9ac63b341ef71463abab17b5f0bb98d09d6``
      - changed (1)
    * - ``x100/func_slow.sdc``
      - 3,924
-     - ``56135518dfc8ed3c42bd33ec033482c16989ad210d1aebf697af9d8563be5f18``
+     - ``c791236dbaeea1fc3f5f34de95eb72510a51681efff6c28397d8bdc9d8105b98``
      - changed (1)
    * - ``x100/func_typ.sdc``
      - 3,923
-     - ``7ba3536fc6f92dcc6cae86ac984ed2894b812009910c371feea2ad27b25e98d5``
+     - ``72895fac77e1ef7a83fd2161b72fec7b01dc19dcc907c5ca5ebab70d83cd8b9d``
      - changed (1)
    * - ``x100/revelstoke_each_compact_x100_fast.lib``
-     - 350,254
-     - ``71f62e7b28578f9422ffd62b771dbe069520a676835dec7fd5386e6582acc841``
+     - 350,252
+     - ``46316eee8dad9e11818a18c96324df9ecd2fcdf2e136928454dd6dd64211cc05``
      - changed (6)
    * - ``x100/revelstoke_each_compact_x100_slow.lib``
-     - 356,387
-     - ``80bd5b041c0169ee80a7d2757bdbb1db3995c91d989d51732ad05c95ca3e4a63``
+     - 356,260
+     - ``a1f63f10b65ad3c95e1ca152ee288239f3487b8e38e28a396405ef49ceab8c6f``
      - changed (6)
    * - ``x100/revelstoke_each_compact_x100_test_fast.lib``
-     - 369,708
-     - ``be32ebb342dcce1256ef8aa88f5e0983cc4ab13116987845f55df44b03c17943``
+     - 369,379
+     - ``f601e04680081fb69829d86d420345d2c38bbab4906e69b3ff606a90680354c6``
      - changed (6)
    * - ``x100/revelstoke_each_compact_x100_test_slow.lib``
-     - 375,869
-     - ``8101ec6c501598dcad18413e30db0803dee9777715d3cf84b101e21e74b36e4c``
+     - 375,447
+     - ``8f71fdbd88cb2beba916098e0587b31787c6ed10294eecdb40923e60a31bd9ff``
      - changed (6)
    * - ``x100/revelstoke_each_compact_x100_test_typ.lib``
-     - 374,756
-     - ``136d429d971212e1f4812e994682be3d0a7eb71cae3dbfffcafec12330c9dc05``
+     - 369,956
+     - ``b0784806521055d579096f361e28e7035b720c12d1c43f138d2fdbd15b23b11e``
      - changed (6)
    * - ``x100/revelstoke_each_compact_x100_typ.lib``
-     - 355,402
-     - ``2f8f7f399395ef8a51d9048fcc0b243c28ec1461ea7015ea0bf2046aaa84654f``
+     - 350,664
+     - ``1ceddf920dfb09bbc8a52905fcb3471826bf1d4730e5fc3a0f2c491cce563f76``
      - changed (6)
    * - ``x100/shift_fast.sdc``
      - 2,636
-     - ``aefb20fed6224b476cb66d5d122639edf9690fc42d696902f58eee6b9836424b``
+     - ``2c18d1472af8fb00c4bfb875cbbc9e19ee651a882ec97f8799fcbbe26f917b30``
      - changed (1)
    * - ``x100/shift_slow.sdc``
      - 2,636
-     - ``61b8c8b0313c192905af7d20bb87bbef9dd1b53f7055011c837582a31d95c2ea``
+     - ``cf7f5b44562a7d509cdeeced26c21e46fa012d39966391955db8d9e1a0828619``
      - changed (1)
    * - ``x100/shift_typ.sdc``
      - 2,635
-     - ``3c3281e227d48df2cab3697bf582fe8e0ba2d480dcd1276944b824d1ed730548``
+     - ``eb0539850b21697eb6a55dea8884d951ae56c68e5c1369d5738ac9c2b24f9d08``
      - changed (1)
    * - ``x100/test_fast.sdc``
      - 2,644
-     - ``b8329d79720cc243c7fd93da296bd57dd9a3cd65deee37e3c37f53b2e71a3976``
+     - ``ac70c17eaf673aa74a350d7f72d76cbd88f85d20b6cde0c27bcd106d82b310b2``
      - changed (1)
    * - ``x100/test_slow.sdc``
      - 2,644
-     - ``640177e8f97eb4b4c6c834159cfdce2c0cae79e83292b0fd30ad2a303f0a4e61``
+     - ``9893478e23404c37947d7b4ff7b5755a048114bfd0e9a9dcf94076064d7da520``
      - changed (1)
    * - ``x100/test_typ.sdc``
      - 2,643
-     - ``634fb76a53a4e9c1be3faa6a208a8ed17770f9e2b01f119ad9da8507b12c2c5d``
+     - ``155da96d7dbb7ed2692df59dc2018c83347af505f63b28c6073104aee2102cfc``
      - changed (1)
 
 Reasons

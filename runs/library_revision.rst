@@ -3,7 +3,7 @@ Cell library revisions of revelstoke_each
 
 Written by ``scripts/library_revision.py`` (``make library-revision``) from
 ``build/revision`` and the sign-off run ``build/signoff/revelstoke_each``, in a
-checkout of ``987eea7`` with local changes.
+checkout of ``ee4e9e0`` with local changes.
 
 Each session read the sign-off's netlist, parasitics and sram views and
 its constraints with the tree built, with the standard cells of the
@@ -28,87 +28,87 @@ Worst slack
    * - func
      - slow
      - setup
-     - 0.940
-     - 0.940
-     - 0.816
-     - -0.123
+     - 1.004
+     - 1.004
+     - 0.719
+     - -0.285
    * - func
      - slow
      - hold
-     - 0.284
-     - 0.284
-     - 0.237
-     - -0.047
+     - 0.307
+     - 0.307
+     - 0.257
+     - -0.049
    * - func
      - typ
      - setup
-     - 3.091
-     - 3.091
-     - 2.976
-     - -0.116
+     - 3.070
+     - 3.070
+     - 2.959
+     - -0.111
    * - func
      - typ
      - hold
-     - 0.118
-     - 0.118
-     - 0.081
-     - -0.037
+     - 0.166
+     - 0.166
+     - 0.130
+     - -0.036
    * - func
      - fast
      - setup
-     - 3.690
-     - 3.690
-     - 3.591
-     - -0.100
+     - 3.680
+     - 3.680
+     - 3.588
+     - -0.093
    * - func
      - fast
      - hold
-     - 0.030
-     - 0.030
-     - 0.003
-     - -0.028
+     - 0.083
+     - 0.083
+     - 0.056
+     - -0.027
    * - shift
      - slow
      - setup
-     - 18.343
-     - 18.343
-     - 18.310
-     - -0.032
+     - 17.763
+     - 17.763
+     - 17.712
+     - -0.050
    * - shift
      - slow
      - hold
-     - 0.284
-     - 0.284
-     - 0.237
-     - -0.047
+     - 0.307
+     - 0.307
+     - 0.257
+     - -0.049
    * - shift
      - typ
      - setup
-     - 18.868
-     - 18.868
-     - 18.845
-     - -0.023
+     - 18.512
+     - 18.512
+     - 18.474
+     - -0.039
    * - shift
      - typ
      - hold
-     - 0.118
-     - 0.118
-     - 0.081
-     - -0.037
+     - 0.165
+     - 0.165
+     - 0.130
+     - -0.035
    * - shift
      - fast
      - setup
-     - 19.170
-     - 19.170
-     - 19.153
-     - -0.017
+     - 18.945
+     - 18.945
+     - 18.916
+     - -0.030
    * - shift
      - fast
      - hold
-     - 0.030
-     - 0.030
-     - 0.003
-     - -0.028
+     - 0.083
+     - 0.083
+     - 0.056
+     - -0.027
 
 Interfaces
 ----------
@@ -137,136 +137,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.194
-     - 3.194
-     - 3.148
+     - 3.122
+     - 3.122
+     - 3.076
      - -0.046
    * - func
      - slow
      - samples
      - in
      - hold
-     - 0.467
-     - 0.467
-     - 0.426
-     - -0.041
+     - 0.644
+     - 0.644
+     - 0.598
+     - -0.046
    * - func
      - slow
      - symbols
      - in
      - setup
-     - 1.964
-     - 1.964
-     - 1.802
-     - -0.162
+     - 1.951
+     - 1.951
+     - 1.806
+     - -0.145
    * - func
      - slow
      - symbols
      - in
      - hold
-     - 0.709
-     - 0.709
-     - 0.651
+     - 0.750
+     - 0.750
+     - 0.692
      - -0.058
    * - func
      - slow
      - symbols
      - out
      - setup
-     - 3.904
-     - 3.904
-     - 3.902
-     - -0.002
+     - 3.889
+     - 3.889
+     - 3.874
+     - -0.015
    * - func
      - slow
      - symbols
      - out
      - hold
-     - 0.645
-     - 0.645
-     - 0.644
-     - -0.001
+     - 0.494
+     - 0.494
+     - 0.493
+     - -0.000
    * - func
      - slow
      - link
      - in
      - setup
-     - 2.743
-     - 2.743
-     - 2.678
-     - -0.065
+     - 2.594
+     - 2.594
+     - 2.532
+     - -0.063
    * - func
      - slow
      - link
      - in
      - hold
-     - 0.284
-     - 0.284
-     - 0.237
-     - -0.047
+     - 0.307
+     - 0.307
+     - 0.257
+     - -0.049
    * - func
      - slow
      - link
      - out
      - setup
-     - 2.578
-     - 2.578
-     - 2.490
-     - -0.089
+     - 2.384
+     - 2.384
+     - 2.290
+     - -0.094
    * - func
      - slow
      - link
      - out
      - hold
-     - 0.468
-     - 0.468
-     - 0.464
-     - -0.004
+     - 0.479
+     - 0.479
+     - 0.475
+     - -0.003
    * - func
      - slow
      - scan
      - in
      - setup
-     - 3.354
-     - 3.354
-     - 3.314
+     - 3.225
+     - 3.225
+     - 3.183
      - -0.041
    * - func
      - slow
      - scan
      - in
      - hold
-     - 0.318
-     - 0.318
-     - 0.272
-     - -0.046
+     - 0.656
+     - 0.656
+     - 0.612
+     - -0.044
    * - func
      - slow
      - scan
      - out
      - setup
-     - 5.064
-     - 5.064
-     - 5.063
-     - -0.001
+     - 4.905
+     - 4.905
+     - 4.906
+     - +0.001
    * - func
      - slow
      - scan
      - out
      - hold
-     - 0.642
-     - 0.642
-     - 0.637
-     - -0.004
+     - 0.566
+     - 0.566
+     - 0.563
+     - -0.003
    * - func
      - slow
      - resets
      - in
      - setup
-     - 2.300
-     - 2.300
-     - 2.260
-     - -0.040
+     - 2.685
+     - 2.685
+     - 2.645
+     - -0.039
    * - func
      - slow
      - resets
@@ -281,136 +281,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.670
-     - 3.670
-     - 3.633
-     - -0.038
+     - 3.627
+     - 3.627
+     - 3.590
+     - -0.037
    * - func
      - typ
      - samples
      - in
      - hold
-     - 0.259
-     - 0.259
-     - 0.225
-     - -0.035
-   * - func
-     - typ
-     - symbols
-     - in
-     - setup
-     - 3.091
-     - 3.091
-     - 2.976
-     - -0.116
-   * - func
-     - typ
-     - symbols
-     - in
-     - hold
-     - 0.404
-     - 0.404
-     - 0.360
-     - -0.045
-   * - func
-     - typ
-     - symbols
-     - out
-     - setup
-     - 4.256
-     - 4.256
-     - 4.254
-     - -0.002
-   * - func
-     - typ
-     - symbols
-     - out
-     - hold
-     - 0.388
-     - 0.388
-     - 0.387
-     - -0.001
-   * - func
-     - typ
-     - link
-     - in
-     - setup
-     - 3.522
-     - 3.522
-     - 3.476
-     - -0.047
-   * - func
-     - typ
-     - link
-     - in
-     - hold
-     - 0.157
-     - 0.157
-     - 0.123
-     - -0.034
-   * - func
-     - typ
-     - link
-     - out
-     - setup
-     - 3.372
-     - 3.372
-     - 3.322
-     - -0.050
-   * - func
-     - typ
-     - link
-     - out
-     - hold
-     - 0.270
-     - 0.270
-     - 0.267
-     - -0.003
-   * - func
-     - typ
-     - scan
-     - in
-     - setup
-     - 4.468
-     - 4.468
-     - 4.434
-     - -0.035
-   * - func
-     - typ
-     - scan
-     - in
-     - hold
-     - 0.154
-     - 0.154
-     - 0.117
+     - 0.368
+     - 0.368
+     - 0.331
      - -0.037
    * - func
      - typ
+     - symbols
+     - in
+     - setup
+     - 3.070
+     - 3.070
+     - 2.959
+     - -0.111
+   * - func
+     - typ
+     - symbols
+     - in
+     - hold
+     - 0.436
+     - 0.436
+     - 0.392
+     - -0.043
+   * - func
+     - typ
+     - symbols
+     - out
+     - setup
+     - 4.251
+     - 4.251
+     - 4.240
+     - -0.011
+   * - func
+     - typ
+     - symbols
+     - out
+     - hold
+     - 0.286
+     - 0.286
+     - 0.286
+     - -0.000
+   * - func
+     - typ
+     - link
+     - in
+     - setup
+     - 3.442
+     - 3.442
+     - 3.397
+     - -0.045
+   * - func
+     - typ
+     - link
+     - in
+     - hold
+     - 0.166
+     - 0.166
+     - 0.130
+     - -0.036
+   * - func
+     - typ
+     - link
+     - out
+     - setup
+     - 3.262
+     - 3.262
+     - 3.194
+     - -0.068
+   * - func
+     - typ
+     - link
+     - out
+     - hold
+     - 0.273
+     - 0.273
+     - 0.271
+     - -0.002
+   * - func
+     - typ
+     - scan
+     - in
+     - setup
+     - 4.392
+     - 4.392
+     - 4.357
+     - -0.035
+   * - func
+     - typ
+     - scan
+     - in
+     - hold
+     - 0.378
+     - 0.378
+     - 0.343
+     - -0.035
+   * - func
+     - typ
      - scan
      - out
      - setup
-     - 5.462
-     - 5.462
-     - 5.461
-     - -0.001
+     - 5.391
+     - 5.391
+     - 5.392
+     - +0.001
    * - func
      - typ
      - scan
      - out
      - hold
-     - 0.381
-     - 0.381
-     - 0.378
-     - -0.003
+     - 0.334
+     - 0.334
+     - 0.330
+     - -0.004
    * - func
      - typ
      - resets
      - in
      - setup
-     - 4.732
-     - 4.732
-     - 4.703
-     - -0.029
+     - 5.020
+     - 5.020
+     - 4.993
+     - -0.027
    * - func
      - typ
      - resets
@@ -425,136 +425,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.937
-     - 3.937
-     - 3.907
+     - 3.917
+     - 3.917
+     - 3.886
      - -0.031
    * - func
      - fast
      - samples
      - in
      - hold
-     - 0.150
-     - 0.150
-     - 0.121
-     - -0.029
+     - 0.214
+     - 0.214
+     - 0.183
+     - -0.031
    * - func
      - fast
      - symbols
      - in
      - setup
-     - 3.690
-     - 3.690
-     - 3.591
-     - -0.100
+     - 3.680
+     - 3.680
+     - 3.588
+     - -0.093
    * - func
      - fast
      - symbols
      - in
      - hold
-     - 0.228
-     - 0.228
-     - 0.193
-     - -0.035
+     - 0.248
+     - 0.248
+     - 0.214
+     - -0.034
    * - func
      - fast
      - symbols
      - out
      - setup
-     - 4.453
-     - 4.453
+     - 4.457
+     - 4.457
      - 4.451
-     - -0.002
+     - -0.006
    * - func
      - fast
      - symbols
      - out
      - hold
-     - 0.237
-     - 0.237
-     - 0.235
-     - -0.001
+     - 0.171
+     - 0.171
+     - 0.171
+     - -0.000
    * - func
      - fast
      - link
      - in
      - setup
-     - 3.957
-     - 3.957
-     - 3.922
-     - -0.035
+     - 3.910
+     - 3.910
+     - 3.877
+     - -0.033
    * - func
      - fast
      - link
      - in
      - hold
-     - 0.080
-     - 0.080
-     - 0.054
-     - -0.025
+     - 0.083
+     - 0.083
+     - 0.056
+     - -0.027
    * - func
      - fast
      - link
      - out
      - setup
-     - 3.847
-     - 3.847
-     - 3.797
-     - -0.050
+     - 3.765
+     - 3.765
+     - 3.707
+     - -0.058
    * - func
      - fast
      - link
      - out
      - hold
-     - 0.162
-     - 0.162
-     - 0.161
-     - -0.002
-   * - func
-     - fast
-     - scan
-     - in
-     - setup
-     - 5.094
-     - 5.094
-     - 5.064
-     - -0.030
-   * - func
-     - fast
-     - scan
-     - in
-     - hold
-     - 0.060
-     - 0.060
-     - 0.029
-     - -0.030
-   * - func
-     - fast
-     - scan
-     - out
-     - setup
-     - 5.684
-     - 5.684
-     - 5.683
+     - 0.160
+     - 0.160
+     - 0.159
      - -0.001
    * - func
      - fast
      - scan
+     - in
+     - setup
+     - 5.050
+     - 5.050
+     - 5.019
+     - -0.031
+   * - func
+     - fast
+     - scan
+     - in
+     - hold
+     - 0.218
+     - 0.218
+     - 0.186
+     - -0.031
+   * - func
+     - fast
+     - scan
+     - out
+     - setup
+     - 5.666
+     - 5.666
+     - 5.667
+     - +0.001
+   * - func
+     - fast
+     - scan
      - out
      - hold
-     - 0.235
-     - 0.235
-     - 0.233
-     - -0.002
+     - 0.207
+     - 0.207
+     - 0.204
+     - -0.003
    * - func
      - fast
      - resets
      - in
      - setup
-     - 6.046
-     - 6.046
-     - 6.025
-     - -0.020
+     - 6.297
+     - 6.297
+     - 6.277
+     - -0.019
    * - func
      - fast
      - resets
@@ -569,433 +569,433 @@ asterisk.
      - samples
      - in
      - setup
-     - 28.467
-     - 28.467
-     - 28.421
+     - 28.395
+     - 28.395
+     - 28.349
      - -0.046
    * - shift
      - slow
      - samples
      - in
      - hold
-     - 0.467
-     - 0.467
-     - 0.426
-     - -0.041
+     - 0.644
+     - 0.644
+     - 0.598
+     - -0.046
    * - shift
      - slow
      - symbols
      - in
      - setup
-     - 26.837
-     - 26.837
-     - 26.675
-     - -0.162
+     - 26.824
+     - 26.824
+     - 26.679
+     - -0.145
    * - shift
      - slow
      - symbols
      - in
      - hold
-     - 0.709
-     - 0.709
-     - 0.651
+     - 0.750
+     - 0.750
+     - 0.692
      - -0.058
    * - shift
      - slow
      - symbols
      - out
      - setup
-     - 28.776
-     - 28.776
-     - 28.775
-     - -0.002
+     - 28.762
+     - 28.762
+     - 28.747
+     - -0.015
    * - shift
      - slow
      - symbols
      - out
      - hold
-     - 0.645
-     - 0.645
-     - 0.644
-     - -0.001
+     - 0.493
+     - 0.493
+     - 0.493
+     - -0.000
    * - shift
      - slow
      - link
      - in
      - setup
-     - 28.226 *
-     - 27.743
-     - 27.678
-     - -0.065
+     - 28.314 *
+     - 27.594
+     - 27.532
+     - -0.063
    * - shift
      - slow
      - link
      - in
      - hold
-     - 0.284
-     - 0.284
-     - 0.237
-     - -0.047
+     - 0.307
+     - 0.307
+     - 0.257
+     - -0.049
    * - shift
      - slow
      - link
      - out
      - setup
-     - 18.343
-     - 18.343
-     - 18.310
-     - -0.032
+     - 17.763
+     - 17.763
+     - 17.712
+     - -0.050
    * - shift
      - slow
      - link
      - out
      - hold
-     - 0.468
-     - 0.468
-     - 0.464
-     - -0.004
+     - 0.479
+     - 0.479
+     - 0.475
+     - -0.003
    * - shift
      - slow
      - scan
      - in
      - setup
-     - 28.464
-     - 28.464
-     - 28.418
-     - -0.047
+     - 28.275
+     - 28.275
+     - 28.226
+     - -0.049
    * - shift
      - slow
      - scan
      - in
      - hold
-     - 0.318
-     - 0.318
-     - 0.272
-     - -0.046
+     - 0.543
+     - 0.543
+     - 0.483
+     - -0.060
    * - shift
      - slow
      - scan
      - out
      - setup
-     - 28.656
-     - 28.656
-     - 28.655
-     - -0.001
+     - 28.497
+     - 28.497
+     - 28.499
+     - +0.001
    * - shift
      - slow
      - scan
      - out
      - hold
-     - 0.642
-     - 0.642
-     - 0.637
-     - -0.004
+     - 0.566
+     - 0.566
+     - 0.563
+     - -0.003
    * - shift
      - slow
      - resets
      - in
      - setup
-     - 18.343
-     - 18.343
-     - 18.310
-     - -0.032
+     - 17.763
+     - 17.763
+     - 17.712
+     - -0.050
    * - shift
      - slow
      - resets
      - in
      - hold
-     - 0.414
-     - 0.414
-     - 0.371
+     - 0.326
+     - 0.326
+     - 0.279
+     - -0.047
+   * - shift
+     - typ
+     - samples
+     - in
+     - setup
+     - 28.900
+     - 28.900
+     - 28.863
+     - -0.037
+   * - shift
+     - typ
+     - samples
+     - in
+     - hold
+     - 0.368
+     - 0.368
+     - 0.331
+     - -0.037
+   * - shift
+     - typ
+     - symbols
+     - in
+     - setup
+     - 27.943
+     - 27.943
+     - 27.832
+     - -0.111
+   * - shift
+     - typ
+     - symbols
+     - in
+     - hold
+     - 0.436
+     - 0.436
+     - 0.392
      - -0.043
    * - shift
      - typ
-     - samples
-     - in
+     - symbols
+     - out
      - setup
-     - 28.943
-     - 28.943
-     - 28.906
-     - -0.038
-   * - shift
-     - typ
-     - samples
-     - in
-     - hold
-     - 0.259
-     - 0.259
-     - 0.225
-     - -0.035
+     - 29.124
+     - 29.124
+     - 29.113
+     - -0.011
    * - shift
      - typ
      - symbols
-     - in
-     - setup
-     - 27.964
-     - 27.964
-     - 27.849
-     - -0.116
+     - out
+     - hold
+     - 0.286
+     - 0.286
+     - 0.286
+     - -0.000
    * - shift
      - typ
-     - symbols
+     - link
      - in
-     - hold
-     - 0.404
-     - 0.404
-     - 0.360
+     - setup
+     - 28.851 *
+     - 28.442
+     - 28.397
      - -0.045
    * - shift
      - typ
-     - symbols
+     - link
+     - in
+     - hold
+     - 0.166
+     - 0.166
+     - 0.130
+     - -0.036
+   * - shift
+     - typ
+     - link
      - out
      - setup
-     - 29.129
-     - 29.129
-     - 29.127
+     - 18.512
+     - 18.512
+     - 18.474
+     - -0.039
+   * - shift
+     - typ
+     - link
+     - out
+     - hold
+     - 0.273
+     - 0.273
+     - 0.271
      - -0.002
    * - shift
      - typ
-     - symbols
-     - out
-     - hold
-     - 0.388
-     - 0.388
-     - 0.387
-     - -0.001
-   * - shift
-     - typ
-     - link
-     - in
-     - setup
-     - 28.821 *
-     - 28.522
-     - 28.476
-     - -0.047
-   * - shift
-     - typ
-     - link
-     - in
-     - hold
-     - 0.157
-     - 0.157
-     - 0.123
-     - -0.034
-   * - shift
-     - typ
-     - link
-     - out
-     - setup
-     - 18.868
-     - 18.868
-     - 18.845
-     - -0.023
-   * - shift
-     - typ
-     - link
-     - out
-     - hold
-     - 0.270
-     - 0.270
-     - 0.267
-     - -0.003
-   * - shift
-     - typ
      - scan
      - in
      - setup
-     - 28.922
-     - 28.922
-     - 28.872
-     - -0.050
+     - 28.827
+     - 28.827
+     - 28.787
+     - -0.040
    * - shift
      - typ
      - scan
      - in
      - hold
-     - 0.154
-     - 0.154
-     - 0.117
-     - -0.037
+     - 0.340
+     - 0.340
+     - 0.296
+     - -0.044
    * - shift
      - typ
      - scan
      - out
      - setup
-     - 29.054
-     - 29.054
-     - 29.054
-     - -0.001
+     - 28.983
+     - 28.983
+     - 28.984
+     - +0.001
    * - shift
      - typ
      - scan
      - out
      - hold
-     - 0.381
-     - 0.381
-     - 0.378
-     - -0.003
+     - 0.334
+     - 0.334
+     - 0.330
+     - -0.004
    * - shift
      - typ
      - resets
      - in
      - setup
-     - 18.868
-     - 18.868
-     - 18.845
-     - -0.023
+     - 18.512
+     - 18.512
+     - 18.474
+     - -0.039
    * - shift
      - typ
      - resets
      - in
      - hold
-     - 0.228
-     - 0.228
-     - 0.196
-     - -0.032
+     - 0.165
+     - 0.165
+     - 0.130
+     - -0.035
    * - shift
      - fast
      - samples
      - in
      - setup
-     - 29.210
-     - 29.210
-     - 29.180
+     - 29.190
+     - 29.190
+     - 29.159
      - -0.031
    * - shift
      - fast
      - samples
      - in
      - hold
-     - 0.150
-     - 0.150
-     - 0.121
-     - -0.029
+     - 0.214
+     - 0.214
+     - 0.183
+     - -0.031
    * - shift
      - fast
      - symbols
      - in
      - setup
-     - 28.563
-     - 28.563
-     - 28.464
-     - -0.100
+     - 28.553
+     - 28.553
+     - 28.461
+     - -0.093
    * - shift
      - fast
      - symbols
      - in
      - hold
-     - 0.228
-     - 0.228
-     - 0.193
-     - -0.035
+     - 0.248
+     - 0.248
+     - 0.214
+     - -0.034
    * - shift
      - fast
      - symbols
      - out
      - setup
-     - 29.326
-     - 29.326
+     - 29.330
+     - 29.330
      - 29.324
-     - -0.002
+     - -0.006
    * - shift
      - fast
      - symbols
      - out
      - hold
-     - 0.237
-     - 0.237
-     - 0.235
-     - -0.001
+     - 0.171
+     - 0.171
+     - 0.171
+     - -0.000
    * - shift
      - fast
      - link
      - in
      - setup
-     - 29.148 *
-     - 28.957
-     - 28.922
-     - -0.035
+     - 29.153 *
+     - 28.910
+     - 28.877
+     - -0.033
    * - shift
      - fast
      - link
      - in
      - hold
-     - 0.080
-     - 0.080
-     - 0.054
-     - -0.025
+     - 0.083
+     - 0.083
+     - 0.056
+     - -0.027
    * - shift
      - fast
      - link
      - out
      - setup
-     - 19.170
-     - 19.170
-     - 19.153
-     - -0.017
-   * - shift
-     - fast
-     - link
-     - out
-     - hold
-     - 0.162
-     - 0.162
-     - 0.161
-     - -0.002
-   * - shift
-     - fast
-     - scan
-     - in
-     - setup
-     - 29.179
-     - 29.179
-     - 29.138
-     - -0.041
-   * - shift
-     - fast
-     - scan
-     - in
-     - hold
-     - 0.060
-     - 0.060
-     - 0.029
+     - 18.945
+     - 18.945
+     - 18.916
      - -0.030
    * - shift
      - fast
-     - scan
+     - link
      - out
-     - setup
-     - 29.276
-     - 29.276
-     - 29.275
+     - hold
+     - 0.160
+     - 0.160
+     - 0.159
      - -0.001
    * - shift
      - fast
      - scan
+     - in
+     - setup
+     - 29.140
+     - 29.140
+     - 29.106
+     - -0.033
+   * - shift
+     - fast
+     - scan
+     - in
+     - hold
+     - 0.200
+     - 0.200
+     - 0.168
+     - -0.031
+   * - shift
+     - fast
+     - scan
+     - out
+     - setup
+     - 29.258
+     - 29.258
+     - 29.259
+     - +0.001
+   * - shift
+     - fast
+     - scan
      - out
      - hold
-     - 0.235
-     - 0.235
-     - 0.233
-     - -0.002
+     - 0.207
+     - 0.207
+     - 0.204
+     - -0.003
    * - shift
      - fast
      - resets
      - in
      - setup
-     - 19.170
-     - 19.170
-     - 19.153
-     - -0.017
+     - 18.945
+     - 18.945
+     - 18.916
+     - -0.030
    * - shift
      - fast
      - resets
      - in
      - hold
-     - 0.133
-     - 0.133
-     - 0.109
-     - -0.024
+     - 0.086
+     - 0.086
+     - 0.060
+     - -0.026
 
 Against the sign-off
 --------------------
@@ -1019,54 +1019,54 @@ makes worse, with the range of the change in ps.
      - Kit less platform (ps)
    * - func
      - slow
-     - 49,928
+     - 49,951
      - 0.00
      - identical
-     - ``u_link.rpt_data[27]$_DFF_PN0_/CLK``, ``u_search.handoff_attempt[37]$_DFF_PP0_/CLK``
-     - 49,928
-     - -420.3 to -0.3
+     - ``u_link.u_cmd_fifo.words[209]$_DFF_PN0_/CLK``, ``u_peak.attempt[46]$_DFF_PP0_/CLK``
+     - 49,947
+     - -419.3 to +2.0
    * - func
      - typ
-     - 49,928
+     - 49,951
      - 0.00
      - identical
-     - ``u_link.rpt_data[27]$_DFF_PN0_/CLK``, ``u_search.bcast_chip0[27]$_DFF_PP0_/CLK``
-     - 49,928
-     - -280.1 to -0.5
+     - ``u_energy.i_outer[9]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[210]$_DFF_PN0_/CLK``
+     - 49,947
+     - -283.3 to +1.0
    * - func
      - fast
-     - 49,928
+     - 49,951
      - 0.00
      - identical
-     - ``u_lane[11].u_lane.sample_i[2]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[120]$_DFF_PN0_/CLK``
-     - 49,928
-     - -203.0 to -0.8
+     - ``u_lane[4].u_lane.dump_q_out[2]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[223]$_DFF_PN0_/CLK``
+     - 49,946
+     - -217.5 to +1.1
    * - shift
      - slow
-     - 49,934
+     - 49,958
      - 0.00
      - identical
-     - ``u_link.rpt_data[27]$_DFF_PN0_/CLK``, ``u_search.handoff_attempt[37]$_DFF_PP0_/CLK``
-     - 49,934
-     - -420.3 to -0.3
+     - ``u_link.u_cmd_fifo.words[209]$_DFF_PN0_/CLK``, ``u_peak.attempt[46]$_DFF_PP0_/CLK``
+     - 49,954
+     - -419.3 to +2.0
    * - shift
      - typ
-     - 49,934
+     - 49,958
      - 0.00
      - identical
-     - ``u_link.rpt_data[27]$_DFF_PN0_/CLK``, ``u_search.bcast_chip0[27]$_DFF_PP0_/CLK``
-     - 49,934
-     - -280.1 to -0.5
+     - ``u_energy.i_outer[9]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[210]$_DFF_PN0_/CLK``
+     - 49,954
+     - -283.3 to +1.0
    * - shift
      - fast
-     - 49,934
+     - 49,958
      - 0.00
      - identical
-     - ``u_lane[11].u_lane.sample_i[2]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[120]$_DFF_PN0_/CLK``
-     - 49,934
-     - -203.0 to -0.8
+     - ``u_lane[4].u_lane.dump_q_out[2]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[223]$_DFF_PN0_/CLK``
+     - 49,953
+     - -217.5 to +1.1
 
-The 12 sessions took 312 s together, the longest 33 s.
+The 12 sessions took 435 s together, the longest 50 s.
 
 The platform sessions reproduce the sign-off within 3 ps.
 

@@ -104,4 +104,86 @@ In the working checkout, on ``86b262d``:
        grade
      - 16 of 16 items each
 
-RESULTS
+Layouts and sign-off
+--------------------
+
+``make`` lays the block out with ``flow/settings.tcl`` on release 2.0's
+outline, pins and supply pins, and the derivative with its own settings on
+release 3.0's outline, as for release 4.0; no setting changed. Each layout
+takes about two minutes. A clean clone of ``86b262d`` with an empty build
+folder was laid out (``make gds``, ``make gds-compact``), signed off with
+``--record`` for all three configurations side by side (``SIGNOFF PASS``, 29
+checks each; the record written to ``runs/signoff.csv`` at ``ee4e9e0``), and
+then ``make signoff`` and ``make signoff-compact`` ran in the same clone
+after pulling that record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Power (mW)
+     - Static IR drop
+     - Bench time
+   * - ``revelstoke_each``
+     - ``SIGNOFF PASS``, 30 checks
+     - +1.004 at 8.477
+     - +0.083
+     - 15.244
+     - 0.062%
+     - 35.4 s
+   * - ``revelstoke_each_compact``
+     - ``SIGNOFF PASS``, 30 checks
+     - +1.048 at 8.477
+     - +0.095
+     - 15.186
+     - 0.059%
+     - 40.4 s
+   * - ``revelstoke_each_compact_x100``
+     - ``SIGNOFF PASS``, 30 checks
+     - +0.709 at 8.138
+     - +0.095
+     - 15.324
+     - 0.060%
+     - 45.4 s
+
+Each mutant check caught 26 of 30 of the default draw by the bench alone
+(the bar) and 18 of 20 in control logic; the survivors are the lost reset of
+``u_cmd.handed_over`` (its equivalence proof undecided within the time-out,
+beside the other runs), the two of release 2.1 that ``make check-mutants``
+proves harmless with scan mode at 0, and mutant 19 above. The mutant
+``request_history[2]`` stuck at 0, a survivor of release 4.0, is not in the
+draw, which moved with the link flush's RTL; in its place the bench catches
+the new arming by the request flop inverted (mutant 6).
+
+``make signoff`` took 42 min 42 s and ``make signoff-compact`` 70 min 34 s
+side by side; both ended without error, with every own check and its bad
+cases, the hand-off views and ``check-handoff`` (worst optimism +7.6 ps in
+the block, +6.4 ps in the derivative; pessimism -75.1 ps, the margin on
+``scan_en``), the supply openings, ``ir-feed`` (block 0.179% VDD and 0.178%
+VSS, derivative 0.193% and 0.183%, both ends fed) and the test tops. ``make
+check-skew`` gave 0.448 ns (slow) and 0.183 ns (fast) for the block and
+0.455 ns and 0.184 ns for the derivative. The faster grade's bench time and
+the derivative's are over the 40 s budget with the other runs on the
+machine.
+
+On that build ``make library-revision`` passed for all three configurations
+(``runs/library_revision*.rst``; on the kit's cell revision the worst setup
+at the slow corner is 0.285 ns less in the block and 0.152 ns less in the
+derivative, every slack positive), and ``make handoff-manifest`` and
+``-compact`` wrote ``runs/handoff_manifest.rst`` (29 views) and
+``runs/handoff_manifest_compact.rst`` (48 views). The layout pictures in
+``runs/`` come from the same build.
+
+``.ci/run`` in a clean clone of ``ee4e9e0``, ``HOME`` empty and the system's
+``PATH``, passed ``make test`` in 17 min 13 s beside both ``make`` runs.
+
+Not done
+--------
+
+The mutant draws ``--seed 2`` to ``4``, the density rules, the kit's extra
+DRC rules and the stricter antenna deck were not run on release 4.1. The
+margin of the ordering was measured on the block's layout only. No check
+injects metastability.
