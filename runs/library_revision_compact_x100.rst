@@ -3,7 +3,7 @@ Cell library revisions of revelstoke_each_compact_x100
 
 Written by ``scripts/library_revision.py`` (``make library-revision-x100``)
 from ``build/compact/revision_x100`` and the sign-off run
-``build/signoff/revelstoke_each_compact_x100``, in a checkout of ``987eea7``
+``build/signoff/revelstoke_each_compact_x100``, in a checkout of ``ee4e9e0``
 with local changes.
 
 Each session read the sign-off's netlist, parasitics and sram views and
@@ -29,87 +29,87 @@ Worst slack
    * - func
      - slow
      - setup
-     - 0.645
-     - 0.645
-     - 0.504
-     - -0.141
+     - 0.709
+     - 0.709
+     - 0.556
+     - -0.152
    * - func
      - slow
      - hold
-     - 0.283
-     - 0.283
-     - 0.241
-     - -0.042
+     - 0.274
+     - 0.274
+     - 0.237
+     - -0.037
    * - func
      - typ
      - setup
-     - 2.714
-     - 2.714
-     - 2.604
-     - -0.110
+     - 2.987
+     - 2.987
+     - 2.897
+     - -0.090
    * - func
      - typ
      - hold
-     - 0.162
-     - 0.162
-     - 0.129
-     - -0.033
+     - 0.170
+     - 0.170
+     - 0.143
+     - -0.028
    * - func
      - fast
      - setup
-     - 3.337
-     - 3.337
-     - 3.237
-     - -0.100
+     - 3.501
+     - 3.501
+     - 3.421
+     - -0.080
    * - func
      - fast
      - hold
-     - 0.088
-     - 0.088
-     - 0.058
-     - -0.030
+     - 0.095
+     - 0.095
+     - 0.069
+     - -0.026
    * - shift
      - slow
      - setup
-     - 18.184
-     - 18.184
-     - 18.142
-     - -0.042
+     - 18.011
+     - 18.011
+     - 17.987
+     - -0.024
    * - shift
      - slow
      - hold
-     - 0.283
-     - 0.283
-     - 0.241
-     - -0.042
+     - 0.274
+     - 0.274
+     - 0.237
+     - -0.037
    * - shift
      - typ
      - setup
-     - 18.768
-     - 18.768
-     - 18.736
-     - -0.032
+     - 18.672
+     - 18.672
+     - 18.654
+     - -0.018
    * - shift
      - typ
      - hold
-     - 0.162
-     - 0.162
-     - 0.129
-     - -0.033
+     - 0.170
+     - 0.170
+     - 0.143
+     - -0.028
    * - shift
      - fast
      - setup
-     - 19.094
-     - 19.094
-     - 19.069
-     - -0.025
+     - 19.061
+     - 19.061
+     - 19.048
+     - -0.014
    * - shift
      - fast
      - hold
-     - 0.088
-     - 0.088
-     - 0.058
-     - -0.030
+     - 0.095
+     - 0.095
+     - 0.069
+     - -0.026
 
 Interfaces
 ----------
@@ -138,136 +138,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 2.722
-     - 2.722
-     - 2.679
-     - -0.043
+     - 2.776
+     - 2.776
+     - 2.727
+     - -0.049
    * - func
      - slow
      - samples
      - in
      - hold
-     - 0.517
-     - 0.517
-     - 0.480
-     - -0.037
+     - 0.520
+     - 0.520
+     - 0.474
+     - -0.046
    * - func
      - slow
      - symbols
      - in
      - setup
-     - 1.581
-     - 1.581
-     - 1.440
-     - -0.141
+     - 2.064
+     - 2.064
+     - 1.940
+     - -0.125
    * - func
      - slow
      - symbols
      - in
      - hold
-     - 0.670
-     - 0.670
-     - 0.612
-     - -0.057
+     - 0.581
+     - 0.581
+     - 0.523
+     - -0.058
    * - func
      - slow
      - symbols
      - out
      - setup
-     - 3.453
-     - 3.453
-     - 3.447
-     - -0.007
+     - 3.538
+     - 3.538
+     - 3.528
+     - -0.011
    * - func
      - slow
      - symbols
      - out
      - hold
-     - 0.572
-     - 0.572
-     - 0.571
-     - -0.001
+     - 0.599
+     - 0.599
+     - 0.601
+     - +0.002
    * - func
      - slow
      - link
      - in
      - setup
-     - 2.699
-     - 2.699
-     - 2.638
-     - -0.061
-   * - func
-     - slow
-     - link
-     - in
-     - hold
-     - 0.328
-     - 0.328
-     - 0.270
+     - 2.613
+     - 2.613
+     - 2.555
      - -0.058
    * - func
      - slow
      - link
+     - in
+     - hold
+     - 0.336
+     - 0.336
+     - 0.288
+     - -0.048
+   * - func
+     - slow
+     - link
      - out
      - setup
-     - 2.550
-     - 2.550
-     - 2.463
-     - -0.087
+     - 2.470
+     - 2.470
+     - 2.381
+     - -0.089
    * - func
      - slow
      - link
      - out
      - hold
-     - 0.471
-     - 0.471
-     - 0.469
+     - 0.495
+     - 0.495
+     - 0.493
      - -0.002
    * - func
      - slow
      - scan
      - in
      - setup
-     - 3.098
-     - 3.098
-     - 3.056
-     - -0.042
+     - 2.836
+     - 2.836
+     - 2.803
+     - -0.033
    * - func
      - slow
      - scan
      - in
      - hold
-     - 0.449
-     - 0.449
-     - 0.404
+     - 0.602
+     - 0.602
+     - 0.558
      - -0.044
    * - func
      - slow
      - scan
      - out
      - setup
-     - 4.952
-     - 4.952
-     - 4.950
-     - -0.002
+     - 5.090
+     - 5.090
+     - 5.089
+     - -0.001
    * - func
      - slow
      - scan
      - out
      - hold
-     - 0.510
-     - 0.510
-     - 0.507
+     - 0.518
+     - 0.518
+     - 0.515
      - -0.003
    * - func
      - slow
      - resets
      - in
      - setup
-     - 4.744
-     - 4.744
-     - 4.725
-     - -0.020
+     - 4.618
+     - 4.618
+     - 4.582
+     - -0.037
    * - func
      - slow
      - resets
@@ -282,136 +282,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.255
-     - 3.255
-     - 3.220
+     - 3.270
+     - 3.270
+     - 3.236
      - -0.034
    * - func
      - typ
      - samples
      - in
      - hold
-     - 0.298
-     - 0.298
-     - 0.264
-     - -0.034
+     - 0.314
+     - 0.314
+     - 0.282
+     - -0.031
    * - func
      - typ
      - symbols
      - in
      - setup
-     - 2.714
-     - 2.714
-     - 2.604
-     - -0.110
+     - 2.987
+     - 2.987
+     - 2.897
+     - -0.090
    * - func
      - typ
      - symbols
      - in
      - hold
-     - 0.388
-     - 0.388
-     - 0.344
-     - -0.043
+     - 0.357
+     - 0.357
+     - 0.318
+     - -0.039
    * - func
      - typ
      - symbols
      - out
      - setup
-     - 3.860
-     - 3.860
-     - 3.856
-     - -0.005
+     - 3.922
+     - 3.922
+     - 3.909
+     - -0.013
    * - func
      - typ
      - symbols
      - out
      - hold
-     - 0.338
-     - 0.338
-     - 0.338
-     - -0.000
+     - 0.340
+     - 0.340
+     - 0.337
+     - -0.003
    * - func
      - typ
      - link
      - in
      - setup
-     - 3.504
-     - 3.504
-     - 3.458
-     - -0.046
+     - 3.462
+     - 3.462
+     - 3.420
+     - -0.042
    * - func
      - typ
      - link
      - in
      - hold
-     - 0.175
-     - 0.175
-     - 0.135
-     - -0.040
+     - 0.184
+     - 0.184
+     - 0.149
+     - -0.035
    * - func
      - typ
      - link
      - out
      - setup
-     - 3.373
-     - 3.373
-     - 3.310
-     - -0.063
+     - 3.331
+     - 3.331
+     - 3.262
+     - -0.068
    * - func
      - typ
      - link
      - out
      - hold
-     - 0.270
-     - 0.270
-     - 0.268
-     - -0.002
-   * - func
-     - typ
-     - scan
-     - in
-     - setup
-     - 4.209
-     - 4.209
-     - 4.174
-     - -0.036
-   * - func
-     - typ
-     - scan
-     - in
-     - hold
-     - 0.249
-     - 0.249
-     - 0.214
-     - -0.036
-   * - func
-     - typ
-     - scan
-     - out
-     - setup
-     - 5.298
-     - 5.298
-     - 5.296
+     - 0.285
+     - 0.285
+     - 0.283
      - -0.001
    * - func
      - typ
      - scan
+     - in
+     - setup
+     - 4.071
+     - 4.071
+     - 4.053
+     - -0.018
+   * - func
+     - typ
+     - scan
+     - in
+     - hold
+     - 0.362
+     - 0.362
+     - 0.326
+     - -0.036
+   * - func
+     - typ
+     - scan
+     - out
+     - setup
+     - 5.389
+     - 5.389
+     - 5.382
+     - -0.007
+   * - func
+     - typ
+     - scan
      - out
      - hold
-     - 0.313
-     - 0.313
-     - 0.309
-     - -0.003
+     - 0.292
+     - 0.292
+     - 0.283
+     - -0.009
    * - func
      - typ
      - resets
      - in
      - setup
-     - 6.096
-     - 6.096
-     - 6.082
-     - -0.014
+     - 5.980
+     - 5.980
+     - 5.954
+     - -0.026
    * - func
      - typ
      - resets
@@ -426,136 +426,136 @@ asterisk.
      - samples
      - in
      - setup
-     - 3.557
-     - 3.557
-     - 3.527
+     - 3.551
+     - 3.551
+     - 3.521
      - -0.030
    * - func
      - fast
      - samples
      - in
      - hold
-     - 0.166
-     - 0.166
-     - 0.136
-     - -0.030
+     - 0.205
+     - 0.205
+     - 0.177
+     - -0.028
    * - func
      - fast
      - symbols
      - in
      - setup
-     - 3.337
-     - 3.337
-     - 3.237
-     - -0.100
+     - 3.501
+     - 3.501
+     - 3.421
+     - -0.080
    * - func
      - fast
      - symbols
      - in
      - hold
-     - 0.221
-     - 0.221
-     - 0.186
-     - -0.036
+     - 0.220
+     - 0.220
+     - 0.187
+     - -0.033
    * - func
      - fast
      - symbols
      - out
      - setup
-     - 4.091
-     - 4.091
-     - 4.089
-     - -0.003
+     - 4.139
+     - 4.139
+     - 4.133
+     - -0.005
    * - func
      - fast
      - symbols
      - out
      - hold
-     - 0.210
-     - 0.210
-     - 0.211
-     - +0.001
+     - 0.196
+     - 0.196
+     - 0.195
+     - -0.000
    * - func
      - fast
      - link
      - in
      - setup
-     - 3.937
-     - 3.937
-     - 3.902
-     - -0.035
-   * - func
-     - fast
-     - link
-     - in
-     - hold
-     - 0.088
-     - 0.088
-     - 0.058
-     - -0.030
-   * - func
-     - fast
-     - link
-     - out
-     - setup
-     - 3.839
-     - 3.839
-     - 3.782
-     - -0.056
-   * - func
-     - fast
-     - link
-     - out
-     - hold
-     - 0.161
-     - 0.161
-     - 0.159
-     - -0.002
-   * - func
-     - fast
-     - scan
-     - in
-     - setup
-     - 4.844
-     - 4.844
-     - 4.812
+     - 3.930
+     - 3.930
+     - 3.898
      - -0.032
    * - func
      - fast
+     - link
+     - in
+     - hold
+     - 0.095
+     - 0.095
+     - 0.069
+     - -0.026
+   * - func
+     - fast
+     - link
+     - out
+     - setup
+     - 3.818
+     - 3.818
+     - 3.760
+     - -0.058
+   * - func
+     - fast
+     - link
+     - out
+     - hold
+     - 0.169
+     - 0.169
+     - 0.167
+     - -0.001
+   * - func
+     - fast
+     - scan
+     - in
+     - setup
+     - 4.785
+     - 4.785
+     - 4.764
+     - -0.021
+   * - func
+     - fast
      - scan
      - in
      - hold
-     - 0.128
-     - 0.128
-     - 0.097
+     - 0.221
+     - 0.221
+     - 0.190
      - -0.031
    * - func
      - fast
      - scan
      - out
      - setup
-     - 5.487
-     - 5.487
-     - 5.487
-     - -0.000
+     - 5.563
+     - 5.563
+     - 5.560
+     - -0.003
    * - func
      - fast
      - scan
      - out
      - hold
-     - 0.201
-     - 0.201
-     - 0.199
-     - -0.002
+     - 0.166
+     - 0.166
+     - 0.161
+     - -0.004
    * - func
      - fast
      - resets
      - in
      - setup
-     - 6.843
-     - 6.843
-     - 6.832
-     - -0.011
+     - 6.734
+     - 6.734
+     - 6.715
+     - -0.019
    * - func
      - fast
      - resets
@@ -570,432 +570,432 @@ asterisk.
      - samples
      - in
      - setup
-     - 28.334
-     - 28.334
-     - 28.291
-     - -0.043
+     - 28.388
+     - 28.388
+     - 28.339
+     - -0.049
    * - shift
      - slow
      - samples
      - in
      - hold
-     - 0.517
-     - 0.517
-     - 0.480
-     - -0.037
+     - 0.520
+     - 0.520
+     - 0.474
+     - -0.046
    * - shift
      - slow
      - symbols
      - in
      - setup
-     - 26.793
-     - 26.793
-     - 26.652
-     - -0.141
+     - 27.276
+     - 27.276
+     - 27.152
+     - -0.125
    * - shift
      - slow
      - symbols
      - in
      - hold
-     - 0.670
-     - 0.670
-     - 0.612
-     - -0.057
+     - 0.581
+     - 0.581
+     - 0.523
+     - -0.058
    * - shift
      - slow
      - symbols
      - out
      - setup
-     - 28.665
-     - 28.665
-     - 28.659
-     - -0.007
+     - 28.750
+     - 28.750
+     - 28.740
+     - -0.011
    * - shift
      - slow
      - symbols
      - out
      - hold
-     - 0.572
-     - 0.572
-     - 0.571
-     - -0.001
+     - 0.599
+     - 0.599
+     - 0.601
+     - +0.002
    * - shift
      - slow
      - link
      - in
      - setup
-     - 28.309 *
-     - 27.699
-     - 27.638
-     - -0.061
-   * - shift
-     - slow
-     - link
-     - in
-     - hold
-     - 0.328
-     - 0.328
-     - 0.270
+     - 28.231 *
+     - 27.613
+     - 27.555
      - -0.058
    * - shift
      - slow
      - link
+     - in
+     - hold
+     - 0.336
+     - 0.336
+     - 0.288
+     - -0.048
+   * - shift
+     - slow
+     - link
      - out
      - setup
-     - 18.184
-     - 18.184
-     - 18.142
-     - -0.042
+     - 18.011
+     - 18.011
+     - 17.987
+     - -0.024
    * - shift
      - slow
      - link
      - out
      - hold
-     - 0.471
-     - 0.471
-     - 0.469
+     - 0.495
+     - 0.495
+     - 0.493
      - -0.002
    * - shift
      - slow
      - scan
      - in
      - setup
-     - 28.349
-     - 28.349
-     - 28.306
-     - -0.043
+     - 28.174
+     - 28.174
+     - 28.120
+     - -0.054
    * - shift
      - slow
      - scan
      - in
      - hold
-     - 0.449
-     - 0.449
-     - 0.404
+     - 0.602
+     - 0.602
+     - 0.558
      - -0.044
    * - shift
      - slow
      - scan
      - out
      - setup
-     - 28.798
-     - 28.798
-     - 28.797
-     - -0.002
+     - 28.936
+     - 28.936
+     - 28.936
+     - -0.001
    * - shift
      - slow
      - scan
      - out
      - hold
-     - 0.511
-     - 0.511
-     - 0.507
+     - 0.518
+     - 0.518
+     - 0.515
      - -0.003
    * - shift
      - slow
      - resets
      - in
      - setup
-     - 18.184
-     - 18.184
-     - 18.142
-     - -0.042
+     - 18.011
+     - 18.011
+     - 17.987
+     - -0.024
    * - shift
      - slow
      - resets
      - in
      - hold
-     - 0.435
-     - 0.435
-     - 0.388
-     - -0.047
-   * - shift
-     - typ
-     - samples
-     - in
-     - setup
-     - 28.867
-     - 28.867
-     - 28.832
-     - -0.034
-   * - shift
-     - typ
-     - samples
-     - in
-     - hold
-     - 0.298
-     - 0.298
-     - 0.264
-     - -0.034
-   * - shift
-     - typ
-     - symbols
-     - in
-     - setup
-     - 27.926
-     - 27.926
-     - 27.816
-     - -0.110
-   * - shift
-     - typ
-     - symbols
-     - in
-     - hold
-     - 0.388
-     - 0.388
-     - 0.344
-     - -0.043
-   * - shift
-     - typ
-     - symbols
-     - out
-     - setup
-     - 29.072
-     - 29.072
-     - 29.068
-     - -0.005
-   * - shift
-     - typ
-     - symbols
-     - out
-     - hold
-     - 0.338
-     - 0.338
-     - 0.338
-     - -0.000
-   * - shift
-     - typ
-     - link
-     - in
-     - setup
-     - 28.845 *
-     - 28.504
-     - 28.458
+     - 0.402
+     - 0.402
+     - 0.357
      - -0.046
    * - shift
      - typ
+     - samples
+     - in
+     - setup
+     - 28.882
+     - 28.882
+     - 28.848
+     - -0.034
+   * - shift
+     - typ
+     - samples
+     - in
+     - hold
+     - 0.314
+     - 0.314
+     - 0.282
+     - -0.031
+   * - shift
+     - typ
+     - symbols
+     - in
+     - setup
+     - 28.199
+     - 28.199
+     - 28.109
+     - -0.090
+   * - shift
+     - typ
+     - symbols
+     - in
+     - hold
+     - 0.357
+     - 0.357
+     - 0.318
+     - -0.039
+   * - shift
+     - typ
+     - symbols
+     - out
+     - setup
+     - 29.134
+     - 29.134
+     - 29.121
+     - -0.013
+   * - shift
+     - typ
+     - symbols
+     - out
+     - hold
+     - 0.340
+     - 0.340
+     - 0.337
+     - -0.003
+   * - shift
+     - typ
+     - link
+     - in
+     - setup
+     - 28.818 *
+     - 28.462
+     - 28.420
+     - -0.042
+   * - shift
+     - typ
      - link
      - in
      - hold
-     - 0.175
-     - 0.175
-     - 0.135
-     - -0.040
-   * - shift
-     - typ
-     - link
-     - out
-     - setup
-     - 18.768
-     - 18.768
-     - 18.736
-     - -0.032
-   * - shift
-     - typ
-     - link
-     - out
-     - hold
-     - 0.270
-     - 0.270
-     - 0.268
-     - -0.002
-   * - shift
-     - typ
-     - scan
-     - in
-     - setup
-     - 28.888
-     - 28.888
-     - 28.853
+     - 0.184
+     - 0.184
+     - 0.149
      - -0.035
    * - shift
      - typ
+     - link
+     - out
+     - setup
+     - 18.672
+     - 18.672
+     - 18.654
+     - -0.018
+   * - shift
+     - typ
+     - link
+     - out
+     - hold
+     - 0.285
+     - 0.285
+     - 0.283
+     - -0.001
+   * - shift
+     - typ
+     - scan
+     - in
+     - setup
+     - 28.750
+     - 28.750
+     - 28.716
+     - -0.034
+   * - shift
+     - typ
      - scan
      - in
      - hold
-     - 0.249
-     - 0.249
-     - 0.214
+     - 0.362
+     - 0.362
+     - 0.326
      - -0.036
    * - shift
      - typ
      - scan
      - out
      - setup
-     - 29.144
-     - 29.144
-     - 29.143
-     - -0.001
+     - 29.236
+     - 29.236
+     - 29.229
+     - -0.007
    * - shift
      - typ
      - scan
      - out
      - hold
-     - 0.313
-     - 0.313
-     - 0.309
-     - -0.003
+     - 0.292
+     - 0.292
+     - 0.283
+     - -0.009
    * - shift
      - typ
      - resets
      - in
      - setup
-     - 18.768
-     - 18.768
-     - 18.736
-     - -0.032
+     - 18.672
+     - 18.672
+     - 18.654
+     - -0.018
    * - shift
      - typ
      - resets
      - in
      - hold
-     - 0.246
-     - 0.246
-     - 0.212
+     - 0.218
+     - 0.218
+     - 0.185
      - -0.033
    * - shift
      - fast
      - samples
      - in
      - setup
-     - 29.169
-     - 29.169
-     - 29.139
+     - 29.163
+     - 29.163
+     - 29.133
      - -0.030
    * - shift
      - fast
      - samples
      - in
      - hold
-     - 0.166
-     - 0.166
-     - 0.136
-     - -0.030
+     - 0.205
+     - 0.205
+     - 0.177
+     - -0.028
    * - shift
      - fast
      - symbols
      - in
      - setup
-     - 28.549
-     - 28.549
-     - 28.449
-     - -0.100
+     - 28.713
+     - 28.713
+     - 28.633
+     - -0.080
    * - shift
      - fast
      - symbols
      - in
      - hold
-     - 0.221
-     - 0.221
-     - 0.186
-     - -0.036
+     - 0.220
+     - 0.220
+     - 0.187
+     - -0.033
    * - shift
      - fast
      - symbols
      - out
      - setup
-     - 29.303
-     - 29.303
-     - 29.301
-     - -0.003
+     - 29.351
+     - 29.351
+     - 29.345
+     - -0.005
    * - shift
      - fast
      - symbols
      - out
      - hold
-     - 0.210
-     - 0.210
-     - 0.211
-     - +0.001
-   * - shift
-     - fast
-     - link
-     - in
-     - setup
-     - 29.150 *
-     - 28.937
-     - 28.902
-     - -0.035
-   * - shift
-     - fast
-     - link
-     - in
-     - hold
-     - 0.088
-     - 0.088
-     - 0.058
-     - -0.030
-   * - shift
-     - fast
-     - link
-     - out
-     - setup
-     - 19.094
-     - 19.094
-     - 19.069
-     - -0.025
-   * - shift
-     - fast
-     - link
-     - out
-     - hold
-     - 0.161
-     - 0.161
-     - 0.159
-     - -0.002
-   * - shift
-     - fast
-     - scan
-     - in
-     - setup
-     - 29.194
-     - 29.194
-     - 29.163
-     - -0.031
-   * - shift
-     - fast
-     - scan
-     - in
-     - hold
-     - 0.128
-     - 0.128
-     - 0.097
-     - -0.031
-   * - shift
-     - fast
-     - scan
-     - out
-     - setup
-     - 29.333
-     - 29.333
-     - 29.333
+     - 0.196
+     - 0.196
+     - 0.195
      - -0.000
    * - shift
      - fast
+     - link
+     - in
+     - setup
+     - 29.137 *
+     - 28.930
+     - 28.898
+     - -0.032
+   * - shift
+     - fast
+     - link
+     - in
+     - hold
+     - 0.095
+     - 0.095
+     - 0.069
+     - -0.026
+   * - shift
+     - fast
+     - link
+     - out
+     - setup
+     - 19.061
+     - 19.061
+     - 19.048
+     - -0.014
+   * - shift
+     - fast
+     - link
+     - out
+     - hold
+     - 0.169
+     - 0.169
+     - 0.167
+     - -0.001
+   * - shift
+     - fast
+     - scan
+     - in
+     - setup
+     - 29.102
+     - 29.102
+     - 29.069
+     - -0.032
+   * - shift
+     - fast
+     - scan
+     - in
+     - hold
+     - 0.221
+     - 0.221
+     - 0.190
+     - -0.031
+   * - shift
+     - fast
+     - scan
+     - out
+     - setup
+     - 29.409
+     - 29.409
+     - 29.406
+     - -0.003
+   * - shift
+     - fast
      - scan
      - out
      - hold
-     - 0.201
-     - 0.201
-     - 0.199
-     - -0.002
+     - 0.166
+     - 0.166
+     - 0.161
+     - -0.004
    * - shift
      - fast
      - resets
      - in
      - setup
-     - 19.094
-     - 19.094
-     - 19.069
-     - -0.025
+     - 19.061
+     - 19.061
+     - 19.048
+     - -0.014
    * - shift
      - fast
      - resets
      - in
      - hold
-     - 0.149
-     - 0.149
-     - 0.124
+     - 0.121
+     - 0.121
+     - 0.097
      - -0.025
 
 Against the sign-off
@@ -1020,54 +1020,54 @@ makes worse, with the range of the change in ps.
      - Kit less platform (ps)
    * - func
      - slow
-     - 50,034
+     - 50,057
      - 0.00
      - identical
-     - ``u_link.u_cmd_fifo.words[47]$_DFF_PN0_/CLK``, ``u_peak.top_offset[23]$_DFFE_PP0P_/CLK``
-     - 50,034
-     - -431.3 to -0.5
+     - ``u_finger.g_bank[3].entry_channel_q[9]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[118]$_DFF_PN0_/CLK``
+     - 50,030
+     - -416.4 to +3.7
    * - func
      - typ
-     - 50,034
+     - 50,057
      - 0.00
      - identical
-     - ``u_finger.g_bank[3].entry_pilot_i[16]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[196]$_DFF_PN0_/CLK``
-     - 50,032
-     - -288.8 to +0.1
+     - ``u_lane[8].u_lane.acc_q[2]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[190]$_DFF_PN0_/CLK``
+     - 50,057
+     - -298.0 to -0.6
    * - func
      - fast
-     - 50,034
+     - 50,057
      - 0.00
      - identical
-     - ``u_energy.write_data[15]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[64]$_DFF_PN0_/CLK``
-     - 50,012
-     - -213.3 to +1.0
+     - ``u_cmd.slots[240]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[165]$_DFF_PN0_/CLK``
+     - 50,048
+     - -225.1 to +0.3
    * - shift
      - slow
-     - 50,040
+     - 50,064
      - 0.00
      - identical
-     - ``u_link.u_cmd_fifo.words[47]$_DFF_PN0_/CLK``, ``u_peak.top_offset[23]$_DFFE_PP0P_/CLK``
-     - 50,040
-     - -431.3 to -0.5
+     - ``u_finger.g_bank[3].entry_channel_q[9]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[118]$_DFF_PN0_/CLK``
+     - 50,037
+     - -416.4 to +3.7
    * - shift
      - typ
-     - 50,040
+     - 50,064
      - 0.00
      - identical
-     - ``u_finger.g_bank[3].entry_pilot_i[16]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[196]$_DFF_PN0_/CLK``
-     - 50,038
-     - -288.8 to +0.1
+     - ``u_lane[8].u_lane.acc_q[2]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[190]$_DFF_PN0_/CLK``
+     - 50,064
+     - -298.0 to -0.6
    * - shift
      - fast
-     - 50,040
+     - 50,064
      - 0.00
      - identical
-     - ``u_energy.write_data[15]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[64]$_DFF_PN0_/CLK``
-     - 50,018
-     - -213.3 to +1.0
+     - ``u_cmd.slots[240]$_DFF_PP0_/CLK``, ``u_link.u_cmd_fifo.words[165]$_DFF_PN0_/CLK``
+     - 50,055
+     - -225.1 to +0.3
 
-The 12 sessions took 326 s together, the longest 37 s.
+The 12 sessions took 512 s together, the longest 50 s.
 
 The platform sessions reproduce the sign-off within 3 ps.
 
