@@ -177,13 +177,19 @@ derivative, every slack positive), and ``make handoff-manifest`` and
 ``runs/handoff_manifest_compact.rst`` (48 views). The layout pictures in
 ``runs/`` come from the same build.
 
+On ``b4b1fdf`` in the same build, ``signoff run --release`` of the block and
+of the faster grade, side by side with 6 threads each, ended ``SIGNOFF
+PASS`` (30 checks each). The derivative's release run at 117.96 MHz was not
+made.
+
 ``.ci/run`` in a clean clone of ``ee4e9e0``, ``HOME`` empty and the system's
 ``PATH``, passed ``make test`` in 17 min 13 s beside both ``make`` runs.
 
 Not done
 --------
 
-The mutant draws ``--seed 2`` to ``4``, the density rules, the kit's extra
+The derivative's release run at 117.96 MHz, the mutant draws ``--seed 2``
+to ``4``, the density rules, the kit's extra
 DRC rules and the stricter antenna deck were not run on release 4.1. The
 margin of the ordering was measured on the block's layout only. No check
 injects metastability.
